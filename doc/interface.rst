@@ -125,7 +125,10 @@ killed instructions never complete. Elements of theirs that were already
 retired may have written the register file or memory, so the sequencer
 issues a killed instruction again from its original vstart. Because every
 page is cacheable, performing such a store or load again gives the same
-result.
+result. An instruction offered in the same cycle as a kill counts as younger
+than the named one and is discarded with it. A kill that names the
+instruction whose completion is shown in that cycle leaves that instruction
+completed and discards only the younger ones.
 
 An invalidate takes effect for every element that reaches the tag compare in
 the cycle after it or later. A walk that is outstanding when it arrives is
@@ -200,19 +203,19 @@ raises ``csr_irq`` if enabled.
 Page-table walker (south edge)
 ------------------------------
 
-=====================  ===  =====  =========================================================
-port                   dir  width  meaning
-=====================  ===  =====  =========================================================
-``ptw_req_valid``      out  1      a walk for a 4 KB page
-``ptw_req_ready``      in   1      the walker takes it
-``ptw_req_vpn``        out  27     virtual page number (address bits 38 to 12)
-``ptw_resp_valid``     in   1      the walk's result
-``ptw_resp_vpn``       in   27     the page that was walked
-``ptw_resp_ppn``       in   28     physical page number (address bits 39 to 12)
-``ptw_resp_perm``      in   3      user, write, read
-``ptw_resp_cacheable`` in   1      the page is cacheable
-``ptw_resp_fault``     in   1      the walk found no valid leaf (page fault)
-=====================  ===  =====  =========================================================
+======================  ===  =====  =========================================================
+port                    dir  width  meaning
+======================  ===  =====  =========================================================
+``ptw_req_valid``       out  1      a walk for a 4 KB page
+``ptw_req_ready``       in   1      the walker takes it
+``ptw_req_vpn``         out  27     virtual page number (address bits 38 to 12)
+``ptw_resp_valid``      in   1      the walk's result
+``ptw_resp_vpn``        in   27     the page that was walked
+``ptw_resp_ppn``        in   28     physical page number (address bits 39 to 12)
+``ptw_resp_perm``       in   3      user, write, read
+``ptw_resp_cacheable``  in   1      the page is cacheable
+``ptw_resp_fault``      in   1      the walk found no valid leaf (page fault)
+======================  ===  =====  =========================================================
 
 At most one walk is outstanding. A response whose VPN differs from the
 outstanding request's is ignored. A superpage is entered as the 4 KB page
@@ -242,28 +245,30 @@ unmapped address, and an access to a core-domain register while the core
 domain is in reset or has not received its configuration end with the
 two-cycle AHB error response. A write to a read-only register is ignored.
 
-=========  =================  ======  =====  =====================================================
-address    name               domain  reset  fields
-=========  =================  ======  =====  =====================================================
-``0x000``  ``CTRL``           fabric  0      bit 0 ``IRQ_EN``
-``0x004``  ``STATUS``         fabric  0      bit 0 ``STERR`` (write 1 to clear), bit 1 ``SYNC_BUSY`` (read-only)
-``0x008``  ``STERR_ADDR_LO``  core    0      bits 31 to 0 of the last failed store's address
-``0x00C``  ``STERR_ADDR_HI``  core    0      bits 7 to 0: bits 39 to 32 of that address
-``0x010``  ``STERR_COUNT``    core    0      store errors since reset (16 bits, saturating)
-``0x014``  ``PERF_DONE``      core    0      instructions completed (32 bits, wrapping)
-``0x018``  ``PERF_REQ``       core    0      cache requests sent (32 bits, wrapping)
-``0x100``  ``PMPCFG0`` to 15  fabric  0      at ``0x100 + 4n``: bit 0 R, 1 W, 4:3 A (0 off, 1 TOR, 3 NAPOT)
-``0x140``  ``PMPADDR0`` to 15 fabric  0      at ``0x140 + 4n``: bits 27 to 0, physical address bits 39 to 12
-=========  =================  ======  =====  =====================================================
+=========  ==================  ======  =====  =====================================================
+address    name                domain  reset  fields
+=========  ==================  ======  =====  =====================================================
+``0x000``  ``CTRL``            fabric  0      bit 0 ``IRQ_EN``
+``0x004``  ``STATUS``          fabric  0      bit 0 ``STERR`` (write 1 to clear), bit 1 ``SYNC_BUSY`` (read-only)
+``0x008``  ``STERR_ADDR_LO``   core    0      bits 31 to 0 of the last failed store's address
+``0x00C``  ``STERR_ADDR_HI``   core    0      bits 7 to 0: bits 39 to 32 of that address
+``0x010``  ``STERR_COUNT``     core    0      store errors since reset (16 bits, saturating)
+``0x014``  ``PERF_DONE``       core    0      instructions completed (32 bits, wrapping)
+``0x018``  ``PERF_REQ``        core    0      cache requests sent (32 bits, wrapping)
+``0x100``  ``PMPCFG0`` to 15   fabric  0      at ``0x100 + 4n``: bit 0 R, 1 W, 4:3 A (0 off, 1 TOR, 3 NAPOT)
+``0x140``  ``PMPADDR0`` to 15  fabric  0      at ``0x140 + 4n``: bits 27 to 0, physical address bits 39 to 12
+=========  ==================  ======  =====  =====================================================
 
 ``STERR`` is set in the cycle after the crossed store error count changes.
 ``csr_irq`` is ``IRQ_EN`` and ``STERR``, from a flip-flop.
 
 PMP has 4 KB granularity. Entry ``n`` with A = TOR matches pages from
 ``PMPADDR(n-1)`` (0 for entry 0) up to but not including ``PMPADDR n``. With
-A = NAPOT it matches the naturally aligned range whose size is given by the
-trailing ones of ``PMPADDR n``, as in the RISC-V privileged specification
-with G = 10. The lowest-numbered matching entry decides with its R (loads)
+A = NAPOT and ``t`` trailing ones in ``PMPADDR n`` it matches the naturally
+aligned range of ``2^(t+1)`` pages that holds ``PMPADDR n``. The register
+holds address bits 39 to 12, and the privileged specification's bits below
+them read as ones, so the smallest NAPOT range is 8 KB and a single 4 KB page
+needs TOR. The lowest-numbered matching entry decides with its R (loads)
 and W (stores) bit. A page that no entry matches is denied. A = 2 (NA4) is
 treated as off.
 
@@ -318,16 +323,16 @@ mode ``scan_en`` is 0 and ``scan_out`` carries no information.
 Requests that meet
 ------------------
 
-=====================================  =====================================================================
-case                                   outcome
-=====================================  =====================================================================
-load after store, overlapping line     the load waits until the store has drained, then reads the stored data
-store after load, overlapping          the load reads the old data: loads are performed before younger stores drain
-two elements on one word               both are performed; a store's later element (higher index) wins
-two elements of one indexed store      the higher-numbered element's data remains, ordered or not
-a kill against a drain                 an element already retired drains; the rest of the killed instruction does not
-a TLB invalidate against a walk        the walk's response is dropped, the element is walked again
-a CSR write against accesses in flight an element may be checked against the old or new entry until ``SYNC_BUSY`` falls
-a core reset against traffic           every request in flight is forgotten; the reset behaviour above applies
-a fabric reset against traffic         the core keeps its configuration and traffic continues
-=====================================  =====================================================================
+======================================  =====================================================================
+case                                    outcome
+======================================  =====================================================================
+load after store, overlapping line      the load waits until the store has drained, then reads the stored data
+store after load, overlapping           the load reads the old data, because loads are performed before younger stores drain
+two elements on one word                both are performed, and a store's later element (higher index) wins
+two elements of one indexed store       the higher-numbered element's data remains, ordered or not
+a kill against a drain                  an element already retired drains, and the rest of the killed instruction does not
+a TLB invalidate against a walk         the walk's response is dropped, the element is walked again
+a CSR write against accesses in flight  an element may be checked against the old or new entry until ``SYNC_BUSY`` falls
+a core reset against traffic            every request in flight is forgotten, and the reset behaviour above applies
+a fabric reset against traffic          the core keeps its configuration and traffic continues
+======================================  =====================================================================
