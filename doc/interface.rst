@@ -184,7 +184,8 @@ port                   dir  width  meaning
 =====================  ===  =====  =========================================================
 
 The unit holds 16 credits after reset and sends a request only while it
-holds one. The cache returns a credit for each request that it frees, and
+holds one. The cache returns a credit for each request that it frees, which may be
+before or after that request's response, and
 answers every request, reads and writes alike, once, in request order. It
 performs the requests of this port in the order received.
 

@@ -29,7 +29,8 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	status=$$?; \
 	grep -v "^	 thread\|liveness constraints proved" $(MODEL_BUILD)/$*.log | tail -n 60; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
-	  echo "model: $* FAILED (exit $$status)"; exit 1; \
+	  grep -A2 "error trace for" $(MODEL_BUILD)/$*.log | tail -n 1; \
+	  echo "model: $* FAILED (exit $$status), trace in $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 	@echo "model: $* passed"
 	@touch $@

@@ -109,7 +109,7 @@ var
   -- architectural reference
   ref_mem: array [word_t] of value_t;
 
--- Program helpers
+-- Program functions
 
 function value(p: prog_t; e: elem_t): value_t;
 begin
@@ -186,7 +186,7 @@ begin
   return false;
 end;
 
--- Queue helpers
+-- Queue procedures
 
 procedure ct_pop();
 begin

@@ -75,7 +75,7 @@ var
   walk_resp_current: boolean;
   walk_resp_fault: boolean;
 
--- Table helpers
+-- Table functions
 
 function slot(k: count_t): slot_t;
 begin

@@ -1,0 +1,243 @@
+Vicosa-VMU design review
+========================
+
+The plan was reviewed before any design work by three independent reads that
+had only the requirements and the plan. Each read hunted one kind of fault
+across the whole design: ordinary operation (O), limits, errors and mode
+changes (L), and budgets (B). Every finding was worked through a concrete
+case, and the plan was changed as the table says. Later changes to the
+architecture were reviewed the same way (A rows), most of them found by the
+protocol models. The last column names the testbench run (``+test=NAME``)
+or the flow run that covers each row. Flow runs marked "not yet run" are
+still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The sequencer splits vlsseg3e32 into three strided accesses. A fault
+       at segment 3 of field 0 traps with vstart 3, while fields 1 and 2 of
+       segments 0 to 2 were never loaded or stored.
+     - high
+     - The unit takes a segment access whole and generates it segment by
+       segment, so commit and vstart count segments.
+     - ``segments``
+   * - O2
+     - Unaligned vle8 at a0 = P-32 with the next page unmapped. Line 0 waits
+       in the rotator carry for line 1, which never comes, so bytes 0 to 31
+       are lost or commit hangs.
+     - high
+     - The carry is flushed as a partial row at the last line, at a line that
+       makes no access and whenever the next response is not the adjacent
+       line.
+     - ``masks``, ``faults``, ``errors`` (error on the second line)
+   * - O3
+     - Masked unaligned vle8 with one whole line masked off. The rotator
+       pairs line 0 with line 2, so elements 96 to 127 get the bytes of
+       elements 160 to 191.
+     - high
+     - The response tag carries the line index, a fully masked line is still
+       generated as a line that makes no access, and it flushes the carry.
+     - ``masks`` (whole lines masked at start, middle and end)
+   * - O4
+     - Eight instructions in flight against about 20 cycles from issue to
+       completion give 0.57 lines a cycle for back-to-back LMUL 1 loads.
+     - medium
+     - The instruction table keeps completion state only, for 24
+       instructions, and address fields stay in a two-entry issue queue.
+     - ``workload`` (``unit_stride_lines_per_100_cycles``)
+   * - O5
+     - A stride of 1024 puts every element in one 64-bit bank, so a
+       same-bank split halves strided throughput, and random gathers lose an
+       eighth.
+     - medium
+     - A word pair request carries two independent word addresses. The cache
+       serves any two words and paces itself with credits.
+     - ``workload`` (strided and indexed figures)
+   * - L1
+     - vle8ff with vl 64 whose line holding elements 48 to 63 faults. vl is
+       trimmed to 48, but row 0 is never sent because elements 48 to 63 never
+       commit. A plain vle8 loses elements 0 to 47 below vstart.
+     - high
+     - A row is sent when every active element in it below the instruction's
+       end has committed, with enables for those elements only, and before
+       the completion of a trapped or trimmed instruction.
+     - ``faults``, ``fof``
+   * - L2
+     - vle8ff trimmed in cycle c, and a younger vse8 issued with the old vl
+       retires in c+1 and drains in c+3, before a kill from the sequencer can
+       arrive.
+     - high
+     - A trim is handled like a trap. Commit stops at the trimmed
+       instruction and discards every younger one with its rows and store
+       entries.
+     - ``fof``, commit model
+   * - L3
+     - Core reset with 12 reads, a walk and a register-file read outstanding.
+       Credits are counted twice, and stale read data and a stale PPN are
+       taken after reset.
+     - high
+     - ``rst_n`` resets the whole core clock domain, including the cache's
+       vector port, the walker port and the register-file ports. The walker
+       response carries its VPN.
+     - ``reset_core``, message model
+   * - L4
+     - Core reset alone after an even number of configuration transfers. The
+       acknowledge toggle equals the request toggle after reset, no reload
+       starts and issue stays blocked for ever. The fabric side cannot tell
+       when to answer with an error.
+     - high
+     - Each domain's reset state is synchronised into the other, both ends
+       of every handshake are held in reset while either side is, the core
+       asks for a full push after reset, and core-domain registers answer
+       with an AHB error until it lands.
+     - ``reset_core`` (after 0, 1 and 2 PMP writes), ``csr``
+   * - L5
+     - TLB invalidate between a walk request and its response. The old
+       translation is refilled and later accesses reach the old physical
+       page.
+     - high
+     - An invalidate during a walk marks the walk stale. Its response is not
+       entered and the element is walked again.
+     - ``tlb``, message model
+   * - B1
+     - Macro columns across the data flow. 1,415 nets must cross the inner
+       load buffer column where only M6 runs east and west over the macros,
+       with about 1,450 tracks left after straps.
+     - high
+     - The macros stand in rows along the north and south edges, so the
+       buses run through the central band and cross no macro.
+     - global route of the first floorplan, congestion per layer (not yet
+       run)
+   * - B2
+     - The stage budget of 1,100 ps left out scan flip-flop clock-to-output
+       (about 95 ps aged) and skew, and the macro read left out aging (252 ps,
+       not 240).
+     - medium
+     - About 1,000 ps a stage and 252 ps a macro read are budgeted.
+     - placed timing at the aged slow corner, slack per stage (not yet run)
+   * - B3
+     - Macro clock pins hung on the tree after it is built. 50 fF on a leaf
+       sized for 20 fF gives about 140 ps of clock transition and moves that
+       leaf's registers by about 60 ps.
+     - medium
+     - The macro clock pins are sinks from the first run, each macro on a
+       leaf buffer of its own sized for its load.
+     - clock latency at every macro clock pin and clock transition at SS
+       (not yet run)
+   * - B4
+     - Every macro input needs 50 ps of hold while a flip-flop's
+       clock-to-output at FF is about 40 ps, so 2,622 pins fail hold at FF.
+     - medium
+     - The macros are clocked about 40 ps ahead of the register mean, and
+       hold buffers are budgeted in the pin channels.
+     - hold at FF in both modes on macro inputs after the clock tree, with
+       the hold cell count (not yet run)
+   * - B5
+     - The plan put 35 cells on each of 256 entries, nearly the whole commit
+       unit, so trimming the parameter by that slope would cut tracking
+       without cause.
+     - low
+     - The cost of an entry is taken from the first synthesis's report per
+       unit before ``COMMIT_ELEMS`` is set.
+     - first synthesis at 256 with cells per unit (not yet run),
+       ``workload`` (indexed figure)
+   * - A1
+     - Segment fields two a cycle, as first planned. vlseg2e32 with vl 16
+       sends field 0 and field 1 of segment 0 in one cycle. They go to vd and
+       vd+1 at byte 0, which is load buffer macro 0 in two different rows,
+       and a macro has one write port. A segment store needs rows of vd and
+       vd+1 in the same cycle from one register-file read port.
+     - medium
+     - Segment accesses run one field a cycle on lane 0. Plain pairs are
+       formed only when the two elements do not fall in one macro in
+       different rows. The case takes 32 cycles of address generation
+       instead of 16.
+     - ``segments``, ``workload``
+   * - A2
+     - A flush frees the ids of discarded instructions at once. vle8ff W
+       trims vl from 256 to 100. The younger vle8 X (EMUL 4, rows v8 to v11)
+       has the reads of lines 2 and 3 in flight and is discarded. X is issued
+       again with vl 100 and gets the same id and rows. The late responses
+       for lines 2 and 3 set written bytes in v10 and v11, which the new X
+       sends, so tail bytes above element 100 change.
+     - high
+     - The flush waits until every outstanding cache read and register-file
+       read has returned, dropping their data. Discarded ids are freed, and
+       the front restarts, only after that. Row flags are cleared when a row
+       is allocated.
+     - ``fof``, ``ordering``, commit and message models
+   * - A3
+     - The trapped instruction leaves the table at its completion. vlse64
+       with vl 4 sends two word pair reads. The first response has an error
+       on its first word, so the instruction traps at element 0 and
+       completes while the second read is in flight. That response arrives
+       for a freed id.
+     - high
+     - A trapped or trimmed instruction belongs to the flushed range and
+       keeps its id and rows until the flush ends. Responses of ended or
+       discarded instructions are dropped.
+     - ``errors``, commit model
+   * - A4
+     - Row enables taken from the byte-written flags. vlse64 with vl 2 reads
+       elements 0 and 1 as one pair, and the response has an error on the
+       second word. Element 1 traps, but its bytes 8 to 15 were written and
+       would reach the register file.
+     - high
+     - Row enables are the written flags masked to the elements below the
+       end, and a row with no such byte is not sent. With the error on the
+       first word instead, no row is written at all.
+     - ``errors``, ``fof``, commit model
+   * - A5
+     - Kill against completion. vle8 page faults at element 0, and the
+       sequencer kills that instruction in the cycle its trap completion is
+       decided. The killed instruction completes.
+     - high
+     - A kill holds back the completion decided in its cycle. A completion
+       already shown on ``seq_done_valid`` in the kill cycle stands, and
+       only younger instructions are discarded.
+     - ``ordering``, ``faults``, both models
+   * - A6
+     - Store buffer entries looked up by instruction id and element. vse64 X
+       retires element 0 into entry E0, which has not drained. X is killed
+       and issued again with the same id, and its element 0 takes entry E1.
+       Its retirement matches E0, which then drains as if E1 had retired.
+     - high
+     - Commit refers to store entries by their index, never by id.
+     - ``ordering``, commit model
+   * - A7
+     - Kill against a word pair. vsse64 with vl 2 holds elements 0 and 1 in
+       one entry. Element 0 retires, and a kill arrives before element 1
+       does. Draining the whole entry writes element 1, and the reissued
+       instruction then page faults at element 1.
+     - high
+     - Each entry has a two-bit lane-valid in flip-flops. A kill clears the
+       lanes that did not retire, and the drain masks their bytes. An entry
+       with no lane left is freed.
+     - ``ordering`` (kill against drain), commit model
+   * - A8
+     - Credits returned before responses. The cache returns each credit when
+       it accepts the request and answers 30 cycles later. The unit sends a
+       17th request while 16 responses are owed, and the response FIFO
+       overflows.
+     - high
+     - The unit counts unanswered requests as well as credits and stops at
+       its 16 FIFO slots.
+     - ``credits``, message model
+   * - A9
+     - TLB miss handled by holding P1 to P4 instead of squashing and
+       rewinding. A lane at P3 has hit entry 5 and waits behind a missing
+       lane at P4. If the refill chooses entry 5 as its victim, the held lane
+       reads the new page's PPN for its old page.
+     - high
+     - The refill never chooses an entry that a lane in P3 or P4 is using,
+       and a lane entering P3 drops its hit on the entry being refilled. The
+       hold itself stays, because a rewind would need the address context of
+       up to five instructions.
+     - ``tlb`` (misses back to back on different pages)

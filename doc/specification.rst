@@ -1,0 +1,612 @@
+Vicosa-VMU specification
+========================
+
+Vicosa-VMU (level ``vmu``) is the vector load/store unit of the application
+processor's vector core. It takes decoded vector loads and stores from the
+vector sequencer, translates and checks the page of every element, moves data
+between the vector register file and the L1 data cache, and retires elements
+in order so that exceptions are precise. The SoC has one unit per vector
+core, four in all. The block is one flat level in ASAP7, closed at 800 MHz at
+the automotive grade 2 corner (SS, 0.63 V, 100 C, 5% OCV and a further 5%
+late derate for fifteen years of aging, hold also at FF). It holds about
+50,000 standard cells and 19 SRAM macros.
+
+What is seen at the ports and registers is defined in the page "Vicosa-VMU
+interface". This page describes how the unit produces it, how big it is and
+how it is laid out. The ordering rules follow the reference discussion "Re:
+Vector Memory Ordering" on the RISC-V vector extension list, which is cited
+below by its title.
+
+Accesses
+--------
+
+VLEN is 512, so a register row and a cache line are both 64 bytes. An
+instruction has at most 512 elements (EEW 8 at EMUL 8).
+
+====================  ==================================================  ======================================  =====================
+class                 instructions                                        address generation                      commit entries
+====================  ==================================================  ======================================  =====================
+unit-stride           vle, vse (EEW 8 to 64), vleff, vlm, vsm,            one 64-byte line a cycle                one a line
+                      whole-register loads and stores
+strided               vlse, vsse                                          two elements a cycle                    one an element
+indexed               vluxei, vloxei, vsuxei, vsoxei                      two elements a cycle                    one an element
+segment               unit-stride, strided and indexed segment            one field a cycle                       one a field, in
+                      accesses, 2 to 8 fields                                                                     segment order
+====================  ==================================================  ======================================  =====================
+
+A segment access is taken whole. Its fields are generated segment by
+segment, field by field, on lane 0 of the element path, so commit sees them
+in segment order and vstart counts segments. Two fields of one segment go to
+different registers at the same byte offset, which is the same load buffer
+macro in two different rows. A macro has one write port, so the two fields
+cannot be written in one cycle. Segment stores read their fields from
+different registers too, and the register file has one read port. Segment
+accesses therefore run at one field a cycle. Plain strided and indexed
+elements are paired on lanes 0 and 1 only when they do not fall in the same
+macro in different rows, and consecutive elements never do.
+
+An element whose address is not a multiple of its size raises
+address-misaligned, so no element crosses a line or a page. Inactive
+elements (masked off, below vstart, at or above vl) make no access and raise
+nothing. A unit-stride line with no active byte is still generated, marked
+as making no access, so that the load rotator flushes its carry. Virtual
+addresses are Sv39 and physical addresses 40 bits. The micro-TLB holds 4 KB
+pages only, and a superpage from the walker is entered as the 4 KB page that
+missed. PMP has 4 KB granularity, so one check per page covers every element
+on it, as the reference discussion notes in the reply on checking earlier
+elements for traps ("the checks only need to be done once/page"). A page
+that the walker marks non-cacheable raises an access fault, because the
+cache port serves cacheable memory only.
+
+Units
+-----
+
+Each unit is one module in its own file. The planned sizes assume 256
+tracked elements and are replaced by the first synthesis (see
+`First synthesis`_).
+
+=================  ===============================================================================  ==============
+module             function                                                                         planned cells
+=================  ===============================================================================  ==============
+``vmu_seq_if``     two-entry issue queue with the decoded fields, instruction table of              3,000
+                   completion state for 24 instructions, in-order completion, kill
+``vmu_agu``        line generator, strided and indexed pair generator, segment field stepping,      3,000
+                   misalignment and canonical checks, page check pipeline control
+``vmu_index``      index rows, two indices a cycle at index EEW 8 to 64, register-file read         1,000
+                   arbiter
+``vmu_utlb``       32 entries fully associative, tags in flip-flops with two compare ports,         7,000
+                   entry data with parity in two 32x46 macros, refill, invalidate
+``vmu_pmp``        core-domain copy of 16 PMP entries, two page checks a cycle                      4,500
+``vmu_dc_req``     request formation, credit counter, response FIFO of 16, tags                     2,500
+``vmu_order``      a load waits while an older undrained store overlaps its line                    1,000
+``vmu_ld_align``   load byte rotator with a one-line carry, element pair placement                  5,500
+``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, byte-written flags, rows to the      2,000
+                   register file
+``vmu_st_align``   store byte rotator with a one-row carry, element pair placement                  5,500
+``vmu_sb``         store buffer, 64 entries, eight data macros and one byte-enable macro, drain     6,500
+``vmu_commit``     tracking table of ``COMMIT_ELEMS`` entries, in-order retirement of up to eight   9,000
+                   entries a cycle, lowest fault, vstart and vl trimming, drain pointer
+``vmu_csr``        AHB-Lite slave, control, PMP and error registers, counters, crossings            3,000
+wrappers           ``vmu_ram_64x64``, ``vmu_ram_32x46``, ``vmu_icg``, ``vmu_sync``
+total                                                                                               about 53,500
+=================  ===============================================================================  ==============
+
+The commit unit is about 2,500 cells fixed and about 25 cells an entry.
+``COMMIT_ELEMS`` moves the size most (256 planned, 128 to 512 accepted). With
+fewer entries long gathers stall issue sooner. The instruction table holds
+completion state only, because address fields are needed only until address
+generation ends. About 20 cycles pass from issue to completion for a
+one-line load at a 4-cycle cache hit, so 24 entries let back-to-back LMUL 1
+loads move one line a cycle.
+
+Page check pipeline
+-------------------
+
+A page check takes seven cycles from address in to commit status on a
+micro-TLB hit. Both lanes run side by side.
+
+=====  =======================================================================
+stage  work
+=====  =======================================================================
+P1     address register, misalignment and canonical check
+P2     tag compare against 32 entries, hit vector registered
+P3     hit index encoded onto the data macro read address
+P4     macro data (PPN, permissions, parity), permission check, physical address
+P5     PMP address compare of the physical page against 16 entries
+P6     PMP priority, fault cause and priority (misaligned, page fault, access fault)
+P7     record to commit and the data paths, cache request for a passed load
+=====  =======================================================================
+
+A request goes to the cache only after its element has passed, so a faulting
+element never reaches memory. After the first fault of an instruction, its
+later records leave P7 marked as making no access, so they send no request
+and take no store buffer entry. The pipe is in element order, so the first
+fault seen at P7 is the lowest one.
+
+On a miss, or a parity error in the entry data, the missing lane holds P1 to
+P4 while P5 to P7 drain. One walk is sent, the entry is refilled, the held
+lanes pick up the new entry, the macro is read again and the pipe moves on.
+The refill never chooses an entry that a lane in P3 or P4 is using, and a
+lane entering P3 drops its hit on the entry being refilled. Holding the lanes instead of squashing and rewinding saves the address
+generator from keeping the context of every instruction between it and P4
+(up to five one-line instructions). Nothing of this is visible outside the
+pipe, and P7 sees bubbles. A walker fault is kept in a one-entry fault
+register that answers as a page fault for its VPN, and is never written into
+the entry macros. An invalidate clears every entry and the fault register,
+and marks an outstanding walk stale, so its response is dropped and the
+element is walked again. An invalidate in the same cycle as a walk response
+counts as arriving during the walk.
+
+The commit table and store buffer are reserved by credit counters when a
+record enters P1, so P7 never finds them full. A record that makes no store
+buffer entry returns its credit at P7.
+
+Data paths and commit
+---------------------
+
+Loads
+~~~~~
+
+A load record that passed its checks sends its request at P7 (a line, or a
+word pair from the two lanes) when a credit and a response FIFO slot are
+free and no older undrained store overlaps its line. The response FIFO
+keeps each request's placement until its response comes back. The cache may
+return a credit before the response, so the unit counts outstanding
+responses as well and stops at 16.
+
+Responses return in order. The load rotator turns a unit-stride line by the
+base offset and joins it with the carry of the previous line, so one full
+register row is written into the load buffer each cycle under a byte mask.
+The response tag carries the line's index in the instruction. The carry is
+flushed as a partial row at the last line, at a line that makes no access and
+whenever the next response is not the adjacent line, so no row waits for a
+line that will never come. Strided, indexed and segment elements are taken
+from their words and placed at their byte positions, two a cycle. A load
+entry is done when its data is written, or at once when it faulted or makes
+no access. A response error makes the entry an access fault.
+
+The load buffer keeps a byte-written flag for every byte of its 64 rows. A
+row is sent to the register file after the instruction has ended, with byte
+enables equal to the written flags masked to the elements below the end (vl,
+the trimmed vl or the faulting element). The mask is needed because a word
+pair whose response has an error on one word still writes the other word,
+which may lie above the end. A row with no enabled byte is not sent. The
+flags are cleared when a row is allocated, so a late response into a freed
+row cannot leak into the next instruction. A row can be written more than
+once before it is sent, because loads may replay, which the reference
+discussion allows in its list of considered rules (item 6, an element may be
+accessed more than once for exception handling).
+
+Stores
+~~~~~~
+
+A store record that passed makes a store buffer entry at P7 (a line, a word
+pair or one element). The store rotator reads the rows from the register
+file, turns them into line order with a one-row carry (or places a word pair
+in bytes 0 to 15) and writes data and byte enables into the nine macros at
+the entry's index. An entry keeps its kind, its first address and a two-bit
+lane-valid in flip-flops, and the second word address of a pair in its data
+macro 2. Commit finds store entries by their index, never by instruction id,
+because an id can be reused while retired stores of its earlier owner still
+wait to drain.
+
+An entry drains to the cache only when every element in it lies below the
+drain pointer and its data is written. This follows the opening reply of the
+reference discussion, which asks that every lower-numbered element has run
+through the MMU and PMP before a higher-numbered store completes. Commit advances the drain pointer
+only over entries that have passed their checks and, for loads, have their
+data. The drain decision is a flip-flop that drives the read enable of all
+nine store macros, so a lower fault found in one cycle blocks every macro in
+that cycle.
+
+Ordering
+~~~~~~~~
+
+The unit performs every access in element order, which meets both the
+ordered scatter rule and the freedom given to other accesses in the
+reference discussion's list of considered rules (items 1 and 3). A load
+waits at P7 while an older undrained store overlaps its line, then reads the
+stored data. A younger store never drains before an older load has been
+performed, because the load retires only with its data and the cache
+performs this port's requests in order. Two elements on one word are both
+performed, and a store's higher-numbered element wins. Overlapping strided
+stores are performed in that order and do not trap (the list's item 2 is not
+taken).
+
+Commit
+~~~~~~
+
+Commit retires up to eight entries a cycle, in order, across instruction
+boundaries. A faulting entry at the head ends its instruction. The lowest
+fault sets vstart and ends the instruction with a trap, which is the
+exception reporting in canonical element order that the reference discussion
+proposes. In a fault-only-first load a fault above element 0 trims vl to that
+element and completes without a trap. A cache response error on a load
+element is a precise access fault. A store error after drain is imprecise and
+is logged in the registers and raised on ``csr_irq``.
+
+Flush
+~~~~~
+
+A trap or trim at commit, or a kill from the sequencer, flushes the unit. The
+front stops, and the discarded instructions lose their commit entries, their
+unretired store lanes and their load rows, none of which reach the register
+file or the cache. Retired store lanes of a killed instruction still drain. A
+word pair entry split by a kill keeps only its retired lane, and the drain
+masks the other lane's bytes. The flush then waits until every outstanding
+cache read and register-file read has returned, dropping their data, and only
+then are the instruction ids of the discarded instructions freed and the
+front restarted. A trapped or trimmed instruction belongs to the flushed
+range too and keeps its id and its rows until the flush has ended, because
+its own reads above the fault may still be in flight.
+
+From the commit cycle that finds a trap or trim until that instruction has
+completed and the flush has ended, ``seq_issue_ready`` is low. An instruction
+accepted in the cycle of the trap decision is younger and is discarded with
+the rest. A kill acts in the cycle it is high. An instruction issued in the
+same cycle is younger than the named one and is discarded with it, and
+``seq_issue_ready`` is low in the cycle after any kill. A completion that
+would be reported in the cycle after a kill is held back, so a killed
+instruction never completes. A kill naming the instruction whose completion
+is already on ``seq_done_valid`` in the kill cycle leaves it completed and
+discards only the younger ones.
+
+A flush does not cancel an outstanding walk. The next walk waits for its
+response, which is entered in the micro-TLB unless it is stale.
+
+Throughput
+----------
+
+With cache hits the unit sustains one line a cycle for unit-stride loads and
+stores at LMUL 1 to 8, two elements a cycle for strided and indexed accesses
+and one field a cycle for segment accesses. A word pair carries two
+independent 8-byte words, so a stride of 1024 that puts every element in one
+cache bank costs nothing. The testbench's workload run reports the figures
+below. Each must reach at least the required figure, which leaves 10% of the
+peak rate for pipeline fill and instruction boundaries.
+
+========================================  =====================================================  ====  ========
+figure                                    workload                                               peak  required
+========================================  =====================================================  ====  ========
+``unit_stride_lines_per_100_cycles``      back-to-back unit-stride loads and stores, LMUL 1, 8   100   90
+``strided_elements_per_100_cycles``       strides 8, 64, 72 and 1024 bytes                       200   180
+``indexed_elements_per_100_cycles``       random indices                                         200   180
+========================================  =====================================================  ====  ========
+
+Clocks, resets and modes
+------------------------
+
+=======  ========  ========  ========================================================
+clock    port      period    domain
+=======  ========  ========  ========================================================
+core     ``clk``   1.25 ns   everything but the AHB slave and its registers
+fabric   ``hclk``  2.5 ns    AHB-Lite slave, CSR registers
+=======  ========  ========  ========================================================
+
+The clocks are asynchronous. Configuration crosses from ``hclk`` to ``clk``
+as held data qualified by a request toggle through a two-flop synchroniser,
+with an acknowledge toggle back. Status and counters cross back the same way.
+Each domain's reset state is synchronised into the other, and both ends of
+every handshake are held in reset while either side is in reset, so the
+toggles never lose phase. Each reset input is synchronised in its own domain
+and released on a clock edge, and every other flip-flop has a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous one. Crossings are
+bounded by a maximum delay of 1.25 ns.
+
+A core reset alone (``rst_n``) empties the issue queue, the instruction
+table, both buffers and commit, invalidates the micro-TLB and its fault
+register, restores 16 cache credits and asks the fabric domain for a full
+push of the 16 PMP entries and ``CTRL``. The sequencer, the register-file
+ports, the cache's vector port and the walker port are reset with
+``rst_n``, so no request is outstanding after it. From the assertion of
+``rst_n`` until the push has landed, ``seq_issue_ready``, ``vrf_wr_valid``,
+``vrf_rd_valid``, ``dc_req_valid`` and ``ptw_req_valid`` stay low, inputs on
+those ports are ignored, and an AHB access to a core-domain register ends
+with an error response. The first issue after that is accepted normally.
+
+A fabric reset alone (``hresetn``) returns every CSR to its reset value and
+answers no AHB transfer while ``hresetn`` is low. Once the fabric leaves
+reset it pushes the reset configuration to the core domain. The core keeps
+working on its current configuration until that update lands, so traffic
+continues through a fabric reset. In both cases no port accepts a transfer
+while the logic behind it is in reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz with ``scan_en`` high. There are eight chains of SDFH scan
+flip-flops, whose output is inverted. Chains 0 to 6 hold the core-domain
+flip-flops, balanced within one flip-flop, and chain 7 holds the fabric-domain
+flip-flops, so no chain crosses a clock. Clock gates are ICG cells whose test
+enable is ``scan_en``.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as tall as wide, at 48% starting
+utilization counting standard-cell area after scan insertion and macro area.
+The low figure leaves room for the byte rotators, which are bound by wires
+rather than cells. The sizes below are derived at the planned cell count, and
+the floorplan script derives the same figures from the synthesized netlist.
+
+=================================  ================  ============================================================
+quantity                           value             derivation
+=================================  ================  ============================================================
+standard cells                     about 8,900 um2   53,500 planned cells at about 0.166 um2 a cell after scan
+64x64 macros                       3,979 um2         17 macros of 8.36 x 28.0 um
+32x46 macros                       204 um2           2 macros of 6.08 x 16.8 um
+core area                          27,260 um2        (8,900 + 4,184) / 0.48
+core width x height                134.8 x 202.2 um  width = sqrt(area / 1.5), on the 0.054 um site and 0.27 um row
+die                                136.9 x 204.4 um  1.08 um margin around the core
+keep-out                           225 um2           15 x 15 um at the north-east corner of the core
+north row length available         119.8 um          core width less the keep-out
+north row macros                   75.2 um           nine 64x64 macros, 8.36 um each
+south row macros                   79.0 um           eight 64x64 and two 32x46 macros
+pin channel                        4.91 um           widest on the site grid in 4 to 5 um that both rows allow
+                                                     (north (119.8 - 75.2) / 9 = 4.95, south (134.8 - 79.0) / 10 = 5.57)
+central band                       144.2 um tall     202.2 less two 28.0 um macro rows less 1 um on each side
+cell density in the open area      about 44%         8,900 over 27,260 less macros, keep-out and 2,500 um2 of channels
+=================================  ================  ============================================================
+
+The macros stand in two rows along the short edges, so the 512-bit buses run
+east and west through the central band and cross no macro. The macro
+obstruction covers M1 to M4, and over a macro only M6 runs east and west,
+which cannot carry the buses. The nine store buffer macros form the north
+row, west of the keep-out. The eight load buffer macros and the two TLB data
+macros form the south row. Every macro is in orientation R0 with its pins on
+its west edge on M4, and has its pin channel on that side. The channels take
+the hold buffers of the macro inputs. The rows sit flush with the core's
+north and south edges, with macro origins on the 0.048 um M4 track pitch so
+that the pins are on track.
+
+The load path takes the southern half of the central band and the store
+path the northern half. Cache read data enters the lower part of the east
+edge, is turned by the load rotator and written into the south row, and rows
+leave for the register file from the lower part of the west edge.
+Register-file read data enters the upper part of the west edge, is turned by
+the store rotator and written into the north row, and drains to the cache
+from the upper part of the east edge. The commit table and the request logic
+lie between the two paths. The sequencer interface, instruction table and
+address generator lie near the north edge, and the translation logic, the
+walker port and the CSR slave with its crossings near the south edge.
+
+The keep-out is for the SoC's aging monitor, which the top places next to
+the cores. It has a placement blockage and routing blockages on M1 to M5, so
+nothing of the block runs below M6 there, and no pin lies on its edges.
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4 and M6 and lie in the central band.
+Pins on the north and south edges use M5 and M7. The last column counts every
+second track on both layers over the span.
+
+=======  ====================================  =====  ================================  ===========  ================
+edge     ports                                 pins   span                              layers       pin sites
+=======  ====================================  =====  ================================  ===========  ================
+west     ``vrf_`` (writes low, reads high)     1,103  central band, 144.2 um            M4, M6       2,628
+east     ``dc_`` (responses low, requests      1,191  band bottom to 1 um below the     M4, M6       2,865
+         high)                                        keep-out, 157.2 um
+north    ``seq_``                              284    core west edge to 1 um west of    M5, M7       2,165
+                                                      the keep-out, 118.8 um
+south    ``ptw_``, ``csr_``, clocks, resets,   198    134.8 um                          M5, M7       2,457
+         scan
+=======  ====================================  =====  ================================  ===========  ================
+
+``clk`` enters at the middle of the south edge and ``hclk`` within 10 um of
+its west end. The ``seq_`` pins pass over the north row on M5 and M7.
+
+Power grid
+~~~~~~~~~~
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only, with the
+block's supply pins on M9. The grid has M1 followpins, M5 to M9 straps over
+the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
+reach its M4 supply pins.
+
+=====  =========  =========  ====================================
+layer  width      pitch      share of the layer's signal tracks
+=====  =========  =========  ====================================
+M1     0.018 um   row        followpins
+M5     0.12 um    10.8 um    about 4%
+M6     0.288 um   10.8 um    about 8%
+M7     0.544 um   21.6 um    about 6%
+M8     1.6 um     21.6 um    power only
+M9     1.6 um     21.6 um    power only, supply pins
+=====  =========  =========  ====================================
+
+Each pitch holds one VDD and one VSS strap. The static drop limit is 2.5% on
+each rail, 15.8 mV at the slow corner's 0.63 V, at the workload's power with
+1.2 mW added for each 64x64 macro and 0.6 mW for each 32x46 macro. The macros
+alone draw 21.6 mW, about 34 mA. When this block sits in a hierarchy, the
+limit is shared out between the levels, because their drops add.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` root enters at the centre of the south edge. Trunk nets, the nets
+above the leaf buffers, are routed on M6 and M7 with double width and
+spacing, and only leaf nets and pin access use lower layers. A macro's
+``rclk`` and ``wclk`` pins load 50 fF together, as much as about 100
+flip-flops, so every macro is a sink of the tree from the first run, on a
+leaf buffer of its own sized for that load. The macros are clocked about
+40 ps ahead of the register mean, because every macro input needs 50 ps of
+hold and a flip-flop's clock-to-output at FF is about 40 ps. Setup into the
+macros has far more room than that, and reads gain the same 40 ps. The
+planned skew among registers is 30 ps at SS and the insertion delay 300 ps.
+Clock nets keep their transition within 80 ps. ``hclk`` has its own small
+tree from the south-west.
+
+Timing budget
+-------------
+
+The period is 1,250 ps. Derates are 0.95 early on cells and nets, 1.05 late
+on nets and 1.1025 late on cells (5% OCV times 5% aging), in every corner.
+
+=======================================  ==========
+item                                     ps
+=======================================  ==========
+period                                   1,250
+setup uncertainty on ``clk``             38
+scan flip-flop clock-to-output, aged     about 95
+setup                                    23
+skew                                     30
+clock path derate                        about 25
+left for logic and wire                  about 1,040
+budget per stage                         1,000
+=======================================  ==========
+
+A macro read takes 218 ps from the clock in the typical-only view, or
+252 ps with the 10% typical-only derate and the aging derate. Such figures
+are estimates. P4 thus has about 750 ps after the TLB data read for the
+permission check and the physical address. The drain decision flip-flop
+drives the read enables of all nine north-row macros across about 120 um,
+which is the longest single-cycle net of the commit unit. About 2,600 macro
+input pins need hold delay at FF beyond what the early macro clock gives,
+which the pin channels hold. Transition is at most 150 ps on data nets.
+Flip-flops and clock buffers are LVT. SLVT is used only on paths that need it
+and stays under 25% of cells.
+
+Every output is driven by a flip-flop, and every input is registered before
+more than a few gate levels. The budgets outside the block leave this much
+inside it, before setup and clock-to-output:
+
+========  =========  ============  ===========
+edge      clock      outside (ps)  inside (ps)
+========  =========  ============  ===========
+``vrf_``  ``clk``    500           712
+``dc_``   ``clk``    560           652
+``seq_``  ``clk``    625           587
+``ptw_``  ``clk``    600           612
+``csr_``  ``hclk``   1,200         1,225
+========  =========  ============  ===========
+
+Protocol models
+---------------
+
+Two Murphi models were checked with rumur before the commit, store buffer
+and load buffer RTL was written. ``make model`` runs both (outside CI),
+compiling the generated C with ``-O2 -mcx16`` and running each on two pinned
+threads, and fails on any error or on a run past five minutes. Idle fields
+are undefined so that equal states compare equal. Deadlock detection is off,
+and progress is checked instead by a liveness property: from every reachable
+state a state must be reachable in which all work has completed.
+
+``model/vmu_messages.m`` models the messages between sequencer, unit, cache
+and walker: issue, in-order completion with traps, kill, TLB invalidate with
+a page table change, cache credits returned before or after the response,
+in-order cache responses for reads and drains, one outstanding walk with
+stale marking, core reset of every port, and the configuration reload after
+it. A message that a state does not expect is an error. It checks that
+credits are conserved, that every response meets its request, that at most
+one walk is outstanding, that no translation older than the last invalidate
+is used, that the unit's live instructions match the sequencer's list in
+order, and that no port works before the configuration has landed.
+
+``model/vmu_commit.m`` models commit and drain cycle by cycle, with every
+input chosen freely each cycle: the page check delivering records in order,
+with or without a fault, the cache performing its oldest request or not,
+with an error on either word of a pair, store data arriving, and a kill. It
+holds the instruction table, the P7 register, the commit table, the store
+buffer with lane counts and retirement, the cache queue, the load rows with
+written and retired bytes, the memory and an architectural memory updated at
+retirement. It checks that a load's data at retirement is the value in
+program order, that no store drains before its elements retire, that a row's
+byte enables are exactly its retired elements, that no row byte changes
+after retirement, that no response reaches a freed or reused instruction
+slot, that completions are in order and never of a killed instruction, and
+that memory equals program order once everything has drained.
+
+=======================  ==========  ==========  ========  ====================================
+model                    states      rules       time      result
+=======================  ==========  ==========  ========  ====================================
+``vmu_messages``         3,180,546   24,967,282  65 s      no error, liveness proved
+``vmu_commit``           209,032     1,519,522   70 s      no error, liveness proved
+=======================  ==========  ==========  ========  ====================================
+
+Both models were run once on a copy with a deliberately broken rule, which
+was not kept:
+
+==========================================================  ==================================================  =======
+broken rule                                                 failure                                             states
+==========================================================  ==================================================  =======
+a stale walk response is entered (messages)                 "translations are current" fails                    792
+a store drains before its elements retire (commit)          "store drains before its elements retire"           33,677
+a load does not wait for an overlapping store (commit)      "load data differs from program order"              40,575
+row enables taken from the written flags alone (commit)     "row enables differ from the retired elements"      18,034
+==========================================================  ==================================================  =======
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+The first runs produced counterexamples, each of which fixed a rule that
+this page states above and that the testbench covers:
+
+* Row enables must be masked by the end. A vlse64 pair whose response has an
+  error on its second word traps at element 1 while element 1's bytes are in
+  the row.
+* A trapped instruction must keep its id until the flush ends. A vlse64 with
+  two pair reads whose first response has an error traps while the second
+  read is outstanding, and that response would reach a freed id.
+* A kill must hold back completion. A vle8 whose element 0 page faults is
+  killed in the cycle its trap completion is decided.
+* Store entries must be found by index. After a kill and the reissue of a
+  vse64 under the same id, the new element 0 matched the old, undrained
+  entry.
+* A kill may split a word pair, whose retired lane must drain alone.
+* Outstanding requests must be bounded by the response FIFO, because a
+  credit can come back before its response.
+* A discarded instruction's id is freed only after its reads return, and the
+  cache port is reset with the unit.
+
+Modelling also settled four points that the contract had left open. An
+issue in the cycle of a kill is discarded with it, and a completion already
+shown in the kill cycle stands, both of which the interface page now states.
+A walk survives a flush, and an invalidate in the same cycle as a walk
+response makes that response stale.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit model has two instructions of two elements, a commit table of
+three entries, a store buffer of two entries, two credits, two outstanding
+requests, a retirement width of two and two memory words, which is the
+smallest size at which requests collide. Only the first instruction can be a
+fault-only-first load, and at most one kill happens in a run. The page check
+pipe is reduced to its P7 register, the credit returns with the response, and
+the register file always accepts a row. Lines, masks, vstart, segments and
+the rotator carries are not modelled, and a line behaves like one element.
+The message model has two tags, one access an instruction, one page, one
+store buffer entry and two credits. Its handshakes are atomic, so the
+same-cycle races are covered by the rules above and the testbench rather
+than by the model. The handshake between ``hclk`` and ``clk`` is not
+modelled.
+
+First synthesis
+---------------
+
+The first synthesis runs at ``COMMIT_ELEMS`` = 256 and reports cells per
+unit. The cost of an entry is taken from that report, and ``COMMIT_ELEMS`` is
+then set within 128 to 512 to come nearest 50,000 cells. If the count is
+still off, the planned size is corrected, and nothing is padded or cut. The
+integrator fills in this table.
+
+===========================  =====================  =====================
+unit                         cells at 256           cells at the chosen
+                                                    ``COMMIT_ELEMS``
+===========================  =====================  =====================
+``vmu_seq_if``               not yet synthesized    not yet synthesized
+``vmu_agu``                  not yet synthesized    not yet synthesized
+``vmu_index``                not yet synthesized    not yet synthesized
+``vmu_utlb``                 not yet synthesized    not yet synthesized
+``vmu_pmp``                  not yet synthesized    not yet synthesized
+``vmu_dc_req``               not yet synthesized    not yet synthesized
+``vmu_order``                not yet synthesized    not yet synthesized
+``vmu_ld_align``             not yet synthesized    not yet synthesized
+``vmu_ldb``                  not yet synthesized    not yet synthesized
+``vmu_st_align``             not yet synthesized    not yet synthesized
+``vmu_sb``                   not yet synthesized    not yet synthesized
+``vmu_commit``               not yet synthesized    not yet synthesized
+``vmu_csr``                  not yet synthesized    not yet synthesized
+total                        not yet synthesized    not yet synthesized
+cells an entry               not yet synthesized
+chosen ``COMMIT_ELEMS``                             not yet synthesized
+===========================  =====================  =====================
