@@ -297,8 +297,10 @@ port               dir  width  meaning
 ``scan_out``       out  8      scan chain outputs
 =================  ===  =====  =========================================================
 
-Each reset is synchronised in its own domain and released on a clock edge,
-two cycles after the input rises. ``rst_n`` is the reset of the whole core
+Each reset passes a two-flop synchroniser in its own domain, so it takes
+effect from the third rising edge of its clock after the input falls, and
+ends two edges after the input rises. In this section the start of a reset
+means that third edge. ``rst_n`` is the reset of the whole core
 clock domain: the sequencer, the register-file ports, the cache's vector
 port and the walker port are reset with it, so no request is outstanding
 after it.
@@ -307,10 +309,11 @@ A core reset alone empties the instruction table, both buffers and commit,
 invalidates the micro-TLB, restores 16 cache credits, and reloads the core
 copy of the configuration from the fabric domain. ``seq_issue_ready``,
 ``vrf_wr_valid``, ``vrf_rd_valid``, ``dc_req_valid`` and ``ptw_req_valid``
-stay low from the assertion of ``rst_n`` until that reload completes.
+stay low from the start of the core reset until that reload completes, and
+``seq_done_valid`` stays low over the same time.
 Inputs on these ports are ignored over the same time. Core-domain CSR
-registers answer with an error response from the assertion of ``rst_n`` until
-the reload completes.
+registers answer with an error response from the start of the core reset
+until the reload completes.
 
 A fabric reset alone returns every CSR to its reset value, answers no AHB
 transfer (``csr_hreadyout`` high, ``csr_hresp`` low, data 0) while
