@@ -241,7 +241,8 @@ port                   dir  width  meaning
 ``csr_irq``            out  1      store error interrupt
 =====================  ===  =====  =========================================================
 
-Only 32-bit accesses to word addresses are defined. Any other size, an
+Every transfer takes one wait state. Only 32-bit accesses to word addresses
+are defined. Any other size, an
 unmapped address, and an access to a core-domain register while the core
 domain is in reset or has not received its configuration end with the
 two-cycle AHB error response. A write to a read-only register is ignored.
@@ -279,7 +280,7 @@ window may use the old or the new entry (the order is free). Software that
 changes PMP waits for ``SYNC_BUSY`` to read 0 before it issues accesses that
 depend on the change.
 
-The core-domain registers are copies that are refreshed about every 16
+The core-domain registers are copies that are refreshed about every five
 ``hclk`` cycles. They may lag the core by that much.
 
 Clocks, resets and scan (south edge)
