@@ -1,0 +1,606 @@
+// Vicosa-VMU sequencer agent and scoreboard
+
+package vmu_sequencer_pkg;
+  import vmu_model_pkg::*;
+  import vmu_agents_pkg::*;
+
+  typedef enum int {WAITING, IN_FLIGHT, COMPLETED, DISCARDED, KILLED} instance_state_t;
+
+  // One issue of one instruction
+  class issue_record;
+    instruction_t          instruction;
+    int              number;
+    instance_state_t state;
+    bit              reissue;
+    bit              window;
+    bit              keep_out;
+    longint          issue_cycle;
+    longint          done_cycle;
+    longint          kill_cycle;
+    bit [511:0]      write_data [32];
+    bit [63:0]       write_be [32];
+    bit              write_seen [32];
+    issue_record         prior;
+    int              preload_reg [$];
+    bit [511:0]      preload_value [$];
+
+    function new(instruction_t value, int id);
+      instruction = value;
+      number = id;
+      state = WAITING;
+      reissue = 1;
+      window = 0;
+      keep_out = 0;
+      issue_cycle = 0;
+      done_cycle = -1;
+      kill_cycle = -1;
+      prior = null;
+      clear_writes();
+    endfunction
+
+    function void clear_writes();
+      for (int r = 0; r < 32; r++) begin
+        write_data[r] = '0;
+        write_be[r] = '0;
+        write_seen[r] = 0;
+      end
+    endfunction
+
+    function string describe();
+      return $sformatf("#%0d %s", number, mnemonic(instruction));
+    endfunction
+
+    // A fresh issue of the same instruction with the same register contents
+    function issue_record clone(int id);
+      issue_record again;
+      again = new(instruction, id);
+      again.reissue = reissue;
+      again.keep_out = keep_out;
+      foreach (preload_reg[k]) begin
+        again.preload_reg.push_back(preload_reg[k]);
+        again.preload_value.push_back(preload_value[k]);
+      end
+      return again;
+    endfunction
+
+    function bit [31:0] preload_set();
+      bit [31:0] set;
+      set = '0;
+      foreach (preload_reg[k])
+        set[preload_reg[k]] = 1'b1;
+      return set;
+    endfunction
+
+    function void preload(int number, bit [511:0] value);
+      preload_reg.push_back(number);
+      preload_value.push_back(value);
+    endfunction
+  endclass
+
+  class sequencer_agent;
+    vmu_model   model;
+    cache_agent cache;
+    vrf_agent   vrf;
+
+    issue_record    pending [$];
+    issue_record    inflight [$];
+    issue_record    killed [$];
+    issue_record    owner [32];
+    int         readers [32];
+    bit [31:0]  tags_busy;
+    issue_record    offer;
+    int         next_number;
+
+    int         gap_percent;
+    bit         paused;
+    bit         window_open;
+    bit         window_closing;
+    issue_record    kill_target;
+    bit         invalidate_request;
+    bit         stray_inputs;
+    bit         offer_with_kill;
+
+    longint     issued;
+    longint     completions;
+    longint     traps;
+    longint     trims;
+    longint     discards;
+    longint     kills;
+    longint     kill_cycle_issues;
+    longint     hazard_cycles;
+    bit         blocked;
+    longint     elements;
+    longint     last_progress;
+    longint     last_done_cycle;
+
+    function new(vmu_model model_handle, cache_agent cache_handle);
+      model = model_handle;
+      cache = cache_handle;
+      next_number = 0;
+      gap_percent = 0;
+      paused = 0;
+      window_open = 0;
+      window_closing = 0;
+      kill_target = null;
+      invalidate_request = 0;
+      stray_inputs = 0;
+      offer_with_kill = 0;
+      vrf = null;
+      issued = 0;
+      completions = 0;
+      traps = 0;
+      trims = 0;
+      discards = 0;
+      kills = 0;
+      kill_cycle_issues = 0;
+      hazard_cycles = 0;
+      blocked = 0;
+      elements = 0;
+      last_progress = 0;
+      last_done_cycle = 0;
+      offer = null;
+      reset();
+    endfunction
+
+    // Take back the instruction on offer
+    function void retract_offer();
+      if (offer != null) begin
+        tags_busy[offer.instruction.tag] = 0;
+        offer.state = WAITING;
+        pending.push_front(offer);
+        offer = null;
+      end
+    endfunction
+
+    // Forget everything in flight, as a core reset does
+    function void reset();
+      retract_offer();
+      inflight.delete();
+      killed.delete();
+      for (int r = 0; r < 32; r++) begin
+        owner[r] = null;
+        readers[r] = 0;
+      end
+      tags_busy = '0;
+      kill_target = null;
+      invalidate_request = 0;
+    endfunction
+
+    function issue_record add(instruction_t instruction);
+      issue_record item;
+      item = new(instruction, next_number++);
+      pending.push_back(item);
+      return item;
+    endfunction
+
+    function bit idle();
+      return pending.size() == 0 && inflight.size() == 0 && killed.size() == 0 && offer == null;
+    endfunction
+
+    function int in_flight();
+      return inflight.size();
+    endfunction
+
+    // Register hazards against everything issued and not completed
+    function bit clear_to_issue(issue_record item);
+      instruction_t instruction;
+      bit [31:0] written;
+      bit [31:0] read;
+      written = '0;
+      read = '0;
+      foreach (inflight[k]) begin
+        written |= write_registers(inflight[k].instruction);
+        read |= read_registers(inflight[k].instruction);
+      end
+      foreach (killed[k]) begin
+        written |= write_registers(killed[k].instruction);
+        read |= read_registers(killed[k].instruction);
+      end
+      instruction = item.instruction;
+      return ((write_registers(instruction) | item.preload_set()) & (written | read)) == 0 &&
+             (read_registers(instruction) & written) == 0;
+    endfunction
+
+    function bit registers_free(bit [31:0] set);
+      bit [31:0] used;
+      used = '0;
+      foreach (inflight[k])
+        used |= write_registers(inflight[k].instruction) | read_registers(inflight[k].instruction);
+      foreach (killed[k])
+        used |= write_registers(killed[k].instruction) | read_registers(killed[k].instruction);
+      if (offer != null)
+        used |= write_registers(offer.instruction) | read_registers(offer.instruction);
+      return (used & set) == 0;
+    endfunction
+
+    function int free_tag();
+      int start;
+      if (tags_busy == '1)
+        return -1;
+      start = random_range(0, 31);
+      for (int k = 0; k < 32; k++)
+        if (!tags_busy[(start + k) % 32])
+          return (start + k) % 32;
+      return -1;
+    endfunction
+
+    function void take(issue_record item);
+      bit [31:0] written;
+      bit [31:0] read;
+      written = write_registers(item.instruction);
+      read = read_registers(item.instruction);
+      for (int r = 0; r < 32; r++) begin
+        if (written[r])
+          owner[r] = item;
+        if (read[r])
+          readers[r]++;
+      end
+    endfunction
+
+    function void release_registers(issue_record item);
+      bit [31:0] written;
+      bit [31:0] read;
+      written = write_registers(item.instruction);
+      read = read_registers(item.instruction);
+      for (int r = 0; r < 32; r++) begin
+        if (written[r] && owner[r] == item)
+          owner[r] = null;
+        if (read[r] && readers[r] > 0)
+          readers[r]--;
+      end
+      tags_busy[item.instruction.tag] = 0;
+    endfunction
+
+    function void open_window();
+      window_open = 1;
+      window_closing = 0;
+      foreach (inflight[k])
+        inflight[k].window = 1;
+      if (offer != null)
+        offer.window = 1;
+    endfunction
+
+    function void close_window();
+      window_open = 0;
+      window_closing = 1;
+      retire_window();
+    endfunction
+
+    function void retire_window();
+      if (!window_closing)
+        return;
+      foreach (inflight[k])
+        if (inflight[k].window)
+          return;
+      foreach (killed[k])
+        if (killed[k].window)
+          return;
+      model.pmp_window.delete();
+      window_closing = 0;
+    endfunction
+
+    // A row write from the unit
+    function void register_write(bit [4:0] number, bit [511:0] data, bit [63:0] enables);
+      issue_record item;
+      item = owner[number];
+      if (item == null) begin
+        fail($sformatf("register file write to v%0d (enables 0x%0h) while no load in flight targets it",
+                       number, enables));
+        return;
+      end
+      if (item.write_seen[number]) begin
+        fail($sformatf("row v%0d of %s written twice (enables 0x%0h, then 0x%0h)",
+                       number, item.describe(), item.write_be[number], enables));
+        return;
+      end
+      item.write_seen[number] = 1;
+      item.write_be[number] = enables;
+      item.write_data[number] = data;
+    endfunction
+
+    function string first_byte_difference(bit [511:0] expected, bit [511:0] seen, bit [63:0] enables);
+      for (int b = 0; b < 64; b++)
+        if (enables[b] && expected[8*b +: 8] != seen[8*b +: 8])
+          return $sformatf("byte %0d expected 0x%02h seen 0x%02h", b, expected[8*b +: 8], seen[8*b +: 8]);
+      return "no byte differs";
+    endfunction
+
+    function void check_rows(issue_record item, outcome result);
+      for (int r = 0; r < 32; r++) begin
+        bit [63:0] expected_be;
+        expected_be = result.row_be[r];
+        if (item.write_seen[r]) begin
+          if (item.write_be[r] != expected_be)
+            fail($sformatf("row v%0d of %s: enables expected 0x%016h seen 0x%016h",
+                           r, item.describe(), expected_be, item.write_be[r]));
+          else if (((item.write_data[r] ^ result.row_data[r]) & byte_mask(expected_be)) != 0)
+            fail($sformatf("row v%0d of %s: %s", r, item.describe(),
+                           first_byte_difference(result.row_data[r], item.write_data[r], expected_be)));
+        end else if (expected_be != 0)
+          fail($sformatf("row v%0d of %s not written before completion (enables 0x%016h expected)",
+                         r, item.describe(), expected_be));
+        if (item.prior != null && item.prior.write_seen[r]) begin
+          if ((item.prior.write_be[r] & ~expected_be) != 0)
+            fail($sformatf("row v%0d of killed %s: enables 0x%016h outside the elements 0x%016h",
+                           r, item.prior.describe(), item.prior.write_be[r], expected_be));
+          else if (((item.prior.write_data[r] ^ result.row_data[r]) & byte_mask(item.prior.write_be[r])) != 0)
+            fail($sformatf("row v%0d of killed %s: %s", r, item.prior.describe(),
+                           first_byte_difference(result.row_data[r], item.prior.write_data[r],
+                                                 item.prior.write_be[r])));
+        end
+      end
+    endfunction
+
+    // Mark the lines of a discarded store that must stay untouched
+    function void keep_out_lines(issue_record item);
+      outcome result;
+      instruction_t whole;
+      whole = item.instruction;
+      result = model.execute(whole);
+      foreach (result.store_address[k])
+        cache.forbidden[result.store_address[k][39:6]] = 1'b1;
+    endfunction
+
+    function void complete(bit [4:0] tag, bit trap, bit [4:0] cause, bit [9:0] vstart,
+                           bit [63:0] tval, bit trim, bit [9:0] vl);
+      issue_record head;
+      issue_record requeue [$];
+      pmp_config saved_window [$];
+      outcome result;
+      if (inflight.size() == 0 || inflight[0].instruction.tag != tag) begin
+        foreach (killed[k])
+          if (killed[k].instruction.tag == tag) begin
+            fail($sformatf("completion of tag %0d, killed %s", tag, killed[k].describe()));
+            return;
+          end
+        foreach (inflight[k])
+          if (inflight[k].instruction.tag == tag) begin
+            fail($sformatf("completion of tag %0d (%s) before the older %s",
+                           tag, inflight[k].describe(), inflight[0].describe()));
+            return;
+          end
+        fail($sformatf("completion of tag %0d, which no instruction in flight holds", tag));
+        return;
+      end
+      head = inflight.pop_front();
+
+      // Expected result, taking the reported PMP fault inside a window
+      model.deny_segment = -1;
+      if (head.window && trap && (cause == LOAD_ACCESS || cause == STORE_ACCESS)) begin
+        model.deny_segment = int'(vstart);
+        model.deny_address = tval;
+        model.deny_any_field = 0;
+      end else if (head.window && trim) begin
+        model.deny_segment = int'(vl);
+        model.deny_any_field = 1;
+      end
+      saved_window = model.pmp_window;
+      if (!head.window)
+        model.pmp_window.delete();
+      result = model.execute(head.instruction);
+      model.pmp_window = saved_window;
+      model.deny_segment = -1;
+
+      // Completion fields
+      if (trap != result.trap || trim != result.trim)
+        fail($sformatf("completion of %s: trap %0d trim %0d expected, trap %0d trim %0d seen (expected cause %0d vstart %0d vl %0d)",
+                       head.describe(), result.trap, result.trim, trap, trim,
+                       result.cause, result.vstart, result.vl));
+      else if (cause != result.cause || int'(vstart) != result.vstart || tval != result.tval ||
+               int'(vl) != result.vl)
+        fail($sformatf("completion of %s: cause %0d vstart %0d tval 0x%0h vl %0d expected, cause %0d vstart %0d tval 0x%0h vl %0d seen",
+                       head.describe(), result.cause, result.vstart, result.tval, result.vl,
+                       cause, vstart, tval, vl));
+
+      check_rows(head, result);
+      model.commit(head.instruction, result);
+      release_registers(head);
+      head.state = COMPLETED;
+      head.done_cycle = cycle;
+      completions++;
+      elements += result.performed;
+      last_progress = cycle;
+      last_done_cycle = cycle;
+      if (trap)
+        traps++;
+      if (trim)
+        trims++;
+
+      // Discard younger instructions after a trap or trim
+      if (trap || trim) begin
+        retract_offer();
+        while (inflight.size() != 0) begin
+          issue_record younger;
+          younger = inflight.pop_front();
+          younger.state = DISCARDED;
+          release_registers(younger);
+          discards++;
+          if (younger.keep_out && younger.instruction.store)
+            keep_out_lines(younger);
+          if (younger.reissue)
+            requeue.push_back(younger);
+        end
+        for (int k = requeue.size() - 1; k >= 0; k--) begin
+          issue_record again;
+          again = requeue[k].clone(next_number++);
+          pending.push_front(again);
+        end
+      end
+      retire_window();
+    endfunction
+
+    function void request_kill(issue_record target);
+      kill_target = target;
+    endfunction
+
+    // Forget killed instructions that are not issued again
+    function void drop_killed();
+      foreach (killed[k])
+        release_registers(killed[k]);
+      killed.delete();
+      retire_window();
+    endfunction
+
+    // Issue the killed instructions again, oldest first
+    function void requeue_killed();
+      for (int k = killed.size() - 1; k >= 0; k--) begin
+        issue_record again;
+        release_registers(killed[k]);
+        if (killed[k].reissue) begin
+          again = killed[k].clone(next_number++);
+          again.prior = killed[k];
+          pending.push_front(again);
+        end
+      end
+      killed.delete();
+      retire_window();
+    endfunction
+
+    // Next instruction to offer, when its registers are free
+    function void choose_offer();
+      int tag;
+      blocked = 0;
+      if (pending.size() == 0 || chance(gap_percent))
+        return;
+      if (!clear_to_issue(pending[0])) begin
+        blocked = 1;
+        return;
+      end
+      tag = free_tag();
+      if (tag < 0)
+        return;
+      offer = pending.pop_front();
+      offer.instruction.tag = 5'(tag);
+      tags_busy[tag] = 1;
+      foreach (offer.preload_reg[k]) begin
+        vrf.regs[offer.preload_reg[k]] = offer.preload_value[k];
+        model.vrf[offer.preload_reg[k]] = offer.preload_value[k];
+      end
+    endfunction
+
+    // Completion seen this cycle
+    function void take_completion(bit in_reset, bit done_valid, bit [4:0] done_tag, bit done_trap,
+                                  bit [4:0] done_cause, bit [9:0] done_vstart, bit [63:0] done_tval,
+                                  bit done_trim, bit [9:0] done_vl);
+      if (!in_reset && done_valid)
+        complete(done_tag, done_trap, done_cause, done_vstart, done_tval, done_trim, done_vl);
+    endfunction
+
+    // Kill or issue for the next edge
+    function void drive(bit in_reset, bit issue_ready, output bit issue_valid, output instruction_t payload,
+                        output bit kill_valid, output bit [4:0] kill_tag, output bit invalidate);
+      bit [31:0] noise;
+      bit [191:0] junk;
+      issue_valid = 0;
+      payload = '0;
+      kill_valid = 0;
+      kill_tag = '0;
+      invalidate = 0;
+      if (in_reset) begin
+        if (stray_inputs) begin
+          noise = random32();
+          junk = {random64(), random64(), random64()};
+          issue_valid = 1;
+          payload = pending.size() != 0 ? pending[0].instruction : junk[$bits(instruction_t)-1:0];
+          kill_valid = noise[2:0] == 0;
+          kill_tag = noise[7:3];
+          invalidate = noise[10:8] == 0;
+        end
+        return;
+      end
+
+      if (invalidate_request) begin
+        invalidate = 1;
+        invalidate_request = 0;
+      end
+
+      // Kill, and what it meets in the same cycle
+      if (kill_target != null) begin
+        int position;
+        bit completing;
+        position = -1;
+        foreach (inflight[k])
+          if (inflight[k] == kill_target)
+            position = k;
+        completing = kill_target.state == COMPLETED && kill_target.done_cycle == cycle;
+        if (position < 0 && !completing) begin
+          note($sformatf("kill of %s dropped: it is no longer in flight", kill_target.describe()));
+          kill_target = null;
+        end else begin
+          // A completion shown in this cycle stands, and only younger instructions go
+          if (completing)
+            position = 0;
+          kill_valid = 1;
+          kill_tag = kill_target.instruction.tag;
+          kill_target.kill_cycle = cycle;
+          kills++;
+          while (inflight.size() > position) begin
+            issue_record item;
+            item = inflight[position];
+            inflight.delete(position);
+            item.state = KILLED;
+            killed.push_back(item);
+          end
+          kill_target = null;
+
+          // An instruction taken in the kill cycle is discarded with the killed ones
+          if (offer_with_kill && !paused) begin
+            if (offer == null)
+              choose_offer();
+            if (offer != null) begin
+              issue_valid = 1;
+              payload = offer.instruction;
+              if (issue_ready) begin
+                offer.state = KILLED;
+                offer.issue_cycle = cycle;
+                take(offer);
+                killed.push_back(offer);
+                issued++;
+                kill_cycle_issues++;
+                offer = null;
+              end
+            end
+          end else
+            retract_offer();
+
+          // Hold issue until the run has looked at what the kill left behind
+          paused = 1;
+          return;
+        end
+      end
+
+      // Hold issue while paused
+      if (paused) begin
+        retract_offer();
+        return;
+      end
+
+      // Choose an instruction to offer, counting cycles lost to register hazards
+      if (offer == null) begin
+        choose_offer();
+        if (offer == null && blocked && issue_ready)
+          hazard_cycles++;
+      end
+      if (offer == null)
+        return;
+
+      // Offer it, and count the transfer that the next edge makes
+      issue_valid = 1;
+      payload = offer.instruction;
+      if (issue_ready) begin
+        offer.state = IN_FLIGHT;
+        offer.issue_cycle = cycle;
+        if (window_open)
+          offer.window = 1;
+        take(offer);
+        inflight.push_back(offer);
+        issued++;
+        last_progress = cycle;
+        if (inflight.size() > 24)
+          fail($sformatf("%s accepted with 24 instructions already in flight", offer.describe()));
+        offer = null;
+      end
+    endfunction
+  endclass
+
+endpackage
