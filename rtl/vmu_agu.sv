@@ -42,6 +42,7 @@ module vmu_agu #(
   output logic             mask_rd_valid,
   input  logic             mask_rd_ready,
   input  logic             mask_rd_resp,
+  output logic             mask_cancel,
   input  logic [511:0]     vrf_rd_resp_data,
 
   // index rows
@@ -88,7 +89,6 @@ module vmu_agu #(
   output logic             p7_last,
   output logic [1:0]       p7_noacc,
   output logic [1:0]       p7_fault,
-  output logic [1:0][4:0]  p7_cause,
   output logic [1:0][39:0] p7_pa,
   output logic [1:0][38:0] p7_va,
   output logic [1:0]       p7_size,
@@ -203,9 +203,7 @@ module vmu_agu #(
   logic [511:0]        mask_q;
   logic [63:0]         previous_row_q;
   logic                mask_requested_q;
-  logic [2:0]          mask_drop_q;
   logic                mask_taken;
-  logic                mask_outstanding;
 
   // credits
   logic [CREDIT_BITS-1:0] commit_credits_q;
@@ -285,6 +283,7 @@ module vmu_agu #(
   logic [1:0]          after_fault;
   logic [1:0]          p6_fault;
   logic [1:0]          p7_lane_fault;
+  logic [1:0][4:0]     p7_cause;
   logic [1:0]          squash_lanes_s [1:7];
   logic [7:1]          squash;
   logic [3:0]          squash_lanes;
@@ -464,27 +463,25 @@ module vmu_agu #(
     end
   end
 
-  // Generator state. Mask reads of a discarded instruction are counted
-  // and their responses dropped.
+  // A flush of the current instruction cancels its read of v0, whose
+  // response the index unit then drops
+  assign mask_cancel = flush_valid & (state_q != GEN_IDLE) & in_flush(iid_q, flush_iid, flush_end);
+
+  // Generator state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= GEN_IDLE;
       mask_requested_q <= 1'b0;
-      mask_drop_q <= '0;
       iid_q <= '0;
     end else begin
       if (mask_rd_valid & mask_rd_ready) begin
         mask_requested_q <= 1'b1;
       end
 
-      if (flush_valid & (state_q != GEN_IDLE) & in_flush(iid_q, flush_iid, flush_end)) begin
+      if (mask_cancel) begin
         state_q <= GEN_IDLE;
         mask_requested_q <= 1'b0;
-        mask_drop_q <= mask_drop_q + {2'd0, mask_outstanding} - {2'd0, mask_rd_resp & (mask_drop_q != 3'd0)};
       end else begin
-        if (mask_rd_resp & (mask_drop_q != 3'd0)) begin
-          mask_drop_q <= mask_drop_q - 3'd1;
-        end
         if (capture) begin
           state_q <= queue_masked ? GEN_MASK : GEN_RUN;
           iid_q <= queue_iid;
@@ -506,8 +503,7 @@ module vmu_agu #(
 
   assign mask_rd_valid = (state_q == GEN_MASK) & ~mask_requested_q;
 
-  assign mask_taken = (state_q == GEN_MASK) & mask_rd_resp & (mask_drop_q == 3'd0);
-  assign mask_outstanding = (state_q == GEN_MASK) & ((mask_requested_q & ~mask_taken) | (mask_rd_valid & mask_rd_ready));
+  assign mask_taken = (state_q == GEN_MASK) & mask_rd_resp;
 
   // Mask register
   always_ff @(posedge clk) begin

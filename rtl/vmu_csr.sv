@@ -21,10 +21,13 @@ module vmu_csr (
   // AHB-Lite slave
   input  logic              csr_hsel,
   input  logic [11:0]       csr_haddr,
+  // SEQ and NONSEQ are served alike, and no register is wider than 28 bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]        csr_htrans,
   input  logic              csr_hwrite,
   input  logic [2:0]        csr_hsize,
   input  logic [31:0]       csr_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              csr_hready,
   output logic              csr_hreadyout,
   output logic [31:0]       csr_hrdata,
@@ -142,9 +145,7 @@ module vmu_csr (
 
   logic              request_pending;
   logic              request_write;
-  logic [2:0]        request_size;
-  logic [11:0]       request_address;
-  logic              request_error;
+  logic [11:2]       request_address;
   logic [9:0]        phase_word;
   logic              write_pending;
   logic              write_ctrl;
@@ -155,8 +156,8 @@ module vmu_csr (
   logic              count_changed;
 
   // Decode the write in its data phase
-  assign phase_word = request_address[11:2];
-  assign write_pending = request_pending & request_write & ~request_error;
+  assign phase_word = request_address;
+  assign write_pending = request_pending & request_write;
 
   always_comb begin
     write_ctrl = write_pending & (phase_word == WORD_CTRL);
@@ -429,20 +430,18 @@ module vmu_csr (
 
   // AHB-Lite slave
 
-  logic        transfer;
-  logic        address_core;
-  logic        address_mapped;
   logic        error_second;
   logic [31:0] read_value;
 
-  assign transfer = csr_hsel & csr_hready & csr_htrans[1];
+  // Registers of the map
+  function automatic logic word_mapped(input logic [9:0] word);
+    return (word <= WORD_PERF_REQ) | (word[9:4] == BLOCK_PMPCFG) | (word[9:4] == BLOCK_PMPADDR);
+  endfunction
 
-  // Decode the registered address phase
-  assign address_core = (phase_word >= WORD_STERR_ADDR_LO) & (phase_word <= WORD_PERF_REQ);
-  assign address_mapped = (phase_word <= WORD_PERF_REQ) | (phase_word[9:4] == BLOCK_PMPCFG) | (phase_word[9:4] == BLOCK_PMPADDR);
-
-  // Refuse other sizes, unmapped words and core registers without a copy
-  assign request_error = (request_size != 3'b010) | (request_address[1:0] != 2'b00) | ~address_mapped | (address_core & ~(core_valid & fabric_link_up));
+  // Registers held in the core domain
+  function automatic logic word_core(input logic [9:0] word);
+    return (word >= WORD_STERR_ADDR_LO) & (word <= WORD_PERF_REQ);
+  endfunction
 
   // Select the read data
   always_comb begin
@@ -465,34 +464,37 @@ module vmu_csr (
     endcase
   end
 
-  // Every transfer takes one wait state, in which its registered address
-  // phase is decoded, so the bus inputs pass only a few gates before a
-  // flop. Writes are performed in that cycle, because HWDATA is already
-  // valid, and errors follow in the two cycles after it. No transfer can
-  // start while HREADYOUT is low, so the pending states come first.
+  // Every transfer takes one wait state. The address phase is checked as it
+  // is sampled, so a refused transfer starts the two-cycle error response
+  // at once. An accepted one is decoded from its registered address in the
+  // wait state, in which writes are performed because HWDATA is valid, and
+  // completes with its read data. The bus inputs are read only inside this
+  // process, never through continuous logic, so that a simulator that
+  // drives them from a testbench task still sees them settled at the edge.
   always_ff @(posedge hclk) begin
+    logic transfer;
+    logic refused;
+    transfer = csr_hsel & csr_hready & csr_htrans[1];
+    refused = (csr_hsize != 3'b010) | (csr_haddr[1:0] != 2'b00) | ~word_mapped(csr_haddr[11:2]) | (word_core(csr_haddr[11:2]) & ~(core_valid & fabric_link_up));
     if (!fabric_reset_n) begin
       csr_hreadyout <= 1'b1;
       csr_hresp <= 1'b0;
       csr_hrdata <= '0;
       request_pending <= 1'b0;
       request_write <= 1'b0;
-      request_size <= '0;
       request_address <= '0;
       error_second <= 1'b0;
     end else begin
-      request_pending <= transfer;
-      error_second <= 1'b0;
+      request_pending <= transfer & ~refused;
+      error_second <= transfer & refused;
       csr_hrdata <= '0;
       if (transfer) begin
         request_write <= csr_hwrite;
-        request_size <= csr_hsize;
-        request_address <= csr_haddr;
+        request_address <= csr_haddr[11:2];
       end
-      if (request_pending && request_error) begin
+      if (transfer) begin
         csr_hreadyout <= 1'b0;
-        csr_hresp <= 1'b1;
-        error_second <= 1'b1;
+        csr_hresp <= refused;
       end else if (request_pending) begin
         csr_hreadyout <= 1'b1;
         csr_hresp <= 1'b0;
@@ -501,7 +503,7 @@ module vmu_csr (
         csr_hreadyout <= 1'b1;
         csr_hresp <= 1'b1;
       end else begin
-        csr_hreadyout <= ~transfer;
+        csr_hreadyout <= 1'b1;
         csr_hresp <= 1'b0;
       end
     end

@@ -22,6 +22,7 @@ module vmu_index (
   input  logic             mask_rd_valid,
   output logic             mask_rd_ready,
   output logic             mask_rd_resp,
+  input  logic             mask_cancel,
 
   // index lookups
   input  logic             flush_valid,
@@ -39,13 +40,22 @@ module vmu_index (
   localparam logic [1:0] SOURCE_MASK  = 2'd0;
   localparam logic [1:0] SOURCE_INDEX = 2'd1;
   localparam logic [1:0] SOURCE_STORE = 2'd2;
+  localparam logic [1:0] SOURCE_DROP  = 2'd3;
 
-  // read request register and requester queue
-  logic [1:0]        source_q;
-  logic [3:0][1:0]   queue_q;
-  logic [2:0]        queue_count_q;
-  logic [1:0]        queue_read_q;
-  logic [1:0]        queue_write_q;
+  // A read is tagged with its requester and, for an index row, its slot
+  typedef struct packed {
+    logic       slot;
+    logic [1:0] source;
+  } read_tag_t;
+
+  // port request, waiting request and outstanding reads
+  read_tag_t         port_tag_q;
+  logic              next_valid_q;
+  logic [4:0]        next_reg_q;
+  read_tag_t         next_tag_q;
+  read_tag_t [3:0]   queue_q;
+  logic [2:0]        queue_read_q;
+  logic [2:0]        queue_write_q;
   logic              store_first_q;
 
   // index rows, one slot for even rows and one for odd
@@ -53,26 +63,26 @@ module vmu_index (
   logic [1:0]        slot_valid_q;
   logic [1:0]        slot_pending_q;
   logic [1:0][5:0]   slot_row_q;
-  logic [1:0]        live_count_q;
-  logic              live_oldest_q;
-  logic [2:0]        drop_count_q;
   logic [4:0]        vs2_q;
   logic [1:0]        ieew_q;
   logic [5:0]        last_row_q;
 
   logic              transfer;
+  logic              load_port;
+  logic [2:0]        outstanding;
   logic              response_pop;
-  logic [1:0]        response_source;
-  logic              slot_free;
+  read_tag_t         response_tag;
   logic              load;
+  logic              grant;
+  logic [4:0]        grant_reg;
+  read_tag_t         grant_tag;
   logic              index_request;
   logic [5:0]        index_row;
   logic              grant_mask;
   logic              grant_index;
   logic              grant_store;
-  logic              index_response;
+  logic              index_drop;
   logic              fill;
-  logic              fill_slot;
   logic [5:0]        want_row;
   logic [5:0]        next_row;
   logic              want_slot;
@@ -82,54 +92,96 @@ module vmu_index (
   logic [511:0]      row;
   logic [127:0]      chunk;
   logic [4:0]        pair_offset;
-  logic [1:0]        flush_live;
+
+  // Turn a read into a dropped one when its requester forgets it
+  function automatic read_tag_t drop_read(input read_tag_t tag, input logic drop_index, input logic drop_mask);
+    read_tag_t result;
+    result = tag;
+    if ((drop_index & (tag.source == SOURCE_INDEX)) | (drop_mask & (tag.source == SOURCE_MASK))) begin
+      result.source = SOURCE_DROP;
+    end
+    return result;
+  endfunction
 
   // Route each response to the requester at the head of the queue
   always_comb begin
     transfer = vrf_rd_valid & vrf_rd_ready;
-    response_pop = vrf_rd_resp_valid & (queue_count_q != 3'd0);
-    response_source = queue_q[queue_read_q];
-    mask_rd_resp = response_pop & (response_source == SOURCE_MASK);
-    index_response = response_pop & (response_source == SOURCE_INDEX);
-    st_rd_resp = response_pop & (response_source == SOURCE_STORE);
+    outstanding = queue_write_q - queue_read_q;
+    response_pop = vrf_rd_resp_valid & (outstanding != 3'd0);
+    response_tag = queue_q[queue_read_q[1:0]];
+    mask_rd_resp = response_pop & (response_tag.source == SOURCE_MASK);
+    fill = response_pop & (response_tag.source == SOURCE_INDEX);
+    st_rd_resp = response_pop & (response_tag.source == SOURCE_STORE);
   end
 
-  // Grant a requester when the request register frees and fewer than four reads are out
+  // Grant a requester from flops alone, so that the port's ready reaches
+  // only the load of the two request registers. A grant goes to the port
+  // register when it frees in this cycle and to the waiting register
+  // otherwise. Both count as outstanding, which keeps four reads at most.
   always_comb begin
-    slot_free = ~vrf_rd_valid | vrf_rd_ready;
-    load = slot_free & ((queue_count_q + {2'd0, transfer}) < 3'd4);
+    load_port = ~vrf_rd_valid | vrf_rd_ready;
+    load = ~next_valid_q & ((outstanding + {2'd0, vrf_rd_valid}) < 3'd4);
     grant_mask = load & mask_rd_valid;
     grant_index = load & ~mask_rd_valid & index_request & (~store_first_q | ~st_rd_valid);
     grant_store = load & ~mask_rd_valid & st_rd_valid & ~grant_index;
+    grant = grant_mask | grant_index | grant_store;
     mask_rd_ready = grant_mask;
     st_rd_ready = grant_store;
-    vrf_rd_idle = ~vrf_rd_valid & (queue_count_q == 3'd0);
+    vrf_rd_idle = ~vrf_rd_valid & ~next_valid_q & (outstanding == 3'd0);
   end
+
+  // Select the granted register
+  always_comb begin
+    grant_reg = st_rd_reg;
+    grant_tag.slot = index_row[0];
+    grant_tag.source = SOURCE_STORE;
+    if (grant_mask) begin
+      grant_reg = 5'd0;
+      grant_tag.source = SOURCE_MASK;
+    end else if (grant_index) begin
+      grant_reg = vs2_q + index_row[4:0];
+      grant_tag.source = SOURCE_INDEX;
+    end
+  end
+
+  // A flush or a new indexed instruction forgets the index rows, and a
+  // cancelled mask forgets v0. Their reads still waiting or outstanding,
+  // one granted in the same cycle included, are marked to be dropped.
+  assign index_drop = flush_valid | index_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vrf_rd_valid <= 1'b0;
       vrf_rd_reg <= '0;
-      source_q <= SOURCE_MASK;
+      port_tag_q <= '0;
+      next_valid_q <= 1'b0;
+      next_reg_q <= '0;
+      next_tag_q <= '0;
       queue_q <= '0;
-      queue_count_q <= '0;
       queue_read_q <= '0;
       queue_write_q <= '0;
       store_first_q <= 1'b0;
     end else begin
-      if (slot_free) begin
-        vrf_rd_valid <= grant_mask | grant_index | grant_store;
+      // port register, from the waiting request first
+      if (!load_port) begin
+        port_tag_q <= drop_read(port_tag_q, index_drop, mask_cancel);
+      end else if (next_valid_q) begin
+        vrf_rd_valid <= 1'b1;
+        vrf_rd_reg <= next_reg_q;
+        port_tag_q <= drop_read(next_tag_q, index_drop, mask_cancel);
+      end else begin
+        vrf_rd_valid <= grant;
+        vrf_rd_reg <= grant_reg;
+        port_tag_q <= drop_read(grant_tag, index_drop, mask_cancel);
       end
 
-      if (grant_mask) begin
-        vrf_rd_reg <= 5'd0;
-        source_q <= SOURCE_MASK;
-      end else if (grant_index) begin
-        vrf_rd_reg <= vs2_q + index_row[4:0];
-        source_q <= SOURCE_INDEX;
-      end else if (grant_store) begin
-        vrf_rd_reg <= st_rd_reg;
-        source_q <= SOURCE_STORE;
+      // waiting request
+      next_valid_q <= (next_valid_q | grant) & ~load_port;
+      if (grant) begin
+        next_reg_q <= grant_reg;
+        next_tag_q <= drop_read(grant_tag, index_drop, mask_cancel);
+      end else begin
+        next_tag_q <= drop_read(next_tag_q, index_drop, mask_cancel);
       end
 
       if (grant_index) begin
@@ -138,14 +190,21 @@ module vmu_index (
         store_first_q <= 1'b0;
       end
 
+      // outstanding reads
+      for (int n = 0; n < 4; n++) begin
+        queue_q[n] <= drop_read(queue_q[n], index_drop, mask_cancel);
+      end
+      // The free entry at the write pointer follows the port register, so
+      // the transfer only moves the pointer
+      if (outstanding != 3'd4) begin
+        queue_q[queue_write_q[1:0]] <= drop_read(port_tag_q, index_drop, mask_cancel);
+      end
       if (transfer) begin
-        queue_q[queue_write_q] <= source_q;
-        queue_write_q <= queue_write_q + 2'd1;
+        queue_write_q <= queue_write_q + 3'd1;
       end
       if (response_pop) begin
-        queue_read_q <= queue_read_q + 2'd1;
+        queue_read_q <= queue_read_q + 3'd1;
       end
-      queue_count_q <= queue_count_q + {2'd0, transfer} - {2'd0, response_pop};
     end
   end
 
@@ -174,65 +233,40 @@ module vmu_index (
     end
   end
 
-  // Responses of a cancelled instruction are counted off and dropped
-  always_comb begin
-    fill = index_response & (drop_count_q == 3'd0);
-    fill_slot = live_oldest_q;
-    flush_live = live_count_q;
-    if (fill) begin
-      flush_live = live_count_q - 2'd1;
-    end
-  end
-
+  // Index row slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= '0;
       slot_pending_q <= '0;
       slot_row_q <= '0;
-      live_count_q <= '0;
-      live_oldest_q <= 1'b0;
-      drop_count_q <= '0;
       vs2_q <= '0;
       ieew_q <= '0;
       last_row_q <= '0;
-    end else if (flush_valid | index_start) begin
+    end else if (index_drop) begin
       slot_valid_q <= '0;
       slot_pending_q <= '0;
-      live_count_q <= '0;
-      drop_count_q <= drop_count_q + {1'b0, flush_live} - {2'd0, index_response & ~fill};
       if (index_start) begin
         vs2_q <= index_vs2;
         ieew_q <= index_ieew;
         last_row_q <= 6'(({3'd0, index_vl - 10'd1} << index_ieew) >> 6);
       end
     end else begin
-      if (index_response & ~fill) begin
-        drop_count_q <= drop_count_q - 3'd1;
-      end
-
       if (fill) begin
-        slot_valid_q[fill_slot] <= 1'b1;
-        slot_pending_q[fill_slot] <= 1'b0;
-        live_oldest_q <= ~fill_slot;
+        slot_valid_q[response_tag.slot] <= 1'b1;
+        slot_pending_q[response_tag.slot] <= 1'b0;
       end
-
       if (grant_index) begin
         slot_valid_q[index_row[0]] <= 1'b0;
         slot_pending_q[index_row[0]] <= 1'b1;
         slot_row_q[index_row[0]] <= index_row;
-        if ((live_count_q == 2'd0) | ((live_count_q == 2'd1) & fill)) begin
-          live_oldest_q <= index_row[0];
-        end
       end
-
-      live_count_q <= live_count_q + {1'b0, grant_index} - {1'b0, fill};
     end
   end
 
   // Row data
   always_ff @(posedge clk) begin
     if (fill) begin
-      slot_data_q[fill_slot] <= vrf_rd_resp_data;
+      slot_data_q[response_tag.slot] <= vrf_rd_resp_data;
     end
   end
 

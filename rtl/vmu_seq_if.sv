@@ -86,23 +86,14 @@ module vmu_seq_if (
   output logic             flush_valid,
   output logic [4:0]       flush_iid,
   output logic [4:0]       flush_end,
-  output logic             flush_busy,
   input  logic             flush_done,
 
   // instruction descriptors
   output logic [4:0]       oldest_iid,
-  output logic [31:0]      desc_valid,
-  output logic [31:0]      desc_store,
-  output logic [31:0][1:0] desc_mode,
   output logic [31:0]      desc_ff,
-  output logic [31:0]      desc_masked,
   output logic [31:0][1:0] desc_eew,
-  output logic [31:0][2:0] desc_nf,
   output logic [31:0][1:0] desc_emul,
-  output logic [31:0][4:0] desc_vd,
-  output logic [31:0][9:0] desc_vl,
-  output logic [31:0][9:0] desc_vstart,
-  output logic [31:0][5:0] desc_offset
+  output logic [31:0][4:0] desc_vd
 );
 
   localparam int          MAX_IN_FLIGHT = 24;
@@ -141,6 +132,11 @@ module vmu_seq_if (
 
   // instruction table
   logic [31:0][4:0]   tag_q;
+  logic [31:0]        table_valid_q;
+  logic               issued_q;
+  logic [4:0]         issued_iid_q;
+  logic [31:0]        desc_valid;
+  logic [31:0]        desc_store;
   logic [4:0]         oldest_q;
   logic [4:0]         alloc_q;
 
@@ -153,12 +149,20 @@ module vmu_seq_if (
   fault_record_t      record_q;
 
   // flush control
+  logic               flush_busy;
   logic               pending_q;
   logic [4:0]         pending_iid_q;
   logic [4:0]         pending_end_q;
 
   queue_entry_t       issue_entry;
   logic               issue;
+  logic [4:0]         alloc_plus_one;
+  logic [4:0]         alloc_base;
+  logic [4:0]         in_flight_base;
+  logic [1:0]         queue_count_base;
+  logic               ready_base;
+  logic               kill_hits_done;
+  logic [31:0]        valid_kept;
   logic               kill_found;
   logic [4:0]         kill_iid;
   logic [4:0]         end_iid;
@@ -177,7 +181,6 @@ module vmu_seq_if (
   logic [1:0]         end_count_next;
   logic               end_push;
   logic               fault_end_seen;
-  logic [4:0]         in_flight_next;
   fault_record_t      record_next;
   fault_record_t      candidate;
 
@@ -206,6 +209,14 @@ module vmu_seq_if (
     end
     return record;
   endfunction
+
+  // Instructions in flight, the one issued in the last cycle included
+  always_comb begin
+    desc_valid = table_valid_q;
+    if (issued_q) begin
+      desc_valid[issued_iid_q] = 1'b1;
+    end
+  end
 
   // Issue queue head
   always_comb begin
@@ -262,13 +273,18 @@ module vmu_seq_if (
     end
   end
 
-  // Complete the oldest ended instruction, except in a cycle that may carry a kill
+  // Complete the oldest ended instruction, except in the cycle after a kill.
+  // A kill in the same cycle is applied only to the completion flop, so the
+  // kill input stays a few gates from its flops. The completion is hidden
+  // when the kill names it or the instruction whose completion is shown
+  // now, and the registered kill then discards everything younger.
   always_comb begin
     end_iid = end_queue_q[0][5:1];
     end_fault = end_queue_q[0][0];
-    end_take = (end_count_q != 2'd0) & ~seq_kill_valid & ~kill_q;
+    end_take = (end_count_q != 2'd0) & ~kill_q;
     complete = end_take & desc_valid[end_iid];
     trim = end_fault & desc_ff[end_iid] & ~desc_store[end_iid] & (record_q.elem != 10'd0);
+    kill_hits_done = seq_kill_valid & ((tag_q[end_iid] == seq_kill_tag) | (seq_done_valid & (seq_done_tag == seq_kill_tag)));
   end
 
   // Start a flush for a kill or for an instruction that ended on a fault
@@ -276,7 +292,8 @@ module vmu_seq_if (
     flush_event = 1'b0;
     event_iid = end_iid;
     event_end = alloc_q;
-    alloc_next = alloc_q + {4'd0, issue};
+    alloc_plus_one = alloc_q + 5'd1;
+    alloc_base = alloc_q;
     oldest_next = oldest_q;
     if (complete) begin
       oldest_next = end_iid + 5'd1;
@@ -284,15 +301,16 @@ module vmu_seq_if (
     if (kill_q & kill_done_q & (alloc_q != oldest_q)) begin
       flush_event = 1'b1;
       event_iid = oldest_q;
-      alloc_next = oldest_q;
+      alloc_base = oldest_q;
     end else if (kill_q & ~kill_done_q & kill_found) begin
       flush_event = 1'b1;
       event_iid = kill_iid;
-      alloc_next = kill_iid;
+      alloc_base = kill_iid;
     end else if (complete & end_fault) begin
       flush_event = 1'b1;
-      alloc_next = end_iid + 5'd1;
+      alloc_base = end_iid + 5'd1;
     end
+    alloc_next = issue ? alloc_plus_one : alloc_base;
     for (int n = 0; n < 32; n++) begin
       discard[n] = flush_event & in_range(5'(n), event_iid, event_end);
     end
@@ -303,12 +321,13 @@ module vmu_seq_if (
     queue_keep[0] = (queue_count_q > 2'd0) & ~(flush_event & discard[queue_q[0].iid]);
     queue_keep[1] = (queue_count_q > 2'd1) & ~(flush_event & discard[queue_q[1].iid]);
     if (queue_pop) begin
-      queue_count_next = {1'b0, queue_keep[1]};
+      queue_count_base = {1'b0, queue_keep[1]};
     end else begin
-      queue_count_next = {1'b0, queue_keep[0]} + {1'b0, queue_keep[1]};
+      queue_count_base = {1'b0, queue_keep[0]} + {1'b0, queue_keep[1]};
     end
+    queue_count_next = queue_count_base;
     if (issue) begin
-      queue_count_next = queue_count_next + 2'd1;
+      queue_count_next = queue_count_base + 2'd1;
     end
   end
 
@@ -317,7 +336,20 @@ module vmu_seq_if (
     end_push = be_end_valid & be_end_ready;
     end_count_next = end_count_q + {1'b0, end_push} - {1'b0, end_take};
     fault_end_seen = (be_end_valid & be_end_fault) | ((end_count_q != 2'd0) & end_queue_q[0][0]) | ((end_count_q == 2'd2) & end_queue_q[1][0]);
-    in_flight_next = alloc_next - oldest_next;
+  end
+
+  // Prepare issue readiness without this cycle's issue, which then only
+  // selects between two results
+  always_comb begin
+    valid_kept = desc_valid;
+    if (complete) begin
+      valid_kept[end_iid] = 1'b0;
+    end
+    if (flush_event) begin
+      valid_kept = desc_valid & ~discard;
+    end
+    in_flight_base = alloc_base - oldest_next;
+    ready_base = ~flush_event & ~flush_busy & ~pending_q & ~kill_q & ~fault_end_seen;
   end
 
   // Keep the lowest fault of the oldest faulting instruction
@@ -381,16 +413,10 @@ module vmu_seq_if (
     if (issue) begin
       tag_q[alloc_q] <= seq_issue_tag;
       desc_store[alloc_q] <= seq_issue_store;
-      desc_mode[alloc_q] <= seq_issue_mode;
       desc_ff[alloc_q] <= seq_issue_ff;
-      desc_masked[alloc_q] <= seq_issue_masked;
       desc_eew[alloc_q] <= seq_issue_eew;
-      desc_nf[alloc_q] <= seq_issue_nf;
       desc_emul[alloc_q] <= seq_issue_emul;
       desc_vd[alloc_q] <= seq_issue_vd;
-      desc_vl[alloc_q] <= seq_issue_vl;
-      desc_vstart[alloc_q] <= seq_issue_vstart;
-      desc_offset[alloc_q] <= seq_issue_base[5:0];
     end
   end
 
@@ -398,7 +424,9 @@ module vmu_seq_if (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_issue_ready <= 1'b0;
-      desc_valid <= '0;
+      table_valid_q <= '0;
+      issued_q <= 1'b0;
+      issued_iid_q <= '0;
       oldest_q <= '0;
       alloc_q <= '0;
       kill_q <= 1'b0;
@@ -426,21 +454,17 @@ module vmu_seq_if (
     end else begin
       kill_q <= seq_kill_valid;
       kill_tag_q <= seq_kill_tag;
-      kill_done_q <= seq_done_valid & (seq_done_tag == seq_kill_tag);
+      kill_done_q <= (seq_done_valid & (seq_done_tag == seq_kill_tag)) | (complete & kill_hits_done);
       alloc_q <= alloc_next;
       oldest_q <= oldest_next;
       record_q <= record_next;
 
-      // table valid bits
-      if (issue) begin
-        desc_valid[alloc_q] <= 1'b1;
-      end
-      if (complete) begin
-        desc_valid[end_iid] <= 1'b0;
-      end
-      if (flush_event) begin
-        desc_valid <= desc_valid & ~discard;
-      end
+      // table valid bits. The issue is merged one cycle later, so that the
+      // issue input only reaches a flop. Issue is never accepted in a cycle
+      // that starts a flush (checked below).
+      table_valid_q <= valid_kept;
+      issued_q <= issue;
+      issued_iid_q <= alloc_q;
 
       // end queue
       if (end_take) begin
@@ -457,7 +481,7 @@ module vmu_seq_if (
       be_end_ready <= end_count_next < 2'd2;
 
       // completion
-      seq_done_valid <= complete;
+      seq_done_valid <= complete & ~kill_hits_done;
       if (complete) begin
         seq_done_tag <= tag_q[end_iid];
       end
@@ -503,14 +527,22 @@ module vmu_seq_if (
       end
 
       // Accept issue only when no kill or faulting end can land in the same cycle
-      seq_issue_ready <= (queue_count_next < 2'd2) & (in_flight_next < 5'(MAX_IN_FLIGHT)) & ~flush_event & ~flush_busy & ~pending_q & ~seq_kill_valid & ~kill_q & ~fault_end_seen;
+      if (issue) begin
+        seq_issue_ready <= ready_base & (queue_count_base == 2'd0) & (in_flight_base < 5'(MAX_IN_FLIGHT - 1)) & ~seq_kill_valid;
+      end else begin
+        seq_issue_ready <= ready_base & (queue_count_base != 2'd2) & (in_flight_base < 5'(MAX_IN_FLIGHT)) & ~seq_kill_valid;
+      end
     end
   end
 
-  // Commit ends an instruction on a fault only after one was reported for it
+  // Commit ends an instruction on a fault only after one was reported for
+  // it, and no issue meets the start of a flush
   always_ff @(posedge clk) begin
     if (rst_n & complete & end_fault) begin
       assert (record_q.valid & (record_q.iid == end_iid));
+    end
+    if (rst_n) begin
+      assert (!(issue & flush_event));
     end
   end
 
