@@ -66,6 +66,7 @@ module vmu_dc_req #(
 
   // store drain
   output logic                 drain_go,
+  output logic                 drain_take,
   input  logic                 sb_drain_cand,
   input  logic                 sb_drain_valid,
   input  logic                 sb_drain_kind,
@@ -157,20 +158,39 @@ module vmu_dc_req #(
   assign side_valid = (side_count != '0);
 
   // A load at P7 is decided from flops only, because the stall enables the
-  // whole front pipe. Drains take the credits that the load leaves, and a
-  // drain refused for credits blocks the next load.
+  // whole front pipe. Loads go first at the port. A drain whose data waits
+  // at the macro outputs is sent in a cycle without a load, unless the next
+  // drain read is already under way, which forces it out. A load that meets
+  // a forced drain waits in a one-entry skid instead of stalling P7. New
+  // drain reads start while no load wants the port, while a load waits for
+  // a store, or after a drain has waited for eight cycles.
   logic [CREDIT_BITS-1:0] credit_count;
   logic                   credit_one;
   logic                   credit_two;
   logic                   credit_return;
-  logic                   drain_starved;
+  logic                   skid_valid;
+  logic                   drain_forced;
+  logic                   drain_hungry;
+  logic [2:0]             drain_wait;
+  logic                   port_for_load;
   logic                   load_ok;
-  logic                   load_grant;
+  logic                   load_fire;
+  logic                   send_skid;
+  logic                   send_direct;
+  logic                   send_load;
+  logic                   drain_start;
   logic                   go_next;
 
-  assign load_ok = ~ord_block & ~hold & ~side_full & credit_one & ~sb_drain_valid & ~drain_starved & ~flush_valid & ~fl_busy;
-  assign load_grant = load_read & load_ok;
-  assign go_next = sb_drain_cand & (credit_two | (credit_one & ~load_grant));
+  assign drain_forced = sb_drain_valid & drain_go;
+  assign port_for_load = ~drain_forced & ~drain_hungry & credit_one;
+  assign load_ok = ~ord_block & ~hold & ~side_full & ~flush_valid & ~fl_busy & (~skid_valid | port_for_load);
+  assign load_fire = load_read & load_ok;
+  assign send_skid = skid_valid & port_for_load;
+  assign send_direct = load_fire & port_for_load & ~skid_valid;
+  assign send_load = send_skid | send_direct;
+  assign drain_take = sb_drain_valid & ~send_load;
+  assign drain_start = ~(load_read | skid_valid) | ord_block | drain_hungry;
+  assign go_next = sb_drain_cand & drain_start & (credit_two | (credit_one & ~send_load));
 
   // Stall towards the front
   logic load_blocked;
@@ -184,7 +204,7 @@ module vmu_dc_req #(
   // Credit counter
   logic [CREDIT_BITS-1:0] credit_next;
 
-  assign credit_next = credit_count - CREDIT_BITS'(load_grant) - CREDIT_BITS'(go_next) + CREDIT_BITS'(credit_return);
+  assign credit_next = credit_count - CREDIT_BITS'(send_load) - CREDIT_BITS'(go_next) + CREDIT_BITS'(credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,14 +212,20 @@ module vmu_dc_req #(
       credit_count <= CREDIT_BITS'(CREDITS);
       credit_one <= 1'b1;
       credit_two <= (CREDITS >= 2);
-      drain_starved <= 1'b0;
+      drain_wait <= '0;
+      drain_hungry <= 1'b0;
       drain_go <= 1'b0;
     end else begin
       credit_return <= dc_credit;
       credit_count <= credit_next;
       credit_one <= (credit_next >= CREDIT_BITS'(1));
       credit_two <= (credit_next >= CREDIT_BITS'(2));
-      drain_starved <= sb_drain_cand & ~go_next;
+      if ((sb_drain_cand && !go_next) || (sb_drain_valid && !drain_take)) begin
+        drain_wait <= (drain_wait == 3'd7) ? drain_wait : drain_wait + 3'd1;
+      end else begin
+        drain_wait <= '0;
+      end
+      drain_hungry <= (drain_wait == 3'd7);
       drain_go <= go_next;
     end
   end
@@ -336,11 +362,57 @@ module vmu_dc_req #(
     assign word_be[lane] = p7_acc[lane] ? (size_mask << p7_pa[lane][2:0]) : 8'h00;
   end
 
+  // Load request fields
+  logic        load_kind;
+  logic [39:0] load_addr0;
+  logic [39:0] load_addr1;
+  logic [63:0] load_be;
+  logic [7:0]  load_tag;
+
+  always_comb begin
+    load_kind = ~p7_line;
+    if (p7_line) begin
+      load_addr0 = {p7_pa[0][39:6], 6'd0};
+      load_addr1 = '0;
+      load_be = p7_be;
+      load_tag = {1'b0, p7_iid[2:0], p7_line_idx};
+    end else begin
+      load_addr0 = {p7_pa[0][39:3], 3'd0};
+      load_addr1 = p7_acc[1] ? {p7_pa[1][39:3], 3'd0} : 40'd0;
+      load_be = {48'd0, word_be[1], word_be[0]};
+      load_tag = {1'b0, p7_iid[2:0], 4'd0};
+    end
+  end
+
+  // Load skid
+  logic        skid_kind;
+  logic [39:0] skid_addr0;
+  logic [39:0] skid_addr1;
+  logic [63:0] skid_be;
+  logic [7:0]  skid_tag;
+  logic        to_skid;
+
+  assign to_skid = load_fire & ~send_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= to_skid | (skid_valid & ~send_skid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_skid) begin
+      skid_kind <= load_kind;
+      skid_addr0 <= load_addr0;
+      skid_addr1 <= load_addr1;
+      skid_be <= load_be;
+      skid_tag <= load_tag;
+    end
+  end
+
   // Request register
-  logic load_fire;
-
-  assign load_fire = p7_fire & load_read;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dc_req_valid <= 1'b0;
@@ -351,29 +423,38 @@ module vmu_dc_req #(
       dc_req_be <= '0;
       dc_req_tag <= '0;
     end else begin
-      dc_req_valid <= sb_drain_valid | load_fire;
-      if (sb_drain_valid) begin
+      dc_req_valid <= drain_take | send_load;
+      if (drain_take) begin
         dc_req_kind <= sb_drain_kind;
         dc_req_write <= 1'b1;
         dc_req_addr0 <= sb_drain_addr0;
         dc_req_addr1 <= sb_drain_addr1;
         dc_req_be <= sb_drain_be;
         dc_req_tag <= {2'b10, sb_drain_idx};
-      end else if (load_fire) begin
-        dc_req_kind <= ~p7_line;
+      end else if (send_skid) begin
+        dc_req_kind <= skid_kind;
         dc_req_write <= 1'b0;
-        if (p7_line) begin
-          dc_req_addr0 <= {p7_pa[0][39:6], 6'd0};
-          dc_req_addr1 <= '0;
-          dc_req_be <= p7_be;
-          dc_req_tag <= {1'b0, p7_iid[2:0], p7_line_idx};
-        end else begin
-          dc_req_addr0 <= {p7_pa[0][39:3], 3'd0};
-          dc_req_addr1 <= p7_acc[1] ? {p7_pa[1][39:3], 3'd0} : 40'd0;
-          dc_req_be <= {48'd0, word_be[1], word_be[0]};
-          dc_req_tag <= {1'b0, p7_iid[2:0], 4'd0};
-        end
+        dc_req_addr0 <= skid_addr0;
+        dc_req_addr1 <= skid_addr1;
+        dc_req_be <= skid_be;
+        dc_req_tag <= skid_tag;
+      end else if (send_direct) begin
+        dc_req_kind <= load_kind;
+        dc_req_write <= 1'b0;
+        dc_req_addr0 <= load_addr0;
+        dc_req_addr1 <= load_addr1;
+        dc_req_be <= load_be;
+        dc_req_tag <= load_tag;
       end
+    end
+  end
+
+  // Check that the skid never overflows
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(to_skid && skid_valid && !send_skid));
+      assert (!(send_load && drain_take));
+      assert (!(drain_forced && send_load));
     end
   end
 
@@ -382,7 +463,7 @@ module vmu_dc_req #(
 
   vmu_icg u_data_icg (
     .clk         (clk),
-    .enable      (sb_drain_valid),
+    .enable      (drain_take),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

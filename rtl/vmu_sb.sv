@@ -24,6 +24,7 @@ module vmu_sb (
 
   // drain
   input  logic                 drain_go,
+  input  logic                 drain_take,
   output logic                 sb_drain_cand,
   output logic                 sb_drain_valid,
   output logic                 sb_drain_kind,
@@ -80,6 +81,7 @@ module vmu_sb (
   // Error log sequence
   typedef enum logic [1:0] {
     LOG_IDLE,
+    LOG_WAIT,
     LOG_READ,
     LOG_OUT
   } log_state_t;
@@ -153,7 +155,8 @@ module vmu_sb (
     .wr_mask (64'hffff_ffff_ffff_ffff)
   );
 
-  // Drain request, one cycle after the read
+  // Drain request from the cycle after the read until it is taken; the
+  // macro outputs hold its data
   logic        drain_pair;
   logic [39:3] drain_addr0;
 
@@ -164,7 +167,7 @@ module vmu_sb (
       drain_addr0 <= '0;
       sb_drain_idx <= '0;
     end else begin
-      sb_drain_valid <= drain_go;
+      sb_drain_valid <= drain_go | (sb_drain_valid & ~drain_take);
       if (drain_go) begin
         drain_pair <= read_pair;
         drain_addr0 <= read_addr0;
@@ -221,6 +224,12 @@ module vmu_sb (
       case (log_state)
         LOG_IDLE: begin
           if (free_answered && free_error) begin
+            log_state <= LOG_WAIT;
+          end
+        end
+        // Wait until no drain waits at the macro outputs
+        LOG_WAIT: begin
+          if (!drain_go && (!sb_drain_valid || drain_take)) begin
             log_state <= LOG_READ;
           end
         end
@@ -275,6 +284,8 @@ module vmu_sb (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(drain_go && (log_state == LOG_READ)));
+      assert (!(drain_go && sb_drain_valid && !drain_take));
+      assert (!((log_state == LOG_READ) && sb_drain_valid));
       assert (!(allocate && fl_start));
       assert (!drain_go || (send_ptr != committed_ptr));
       assert (!answer_valid || (answer_idx == {1'b0, answer_ptr[5:0]}));

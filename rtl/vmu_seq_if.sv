@@ -393,24 +393,22 @@ module vmu_seq_if (
     end
   end
 
+  // The free queue entry and the free table entry at alloc_q follow the
+  // issue port, so seq_issue_valid only moves the counts
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       queue_q[0] <= queue_q[1];
     end
-    if (issue) begin
-      if (queue_count_q == 2'd0) begin
-        queue_q[0] <= issue_entry;
-      end else if ((queue_count_q == 2'd1) & queue_pop) begin
-        queue_q[0] <= issue_entry;
-      end else begin
-        queue_q[1] <= issue_entry;
-      end
+    if ((queue_count_q == 2'd0) | ((queue_count_q == 2'd1) & queue_pop)) begin
+      queue_q[0] <= issue_entry;
+    end else if ((queue_count_q == 2'd1) | queue_pop) begin
+      queue_q[1] <= issue_entry;
     end
   end
 
   // Instruction table fields
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (seq_issue_ready) begin
       tag_q[alloc_q] <= seq_issue_tag;
       desc_store[alloc_q] <= seq_issue_store;
       desc_ff[alloc_q] <= seq_issue_ff;
