@@ -30,20 +30,20 @@ $(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
 
 # Every run, with a one-line verdict each
 bench: $(BENCH_BINARY)
-	@failed=0; start=$$(date +%s.%N); \
+	@failed=0; start=$$(date +%s%N); \
 	for run in $(BENCH_RUNS); do \
 	  name=$${run%%:*}; seed=$${run##*:}; \
 	  log=$(BENCH_DIR)/$$name.log; \
-	  t0=$$(date +%s.%N); \
+	  t0=$$(date +%s%N); \
 	  $(BENCH_BINARY) +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  t1=$$(date +%s.%N); \
+	  t1=$$(date +%s%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-13s %-5s %6.2f s  %s\n' $$name $$verdict $$(echo "$$t1 - $$t0" | bc) \
+	  printf '%-13s %-5s %6d ms  %s\n' $$name $$verdict $$(( (t1 - t0) / 1000000 )) \
 	    "$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log | cut -c 1-150)"; \
 	  grep '^FIGURE' $$log | sed 's/^/              /'; \
 	done; \
-	echo "total $$(echo "$$(date +%s.%N) - $$start" | bc | cut -c 1-6) s, $$failed failing"; \
+	echo "total $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failing"; \
 	test $$failed -eq 0
 
 # One run: make bench-run TEST=faults SEED=2

@@ -17,7 +17,7 @@ package vmu_agents_pkg;
   longint  hclk_rises = 0;
   longint  hclk_falls = 0;
 
-  // Reset lines and what the bench has seen of the resets
+  // Reset lines and state
   bit      core_reset_line = 1'b0;
   bit      fabric_reset_line = 1'b0;
   bit      core_in_reset = 1'b1;
@@ -28,7 +28,7 @@ package vmu_agents_pkg;
   longint  completions_at_reset = 0;
   longint  requests_at_reset = 0;
 
-  // AHB master lines and the slave outputs seen at the falling hclk edge
+  // AHB master lines and samples
   bit        ahb_hsel = 1'b0;
   bit [11:0] ahb_haddr = '0;
   bit [1:0]  ahb_htrans = '0;
@@ -41,7 +41,7 @@ package vmu_agents_pkg;
   bit        seen_irq = 1'b0;
   bit        seen_active = 1'b0;
 
-  // Workload window for the power run
+  // Workload power window
   real     steady_start_ns = 0.0;
   real     steady_end_ns = 0.0;
 
@@ -54,7 +54,7 @@ package vmu_agents_pkg;
     $display("%s cycle %0d: %s", run_name, cycle, text);
   endfunction
 
-  // Own generator, so a run repeats whatever the simulator seeds
+  // Use an own generator, because gate-level runs reseed $urandom and a run must repeat
   function automatic void seed_random(int seed);
     random_state = mix64(64'(seed) ^ 64'h2545f4914f6cdd1d);
     if (random_state == 0)
@@ -89,7 +89,7 @@ package vmu_agents_pkg;
     return row;
   endfunction
 
-  // Words for messages, chosen with if so that no padding creeps in
+  // Pick message words with if, because a conditional pads the shorter literal
   function automatic string access_word(bit write);
     if (write)
       return "write";
@@ -109,7 +109,7 @@ package vmu_agents_pkg;
     return mask;
   endfunction
 
-  // L1 data cache port with credits and in-order responses
+  // Data cache port
   class cache_agent;
     vmu_model    model;
     memory_image mem;
@@ -271,7 +271,7 @@ package vmu_agents_pkg;
       credit_due.push_back(last_credit_due);
     endfunction
 
-    // One cycle: take the request that the next edge transfers, then drive
+    // Take one request, then drive
     function void step(bit in_reset, bit request_valid, bit kind, bit write,
                        bit [39:0] address0, bit [39:0] address1, bit [511:0] data,
                        bit [63:0] enables, bit [7:0] tag,
@@ -308,7 +308,7 @@ package vmu_agents_pkg;
     endfunction
   endclass
 
-  // Page-table walker with one walk outstanding
+  // Page-table walker
   class walker_agent;
     vmu_model model;
 
@@ -326,7 +326,7 @@ package vmu_agents_pkg;
     longint    accept_cycle;
     longint    last_walk_cycle;
 
-    // Page change with an invalidate during one walk
+    // Page change inside a walk
     int        change_offset;
     bit [26:0] change_vpn;
     pte_t      change_pte;
@@ -403,7 +403,7 @@ package vmu_agents_pkg;
           change_cycle = cycle + change_offset;
       end
 
-      // Change the page and invalidate inside the walk
+      // Change page and invalidate
       if (change_cycle >= 0 && cycle == change_cycle) begin
         model.map_page(change_vpn, change_pte);
         invalidate = 1;

@@ -35,7 +35,7 @@ package vmu_model_pkg;
   localparam bit [4:0] LOAD_PAGE        = 5'd13;
   localparam bit [4:0] STORE_PAGE       = 5'd15;
 
-  // Page table entry: perm is {user, write, read}
+  // Page table entry, perm {user, write, read}
   typedef struct packed {
     bit        valid;
     bit [27:0] ppn;
@@ -59,14 +59,14 @@ package vmu_model_pkg;
     return 1 << instruction.emul;
   endfunction
 
-  // Index rows used by an indexed access
+  // Count index rows
   function automatic int index_rows(instruction_t instruction);
     int bytes;
     bytes = int'(instruction.vl) * (1 << instruction.ieew);
     return (bytes + 63) / 64;
   endfunction
 
-  // Registers that a load writes or a store reads
+  // List data registers
   function automatic bit [31:0] data_registers(instruction_t instruction);
     bit [31:0] set;
     set = '0;
@@ -118,7 +118,7 @@ package vmu_model_pkg;
     return $sformatf("%s tag %0d", name, instruction.tag);
   endfunction
 
-  // Sparse byte memory over a fixed pattern
+  // Sparse memory image
   class memory_image;
     bit [511:0] lines [bit [33:0]];
 
@@ -170,7 +170,7 @@ package vmu_model_pkg;
     endfunction
   endclass
 
-  // Sixteen PMP entries in page units
+  // PMP entries in pages
   class pmp_config;
     bit [7:0]  cfg [16];
     bit [27:0] address [16];
@@ -262,7 +262,7 @@ package vmu_model_pkg;
     pmp_config   pmp_window [$];
     bit [511:0]  vrf [32];
 
-    // PMP choice for one instruction in a configuration window
+    // PMP window choice
     int          deny_segment;
     bit [63:0]   deny_address;
     bit          deny_any_field;
@@ -316,7 +316,7 @@ package vmu_model_pkg;
       return 1'b0;
     endfunction
 
-    // PMP verdict for an element, with the window rule when one is open
+    // Decide PMP for an element
     function bit pmp_passes(bit [27:0] page, bit store, int segment, bit [63:0] va);
       if (pmp_window.size() == 0)
         return pmp.allows(page, store);
@@ -329,7 +329,7 @@ package vmu_model_pkg;
       return va[63:38] == '0 || va[63:38] == '1;
     endfunction
 
-    // Element checks in priority order; zero means the element passes
+    // Check an element in priority order
     function bit [4:0] check(instruction_t instruction, bit [63:0] va, int segment, output bit [39:0] pa);
       pte_t pte;
       bit [26:0] vpn;
@@ -362,7 +362,7 @@ package vmu_model_pkg;
       return 5'd0;
     endfunction
 
-    // Run one instruction against the current images
+    // Execute one instruction
     function outcome execute(instruction_t instruction);
       outcome result;
       int size;
@@ -441,7 +441,7 @@ package vmu_model_pkg;
       return result;
     endfunction
 
-    // Apply a completed instruction to the images
+    // Apply a completed instruction
     function void commit(instruction_t instruction, outcome result);
       foreach (result.store_address[k])
         if (!error_lines.exists(result.store_address[k][39:6]))
@@ -452,7 +452,7 @@ package vmu_model_pkg;
             vrf[r][8*b +: 8] = result.row_data[r][8*b +: 8];
     endfunction
 
-    // Enter or change a page, keeping the reachable physical pages
+    // Enter or change a page
     function void map_page(bit [26:0] vpn, pte_t pte);
       pages[vpn] = pte;
       if (pte.valid && pte.cacheable) begin
@@ -463,7 +463,7 @@ package vmu_model_pkg;
       end
     endfunction
 
-    // Whether a physical page may be read or written at all
+    // Check page reachability
     function bit page_reachable(bit [27:0] ppn, bit store);
       if (store ? !writable.exists(ppn) : !readable.exists(ppn))
         return 1'b0;

@@ -5,7 +5,7 @@ package vmu_runs_pkg;
   import vmu_agents_pkg::*;
   import vmu_sequencer_pkg::*;
 
-  // Expected outcome of a core-register read
+  // Core-register read outcomes
   localparam int MUST_ERROR = 0;
   localparam int MUST_OK = 1;
   localparam int EITHER = 2;
@@ -38,7 +38,7 @@ package vmu_runs_pkg;
     vrf_agent       vrf;
     sequencer_agent sequencer;
 
-    // Address space and register contents set up by the runs
+    // Address space and registers
     pmp_config  fabric_pmp;
     bit [26:0]  next_vpn = 27'h100;
     bit         ppn_taken [bit [27:0]];
@@ -57,7 +57,8 @@ package vmu_runs_pkg;
       sequencer.vrf = vrf;
     endfunction
 
-    // Waits on clock edges, counted by the bench module
+    // Count clock edges instead of waiting on named events. Verilator keeps an event triggered
+    // until the next wait on it, so a wait on another event right after returns at once.
     task automatic clock_rise();
       longint mark;
       mark = clk_rises;
@@ -115,7 +116,7 @@ package vmu_runs_pkg;
                        cache.outstanding_credits(), cache.response_due.size(), vrf.outstanding, walker.busy));
     endtask
 
-    // AHB-Lite master, one transfer at a time
+    // AHB-Lite master
     function automatic int core_register_expectation();
       if (core_in_reset)
         return hclk_since_core_fall >= 4 ? MUST_ERROR : EITHER;
@@ -156,7 +157,7 @@ package vmu_runs_pkg;
       end
       read_data = seen_hrdata;
       error = seen_hresp;
-      // One wait state, before an OKAY or before the two-cycle error (whose first cycle may be it)
+      // Check the single wait state
       if (select && trans == 2'b10 && fabric_reset_line && !(waits == 1 || (error && waits == 2)))
         fail($sformatf("AHB transfer at 0x%03h took %0d wait states, one expected", address, waits));
       if (!seen_hreadyout)
@@ -184,7 +185,7 @@ package vmu_runs_pkg;
         fail($sformatf("AHB read of 0x%03h answered with an error", address));
     endtask
 
-    // Read a core-domain register, judged by where the core reset stands
+    // Read a core-domain register
     task automatic csr_read_core(bit [11:0] address, output bit [31:0] data, output bit error);
       int expectation;
       ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, 2'b10, data, error, expectation);
@@ -213,7 +214,7 @@ package vmu_runs_pkg;
                        access_word(write), address, size));
     endtask
 
-    // PMP programming, with the window rule when traffic is in flight
+    // Program a PMP entry
     task automatic pmp_write(int entry, bit [7:0] cfg, bit [27:0] address);
       csr_write(12'h140 + 12'(4 * entry), 32'(address));
       fabric_pmp.address[entry] = address;
@@ -239,7 +240,7 @@ package vmu_runs_pkg;
       model.pmp = fabric_pmp.copy();
     endtask
 
-    // Denied window, load-only window, everything else allowed
+    // Program the standard PMP layout
     task automatic pmp_standard();
       pmp_write(0, 8'h18, 28'h00E007F);
       pmp_write(1, 8'h19, 28'h00E017F);
@@ -280,7 +281,7 @@ package vmu_runs_pkg;
         model.map_page(vpn, page_entry(kind));
     endfunction
 
-    // Good pages, then one page of the given kind, then an unmapped guard
+    // Map a region with a tail page
     function automatic bit [63:0] region(int pages, page_kind_t tail = UNMAPPED);
       bit [63:0] base;
       base = {25'h0, next_vpn, 12'h0};
@@ -296,7 +297,7 @@ package vmu_runs_pkg;
       target_pages.push_back(pages);
     endfunction
 
-    // Register file contents owned by the bench
+    // Set a register
     function automatic void set_register(int number, bit [511:0] value);
       vrf.regs[number] = value;
       model.vrf[number] = value;
@@ -350,7 +351,7 @@ package vmu_runs_pkg;
         item.preload((int'(item.instruction.vs2) + r) % 32, rows[r]);
     endfunction
 
-    // Index rows written straight into the register file while they are unused
+    // Write index rows directly
     function automatic void set_indices(int vs2, int ieew);
       bit [511:0] rows [8];
       int width;
@@ -410,7 +411,7 @@ package vmu_runs_pkg;
       return mask;
     endfunction
 
-    // Random access into one of the targets
+    // Generate a random access
     function automatic issue_record random_access(mix_t mix);
       instruction_t instruction;
       issue_record item;
@@ -452,7 +453,7 @@ package vmu_runs_pkg;
           vlmax = 7 * 64 / (1 << instruction.ieew);
       end
 
-      // Stride and the span it covers
+      // Choose stride and span
       stride = 0;
       if (instruction.mode == STRIDED) begin
         case (random_range(0, 7))
@@ -535,7 +536,7 @@ package vmu_runs_pkg;
       return mix;
     endfunction
 
-    // Power-up of both domains and the standard configuration
+    // Power up and configure
     task automatic bring_up();
       int waited;
       fabric_pmp = new();
@@ -559,7 +560,7 @@ package vmu_runs_pkg;
       pmp_standard();
     endtask
 
-    // Memory and register file against the model
+    // Compare memory and registers
     task automatic compare_images();
       int differences;
       differences = 0;
@@ -605,12 +606,12 @@ package vmu_runs_pkg;
     endtask
 
 
-    // Count of lines or elements seen at the cache port
+    // Count port traffic
     function automatic longint port_count(bit lines);
       return lines ? cache.line_requests : cache.elements;
     endfunction
 
-    // Steady rate between 10% and 90% of a phase's traffic
+    // Measure between 10% and 90% of a phase
     task automatic measure(bit lines, longint total, output longint units, output longint span);
       longint base;
       longint start_units;
@@ -639,7 +640,7 @@ package vmu_runs_pkg;
       wait_idle();
     endtask
 
-    // Touch every page of a range so that the measured traffic hits in the micro-TLB
+    // Warm the micro-TLB
     task automatic warm_pages(bit [63:0] base, int pages);
       for (int p = 0; p < pages; p++)
         void'(push(access(0, UNIT, 3, 0, 1, base + 64'(p * 4096), 1)));
@@ -692,7 +693,8 @@ package vmu_runs_pkg;
 
       // Unit-stride at EMUL 8
       note("workload: unit-stride loads and stores at EMUL 8");
-      // Two stores to each load, so that a load group is free again before it is needed
+      // Issue two stores per load. A load group must complete before the next load into it,
+      // and with one store per load the bench, not the unit, set the pace.
       for (int k = 0; k < 36; k++) begin
         if (k % 3 != 0)
           void'(push(access(1, UNIT, 0, 3, 24, store_area + 64'((k * 512) % 65536), 512)));
@@ -731,21 +733,22 @@ package vmu_runs_pkg;
       note("workload: indexed loads and stores with random indices");
       warm_pages(load_area, 4);
       warm_pages(store_area, 4);
-      // Data at EMUL 4, so that four load groups rotate while the index row stays in v6
+      // Keep the index rows in v6 and v7 and let the stores read that group. The loads then rotate
+      // through three groups and never wait for one.
       index_list.delete();
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < 64; i++)
         index_list.push_back(64'(random_range(0, 2047)) * 8);
       set_indices(6, 1);
       total = 0;
       loads = 0;
-      for (int k = 0; k < 32; k++) begin
+      for (int k = 0; k < 16; k++) begin
         if (k % 4 == 3)
-          void'(push(indexed(1, k % 2, 3, 1, 2, 24, 6, store_area, 32)));
+          void'(push(indexed(1, k % 2, 3, 1, 3, 0, 6, store_area, 64)));
         else begin
-          void'(push(indexed(0, k % 2, 3, 1, 2, 8 + 4 * (loads % 4), 6, load_area, 32)));
+          void'(push(indexed(0, k % 2, 3, 1, 3, 8 * (loads % 3 + 1), 6, load_area, 64)));
           loads++;
         end
-        total += 32;
+        total += 64;
       end
       measure(0, total, indexed_units, indexed_span);
       note($sformatf("indexed: %0d elements in %0d cycles", indexed_units, indexed_span));
@@ -758,7 +761,7 @@ package vmu_runs_pkg;
       finish_run();
     endtask
 
-    // Regions whose tails fault in each way
+    // Map faulting regions
     page_kind_t fault_kinds [7] = '{UNMAPPED, READ_ONLY, NO_ACCESS, USER_PAGE, UNCACHED, PMP_DENIED, PMP_READ_ONLY};
     bit [63:0]  fault_region [7];
 
@@ -786,7 +789,7 @@ package vmu_runs_pkg;
       groups = '{8, 16, 24};
       kind = 0;
 
-      // Unit-stride EEW 8 at element 0, mid-row, a row boundary and the last element
+      // Fault unit-stride EEW 8
       note("faults: vle8 and vse8 at EMUL 8");
       positions = '{0, 37, 64, 511};
       for (int p = 0; p < 4; p++)
@@ -834,7 +837,7 @@ package vmu_runs_pkg;
         index_list.push_back(i == 37 ? 64'(8 * 37 + 4) : 64'(8 * i));
       void'(push_indexed(indexed(0, 0, 3, 1, 3, 24, 2, fault_region[2], 64)));
 
-      // Addresses that leave the Sv39 space
+      // Leave the Sv39 space
       note("faults: non-canonical addresses");
       map_kind(27'h3FFFFFE, GOOD);
       map_kind(27'h3FFFFFF, GOOD);
@@ -844,7 +847,7 @@ package vmu_runs_pkg;
         void'(push(strided(p % 2, 3, 3, groups[p % 3], top - 64'(64 * positions[p]), 64, 64)));
       void'(push(strided(0, 3, 0, 9, 64'hFFFF_FFC0_0000_0000 - 64'd16, 8, 8)));
 
-      // Random accesses that run off their regions
+      // Run off region ends
       note("faults: random accesses across faulting pages");
       mix = plain_mix();
       mix.edge_percent = 50;
@@ -867,7 +870,7 @@ package vmu_runs_pkg;
       fault_regions(4);
       quiet_area = region(4);
 
-      // Trims and element-0 traps, with younger loads and stores behind
+      // Trim and trap at element 0
       note("fof: vle8ff at EMUL 8 and vle32ff at EMUL 2");
       positions = '{0, 37, 64, 511};
       kinds = '{0, 2, 3, 4};
@@ -884,7 +887,7 @@ package vmu_runs_pkg;
         void'(push(access(0, STRIDED, 1, 0, 22, fault_region[6], 32)));
       end
 
-      // Trim at vstart and at the first active element
+      // Trim at vstart and masks
       note("fof: trims with vstart and masks");
       item = push(access(0, UNIT, 0, 0, 9, bad_page(0, 4) - 64'd10, 64));
       item.instruction.ff = 1;
@@ -896,7 +899,7 @@ package vmu_runs_pkg;
       item.instruction.ff = 1;
       preload_mask(item, random_mask());
 
-      // A trim with a store and a load right behind it, neither of which may be performed
+      // Trim ahead of a store and load
       note("fof: trim with a younger store and load behind it");
       for (int round = 0; round < 3; round++) begin
         issue_record store;
@@ -938,7 +941,7 @@ package vmu_runs_pkg;
       cache.latency_max = 8;
       fault_regions(4);
 
-      // A fault inside a segment, at field 0 and at a later field
+      // Fault inside a segment
       note("segments: strided segments faulting at segment 3");
       bad = bad_page(0, 4);
       item = push(strided(0, 2, 0, 8, bad - 64'd768, 256, 16));
@@ -996,7 +999,7 @@ package vmu_runs_pkg;
       finish_run();
     endtask
 
-    // Mask with whole lines of an access at byte offset 17 cleared
+    // Clear whole lines in a mask
     function automatic bit [511:0] line_mask(int offset, int lines [$]);
       bit [511:0] mask;
       mask = '1;
@@ -1022,7 +1025,7 @@ package vmu_runs_pkg;
       add_target(area, 8);
       error_area = region(2);
 
-      // Unaligned accesses at a page end with the next page unmapped
+      // Run unaligned into an unmapped page
       note("masks: unaligned loads running into an unmapped page");
       edge_page = bad_page(0, 4);
       void'(push(access(0, UNIT, 0, 0, 8, edge_page - 64'd32, 64)));
@@ -1034,7 +1037,7 @@ package vmu_runs_pkg;
       item.instruction.ff = 1;
       void'(push(access(1, UNIT, 0, 0, 11, edge_page - 64'd32, 64)));
 
-      // Cache error on the second line of an unaligned load
+      // Fail the second line
       note("masks: cache error on the second line");
       model.error_lines[{model.pages[error_area[38:12]].ppn, 6'd1}] = 1'b1;
       void'(push(access(0, UNIT, 0, 0, 12, error_area + 64'd17, 64)));
@@ -1043,7 +1046,7 @@ package vmu_runs_pkg;
       item.instruction.ff = 1;
       wait_idle();
 
-      // Whole lines masked at the start, middle and end
+      // Mask whole lines
       note("masks: whole lines masked in unaligned EMUL 8 accesses");
       for (int pattern = 0; pattern < 6; pattern++) begin
         cleared.delete();
@@ -1062,7 +1065,7 @@ package vmu_runs_pkg;
         wait_idle();
       end
 
-      // Masked line at the start of a load into a faulting page
+      // Mask lines before a fault
       item = push(access(0, UNIT, 0, 3, 8, bad_page(5, 4) - 64'd300 + 64'd17, 512));
       cleared.delete();
       cleared.push_back(0);
@@ -1094,13 +1097,13 @@ package vmu_runs_pkg;
       walker.ready_percent = 60;
       walker.stray_percent = 15;
 
-      // More pages than the micro-TLB holds, with holes
+      // Map more pages than entries
       wide = region(48);
       model.pages.delete(wide[38:12] + 27'd11);
       model.pages.delete(wide[38:12] + 27'd29);
       add_target(wide, 48);
 
-      // A 2 MB superpage walked as 4 KB pages
+      // Map a 2 MB superpage
       next_vpn = (next_vpn + 27'd511) & ~27'd511;
       super_vpn = next_vpn;
       for (int p = 0; p < 512; p++) begin
@@ -1125,7 +1128,7 @@ package vmu_runs_pkg;
       end
       wait_idle();
 
-      // Invalidate and page change in every cycle inside a walk
+      // Invalidate inside a walk
       note("tlb: page changed with an invalidate inside a walk");
       walker.latency_min = 8;
       walker.latency_max = 8;
@@ -1143,7 +1146,7 @@ package vmu_runs_pkg;
       end
       walker.change_offset = -1;
 
-      // A walk outstanding across a trap, needed again by the replay
+      // Keep a walk across a trap
       note("tlb: a walk outstanding across a trap");
       walker.latency_min = 40;
       walker.latency_max = 40;
@@ -1156,7 +1159,7 @@ package vmu_runs_pkg;
         wait_quiet();
       end
 
-      // Remap pages while quiet, then invalidate
+      // Remap, then invalidate
       note("tlb: remapped pages after an invalidate");
       wait_quiet();
       for (int p = 0; p < 4; p++)
@@ -1222,7 +1225,7 @@ package vmu_runs_pkg;
       area = region(8);
       add_target(area, 8);
 
-      // Lines that answer with an error
+      // Mark error lines
       for (int p = 1; p < 8; p += 2)
         for (int k = 0; k < 2; k++) begin
           int line;
@@ -1250,7 +1253,7 @@ package vmu_runs_pkg;
       item = push(access(0, UNIT, 2, 0, 10, area + 64'(2 * 4096 + 5 * 64 - 12), 16));
       item.instruction.nf = 2;
 
-      // Pair reads with an error on one word, and an error while a later read is outstanding
+      // Fail one word of a pair
       note("errors: word pairs with an error on either word");
       begin
         bit [63:0] error_line;
@@ -1288,7 +1291,7 @@ package vmu_runs_pkg;
         fail("seen_irq set with IRQ_EN clear");
       check_store_error_log();
 
-      // Interrupt enable, clear, and set again
+      // Exercise the interrupt
       note("errors: store error interrupt");
       csr_write(12'h000, 32'h1);
       wait_irq(1'b1, 8);
@@ -1306,7 +1309,7 @@ package vmu_runs_pkg;
       wait_irq(1'b0, 8);
       csr_write(12'h000, 32'h0);
 
-      // Random traffic over the error lines
+      // Run random traffic
       note("errors: random traffic over error lines");
       mix = plain_mix();
       mix.store_percent = 25;
@@ -1315,7 +1318,7 @@ package vmu_runs_pkg;
       finish_run();
     endtask
 
-    // A killed load's early rows hold only its active elements, with its data
+    // Check a killed load's rows
     function automatic void check_killed_rows(issue_record item);
       outcome result;
       result = model.execute(item.instruction);
@@ -1334,7 +1337,7 @@ package vmu_runs_pkg;
         end
     endfunction
 
-    // Judge what killed instructions left behind, oldest first, then forget them
+    // Settle killed instructions
     task automatic settle_killed();
       foreach (sequencer.killed[k]) begin
         if (sequencer.killed[k].instruction.store)
@@ -1345,7 +1348,7 @@ package vmu_runs_pkg;
       sequencer.drop_killed();
     endtask
 
-    // Where a kill landed against its target's completion
+    // Count kill outcomes
     int kills_early = 0;
     int kills_met = 0;
     int kills_late = 0;
@@ -1367,7 +1370,7 @@ package vmu_runs_pkg;
       kills_late = 0;
     endfunction
 
-    // Wait until a kill has run its course
+    // Wait out a kill
     task automatic after_kill();
       cycles(2);
       while (sequencer.inflight.size() != 0)
@@ -1376,7 +1379,7 @@ package vmu_runs_pkg;
       cycles(8);
     endtask
 
-    // Elements of a killed store reach memory as a prefix, in element order
+    // Check a killed store's prefix
     task automatic check_prefix(issue_record store);
       outcome result;
       int size;
@@ -1428,7 +1431,7 @@ package vmu_runs_pkg;
       area = region(8);
       dense_area = region(2);
 
-      // Load after store on the same and overlapping lines
+      // Load after store
       note("ordering: loads after stores to overlapping lines");
       item = push(access(1, UNIT, 0, 0, 24, area, 64));
       preload_data(item);
@@ -1446,7 +1449,7 @@ package vmu_runs_pkg;
       preload_data(item);
       void'(push(access(0, UNIT, 0, 0, 11, area + 64'd8192, 64)));
 
-      // Two elements on one word, and indexed collisions
+      // Meet on one word
       note("ordering: elements that meet on one word");
       item = push(strided(1, 0, 0, 26, area + 64'd12288, 0, 64));
       preload_data(item);
@@ -1476,7 +1479,7 @@ package vmu_runs_pkg;
         void'(random_access(mix));
       wait_idle();
 
-      // Kill against a drain: a long store killed part way
+      // Kill a draining store
       note("ordering: a store killed while it drains");
       for (int round = 0; round < 2; round++) begin
         wait_quiet();
@@ -1496,7 +1499,7 @@ package vmu_runs_pkg;
         sequencer.paused = 0;
       end
 
-      // Kills in every cycle around a trap completion and a normal completion, with fixed latencies
+      // Kill around completions. Latencies are fixed so that the sweep lands on every cycle.
       note("ordering: kills around a trap completion and a normal completion");
       cache.latency_min = 6;
       cache.latency_max = 6;
@@ -1534,7 +1537,7 @@ package vmu_runs_pkg;
         report_kills(kind == 0 ? "around a trap completion" : "around a normal completion");
       end
 
-      // Kill in every cycle of a store pair's retirement, then a page fault on the second element
+      // Kill across a store pair
       note("ordering: kills that split a store pair, replayed into a page fault");
       begin
         bit [26:0] second;
@@ -1562,7 +1565,7 @@ package vmu_runs_pkg;
           count_kill(store);
           settle_killed();
 
-          // Replay with the second page gone
+          // Replay without the second page
           entry = model.pages[second];
           model.pages.delete(second);
           sequencer.invalidate_request = 1;
@@ -1580,7 +1583,7 @@ package vmu_runs_pkg;
         report_kills("around a store pair");
       end
 
-      // Kill of loads with slow responses, issued again, with an issue in the kill cycle
+      // Kill loads and reissue
       note("ordering: loads killed and issued again, one taken in the kill cycle");
       cache.latency_min = 20;
       cache.latency_max = 30;
@@ -1620,7 +1623,7 @@ package vmu_runs_pkg;
       area = region(8);
       add_target(area, 8);
 
-      // Every credit used, then none returned for a while
+      // Hold every credit
       note("credits: requests stop when the 16 credits are used");
       cache.latency_min = 3;
       cache.latency_max = 6;
@@ -1698,7 +1701,7 @@ package vmu_runs_pkg;
       finish_run();
     endtask
 
-    // Pages with consecutive physical pages for PMP ranges
+    // Map contiguous physical pages
     bit [27:0] pmp_base;
 
     function automatic bit [63:0] pmp_region();
@@ -1780,7 +1783,7 @@ package vmu_runs_pkg;
       csr_expect_error(1'b0, 12'h002, 3'd2);
       csr_expect(12'h000, 32'h1, 32'h0);
 
-      // Control, read-only registers, unselected and idle transfers
+      // Check control and read-only
       note("csr: control and read-only registers");
       csr_write(12'h000, 32'hffffffff);
       csr_expect(12'h000, 32'h1, 32'h1);
@@ -1813,7 +1816,7 @@ package vmu_runs_pkg;
       csr_expect(12'h104, 32'h1B, 32'h19);
       csr_expect(12'h148, 32'h0FFFFFFF, 32'h0FFFFFFF);
 
-      // PMP ranges against traffic, programmed while quiet
+      // Try PMP layouts
       area = pmp_region();
       add_target(area, 16);
       for (int layout = 0; layout < 5; layout++) begin
@@ -1849,7 +1852,7 @@ package vmu_runs_pkg;
         pmp_traffic(14);
       end
 
-      // A PMP change against accesses in flight
+      // Change PMP in flight
       note("csr: PMP changes while accesses are in flight");
       for (int round = 0; round < 3; round++) begin
         mix_t mix;
@@ -1871,7 +1874,7 @@ package vmu_runs_pkg;
         pmp_standard();
       end
 
-      // Counters against the bench's own counts
+      // Check the counters
       note("csr: counters");
       wait_quiet();
       fabric_cycles(48);
@@ -1889,7 +1892,7 @@ package vmu_runs_pkg;
       finish_run();
     endtask
 
-    // Traffic with cache reads, a walk and a register read outstanding together
+    // Start overlapping traffic
     task automatic busy_traffic(bit [63:0] area, bit [63:0] fresh);
       for (int k = 0; k < 2; k++)
         void'(push(access(1, UNIT, 0, 0, 1 + k, area + 64'(8192 + 64 * k), 64)));
@@ -1916,7 +1919,7 @@ package vmu_runs_pkg;
           pmp_write(9 + w, 8'h00, 28'(random32()));
         pmp_sync();
 
-        // Slow ports so that work is outstanding everywhere
+        // Slow every port
         cache.latency_min = 40;
         cache.latency_max = 50;
         walker.latency_min = 60;
@@ -1935,7 +1938,7 @@ package vmu_runs_pkg;
         note($sformatf("reset_core: %0d cache responses due, walk %0d, %0d register reads out at the reset",
                        cache.response_due.size(), walker.busy, vrf.outstanding));
 
-        // Core reset mid-traffic, with a core register read as it falls
+        // Reset the core mid-traffic
         fork
           begin
             int expectation;
@@ -1964,7 +1967,7 @@ package vmu_runs_pkg;
         for (int r = 0; r < 32; r++)
           model.vrf[r] = vrf.regs[r];
 
-        // First access after the reset: a load from a page never walked
+        // Queue the first access
         fresh = region(1);
         void'(push(access(0, UNIT, 0, 0, 9, fresh + 64'd192, 64)));
         issued_before = sequencer.issued;
@@ -2018,7 +2021,7 @@ package vmu_runs_pkg;
       pmp_write(7, 8'h00, 28'h1234);
       pmp_sync();
 
-      // Fabric reset while core traffic runs
+      // Reset the fabric mid-traffic
       note("reset_fabric: fabric reset in mid-traffic");
       mix = plain_mix();
       for (int k = 0; k < 60; k++)
@@ -2037,7 +2040,7 @@ package vmu_runs_pkg;
       end
       cycles(60);
 
-      // Release, with an access in the first cycle after the reset ends
+      // Release and access at once
       sequencer.paused = 1;
       sequencer.open_window();
       model.pmp_window.push_back(model.pmp.copy());

@@ -50,7 +50,7 @@ package vmu_sequencer_pkg;
       return $sformatf("#%0d %s", number, mnemonic(instruction));
     endfunction
 
-    // A fresh issue of the same instruction with the same register contents
+    // Clone for reissue
     function issue_record clone(int id);
       issue_record again;
       again = new(instruction, id);
@@ -142,7 +142,7 @@ package vmu_sequencer_pkg;
       reset();
     endfunction
 
-    // Take back the instruction on offer
+    // Withdraw the offer
     function void retract_offer();
       if (offer != null) begin
         tags_busy[offer.instruction.tag] = 0;
@@ -152,7 +152,7 @@ package vmu_sequencer_pkg;
       end
     endfunction
 
-    // Forget everything in flight, as a core reset does
+    // Forget everything in flight
     function void reset();
       retract_offer();
       inflight.delete();
@@ -181,7 +181,7 @@ package vmu_sequencer_pkg;
       return inflight.size();
     endfunction
 
-    // Register hazards against everything issued and not completed
+    // Check register hazards
     function bit clear_to_issue(issue_record item);
       instruction_t instruction;
       bit [31:0] written;
@@ -279,7 +279,7 @@ package vmu_sequencer_pkg;
       window_closing = 0;
     endfunction
 
-    // A row write from the unit
+    // Log a row write
     function void register_write(bit [4:0] number, bit [511:0] data, bit [63:0] enables);
       issue_record item;
       item = owner[number];
@@ -331,7 +331,7 @@ package vmu_sequencer_pkg;
       end
     endfunction
 
-    // Mark the lines of a discarded store that must stay untouched
+    // Forbid a discarded store's lines
     function void keep_out_lines(issue_record item);
       outcome result;
       instruction_t whole;
@@ -364,7 +364,7 @@ package vmu_sequencer_pkg;
       end
       head = inflight.pop_front();
 
-      // Expected result, taking the reported PMP fault inside a window
+      // Compute the expected result
       model.deny_segment = -1;
       if (head.window && trap && (cause == LOAD_ACCESS || cause == STORE_ACCESS)) begin
         model.deny_segment = int'(vstart);
@@ -406,7 +406,7 @@ package vmu_sequencer_pkg;
       if (trim)
         trims++;
 
-      // Discard younger instructions after a trap or trim
+      // Discard younger instructions
       if (trap || trim) begin
         retract_offer();
         while (inflight.size() != 0) begin
@@ -433,7 +433,7 @@ package vmu_sequencer_pkg;
       kill_target = target;
     endfunction
 
-    // Forget killed instructions that are not issued again
+    // Drop killed instructions
     function void drop_killed();
       foreach (killed[k])
         release_registers(killed[k]);
@@ -441,7 +441,7 @@ package vmu_sequencer_pkg;
       retire_window();
     endfunction
 
-    // Issue the killed instructions again, oldest first
+    // Requeue killed instructions
     function void requeue_killed();
       for (int k = killed.size() - 1; k >= 0; k--) begin
         issue_record again;
@@ -456,7 +456,7 @@ package vmu_sequencer_pkg;
       retire_window();
     endfunction
 
-    // Next instruction to offer, when its registers are free
+    // Choose the next offer
     function void choose_offer();
       int tag;
       blocked = 0;
@@ -486,7 +486,7 @@ package vmu_sequencer_pkg;
         complete(done_tag, done_trap, done_cause, done_vstart, done_tval, done_trim, done_vl);
     endfunction
 
-    // Kill or issue for the next edge
+    // Drive kill or issue
     function void drive(bit in_reset, bit issue_ready, output bit issue_valid, output instruction_t payload,
                         output bit kill_valid, output bit [4:0] kill_tag, output bit invalidate);
       bit [31:0] noise;
@@ -514,7 +514,7 @@ package vmu_sequencer_pkg;
         invalidate_request = 0;
       end
 
-      // Kill, and what it meets in the same cycle
+      // Send a pending kill
       if (kill_target != null) begin
         int position;
         bit completing;
@@ -527,7 +527,7 @@ package vmu_sequencer_pkg;
           note($sformatf("kill of %s dropped: it is no longer in flight", kill_target.describe()));
           kill_target = null;
         end else begin
-          // A completion shown in this cycle stands, and only younger instructions go
+          // Keep a completion shown now
           if (completing)
             position = 0;
           kill_valid = 1;
@@ -543,7 +543,7 @@ package vmu_sequencer_pkg;
           end
           kill_target = null;
 
-          // An instruction taken in the kill cycle is discarded with the killed ones
+          // Kill a same-cycle issue
           if (offer_with_kill && !paused) begin
             if (offer == null)
               choose_offer();
@@ -563,7 +563,7 @@ package vmu_sequencer_pkg;
           end else
             retract_offer();
 
-          // Hold issue until the run has looked at what the kill left behind
+          // Pause until settled
           paused = 1;
           return;
         end
@@ -575,7 +575,8 @@ package vmu_sequencer_pkg;
         return;
       end
 
-      // Choose an instruction to offer, counting cycles lost to register hazards
+      // Choose the offer in a function of its own. Verilator 5.046 dropped the null test on
+      // the offer from a combined condition here, and offered a new instruction every cycle.
       if (offer == null) begin
         choose_offer();
         if (offer == null && blocked && issue_ready)
@@ -584,7 +585,7 @@ package vmu_sequencer_pkg;
       if (offer == null)
         return;
 
-      // Offer it, and count the transfer that the next edge makes
+      // Offer and count the transfer
       issue_valid = 1;
       payload = offer.instruction;
       if (issue_ready) begin

@@ -230,7 +230,7 @@ module vmu_tb;
     bench_ready = 1;
   end
 
-  // Clock generation: hclk runs slightly off twice the core period, with its own phase
+  // Run hclk 0.63% off twice the core period and out of phase, so that the clocks drift
   initial begin
     #0.2;
     forever #(clk_period / 2.0) clk = ~clk;
@@ -279,7 +279,7 @@ module vmu_tb;
       hclk_since_core_ready++;
   end
 
-  // Outputs as the bench saw them at the falling edge
+  // Outputs seen at the falling edge
   bit [6:0] outputs_seen = '0;
 
   function automatic bit [6:0] core_outputs();
@@ -287,7 +287,7 @@ module vmu_tb;
             seq_done_trap};
   endfunction
 
-  // Outputs come from flip-flops, so they must not follow the inputs driven at the falling edge
+  // Check registered outputs
   always @(negedge clk) begin
     #(clk_period * 0.5 - 0.002);
     if (bench_ready && !core_in_reset && core_outputs() != outputs_seen)
@@ -295,7 +295,7 @@ module vmu_tb;
                      outputs_seen, core_outputs()));
   end
 
-  // Core ports, one step a cycle
+  // Step the core ports
   always @(negedge clk) begin
     bit         write_ready;
     bit         read_ready;
@@ -324,7 +324,7 @@ module vmu_tb;
       cycle++;
       outputs_seen = core_outputs();
 
-      // Reset ends when the unit takes issue again
+      // Detect the end of reset
       if (core_in_reset && core_reset_edges >= 3) begin
         if (seq_issue_ready && rst_n) begin
           core_in_reset = 0;
@@ -340,7 +340,7 @@ module vmu_tb;
                          ptw_req_valid, seq_done_valid));
       end
 
-      // Completion, then row writes, then the other ports
+      // Take completion, rows, ports
       sequencer.take_completion(core_in_reset, seq_done_valid, seq_done_tag, seq_done_trap,
                           seq_done_cause, seq_done_vstart, seq_done_tval, seq_done_trim,
                           seq_done_vl);
@@ -389,7 +389,7 @@ module vmu_tb;
           $display("cycle %0d: row read v%0d ready %0d", cycle, vrf_rd_reg, read_ready);
       end
 
-      // Drive the inputs for the next edge
+      // Drive inputs
       vrf_wr_ready = write_ready;
       vrf_rd_ready = read_ready;
       vrf_rd_resp_valid = read_response;
@@ -429,7 +429,7 @@ module vmu_tb;
     end
   end
 
-  // The AHB slave's outputs, likewise, must hold through the cycle
+  // Check registered AHB outputs
   always @(negedge hclk) begin
     bit [34:0] fabric_outputs;
     fabric_outputs = {csr_hreadyout, csr_hresp, csr_irq, csr_hrdata};
@@ -440,7 +440,7 @@ module vmu_tb;
                      csr_hreadyout, csr_hresp, csr_irq, csr_hrdata));
   end
 
-  // Fabric side: outputs for the AHB master, and checks during its own reset
+  // Sample the AHB slave
   always @(negedge hclk) begin
     seen_hreadyout = csr_hreadyout;
     seen_hresp = csr_hresp;
