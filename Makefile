@@ -1,0 +1,169 @@
+# Vicosa-VMU build
+
+DESIGN := vmu
+BUILD := build/$(DESIGN)
+
+# Machine share: eight threads on pinned cores
+CPUS ?= 0-7
+THREADS := 8
+PIN := taskset -c $(CPUS)
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: all synth floorplan place timing ci ci-signoff ci-flow equiv early check-floorplan \
+        test-checks clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# RTL as the design description lists it, the register files' models aside
+RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# Rewrite a sum file only when its content changes, so that a stage is redone only then
+define sum_of
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Kit at the automotive grade: slow corner, three thresholds, LVT flip-flops and clock gates
+VTS := L R SL
+KIT_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+KIT := $(BUILD)/kit
+GRADED := $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),$(KIT)/$(basename $(notdir $(lib:.gz=))).lib)
+LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_32x46.lef
+
+$(KIT)/graded.sha: scripts/apply_grade.tcl flow/grade.tcl
+	@echo "grade: applying the automotive grade to $(words $(KIT_LIBS) $(MACRO_LIBS)) libraries"
+	@mkdir -p $(KIT)
+	@tclsh scripts/apply_grade.tcl flow/grade.tcl $(KIT) $(KIT_LIBS) $(MACRO_LIBS) > $(KIT)/grade.log
+	$(call sum_of,$(GRADED))
+
+# Synthesis
+SYNTH := $(BUILD)/synth
+NETLIST := $(SYNTH)/$(DESIGN)_synth.v
+
+SYNTH_INPUTS := $(RTL) tools/synth.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc $(KIT)/graded.sha
+
+$(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call sum_of,$(SYNTH_INPUTS))
+
+$(NETLIST): $(SYNTH)/inputs.sha
+	@echo "synth: $(words $(RTL)) sources"
+	@SYNTH_OUT=$(SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(GRADED)" SYNTH_LEF="$(LEFS)" \
+	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/$(DESIGN)_func.sdc \
+	  $(PIN) $(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -h "cells\|worst slack" $(SYNTH)/results.rpt
+
+synth: $(NETLIST)
+
+# Layout stages, each from the database of the one before
+export FLOW_BUILD := $(BUILD)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_LIBERTY := $(GRADED)
+export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+export FLOW_THREADS := $(THREADS)
+export PLATFORM_DIR
+
+FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc $(KIT)/graded.sha
+floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl
+pdn_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl
+scan_INPUTS := $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl
+global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl
+place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
+
+define stage
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
+	$$(call sum_of,$$($(1)_INPUTS) $(FLOW_COMMON))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	@echo "layout: $(1)"
+	@$$(PIN) $$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:" $(BUILD)/$(1)/$(1).log || true
+endef
+$(foreach name,floorplan pdn scan global place,$(eval $(call stage,$(name))))
+
+floorplan: $(BUILD)/pdn/$(DESIGN).odb
+
+# Placed timing at the slow corner in each mode
+MODES := func shift
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/timing.tcl constraints/$(DESIGN)_%.sdc
+	@FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/$(DESIGN)_$*.sdc \
+	  $(PIN) $(call layout_check,flow/timing.tcl,$(BUILD)/place/timing_$*.json) > $(BUILD)/place/timing_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/timing_$*.log; exit 1; }
+	@grep -h "^timing:" $(BUILD)/place/timing_$*.log
+
+timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
+
+# Routing demand by layer on the placed design
+$(BUILD)/place/congestion.rpt: $(BUILD)/place/$(DESIGN).odb flow/congestion.tcl
+	@$(PIN) $(call layout_check,flow/congestion.tcl,$(BUILD)/place/congestion.json) > $(BUILD)/place/congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/congestion.log; exit 1; }
+	@grep -h "^congestion:" $(BUILD)/place/congestion.log
+
+place: timing $(BUILD)/place/congestion.rpt
+
+# Floorplan and scan targets, on the placed design or on another stage's: make check-floorplan CHECK_STAGE=global
+CHECK_STAGE ?= place
+check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	@FLOW_STAGE=$(CHECK_STAGE) $(PIN) $(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/$(CHECK_STAGE)/check.json) \
+	  > $(BUILD)/$(CHECK_STAGE)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -h "^check_floorplan:" $(BUILD)/$(CHECK_STAGE)/check_floorplan.log; exit $$status
+
+# Pre-routing sign-off checks on a placed DEF: make early EARLY_STAGE=global
+EARLY_STAGE ?= place
+early: $(BUILD)/$(EARLY_STAGE)/$(DESIGN).odb
+	$(PIN) signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(EARLY_STAGE)/$(DESIGN).def
+
+# Equivalence of the last netlist of the flow through global placement with the RTL
+equiv: $(BUILD)/global/$(DESIGN).odb
+	@EQUIV_LIBERTY="$(GRADED)" EQUIV_SOURCES="$(RTL)" EQUIV_HINTS=$(SYNTH)/stages \
+	  $(PIN) $(call equiv,$(BUILD)/global/$(DESIGN).v,$(BUILD)/equiv)
+
+# Flow through global placement, with its checks in both modes
+ci-flow: $(BUILD)/global/$(DESIGN).odb
+	@for mode in $(MODES); do \
+	  FLOW_STAGE=global FLOW_MODE=$$mode FLOW_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    $(PIN) $(call layout_check,flow/checks.tcl,$(BUILD)/global/checks_$$mode.json) > $(BUILD)/global/checks_$$mode.log 2>&1; \
+	  status=$$?; grep -h "^check" $(BUILD)/global/checks_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Each project check seen to fail on a bad input
+CHECK_TEST = FLOW_STAGE=$(CHECK_STAGE) FLOW_MODE=func CHECK_BREAK=tests/cases/$(1).tcl \
+  $(PIN) $(call layout_check,$(2),$(BUILD)/test/$(1).json) > $(BUILD)/test/$(1).log 2>&1
+
+test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/test
+	@echo "test: a grade that would loosen the kit must be refused"
+	@! tclsh scripts/apply_grade.tcl tests/cases/grade_loose.tcl $(BUILD)/test/kit $(LIB_DIR)/fakeregfile_64x64.lib
+	@echo "test: a floorplan off its targets must fail the floorplan check"
+	@! $(call CHECK_TEST,floorplan_broken,scripts/check_floorplan.tcl)
+	@grep -h "FAIL" $(BUILD)/test/floorplan_broken.log
+	@echo "test: an unbudgeted port, an overlapping macro and a floating supply pin must fail the flow checks"
+	@$(call CHECK_TEST,flow_broken,flow/checks.tcl); status=$$?; \
+	  grep -h "FAIL" $(BUILD)/test/flow_broken.log; echo "test: the flow checks ended with status $$status"; test $$status -ne 0
+	@echo "test: a constraint that names nothing must stop the flow checks"
+	@! $(call CHECK_TEST,flow_unmatched,flow/checks.tcl)
+	@echo "test: every check failed as it should"
+
+# Continuous integration
+ci-signoff:
+	$(PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci: ci-signoff ci-flow equiv
+	$(MAKE) check-floorplan test-checks CHECK_STAGE=global
+	$(MAKE) early EARLY_STAGE=global
+
+clean:
+	rm -rf $(BUILD)

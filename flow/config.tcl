@@ -1,0 +1,60 @@
+# Vicosa-VMU layout settings
+
+# Kit
+source [file join [file dirname [info script]] kit.tcl]
+
+# Floorplan
+set core_utilization 0.48
+set core_aspect 1.5
+set core_margin 1.08
+
+# Macro rows, placed west to east with the pin channel on each macro's west side
+# The channel is the widest in this range with which both rows fit.
+set macro_channel {4 5}
+set macro_orientation R0
+
+# Macros by row, west to east
+# Patterns name the macros by unit and index, whatever the generate blocks between them.
+set north_row {
+    u_sb.*data\\[0\\]* u_sb.*data\\[1\\]* u_sb.*data\\[2\\]* u_sb.*data\\[3\\]*
+    u_sb.*data\\[4\\]* u_sb.*data\\[5\\]* u_sb.*data\\[6\\]* u_sb.*data\\[7\\]* u_sb.u_be.*
+}
+set south_row {
+    u_ldb.*\\[0\\]* u_ldb.*\\[1\\]* u_ldb.*\\[2\\]* u_ldb.*\\[3\\]*
+    u_ldb.*\\[4\\]* u_ldb.*\\[5\\]* u_ldb.*\\[6\\]* u_ldb.*\\[7\\]*
+    u_utlb.*\\[0\\]* u_utlb.*\\[1\\]*
+}
+
+# Keep-out for the aging monitor at the core's north-east corner
+set keepout_size 15
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# Pins by edge
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pins_north {seq_*}
+set pins_south {ptw_* csr_* clk hclk rst_n hresetn scan_*}
+
+# Routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.6 pitch 10.8}
+set strap_m6 {width 0.288 spacing 0.6 pitch 10.8}
+set strap_m7 {width 0.544 spacing 0.6 pitch 21.6}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6}
+
+# Scan
+set scan_flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+                DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set core_chains 7
+set reset_inputs {rst_n hresetn}
+
+# Placement
+set place_density 0.62
+set tap_distance 25

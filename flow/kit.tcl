@@ -1,0 +1,11 @@
+# Vicosa-VMU kit choices
+
+set design vmu
+set site asap7sc7p5t
+set cell_vts {L R SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_cells {fakeregfile_64x64 fakeregfile_32x46}
+
+# Cells kept out of the design
+# Fractional drives crowd the pins. Flip-flops stay LVT DFFHQN and SDFH, the only pair with a scan swap.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* *DFF*_ASAP7_75t_R *SDF*_ASAP7_75t_R}

@@ -1,0 +1,33 @@
+# Layout setup
+
+source [file join [file dirname [info script]] config.tcl]
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the graded timing views
+foreach library $::env(FLOW_LIBERTY) { read_liberty $library }
+set_dont_use $dont_use
+
+# Open the design from the netlist, or from the database of an earlier stage
+proc open_design {stage} {
+    global build platform design cell_vts macro_cells
+    if {$stage eq "netlist"} {
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt $cell_vts { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+        foreach macro $macro_cells { read_lef $platform/lef/$macro.lef }
+        read_verilog $::env(FLOW_NETLIST)
+        link_design $design
+    } else {
+        read_db $build/$stage/$design.odb
+    }
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+}
+
+# Save a stage's database
+proc save_design {stage} {
+    global build design
+    file mkdir $build/$stage
+    write_db $build/$stage/$design.odb
+}

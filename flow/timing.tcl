@@ -1,0 +1,47 @@
+# Timing of a saved stage in one mode
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage $::env(FLOW_STAGE)
+set mode $::env(FLOW_MODE)
+open_design $stage
+estimate_parasitics -placement
+set report $build/$stage/timing_$mode.rpt
+
+# Summarise setup and hold
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set tns [total_negative_slack -max]
+puts [format "timing: %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode \
+    [expr {min($setup, 0)}] $tns [expr {min($hold, 0)}]]
+
+# Find the worst setup path ending in each unit
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} { return $unit }
+    if {[string first / $name] < 0} { return ports }
+    return top
+}
+
+set worst [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+    set unit [unit_of [get_property $path_end endpoint]]
+    if {[dict exists $worst $unit]} continue
+    dict set worst $unit [list [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+# Write the report
+set channel [open $report w]
+puts $channel "# $stage, mode $mode, slow corner, placement parasitics"
+puts $channel [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f" $setup $tns $hold]
+puts $channel "\n# Worst setup path by unit: slack (ps), start, end"
+dict for {unit figures} $worst {
+    lassign $figures slack start end
+    puts $channel [format "%-14s %9.1f  %s -> %s" $unit $slack $start $end]
+}
+close $channel
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+check_setup -verbose -unconstrained_endpoints >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts "timing: wrote $report"
