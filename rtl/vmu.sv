@@ -248,6 +248,7 @@ module vmu #(
   logic [2:0]         side_field;
   logic [1:0][38:0]   side_va;
   logic               drain_go;
+  logic               drain_take;
 
   // vmu_order outputs
   logic               ord_block;
@@ -692,6 +693,7 @@ module vmu #(
     .side_pop       (side_pop),
     .ld_idle        (ld_idle),
     .drain_go       (drain_go),
+    .drain_take     (drain_take),
     .sb_drain_cand  (sb_drain_cand),
     .sb_drain_valid (sb_drain_valid),
     .sb_drain_kind  (sb_drain_kind),
@@ -890,6 +892,7 @@ module vmu #(
     .sb_wr_be       (sb_wr_be),
     .sb_wr_addr1    (sb_wr_addr1),
     .drain_go       (drain_go),
+    .drain_take     (drain_take),
     .sb_drain_cand  (sb_drain_cand),
     .sb_drain_valid (sb_drain_valid),
     .sb_drain_kind  (sb_drain_kind),

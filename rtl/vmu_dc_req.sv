@@ -163,7 +163,7 @@ module vmu_dc_req #(
   // drain read is already under way, which forces it out. A load that meets
   // a forced drain waits in a one-entry skid instead of stalling P7. New
   // drain reads start while no load wants the port, while a load waits for
-  // a store, or after a drain has waited for eight cycles.
+  // a store, or after a drain has waited for 32 cycles.
   logic [CREDIT_BITS-1:0] credit_count;
   logic                   credit_one;
   logic                   credit_two;
@@ -171,7 +171,7 @@ module vmu_dc_req #(
   logic                   skid_valid;
   logic                   drain_forced;
   logic                   drain_hungry;
-  logic [2:0]             drain_wait;
+  logic [4:0]             drain_wait;
   logic                   port_for_load;
   logic                   load_ok;
   logic                   load_fire;
@@ -221,11 +221,11 @@ module vmu_dc_req #(
       credit_one <= (credit_next >= CREDIT_BITS'(1));
       credit_two <= (credit_next >= CREDIT_BITS'(2));
       if ((sb_drain_cand && !go_next) || (sb_drain_valid && !drain_take)) begin
-        drain_wait <= (drain_wait == 3'd7) ? drain_wait : drain_wait + 3'd1;
+        drain_wait <= (drain_wait == 5'd31) ? drain_wait : drain_wait + 5'd1;
       end else begin
         drain_wait <= '0;
       end
-      drain_hungry <= (drain_wait == 3'd7);
+      drain_hungry <= (drain_wait == 5'd31);
       drain_go <= go_next;
     end
   end

@@ -143,17 +143,25 @@ module vmu_ld_align #(
   assign event_ready = event_valid & (event_second | ~event_resp | resp_valid);
   assign suppressed = event_dropped | (error_seen & (error_iid == event_iid));
 
-  // Line rotation
-  logic [1023:0] line_twice;
-  logic [127:0]  be_twice;
-  logic [511:0]  rotated;
-  logic [63:0]   rotated_be;
-  logic [63:0]   lower_part;
+  // Line rotation: byte p of the result is byte p + off of the line, in
+  // six stages of a power-of-two byte rotation
+  logic [6:0][511:0] rotate_stage;
+  logic [6:0][63:0]  rotate_be_stage;
+  logic [511:0]      rotated;
+  logic [63:0]       rotated_be;
+  logic [63:0]       lower_part;
 
-  assign line_twice = {resp_data, resp_data};
-  assign be_twice = {event_be, event_be};
-  assign rotated = line_twice[{1'b0, event_off, 3'd0} +: 512];
-  assign rotated_be = be_twice[{1'b0, event_off} +: 64];
+  assign rotate_stage[0] = resp_data;
+  assign rotate_be_stage[0] = event_be;
+
+  for (genvar stage = 0; stage < 6; stage++) begin : g_rotate
+    localparam int BYTES = 1 << stage;
+    assign rotate_stage[stage+1] = event_off[stage] ? {rotate_stage[stage][8*BYTES-1:0], rotate_stage[stage][511:8*BYTES]} : rotate_stage[stage];
+    assign rotate_be_stage[stage+1] = event_off[stage] ? {rotate_be_stage[stage][BYTES-1:0], rotate_be_stage[stage][63:BYTES]} : rotate_be_stage[stage];
+  end
+
+  assign rotated = rotate_stage[6];
+  assign rotated_be = rotate_be_stage[6];
 
   // Bytes below 64 - off belong to the line's own row, the rest to the row
   // before it.

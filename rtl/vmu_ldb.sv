@@ -275,6 +275,7 @@ module vmu_ldb #(
   logic [13:0] s1_limit;
   logic [4:0]  s1_iid;
   logic [4:0]  s1_reg;
+  logic [5:0]  s1_addr;
   logic [63:0] s1_flag;
   logic        s1_move;
   logic        out_row;
@@ -308,6 +309,9 @@ module vmu_ldb #(
     end
   end
 
+  // The flags are read in S1, off the row choice path. They no longer
+  // change once the instruction has ended.
+  assign s1_flag = row_flag[s1_addr];
   assign s1_be = s1_flag & s1_limit_mask;
 
   // Output data register, loaded only with a row
@@ -364,7 +368,7 @@ module vmu_ldb #(
       s1_limit <= '0;
       s1_iid <= '0;
       s1_reg <= '0;
-      s1_flag <= '0;
+      s1_addr <= '0;
       out_row <= 1'b0;
       out_done <= 1'b0;
       out_fault <= 1'b0;
@@ -415,7 +419,7 @@ module vmu_ldb #(
         s1_limit <= {1'b0, trim_bytes} - {5'd0, field_row, 6'd0};
         s1_iid <= send_iid;
         s1_reg <= queue_vd[sq] + {2'd0, first_row};
-        s1_flag <= row_flag[macro_rd_addr];
+        s1_addr <= macro_rd_addr;
       end else if (s1_move || (flush_valid && s1_dropped)) begin
         s1_valid <= 1'b0;
       end

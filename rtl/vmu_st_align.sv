@@ -259,16 +259,32 @@ module vmu_st_align #(
     row_cur <= vrf_rd_resp_data;
   end
 
-  // Line from two rows
-  logic [511:0]  low_row;
-  logic [1023:0] window;
-  logic [6:0]    window_shift;
-  logic [511:0]  line_data;
+  // Line from two rows: line byte j is byte j - off of the later row, or
+  // byte j - off + 64 of the earlier one below the offset. The two rows are
+  // merged by source byte first, so one rotation by off bytes serves both.
+  logic [5:0]        line_off;
+  logic [511:0]      low_row;
+  logic [63:0]       from_low;
+  logic [511:0]      merged;
+  logic [6:0][511:0] turn_stage;
+  logic [511:0]      line_data;
 
+  assign line_off = queue_byte[hd][0];
   assign low_row = queue_from_prev[hd] ? row_prev : row_cur;
-  assign window = {row_cur, low_row};
-  assign window_shift = 7'd64 - {1'b0, queue_byte[hd][0]};
-  assign line_data = window[{window_shift, 3'd0} +: 512];
+  assign from_low = ~((64'd1 << (7'd64 - {1'b0, line_off})) - 64'd1);
+
+  for (genvar position = 0; position < 64; position++) begin : g_merge
+    assign merged[8*position +: 8] = from_low[position] ? low_row[8*position +: 8] : row_cur[8*position +: 8];
+  end
+
+  assign turn_stage[0] = merged;
+
+  for (genvar stage = 0; stage < 6; stage++) begin : g_turn
+    localparam int BYTES = 1 << stage;
+    assign turn_stage[stage+1] = line_off[stage] ? {turn_stage[stage][511-8*BYTES:0], turn_stage[stage][511:512-8*BYTES]} : turn_stage[stage];
+  end
+
+  assign line_data = turn_stage[6];
 
   // Word pair from one or two rows
   logic [1:0][63:0] pair_word;
