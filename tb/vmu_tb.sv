@@ -104,12 +104,28 @@ module vmu_tb;
   logic         csr_hresp;
   logic         csr_irq;
 
-  assign csr_hsel = ahb_hsel;
-  assign csr_haddr = ahb_haddr;
-  assign csr_htrans = ahb_htrans;
-  assign csr_hwrite = ahb_hwrite;
-  assign csr_hsize = ahb_hsize;
-  assign csr_hwdata = ahb_hwdata;
+  // Copy the master's variables a quarter period after each falling edge.
+  // Continuous assignments from package variables are not re-evaluated by
+  // the simulator once the design is a netlist, so module code drives them.
+  initial begin
+    csr_hsel = 1'b0;
+    csr_haddr = '0;
+    csr_htrans = 2'b00;
+    csr_hwrite = 1'b0;
+    csr_hsize = 3'd2;
+    csr_hwdata = '0;
+  end
+
+  always @(negedge hclk) begin
+    #(hclk_period * 0.25);
+    csr_hsel = ahb_hsel;
+    csr_haddr = ahb_haddr;
+    csr_htrans = ahb_htrans;
+    csr_hwrite = ahb_hwrite;
+    csr_hsize = ahb_hsize;
+    csr_hwdata = ahb_hwdata;
+  end
+
   assign csr_hready = csr_hreadyout;
 
   vmu dut (
