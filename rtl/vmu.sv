@@ -1,7 +1,7 @@
 // Vicosa-VMU top
 
 module vmu #(
-  parameter int COMMIT_ELEMS = 256
+  parameter int COMMIT_ELEMS = 128
 ) (
   // clocks, resets, scan
   input  logic         clk,
