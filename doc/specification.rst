@@ -346,6 +346,11 @@ central band                       144.2 um tall     202.2 less two 28.0 um macr
 cell density in the open area      about 44%         8,900 over 27,260 less macros, keep-out and 2,500 um2 of channels
 =================================  ================  ============================================================
 
+At the synthesized size the floorplan script finds 19,260 um2 of standard
+cells after scan insertion (run ``r02-place``), so the core is 180.47 x
+270.81 um and the die 182.63 x 272.97 um, with pin channels of 4.97 um. The
+macro rows then leave a central band of about 213 um.
+
 The macros stand in two rows along the short edges, so the 512-bit buses run
 east and west through the central band and cross no macro. The macro
 obstruction covers M1 to M4, and over a macro only M6 runs east and west,
@@ -583,30 +588,49 @@ modelled.
 First synthesis
 ---------------
 
-The first synthesis runs at ``COMMIT_ELEMS`` = 256 and reports cells per
-unit. The cost of an entry is taken from that report, and ``COMMIT_ELEMS`` is
-then set within 128 to 512 to come nearest 50,000 cells. If the count is
-still off, the planned size is corrected, and nothing is padded or cut. The
-integrator fills in this table.
+The first synthesis of the whole RTL ran at ``COMMIT_ELEMS`` = 256 (run
+``r01-synth`` in the runs table, RTL just after commit 957e503), and a
+second at the
+chosen value of 128 (run ``r03-synth``, RTL of commit 03686f2). Cells are
+counted in the synthesized netlist before scan insertion. Logic that the
+synthesis optimised across unit boundaries, and the macro wrappers, are
+counted as shared.
 
-===========================  =====================  =====================
-unit                         cells at 256           cells at the chosen
-                                                    ``COMMIT_ELEMS``
-===========================  =====================  =====================
-``vmu_seq_if``               not yet synthesized    not yet synthesized
-``vmu_agu``                  not yet synthesized    not yet synthesized
-``vmu_index``                not yet synthesized    not yet synthesized
-``vmu_utlb``                 not yet synthesized    not yet synthesized
-``vmu_pmp``                  not yet synthesized    not yet synthesized
-``vmu_dc_req``               not yet synthesized    not yet synthesized
-``vmu_order``                not yet synthesized    not yet synthesized
-``vmu_ld_align``             not yet synthesized    not yet synthesized
-``vmu_ldb``                  not yet synthesized    not yet synthesized
-``vmu_st_align``             not yet synthesized    not yet synthesized
-``vmu_sb``                   not yet synthesized    not yet synthesized
-``vmu_commit``               not yet synthesized    not yet synthesized
-``vmu_csr``                  not yet synthesized    not yet synthesized
-total                        not yet synthesized    not yet synthesized
-cells an entry               not yet synthesized
-chosen ``COMMIT_ELEMS``                             not yet synthesized
-===========================  =====================  =====================
+=========================  ========  ===============  ===============
+unit                       planned   cells at 256     cells at 128
+=========================  ========  ===============  ===============
+``vmu_seq_if``             3,000     4,802            4,458
+``vmu_agu``                3,000     12,233           10,993
+``vmu_index``              1,000     3,365            3,342
+``vmu_utlb``               7,000     6,362            6,461
+``vmu_pmp``                4,500     2,611            2,617
+``vmu_dc_req``             2,500     11,986           12,715
+``vmu_order``              1,000     2,641            2,620
+``vmu_ld_align``           5,500     3,498            3,436
+``vmu_ldb``                2,000     28,596           28,828
+``vmu_st_align``           5,500     5,049            3,006
+``vmu_sb``                 6,500     12,860           16,727
+``vmu_commit``             9,000     7,567            4,922
+``vmu_csr``                3,000     5,172            4,764
+shared and ports           none      16,878           16,849
+total                      53,500    123,991          121,738
+=========================  ========  ===============  ===============
+
+An entry of the commit table costs about 21 cells, far below the 35 that the
+plan assumed, so the parameter moves the total by only 2,700 cells over its
+whole range below 256. ``COMMIT_ELEMS`` is therefore set to 128, the accepted
+value nearest the planned size. The workload figures are the same at 128 and
+at 256, because about forty entries cover the check latency at two entries a
+cycle.
+
+The total is 2.3 times the planned 53,500 cells, and the planned size is
+corrected to about 122,000 cells. Three causes account for most of the
+difference. The load buffer keeps a written flag for each of its 4,096 row
+bytes in flip-flops (about 20,000 cells with their update and read logic),
+which the plan did not count. The cache request unit holds a 16-entry queue
+of placement information for the load aligner, and the store buffer keeps the
+line addresses and kinds of its 64 entries in flip-flops. The seven-stage
+check pipeline carries two lanes of 64-bit virtual and 40-bit physical
+addresses through every stage. No function was cut and nothing was padded.
+Reading the mask register again when rows are sent would remove the byte
+flags, and is the first candidate for a smaller load buffer.

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow aged corner
+(SS, 0.63 V, 100 C, 5% OCV, 1.1025 late cell derate, setup uncertainty 38 ps)
+with ideal clocks until the clock tree exists. Area is standard-cell area
+without macros, taps included after placement. A dash means the figure was
+not produced or not kept.
+
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
+run            commit      stage reached    WNS func    TNS       hold WNS    overflow  DRC    cells       area (um2)
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
+r01-synth      957e503+    synthesis        -119 ps     -         -           -         -      123,991     17,222
+r02-place      957e503+    placement        +42.8 ps    0         +5.1 ps     0         -      147,363     -
+r03-synth      03686f2     synthesis        -227 ps     -         -           -         -      121,738     16,870
+r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849     20,692
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
+
+A commit marked + is the working tree shortly after that commit, before the
+next RTL commit.
+
+Synthesis slack is the synthesis tool's own estimate with ideal clocks and
+wires estimated by fan-out, before any repair. Placement slack is from the
+placed database with placement parasitics, in the functional mode. The scan
+shift mode met its 10 ns period with more than 600 ps in both placement runs.
+
+Verification runs are recorded beside these:
+
+- ``v01-bench.rst``: the first bench run on the whole RTL, which failed every
+  run and found the CSR slave's sampling fault.
+- ``v02-mutants.rst``: the first mutant and coverage verdicts.
+- ``r02-place.rst``: the first placement and its worst paths by unit.
+- ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
+  to finish.
