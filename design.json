@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/vmu_func.sdc",
-      "constraints/vmu_shift.sdc"
+      "constraints/vmu_func.sdc"
     ]
   },
   "goal": {
