@@ -5,12 +5,16 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Layout, one flow script a call: $(call layout,SCRIPT,RECORD)
 # The run stops where a constraint names nothing or a value is dropped or guessed, and RECORD
-# gets its verdict.
-layout = laypnr -no_splash --no-guess --run-record $(2) -exit $(1)
+# gets its verdict. STA-1122 may pass: the kit's FF view of the RVT XOR and XNOR cells has arcs that
+# its SS view lacks, and the flow bars those cells.
+layout = laypnr -no_splash --no-guess --allow STA-1122 --run-record $(2) -exit $(1)
 
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
-layout_check = env CHECK_SCRIPT=$(1) laypnr -no_splash --no-guess --run-record $(2) -exit tools/check_hook.tcl
+layout_check = env CHECK_SCRIPT=$(1) laypnr -no_splash --no-guess --allow STA-1122 --run-record $(2) -exit tools/check_hook.tcl
+
+# Reports, one script a call, which run to their end whatever they find: $(call layout_report,SCRIPT)
+layout_report = laypnr -no_splash -exit $(1)
 
 # Equivalence of a layout netlist with the RTL: $(call equiv,NETLIST,FOLDER)
 equiv = tools/equiv.sh $(1) $(2)
