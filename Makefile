@@ -16,7 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: all synth floorplan place timing ci ci-signoff ci-flow equiv early check-floorplan \
+.PHONY: all synth floorplan place timing cts picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks clean FORCE
 .DELETE_ON_ERROR:
 
@@ -39,14 +39,18 @@ KIT_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
 KIT := $(BUILD)/kit
 GRADED := $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),$(KIT)/$(basename $(notdir $(lib:.gz=))).lib)
+GRADED_FAST = $(foreach lib,$(FAST_LIBS) $(MACRO_LIBS),$(KIT)/fast/$(basename $(notdir $(lib:.gz=))).lib)
+FAST_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*.lib.gz))))) \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
         $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_32x46.lef
 
 $(KIT)/graded.sha: scripts/apply_grade.tcl flow/grade.tcl
-	@echo "grade: applying the automotive grade to $(words $(KIT_LIBS) $(MACRO_LIBS)) libraries"
+	@echo "grade: applying the automotive grade to $(words $(KIT_LIBS) $(MACRO_LIBS) $(FAST_LIBS) $(MACRO_LIBS)) libraries"
 	@mkdir -p $(KIT)
-	@tclsh scripts/apply_grade.tcl flow/grade.tcl $(KIT) $(KIT_LIBS) $(MACRO_LIBS) > $(KIT)/grade.log
-	$(call sum_of,$(GRADED))
+	@tclsh scripts/apply_grade.tcl flow/grade.tcl $(KIT) slow $(KIT_LIBS) $(MACRO_LIBS) fast $(FAST_LIBS) $(MACRO_LIBS) \
+	  > $(KIT)/grade.log
+	$(call sum_of,$(GRADED) $(GRADED_FAST))
 
 # Synthesis
 SYNTH := $(BUILD)/synth
@@ -70,7 +74,9 @@ synth: $(NETLIST)
 export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_LIBERTY := $(GRADED)
+export FLOW_FAST_LIBERTY := $(GRADED_FAST)
 export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+export FLOW_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 export FLOW_THREADS := $(THREADS)
 export PLATFORM_DIR
 
@@ -80,6 +86,7 @@ pdn_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl
 scan_INPUTS := $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl
 global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl
 place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
+cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl constraints/$(DESIGN)_shift.sdc
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -89,29 +96,33 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
 	@$$(PIN) $$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:" $(BUILD)/$(1)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach name,floorplan pdn scan global place,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
-# Placed timing at the slow corner in each mode
+# Timing of a stage in each mode: setup at the slow corner, and hold at the fast one from the tree on
 MODES := func shift
-$(BUILD)/place/timing_%.rpt: $(BUILD)/place/$(DESIGN).odb flow/timing.tcl constraints/$(DESIGN)_%.sdc
-	@FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/$(DESIGN)_$*.sdc \
-	  $(PIN) $(call layout_check,flow/timing.tcl,$(BUILD)/place/timing_$*.json) > $(BUILD)/place/timing_$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/place/timing_$*.log; exit 1; }
-	@grep -h "^timing:" $(BUILD)/place/timing_$*.log
+$(BUILD)/%/timing_func.rpt $(BUILD)/%/timing_shift.rpt: $(BUILD)/%/$(DESIGN).odb flow/timing.tcl $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+	@for mode in $(MODES); do \
+	  FLOW_STAGE=$* FLOW_MODE=$$mode FLOW_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    $(PIN) $(call layout_report,flow/timing.tcl) > $(BUILD)/$*/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/timing_$$mode.log; exit 1; }; \
+	  grep -h "^timing:" $(BUILD)/$*/timing_$$mode.log; \
+	done
 
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
 
 # Routing demand by layer on the placed design
 $(BUILD)/place/congestion.rpt: $(BUILD)/place/$(DESIGN).odb flow/congestion.tcl
-	@$(PIN) $(call layout_check,flow/congestion.tcl,$(BUILD)/place/congestion.json) > $(BUILD)/place/congestion.log 2>&1 \
+	@$(PIN) $(call layout_report,flow/congestion.tcl) > $(BUILD)/place/congestion.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/congestion.log; exit 1; }
 	@grep -h "^congestion:" $(BUILD)/place/congestion.log
 
 place: timing $(BUILD)/place/congestion.rpt
+
+cts: $(foreach mode,$(MODES),$(BUILD)/cts/timing_$(mode).rpt)
 
 # Floorplan and scan targets, on the placed design or on another stage's: make check-floorplan CHECK_STAGE=global
 CHECK_STAGE ?= place
@@ -161,9 +172,13 @@ test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 ci-signoff:
 	$(PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-ci: ci-signoff ci-flow equiv
-	$(MAKE) check-floorplan test-checks CHECK_STAGE=global
-	$(MAKE) early EARLY_STAGE=global
+# Layout picture for the README, cells coloured by unit
+picture: $(BUILD)/place/$(DESIGN).def
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< doc/figures/$(DESIGN)_placed.png
+
+# The test command: every step with its verdict, misses listed in signoff/pending aside
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -47,6 +47,7 @@ set strap_m6 {width 0.288 spacing 0.6 pitch 10.8}
 set strap_m7 {width 0.544 spacing 0.6 pitch 21.6}
 set strap_m8 {width 1.6 spacing 1.0 pitch 21.6}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6}
+set strap_macro_m5 {width 0.12 spacing 0.6 pitch 2.16}
 
 # Scan
 set scan_flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -58,3 +59,10 @@ set reset_inputs {rst_n hresetn}
 # Placement
 set place_density 0.62
 set tap_distance 25
+
+# Clock tree: LVT buffers, trunks on M6 and M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew 30
+set clock_slew 60
+set clock_trunk_layers {M6 M7}

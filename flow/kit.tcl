@@ -9,3 +9,7 @@ set macro_cells {fakeregfile_64x64 fakeregfile_32x46}
 # Cells kept out of the design
 # Fractional drives crowd the pins. Flip-flops stay LVT DFFHQN and SDFH, the only pair with a scan swap.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* *DFF*_ASAP7_75t_R *SDF*_ASAP7_75t_R}
+
+# The fast view of the RVT XOR and XNOR cells has arcs that the slow view lacks, so hold at FF
+# would not be timed alike on them.
+lappend dont_use XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R

@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids: M5 straps across each register file reach its M4 supply pins
 define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
+add_straps macros M5 $strap_macro_m5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -5,8 +5,14 @@ set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the graded timing views
-foreach library $::env(FLOW_LIBERTY) { read_liberty $library }
+# Read the graded slow corner, and the fast corner where a stage times hold
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach library $::env(FLOW_LIBERTY) { read_liberty -corner slow $library }
+    foreach library $::env(FLOW_FAST_LIBERTY) { read_liberty -corner fast $library }
+} else {
+    foreach library $::env(FLOW_LIBERTY) { read_liberty $library }
+}
 set_dont_use $dont_use
 
 # Open the design from the netlist, or from the database of an earlier stage

@@ -1,8 +1,14 @@
 # Timing of a saved stage in one mode
 
-source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
+
+# Time hold at the fast corner too once the tree is built
+if {$stage ni {global place}} {
+    set corners {slow fast}
+    set ::clock_tree_built 1
+}
+source [file join [file dirname [info script]] setup.tcl]
 open_design $stage
 estimate_parasitics -placement
 set report $build/$stage/timing_$mode.rpt
@@ -11,8 +17,7 @@ set report $build/$stage/timing_$mode.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set tns [total_negative_slack -max]
-puts [format "timing: %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode \
-    [expr {min($setup, 0)}] $tns [expr {min($hold, 0)}]]
+puts [format "timing: %s %s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $stage $mode $setup $tns $hold]
 
 # Find the worst setup path ending in each unit
 proc unit_of {pin} {
@@ -33,7 +38,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 # Write the report
 set channel [open $report w]
 puts $channel "# $stage, mode $mode, slow corner, placement parasitics"
-puts $channel [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f" $setup $tns $hold]
+puts $channel [format "setup_worst_slack_ps %.1f\nsetup_tns_ps %.1f\nhold_worst_slack_ps %.1f" $setup $tns $hold]
 puts $channel "\n# Worst setup path by unit: slack (ps), start, end"
 dict for {unit figures} $worst {
     lassign $figures slack start end

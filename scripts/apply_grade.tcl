@@ -2,7 +2,7 @@
 # Grade the kit's Liberty
 
 if {[llength $argv] < 3} {
-    puts stderr "usage: apply_grade.tcl GRADE OUTDIR LIBERTY..."
+    puts stderr "usage: apply_grade.tcl GRADE OUTDIR \[slow|fast\] LIBERTY... \[fast LIBERTY...\]"
     exit 2
 }
 set argv [lassign $argv grade_file out_dir]
@@ -38,15 +38,19 @@ proc tightened {line limit scale count_name} {
     return "$head[format %.4g $wanted]$tail"
 }
 
+set corner slow
 foreach path $argv {
+    if {$path in {slow fast}} {
+        set corner $path
+        continue
+    }
     set text [read_liberty_text $path]
     set scale [time_scale $text $path]
-    regexp {^library\s*\(\s*([^) ]+)} [string trimleft [regsub -all {/\*.*?\*/} $text ""]] -> library
     set name [file rootname [file tail [regsub {\.gz$} $path ""]]]
 
-    # Check that the corner covers the grade
+    # Check that the slow corner covers the grade
     set typical [expr {[lsearch -exact $grade(typical_only) $name] >= 0}]
-    if {!$typical} {
+    if {$corner eq "slow" && !$typical} {
         if {![regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature]
             || ![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
             refuse "$name: no nominal corner"
@@ -101,9 +105,16 @@ foreach path $argv {
         }
     }
 
+    # Name the fast corner's copies apart, as a timer takes one library of each name
     set out_path [file join $out_dir $name.lib]
+    if {$corner eq "fast"} {
+        set index [lsearch -regexp $lines {^\s*library\s*\(}]
+        lset lines $index [regsub {\(\s*([^) ]+)\s*\)} [lindex $lines $index] {(\1_fast)}]
+        file mkdir [file join $out_dir fast]
+        set out_path [file join $out_dir fast $name.lib]
+    }
     set channel [open $out_path w]
     puts -nonewline $channel [join $lines "\n"]
     close $channel
-    puts "apply_grade: $name: $count limits tightened[expr {$typical ? ", typical view" : ""}]"
+    puts "apply_grade: $name, $corner corner: $count limits tightened[expr {$typical ? ", typical view" : ""}]"
 }

@@ -170,6 +170,19 @@ proc next_links {net} {
     return $found
 }
 
+# A synchroniser's first stage takes its data from a reset input or from a flip-flop of the other clock
+proc first_stage {inst domain} {
+    foreach start [get_fanin -to [sta::db_to_sta_pin [$inst findITerm D]] -startpoints_only] {
+        set name [get_full_name $start]
+        if {[string first / $name] < 0} {
+            if {$name in {rst_n hresetn}} { return 1 }
+            continue
+        }
+        if {[lsearch -exact $domain [[sta::sta_to_db_pin $start] getInst]] < 0} { return 1 }
+    }
+    return 0
+}
+
 # Check the chains: eight, core flip-flops balanced on 0 to 6, fabric flip-flops on 7
 set core_flops [lmap cell [all_registers -clock clk -cells -edge_triggered] { sta::sta_to_db_inst $cell }]
 set fabric_flops [lmap cell [all_registers -clock hclk -cells -edge_triggered] { sta::sta_to_db_inst $cell }]
@@ -186,6 +199,7 @@ for {set index 0} {$index < $target_chains} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set end ""
+    set last ""
     while {$end eq ""} {
         set links [next_links $net]
         if {[llength $links] != 1} {
@@ -196,9 +210,13 @@ for {set index 0} {$index < $target_chains} {incr index} {
         if {[string match scan_out* $link]} { set end $link; break }
         check {[lsearch -exact $domain $link] >= 0} "chain $index holds [$link getName] of the other clock"
         incr length
+        set last $link
         set net [[$link findITerm QN] getNet]
     }
     check {$end eq "scan_out\[$index\]"} "chain $index ends at '$end'"
+    if {$last ne ""} {
+        check {![first_stage $last $domain]} "chain $index ends on [$last getName], a synchroniser's first stage"
+    }
     lappend lengths $length
     incr chained $length
 }
@@ -206,6 +224,30 @@ set core_lengths [lrange $lengths 0 end-1]
 check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} "core chains are $core_lengths flip-flops long"
 check {$chained == $scan_total} "$chained of $scan_total scan flip-flops are on chains"
 puts "check_floorplan: chains of $lengths flip-flops"
+
+# Check that scan_en reaches every scan flip-flop and clock gate through a tree of buffers
+set reached [dict create]
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SE"} { dict set reached [$inst getName] 1; continue }
+        set outputs [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+        set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        if {[llength $inputs] == 1 && [llength $outputs] == 1} { lappend nets [[lindex $outputs 0] getNet] }
+    }
+}
+set enables 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+    incr enables
+    check {[dict exists $reached [$inst getName]]} "[$inst getName] takes its scan enable from elsewhere"
+}
+puts "check_floorplan: scan_en reaches [dict size $reached] of $enables scan enables"
 
 puts "check_floorplan: $failures failures"
 if {$failures} { exit 1 }
