@@ -32,5 +32,3 @@ Verification runs are recorded beside these:
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
-- ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
-  to finish.
