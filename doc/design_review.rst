@@ -113,15 +113,16 @@ still open.
      - high
      - The macros stand in rows along the north and south edges, so the
        buses run through the central band and cross no macro.
-     - global route of the first floorplan, congestion per layer (not yet
-       run)
+     - global route of the placed design, congestion per layer, run
+       ``r02-place``: no overflow, M3 22.8%, M6 22.5%, M4 21.9%
    * - B2
      - The stage budget of 1,100 ps left out scan flip-flop clock-to-output
        (about 95 ps aged) and skew, and the macro read left out aging (252 ps,
        not 240).
      - medium
      - About 1,000 ps a stage and 252 ps a macro read are budgeted.
-     - placed timing at the aged slow corner, slack per stage (not yet run)
+     - placed timing at the aged slow corner with the worst path of each
+       unit, runs ``r02-place`` and ``r04-place`` (+50.7 ps in func)
    * - B3
      - Macro clock pins hung on the tree after it is built. 50 fF on a leaf
        sized for 20 fF gives about 140 ps of clock transition and moves that
@@ -146,8 +147,9 @@ still open.
      - low
      - The cost of an entry is taken from the first synthesis's report per
        unit before ``COMMIT_ELEMS`` is set.
-     - first synthesis at 256 with cells per unit (not yet run),
-       ``workload`` (indexed figure)
+     - first synthesis at 256 and 128 with cells per unit, runs
+       ``r01-synth`` and ``r03-synth`` (about 21 cells an entry),
+       ``workload`` (indexed figure unchanged at 128)
    * - A1
      - Segment fields two a cycle, as first planned. vlseg2e32 with vl 16
        sends field 0 and field 1 of segment 0 in one cycle. They go to vd and
