@@ -19,24 +19,36 @@ blue, cache requests orange, commit purple, micro-TLB cyan, CSR magenta).
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement are complete. Clock tree, routing, the GDS and
-the whole sign-off run are the next work. Figures below come from the commit
-named in each row. `signoff/pending` lists every open item with its figure.
+and the flow through placement are complete, and placed timing meets the period
+in both modes with ideal clocks. Clock tree, hold repair at the fast corner,
+routing, the GDS, the hand-off views and the whole sign-off run are the next
+work, and the RTL is not frozen. Each figure below names its run (see
+`runs/`) and commit. `signoff/pending` lists every open item with its figure.
+
+The design is 2.3 times its planned size. The load buffer keeps a written
+flag for each of its 4,096 row bytes in flip-flops, about 20,000 cells, and
+reading the mask register again when rows are sent is the first candidate to
+remove them (see the specification, section "First synthesis").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | `signoff --only lock,design,bench`, commit STATUS_COMMIT |
-| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, same |
-| strided elements per 100 cycles | 180 or more | 188 | workload run, same |
-| indexed elements per 100 cycles | 180 or more | 170 (open) | workload run, same |
-| protocol models | no error, progress | both pass | `make model` |
-| synthesized cells | about 50,000 planned | SYNTH_CELLS (open) | `make synth` |
-| placed setup WNS, func, slow aged corner | within 5% of 1.25 ns | PLACED_WNS_FUNC | `make place` |
-| placed setup WNS, shift | within 5% of 10 ns | PLACED_WNS_SHIFT | `make place` |
-| starting utilization | 48% | 48% (52.4% placed) | `make floorplan` |
-| core outline | height 1.5 times width | CORE_OUTLINE | `make floorplan` |
-| SLVT share of cells | 25% at most | SLVT_SHARE | `make place` |
-| routed timing, IR drop, DRC, LVS | sign-off | not run | |
+| bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, commit 03686f2 |
+| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, commit 03686f2 |
+| strided elements per 100 cycles | 180 or more | 188 | workload run, commit 03686f2 |
+| indexed elements per 100 cycles | 180 or more | 170 (open) | workload run, commit 03686f2 |
+| mutants caught, all modules | 85% | 63%, 19 of 30 (open) | `v02-mutants`, commit 03686f2 |
+| mutants caught, control logic | 70% | 75%, 15 of 20 | `v02-mutants`, commit 03686f2 |
+| line and branch coverage | 90% | 99.2% and 98.1% | `v02-mutants`, commit 03686f2 |
+| protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
+| synthesized cells | about 50,000 planned | 121,738 (open, planned size corrected) | `r03-synth`, commit 03686f2 |
+| placed setup WNS, func, slow aged corner | within 5% of 1.25 ns | +50.7 ps | `r04-place`, commit 03686f2 |
+| placed setup WNS, shift | within 5% of 10 ns | +664.4 ps | `r04-place`, commit 03686f2 |
+| placed hold WNS, slow corner | 0 or more | +6.1 ps | `r04-place`, commit 03686f2 |
+| starting utilization | 48% | 48% (52.3% placed) | `r04-place`, commit 03686f2 |
+| core outline | height 1.5 times width | 178.90 x 268.38 um | `r04-place`, commit 03686f2 |
+| SLVT share of cells | 25% at most | 6.8% | `r04-place`, commit 03686f2 |
+| equivalence, placed netlist against RTL | proved | equivalent | `r05-equiv` |
+| routed timing at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
 
 ## Using it
 
@@ -46,7 +58,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the bench and mutants, the flow through global placement with its checks, the floorplan check, early sign-off and equivalence |
+| `make ci` | the test command: sign-off of the bench and mutants, the flow through global placement with its checks, the floorplan check, early sign-off and equivalence (about 45 minutes on 8 cores) |
 | `make bench` | all twelve bench runs in the simulator, with their figures |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
