@@ -847,6 +847,16 @@ package vmu_runs_pkg;
         void'(push(strided(p % 2, 3, 3, groups[p % 3], top - 64'(64 * positions[p]), 64, 64)));
       void'(push(strided(0, 3, 0, 9, 64'hFFFF_FFC0_0000_0000 - 64'd16, 8, 8)));
 
+      // Fault early behind a late fault. The younger misaligned element is found from its address
+      // alone, while the older element still waits on its page check.
+      note("faults: misaligned younger elements right behind older page and access faults");
+      wait_idle();
+      for (int round = 0; round < 12; round++) begin
+        void'(push(access(round % 2, UNIT, 3, 0, 8, bad_page(1 + round % 6, 8) + 64'(8 * round), 1 + round % 3)));
+        void'(push(access(round % 3 == 2, UNIT, 3, 0, 9, fault_region[0] + 64'(4 + 64 * round), 8)));
+        wait_idle();
+      end
+
       // Run off region ends
       note("faults: random accesses across faulting pages");
       mix = plain_mix();
@@ -1273,6 +1283,24 @@ package vmu_runs_pkg;
         cache.latency_max = 10;
       end
 
+      // Return an older load's error after a younger fault
+      note("errors: load errors answered after a younger instruction's page fault");
+      begin
+        bit [63:0] hole;
+        wait_quiet();
+        hole = region(1) + 64'd4096;
+        cache.latency_min = 24;
+        cache.latency_max = 24;
+        for (int round = 0; round < 4; round++) begin
+          void'(push(access(0, UNIT, 3 * (round % 2), 0, 16 + round,
+                            area + 64'(2 * 4096 + 5 * 64 - 8 * round), round % 2 == 1 ? 8 : 64)));
+          void'(push(access(round >= 2, UNIT, 3, 0, 20 + round, hole + 64'(64 * round), 8)));
+          wait_quiet();
+        end
+        cache.latency_min = 3;
+        cache.latency_max = 10;
+      end
+
       // Imprecise store errors, interrupt off
       note("errors: stores answered with errors, interrupt disabled");
       wait_quiet();
@@ -1431,6 +1459,29 @@ package vmu_runs_pkg;
       area = region(8);
       dense_area = region(2);
 
+      // Kill the first instruction after reset
+      note("ordering: the first instruction after reset killed while its lines are due");
+      begin
+        issue_record first;
+        issue_record younger;
+        cache.latency_min = 12;
+        cache.latency_max = 12;
+        first = push(access(0, UNIT, 0, 3, 8, dense_area + 64'd29, 512));
+        first.reissue = 0;
+        younger = push(access(0, UNIT, 3, 0, 16, dense_area + 64'd4096, 8));
+        younger.reissue = 0;
+        while (cache.requests == 0)
+          clock_rise();
+        cycles(3);
+        sequencer.paused = 1;
+        sequencer.request_kill(first);
+        after_kill();
+        settle_killed();
+        sequencer.paused = 0;
+        cache.latency_min = 2;
+        cache.latency_max = 12;
+      end
+
       // Load after store
       note("ordering: loads after stores to overlapping lines");
       item = push(access(1, UNIT, 0, 0, 24, area, 64));
@@ -1505,18 +1556,18 @@ package vmu_runs_pkg;
       cache.latency_max = 6;
       cache.credit_delay_min = 2;
       cache.credit_delay_max = 2;
-      for (int kind = 0; kind < 2; kind++) begin
+      for (int kind = 0; kind < 3; kind++) begin
         bit [63:0] address;
         longint latency;
         issue_record probe;
-        address = kind == 0 ? area + 64'd4 : area + 64'(4096 * 6);
+        address = kind == 1 ? area + 64'(4096 * 6) : area + 64'd4;
         for (int warm = 0; warm < 2; warm++) begin
           wait_quiet();
           probe = push(access(0, UNIT, 3, 0, 8, address, 8));
           wait_idle();
         end
         latency = probe.done_cycle - probe.issue_cycle;
-        for (int offset = latency - 8; offset <= latency + 1; offset++) begin
+        for (int offset = kind == 2 ? 1 : latency - 8; offset <= latency + 1; offset++) begin
           issue_record target;
           issue_record younger;
           wait_quiet();
@@ -1528,13 +1579,23 @@ package vmu_runs_pkg;
             clock_rise();
           cycles(offset > 1 ? offset - 1 : 0);
           sequencer.paused = 1;
-          sequencer.request_kill(target);
+
+          // Kill the younger one during the trap's flush
+          if (kind == 2) begin
+            if (younger.state == IN_FLIGHT)
+              sequencer.request_kill(younger);
+          end else
+            sequencer.request_kill(target);
           after_kill();
-          count_kill(target);
+          count_kill(kind == 2 ? younger : target);
           settle_killed();
           sequencer.paused = 0;
         end
-        report_kills(kind == 0 ? "around a trap completion" : "around a normal completion");
+        case (kind)
+          0: report_kills("around a trap completion");
+          1: report_kills("around a normal completion");
+          default: report_kills("of a younger one around a trap");
+        endcase
       end
 
       // Kill across a store pair
@@ -1609,8 +1670,119 @@ package vmu_runs_pkg;
         sequencer.paused = 0;
         wait_idle();
       end
+      // Kill in every table slot. Three instructions a round and one kept move the slot of the
+      // named instruction on by one or three, so 36 rounds name each slot at least once.
+      note("ordering: kills naming an instruction in each table slot");
+      cache.latency_min = 14;
+      cache.latency_max = 18;
+      for (int round = 0; round < 36; round++) begin
+        issue_record older;
+        issue_record target;
+        issue_record younger;
+        wait_quiet();
+        older = push(access(0, UNIT, 3, 0, 1, dense_area + 64'(64 * (round % 8)), 8));
+        target = push(access(0, UNIT, 3, 0, 2, dense_area + 64'(4096 + 64 * (round % 8)), 8));
+        target.reissue = 0;
+        younger = push(access(round % 3 == 0, UNIT, 3, 0, 3, dense_area + 64'(512 + 64 * (round % 8)), 8));
+        younger.reissue = 0;
+        while (younger.state == WAITING)
+          clock_rise();
+        cycles(round % 4);
+        sequencer.paused = 1;
+        sequencer.request_kill(target);
+        after_kill();
+        if (older.state != COMPLETED)
+          fail($sformatf("%s older than the killed one did not complete", older.describe()));
+        settle_killed();
+        sequencer.paused = 0;
+      end
+
+      // Issue again at once after a kill. The killed load's line is still due, and the next load
+      // may take its rows in the load buffer.
+      note("ordering: a load issued right after a kill whose line is still due");
+      cache.latency_min = 20;
+      cache.latency_max = 20;
+      for (int round = 0; round < 8; round++) begin
+        issue_record target;
+        issue_record follower;
+        wait_quiet();
+        sequencer.paused = 0;
+        target = push(access(0, UNIT, 0, 0, 2, dense_area + 64'(128 * round + 8), 16 + 4 * round));
+        target.reissue = 0;
+        while (target.state == WAITING)
+          clock_rise();
+        sequencer.paused = 1;
+        follower = push(access(0, UNIT, 0, 0, 3, dense_area + 64'(4096 + 64 * round), 8));
+        cycles(9 + 2 * round);
+        if (target.state == IN_FLIGHT) begin
+          sequencer.request_kill(target);
+          while (sequencer.kill_target != null)
+            clock_rise();
+        end
+        sequencer.paused = 0;
+        after_kill();
+        settle_killed();
+      end
+      sequencer.paused = 0;
+
+      // Kill far behind the oldest entry. A store waiting on slow row reads holds 40 entries,
+      // and a load behind it waits on the store's first line with half a row in hand.
+      note("ordering: kills 41 entries behind the oldest, with a load's row half gathered");
+      vrf.read_latency_min = 80;
+      vrf.read_latency_max = 80;
+      for (int round = 0; round < 3; round++) begin
+        issue_record target;
+        issue_record load;
+        bit [63:0] address;
+        wait_quiet();
+        address = dense_area + 64'(4096 + 1024 * round);
+        store = push(strided(1, 3, 3, 24, address, 8, 40));
+        preload_data(store);
+        load = push(access(0, UNIT, 0, 0, 8, address - 64'(27 + 8 * round), 64));
+        target = push(access(0, UNIT, 3, 0, 12, area + 64'(4096 * 3 + 64 * round), 8));
+        target.reissue = 0;
+        while (target.state == WAITING)
+          clock_rise();
+        cycles(20 + 15 * round);
+        sequencer.paused = 1;
+        if (target.state == IN_FLIGHT)
+          sequencer.request_kill(target);
+        after_kill();
+        settle_killed();
+        sequencer.paused = 0;
+      end
+      vrf.read_latency_min = 1;
+      vrf.read_latency_max = 2;
+
+      // Kill a younger load at every cycle of an older unaligned load
+      note("ordering: kills of a younger load across an older unaligned load's responses");
+      cache.latency_min = 6;
+      cache.latency_max = 6;
+      cache.credit_delay_min = 1;
+      cache.credit_delay_max = 1;
+      for (int offset = 0; offset < 24; offset++) begin
+        issue_record older;
+        issue_record target;
+        wait_quiet();
+        older = push(access(0, UNIT, 0, 1, 8, dense_area + 64'(37 + 8 * offset), 128));
+        target = push(access(0, UNIT, offset % 2, 0, 12, dense_area + 64'(4096 + 21 + 2 * offset), 64 >> (offset % 2)));
+        target.reissue = 0;
+        void'(push(access(0, UNIT, 3, 0, 13, dense_area + 64'(1000 + 8 * offset), 8)));
+        while (older.state == WAITING)
+          clock_rise();
+        cycles(offset);
+        sequencer.paused = 1;
+        if (target.state == IN_FLIGHT)
+          sequencer.request_kill(target);
+        after_kill();
+        settle_killed();
+        sequencer.paused = 0;
+        wait_idle();
+      end
       cache.latency_min = 2;
       cache.latency_max = 12;
+      cache.credit_delay_min = 2;
+      cache.credit_delay_max = 2;
       note($sformatf("%0d instructions taken in a kill cycle and discarded with it", sequencer.kill_cycle_issues));
       finish_run();
     endtask
@@ -1736,6 +1908,52 @@ package vmu_runs_pkg;
       wait_idle();
     endtask
 
+    // Map one page onto a physical page
+    function automatic bit [63:0] page_at(bit [27:0] ppn);
+      pte_t pte;
+      bit [63:0] base;
+      pte.valid = 1'b1;
+      pte.ppn = ppn;
+      pte.perm = 3'b011;
+      pte.cacheable = 1'b1;
+      ppn_taken[ppn] = 1'b1;
+      model.map_page(next_vpn, pte);
+      base = {25'h0, next_vpn, 12'h0};
+      next_vpn += 27'd2;
+      return base;
+    endfunction
+
+    // Probe the edges of one NAPOT range. The range of 2^(ones+1) pages sits in the lower half
+    // of a block twice its size, so the page above it differs in the first address bit outside
+    // the range and a mask one bit too wide lets it through.
+    task automatic napot_probe(int entry, int ones);
+      bit [27:0] size;
+      bit [27:0] low;
+      bit [27:0] pages [$];
+      bit [7:0]  cfg;
+      size = 28'd2 << ones;
+      low = (28'(random32()) & ~((size << 1) - 28'd1)) | 28'h8000000;
+      if (ones >= 26)
+        low = 28'h0;
+      cfg = entry % 2 == 0 ? 8'h19 : 8'h1B;
+      note($sformatf("csr: NAPOT entry %0d over %0d pages at page 0x%07h", entry, size, low));
+      pmp_write(entry, cfg, low | (size / 2 - 28'd1));
+      pmp_sync();
+      pages.push_back(low);
+      pages.push_back(low + size - 28'd1);
+      pages.push_back(low + size);
+      pages.push_back(low + (size >> 1));
+      if (low != 0)
+        pages.push_back(low - 28'd1);
+      foreach (pages[k]) begin
+        bit [63:0] base;
+        base = page_at(pages[k]);
+        void'(push(access(k == 1, UNIT, 3, 0, 8 + k, base + 64'(8 * random_range(0, 511)), 1)));
+      end
+      wait_idle();
+      pmp_write(entry, 8'h00, 28'h0);
+    endtask
+
     task automatic test_csr();
       bit [31:0] data;
       bit [31:0] sterr_count;
@@ -1808,6 +2026,15 @@ package vmu_runs_pkg;
       csr_read(12'h004, status);
       if (!status[1])
         fail("SYNC_BUSY reads 0 right after a PMPADDR write");
+
+      // Read back every PMP register
+      for (int n = 0; n < 16; n++)
+        pmp_write(n, 8'(((n % 4) << 3) | (n % 4)), 28'(n * 28'h0111111 + 28'h00ABCDE));
+      for (int n = 0; n < 16; n++) begin
+        csr_expect(12'h100 + 12'(4 * n), 32'h1B, 32'(((n % 4) << 3) | (n % 4)));
+        csr_expect(12'h140 + 12'(4 * n), 32'h0FFFFFFF, 32'(n * 28'h0111111 + 28'h00ABCDE));
+      end
+      pmp_clear();
       pmp_write(0, 8'h18, 28'h00E007F);
       pmp_write(1, 8'h19, 28'h00E017F);
       pmp_write(2, 8'h1B, 28'hFFFFFFF);
@@ -1851,6 +2078,15 @@ package vmu_runs_pkg;
         pmp_sync();
         pmp_traffic(14);
       end
+
+      // Try NAPOT in every entry
+      wait_quiet();
+      pmp_clear();
+      for (int pass = 0; pass < 2; pass++)
+        for (int n = 0; n < 16; n++)
+          napot_probe(n, pass == 0 ? n : 26 - n);
+      pmp_clear();
+      pmp_standard();
 
       // Change PMP in flight
       note("csr: PMP changes while accesses are in flight");
