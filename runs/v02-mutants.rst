@@ -30,3 +30,20 @@ Coverage at the same commit passes with 99.17% of lines (2,018 of 2,035) and
 98.14% of branches (738 of 752). The points not reached are a second flush
 during a flush in the instruction table, a store with only its second lane
 in the ordering unit, and the saturation of the store error count.
+
+A second round of bench stimulus (commit fcca4c6) reached the late-fault,
+kill-slot, deep-flush and NAPOT survivors:
+
+===================  ==========  ==========  =====
+draw                 first       second      bar
+===================  ==========  ==========  =====
+all modules          19 of 30    22 of 30    85%
+control logic        15 of 20    16 of 20    70%
+===================  ==========  ==========  =====
+
+Seven survivors of the main draw change nothing that the interface page
+defines: a store bit that only qualifies a fault-only-first trim, a byte
+position that every element width reads alike, a PMP entry or reset state
+that crosses a cycle earlier, and a lane-1-only store that occurs only above
+a faulting lane 0. They cap the bench at 23 of 30, so the item stays open
+until the redundant logic is reviewed.

@@ -36,7 +36,7 @@ remove them (see the specification, section "First synthesis").
 | unit-stride lines per 100 cycles | 90 or more | 97 | workload run, commit 03686f2 |
 | strided elements per 100 cycles | 180 or more | 188 | workload run, commit 03686f2 |
 | indexed elements per 100 cycles | 180 or more | 170 (open) | workload run, commit 03686f2 |
-| mutants caught, all modules | 85% | 73%, 22 of 30 (open) | mutant run after `v02-mutants`, bench of the next commit |
+| mutants caught, all modules | 85% | 73%, 22 of 30 (open) | `v02-mutants`, bench of commit fcca4c6 |
 | mutants caught, control logic | 70% | 80%, 16 of 20 | same |
 | line and branch coverage | 90% | 99.2% and 98.1% | `v02-mutants`, commit 03686f2 |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
