@@ -20,7 +20,7 @@ include tools/tools.mk
         test-checks clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: cts
 
 # RTL as the design description lists it, the register files' models aside
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -86,7 +86,8 @@ pdn_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl
 scan_INPUTS := $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl
 global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl
 place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
-cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl constraints/$(DESIGN)_shift.sdc
+cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
+hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -98,7 +99,7 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach name,floorplan pdn scan global place cts,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
@@ -122,7 +123,7 @@ $(BUILD)/place/congestion.rpt: $(BUILD)/place/$(DESIGN).odb flow/congestion.tcl
 
 place: timing $(BUILD)/place/congestion.rpt
 
-cts: $(foreach mode,$(MODES),$(BUILD)/cts/timing_$(mode).rpt)
+cts: $(foreach mode,$(MODES),$(BUILD)/hold/timing_$(mode).rpt)
 
 # Floorplan and scan targets, on the placed design or on another stage's: make check-floorplan CHECK_STAGE=global
 CHECK_STAGE ?= place

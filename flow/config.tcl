@@ -66,3 +66,4 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 30
 set clock_slew 60
 set clock_trunk_layers {M6 M7}
+set clock_wire_layer M6

@@ -4,11 +4,8 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 open_design place
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-
-# Price clock wires as the trunk layers carry them
-set_wire_rc -clock -layer M6
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
 # Build both trees, each register file on a leaf buffer of its own
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -57,14 +54,10 @@ puts "cts: $trunks trunk nets on $trunk_low and $trunk_high"
 
 # Time against the built tree, with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
-
-# Repair hold in scan shift first, where every port has a budget, the resets included
-read_sdc $::env(FLOW_SHIFT_SDC)
-estimate_parasitics -placement
-repair_timing -hold
-
-# Then in functional mode with the scan enable free, so that scan paths at the core clock are repaired too
 read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair hold at both corners with the scan enable free, so that scan paths are repaired too
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold
 set_case_analysis 0 [get_ports scan_en]
@@ -73,6 +66,19 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement
+
+# Report the register files' clock against the registers' mean at the slow corner
+set mean [mean_clock_arrival clk slow]
+set ahead {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    with_output_to_variable text { report_arrival -scene slow -digits 3 [sta::db_to_sta_pin [$macro findITerm rclk]] }
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend ahead [expr {$mean - ($early + $late) / 2}]
+    }
+}
+puts [format "cts: register files clocked %.0f to %.0f ps ahead of the register mean of %.0f ps" \
+    [tcl::mathfunc::min {*}$ahead] [tcl::mathfunc::max {*}$ahead] $mean]
 
 save_design cts
 write_def $build/cts/$design.def

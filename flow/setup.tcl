@@ -15,8 +15,8 @@ if {[info exists corners]} {
 }
 set_dont_use $dont_use
 
-# Open the design from the netlist, or from the database of an earlier stage
-proc open_design {stage} {
+# Open the design from the netlist, or from the database of an earlier stage, in the flow's mode or another
+proc open_design {stage {sdc ""}} {
     global build platform design cell_vts macro_cells
     if {$stage eq "netlist"} {
         read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -27,8 +27,11 @@ proc open_design {stage} {
     } else {
         read_db $build/$stage/$design.odb
     }
-    read_sdc $::env(FLOW_SDC)
+    read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
     source $platform/setRC.tcl
+
+    # Price clock wires as the trunk layers carry them
+    set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 # Save a stage's database

@@ -37,7 +37,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 
 # Write the report
 set channel [open $report w]
-puts $channel "# $stage, mode $mode, slow corner, placement parasitics"
+puts $channel "# $stage, mode $mode, [expr {[info exists corners] ? "setup and hold at the slow and fast corners, propagated clocks" : "slow corner, ideal clocks"}], placement parasitics"
 puts $channel [format "setup_worst_slack_ps %.1f\nsetup_tns_ps %.1f\nhold_worst_slack_ps %.1f" $setup $tns $hold]
 puts $channel "\n# Worst setup path by unit: slack (ps), start, end"
 dict for {unit figures} $worst {
@@ -48,5 +48,6 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 check_setup -verbose -unconstrained_endpoints >> $report
+if {[info exists corners]} { report_clock_skew >> $report }
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts "timing: wrote $report"
