@@ -14,6 +14,7 @@ r01-synth      957e503+    synthesis        -119 ps     -         -           - 
 r02-place      957e503+    placement        +42.8 ps    0         +5.1 ps     0         -      147,363     -
 r03-synth      03686f2     synthesis        -227 ps     -         -           -         -      121,738     16,870
 r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849     20,692
+r06-cts        6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674     -
 =============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -32,3 +33,5 @@ Verification runs are recorded beside these:
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
+- ``r06-cts.rst``: the clock trees, the early register-file clocks and hold
+  repair at the fast corner.

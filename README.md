@@ -20,9 +20,10 @@ blue, cache requests orange, commit purple, micro-TLB cyan, CSR magenta).
 
 The design is **not signed off**. The RTL, the testbench, the protocol models
 and the flow through placement are complete, and placed timing meets the period
-in both modes with ideal clocks. Clock tree, hold repair at the fast corner,
-routing, the GDS, the hand-off views and the whole sign-off run are the next
-work, and the RTL is not frozen. Each figure below names its run (see
+in both modes. The clock trees and hold repair at the fast corner run and
+keep timing met with placement parasitics. Routing, the GDS, the hand-off
+views and the whole sign-off run are the next work, and the RTL is not
+frozen. Each figure below names its run (see
 `runs/`) and commit. `signoff/pending` lists every open item with its figure.
 
 The design is 2.3 times its planned size. The load buffer keeps a written
@@ -48,6 +49,9 @@ remove them (see the specification, section "First synthesis").
 | core outline | height 1.5 times width | 178.90 x 268.38 um | `r04-place`, commit 03686f2 |
 | SLVT share of cells | 25% at most | 6.8% | `r04-place`, commit 03686f2 |
 | equivalence, placed netlist against RTL | proved | equivalent | `r05-equiv` |
+| setup WNS after clock trees, func | 0 or more | +46.0 ps (placement parasitics) | `r06-cts`, commit 6a649da |
+| hold WNS after hold repair, SS and FF | 0 or more | +5.2 ps (placement parasitics) | `r06-cts`, commit 6a649da |
+| register files clocked ahead of the register mean | about 40 ps | 29 to 41 ps | `r06-cts`, commit 6a649da |
 | routed timing at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
 
 ## Using it
