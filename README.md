@@ -62,7 +62,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the bench and mutants, the flow through global placement with its checks, the floorplan check, early sign-off and equivalence (about 45 minutes on 8 cores) |
+| `make ci` | the test command: sign-off of the bench and mutants, the flow through global placement with its checks, the floorplan check, early sign-off and equivalence (31 minutes on 8 cores in a clean checkout, the mutant check 15 of them) |
 | `make bench` | all twelve bench runs in the simulator, with their figures |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
