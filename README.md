@@ -23,8 +23,7 @@ and the flow through placement are complete, and placed timing meets the period
 in both modes. The clock trees and hold repair at the fast corner run and
 keep timing met with placement parasitics. Routing, the GDS, the hand-off
 views and the whole sign-off run are the next work, and the RTL is not
-frozen. Each figure below names its run (see
-`runs/`) and commit. `signoff/pending` lists every open item with its figure.
+frozen. Each figure below names its run (see `runs/`) and commit. `signoff/pending` lists every open item with its figure.
 
 The design is 2.3 times its planned size. The load buffer keeps a written
 flag for each of its 4,096 row bytes in flip-flops, about 20,000 cells, and
@@ -66,7 +65,9 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make bench` | all twelve bench runs in the simulator, with their figures |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
+| `make cts` | the clock trees and hold repair, with timing in both modes |
 | `make picture` | the layout picture above |
+| `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
 
 ## Documents
 
