@@ -20,7 +20,7 @@ include tools/tools.mk
         test-checks clean FORCE
 .DELETE_ON_ERROR:
 
-all: cts
+all: place cts
 
 # RTL as the design description lists it, the register files' models aside
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -45,11 +45,12 @@ FAST_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
         $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_32x46.lef
 
-$(KIT)/graded.sha: scripts/apply_grade.tcl flow/grade.tcl
+$(KIT)/grade.log: scripts/apply_grade.tcl flow/grade.tcl
 	@echo "grade: applying the automotive grade to $(words $(KIT_LIBS) $(MACRO_LIBS) $(FAST_LIBS) $(MACRO_LIBS)) libraries"
 	@mkdir -p $(KIT)
-	@tclsh scripts/apply_grade.tcl flow/grade.tcl $(KIT) slow $(KIT_LIBS) $(MACRO_LIBS) fast $(FAST_LIBS) $(MACRO_LIBS) \
-	  > $(KIT)/grade.log
+	@tclsh scripts/apply_grade.tcl flow/grade.tcl $(KIT) slow $(KIT_LIBS) $(MACRO_LIBS) fast $(FAST_LIBS) $(MACRO_LIBS) > $@
+
+$(KIT)/graded.sha: $(KIT)/grade.log FORCE
 	$(call sum_of,$(GRADED) $(GRADED_FAST))
 
 # Synthesis
