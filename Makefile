@@ -16,7 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: all synth floorplan place timing cts picture ci ci-signoff ci-flow equiv early check-floorplan \
+.PHONY: all synth floorplan place timing cts route gds picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks clean FORCE
 .DELETE_ON_ERROR:
 
@@ -89,6 +89,8 @@ global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl
 place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
 cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
 hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
+route_INPUTS := $(BUILD)/hold/$(DESIGN).odb flow/route.tcl
+final_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/final.tcl
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -98,9 +100,9 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
 	@$$(PIN) $$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:" $(BUILD)/$(1)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach name,floorplan pdn scan global place cts hold,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold route final,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
@@ -125,6 +127,20 @@ $(BUILD)/place/congestion.rpt: $(BUILD)/place/$(DESIGN).odb flow/congestion.tcl
 place: timing $(BUILD)/place/congestion.rpt
 
 cts: $(foreach mode,$(MODES),$(BUILD)/hold/timing_$(mode).rpt)
+
+# Layout stream: the routed DEF with each cell's layout from the kit
+FINAL := $(BUILD)/final
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL)/$(DESIGN)_final.gds: $(FINAL)/$(DESIGN).odb scripts/gds_merge.py
+	@echo "gds: merging the cell layouts"
+	@$${PYTHON_EXE:-python3} scripts/gds_merge.py $(FINAL)/$(DESIGN)_final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt 'fake.*' \
+	  $(LEFS) -- $(CELL_GDS) > $(FINAL)/gds_merge.log 2>&1 || { tail -5 $(FINAL)/gds_merge.log; exit 1; }
+	@grep -h "^gds_merge: wrote" $(FINAL)/gds_merge.log
+
+gds: $(FINAL)/$(DESIGN)_final.gds
+
+# Routed design with its timing in both modes
+route: gds $(foreach mode,$(MODES),$(FINAL)/timing_$(mode).rpt)
 
 # Floorplan and scan targets, on the placed design or on another stage's: make check-floorplan CHECK_STAGE=global
 CHECK_STAGE ?= place

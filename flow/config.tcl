@@ -67,3 +67,7 @@ set clock_skew 30
 set clock_slew 60
 set clock_trunk_layers {M6 M7}
 set clock_wire_layer M6
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64

@@ -10,7 +10,15 @@ if {$stage ni {global place}} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 open_design $stage
-estimate_parasitics -placement
+
+# Take the extracted parasitics of the routed design, else estimate them from placement
+if {$stage eq "final"} {
+    foreach corner $corners { read_spef -corner $corner $build/final/${design}_final.spef }
+    set parasitics "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 set report $build/$stage/timing_$mode.rpt
 
 # Summarise setup and hold
@@ -37,7 +45,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 
 # Write the report
 set channel [open $report w]
-puts $channel "# $stage, mode $mode, [expr {[info exists corners] ? "setup and hold at the slow and fast corners, propagated clocks" : "slow corner, ideal clocks"}], placement parasitics"
+puts $channel "# $stage, mode $mode, [expr {[info exists corners] ? "setup and hold at the slow and fast corners, propagated clocks" : "slow corner, ideal clocks"}], $parasitics"
 puts $channel [format "setup_worst_slack_ps %.1f\nsetup_tns_ps %.1f\nhold_worst_slack_ps %.1f" $setup $tns $hold]
 puts $channel "\n# Worst setup path by unit: slack (ps), start, end"
 dict for {unit figures} $worst {

@@ -1,20 +1,17 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 #
-# Each step runs whatever came before it. A failed step whose key stands in
-# signoff/pending is reported as a listed miss and does not fail the run, as
-# the sign-off command treats its own pending rows. Any other failure does.
+# The sign-off function checks run on cores 8 to 14 beside the layout steps on cores 0 to 7.
+# A failed step whose key stands in signoff/pending is reported as a listed miss and does not
+# fail the run, as the sign-off command treats its own pending rows. Any other failure does.
 set -u
 cd "$(dirname "$0")/.."
 
 log=build/ci
+rm -rf "$log"
 mkdir -p "$log"
-passed=0
-failed=0
-listed=0
-unlisted=()
 
-# Run one step and judge it
+# Run one step and record its verdict
 step() {
   local key=$1
   shift
@@ -22,36 +19,50 @@ step() {
   echo "ci: $key: $*"
   if "$@" > "$log/$key.log" 2>&1; then
     echo "ci: $key passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
-    return
+    echo passed > "$log/$key.status"
+    return 0
   fi
   tail -n 25 "$log/$key.log"
-  failed=$((failed + 1))
-  if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    echo "ci: $key FAILED in $((SECONDS - start)) s, a listed miss: $(grep "^$key[[:space:]]" signoff/pending | sed "s/^$key[[:space:]]*//")"
-    listed=$((listed + 1))
-  else
-    echo "ci: $key FAILED in $((SECONDS - start)) s"
-    unlisted+=("$key")
-  fi
+  echo "ci: $key FAILED in $((SECONDS - start)) s"
+  echo failed > "$log/$key.status"
+  return 1
 }
 
-# Lock, design description, bench and mutants
-step signoff_function signoff run signoff/vmu.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+# Lock, design description, bench, coverage and mutants
+step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function -j 7 &
+function_job=$!
 
-# Flow through global placement, with its checks in both modes
-step flow_global make ci-flow
+# Flow through global placement, with its checks in both modes, then the checks that need it
+steps=(signoff_function flow_global)
+if step flow_global make ci-flow CPUS=0-7; then
+  steps+=(floorplan_check check_self_tests signoff_early equivalence)
+  step floorplan_check make check-floorplan CHECK_STAGE=global CPUS=0-7
+  step check_self_tests make test-checks CHECK_STAGE=global CPUS=0-7
+  step signoff_early make early EARLY_STAGE=global CPUS=0-7
+  step equivalence make equiv CPUS=0-7
+fi
+wait $function_job
 
-# Floorplan and scan targets on the placed design, and the checks on broken inputs
-step floorplan_check make check-floorplan CHECK_STAGE=global
-step check_self_tests make test-checks CHECK_STAGE=global
-
-# Constraints and taps on the placed design
-step signoff_early make early EARLY_STAGE=global
-
-# Equivalence of the last netlist of that flow with the RTL
-step equivalence make equiv
-
+# Tally the verdicts, misses listed in signoff/pending aside
+passed=0
+failed=0
+listed=0
+unlisted=()
+for key in "${steps[@]}"; do
+  if [ "$(cat "$log/$key.status" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+    continue
+  fi
+  failed=$((failed + 1))
+  if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "ci: $key is a listed miss: $(grep "^$key[[:space:]]" signoff/pending | sed "s/^$key[[:space:]]*//")"
+    listed=$((listed + 1))
+  else
+    unlisted+=("$key")
+  fi
+done
+[ "$(cat "$log/flow_global.status")" = passed ] || echo "ci: the steps after the flow did not run"
 echo "ci: $listed of the failures are listed in signoff/pending"
 if [ ${#unlisted[@]} -gt 0 ]; then
   echo "ci: unlisted failures: ${unlisted[*]}"

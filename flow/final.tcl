@@ -1,0 +1,17 @@
+# Final database and parasitics
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+open_design route
+set final $build/final
+file mkdir $final
+
+# Write the hand-off database, layout and netlist ahead of extraction, which drops the router's patches
+save_design final
+write_def $final/${design}_final.def
+write_verilog $final/${design}_final.v
+
+# Extract the routed parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/${design}_final.spef

@@ -1,0 +1,34 @@
+# Routing
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+open_design hold
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/route
+
+# Route globally, keeping part of each layer for pin access and vias
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "route: global route, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Fill the free sites ahead of detailed routing, so that the router sees the decoupling cells
+# Each threshold's implant needs fill of its own kind.
+set fill_cells {}
+foreach vt $cell_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route in detail on the signal layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Check antennas on the routed nets
+check_antennas -report_file $build/route/antenna.rpt
+
+save_design route
