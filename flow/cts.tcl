@@ -34,12 +34,14 @@ foreach macro [$block getInsts] {
 }
 puts "cts: $lifted register files lifted one stage"
 
-# Route the trunks, the nets between tree buffers, on M6 and M7 at double width and spacing
+# Route the trunks, the nets between tree buffers, on M6 and M7 at double spacing
+# The width stays the layer's own: the kit has no via as wide as a doubled M6 or M7 wire, so the
+# router would taper every doubled trunk at its cuts.
 lassign $clock_trunk_layers trunk_low trunk_high
 regexp {\d+} $trunk_low low
 regexp {\d+} $trunk_high high
 set trunk_rule [list M1:M[expr {$low - 1}] *1 $trunk_low:$trunk_high *2 M[expr {$high + 1}]:Pad *1]
-create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+create_ndr -name clock_trunk -spacing $trunk_rule
 set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
