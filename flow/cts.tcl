@@ -41,7 +41,7 @@ lassign $clock_trunk_layers trunk_low trunk_high
 regexp {\d+} $trunk_low low
 regexp {\d+} $trunk_high high
 set trunk_rule [list M1:M[expr {$low - 1}] *1 $trunk_low:$trunk_high *2 M[expr {$high + 1}]:Pad *1]
-create_ndr -name clock_trunk -spacing $trunk_rule
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing $trunk_rule
 set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
