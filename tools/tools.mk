@@ -6,10 +6,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout, one flow script a call: $(call layout,SCRIPT,RECORD)
 # The run stops where a constraint names nothing or a value is dropped or guessed, and RECORD
 # gets its verdict. STA-1122 may pass: the kit's FF view of the RVT XOR and XNOR cells has arcs that
-# its SS view lacks, and the flow bars those cells. DRT-9911 may pass: the router names the north
-# pins above the macro row as walled in on its early passes and routes them on later ones; the
-# sign-off routing check looks for opens on its own.
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9911 --run-record $(2) -exit $(1)
+# its SS view lacks, and the flow bars those cells. DRT-9890 may pass: the router has no step for
+# the technology LEF's M5 density rule, which belongs to metal fill and is left to the sign-off
+# DRC deck.
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --run-record $(2) -exit $(1)
 
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
