@@ -28,7 +28,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# Check antennas on the routed nets
-check_antennas -report_file $build/route/antenna.rpt
+# The kit's technology LEF has no antenna rules, so there is nothing to repair or check here.
 
 save_design route
