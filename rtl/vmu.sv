@@ -44,6 +44,7 @@ module vmu #(
   output logic [63:0]  seq_done_tval,
   output logic         seq_done_trim,
   output logic [9:0]   seq_done_vl,
+  output logic         seq_stores_drained,
 
   // sequencer kill and TLB invalidate
   input  logic         seq_kill_valid,
@@ -910,6 +911,7 @@ module vmu #(
     .sterr_valid    (sterr_valid),
     .sterr_addr     (sterr_addr),
     .sb_release     (sb_release),
+    .sb_drained     (seq_stores_drained),
     .fl_start       (fl_start),
     .fl_sb          (fl_sb)
   );

@@ -345,4 +345,18 @@ module vmu_commit #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that retirement never stops inside a store buffer entry
+  logic [2:0] retire_last;
+
+  assign retire_last = retire[2:0] - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((retire == 4'd0) || !window_store[retire_last] || window_noacc[retire_last] || window_sbend[retire_last])
+        else $error("retirement stops between the two elements of a store buffer entry");
+    end
+  end
+`endif
+
 endmodule

@@ -458,6 +458,16 @@ module vmu_dc_req #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that a word pair holds the lower-numbered element in its first word
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(p7_fire && !p7_line && (p7_acc == 2'b11)) || (p7_elem[0] < p7_elem[1]))
+        else $error("word pair with element %0d in the first word and %0d in the second", p7_elem[0], p7_elem[1]);
+    end
+  end
+`endif
+
   // Write data register, loaded by drains only
   logic data_clk;
 

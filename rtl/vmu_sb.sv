@@ -44,6 +44,7 @@ module vmu_sb (
   output logic                 sterr_valid,
   output logic [39:0]          sterr_addr,
   output logic [6:0]           sb_release,
+  output logic                 sb_drained,
 
   // flush
   input  logic                 fl_start,
@@ -280,6 +281,21 @@ module vmu_sb (
     end
   end
 
+  // Drained flag, from the pointers as they stand after this edge. A
+  // retirement in this cycle only forces it low, so the retire count is
+  // never added into the compare and the commit path stays short.
+  logic [6:0] answer_next;
+
+  assign answer_next = answer_ptr + {6'd0, answer_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_drained <= 1'b0;
+    end else begin
+      sb_drained <= (answer_next == committed_ptr) & (cm_sb_commit == 4'd0);
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -292,5 +308,48 @@ module vmu_sb (
       assert (!answer_valid || (answer_ptr != send_ptr));
     end
   end
+
+`ifndef SYNTHESIS
+  // Mark the entries that hold their data
+  logic [63:0] entry_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_written <= '0;
+    end else begin
+      if (allocate) begin
+        entry_written[tail_ptr[5:0]] <= 1'b0;
+      end
+      if (sb_wr_en) begin
+        entry_written[sb_wr_idx] <= 1'b1;
+      end
+    end
+  end
+
+  // Check that an entry retires only with its data and byte enables, that
+  // a flush never discards a retired entry, and that the pointers keep order
+  logic [6:0] answered_span;
+  logic [6:0] sent_span;
+  logic [6:0] committed_span;
+  logic [6:0] held_span;
+
+  assign answered_span = answer_ptr - free_ptr;
+  assign sent_span = send_ptr - free_ptr;
+  assign committed_span = committed_ptr - free_ptr;
+  assign held_span = tail_ptr - free_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        assert ((4'(k) >= cm_sb_commit) || entry_written[committed_ptr[5:0] + 6'(k)])
+          else $error("store buffer entry %0d retired before its data was written", committed_ptr[5:0] + 6'(k));
+      end
+      assert (!fl_start || ((tail_ptr - fl_sb) <= (tail_ptr - committed_ptr)))
+        else $error("flush discards a retired store buffer entry");
+      assert ((answered_span <= sent_span) && (sent_span <= committed_span) && (committed_span <= held_span) && (held_span <= 7'd64))
+        else $error("store buffer pointers out of order");
+    end
+  end
+`endif
 
 endmodule
