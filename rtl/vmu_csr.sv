@@ -213,6 +213,7 @@ module vmu_csr (
   logic [3:0]  config_index;
   logic [3:0]  config_cfg;
   logic [27:0] config_addr;
+  logic        config_realign;
   logic        config_idle;
   logic        config_launch;
   logic [3:0]  launch_index;
@@ -236,29 +237,45 @@ module vmu_csr (
     end
   end
 
+  // Return the request toggle to its reset value only while the core end is
+  // held in reset, and held until the change has crossed. After a fabric reset
+  // the core end can still be up until it reports that it has seen the reset,
+  // so the toggle keeps its value until then.
+  assign config_realign = fabric_reset_n & ~fabric_link_up & (~fabric_down | core_seen_fabric);
+
   assign config_idle = (config_request == config_acknowledge_fabric);
-  assign config_launch = config_idle & (|push_pending);
+  assign config_launch = fabric_link_up & config_idle & (|push_pending);
   assign launch_select = config_launch ? (16'd1 << launch_index) : 16'd0;
   assign sync_busy = (|push_pending) | ~config_idle;
 
-  // Send one entry at a time as held data with a request toggle. Every
-  // entry is pending while the link is down, so a reset of either side
-  // ends in a full push.
+  // Queue every entry while the link is down, so a reset of either side ends
+  // in a full push
   always_ff @(posedge hclk) begin
     if (!fabric_link_up) begin
       push_pending <= '1;
-      config_request <= 1'b0;
-      config_index <= '0;
-      config_cfg <= '0;
-      config_addr <= '0;
     end else begin
       push_pending <= (push_pending & ~launch_select) | write_pmp_cfg | write_pmp_addr;
-      if (config_launch) begin
-        config_request <= ~config_request;
-        config_index <= launch_index;
-        config_cfg <= fabric_pmp_cfg[launch_index];
-        config_addr <= fabric_pmp_addr[launch_index];
-      end
+    end
+  end
+
+  // Toggle the request once for each entry sent
+  always_ff @(posedge hclk) begin
+    if (config_realign) begin
+      config_request <= 1'b0;
+    end else if (config_launch) begin
+      config_request <= ~config_request;
+    end
+  end
+
+  // Hold the entry being sent. These registers have no reset and change only
+  // on a launch, which waits for the core to acknowledge the previous entry
+  // unless the core end is held in reset, so that a reset of either side
+  // never changes what the core loads.
+  always_ff @(posedge hclk) begin
+    if (config_launch) begin
+      config_index <= launch_index;
+      config_cfg <= fabric_pmp_cfg[launch_index];
+      config_addr <= fabric_pmp_addr[launch_index];
     end
   end
 
@@ -344,6 +361,8 @@ module vmu_csr (
   end
 
   logic        status_request;
+  logic        status_realign;
+  logic        status_launch;
   logic        status_acknowledge;
   logic        status_acknowledge_core;
   logic [15:0] snapshot_error_count;
@@ -358,16 +377,24 @@ module vmu_csr (
     .q     (status_acknowledge_core)
   );
 
-  // Take a snapshot whenever the previous one has been acknowledged
+  // Return the status toggle to its reset value only while the fabric end is
+  // held in reset, as for the configuration toggle
+  assign status_realign = core_reset_n & ~core_link_up & (~core_down | fabric_seen_core);
+  assign status_launch = core_link_up & (status_request == status_acknowledge_core);
+
+  // Toggle the request once for each snapshot
   always_ff @(posedge clk) begin
-    if (!core_link_up) begin
+    if (status_realign) begin
       status_request <= 1'b0;
-      snapshot_error_count <= '0;
-      snapshot_error_address <= '0;
-      snapshot_done_count <= '0;
-      snapshot_request_count <= '0;
-    end else if (status_request == status_acknowledge_core) begin
+    end else if (status_launch) begin
       status_request <= ~status_request;
+    end
+  end
+
+  // Take a snapshot whenever the previous one has been acknowledged. The
+  // snapshot has no reset, so a core reset never changes what the fabric loads.
+  always_ff @(posedge clk) begin
+    if (status_launch) begin
       snapshot_error_count <= error_count;
       snapshot_error_address <= error_address;
       snapshot_done_count <= done_count;

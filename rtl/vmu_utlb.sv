@@ -361,13 +361,24 @@ module vmu_utlb (
 
   assign ptw_req_vpn = walk_vpn_q;
 
-  // A page is entered at most once, so a lane hits at most one entry
+`ifndef SYNTHESIS
+  // Check that a page sits in at most one valid entry
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
-        assert ((hit3_q[lane] & (hit3_q[lane] - 32'd1)) == 32'd0);
+        if (p2_need[lane]) begin
+          assert ($onehot0(match2[lane]))
+            else $error("micro-TLB lane %0d: page %h matches entries %h", lane, p2_vpn[lane], match2[lane]);
+        end
+      end
+      if (refill_write) begin
+        for (int n = 0; n < 32; n++) begin
+          assert (!(valid_next[n] && 5'(n) != victim && tag_q[n] == response_vpn_q))
+            else $error("micro-TLB: page %h entered in entry %0d while entry %0d holds it", response_vpn_q, victim, n);
+        end
       end
     end
   end
+`endif
 
 endmodule
