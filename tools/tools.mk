@@ -20,3 +20,12 @@ layout_report = laypnr -no_splash -exit $(1)
 
 # Equivalence of a layout netlist with the RTL: $(call equiv,NETLIST,FOLDER)
 equiv = tools/equiv.sh $(1) $(2)
+
+# Simulation
+
+# Four-state run of one testbench from X: $(call simulate,TOP,SOURCES,LIBRARIES)
+# LIBRARIES hold cell and macro models, whose modules are never tops. Two threads at most.
+simulate = poppy sim --top $(1) --threads 2 --build-threads 2 $(2) $(addprefix -v ,$(3))
+
+# A netlist runs with zero delays and without timing checks, since nothing annotates its cells
+simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify
