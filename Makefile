@@ -13,12 +13,14 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
 include tools/tools.mk
+include scripts/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 
 .PHONY: all synth floorplan place timing cts route gds picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks clean FORCE
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 all: place cts
 
