@@ -13,6 +13,23 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: global route, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Repair slew and load on the routed estimate, then legalise and reroute what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+
+# Repair setup and hold on the routed estimate, with the scan enable free for hold as at the clock tree
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "route: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+
 # Fill the free sites ahead of detailed routing, so that the router sees the decoupling cells
 # Each threshold's implant needs fill of its own kind.
 set fill_cells {}
