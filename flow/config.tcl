@@ -71,3 +71,5 @@ set clock_wire_layer M6
 # Routing
 set route_adjustment 0.25
 set route_iterations 64
+set route_slew_margin 20
+set route_cap_margin 10

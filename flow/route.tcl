@@ -13,17 +13,17 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: global route, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Repair slew and load on the routed estimate, then legalise and reroute what moved
-repair_design
+# Repair slew and load on the routed estimate with margin for detailed routing, then legalise
+# and reroute what moved
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 
-# Repair setup and hold on the routed estimate, with the scan enable free for hold as at the clock tree
+# Repair hold on the routed estimate, with the scan enable free as at the clock tree
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
@@ -44,6 +44,10 @@ check_placement
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Report what the routed wires leave over its slew or load limit
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 
 # The kit's technology LEF has no antenna rules, so there is nothing to repair or check here.
 
