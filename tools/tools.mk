@@ -8,8 +8,11 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # gets its verdict. STA-1122 may pass: the kit's FF view of the RVT XOR and XNOR cells has arcs that
 # its SS view lacks, and the flow bars those cells. DRT-9890 may pass: the router has no step for
 # the technology LEF's M5 density rule, which belongs to metal fill and is left to the sign-off
-# DRC deck.
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --run-record $(2) -exit $(1)
+# DRC deck. The twelve input bits that no register reads (csr_htrans[0], csr_hwdata[31:28],
+# dc_resp_tag[6:0]) become endpoints of their own once their budgets name the tree's reference
+# pin, and only that exact message may pass.
+unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
 
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
