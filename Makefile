@@ -14,6 +14,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/clock.mk
 -include model/model.mk
 -include tb/bench.mk
 

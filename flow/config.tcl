@@ -64,7 +64,7 @@ set tap_distance 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 30
-set clock_slew 60
+set clock_slew 40
 set clock_trunk_layers {M6 M7}
 set clock_wire_layer M6
 

@@ -18,12 +18,30 @@ proc driver_of {net} {
 }
 
 # Clock the register files one buffer stage ahead of the registers
-# Their inputs need 50 ps of hold against a flip-flop's 40 ps clock-to-output at FF, so each macro's
-# leaf buffer takes its input from the net above its parent.
+# Their inputs need 50 ps of hold against a flip-flop's 40 ps clock-to-output at FF, so both clock
+# pins of each macro share one leaf buffer, which takes its input from the net above its parent.
 set lifted 0
+set merged 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
-    set leaf [driver_of [[$macro findITerm rclk] getNet]]
+    set read_clock [$macro findITerm rclk]
+    set write_clock [$macro findITerm wclk]
+    set leaf [driver_of [$read_clock getNet]]
+
+    # Put the write clock on the read clock's leaf, and remove a leaf that is left without loads
+    set write_net [$write_clock getNet]
+    if {$write_net ne [$read_clock getNet]} {
+        set write_leaf [driver_of $write_net]
+        $write_clock disconnect
+        $write_clock connect [$read_clock getNet]
+        if {![llength [lmap iterm [$write_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+            odb::dbInst_destroy $write_leaf
+            odb::dbNet_destroy $write_net
+        }
+        incr merged
+    }
+
+    # Feed the leaf from the net above its parent
     set leaf_input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
     set parent [driver_of [$leaf_input getNet]]
     if {$parent eq "" || [[$parent getMaster] getName] ni $clock_buffers} continue
@@ -32,7 +50,7 @@ foreach macro [$block getInsts] {
     $leaf_input connect [$parent_input getNet]
     incr lifted
 }
-puts "cts: $lifted register files lifted one stage"
+puts "cts: $lifted register files lifted one stage, $merged write clocks moved to the read clock's leaf"
 
 # Route the trunks, the nets between tree buffers, on M6 and M7 at double spacing
 # The width stays the layer's own: the kit has no via as wide as a doubled M6 or M7 wire, so the

@@ -45,6 +45,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
 
+# Mend any marker that the router's own rounds left
+finish_route
+
 # Report what the routed wires leave over its slew or load limit
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,39 @@
+# Clock tree and cell mix report
+
+# Stage to report, with extracted parasitics once routed: make clock-report CLOCK_STAGE=hold
+CLOCK_STAGE ?= route
+CLOCK_SPEF ?= $(if $(filter route final,$(CLOCK_STAGE)),$(BUILD)/final/$(DESIGN)_final.spef)
+CLOCK_CPUS ?= 6
+CLOCK_SCRATCH := build/clock
+CLOCK_LOG := $(BUILD)/$(CLOCK_STAGE)/clock_report.log
+
+# The extracted parasitics come with the final database
+CLOCK_INPUTS := $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb $(if $(CLOCK_SPEF),$(BUILD)/final/$(DESIGN).odb) scripts/clock_report.tcl
+CLOCK_RUN = FLOW_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_THREADS=2 \
+  taskset -c $(CLOCK_CPUS) $(call layout_report,scripts/clock_report.tcl)
+
+.PHONY: clock-report test-clock-report
+
+clock-report: $(CLOCK_INPUTS)
+	@mkdir -p $(CLOCK_SCRATCH)
+	@{ $(CLOCK_RUN); echo $$? > $(CLOCK_SCRATCH)/clock_report.status; } 2>&1 | tee $(CLOCK_LOG) | grep "^clock_report:"; \
+	  exit $$(cat $(CLOCK_SCRATCH)/clock_report.status)
+
+# Each fault that the test input plants must show as a failed line, and the run must fail
+test-clock-report: $(CLOCK_INPUTS) tests/cases/clock_broken.tcl
+	@mkdir -p $(CLOCK_SCRATCH)
+	@echo "test: a register file clocked late, a weak clock driver, a trunk on M2 and M3 and SLVT cells must fail the clock report"
+	@CLOCK_BREAK=tests/cases/clock_broken.tcl CLOCK_REPORT=$(CLOCK_SCRATCH)/clock_broken.rpt $(CLOCK_RUN) \
+	  > $(CLOCK_SCRATCH)/clock_broken.log 2>&1; status=$$?; \
+	  echo "test: the clock report ended with status $$status"; \
+	  grep -h "^clock_broken:\|^clock_report: FAIL\|^clock_report: [0-9]* failures" $(CLOCK_SCRATCH)/clock_broken.log; \
+	  test $$status -ne 0 || exit 1; \
+	  test $$(grep -c "^clock_broken:" $(CLOCK_SCRATCH)/clock_broken.log) -eq 4 || { echo "test: the test input did not apply"; exit 1; }; \
+	  grep "^clock_broken:" $(CLOCK_SCRATCH)/clock_broken.log | while read -r _ kind item; do \
+	    if grep -F "clock_report: $$kind $$item: " $(CLOCK_SCRATCH)/clock_broken.log | grep -q "FAIL$$"; then \
+	      echo "test: $$kind $$item failed as it should"; \
+	    else \
+	      echo "test: $$kind $$item was not caught"; exit 1; \
+	    fi; \
+	  done
+	@echo "test: the clock report failed as it should"
