@@ -22,8 +22,8 @@ proc driver_of {net} {
 # pins of each macro share one leaf buffer, which takes its input from the net above its parent.
 set lifted 0
 set merged 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+foreach macro $macros {
     set read_clock [$macro findITerm rclk]
     set write_clock [$macro findITerm wclk]
     set leaf [driver_of [$read_clock getNet]]
