@@ -19,38 +19,28 @@ proc driver_of {net} {
 
 # Clock the register files one buffer stage ahead of the registers
 # Their inputs need 50 ps of hold against a flip-flop's 40 ps clock-to-output at FF, so both clock
-# pins of each macro share one leaf buffer, which takes its input from the net above its parent.
+# pins of each macro move from their leaf buffer to the net that feeds it, and a leaf left without
+# loads is removed. Moving the leaf itself one level up instead put whole macro rows on one upper
+# net, whose routed transition reached 100 ps.
 set lifted 0
-set merged 0
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 foreach macro $macros {
-    set read_clock [$macro findITerm rclk]
-    set write_clock [$macro findITerm wclk]
-    set leaf [driver_of [$read_clock getNet]]
-
-    # Put the write clock on the read clock's leaf, and remove a leaf that is left without loads
-    set write_net [$write_clock getNet]
-    if {$write_net ne [$read_clock getNet]} {
-        set write_leaf [driver_of $write_net]
-        $write_clock disconnect
-        $write_clock connect [$read_clock getNet]
-        if {![llength [lmap iterm [$write_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
-            odb::dbInst_destroy $write_leaf
-            odb::dbNet_destroy $write_net
+    foreach pin {rclk wclk} {
+        set clock_pin [$macro findITerm $pin]
+        set leaf_net [$clock_pin getNet]
+        set leaf [driver_of $leaf_net]
+        if {$leaf eq "" || [[$leaf getMaster] getName] ni $clock_buffers} continue
+        set leaf_input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+        $clock_pin disconnect
+        $clock_pin connect [$leaf_input getNet]
+        if {![llength [lmap iterm [$leaf_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $leaf_net
         }
-        incr merged
+        incr lifted
     }
-
-    # Feed the leaf from the net above its parent
-    set leaf_input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-    set parent [driver_of [$leaf_input getNet]]
-    if {$parent eq "" || [[$parent getMaster] getName] ni $clock_buffers} continue
-    set parent_input [lindex [lmap iterm [$parent getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-    $leaf_input disconnect
-    $leaf_input connect [$parent_input getNet]
-    incr lifted
 }
-puts "cts: $lifted register files lifted one stage, $merged write clocks moved to the read clock's leaf"
+puts "cts: $lifted register file clock pins lifted one stage"
 
 # Route the trunks, the nets between tree buffers, on M6 and M7 at double spacing
 # The width stays the layer's own: the kit has no via as wide as a doubled M6 or M7 wire, so the
