@@ -56,7 +56,9 @@
       "tb/vmu_runs.sv",
       "tb/vmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -7,35 +7,52 @@ BENCH_PERIOD   ?= 1.25
 VERILATOR      ?= verilator
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES    := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv tb/vmu_tb.sv
+BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
+BENCH_FILES    := $(BENCH_SHARED) tb/vmu_tb.sv
+INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
+INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
 
 # Run names and seeds, as the sign-off configuration lists them
 BENCH_RUNS ?= workload:1 faults:2 fof:3 segments:4 masks:5 tlb:6 errors:7 ordering:8 \
               credits:9 csr:10 reset_core:11 reset_fabric:12
 
-.PHONY: bench bench-build bench-run bench-clean
+# Fault injection inside the design, kept out of the sign-off bench
+INJECT_RUNS ?= tlb_parity:17
+
+VERILATE = taskset -c $(BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps -Itb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_FLAGS)
+
+.PHONY: bench bench-build bench-run bench-inject bench-inject-build bench-clean
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
+bench-inject-build: $(INJECT_BINARY)
+
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/vmu_harness.svh tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	taskset -c $(BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module vmu_tb --timescale 1ns/1ps \
-	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_FLAGS) \
-	  --Mdir $(BENCH_DIR)/obj -o vmu_tb \
+	$(VERILATE) --top-module vmu_tb --Mdir $(BENCH_DIR)/obj -o vmu_tb \
 	  $(RTL_FILES) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@touch $@
 	@echo "bench built: $(BENCH_BINARY)"
 
-# Every run, with a one-line verdict each
-bench: $(BENCH_BINARY)
+$(INJECT_BINARY): $(RTL_FILES) $(INJECT_FILES) tb/vmu_harness.svh tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATE) --top-module vmu_inject_tb --Mdir $(BENCH_DIR)/inject -o vmu_inject_tb \
+	  $(RTL_FILES) $(addprefix -v ,$(CELL_MODELS)) $(INJECT_FILES) > $(BENCH_DIR)/inject_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/inject_build.log; exit 1; }
+	@touch $@
+	@echo "bench built: $(INJECT_BINARY)"
+
+# Runs given as binary:name:seed, with a one-line verdict each
+define run_list
 	@failed=0; start=$$(date +%s%N); \
-	for run in $(BENCH_RUNS); do \
-	  name=$${run%%:*}; seed=$${run##*:}; \
+	for entry in $(1); do \
+	  binary=$${entry%%:*}; run=$${entry#*:}; name=$${run%%:*}; seed=$${run##*:}; \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  t0=$$(date +%s%N); \
-	  $(BENCH_BINARY) +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  taskset -c $(BENCH_CPUS) $$binary +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  t1=$$(date +%s%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -45,12 +62,22 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "total $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failing"; \
 	test $$failed -eq 0
+endef
 
-# One run: make bench-run TEST=faults SEED=2
+# Every run of both benches
+bench: $(BENCH_BINARY) $(INJECT_BINARY)
+	$(call run_list,$(addprefix $(BENCH_BINARY):,$(BENCH_RUNS)) $(addprefix $(INJECT_BINARY):,$(INJECT_RUNS)))
+
+bench-inject: $(INJECT_BINARY)
+	$(call run_list,$(addprefix $(INJECT_BINARY):,$(INJECT_RUNS)))
+
+# One run: make bench-run TEST=faults SEED=2, or BENCH_TOP=inject for the injection bench
 TEST ?= workload
 SEED ?= 1
-bench-run: $(BENCH_BINARY)
-	$(BENCH_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)
+BENCH_TOP ?= main
+RUN_BINARY = $(if $(filter inject,$(BENCH_TOP)),$(INJECT_BINARY),$(BENCH_BINARY))
+bench-run: $(RUN_BINARY)
+	$(RUN_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)

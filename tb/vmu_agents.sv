@@ -41,6 +41,10 @@ package vmu_agents_pkg;
   bit        seen_irq = 1'b0;
   bit        seen_active = 1'b0;
 
+  // Store drain output as sampled, and its quiet-time limit
+  bit      seen_drained = 1'b0;
+  int      drain_limit = 1000;
+
   // Workload power window
   real     steady_start_ns = 0.0;
   real     steady_end_ns = 0.0;
@@ -132,6 +136,27 @@ package vmu_agents_pkg;
     longint     last_credit_due;
     bit         forbidden [bit [33:0]];
 
+    // Requests waiting to be performed, in order, ahead of their responses
+    longint     perform_due [$];
+    bit         held_kind [$];
+    bit         held_write [$];
+    bit [39:0]  held_address0 [$];
+    bit [39:0]  held_address1 [$];
+    bit [511:0] held_data [$];
+    bit [63:0]  held_enables [$];
+    int         performed;
+    longint     last_perform_due;
+    int         writes_waiting;
+
+    // Store outcomes that a pair on one word is traced back to
+    outcome     store_sources [$];
+    longint     same_word_pairs;
+    longint     same_word_unmatched;
+
+    // Physical pages a directed probe may reach, when limited
+    bit         limit_pages;
+    bit         allowed_pages [bit [27:0]];
+
     longint requests;
     longint line_requests;
     longint pair_requests;
@@ -144,12 +169,7 @@ package vmu_agents_pkg;
     function new(vmu_model model_handle);
       model = model_handle;
       mem = new();
-      latency_min = 4;
-      latency_max = 4;
-      credit_delay_min = 2;
-      credit_delay_max = 2;
-      hold_credits = 0;
-      stray_inputs = 0;
+      default_settings();
       count_bytes = 1;
       requests = 0;
       line_requests = 0;
@@ -160,7 +180,20 @@ package vmu_agents_pkg;
       error_address[0] = '0;
       error_address[1] = '0;
       error_words = '0;
+      same_word_pairs = 0;
+      same_word_unmatched = 0;
       reset();
+    endfunction
+
+    // Pace and checks as after construction
+    function void default_settings();
+      latency_min = 4;
+      latency_max = 4;
+      credit_delay_min = 2;
+      credit_delay_max = 2;
+      hold_credits = 0;
+      stray_inputs = 0;
+      limit_pages = 0;
     endfunction
 
     function void reset();
@@ -172,6 +205,16 @@ package vmu_agents_pkg;
       credit_due.delete();
       last_response_due = 0;
       last_credit_due = 0;
+      perform_due.delete();
+      held_kind.delete();
+      held_write.delete();
+      held_address0.delete();
+      held_address1.delete();
+      held_data.delete();
+      held_enables.delete();
+      performed = 0;
+      last_perform_due = 0;
+      writes_waiting = 0;
     endfunction
 
     function int outstanding_credits();
@@ -199,6 +242,77 @@ package vmu_agents_pkg;
       if (write && forbidden.exists(address[39:6]))
         fail($sformatf("write %s to physical 0x%0h, a line that only a discarded or killed store targets",
                        what, address));
+      if (limit_pages && !allowed_pages.exists(address[39:12]))
+        fail($sformatf("%s %s to physical 0x%0h, outside the pages that the probe translates to",
+                       access_word(write), what, address));
+    endfunction
+
+    // Trace both words of a pair on one word to two accesses of one store. The lower-numbered
+    // access must be in the first word, so that the second write leaves the model's result.
+    function void check_same_word(bit [39:0] address, bit [511:0] data, bit [63:0] enables);
+      bit forward;
+      bit reverse;
+      bit [511:0] mask;
+      forward = 0;
+      reverse = 0;
+      same_word_pairs++;
+      for (int k = store_sources.size() - 1; k >= 0 && !forward; k--) begin
+        int numbers [$];
+        int first [$];
+        int second [$];
+        if (!store_sources[k].word_accesses.exists(address[39:3]))
+          continue;
+        numbers = store_sources[k].word_accesses[address[39:3]];
+        first.delete();
+        second.delete();
+        foreach (numbers[n]) begin
+          int number;
+          bit [7:0] access_enables;
+          bit [63:0] access_data;
+          number = numbers[n];
+          store_sources[k].access_word(number, access_enables, access_data);
+          mask = byte_mask(64'(access_enables));
+          if (access_enables == enables[7:0] && ((access_data ^ data[63:0]) & mask[63:0]) == 0)
+            first.push_back(number);
+          if (access_enables == enables[15:8] && ((access_data ^ data[127:64]) & mask[63:0]) == 0)
+            second.push_back(number);
+        end
+        foreach (first[a])
+          foreach (second[b])
+            if (first[a] < second[b])
+              forward = 1;
+            else if (first[a] > second[b])
+              reverse = 1;
+      end
+      if (!forward && reverse)
+        fail($sformatf("word pair on 0x%0h carries a higher-numbered element in the first word (enables 0x%04h)",
+                       address, enables[15:0]));
+      else if (!forward)
+        same_word_unmatched++;
+    endfunction
+
+    // Perform one held request
+    function void perform(int position);
+      bit [1:0] error;
+      error = response_error[position];
+      if (held_kind[position] == 1'b0) begin
+        if (held_write[position]) begin
+          if (!error[0])
+            mem.write_line(held_address0[position][39:6], held_data[position], held_enables[position]);
+        end else
+          response_data[position] = mem.read_line(held_address0[position][39:6]);
+      end else begin
+        // Write the second word after the first
+        if (held_write[position]) begin
+          if (held_enables[position][7:0] != 0 && !error[0])
+            write_word(held_address0[position], held_data[position][63:0], held_enables[position][7:0]);
+          if (held_enables[position][15:8] != 0 && !error[1])
+            write_word(held_address1[position], held_data[position][127:64], held_enables[position][15:8]);
+        end else begin
+          response_data[position][63:0] = mem.read_word(held_address0[position]);
+          response_data[position][127:64] = mem.read_word(held_address1[position]);
+        end
+      end
     endfunction
 
     function void request(bit kind, bit write, bit [39:0] address0, bit [39:0] address1,
@@ -220,11 +334,6 @@ package vmu_agents_pkg;
           fail($sformatf("line request address 0x%0h is not 64-byte aligned", address0));
         check_page(address0, write, "line");
         error[0] = model.error_lines.exists(address0[39:6]);
-        if (write) begin
-          if (!error[0])
-            mem.write_line(address0[39:6], data, enables);
-        end else
-          reply = mem.read_line(address0[39:6]);
         elements += $countones(enables) / count_bytes;
       end else begin
         pair_requests++;
@@ -244,15 +353,8 @@ package vmu_agents_pkg;
           error[1] = model.error_lines.exists(address1[39:6]);
           elements++;
         end
-        if (write) begin
-          if (enables[7:0] != 0 && !error[0])
-            write_word(address0, data[63:0], enables[7:0]);
-          if (enables[15:8] != 0 && !error[1])
-            write_word(address1, data[127:64], enables[15:8]);
-        end else begin
-          reply[63:0] = mem.read_word(address0);
-          reply[127:64] = mem.read_word(address1);
-        end
+        if (write && enables[7:0] != 0 && enables[15:8] != 0 && address0[39:3] == address1[39:3])
+          check_same_word(address0, data, enables);
       end
       if (write && error != 0) begin
         store_errors++;
@@ -266,6 +368,21 @@ package vmu_agents_pkg;
       response_tag.push_back(tag);
       response_data.push_back(reply);
       response_error.push_back(error);
+
+      // Perform in request order, by the response at the latest
+      due = cycle + random_range(1, int'(last_response_due - cycle));
+      if (due > last_response_due)
+        due = last_response_due;
+      last_perform_due = (due > last_perform_due) ? due : last_perform_due;
+      perform_due.push_back(last_perform_due);
+      held_kind.push_back(kind);
+      held_write.push_back(write);
+      held_address0.push_back(address0);
+      held_address1.push_back(address1);
+      held_data.push_back(data);
+      held_enables.push_back(enables);
+      if (write)
+        writes_waiting++;
       due = cycle + random_range(credit_delay_min, credit_delay_max);
       last_credit_due = (due > last_credit_due + 1) ? due : last_credit_due + 1;
       credit_due.push_back(last_credit_due);
@@ -293,8 +410,21 @@ package vmu_agents_pkg;
       end
       if (request_valid)
         request(kind, write, address0, address1, data, enables, tag);
+      while (performed < perform_due.size() && perform_due[performed] <= cycle) begin
+        perform(performed);
+        performed++;
+      end
       if (response_due.size() != 0 && response_due[0] <= cycle) begin
         void'(response_due.pop_front());
+        void'(perform_due.pop_front());
+        void'(held_kind.pop_front());
+        void'(held_address0.pop_front());
+        void'(held_address1.pop_front());
+        void'(held_data.pop_front());
+        void'(held_enables.pop_front());
+        if (held_write.pop_front())
+          writes_waiting--;
+        performed--;
         response_valid = 1;
         response_tag_out = response_tag.pop_front();
         response_data_out = response_data.pop_front();
@@ -323,6 +453,7 @@ package vmu_agents_pkg;
     pte_t      snapshot;
     longint    due;
     longint    walks;
+    int        walks_of [bit [26:0]];
     longint    accept_cycle;
     longint    last_walk_cycle;
 
@@ -335,11 +466,7 @@ package vmu_agents_pkg;
 
     function new(vmu_model model_handle);
       model = model_handle;
-      latency_min = 6;
-      latency_max = 12;
-      ready_percent = 100;
-      stray_percent = 0;
-      stray_inputs = 0;
+      default_settings();
       walks = 0;
       accept_cycle = 0;
       last_walk_cycle = 0;
@@ -349,6 +476,14 @@ package vmu_agents_pkg;
       change_cycle = -1;
       change_done = 0;
       reset();
+    endfunction
+
+    function void default_settings();
+      latency_min = 6;
+      latency_max = 12;
+      ready_percent = 100;
+      stray_percent = 0;
+      stray_inputs = 0;
     endfunction
 
     function void reset();
@@ -397,6 +532,10 @@ package vmu_agents_pkg;
         snapshot = model.pages.exists(request_vpn) ? model.pages[request_vpn] : '0;
         due = cycle + random_range(latency_min, latency_max);
         walks++;
+        if (walks_of.exists(request_vpn))
+          walks_of[request_vpn]++;
+        else
+          walks_of[request_vpn] = 1;
         accept_cycle = cycle;
         last_walk_cycle = cycle;
         if (change_offset >= 0 && !change_done && request_vpn == change_vpn)
@@ -453,14 +592,18 @@ package vmu_agents_pkg;
     function new();
       for (int r = 0; r < 32; r++)
         regs[r] = '0;
+      default_settings();
+      reads = 0;
+      writes = 0;
+      reset();
+    endfunction
+
+    function void default_settings();
       write_ready_percent = 100;
       read_ready_percent = 100;
       read_latency_min = 1;
       read_latency_max = 2;
       stray_inputs = 0;
-      reads = 0;
-      writes = 0;
-      reset();
     endfunction
 
     function void reset();

@@ -237,6 +237,12 @@ package vmu_model_pkg;
     bit [7:0]   store_value [$];
     bit [63:0]  element_address [$];
 
+    // Store accesses in the order they apply, and the accesses on each word
+    int         access_first [$];
+    int         access_size [$];
+    int         word_accesses [bit [36:0]][$];
+    bit         store_lines [bit [33:0]];
+
     function new();
       trap = 0;
       cause = 0;
@@ -249,6 +255,32 @@ package vmu_model_pkg;
         row_data[r] = '0;
         row_be[r] = '0;
       end
+    endfunction
+
+    // Record one store access
+    function void add_access(int first, int size);
+      bit [36:0] word;
+      word = store_address[first][39:3];
+      word_accesses[word].push_back(access_first.size());
+      store_lines[word[36:3]] = 1'b1;
+      access_first.push_back(first);
+      access_size.push_back(size);
+    endfunction
+
+    // Byte enables and data of an access within its word
+    function void access_word(int number, output bit [7:0] enables, output bit [63:0] data);
+      int first;
+      enables = '0;
+      data = '0;
+      first = access_first[number];
+      for (int b = 0; b < access_size[number]; b++) begin
+        enables[store_address[first + b][2:0]] = 1'b1;
+        data[8*store_address[first + b][2:0] +: 8] = store_value[first + b];
+      end
+    endfunction
+
+    function bit touches_line(bit [33:0] line);
+      return store_lines.exists(line);
     endfunction
   endclass
 
@@ -433,6 +465,8 @@ package vmu_model_pkg;
         foreach (pending_store[k]) begin
           result.store_address.push_back(pending_address[k]);
           result.store_value.push_back(pending_store[k]);
+          if (k % size == size - 1)
+            result.add_access(result.store_address.size() - size, size);
         end
         foreach (pending_element[k])
           result.element_address.push_back(pending_element[k]);

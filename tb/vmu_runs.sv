@@ -560,6 +560,14 @@ package vmu_runs_pkg;
       pmp_standard();
     endtask
 
+    // Start a directed phase from quiet ports at their default pace
+    task automatic begin_phase();
+      wait_quiet();
+      cache.default_settings();
+      walker.default_settings();
+      vrf.default_settings();
+    endtask
+
     // Compare memory and registers
     task automatic compare_images();
       int differences;
@@ -590,6 +598,8 @@ package vmu_runs_pkg;
       cycles(32);
       if (seen_active)
         fail("the unit is still active with nothing in flight");
+      if (!seen_drained)
+        fail("seq_stores_drained low with nothing in flight and every cache write answered");
       compare_images();
       note($sformatf("%0d issued, %0d completed (%0d traps, %0d trims), %0d discarded, %0d killed, %0d elements",
                      sequencer.issued, sequencer.completions, sequencer.traps, sequencer.trims, sequencer.discards, sequencer.kills,
@@ -597,6 +607,8 @@ package vmu_runs_pkg;
       note($sformatf("%0d cache requests (%0d lines, %0d pairs, %0d writes), %0d walks, %0d row reads, %0d row writes",
                      cache.requests, cache.line_requests, cache.pair_requests, cache.write_requests,
                      walker.walks, vrf.reads, vrf.writes));
+      note($sformatf("%0d write pairs on one word (%0d not traced to a store), %0d cycles with stores reported drained and checked",
+                     cache.same_word_pairs, cache.same_word_unmatched, sequencer.drained_checks));
       $display("FIGURE cycles %0d", cycle);
       if (failures == 0)
         $display("BENCH PASS");
@@ -865,6 +877,9 @@ package vmu_runs_pkg;
       mix.user_percent = 3;
       for (int k = 0; k < 60; k++)
         void'(random_access(mix));
+
+      // Faults on the second element of a store pair
+      pair_fault_phase();
       finish_run();
     endtask
 
@@ -1398,11 +1413,23 @@ package vmu_runs_pkg;
       kills_late = 0;
     endfunction
 
-    // Wait out a kill
+    // Wait out a kill, until retired stores have drained. An element may retire in the cycle that
+    // the kill arrives, and the registered drain output shows it a cycle later, so look from the
+    // fourth cycle after the kill.
     task automatic after_kill();
-      cycles(2);
+      int waited;
+      while (sequencer.kill_target != null)
+        clock_rise();
+      cycles(4);
       while (sequencer.inflight.size() != 0)
         clock_rise();
+      waited = 0;
+      while (!seen_drained && waited < drain_limit * patience) begin
+        clock_rise();
+        waited++;
+      end
+      if (!seen_drained)
+        fail("seq_stores_drained not high after a kill with nothing in flight");
       wait_ports();
       cycles(8);
     endtask
@@ -1442,8 +1469,10 @@ package vmu_runs_pkg;
                          store.describe(), e, address));
       end
       note($sformatf("killed store performed %0d of %0d elements", written, result.store_address.size() / size));
-      foreach (result.store_address[k])
+      foreach (result.store_address[k]) begin
         model.mem.write_byte(result.store_address[k], cache.mem.read_byte(result.store_address[k]));
+        sequencer.unperformed.delete(result.store_address[k]);
+      end
     endtask
 
     task automatic test_ordering();
@@ -1784,6 +1813,9 @@ package vmu_runs_pkg;
       cache.credit_delay_min = 2;
       cache.credit_delay_max = 2;
       note($sformatf("%0d instructions taken in a kill cycle and discarded with it", sequencer.kill_cycle_issues));
+
+      // Ordered stores to one word within a pair
+      same_word_phase();
       finish_run();
     endtask
 
@@ -1792,6 +1824,8 @@ package vmu_runs_pkg;
       mix_t mix;
       int waited;
       bring_up();
+      if (!seen_drained)
+        fail("seq_stores_drained low after power-up with nothing buffered");
       area = region(8);
       add_target(area, 8);
 
@@ -1870,6 +1904,11 @@ package vmu_runs_pkg;
         cycles(random_range(10, 60));
         cache.hold_credits = 0;
       end
+
+      // Store sources behind withheld credits, then the drain output. The drain phase ends with a
+      // core reset, so it comes last.
+      store_source_phase();
+      drained_phase();
       finish_run();
     endtask
 
@@ -2295,7 +2334,475 @@ package vmu_runs_pkg;
       note("reset_fabric: traffic after the fabric reset");
       for (int k = 0; k < 40; k++)
         void'(random_access(mix));
+
+      // Fabric resets across PMP transfers
+      pmp_reset_phase();
       finish_run();
+    endtask
+
+    // Compare memory with the bytes a store had at issue, the last access to a byte winning
+    task automatic expect_stored(issue_record item, string what);
+      bit [7:0] expected [bit [39:0]];
+      int wrong;
+      wrong = 0;
+      foreach (item.issue_result.store_address[k])
+        expected[item.issue_result.store_address[k]] = item.issue_result.store_value[k];
+      foreach (expected[address])
+        if (cache.mem.read_byte(address) != expected[address]) begin
+          wrong++;
+          if (wrong <= 2)
+            fail($sformatf("%s: byte 0x%0h holds 0x%02h, 0x%02h expected from the source at issue",
+                           what, address, cache.mem.read_byte(address), expected[address]));
+        end
+      if (wrong == 0)
+        note($sformatf("%s: %0d bytes in memory as expected", what, expected.size()));
+    endtask
+
+    // Store whose source changes right after its completion
+    task automatic store_source_phase();
+      bit [63:0] area;
+      issue_record store;
+      instruction_t instruction;
+      int waited;
+      bit held;
+      begin_phase();
+      cache.latency_min = 3;
+      cache.latency_max = 6;
+      area = region(8);
+      warm_pages(area, 8);
+      for (int round = 0; round < 5; round++) begin
+        int source;
+        wait_quiet();
+        source = 8 + round;
+        held = round != 2;
+
+        // Fill the store buffer behind withheld credits
+        if (held) begin
+          note($sformatf("store_source: round %0d, credits withheld behind 80 store lines", round));
+          cache.hold_credits = 1;
+          for (int k = 0; k < 10; k++)
+            void'(push(access(1, UNIT, 0, 3, 16, area + 64'(512 * k), 512)));
+        end else begin
+          note($sformatf("store_source: round %0d, register reads held off with credits free", round));
+          vrf.read_ready_percent = 4;
+        end
+
+        // Store the source register
+        case (round)
+          0, 2: instruction = access(1, UNIT, 3, 0, source, area + 64'(6 * 4096 + 64 * round), 8);
+          1: instruction = strided(1, 3, 0, source, area + 64'(6 * 4096 + 1024), 72, 8);
+          3: begin
+            index_list.delete();
+            for (int i = 0; i < 8; i++)
+              index_list.push_back(64'(6 * 4096 + 2048 + 8 * ((5 * i) % 8)));
+            instruction = indexed(1, 1, 3, 3, 0, source, 2, area, 8);
+          end
+          default: begin
+            instruction = strided(1, 3, 0, source, area + 64'(7 * 4096), 16, 4);
+            instruction.nf = 1;
+          end
+        endcase
+        set_register(source, random_row());
+        store = instruction.mode[1] ? push_indexed(instruction) : push(instruction);
+        store.overwrite_reg = source;
+        store.overwrite_value = random_row();
+
+        // Wait for the completion with credits still held
+        waited = 0;
+        while (store.state != COMPLETED && waited < 400) begin
+          clock_rise();
+          waited++;
+        end
+        if (store.state == COMPLETED)
+          note($sformatf("store_source: %s completed with %0d credits out, v%0d changed at once",
+                         mnemonic(store.instruction), cache.outstanding_credits(), source));
+        else
+          note($sformatf("store_source: %s waits for credits or its row, %0d credits out",
+                         mnemonic(store.instruction), cache.outstanding_credits()));
+        if (held && cache.outstanding_credits() != 16)
+          fail($sformatf("only %0d of 16 credits used while the store buffer was being filled",
+                         cache.outstanding_credits()));
+        cache.hold_credits = 0;
+        vrf.read_ready_percent = 100;
+        wait_quiet();
+        expect_stored(store, $sformatf("store of v%0d", source));
+      end
+    endtask
+
+    // Issue a store that traps, check its drained prefix, then map the page and restart it
+    task automatic trap_and_restart(instruction_t instruction, int fault_element, bit [26:0] fault_vpn,
+                                    string what);
+      issue_record store;
+      issue_record again;
+      wait_quiet();
+      preload_data_now(instruction);
+      store = instruction.mode[1] ? push_indexed(instruction) : push(instruction);
+      wait_idle();
+      if (store.state != COMPLETED)
+        fail($sformatf("%s did not complete", what));
+      wait_quiet();
+      cycles(16);
+      note($sformatf("pair_fault: %s trapped, checking the elements below %0d", what, fault_element));
+      expect_stored(store, what);
+
+      // Restart after the handler maps the page
+      model.map_page(fault_vpn, page_entry(GOOD));
+      sequencer.invalidate_request = 1;
+      cycles(4);
+      instruction.vstart = 10'(fault_element);
+      again = instruction.mode[1] ? push_indexed(instruction) : push(instruction);
+      wait_quiet();
+      expect_stored(again, {what, " restarted"});
+    endtask
+
+    function automatic void preload_data_now(instruction_t instruction);
+      bit [31:0] group;
+      group = data_registers(instruction);
+      for (int r = 0; r < 32; r++)
+        if (group[r])
+          set_register(r, random_row());
+    endfunction
+
+    // Map a region with one page left out. The restart reaches the pages above the hole, so they
+    // are mapped before the first walk and no cached fault of theirs needs an invalidate.
+    function automatic bit [63:0] region_with_hole(int pages, int hole);
+      bit [63:0] base;
+      base = region(pages);
+      model.pages.delete(base[38:12] + 27'(hole));
+      return base;
+    endfunction
+
+    task automatic pair_fault_phase();
+      bit [63:0] base;
+      instruction_t instruction;
+      begin_phase();
+      cache.latency_min = 3;
+      cache.latency_max = 8;
+
+      // Page fault on the second element of a pair
+      note("pair_fault: vsse64 at stride 4096, element 5 page-faults");
+      base = region_with_hole(8, 5);
+      trap_and_restart(strided(1, 3, 0, 8, base + 64'd256, 4096, 8), 5, base[38:12] + 27'd5,
+                       "vsse64 faulting at element 5");
+
+      note("pair_fault: vsse64 at stride 4096, element 3 page-faults");
+      base = region_with_hole(8, 3);
+      trap_and_restart(strided(1, 3, 0, 9, base + 64'd512, 4096, 8), 3, base[38:12] + 27'd3,
+                       "vsse64 faulting at element 3");
+
+      note("pair_fault: vsse32 from vstart 1, element 2 page-faults");
+      base = region_with_hole(8, 2);
+      instruction = strided(1, 2, 0, 10, base + 64'd100, 4096, 8);
+      instruction.vstart = 1;
+      trap_and_restart(instruction, 2, base[38:12] + 27'd2, "vsse32 faulting at element 2");
+
+      // Segments across a page boundary
+      note("pair_fault: vssseg2e64, field 1 of segment 2 page-faults");
+      base = region_with_hole(8, 5);
+      instruction = strided(1, 3, 0, 12, base + 64'd4088, 8192, 4);
+      instruction.nf = 1;
+      trap_and_restart(instruction, 2, base[38:12] + 27'd5, "vssseg2e64 faulting at segment 2 field 1");
+
+      note("pair_fault: vssseg3e64, field 0 of segment 1 page-faults");
+      base = region_with_hole(6, 2);
+      instruction = strided(1, 3, 0, 16, base + 64'd4088, 8192, 3);
+      instruction.nf = 2;
+      trap_and_restart(instruction, 1, base[38:12] + 27'd2, "vssseg3e64 faulting at segment 1 field 0");
+
+      // Indexed stores
+      for (int ordered = 0; ordered < 2; ordered++) begin
+        note($sformatf("pair_fault: %s, element 5 page-faults", ordered ? "vsoxei64" : "vsuxei64"));
+        base = region_with_hole(8, 5);
+        index_list.delete();
+        for (int i = 0; i < 8; i++)
+          index_list.push_back(64'(4096 * i + 8 * i));
+        trap_and_restart(indexed(1, ordered, 3, 3, 0, 20 + ordered, 2, base, 8), 5, base[38:12] + 27'd5,
+                         ordered ? "vsoxei64 faulting at element 5" : "vsuxei64 faulting at element 5");
+      end
+    endtask
+
+    // Wait for the drain output to rise
+    task automatic expect_drained_within(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!seen_drained && waited < limit) begin
+        clock_rise();
+        waited++;
+      end
+      if (!seen_drained)
+        fail($sformatf("seq_stores_drained not high %0d cycles after %s", limit, what));
+      else
+        note($sformatf("seq_stores_drained high %0d cycles after %s", waited, what));
+    endtask
+
+    task automatic drained_phase();
+      bit [63:0] area;
+      issue_record store;
+      mix_t mix;
+      int waited;
+      longint writes;
+      begin_phase();
+      area = region(8);
+      add_target(area, 8);
+      warm_pages(area, 8);
+      cycles(20);
+      if (!seen_drained)
+        fail("seq_stores_drained low with nothing buffered");
+
+      // One store answered late
+      note("drained: one store answered 60 cycles after its request");
+      cache.latency_min = 60;
+      cache.latency_max = 60;
+      store = push(access(1, UNIT, 3, 0, 8, area + 64'd128, 8));
+      writes = cache.write_requests;
+      while (cache.write_requests == writes)
+        clock_rise();
+      cycles(2);
+      if (seen_drained)
+        fail("seq_stores_drained high while a store's write waits for its response");
+      while (cache.writes_waiting != 0)
+        clock_rise();
+      expect_drained_within(2, "the last write's response");
+
+      // Stores held in the buffer
+      note("drained: stores held in the buffer behind withheld credits");
+      cache.latency_min = 3;
+      cache.latency_max = 6;
+      cache.hold_credits = 1;
+      for (int k = 0; k < 4; k++)
+        void'(push(access(1, UNIT, 0, 3, 16, area + 64'(4096 + 512 * k), 512)));
+      wait_idle();
+      waited = 0;
+      while (waited < 100) begin
+        if (seen_drained)
+          fail("seq_stores_drained high with completed stores waiting for credits");
+        clock_rise();
+        waited++;
+      end
+      cache.hold_credits = 0;
+      expect_drained_within(400, "credits were returned");
+
+      // Loads only
+      note("drained: loads alone leave it high");
+      cache.latency_min = 20;
+      cache.latency_max = 20;
+      for (int k = 0; k < 4; k++)
+        void'(push(access(0, UNIT, 0, 0, 1 + k, area + 64'(2 * 4096 + 64 * k), 64)));
+      waited = 0;
+      while (!sequencer.idle() && waited < 400) begin
+        if (!seen_drained)
+          fail("seq_stores_drained low with only loads in flight");
+        clock_rise();
+        waited++;
+      end
+
+      // Random traffic with slow answers and credit holds
+      note("drained: random traffic with slow answers and credit holds");
+      cache.latency_min = 2;
+      cache.latency_max = 40;
+      cache.credit_delay_min = 1;
+      cache.credit_delay_max = 20;
+      mix = plain_mix();
+      mix.store_percent = 60;
+      for (int k = 0; k < 40; k++)
+        void'(random_access(mix));
+      for (int burst = 0; burst < 4; burst++) begin
+        cycles(random_range(20, 80));
+        cache.hold_credits = 1;
+        cycles(random_range(20, 80));
+        cache.hold_credits = 0;
+      end
+      wait_idle();
+      expect_drained_within(600, "the last completion of the random traffic");
+
+      // Core reset with stores buffered
+      note("drained: core reset with stores buffered");
+      cache.latency_min = 3;
+      cache.latency_max = 6;
+      cache.credit_delay_min = 2;
+      cache.credit_delay_max = 2;
+      wait_quiet();
+      cache.hold_credits = 1;
+      for (int k = 0; k < 4; k++)
+        void'(push(access(1, UNIT, 0, 3, 16, area + 64'(3 * 4096 + 512 * k), 512)));
+      wait_idle();
+      cycles(10);
+      #(clk_period * 0.3) core_reset_line = 1'b0;
+      cycles(12);
+      cache.hold_credits = 0;
+      model.mem.copy_from(cache.mem);
+      for (int r = 0; r < 32; r++)
+        model.vrf[r] = vrf.regs[r];
+      #(clk_period * 0.4) core_reset_line = 1'b1;
+      waited = 0;
+      while (core_in_reset && waited < 2000) begin
+        clock_rise();
+        waited++;
+      end
+      if (core_in_reset)
+        fail("the unit does not take issue after a core reset");
+      expect_drained_within(4, "the end of the core reset");
+      void'(push(access(1, UNIT, 3, 0, 8, area + 64'(4 * 4096), 8)));
+    endtask
+
+    // Indexed store with the given indices
+    task automatic same_word_store(bit ordered, int eew, int nf, int vd, bit [63:0] base, int offsets [$],
+                                   string what);
+      instruction_t instruction;
+      issue_record store;
+      wait_quiet();
+      index_list.delete();
+      foreach (offsets[i])
+        index_list.push_back(64'(offsets[i]));
+      instruction = indexed(1, ordered, eew, 3, 0, vd, 2, base, offsets.size());
+      instruction.nf = 3'(nf);
+      preload_data_now(instruction);
+      store = push_indexed(instruction);
+      wait_quiet();
+      expect_stored(store, what);
+    endtask
+
+    task automatic same_word_phase();
+      bit [63:0] area;
+      issue_record store;
+      int offsets [$];
+      longint pairs_before;
+      begin_phase();
+      pairs_before = cache.same_word_pairs;
+      cache.latency_min = 3;
+      cache.latency_max = 8;
+      area = region(4);
+      add_target(area, 4);
+      warm_pages(area, 4);
+
+      // Elements 0 and 1 on one word
+      note("same_word: vsoxei64 and vsuxei64 with elements 0 and 1 on one word");
+      offsets = '{64, 64};
+      same_word_store(1, 3, 0, 8, area, offsets, "vsoxei64 elements 0 and 1 on one word");
+      same_word_store(0, 3, 0, 9, area + 64'd4096, offsets, "vsuxei64 elements 0 and 1 on one word");
+      offsets = '{0, 0, 8, 8, 8, 16, 0, 16};
+      same_word_store(1, 3, 0, 10, area, offsets, "vsoxei64 with repeated words");
+      same_word_store(0, 3, 0, 11, area + 64'd4096, offsets, "vsuxei64 with repeated words");
+
+      // Narrow elements
+      note("same_word: narrow elements on one word");
+      offsets = '{32, 32, 36, 32, 36, 36};
+      same_word_store(1, 2, 0, 12, area + 64'd8192, offsets, "vsoxei32 on one word");
+      offsets.delete();
+      for (int i = 0; i < 16; i++)
+        offsets.push_back(i < 8 ? 200 : 200 + (i % 3));
+      same_word_store(1, 0, 0, 13, area + 64'd8192, offsets, "vsoxei8 on one word");
+
+      // Segments whose fields meet
+      note("same_word: vsoxseg2ei64 with segments 0 and 1 on one address");
+      offsets = '{512, 512, 520, 504};
+      same_word_store(1, 3, 1, 14, area + 64'd12288, offsets, "vsoxseg2ei64 with fields on one word");
+
+      // Stride 0
+      note("same_word: vsse64 and vsse16 at stride 0");
+      wait_quiet();
+      preload_data_now(strided(1, 3, 0, 16, area + 64'd1024, 0, 8));
+      store = push(strided(1, 3, 0, 16, area + 64'd1024, 0, 8));
+      wait_quiet();
+      expect_stored(store, "vsse64 at stride 0");
+      preload_data_now(strided(1, 1, 0, 17, area + 64'd1030, 0, 32));
+      store = push(strided(1, 1, 0, 17, area + 64'd1030, 0, 32));
+      wait_quiet();
+      expect_stored(store, "vsse16 at stride 0");
+      if (cache.same_word_pairs == pairs_before)
+        fail("no word pair with both words on one address was seen");
+    endtask
+
+    // Map pages onto consecutive physical pages
+    function automatic bit [63:0] physical_run(bit [27:0] first, int pages);
+      bit [63:0] base;
+      base = {25'h0, next_vpn, 12'h0};
+      for (int p = 0; p < pages; p++) begin
+        pte_t pte;
+        pte.valid = 1'b1;
+        pte.ppn = first + 28'(p);
+        pte.perm = 3'b011;
+        pte.cacheable = 1'b1;
+        ppn_taken[pte.ppn] = 1'b1;
+        model.map_page(next_vpn + 27'(p), pte);
+      end
+      next_vpn += 27'(pages + 2);
+      return base;
+    endfunction
+
+    // One page per PMP entry: entries 0 to 14 each allow two pages, entry 15 one page for reads
+    bit [27:0] probe_ppn;
+
+    task automatic pmp_probe_layout();
+      for (int n = 0; n < 15; n++)
+        pmp_write(n, 8'h1B, probe_ppn + 28'(2 * n));
+      pmp_write(15, 8'h09, probe_ppn + 28'd31);
+      pmp_sync();
+    endtask
+
+    task automatic pmp_probes(bit [63:0] base);
+      for (int n = 0; n < 15; n++)
+        void'(push(access(n % 4 == 3, UNIT, 3, 0, 1 + n, base + 64'(4096 * (2 * n + n % 2) + 8 * n), 1)));
+      void'(push(access(0, UNIT, 3, 0, 16, base + 64'(4096 * 30 + 64), 1)));
+      void'(push(access(1, UNIT, 3, 0, 17, base + 64'(4096 * 30 + 128), 1)));
+      wait_idle();
+    endtask
+
+    task automatic pmp_reset_phase();
+      bit [63:0] base;
+      real fall_ns;
+      int entry;
+      longint traps_before;
+      begin_phase();
+      cache.latency_min = 3;
+      cache.latency_max = 6;
+      probe_ppn = 28'h0B0000 + 28'(64 * random_range(0, 255));
+      base = physical_run(probe_ppn, 32);
+      pmp_clear();
+      pmp_probe_layout();
+      warm_pages(base, 31);
+
+      for (int round = 0; round < 12; round++) begin
+        wait_quiet();
+        fabric_cycles(random_range(0, 30));
+        entry = (7 * round) % 16;
+
+        // Rewrite one entry with its value and drop the fabric reset across the transfer
+        fork
+          if (entry < 15)
+            pmp_write(entry, 8'h1B, probe_ppn + 28'(2 * entry));
+          else
+            pmp_write(15, 8'h09, probe_ppn + 28'd31);
+          begin
+            #(hclk_period * (0.4 + 0.4 * real'(round)));
+            fabric_reset_line = 1'b0;
+            fall_ns = $realtime;
+          end
+        join
+        note($sformatf("pmp_reset: round %0d, entry %0d, reset falls %.2f ns into the clk period and %.2f ns into the hclk period",
+                       round, entry, fall_ns - 0.2 - clk_period * $floor((fall_ns - 0.2) / clk_period),
+                       fall_ns - 0.57 - hclk_period * $floor((fall_ns - 0.57) / hclk_period)));
+
+        // Probe the core's configuration while the fabric is in reset
+        fabric_cycles(4);
+        pmp_probes(base);
+
+        // Leave reset and let the reset configuration land
+        sequencer.paused = 1;
+        fabric_pmp = new();
+        #(hclk_period * 0.43) fabric_reset_line = 1'b1;
+        fabric_cycles(120);
+        pmp_sync();
+        sequencer.paused = 0;
+        traps_before = sequencer.traps;
+        pmp_probes(base);
+        if (sequencer.traps - traps_before != 17)
+          fail($sformatf("%0d of 17 probes trapped after the fabric reset configuration landed",
+                         sequencer.traps - traps_before));
+
+        // Program the layout again
+        pmp_probe_layout();
+      end
     endtask
   endclass
 

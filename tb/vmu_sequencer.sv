@@ -23,6 +23,9 @@ package vmu_sequencer_pkg;
     issue_record         prior;
     int              preload_reg [$];
     bit [511:0]      preload_value [$];
+    outcome          issue_result;
+    int              overwrite_reg;
+    bit [511:0]      overwrite_value;
 
     function new(instruction_t value, int id);
       instruction = value;
@@ -35,6 +38,9 @@ package vmu_sequencer_pkg;
       done_cycle = -1;
       kill_cycle = -1;
       prior = null;
+      issue_result = null;
+      overwrite_reg = -1;
+      overwrite_value = '0;
       clear_writes();
     endfunction
 
@@ -113,6 +119,10 @@ package vmu_sequencer_pkg;
     longint     last_progress;
     longint     last_done_cycle;
 
+    // Bytes of completed stores not yet seen in memory
+    bit [7:0]   unperformed [bit [39:0]];
+    longint     drained_checks;
+
     function new(vmu_model model_handle, cache_agent cache_handle);
       model = model_handle;
       cache = cache_handle;
@@ -138,6 +148,7 @@ package vmu_sequencer_pkg;
       elements = 0;
       last_progress = 0;
       last_done_cycle = 0;
+      drained_checks = 0;
       offer = null;
       reset();
     endfunction
@@ -164,6 +175,7 @@ package vmu_sequencer_pkg;
       tags_busy = '0;
       kill_target = null;
       invalidate_request = 0;
+      unperformed.delete();
     endfunction
 
     function issue_record add(instruction_t instruction);
@@ -222,6 +234,48 @@ package vmu_sequencer_pkg;
         if (!tags_busy[(start + k) % 32])
           return (start + k) % 32;
       return -1;
+    endfunction
+
+    // Keep a store's expected accesses from issue on
+    function void record_issue(issue_record item);
+      if (!item.instruction.store)
+        return;
+      item.issue_result = model.execute(item.instruction);
+      cache.store_sources.push_back(item.issue_result);
+      if (cache.store_sources.size() > 64)
+        void'(cache.store_sources.pop_front());
+    endfunction
+
+    // Find a store not yet completed that may write a line
+    function bit store_open_on(bit [33:0] line);
+      foreach (inflight[k])
+        if (inflight[k].issue_result != null && inflight[k].issue_result.touches_line(line))
+          return 1'b1;
+      foreach (killed[k])
+        if (killed[k].issue_result != null && killed[k].issue_result.touches_line(line))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Check completed stores against memory while the unit reports them drained
+    function void check_drained();
+      bit [39:0] settled [$];
+      int missing;
+      missing = 0;
+      drained_checks++;
+      foreach (unperformed[address]) begin
+        if (cache.mem.read_byte(address) == unperformed[address])
+          settled.push_back(address);
+        else if (!store_open_on(address[39:6])) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("stores reported drained, but byte 0x%0h of a completed store holds 0x%02h, not 0x%02h",
+                           address, cache.mem.read_byte(address), unperformed[address]));
+          settled.push_back(address);
+        end
+      end
+      foreach (settled[k])
+        unperformed.delete(settled[k]);
     endfunction
 
     function void take(issue_record item);
@@ -394,6 +448,15 @@ package vmu_sequencer_pkg;
 
       check_rows(head, result);
       model.commit(head.instruction, result);
+      foreach (result.store_address[k])
+        if (!model.error_lines.exists(result.store_address[k][39:6]))
+          unperformed[result.store_address[k]] = result.store_value[k];
+
+      // Change a source register as a younger instruction may
+      if (head.overwrite_reg >= 0) begin
+        vrf.regs[head.overwrite_reg] = head.overwrite_value;
+        model.vrf[head.overwrite_reg] = head.overwrite_value;
+      end
       release_registers(head);
       head.state = COMPLETED;
       head.done_cycle = cycle;
@@ -553,6 +616,7 @@ package vmu_sequencer_pkg;
               if (issue_ready) begin
                 offer.state = KILLED;
                 offer.issue_cycle = cycle;
+                record_issue(offer);
                 take(offer);
                 killed.push_back(offer);
                 issued++;
@@ -593,6 +657,7 @@ package vmu_sequencer_pkg;
         offer.issue_cycle = cycle;
         if (window_open)
           offer.window = 1;
+        record_issue(offer);
         take(offer);
         inflight.push_back(offer);
         issued++;
