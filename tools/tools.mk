@@ -12,7 +12,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # dc_resp_tag[6:0]) become endpoints of their own once their budgets name the tree's reference
 # pin, and only that exact message may pass.
 unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
+# LPN-0085 may pass: the LEF gives no resistance for M8, M9, Pad and V9, which carry no signal; the
+# sign-off drop analysis takes the kit's own values for the supply straps.
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
 
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
