@@ -11,36 +11,12 @@ set block [ord::get_db_block]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_skew -max_slew $clock_slew -apply_ndr none
 
-# Find the cell that drives a net
-proc driver_of {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    return ""
-}
-
-# Clock the register files one buffer stage ahead of the registers
-# Their inputs need 50 ps of hold against a flip-flop's 40 ps clock-to-output at FF, so both clock
-# pins of each macro move from their leaf buffer to the net that feeds it, and a leaf left without
-# loads is removed. Moving the leaf itself one level up instead put whole macro rows on one upper
-# net, whose routed transition reached 100 ps.
-set lifted 0
-set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-foreach macro $macros {
-    foreach pin {rclk wclk} {
-        set clock_pin [$macro findITerm $pin]
-        set leaf_net [$clock_pin getNet]
-        set leaf [driver_of $leaf_net]
-        if {$leaf eq "" || [[$leaf getMaster] getName] ni $clock_buffers} continue
-        set leaf_input [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-        $clock_pin disconnect
-        $clock_pin connect [$leaf_input getNet]
-        if {![llength [lmap iterm [$leaf_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
-            odb::dbInst_destroy $leaf
-            odb::dbNet_destroy $leaf_net
-        }
-        incr lifted
-    }
-}
-puts "cts: $lifted register file clock pins lifted one stage"
+# The register files stay on the leaves that the tree builder gave them, at about the register
+# mean. Feeding their leaves from a net one stage earlier, as planned, was tried three ways: from
+# the net above each leaf's parent (a whole macro row on one upper net, 100 ps of routed clock
+# transition), with the clock pins themselves moved up (two 25 fF pins a macro, clocked up to 105 ps
+# late), and from the nearest net that arrives one stage earlier (only 8 of 19 found one, and
+# those nets reached 91 ps). Hold repair covers their inputs instead.
 
 # Route the trunks, the nets between tree buffers, on M6 and M7 at double spacing
 # The width stays the layer's own: the kit has no via as wide as a doubled M6 or M7 wire, so the
