@@ -15,10 +15,11 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include flow/views.mk
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: all synth floorplan place timing cts route gds picture ci ci-signoff ci-flow equiv early check-floorplan \
+.PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -188,6 +189,17 @@ test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	@echo "test: a constraint that names nothing must stop the flow checks"
 	@! $(call CHECK_TEST,flow_unmatched,flow/checks.tcl)
 	@echo "test: every check failed as it should"
+
+# Sign-off of the routed design: the sign-off command, then the project's own checks
+# Four jobs keep a whole run of this size within the machine's memory.
+SIGNOFF_JOBS ?= 4
+signoff: route views
+	@status=0; \
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in scan-sim reset-sim clock-report; do \
+	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
+	done; \
+	exit $$status
 
 # Continuous integration
 ci-signoff:

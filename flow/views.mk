@@ -1,0 +1,75 @@
+# Hand-off views
+
+VIEWS := $(BUILD)/views
+VIEWS_SCRATCH := build/views
+VIEWS_FROM ?= $(BUILD)/final/$(DESIGN).odb
+VIEW_NAMES := lef slow fast netlist spef sdc
+
+.PHONY: views test-views
+
+# Files of each view
+lef_VIEW := $(VIEWS)/$(DESIGN).lef
+slow_VIEW := $(VIEWS)/$(DESIGN)_slow.lib
+fast_VIEW := $(VIEWS)/$(DESIGN)_fast.lib
+netlist_VIEW := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_logic.v
+spef_VIEW := $(VIEWS)/$(DESIGN).spef
+sdc_VIEW := $(VIEWS)/$(DESIGN).sdc
+
+# Inputs of each view
+# A timing model, and the constraints at the slow corner, take the routed parasitics of the corner
+# from the final stage where it wrote them, and extract them otherwise.
+VIEW_COMMON := $(VIEWS_FROM) flow/views.tcl flow/config.tcl flow/kit.tcl
+slow_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_slow.spef)
+fast_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_fast.spef)
+sdc_SPEF := $(slow_SPEF)
+lef_VIEW_INPUTS := $(VIEW_COMMON)
+slow_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(slow_SPEF)
+fast_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(fast_SPEF)
+netlist_VIEW_INPUTS := $(VIEW_COMMON)
+spef_VIEW_INPUTS := $(VIEW_COMMON)
+sdc_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(sdc_SPEF)
+
+# Tool call of each view
+# Views that extract parasitics run without the stop on dropped or guessed values. Extraction guesses
+# the resistance of M8, M9 and the layers above, which carry no signal, and a timing model leaves out
+# the exceptions between the two clocks, which bound paths inside the block and no arc at its ports.
+lef_VIEW_RUN := layout
+slow_VIEW_RUN := layout_report
+fast_VIEW_RUN := layout_report
+netlist_VIEW_RUN := layout
+spef_VIEW_RUN := layout_report
+sdc_VIEW_RUN := layout_report
+
+VIEW_ENV = FLOW_VIEW_SOURCE=$(VIEWS_FROM) FLOW_VIEW_FOLDER=$(VIEWS) FLOW_VIEW_SCRATCH=$(VIEWS_SCRATCH)
+
+define view
+$(VIEWS_SCRATCH)/$(1).sha: $$($(1)_VIEW_INPUTS) FORCE
+	$$(call sum_of,$$($(1)_VIEW_INPUTS))
+
+$$($(1)_VIEW) &: $(VIEWS_SCRATCH)/$(1).sha
+	@echo "views: $(1)"
+	@FLOW_VIEW=$(1) FLOW_VIEW_SPEF="$$($(1)_SPEF)" $$(VIEW_ENV) \
+	  $$(PIN) $$(call $$($(1)_VIEW_RUN),flow/views.tcl,$(VIEWS_SCRATCH)/$(1).json) > $(VIEWS_SCRATCH)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_SCRATCH)/$(1).log; exit 1; }
+	@grep -h "^views:" $(VIEWS_SCRATCH)/$(1).log
+endef
+$(foreach name,$(VIEW_NAMES),$(eval $(call view,$(name))))
+
+# Every view, then read back: the abstract's keep-out and pins, and each model's clock-to-output
+views: $(foreach name,$(VIEW_NAMES),$($(name)_VIEW))
+	@FLOW_VIEW=check $(VIEW_ENV) $(PIN) $(call layout_report,flow/views.tcl) > $(VIEWS_SCRATCH)/check.log 2>&1; \
+	  status=$$?; grep -h "^views:" $(VIEWS_SCRATCH)/check.log; exit $$status
+
+# The check must fail on an abstract that blocks the keep-out and on a fast model with the slow timing
+BROKEN_VIEWS := $(VIEWS_SCRATCH)/broken
+test-views: $(lef_VIEW) $(slow_VIEW)
+	@echo "test: a blocked keep-out and a fast model with the slow corner's timing must fail the views check"
+	@mkdir -p $(BROKEN_VIEWS)
+	@cp $(VIEWS_SCRATCH)/$(DESIGN).whole.lef $(BROKEN_VIEWS)/$(DESIGN).lef
+	@cp $(slow_VIEW) $(BROKEN_VIEWS)/
+	@sed '1,5s/library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(slow_VIEW) > $(BROKEN_VIEWS)/$(DESIGN)_fast.lib
+	@FLOW_VIEW=check $(VIEW_ENV) FLOW_VIEW_FOLDER=$(BROKEN_VIEWS) $(PIN) $(call layout_report,flow/views.tcl) \
+	  > $(BROKEN_VIEWS)/check.log 2>&1; status=$$?; \
+	  grep -h "FAIL" $(BROKEN_VIEWS)/check.log; echo "test: the views check ended with status $$status"; \
+	  test $$status -ne 0 && grep -q "FAIL the abstract blocks the keep-out" $(BROKEN_VIEWS)/check.log \
+	  && grep -q "FAIL .*fast model's clock-to-output" $(BROKEN_VIEWS)/check.log

@@ -1,0 +1,313 @@
+# Hand-off views
+
+source [file join [file dirname [info script]] config.tcl]
+set platform $::env(PLATFORM_DIR)
+set view $::env(FLOW_VIEW)
+set folder $::env(FLOW_VIEW_FOLDER)
+set scratch $::env(FLOW_VIEW_SCRATCH)
+set started [clock milliseconds]
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $folder $scratch
+
+# Report progress with the time since the start
+proc progress {text} {
+    puts [format "views: %s (%.0f s)" $text [expr {([clock milliseconds] - $::started) / 1000.0}]]
+}
+
+if {$view ni {lef slow fast netlist spef sdc check}} {
+    error "views: no view $view; name lef, slow, fast, netlist, spef, sdc or check"
+}
+
+# Give the timer the routed parasitics of the session's one corner
+# A SPEF that the routing stage wrote for the corner is read as it is. Otherwise the routed wires
+# are extracted with the kit's rules, which ASAP7 gives as one set for every corner. A database
+# without routing gets placement estimates, which serve an early view only.
+proc load_parasitics {} {
+    global platform clock_wire_layer
+    set spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : ""}]
+    if {$spef ne ""} {
+        read_spef $spef
+        return "read from $spef"
+    }
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { incr routed }
+    }
+    if {$routed} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        return "extracted from $routed routed nets with the kit's rules"
+    }
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    return "estimated from placement, since the database holds no routing (early view)"
+}
+
+if {$view ne "check"} {
+    # Open the database with one corner's libraries, the fast ones for the fast view alone
+    set corner [expr {$view eq "fast" ? "fast" : "slow"}]
+    set libraries [expr {$corner eq "fast" ? $::env(FLOW_FAST_LIBERTY) : $::env(FLOW_LIBERTY)}]
+    foreach library $libraries { read_liberty $library }
+    set database $::env(FLOW_VIEW_SOURCE)
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    progress "opened $database with the $corner corner's libraries"
+}
+
+# Abstract
+if {$view eq "lef"} {
+    # Find the keep-out by its routing obstruction on the lowest blocked layer
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$obstruction getInstance] ne "NULL" || [[$box getTechLayer] getName] ne [lindex $keepout_layers 0]} continue
+        lappend keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {[llength $keepout] != 4} { error "views: expected one keep-out on [lindex $keepout_layers 0], found [expr {[llength $keepout] / 4}]" }
+
+    # Open it to the die's edge where it meets the core's edge, so that the top can reach it
+    lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    if {$keepout_lx <= [$core xMin]} { set keepout_lx [$die xMin] }
+    if {$keepout_ly <= [$core yMin]} { set keepout_ly [$die yMin] }
+    if {$keepout_ux >= [$core xMax]} { set keepout_ux [$die xMax] }
+    if {$keepout_uy >= [$core yMax]} { set keepout_uy [$die yMax] }
+    set opening [lmap value [list $keepout_lx $keepout_ly $keepout_ux $keepout_uy] { expr {double($value) / $dbu} }]
+
+    # Block every layer that the layout uses over the whole die
+    set whole $scratch/$design.whole.lef
+    write_abstract_lef -bloat_occupied_layers $whole
+
+    # Clear the keep-out on its routing layers and the cell layers below them
+    # The abstract would otherwise bar the top from the monitor's place. M6 and above stay blocked.
+    set cleared {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getName] in $keepout_layers || [$layer getType] ni {ROUTING CUT}} { lappend cleared [$layer getName] }
+    }
+
+    # Cut a rectangle out of another, leaving up to four pieces
+    proc cut {box hole} {
+        lassign $box x0 y0 x1 y1
+        lassign $hole hx0 hy0 hx1 hy1
+        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} { return [list $box] }
+        set pieces {}
+        if {$hy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $hy0] }
+        if {$hy1 < $y1} { lappend pieces [list $x0 $hy1 $x1 $y1] }
+        set band_y0 [expr {max($y0, $hy0)}]
+        set band_y1 [expr {min($y1, $hy1)}]
+        if {$hx0 > $x0} { lappend pieces [list $x0 $band_y0 $hx0 $band_y1] }
+        if {$hx1 < $x1} { lappend pieces [list $hx1 $band_y0 $x1 $band_y1] }
+        return $pieces
+    }
+
+    set input [open $whole]
+    set output [open $folder/$design.lef w]
+    set in_obstructions 0
+    set layer ""
+    set cut_layers {}
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
+        if {$in_obstructions && [regexp {^\s*END\s*$} $line]} { set in_obstructions 0 }
+        if {$in_obstructions} { regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer }
+        if {$in_obstructions && $layer in $cleared && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            foreach piece [cut [list $x0 $y0 $x1 $y1] $opening] {
+                puts $output "${indent}RECT  [join [lmap value $piece { format %.3f $value }] { }] ;"
+            }
+            if {$layer ni $cut_layers} { lappend cut_layers $layer }
+            continue
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    progress "wrote $folder/$design.lef, keep-out {$opening} open on [join $cut_layers {, }]"
+}
+
+# Timing model of one corner
+if {$view in {slow fast}} {
+    progress "parasitics [load_parasitics]"
+
+    # Copy the functional constraints without their driving cells
+    # write_timing_model counts a port's driving cell into every arc from it, the clock port's
+    # included, so the model would carry the driver twice once the top adds its own.
+    set input [open $::env(FLOW_SDC)]
+    set copy $scratch/[file rootname [file tail $::env(FLOW_SDC)]]_$view.sdc
+    set output [open $copy w]
+    set command ""
+    set dropped 0
+    while {[gets $input line] >= 0} {
+        append command $line \n
+        if {![info complete $command] || [string match {*\\} $line]} continue
+        if {[regexp {^\s*set_driving_cell\s} $command]} {
+            incr dropped
+        } else {
+            puts -nonewline $output $command
+        }
+        set command ""
+    }
+    puts -nonewline $output $command
+    close $input
+    close $output
+    progress "constraints read without $dropped set_driving_cell commands from $copy"
+
+    # Time against the built tree, the port budgets at the registers' mean arrival
+    set ::clock_tree_built 1
+    read_sdc $copy
+    progress [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+    # The model leaves the derates of its delay arcs to the top, which applies its own to the
+    # instance as to any cell. Its setup and hold checks carry the block's derates already.
+    write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+    progress "wrote $folder/${design}_$corner.lib"
+}
+
+# Netlists
+if {$view eq "netlist"} {
+    write_verilog $folder/$design.v
+    progress "wrote $folder/$design.v with [llength [$block getInsts]] instances"
+
+    # Leave out cells without signal pins (taps, fillers, decaps) for simulation
+    set physical {}
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set signals [lmap mterm [$master getMTerms] { if {[$mterm getSigType] in {POWER GROUND}} continue; set mterm }]
+        if {[llength $signals]} continue
+        incr removed
+        if {[$master getName] ni $physical} { lappend physical [$master getName] }
+    }
+    write_verilog -remove_cells $physical $folder/${design}_logic.v
+    progress "wrote $folder/${design}_logic.v without $removed instances of [join [lsort $physical] {, }]"
+}
+
+# Parasitics
+# Faults of the routing are kept as they are, since the sign-off routing check reports them and the
+# views must follow the best routed database.
+if {$view eq "spef"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $folder/$design.spef
+    progress "wrote $folder/$design.spef"
+}
+
+# Constraints as the block was signed off, the port budgets resolved against the built tree
+if {$view eq "sdc"} {
+    progress "parasitics [load_parasitics]"
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    write_sdc $folder/$design.sdc
+    progress "wrote $folder/$design.sdc from $::env(FLOW_SDC)"
+}
+
+# Read the views back
+if {$view eq "check"} {
+    set failures 0
+    proc check {condition text} {
+        if {![uplevel 1 [list expr $condition]]} {
+            puts "views: FAIL $text"
+            incr ::failures
+        }
+    }
+
+    # Abstract: size, supply pins and the open keep-out
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $folder/$design.lef
+    set master [[ord::get_db] findMaster $design]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set signal_pins {}
+    set supply_pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} { lappend supply_pins [$mterm getName] } else { lappend signal_pins [$mterm getName] }
+    }
+    progress [format "abstract %s: %.3f x %.3f um, %d signal pins, supplies %s" $design $width $height [llength $signal_pins] $supply_pins]
+    check {[lsort $supply_pins] eq {VDD VSS}} "the abstract's supply pins are $supply_pins"
+
+    set keepout_ux [expr {$width - $core_margin}]
+    set keepout_uy [expr {$height - $core_margin}]
+    set keepout [lmap value [list [expr {$keepout_ux - $keepout_size}] [expr {$keepout_uy - $keepout_size}] $keepout_ux $keepout_uy] {
+        format %.3f $value
+    }]
+    set blocked {}
+    set covered 0.0
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+        if {$layer eq [lindex $keepout_layers 0]} { set covered [expr {$covered + ($x1 - $x0) * ($y1 - $y0)}] }
+        lassign $keepout kx0 ky0 kx1 ky1
+        set inside [expr {$x0 < $kx1 - 1e-3 && $x1 > $kx0 + 1e-3 && $y0 < $ky1 - 1e-3 && $y1 > $ky0 + 1e-3}]
+        if {$inside && $layer in $keepout_layers && $layer ni $blocked} { lappend blocked $layer }
+    }
+    check {![llength $blocked]} "the abstract blocks the keep-out {$keepout} on $blocked"
+    set share [expr {$covered / ($width * $height)}]
+    progress [format "abstract blocks %.1f%% of the die on %s" [expr {100 * $share}] [lindex $keepout_layers 0]]
+    check {$share > 0.95} "the abstract leaves [format %.1f [expr {100 - 100 * $share}]]% of the die open on [lindex $keepout_layers 0]"
+
+    # Timing models: one per corner, each with every signal pin of the abstract
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $folder/${design}_$corner.lib
+        set cell [get_lib_cells ${design}_$corner/$design]
+        set missing [lmap pin $signal_pins { if {[$cell find_liberty_port $pin] ne "NULL"} continue; set pin }]
+        check {![llength $missing]} "${design}_$corner.lib lacks [llength $missing] pins of the abstract: [lrange $missing 0 4]"
+    }
+
+    # Time a few outputs of each edge through the models, on an instance in a small wrapper
+    set buses [dict create]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set direction [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+        if {![regexp {^(.*)\[(\d+)\]$} [$mterm getName] -> name bit]} { lassign [list [$mterm getName] -1] name bit }
+        set width [expr {[dict exists $buses $name] ? max([lindex [dict get $buses $name] 1], $bit + 1) : $bit + 1}]
+        dict set buses $name [list $direction $width]
+    }
+    set wrapper $scratch/${design}_views_check.v
+    set channel [open $wrapper w]
+    puts $channel "module ${design}_views_check ([join [dict keys $buses] {, }]);"
+    dict for {name shape} $buses {
+        lassign $shape direction width
+        puts $channel [expr {$width > 0 ? "  $direction \[[expr {$width - 1}]:0\] $name;" : "  $direction $name;"}]
+    }
+    puts $channel "  $design u_$design ([join [lmap name [dict keys $buses] { string cat ".$name" "($name)" }] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    read_verilog $wrapper
+    link_design ${design}_views_check
+
+    # Count clock-to-output from the clock ports into the specification's load
+    # The clocks are propagated, as at the top, so the tree inside the model counts in full.
+    set outputs {seq_done_valid vrf_wr_valid vrf_rd_valid dc_req_valid ptw_req_valid csr_hreadyout csr_irq}
+    create_clock -name clk -period 1250 [get_ports clk]
+    create_clock -name hclk -period 2500 [get_ports hclk]
+    set_propagated_clock [all_clocks]
+    set_load 5 [get_ports $outputs]
+    foreach port $outputs {
+        set clock [expr {[string match csr_* $port] ? "hclk" : "clk"}]
+        set_output_delay 0 -clock $clock [get_ports $port]
+    }
+
+    puts "views: clock-to-output (ps), late and early, slow and fast models"
+    puts [format "views: %-16s %8s %8s %8s %8s %6s" port slow_late fast_late slow_early fast_early ratio]
+    foreach port $outputs {
+        set figures {}
+        foreach side {max min} {
+            foreach corner {slow fast} {
+                set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side -scenes $corner] 0]
+                lappend figures [expr {$path eq "" ? "" : [get_property $path arrival]}]
+            }
+        }
+        lassign $figures slow_late fast_late slow_early fast_early
+        check {[llength [lsearch -all -exact $figures ""]] == 0} "$port has no arc from its clock in some model"
+        if {[llength [lsearch -all -exact $figures ""]]} continue
+        set ratio [expr {$fast_late / $slow_late}]
+        puts [format "views: %-16s %8.1f %8.1f %8.1f %8.1f %6.2f" $port $slow_late $fast_late $slow_early $fast_early $ratio]
+        # A fast model written with the slow libraries also loaded gets the slow clock-to-output.
+        check {$ratio < 0.8} "$port: the fast model's clock-to-output is [format %.0f [expr {100 * $ratio}]]% of the slow model's"
+        check {$fast_early < $slow_early} "$port: the fast model's early clock-to-output is not below the slow model's"
+    }
+
+    progress "$failures failures"
+    if {$failures} { exit 1 }
+}
