@@ -29,12 +29,16 @@ step() {
 }
 
 # Lock, design description, bench, coverage and mutants
-step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_function -j 7 &
+# Then the fault-injection bench, which the sign-off bench may not hold
+{
+  step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_function -j 7
+  step bench_inject make bench-inject BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
+} &
 function_job=$!
 
 # Flow through global placement, with its checks in both modes, then the checks that need it
-steps=(signoff_function flow_global)
+steps=(signoff_function bench_inject flow_global)
 if step flow_global make ci-flow CPUS=0-7; then
   steps+=(floorplan_check check_self_tests signoff_early equivalence)
   step floorplan_check make check-floorplan CHECK_STAGE=global CPUS=0-7
