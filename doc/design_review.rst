@@ -7,7 +7,9 @@ across the whole design: ordinary operation (O), limits, errors and mode
 changes (L), and budgets (B). Every finding was worked through a concrete
 case, and the plan was changed as the table says. Later changes to the
 architecture were reviewed the same way (A rows), most of them found by the
-protocol models. The last column names the testbench run (``+test=NAME``)
+protocol models. A second read of the plan, again with only the requirements,
+worked six more cases through it (C rows). Each was run as a directed test on
+the design as it then stood, and only C6 failed there. The last column names the testbench run (``+test=NAME``)
 or the flow run that covers each row. Flow runs marked "not yet run" are
 still open.
 
@@ -243,3 +245,71 @@ still open.
        hold itself stays, because a rewind would need the address context of
        up to five instructions.
      - ``tlb`` (misses back to back on different pages)
+   * - C1
+     - A store retires on its checks alone. With the store buffer full and
+       credits withheld, a store of v8 passes P7 but its row cannot enter the
+       buffer. It retires and completes, the sequencer lets a younger
+       instruction write v8, and the new value reaches memory.
+     - high
+     - None needed. Buffer space is reserved before P7, and commit treats a
+       store element as done only once its row and enables are written into
+       the buffer. An assertion checks that no entry retires before its data
+       is written.
+     - ``credits`` (register changed in the cycle its store completes)
+   * - C2
+     - A fault on the second element of a word pair. vsse64 with a stride of
+       4096 puts elements 4 and 5 in one entry, element 5 page faults, and the
+       entry never drains because it holds an element at the drain pointer.
+       Element 4 is lost although vstart 5 says it was stored.
+     - high
+     - None needed. A faulting lane makes no access and gets no enables, so
+       the entry holds element 4 alone and drains. The interface now states
+       the outcome, and an assertion checks that retirement never stops
+       inside an entry.
+     - ``faults`` (strided, segment and indexed variants, restarted from
+       vstart)
+   * - C3
+     - The sequencer orders scalar accesses but cannot see when vector stores
+       reach the cache. A completed store still in the store buffer is
+       overtaken by a younger scalar load of its address on the scalar port.
+     - high
+     - New output ``seq_stores_drained``, high when no retired store waits in
+       the buffer and every write has been answered. The cache answers a
+       write only once it is performed.
+     - ``credits``, and a check in every run that the port is high only when
+       every completed store is in memory
+   * - C4
+     - Two ordered stores to one word within one pair request. vsoxei64 with
+       equal indices for elements 0 and 1 leaves element 0's data if the
+       cache writes the second word first.
+     - medium
+     - None needed in the design, which puts the lower-numbered element in
+       the first word. The interface already required the cache to write the
+       second word after the first. The testbench cache now does so, and an
+       assertion and a testbench check hold the element order of every pair.
+     - ``ordering`` (equal indices, ordered and unordered, 8 to 64-bit
+       elements, segments, stride 0)
+   * - C5
+     - A micro-TLB parity error handled as a miss leaves the bad entry valid.
+       The refill enters the page a second time, the next lookup hits both
+       entries and reads a mix of two entries' data, or the element is walked
+       forever.
+     - high
+     - None needed. The lane that sees the parity error clears that entry's
+       valid bit in the same cycle, a cycle before its walk starts.
+       Assertions check that no lookup matches two valid entries and that no
+       refill enters a page already held.
+     - ``tlb_parity`` on the fault-injection bench (``make bench-inject``),
+       a bit flipped in the entry data of one or both macros, both lanes
+   * - C6
+     - A fabric reset during a PMP entry transfer. The reset cleared the
+       transfer registers and the request toggle while the core could be
+       loading them, so the core could take mixed bits, or see a false
+       toggle and load entry 0 with zeros, and a protected page could pass.
+     - high
+     - The entry is sent from hold registers without reset that change only
+       on a launch, and the toggle returns to its reset value only while the
+       far end is held in reset. The status snapshot crossing back follows
+       the same rule. The timing argument is in the specification.
+     - ``reset_fabric`` (fabric reset at twelve phases around a transfer;
+       failed in four of twelve rounds before the fix)

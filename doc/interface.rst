@@ -80,6 +80,7 @@ port                   dir  width  meaning
 ``seq_done_tval``      out  64     on a trap, the faulting element's virtual address
 ``seq_done_trim``      out  1      a fault-only-first load trimmed vl, with no trap
 ``seq_done_vl``        out  10     on a trim, the new vl
+``seq_stores_drained`` out  1      no retired store element waits in the unit or at the cache
 =====================  ===  =====  =========================================================
 
 Instructions complete in issue order, one in a cycle at most. Before an
@@ -109,6 +110,29 @@ When an instruction ends by a trap or a trim, every younger instruction is
 discarded by the unit itself: none of its elements reach the register file
 or the cache, and none of them completes. The sequencer issues them again.
 
+Store drain
+~~~~~~~~~~~
+
+A store completes once its elements are held in the store buffer, which can
+be long before they reach the cache. ``seq_stores_drained`` lets the sequencer
+order scalar accesses after vector stores. It is high when no store element
+that has retired is held in the store buffer and every write request that the
+unit has sent has been answered. A write answered with an error counts as
+answered. Because the cache answers a write only once it is performed, every
+store that completed before a cycle in which the port is high can be seen by
+every port of the cache.
+
+The port is driven by a flip-flop. A store element counts from its
+retirement, which comes before its instruction's completion, so in the cycle
+in which a store completes the port is already low unless all its writes have
+been answered. A response in cycle t gives the port high from cycle t + 2.
+Retired elements of a killed instruction count until they are answered, and
+discarded elements never count. The port can be low while no completed store
+is pending, because elements of an instruction in flight may have retired.
+It is low from the start of a core reset until the reload of the
+configuration completes, and can first rise in the same cycle as
+``seq_issue_ready``.
+
 Kill and TLB invalidate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -133,6 +157,9 @@ completed and discards only the younger ones.
 An invalidate takes effect for every element that reaches the tag compare in
 the cycle after it or later. A walk that is outstanding when it arrives is
 marked stale: its response is not entered, and the element is walked again.
+A walker fault is remembered for its page until the next invalidate, so
+software that maps a page after a page fault must invalidate before the
+access is issued again.
 
 Vector register file (west edge)
 --------------------------------
@@ -187,13 +214,16 @@ The unit holds 16 credits after reset and sends a request only while it
 holds one. The cache returns a credit for each request that it frees, which may be
 before or after that request's response, and
 answers every request, reads and writes alike, once, in request order. It
-performs the requests of this port in the order received.
+performs the requests of this port in the order received, and answers a write
+only once the write is performed, so that every other port of the cache sees
+its data from then on.
 
 A line request carries a 64-byte aligned physical address and the line in
 byte order, with a byte enable for each byte that is read or written. A word
 pair request carries two 8-byte aligned addresses. The first word's bytes go
 in bytes 0 to 7 of the data, enables and response, the second word's in
-bytes 8 to 15. A pair with one element has no enable in bytes 8 to 15. The two
+bytes 8 to 15. A pair with one element has no enable in bytes 8 to 15, and its
+second address has no meaning. The two
 words may be equal. The unit puts the lower-numbered element in the first
 word, and the cache writes the second word after the first.
 
@@ -335,6 +365,7 @@ load after store, overlapping line      the load waits until the store has drain
 store after load, overlapping           the load reads the old data, because loads are performed before younger stores drain
 two elements on one word                both are performed, and a store's later element (higher index) wins
 two elements of one indexed store       the higher-numbered element's data remains, ordered or not
+a fault on the second element of a pair the first element is written alone, in a pair with no enable in bytes 8 to 15
 a kill against a drain                  an element already retired drains, and the rest of the killed instruction does not
 a TLB invalidate against a walk         the walk's response is dropped, the element is walked again
 a CSR write against accesses in flight  an element may be checked against the old or new entry until ``SYNC_BUSY`` falls

@@ -127,7 +127,14 @@ On a miss, or a parity error in the entry data, the missing lane holds P1 to
 P4 while P5 to P7 drain. One walk is sent, the entry is refilled, the held
 lanes pick up the new entry, the macro is read again and the pipe moves on.
 The refill never chooses an entry that a lane in P3 or P4 is using, and a
-lane entering P3 drops its hit on the entry being refilled. Holding the lanes instead of squashing and rewinding saves the address
+lane entering P3 drops its hit on the entry being refilled. A lane that reads
+entry data with a parity error clears that entry's valid bit at the end of the
+same cycle, and its walk is sent one cycle later, so the refill can never
+enter a second entry for the page and at most one valid entry ever matches a
+page. This holds when both lanes read the bad entry in one cycle and when the
+clear falls in the cycle of another page's refill. Assertions check that no
+lookup matches two valid entries and that no refill enters a page that a valid
+entry holds. Holding the lanes instead of squashing and rewinding saves the address
 generator from keeping the context of every instruction between it and P4
 (up to five one-line instructions). Nothing of this is visible outside the
 pipe, and P7 sees bubbles. A walker fault is kept in a one-entry fault
@@ -289,9 +296,36 @@ with an acknowledge toggle back. Status and counters cross back the same way.
 Each domain's reset state is synchronised into the other, and both ends of
 every handshake are held in reset while either side is in reset, so the
 toggles never lose phase. Each reset input is synchronised in its own domain
-and released on a clock edge, and every other flip-flop has a synchronous
-reset, because no ASAP7 scan flip-flop has an asynchronous one. Crossings are
-bounded by a maximum delay of 1.25 ns.
+and released on a clock edge, and every other flip-flop that needs a reset has
+a synchronous one, because no ASAP7 scan flip-flop has an asynchronous one.
+Crossings are bounded by a maximum delay of 1.25 ns.
+
+The fabric domain sends one PMP entry at a time from hold registers (index,
+configuration and address) with a request toggle. The hold registers have no
+reset. They are loaded only when an entry is sent, and an entry is sent only
+after the core has acknowledged the previous one or while the core end of the
+handshake is held in reset. A reset of either domain therefore never changes
+the configuration that the core loads, and the core copy changes only by whole
+entries that the fabric sent. The request toggle returns to its reset value
+only while the core end is held in reset: after a core reset once the fabric
+has seen it, and after a fabric reset once the core has reported seeing it.
+The status snapshot that crosses back follows the same rules with the domains
+exchanged.
+
+The entry and its toggle leave the same ``hclk`` edge at time t. The first
+synchroniser stage cannot take the new toggle before the first ``clk`` edge
+after t, the second stage takes it one core period later, and the core copy
+loads on the following edge, so the load comes at t + 2.5 ns at the earliest.
+The maximum delay of 1.25 ns from ``hclk`` to ``clk`` registers places the
+entry at the copy's inputs one full core period, less setup and uncertainty,
+before that edge. Clock insertion delay does not reduce this margin, because
+the bound is measured from the launching clock pin and the synchroniser counts
+edges at the receiving pins. The entry stays unchanged until the acknowledge
+has crossed back, at least two ``hclk`` edges after the load. After a reset
+realigns the toggle, the core end stays in reset until the level that
+releases it has passed two synchroniser stages. In the other direction the
+snapshot is loaded at least two ``hclk`` periods (5 ns) after its ``clk``
+edge, against the same bound.
 
 A core reset alone (``rst_n``) empties the issue queue, the instruction
 table, both buffers and commit, invalidates the micro-TLB and its fault
