@@ -33,3 +33,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["csr_htrans[0]"]
+reason = "the slave tells a transfer from IDLE or BUSY by HTRANS[1] alone, and treats SEQ as NONSEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_hwdata[28]", "csr_hwdata[29]", "csr_hwdata[30]", "csr_hwdata[31]"]
+reason = "no register is wider than 28 bits, so the top write-data bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["dc_resp_tag[0]", "dc_resp_tag[1]", "dc_resp_tag[2]", "dc_resp_tag[3]", "dc_resp_tag[4]", "dc_resp_tag[5]", "dc_resp_tag[6]"]
+reason = "the cache answers in request order, so only the kind bit (7) is read; the other bits feed simulation assertions"
+
+# Clock-domain crossings, all inside the CSR block
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset input is synchronised in its own domain and released on a clock edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.fabric_down", "u_csr.fabric_seen", "u_csr.core_down", "u_csr.core_seen"]
+reason = "reset state of each domain, a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.config_request", "u_csr.config_acknowledge", "u_csr.status_request", "u_csr.status_acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.config_index", "u_csr.config_cfg", "u_csr.config_addr"]
+reason = "PMP entry held in registers without reset until the core acknowledges it; loaded on the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.snapshot_error_count", "u_csr.snapshot_error_address", "u_csr.snapshot_done_count", "u_csr.snapshot_request_count"]
+reason = "status snapshot held until the fabric acknowledges it; loaded on the synchronised request toggle"
