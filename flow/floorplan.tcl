@@ -88,11 +88,11 @@ if {$channel < [lindex $macro_channel 0]} {
 
 # Place a row of macros west to east, each behind its pin channel
 proc place_row {names y} {
-    global channel macro_orientation core_lx dbu
+    global channel macro_orientation core_lx dbu track_pitch
     set x $core_lx
     foreach name $names {
         set inst [find_macro $name]
-        set x [expr {$x + $channel}]
+        set x [expr {ceil(($x + $channel) / $track_pitch) * $track_pitch}]
         set x [expr {round($x * 1000) / 1000.0}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orientation -exact
         set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
@@ -100,7 +100,9 @@ proc place_row {names y} {
 }
 
 # Put the rows flush with the core's south and north edges
-# Macro origins sit on the M4 track pitch so that their pins are on track.
+# Macro origins sit on the M4 and M5 track pitch in both directions, so that every pin at a macro's
+# west edge lies under an M5 track. With origins off that grid the router left end-of-line
+# markers on M5 at the pins of the third north-row macro.
 set track_pitch 0.048
 set macro_height [expr {[[[find_macro [lindex $north_row 0]] getMaster] getHeight] / double($dbu)}]
 set south_y [expr {ceil($core_ly / $track_pitch) * $track_pitch}]

@@ -46,27 +46,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Mend any marker that the router's own rounds left
-set left [finish_route]
-
-# Route the nets that still carry markers again from scratch
-# Two signal nets at the pin edge of the third north-row macro kept an M5 end-of-line marker
-# through every round, so their wires are removed and routed anew.
-set block [ord::get_db_block]
-for {set round 1} {$left > 0 && $round <= 2} {incr round} {
-    set channel [open $build/route/drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
-    close $channel
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set left [finish_route]
-    puts "route: round $round of rerouting [llength $names] marked nets leaves $left markers"
-}
+finish_route
 
 # Report what the routed wires leave over its slew or load limit
 estimate_parasitics -global_routing
