@@ -153,6 +153,12 @@ module vmu #(
   logic               start_valid;
   logic [4:0]         start_iid;
   logic [6:0]         start_rows;
+  logic [9:0]         start_vstart;
+  logic [9:0]         start_vl;
+  logic               start_masked;
+  logic [1:0]         start_eew;
+  logic [1:0]         start_emul;
+  logic [511:0]       mask_v0;
   logic               mask_rd_valid;
   logic               mask_cancel;
   logic               index_start;
@@ -452,6 +458,11 @@ module vmu #(
     .start_valid       (start_valid),
     .start_iid         (start_iid),
     .start_rows        (start_rows),
+    .start_vstart      (start_vstart),
+    .start_vl          (start_vl),
+    .start_masked      (start_masked),
+    .start_eew         (start_eew),
+    .start_emul        (start_emul),
     .commit_release    (commit_release),
     .sb_release        (sb_release),
     .ldb_release       (ldb_release),
@@ -460,6 +471,7 @@ module vmu #(
     .mask_rd_resp      (mask_rd_resp),
     .mask_cancel       (mask_cancel),
     .vrf_rd_resp_data  (vrf_rd_resp_data),
+    .mask_v0           (mask_v0),
     .index_start       (index_start),
     .index_vs2         (index_vs2),
     .index_ieew        (index_ieew),
@@ -795,6 +807,12 @@ module vmu #(
     .start_valid    (start_valid),
     .start_iid      (start_iid),
     .start_rows     (start_rows),
+    .start_vstart   (start_vstart),
+    .start_vl       (start_vl),
+    .start_masked   (start_masked),
+    .start_eew      (start_eew),
+    .start_emul     (start_emul),
+    .mask_v0        (mask_v0),
     .desc_vd        (desc_vd),
     .desc_ff        (desc_ff),
     .desc_eew       (desc_eew),
@@ -811,9 +829,11 @@ module vmu #(
     .p7_valid       (p7_valid),
     .p7_fault       (p7_fault),
     .p7_elem        (p7_elem),
+    .p7_field       (p7_field),
     .be_fault_valid (be_fault_valid),
     .be_fault_iid   (be_fault_iid),
     .be_fault_elem  (be_fault_elem),
+    .be_fault_field (be_fault_field),
     .cm_end_count   (cm_end_count),
     .cm_end_fault   (cm_end_fault),
     .flush_valid    (flush_valid),

@@ -34,6 +34,11 @@ module vmu_agu #(
   output logic             start_valid,
   output logic [4:0]       start_iid,
   output logic [6:0]       start_rows,
+  output logic [9:0]       start_vstart,
+  output logic [9:0]       start_vl,
+  output logic             start_masked,
+  output logic [1:0]       start_eew,
+  output logic [1:0]       start_emul,
   input  logic [9:0]       commit_release,
   input  logic [6:0]       sb_release,
   input  logic [6:0]       ldb_release,
@@ -44,6 +49,7 @@ module vmu_agu #(
   input  logic             mask_rd_resp,
   output logic             mask_cancel,
   input  logic [511:0]     vrf_rd_resp_data,
+  output logic [511:0]     mask_v0,
 
   // index rows
   output logic             index_start,
@@ -511,6 +517,18 @@ module vmu_agu #(
       mask_q <= vrf_rd_resp_data;
     end
   end
+
+  // Share v0 with the load buffer. The sequencer keeps v0 unchanged while
+  // an instruction that reads it is in flight, so this copy holds for every
+  // masked load until its rows are sent.
+  assign mask_v0 = mask_q;
+
+  // Descriptor of the instruction that starts, for the load buffer
+  assign start_vstart = vstart_q;
+  assign start_vl = vl_q;
+  assign start_masked = masked_q;
+  assign start_eew = eew_q;
+  assign start_emul = emul_q;
 
   // Instruction fields and stepping
   always_ff @(posedge clk) begin
