@@ -458,18 +458,59 @@ module vmu_ldb #(
 
   assign vrf_wr_valid = out_row;
 
+  // Queue entries, each on its own gated clock because it is written only
+  // when an instruction starts
+  logic [4:0] start_vd;
+
+  assign start_vd = desc_vd[start_iid];
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic       slot_clk;
+    logic [4:0] iid;
+    logic [3:0] rows;
+    logic [6:0] base;
+    logic [4:0] vd;
+    logic [7:0] span;
+    logic [5:0] low;
+    logic [5:0] high;
+    logic       masked;
+    logic [1:0] eew;
+    logic [1:0] emul;
+
+    vmu_icg u_slot_icg (
+      .clk         (clk),
+      .enable      (start_keep & (tail_ptr[QB-1:0] == QB'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      iid <= start_iid;
+      rows <= start_count;
+      base <= alloc_row;
+      vd <= start_vd;
+      span <= start_span;
+      low <= start_low[5:0];
+      high <= start_high[5:0];
+      masked <= start_masked;
+      eew <= start_eew;
+      emul <= start_emul;
+    end
+
+    assign queue_iid[slot] = iid;
+    assign queue_rows[slot] = rows;
+    assign queue_base[slot] = base;
+    assign queue_vd[slot] = vd;
+    assign queue_span[slot] = span;
+    assign queue_low[slot] = low;
+    assign queue_high[slot] = high;
+    assign queue_masked[slot] = masked;
+    assign queue_eew[slot] = eew;
+    assign queue_emul[slot] = emul;
+  end
+
   always_ff @(posedge clk) begin
     if (start_keep) begin
-      queue_iid[tail_ptr[QB-1:0]] <= start_iid;
-      queue_rows[tail_ptr[QB-1:0]] <= start_count;
-      queue_base[tail_ptr[QB-1:0]] <= alloc_row;
-      queue_vd[tail_ptr[QB-1:0]] <= desc_vd[start_iid];
-      queue_span[tail_ptr[QB-1:0]] <= start_span;
-      queue_low[tail_ptr[QB-1:0]] <= start_low[5:0];
-      queue_high[tail_ptr[QB-1:0]] <= start_high[5:0];
-      queue_eew[tail_ptr[QB-1:0]] <= start_eew;
-      queue_emul[tail_ptr[QB-1:0]] <= start_emul;
-      queue_masked[tail_ptr[QB-1:0]] <= start_masked;
       queue_fault[tail_ptr[QB-1:0]] <= 1'b0;
     end
     if (cm_end_fault) begin
