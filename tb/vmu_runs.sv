@@ -2479,6 +2479,10 @@ package vmu_runs_pkg;
       cache.latency_min = 3;
       cache.latency_max = 8;
 
+      // Drop walker faults of the run's earlier traffic, whose pages this phase may map again
+      sequencer.invalidate_request = 1;
+      cycles(4);
+
       // Page fault on the second element of a pair
       note("pair_fault: vsse64 at stride 4096, element 5 page-faults");
       base = region_with_hole(8, 5);
