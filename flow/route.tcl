@@ -46,7 +46,11 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Mend any marker that the router's own rounds left
-finish_route
+# A marker that survives does not end the run, so that the routed database is kept for repair;
+# the sign-off routing check judges it.
+set markers [finish_route]
+puts "route: $markers router markers left"
+check_run placement power_grid routed clocked timed limits
 
 # Report what the routed wires leave over its slew or load limit
 estimate_parasitics -global_routing
