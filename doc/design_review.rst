@@ -174,8 +174,8 @@ still open.
      - high
      - The flush waits until every outstanding cache read and register-file
        read has returned, dropping their data. Discarded ids are freed, and
-       the front restarts, only after that. Row flags are cleared when a row
-       is allocated.
+       the front restarts, only after that. A row's enables cover only its
+       own instruction's active elements.
      - ``fof``, ``ordering``, commit and message models
    * - A3
      - The trapped instruction leaves the table at its completion. vlse64
@@ -194,9 +194,11 @@ still open.
        second word. Element 1 traps, but its bytes 8 to 15 were written and
        would reach the register file.
      - high
-     - Row enables are the written flags masked to the elements below the
-       end, and a row with no such byte is not sent. With the error on the
-       first word instead, no row is written at all.
+     - Row enables are limited to the elements below the end, and a row with
+       no such byte is not sent. With the error on the first word instead, no
+       row is written at all. The byte flags were later removed, and the
+       enables are worked out from the element range and v0 when a row is
+       sent, which keeps the same limit.
      - ``errors``, ``fof``, commit model
    * - A5
      - Kill against completion. vle8 page faults at element 0, and the

@@ -80,8 +80,8 @@ module             function                                                     
 ``vmu_dc_req``     request formation, credit counter, response FIFO of 16, tags                     2,500
 ``vmu_order``      a load waits while an older undrained store overlaps its line                    1,000
 ``vmu_ld_align``   load byte rotator with a one-line carry, element pair placement                  5,500
-``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, byte-written flags, rows to the      2,000
-                   register file
+``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, rows to the register file with      2,000
+                   enables from the elements
 ``vmu_st_align``   store byte rotator with a one-row carry, element pair placement                  5,500
 ``vmu_sb``         store buffer, 64 entries, eight data macros and one byte-enable macro, drain     6,500
 ``vmu_commit``     tracking table of ``COMMIT_ELEMS`` entries, in-order retirement of up to eight   9,000
@@ -172,14 +172,20 @@ from their words and placed at their byte positions, two a cycle. A load
 entry is done when its data is written, or at once when it faulted or makes
 no access. A response error makes the entry an access fault.
 
-The load buffer keeps a byte-written flag for every byte of its 64 rows. A
-row is sent to the register file after the instruction has ended, with byte
-enables equal to the written flags masked to the elements below the end (vl,
-the trimmed vl or the faulting element). The mask is needed because a word
-pair whose response has an error on one word still writes the other word,
-which may lie above the end. A row with no enabled byte is not sent. The
-flags are cleared when a row is allocated, so a late response into a freed
-row cannot leak into the next instruction. A row can be written more than
+The load buffer keeps no record of which bytes were written. A row is sent to
+the register file after the instruction has ended, with byte enables worked
+out when it is sent from the instruction's element range (vstart to the end,
+which is vl, the trimmed vl or the faulting element), its element layout
+(eew, emul, nf) and the mask in v0. Every active element below the end has
+been written by then, so the enables follow from the activity alone. The end
+is needed because a word pair whose response has an error on one word still
+writes the other word, which may lie above the end. In a trapped segment load
+the fields of the faulting segment below the faulting field are written. The
+mask comes from the address generator's copy of v0, which the sequencer keeps
+unchanged while a reader of v0 is in flight, so the load buffer needs no read
+of its own. A row with no enabled byte is read but not sent. A late response
+into a freed row cannot leak into the next instruction, because only bytes of
+that instruction's own active elements are ever enabled. A row can be written more than
 once before it is sent, because loads may replay, which the reference
 discussion allows in its list of considered rules (item 6, an element may be
 accessed more than once for exception handling).
@@ -570,7 +576,7 @@ broken rule                                                 failure             
 a stale walk response is entered (messages)                 "translations are current" fails                    792
 a store drains before its elements retire (commit)          "store drains before its elements retire"           33,677
 a load does not wait for an overlapping store (commit)      "load data differs from program order"              40,575
-row enables taken from the written flags alone (commit)     "row enables differ from the retired elements"      18,034
+row enables not limited to the elements below the end       "row enables differ from the retired elements"      18,034
 ==========================================================  ==================================================  =======
 
 What the models found
@@ -657,14 +663,19 @@ value nearest the planned size. The workload figures are the same at 128 and
 at 256, because about forty entries cover the check latency at two entries a
 cycle.
 
-The total is 2.3 times the planned 53,500 cells, and the planned size is
-corrected to about 122,000 cells. Three causes account for most of the
-difference. The load buffer keeps a written flag for each of its 4,096 row
-bytes in flip-flops (about 20,000 cells with their update and read logic),
-which the plan did not count. The cache request unit holds a 16-entry queue
-of placement information for the load aligner, and the store buffer keeps the
-line addresses and kinds of its 64 entries in flip-flops. The seven-stage
-check pipeline carries two lanes of 64-bit virtual and 40-bit physical
-addresses through every stage. No function was cut and nothing was padded.
-Reading the mask register again when rows are sent would remove the byte
-flags, and is the first candidate for a smaller load buffer.
+The total was 2.3 times the planned 53,500 cells. Three causes accounted for
+most of the difference. The load buffer kept a written flag for each of its
+4,096 row bytes in flip-flops (about 20,000 cells with their update and read
+logic), which the plan did not count. The cache request unit holds a 16-entry
+queue of placement information for the load aligner, and the store buffer
+keeps the line addresses and kinds of its 64 entries in flip-flops. The
+seven-stage check pipeline carries two lanes of 64-bit virtual and 40-bit
+physical addresses through every stage. No function was cut and nothing was
+padded.
+
+The byte flags were then removed, and the load buffer works out its row
+enables from the elements when a row is sent (see "Loads" above).
+With each of its 32 queue entries behind a clock gate of its own, the load
+buffer fell to 9,849 cells and the total to 103,112 (run ``r08-route``,
+commit fd5a148), with the same throughput. The planned size is corrected to
+about 103,000 cells.
