@@ -43,7 +43,10 @@ port                   dir  width  meaning
 The sequencer decodes whole-register and mask loads and stores into
 unit-stride accesses with EEW 8 and the effective vl, unmasked. The unit
 holds at most 24 instructions between issue and completion and accepts no
-more until one completes. For indexed accesses the index register group has
+more until one completes. The sequencer resolves register hazards: it issues
+an instruction only after every older instruction that writes a register that
+it reads (v0, the index group or a store's data group) has completed, and
+writes none of those registers while it is in flight. For indexed accesses the index register group has
 ``(vl * index width) / 512`` rows, rounded up, starting at ``vs2``.
 
 Element ``i`` of field ``f`` uses these addresses, with ``s = 1 << eew``
