@@ -50,7 +50,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # the sign-off routing check judges it.
 set markers [finish_route]
 puts "route: $markers router markers left"
-check_run placement power_grid routed clocked timed limits
+check_run {placement power_grid routed clocked timed limits}
 
 # Report what the routed wires leave over its slew or load limit
 estimate_parasitics -global_routing
