@@ -14,9 +14,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
 # LPN-0085 may pass: the LEF gives no resistance for M8, M9, Pad and V9, which carry no signal; the
 # sign-off drop analysis takes the kit's own values for the supply straps.
-# DRT-9860 may pass: a short gated clock net that feeds leaf buffers can leave M6 and M7 beyond its
-# pins; the clock report measures every trunk net's layers against the specification.
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow DRT-9860 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
 
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
