@@ -52,10 +52,4 @@ set markers [finish_route]
 puts "route: $markers router markers left"
 check_run {placement power_grid routed clocked timed limits}
 
-# Report what the routed wires leave over its slew or load limit
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators
-
-# The kit's technology LEF has no antenna rules, so there is nothing to repair or check here.
-
 save_design route
