@@ -15,3 +15,7 @@ write_verilog $final/${design}_final.v
 # Extract the routed parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/${design}_final.spef
+
+# End on placement, grid, routing and clocks: the timing reports of this stage read the SPEF by
+# corner, which the run's own timing check does not.
+check_run {placement power_grid routed clocked}
