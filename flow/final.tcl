@@ -16,6 +16,6 @@ write_verilog $final/${design}_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/${design}_final.spef
 
-# End on placement, grid, routing and clocks: the timing reports of this stage read the SPEF by
+# End on placement, grid and routing: the timing and clock reports of this stage read the SPEF by
 # corner, which the run's own timing check does not.
-check_run {placement power_grid routed clocked}
+check_run {placement power_grid routed}

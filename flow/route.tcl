@@ -47,10 +47,10 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Mend any marker that the router's own rounds left
 # A marker that survives does not end the run, so that the routed database is kept for repair;
-# the sign-off routing check judges it. Timing and limits are judged on the extracted parasitics
+# the sign-off routing check judges it. Clocks, timing and limits are judged on the extracted parasitics
 # of the final stage, since the run's own timing check takes one of the two corners unasked here.
 set markers [finish_route]
 puts "route: $markers router markers left"
-check_run {placement power_grid routed clocked}
+check_run {placement power_grid routed}
 
 save_design route
