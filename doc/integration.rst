@@ -53,7 +53,9 @@ errors                            report a failed word in ``dc_resp_err``. Error
 
 Ordering between scalar and vector memory accesses is the sequencer's job. The
 block keeps its own loads and stores in program order and never forwards store
-data to a load.
+data to a load. Before a scalar access to an address that a completed vector
+store may have written, wait for ``seq_stores_drained``. Your cache must answer
+a write only once it is performed, because that output counts answers.
 
 Walker port
 -----------
@@ -90,8 +92,9 @@ clock      frequency  notes
 =========  =========  ===================================================================
 
 In scan shift both clocks run at 100 MHz. The insertion delay of the
-``clk`` tree is about 300 ps at the slow corner, and the hand-off timing
-models give the exact figure. Every output is driven by a flip-flop and
+``clk`` tree is about 270 ps at the slow corner (264 to 284 ps over the
+registers) and that of ``hclk`` about 171 ps, and the hand-off timing models
+give the exact figures. Every output is driven by a flip-flop and
 every input reaches a flip-flop through a few gates, so the block's own share
 of each boundary path is small. The chip must meet these budgets outside the
 block, measured against the block's register clock:
@@ -111,8 +114,8 @@ Ports were timed with a BUFx4 driver and a 5 fF load.
 Outline, keep-out and pins
 --------------------------
 
-The block is a rectangle 1.5 times as tall as wide, about 137 by 204 um at
-the planned size. The hand-off LEF gives the final outline.
+The block is a rectangle 1.5 times as tall as wide, 170.748 by 255.150 um
+(core 168.588 by 252.990 um). The hand-off LEF gives the same outline.
 
 A 15 by 15 um square at the north-east corner of the core is kept free for
 the SoC's aging monitor, which you place next to the core there. The block
@@ -162,3 +165,12 @@ SDC                        constraints for the ``func`` and ``shift`` modes
 reports                    aging, transition and clock-layer targets, scan chains, static
                            drop
 =========================  =================================================================
+
+``make views`` writes the abstract, both timing models, the netlist (with and
+without the physical cells), the SPEF and the SDC into ``build/vmu/views``.
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without their driving cells, so the clock
+port's driver is not counted into every arc. The models carry the cells'
+delays without the grade's derates: apply the same derates (5% on-chip
+variation and the aging factor) to the ``vmu`` instance at the chip level, as
+the block's own sign-off does.
