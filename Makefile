@@ -15,7 +15,6 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/clock.mk
-include flow/views.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -205,9 +204,9 @@ signoff: route views
 ci-signoff:
 	$(PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-# Layout picture for the README, cells coloured by unit
-picture: $(BUILD)/place/$(DESIGN).def
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< doc/figures/$(DESIGN)_placed.png
+# Layout picture for the README, cells coloured by unit, fill left out
+picture: $(FINAL)/$(DESIGN).odb
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FINAL)/$(DESIGN)_final.def doc/figures/$(DESIGN)_routed.png
 
 # The test command: every step with its verdict, misses listed in signoff/pending aside
 ci:
@@ -215,3 +214,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off views, after the kit and constraint variables that their rules name
+include flow/views.mk

@@ -40,7 +40,7 @@ top.shapes(outline).insert(db.Box(*[round(value * scale) for value in die]))
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 count = 0
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
-    if master not in sizes:
+    if master not in sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
