@@ -386,10 +386,21 @@ central band                       144.2 um tall     202.2 less two 28.0 um macr
 cell density in the open area      about 44%         8,900 over 27,260 less macros, keep-out and 2,500 um2 of channels
 =================================  ================  ============================================================
 
-At the synthesized size the floorplan script finds 19,260 um2 of standard
-cells after scan insertion (run ``r02-place``), so the core is 180.47 x
-270.81 um and the die 182.63 x 272.97 um, with pin channels of 4.97 um. The
-macro rows then leave a central band of about 213 um.
+At the synthesized size of the frozen RTL (103,112 cells) the floorplan
+script finds 16,275 um2 of standard cells after scan insertion (run
+``r08-route``). The core area is then (16,275 + 4,184) / 0.48 = 42,623 um2,
+and the core 168.588 x 252.990 um on the site and row grid, so the die is
+170.748 x 255.150 um (43,566 um2). The pin channels are 4.97 um and the
+macro rows leave a central band of about 195 um. Each macro origin sits on
+the 48 nm M4 and M5 track pitch, so that every pin on its west edge lies under
+an M5 track.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ab70fee, with the outline above. From there on an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 The macros stand in two rows along the short edges, so the 512-bit buses run
 east and west through the central band and cross no macro. The macro

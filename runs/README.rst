@@ -15,10 +15,16 @@ r02-place      957e503+    placement        +42.8 ps    0         +5.1 ps     0 
 r03-synth      03686f2     synthesis        -227 ps     -         -           -         -      121,738     16,870
 r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849     20,692
 r06-cts        6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674     -
+r07-route      28cae1c     routing trials   -           -         -           -         0-2    -           -
+r08-route      bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827     -
 =============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
-next RTL commit.
+next RTL commit. (1) Global-route tracks over the adjusted capacity, all on
+gcell edges with free tracks; detailed routing left no marker. Routed timing
+is the flow's own on the extracted SPEF, setup at the slow corner and hold at
+the slow and fast corners. The cell count after routing leaves out taps,
+fill and decoupling cells.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -35,3 +41,7 @@ Verification runs are recorded beside these:
   to finish.
 - ``r06-cts.rst``: the clock trees, the early register-file clocks and hold
   repair at the fast corner.
+- ``r07-route.rst``: the routing trials, what each stopped on, and the three
+  ways of clocking the register files early.
+- ``r08-route.rst``: the first routed design, with the clock report, the scan
+  flush and the four-state reset run.
