@@ -65,7 +65,11 @@ reason = "reset state of each domain, a level held until the other side has seen
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.config_request", "u_csr.config_acknowledge", "u_csr.status_request", "u_csr.status_acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes"
+gated_by = ["u_csr.fabric_down", "u_csr.fabric_seen", "u_csr.core_down", "u_csr.core_seen",
+            "u_csr.u_core_down_fabric.q", "u_csr.u_core_seen_fabric.q",
+            "u_csr.u_fabric_down_core.q", "u_csr.u_fabric_seen_core.q",
+            "u_csr.u_core_reset.q", "u_csr.u_fabric_reset.q"]
+reason = "request and acknowledge toggles of the configuration and status handshakes; both ends are held in reset by the link state, which changes only while a side is in reset"
 
 [[crossing]]
 scheme = "qualified"
