@@ -107,7 +107,8 @@ file. The checks of one element have this priority:
 
 In a fault-only-first load, a fault on an element above 0 does not trap. vl
 is trimmed to that element, and the instruction completes with
-``seq_done_trim`` high. A fault on element 0 traps as usual.
+``seq_done_trim`` high. A fault on element 0 traps as usual. The unit ignores
+``seq_issue_ff`` on a store, so a store's fault always traps.
 
 When an instruction ends by a trap or a trim, every younger instruction is
 discarded by the unit itself: none of its elements reach the register file

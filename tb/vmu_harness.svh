@@ -337,6 +337,38 @@
     end
   endfunction
 
+  // A trap or trim holds issue until every cache read and register file read has returned. Look
+  // before this cycle's responses are driven, so that one still to be taken counts as outstanding.
+  bit flush_open = 0;
+
+  function automatic void check_flush_end();
+    int reads_due;
+    if (core_in_reset) begin
+      flush_open = 0;
+      return;
+    end
+    if (seq_done_valid && (seq_done_trap || seq_done_trim))
+      flush_open = 1;
+    else if (flush_open && seq_issue_ready) begin
+      flush_open = 0;
+      reads_due = cache.response_due.size() - cache.writes_waiting;
+      if (reads_due != 0 || vrf.outstanding != 0)
+        fail($sformatf("the unit takes issue after a trap with %0d cache reads and %0d register reads outstanding",
+                       reads_due, vrf.outstanding));
+    end
+  endfunction
+
+  // A new register read must serve an instruction in flight, killed and not yet settled, or ended
+  // by a trap or trim whose flush is still running. A request held over from an earlier cycle keeps
+  // its register.
+  bit read_request_open = 0;
+
+  function automatic void check_read_request(bit read_ready);
+    if (!core_in_reset && vrf_rd_valid && !read_request_open && !sequencer.register_read_open(vrf_rd_reg))
+      fail($sformatf("register file read of v%0d, which no instruction in flight reads", vrf_rd_reg));
+    read_request_open = !core_in_reset && vrf_rd_valid && !read_ready;
+  endfunction
+
   // Step the core ports
   always @(negedge clk) begin
     bit         write_ready;
@@ -390,10 +422,12 @@
         $display("cycle %0d: stores drained %0d", cycle, seq_stores_drained);
       seen_drained = seq_stores_drained;
       check_drain_output();
+      check_flush_end();
 
       // Take rows and ports
       vrf.step(core_in_reset, vrf_wr_valid, vrf_wr_reg, vrf_wr_data, vrf_wr_be, vrf_rd_valid,
                vrf_rd_reg, write_ready, read_ready, read_response, read_data, wrote);
+      check_read_request(read_ready);
       if (wrote)
         sequencer.register_write(vrf_wr_reg, vrf_wr_data, vrf_wr_be);
       cache.step(core_in_reset, dc_req_valid, dc_req_kind, dc_req_write, dc_req_addr0,

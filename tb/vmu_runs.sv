@@ -791,6 +791,7 @@ package vmu_runs_pkg;
     task automatic test_faults();
       int positions [4];
       int kind;
+      issue_record item;
       int groups [3];
       mix_t mix;
       bit [63:0] top;
@@ -848,6 +849,14 @@ package vmu_runs_pkg;
       for (int i = 0; i < 64; i++)
         index_list.push_back(i == 37 ? 64'(8 * 37 + 4) : 64'(8 * i));
       void'(push_indexed(indexed(0, 0, 3, 1, 3, 24, 2, fault_region[2], 64)));
+
+      // Start the first active element of a vle64 or vse64 at every byte offset of a line's last word,
+      // once at element 0 and once from vstart 2
+      for (int offset = 1; offset < 8; offset++) begin
+        void'(push(access(offset % 2, UNIT, 3, 0, 8 + offset % 3, fault_region[0] + 64'(128 * offset + 56 + offset), 16)));
+        item = push(access(offset % 2 == 0, UNIT, 3, 0, 11 + offset % 3, fault_region[0] + 64'(128 * offset + 2088 + offset), 16));
+        item.instruction.vstart = 2;
+      end
 
       // Leave the Sv39 space
       note("faults: non-canonical addresses");
@@ -942,6 +951,16 @@ package vmu_runs_pkg;
         load.reissue = 0;
         wait_idle();
       end
+
+      // Set the flag on stores, which trim nothing and trap. Thirty-two traps in a row take every
+      // instruction table slot, because each restarts allocation behind the trapped instruction.
+      note("fof: stores with the fault-only-first flag set, faulting above element 0");
+      wait_idle();
+      for (int k = 0; k < 32; k++) begin
+        item = push(access(1, UNIT, 0, 0, 24 + k % 4, bad_page(0, 4) - 64'(5 + k % 7), 64));
+        item.instruction.ff = 1;
+      end
+      wait_idle();
 
       // Random fault-only-first traffic
       note("fof: random fault-only-first loads among loads and stores");
@@ -1814,9 +1833,59 @@ package vmu_runs_pkg;
       cache.credit_delay_max = 2;
       note($sformatf("%0d instructions taken in a kill cycle and discarded with it", sequencer.kill_cycle_issues));
 
+      // Kills while a trap waits behind an older completion
+      kill_behind_trap_phase();
+
       // Ordered stores to one word within a pair
       same_word_phase();
       finish_run();
+    endtask
+
+    // A load completes, a misaligned load behind it traps, and a younger load is killed at every
+    // cycle around the two completions. Issue must stay low from the trap until its flush has ended,
+    // and must rise again after it.
+    task automatic kill_behind_trap_phase();
+      bit [63:0] area;
+      longint latency;
+      issue_record older;
+      issue_record trap;
+      issue_record younger;
+      begin_phase();
+      cache.latency_min = 6;
+      cache.latency_max = 6;
+      cache.credit_delay_min = 2;
+      cache.credit_delay_max = 2;
+      area = region(2);
+      warm_pages(area, 2);
+      note("kill_behind_trap: kills of a younger load around an older completion and a trap");
+      for (int warm = 0; warm < 2; warm++) begin
+        wait_quiet();
+        older = push(access(0, UNIT, 3, 0, 1, area + 64'd256, 8));
+        trap = push(access(0, UNIT, 3, 0, 2, area + 64'd4, 8));
+        wait_idle();
+      end
+      latency = trap.done_cycle - trap.issue_cycle;
+      for (int offset = 0; offset <= latency + 2; offset++) begin
+        wait_quiet();
+        older = push(access(0, UNIT, 3, 0, 1, area + 64'(256 + 64 * (offset % 4)), 8));
+        trap = push(access(0, UNIT, 3, 0, 2, area + 64'(4 + 64 * (offset % 4)), 8));
+        younger = push(access(0, UNIT, 3, 0, 3, area + 64'(4096 + 64 * (offset % 4)), 8));
+        younger.reissue = 0;
+        while (younger.state == WAITING)
+          clock_rise();
+        cycles(offset);
+        sequencer.paused = 1;
+        if (younger.state == IN_FLIGHT)
+          sequencer.request_kill(younger);
+        after_kill();
+        settle_killed();
+        sequencer.paused = 0;
+        wait_idle();
+        if (older.state != COMPLETED || trap.state != COMPLETED)
+          fail($sformatf("kill at offset %0d: the older load or the trap did not complete", offset));
+      end
+      cache.latency_min = 2;
+      cache.latency_max = 12;
     endtask
 
     task automatic test_credits();

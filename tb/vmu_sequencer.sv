@@ -119,6 +119,10 @@ package vmu_sequencer_pkg;
     longint     last_progress;
     longint     last_done_cycle;
 
+    // Instructions ended or discarded by a trap or trim, whose reads may still be sent until the
+    // unit takes issue again
+    issue_record    flushing [$];
+
     // Bytes of completed stores not yet seen in memory
     bit [7:0]   unperformed [bit [39:0]];
     longint     drained_checks;
@@ -176,6 +180,20 @@ package vmu_sequencer_pkg;
       kill_target = null;
       invalidate_request = 0;
       unperformed.delete();
+      flushing.delete();
+    endfunction
+
+    // Find an instruction that may still read a register
+    function bit register_read_open(int number);
+      bit [31:0] read;
+      if (readers[number] != 0)
+        return 1'b1;
+      foreach (flushing[k]) begin
+        read = read_registers(flushing[k].instruction);
+        if (read[number])
+          return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function issue_record add(instruction_t instruction);
@@ -472,11 +490,13 @@ package vmu_sequencer_pkg;
       // Discard younger instructions
       if (trap || trim) begin
         retract_offer();
+        flushing.push_back(head);
         while (inflight.size() != 0) begin
           issue_record younger;
           younger = inflight.pop_front();
           younger.state = DISCARDED;
           release_registers(younger);
+          flushing.push_back(younger);
           discards++;
           if (younger.keep_out && younger.instruction.store)
             keep_out_lines(younger);
@@ -559,6 +579,8 @@ package vmu_sequencer_pkg;
       kill_valid = 0;
       kill_tag = '0;
       invalidate = 0;
+      if (!in_reset && issue_ready)
+        flushing.delete();
       if (in_reset) begin
         if (stray_inputs) begin
           noise = random32();
