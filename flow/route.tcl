@@ -13,9 +13,11 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: global route, worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Repair slew and load on the routed estimate with margin for detailed routing, then legalise
-# and reroute what moved
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+# Repair slew and load on the routed estimate with margin for detailed routing, the scan enable
+# tree included, then legalise and reroute what moved
+# Without the case ports the scan enable tree, which is constant in both modes, kept up to 277 ps
+# of transition at the sign-off slow corner.
+repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
