@@ -15,9 +15,11 @@ puts [format "route: global route, worst setup slack %.1f ps, worst hold slack %
 
 # Repair slew and load on the routed estimate with margin for detailed routing, the scan enable
 # tree included, then legalise and reroute what moved
-# Without the case ports the scan enable tree, which is constant in both modes, kept up to 277 ps
-# of transition at the sign-off slow corner.
-repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+# The scan enable is freed for this repair: held constant, its tree shows no transition to the
+# timer, and timing repair had left one inverter driving nine (287 ps at the slow corner).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
