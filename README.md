@@ -8,50 +8,61 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_placed.png" width="300" alt="Placed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, standard cells coloured by unit">
+<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, standard cells coloured by unit">
 
-The picture shows the placed design: the store buffer's nine macros in the
-north row, the load buffer's eight and the micro-TLB's two in the south row,
-the aging-monitor keep-out at the north-east corner, and the standard cells
-coloured by unit (load buffer red, store buffer green, address generation
-blue, cache requests orange, commit purple, micro-TLB cyan, CSR magenta).
+The picture shows the routed design without its fill: the store buffer's nine
+macros in the north row, the load buffer's eight and the micro-TLB's two in
+the south row, the aging-monitor keep-out at the north-east corner, and the
+standard cells coloured by unit (load buffer red, store buffer green, address
+generation blue, cache requests orange, commit purple, micro-TLB cyan, CSR
+magenta, repair and clock buffers grey).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement are complete, and placed timing meets the period
-in both modes. The clock trees and hold repair at the fast corner run and
-keep timing met with placement parasitics. Routing, the GDS, the hand-off
-views and the whole sign-off run are the next work, and the RTL is not
-frozen. Each figure below names its run (see `runs/`) and commit. `signoff/pending` lists every open item with its figure.
-
-The design is 2.3 times its planned size. The load buffer keeps a written
-flag for each of its 4,096 row bytes in flip-flops, about 20,000 cells, and
-reading the mask register again when rows are sent is the first candidate to
-remove them (see the specification, section "First synthesis").
+The design is **not signed off**. It is routed, streamed to GDS and its
+hand-off views build, and the whole sign-off command has run on it once (run
+`r09-signoff`, on the layout of `r08-route`). That run passed 19 checks,
+among them bench, coverage, both netlist simulations, equivalence with the
+synthesized netlist and with the RTL, routing, LVS and slack in both modes at
+every corner. It failed crossings (a configuration entry, since fixed),
+electrical (the scan enable tree, since fixed in the flow), IR drop (6.07%
+against 2.5%) and DRC (79 V1 corner-spacing markers in the sampled windows).
+The layout of the committed flow was built again with the fixes (run
+`r10-fix`) and checked in part; see that record for what it settled. The RTL
+is frozen at commit ab70fee: from there on an RTL change names its reason (a
+report, a review finding or a failing test) in its commit message. Every miss
+stands in `signoff/pending` with its figure, and the table below names the
+run of each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, commit 03686f2 |
-| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, commit 03686f2 |
-| strided elements per 100 cycles | 180 or more | 188 | workload run, commit 03686f2 |
-| indexed elements per 100 cycles | 180 or more | 170 (open) | workload run, commit 03686f2 |
-| mutants caught, all modules | 85% | 73%, 22 of 30 (open) | `v02-mutants`, bench of commit fcca4c6 |
-| mutants caught, control logic | 70% | 80%, 16 of 20 | same |
-| line and branch coverage | 90% | 99.2% and 98.1% | `v02-mutants`, commit 03686f2 |
+| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r09-signoff`, CI at f1f0146 |
+| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, RTL ab70fee |
+| strided elements per 100 cycles | 180 or more | 188 | workload run, RTL ab70fee |
+| indexed elements per 100 cycles | 180 or more | 171 (open) | workload run, RTL ab70fee |
+| line and branch coverage | 90% | pass | sign-off `coverage`, `r09-signoff`, CI at f1f0146 |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, bench of 9cfb095, CI at f1f0146 |
+| mutants caught, control logic | 70% (14 of 20) | 16 of 20 | same |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r09-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
-| synthesized cells | about 50,000 planned | 121,738 (open, planned size corrected) | `r03-synth`, commit 03686f2 |
-| placed setup WNS, func, slow aged corner | within 5% of 1.25 ns | +50.7 ps | `r04-place`, commit 03686f2 |
-| placed setup WNS, shift | within 5% of 10 ns | +664.4 ps | `r04-place`, commit 03686f2 |
-| placed hold WNS, slow corner | 0 or more | +6.1 ps | `r04-place`, commit 03686f2 |
-| starting utilization | 48% | 48% (52.3% placed) | `r04-place`, commit 03686f2 |
-| core outline | height 1.5 times width | 178.90 x 268.38 um | `r04-place`, commit 03686f2 |
-| SLVT share of cells | 25% at most | 6.8% | `r04-place`, commit 03686f2 |
-| equivalence, placed netlist against RTL | proved | equivalent | `r05-equiv` |
-| setup WNS after clock trees, func | 0 or more | +46.0 ps (placement parasitics) | `r06-cts`, commit 6a649da |
-| hold WNS after hold repair, SS and FF | 0 or more | +5.2 ps (placement parasitics) | `r06-cts`, commit 6a649da |
-| register files clocked ahead of the register mean | about 40 ps | 29 to 41 ps | `r06-cts`, commit 6a649da |
-| routed timing at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
+| synthesized cells | about 50,000 planned | 103,112 (open, planned size corrected) | `r08-route` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36 | sign-off `slack`, `r09-signoff` |
+| routed setup WNS, func, aged slow corner | 0 or more | +43.9 ps (flow's own) | `r08-route` |
+| routed hold WNS, SS and FF | 0 or more | +7.1 ps (flow's own) | `r08-route` |
+| data transition at SS | 150 ps at most | 378 pins over, scan enable tree (fixed, see `r10-fix`) | sign-off `electrical`, `r09-signoff` |
+| static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open, see `r10-fix`) | sign-off `ir`, `r09-signoff` |
+| DRC | nothing beyond a stock block | 79 V1.S.3 markers in 94 of 468 windows (open) | sign-off `drc`, `r09-signoff` |
+| routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r09-signoff` |
+| clock transition at SS | 80 ps at most | 58.1 ps | clock report, `r08-route` |
+| clock trunks on M6 and M7 | all, pin access aside | 102 of 102 | clock report, `r08-route` |
+| SLVT share of cells | 25% at most | 7.4% | clock report, `r08-route` |
+| register files ahead of the register mean | about 40 ps | -9.2 to +1.0 ps (open) | clock report, `r07-route`, `r08-route` |
+| clk skew over the registers | none set | 19.6 ps (insertion 264 to 284 ps) | clock report, `r08-route` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,080 or 3,081, and 751 on `hclk`; flush passes | `make scan-sim`, `r08-route` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r08-route` |
+| starting utilization | 48% | 48% (52.2% placed) | `r08-route` |
+| die outline | height 1.5 times width | 170.748 x 255.150 um | `r08-route` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | `r09-signoff` |
 
 ## Using it
 
@@ -61,11 +72,14 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the bench and mutants, the flow through global placement with its checks, the floorplan check, early sign-off and equivalence (31 minutes on 8 cores in a clean checkout, the mutant check 15 of them) |
-| `make bench` | all twelve bench runs in the simulator, with their figures |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench |
+| `make bench` | the twelve bench runs and the fault-injection run in the simulator, with their figures |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
 | `make cts` | the clock trees and hold repair, with timing in both modes |
+| `make route` | routing, fill, extraction, the GDS and routed timing in both modes |
+| `make views` | the hand-off views: LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC |
+| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`) |
 | `make picture` | the layout picture above |
 | `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
 
