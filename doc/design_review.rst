@@ -132,16 +132,20 @@ still open.
      - medium
      - The macro clock pins are sinks from the first run, each macro on a
        leaf buffer of its own sized for its load.
-     - clock latency at every macro clock pin and clock transition at SS
-       (not yet run)
+     - clock report on the routed design (``r08-route``): clock transition
+       58.1 ps at SS. The register files stay on leaves of their own at
+       about the register mean, since lifting them broke the 80 ps limit
+       (``r07-route``)
    * - B4
      - Every macro input needs 50 ps of hold while a flip-flop's
        clock-to-output at FF is about 40 ps, so 2,622 pins fail hold at FF.
      - medium
      - The macros are clocked about 40 ps ahead of the register mean, and
        hold buffers are budgeted in the pin channels.
-     - hold at FF in both modes on macro inputs after the clock tree, with
-       the hold cell count (not yet run)
+     - hold at FF in both modes on the routed design: sign-off slack passes
+       (``r09-signoff``). The macros are clocked -9 to +1 ps from the
+       register mean rather than 40 ps ahead, and 7,468 hold buffers cover
+       their inputs (``r08-route``); the 40 ps target stays open
    * - B5
      - The plan put 35 cells on each of 256 entries, nearly the whole commit
        unit, so trimming the parameter by that slope would cut tracking

@@ -17,6 +17,8 @@ r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0 
 r06-cts        6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674     -
 r07-route      28cae1c     routing trials   -           -         -           -         0-2    -           -
 r08-route      bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827     -
+r09-signoff    bf73c30     sign-off (2)     pass        pass      pass        -         79     133,827     -
+r10-fix        0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3) -
 =============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -24,7 +26,9 @@ next RTL commit. (1) Global-route tracks over the adjusted capacity, all on
 gcell edges with free tracks; detailed routing left no marker. Routed timing
 is the flow's own on the extracted SPEF, setup at the slow corner and hold at
 the slow and fast corners. The cell count after routing leaves out taps,
-fill and decoupling cells.
+fill and decoupling cells. (2) The whole sign-off command on the GDS of
+``r08-route``: slack passes in both modes at every corner; the DRC column
+counts the deck's V1 markers in its sampled windows. (3) Placed cells.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -45,3 +49,6 @@ Verification runs are recorded beside these:
   ways of clocking the register files early.
 - ``r08-route.rst``: the first routed design, with the clock report, the scan
   flush and the four-state reset run.
+- ``r09-signoff.rst``: the first whole sign-off run, check by check.
+- ``r10-fix.rst``: the layout with the first sign-off fixes, and what of it was
+  judged.
