@@ -53,6 +53,8 @@ run of each figure.
 | static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open, see `r10-fix`) | sign-off `ir`, `r09-signoff` |
 | DRC | nothing beyond a stock block | 79 V1.S.3 markers in 94 of 468 windows (open) | sign-off `drc`, `r09-signoff` |
 | routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r09-signoff` |
+| router markers | none | 0 (`r08-route`); 4 with the wider macro straps (open) | `r10-fix` |
+| clock-domain crossings | every crossing listed and built as listed | pass after the configuration fix | sign-off `crossings`, `r10-fix` |
 | clock transition at SS | 80 ps at most | 58.1 ps | clock report, `r08-route` |
 | clock trunks on M6 and M7 | all, pin access aside | 102 of 102 | clock report, `r08-route` |
 | SLVT share of cells | 25% at most | 7.4% | clock report, `r08-route` |
