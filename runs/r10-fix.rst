@@ -22,8 +22,15 @@ M6 end-of-line markers at the pin edges of the third and fourth north-row
 macros (x 32.9 and 45.9 um, y 227.7 to 230.9 um), where the first layout had
 none.
 
-A partial sign-off run (``--only power,ir,electrical,routing,crossings``)
-was started on this layout. When this record was written only crossings had
-reported, and it passes (7 of 7). Electrical, routing, power and IR drop on
-this layout are not yet judged; ``signoff/pending`` keeps the figures of
-``r09-signoff`` for them, and the router's four markers.
+A partial sign-off run (``--only power,ir,electrical,routing,crossings``,
+three jobs) judged this layout:
+
+::
+
+    PASS  crossings    7 of 7 items passed, 302 s
+    PASS  electrical   13 of 13 items passed, 1926 s
+    PASS  power        4 of 4 items passed, 2002 s
+
+Routing and IR drop on this layout had not reported when this record was
+written; ``signoff/pending`` keeps the drop of ``r09-signoff`` and the
+router's four markers.

@@ -24,11 +24,11 @@ hand-off views build, and the whole sign-off command has run on it once (run
 `r09-signoff`, on the layout of `r08-route`). That run passed 19 checks,
 among them bench, coverage, both netlist simulations, equivalence with the
 synthesized netlist and with the RTL, routing, LVS and slack in both modes at
-every corner. It failed crossings (a configuration entry, since fixed),
-electrical (the scan enable tree, since fixed in the flow), IR drop (6.07%
-against 2.5%) and DRC (79 V1 corner-spacing markers in the sampled windows).
-The layout of the committed flow was built again with the fixes (run
-`r10-fix`) and checked in part; see that record for what it settled. The RTL
+every corner. It failed crossings (a configuration entry), electrical (the scan enable
+tree), IR drop (6.07% against 2.5%) and DRC (79 V1 corner-spacing markers in
+the sampled windows). The layout of the committed flow was built again with
+the fixes (run `r10-fix`) and checked in part: crossings and electrical now
+pass; see that record for the rest. The RTL
 is frozen at commit ab70fee: from there on an RTL change names its reason (a
 report, a review finding or a failing test) in its commit message. Every miss
 stands in `signoff/pending` with its figure, and the table below names the
@@ -49,7 +49,7 @@ run of each figure.
 | setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36 | sign-off `slack`, `r09-signoff` |
 | routed setup WNS, func, aged slow corner | 0 or more | +43.9 ps (flow's own) | `r08-route` |
 | routed hold WNS, SS and FF | 0 or more | +7.1 ps (flow's own) | `r08-route` |
-| data transition at SS | 150 ps at most | 378 pins over, scan enable tree (fixed, see `r10-fix`) | sign-off `electrical`, `r09-signoff` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 (378 pins over on the scan enable tree before the fix, `r09-signoff`) | sign-off `electrical`, `r10-fix` |
 | static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open, see `r10-fix`) | sign-off `ir`, `r09-signoff` |
 | DRC | nothing beyond a stock block | 79 V1.S.3 markers in 94 of 468 windows (open) | sign-off `drc`, `r09-signoff` |
 | routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r09-signoff` |
