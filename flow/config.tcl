@@ -47,9 +47,9 @@ set strap_m6 {width 0.288 spacing 0.6 pitch 10.8}
 set strap_m7 {width 0.544 spacing 0.6 pitch 21.6}
 set strap_m8 {width 1.6 spacing 1.0 pitch 21.6}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6}
-# Straps over the register files carry each macro's few milliwatts along its length; at 0.12 um
-# the static drop reached 6.1% at the register files.
-set strap_macro_m5 {width 0.312 spacing 0.6 pitch 2.16}
+# Straps over the register files stay at 0.12 um: at 0.312 um the static drop there fell only from
+# 6.07% to 5.59% and the router left four markers at the north-row macros' pins.
+set strap_macro_m5 {width 0.12 spacing 0.6 pitch 2.16}
 
 # Scan
 set scan_flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
