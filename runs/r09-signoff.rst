@@ -15,8 +15,7 @@ lock            pass
 design          pass    14 of 14
 bench           pass    12 runs, 16 of 16 items
 coverage        pass    lines and branches above 90%
-mutants         open    listed in the pending file then; caught 22 of 30 with that
-                        bench
+mutants         open    22 of 30 with that bench, listed in the pending file then
 gatesim         pass    24 of 24: synthesized and final netlists, four starts each
 size            pass    103,112 cells, under 1.5 times the limit file's 100,000
 equiv           pass    final netlist against synthesis, scan_en held at 0
@@ -45,8 +44,10 @@ drc             fail    79 markers of V1.S.3 (corner-to-corner V1 spacing) in th
                         none
 ==============  ======  =============================================================
 
-The mutant, clock, constraint, goal and record checks had not reported when
-this record was written.
+The mutant check, last to report among these, found 22 of 30 with the bench of
+that commit (open, as the pending file then said); the later bench catches 26
+(CI at f1f0146). The clock, constraint, goal and record checks had not
+reported when this record was written.
 
 Diagnosis and fixes
 -------------------
@@ -59,9 +60,8 @@ slew (commit 51386a9, and before it f37f0d5, whose option alone changed
 nothing). The flow's own check then found no pin over the limit.
 
 The static drop sits over both macro rows (30 to 42 mV) while the core area
-stays under 17 mV. The straps over the register files were 0.12 um wide on
-M5, and carry each macro's few milliwatts along its length. They are now
-0.312 um wide.
+stays under 17 mV. Widening the M5 straps over the register files was tried
+in ``r10-fix`` and taken back.
 
 The crossings entry for the request and acknowledge toggles now names the link
 state under gated_by.

@@ -31,6 +31,26 @@ three jobs) judged this layout:
     PASS  electrical   13 of 13 items passed, 1926 s
     PASS  power        4 of 4 items passed, 2002 s
 
-Routing and IR drop on this layout had not reported when this record was
-written; ``signoff/pending`` keeps the drop of ``r09-signoff`` and the
-router's four markers.
+    FAIL  routing      5 of 6 items passed, 2397 s
+            fail rules/Lef58EolKeepOut/M6: 6 in .../routing/violations.txt: _022426_ and net13886 at 32.896 227.712 um ...
+    FAIL  ir           0 of 2 items passed, 2467 s
+            fail drop/VDD: 5.5857 % (at most 2.5), 39.1 mV at u_utlb.u_ram[1].u_macro (126.928, 9.648)
+            fail drop/VSS: 5.0117 % (at most 2.5), 35.1 mV at u_utlb.u_ram[1].u_macro (126.928, 8.88)
+
+==================  ==============  ==============
+figure              r09-signoff     r10-fix
+==================  ==============  ==============
+macro M5 straps     0.12 um         0.312 um
+drop VDD / VSS      6.07% / 5.52%   5.59% / 5.01%
+routing markers     0               6 (4 by the router)
+slew over 150 ps    378 pins        0
+==================  ==============  ==============
+
+The wider straps took a tenth off the drop and cost routing, so the drop's
+cause is not the M5 straps along the macros. The worst point stays at the
+centre of the east TLB macro, which the drop analysis takes as the macro's
+single load point. The flow went back to 0.12 um straps (commit after
+0f7c417); with those and the freed scan enable, the routing stage leaves no
+marker (the same flow otherwise, a routing run of commit 51386a9). The next
+attempts are a denser M6 and M7 grid over the macro rows and more vias
+between M5 and M6 at each macro.

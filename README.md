@@ -28,7 +28,9 @@ every corner. It failed crossings (a configuration entry), electrical (the scan 
 tree), IR drop (6.07% against 2.5%) and DRC (79 V1 corner-spacing markers in
 the sampled windows). The layout of the committed flow was built again with
 the fixes (run `r10-fix`) and checked in part: crossings and electrical now
-pass; see that record for the rest. The RTL
+pass, and wider straps over the register files cut the drop only to 5.59%
+while the router left markers, so they were taken back. A whole run on the
+layout of the committed flow has not been made. The RTL
 is frozen at commit ab70fee: from there on an RTL change names its reason (a
 report, a review finding or a failing test) in its commit message. Every miss
 stands in `signoff/pending` with its figure, and the table below names the
@@ -50,10 +52,10 @@ run of each figure.
 | routed setup WNS, func, aged slow corner | 0 or more | +43.9 ps (flow's own) | `r08-route` |
 | routed hold WNS, SS and FF | 0 or more | +7.1 ps (flow's own) | `r08-route` |
 | slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 (378 pins over on the scan enable tree before the fix, `r09-signoff`) | sign-off `electrical`, `r10-fix` |
-| static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open, see `r10-fix`) | sign-off `ir`, `r09-signoff` |
+| static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open; 5.59% and 5.01% with wider macro straps, `r10-fix`) | sign-off `ir`, `r09-signoff` |
 | DRC | nothing beyond a stock block | 79 V1.S.3 markers in 94 of 468 windows (open) | sign-off `drc`, `r09-signoff` |
 | routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r09-signoff` |
-| router markers | none | 0 (`r08-route`); 4 with the wider macro straps (open) | `r10-fix` |
+| router markers | none | 0 (`r08-route`, and with the committed flow); 4 with wider macro straps, which were taken back | `r10-fix` |
 | clock-domain crossings | every crossing listed and built as listed | pass after the configuration fix | sign-off `crossings`, `r10-fix` |
 | clock transition at SS | 80 ps at most | 58.1 ps | clock report, `r08-route` |
 | clock trunks on M6 and M7 | all, pin access aside | 102 of 102 | clock report, `r08-route` |
