@@ -49,8 +49,7 @@ slew over 150 ps    378 pins        0
 The wider straps took a tenth off the drop and cost routing, so the drop's
 cause is not the M5 straps along the macros. The worst point stays at the
 centre of the east TLB macro, which the drop analysis takes as the macro's
-single load point. The flow went back to 0.12 um straps (commit after
-0f7c417); with those and the freed scan enable, the routing stage leaves no
+single load point. The flow went back to 0.12 um straps (commit 7a6ce80); with those and the freed scan enable, the routing stage leaves no
 marker (the same flow otherwise, a routing run of commit 51386a9). The next
 attempts are a denser M6 and M7 grid over the macro rows and more vias
 between M5 and M6 at each macro.
