@@ -3,8 +3,8 @@ r09-signoff: first whole sign-off run
 
 The whole sign-off command ran once on the routed design of ``r08-route``
 (flow of commit bf73c30, RTL of ab70fee, bench of that commit), in both modes
-at every corner, with three jobs on seven cores. It took about 90 minutes and
-at most 24 GB.
+at every corner, with three jobs on seven cores, beside other work. It used at
+most 24 GB.
 
 Results by check (from the run's report):
 
@@ -46,8 +46,11 @@ drc             fail    79 markers of V1.S.3 (corner-to-corner V1 spacing) in th
 
 The mutant check, last to report among these, found 22 of 30 with the bench of
 that commit (open, as the pending file then said); the later bench catches 26
-(CI at f1f0146). The clock, constraint, goal and record checks had not
-reported when this record was written.
+(CI at f1f0146). The clock, constraint (sdc, constrained,
+exceptions), goal and record checks had not reported when the run was stopped,
+after 2 h 20 min, to free the machine for a CI rehearsal; they were not judged
+on this layout. The early sign-off in CI judges the constraint checks on the
+placed design, and passes.
 
 Diagnosis and fixes
 -------------------

@@ -21,7 +21,8 @@ magenta, repair and clock buffers grey).
 
 The design is **not signed off**. It is routed, streamed to GDS and its
 hand-off views build, and the whole sign-off command has run on it once (run
-`r09-signoff`, on the layout of `r08-route`). That run passed 19 checks,
+`r09-signoff`, on the layout of `r08-route`, stopped before its clock,
+constraint and goal checks reported). That run passed 19 checks,
 among them bench, coverage, both netlist simulations, equivalence with the
 synthesized netlist and with the RTL, routing, LVS and slack in both modes at
 every corner. It failed crossings (a configuration entry), electrical (the scan enable
