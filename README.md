@@ -22,12 +22,12 @@ magenta, repair and clock buffers grey).
 The design is **not signed off**. It is routed, streamed to GDS and its
 hand-off views build, and the whole sign-off command has run on it once (run
 `r09-signoff`, on the layout of `r08-route`, stopped before its clock,
-constraint and goal checks reported). That run passed 19 checks,
+constraint and goal checks reported). That run passed 18 checks,
 among them bench, coverage, both netlist simulations, equivalence with the
 synthesized netlist and with the RTL, routing, LVS and slack in both modes at
 every corner. It failed crossings (a configuration entry), electrical (the scan enable
 tree), IR drop (6.07% against 2.5%) and DRC (79 V1 corner-spacing markers in
-the sampled windows). The layout of the committed flow was built again with
+the sampled windows). The layout was built again with
 the fixes (run `r10-fix`) and checked in part: crossings and electrical now
 pass, and wider straps over the register files cut the drop only to 5.59%
 while the router left markers, so they were taken back. A whole run on the
