@@ -67,6 +67,7 @@ run of each figure.
 | control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r08-route` |
 | starting utilization | 48% | 48% (52.2% placed) | `r08-route` |
 | die outline | height 1.5 times width | 170.748 x 255.150 um | `r08-route` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 14 min 41 s | rehearsal at commit 8a00cfe |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | `r09-signoff` |
 
 ## Using it
