@@ -453,9 +453,9 @@ its west end. The ``seq_`` pins pass over the north row on M5 and M7.
 Power grid
 ~~~~~~~~~~
 
-Signals are routed on M1 to M7, and M8 and M9 carry power only, with the
-block's supply pins on M9. The grid has M1 followpins, M5 to M9 straps over
-the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
+Signals are routed on M2 to M7; M1 holds the cells' pins and rails, and M8 and
+M9 carry power only, with the block's supply pins on M9. The grid has M1
+followpins, M5 to M9 straps over the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
 reach its M4 supply pins.
 
 =====  =========  =========  ====================================
@@ -463,14 +463,14 @@ layer  width      pitch      share of the layer's signal tracks
 =====  =========  =========  ====================================
 M1     0.018 um   row        followpins
 M5     0.12 um    10.8 um    about 4%
-M6     0.288 um   10.8 um    about 8%
-M7     0.544 um   21.6 um    about 6%
-M8     1.6 um     21.6 um    power only
-M9     1.6 um     21.6 um    power only, supply pins
+M6     0.288 um   5.4 um     about 16%
+M7     0.544 um   10.8 um    about 12%
+M8     1.6 um     10.8 um    power only
+M9     1.6 um     10.8 um    power only, supply pins
 =====  =========  =========  ====================================
 
 Each pitch holds one VDD and one VSS strap. The static drop limit is 2.5% on
-each rail, 15.8 mV at the slow corner's 0.63 V, at the workload's power with
+each rail, 17.5 mV at the typical corner's 0.7 V where it is judged, at the workload's power with
 1.2 mW added for each 64x64 macro and 0.6 mW for each 32x46 macro. The macros
 alone draw 21.6 mW, about 34 mA. When this block sits in a hierarchy, the
 limit is shared out between the levels, because their drops add.

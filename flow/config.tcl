@@ -36,17 +36,22 @@ set pins_north {seq_*}
 set pins_south {ptw_* csr_* clk hclk rst_n hresetn scan_*}
 
 # Routing
-set signal_layers M1-M7
+# Signals start at M2, as the kit's stock flow does: wires and vias that the router places on M1 break
+# the deck's V1 corner spacing rule, which the technology LEF does not hold.
+set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_pin_layer M9
 
 # Power grid
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.6 pitch 10.8}
-set strap_m6 {width 0.288 spacing 0.6 pitch 10.8}
-set strap_m7 {width 0.544 spacing 0.6 pitch 21.6}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6}
-set strap_m9 {width 1.6 spacing 1.0 pitch 21.6}
+# The M6 to M9 pitches are half those of the first layouts, whose static drop was 6.07% at the
+# register files and up to 2.4% over the cells: the drop along a strap grows with its own pitch and
+# with the square of the distance to the next layer's strap.
+set strap_m6 {width 0.288 spacing 0.6 pitch 5.4}
+set strap_m7 {width 0.544 spacing 0.6 pitch 10.8}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8}
 # Straps over the register files stay at 0.12 um: at 0.312 um the static drop there fell only from
 # 6.07% to 5.59% and the router left four markers at the north-row macros' pins.
 set strap_macro_m5 {width 0.12 spacing 0.6 pitch 2.16}

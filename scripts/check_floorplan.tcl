@@ -41,7 +41,7 @@ set target_chains 8
 set target_sides {vrf_ left dc_ right seq_ top ptw_ bottom csr_ bottom scan_ bottom clk bottom hclk bottom rst_n bottom hresetn bottom}
 set target_pin_layers {left {M4 M6} right {M4 M6} top {M5 M7} bottom {M5 M7}}
 set target_supply_layer M9
-set target_signal_layers M1-M7
+set target_signal_layers M2-M7
 
 # Check the flow's settings
 check {$core_utilization == $target_utilization} "the flow sizes the core for $core_utilization, not $target_utilization"
