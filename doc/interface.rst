@@ -183,7 +183,9 @@ port                   dir  width  meaning
 ``vrf_rd_resp_data``   in   512    the row
 =====================  ===  =====  =========================================================
 
-Reads serve the mask register v0, index rows and store data. A response may
+Reads serve the mask register v0, index rows and store data. The first index
+row of an issued indexed instruction with a non-zero vl may be read while the
+instruction ahead of it still runs. A response may
 come one or more cycles after its request. The unit always takes it, and
 keeps at most four reads outstanding. The sequencer keeps the registers that
 an instruction reads unchanged until it completes.

@@ -278,6 +278,14 @@ cache bank costs nothing. The testbench's workload run reports the figures
 below. Each must reach at least the required figure, which leaves 10% of the
 peak rate for pipeline fill and instruction boundaries.
 
+At an instruction boundary the first index row would cost a register-file
+read before the first pair. The index unit therefore reads the first row of
+the indexed instruction at the head of the issue queue into its even slot as
+soon as the running instruction no longer needs that slot, and the
+instruction keeps it when it starts. Fetched on demand, the first row left
+the address generator idle for about five cycles per instruction (171
+elements per 100 cycles at RTL freeze).
+
 ========================================  =====================================================  ====  ========
 figure                                    workload                                               peak  required
 ========================================  =====================================================  ====  ========

@@ -168,6 +168,7 @@ module vmu #(
   logic [9:0]         index_vl;
   logic [9:0]         index_elem;
   logic               index_want;
+  logic               index_busy;
   logic               advance_front;
   logic [1:0]         p2_need;
   logic [1:0][26:0]   p2_vpn;
@@ -479,6 +480,7 @@ module vmu #(
     .index_vl          (index_vl),
     .index_elem        (index_elem),
     .index_want        (index_want),
+    .index_busy        (index_busy),
     .index_hit         (index_hit),
     .index_value0      (index_value0),
     .index_value1      (index_value1),
@@ -560,6 +562,11 @@ module vmu #(
     .index_elem        (index_elem),
     .index_want        (index_want),
     .index_hit         (index_hit),
+    .index_busy        (index_busy),
+    .queue_valid       (queue_valid),
+    .queue_mode        (queue_mode),
+    .queue_vs2         (queue_vs2),
+    .queue_vl          (queue_vl),
     .index_value0      (index_value0),
     .index_value1      (index_value1)
   );

@@ -58,6 +58,7 @@ module vmu_agu #(
   output logic [9:0]       index_vl,
   output logic [9:0]       index_elem,
   output logic             index_want,
+  output logic             index_busy,
   input  logic             index_hit,
   input  logic [63:0]      index_value0,
   input  logic [63:0]      index_value1,
@@ -412,6 +413,7 @@ module vmu_agu #(
     emit = advance_gen & (|step_lanes);
     index_elem = elem0;
     index_want = (state_q == GEN_RUN) & step_index;
+    index_busy = (state_q != GEN_IDLE) & indexed;
   end
 
   // Build the step record

@@ -33,6 +33,13 @@ module vmu_index (
   input  logic [9:0]       index_elem,
   input  logic             index_want,
   output logic             index_hit,
+  input  logic             index_busy,
+
+  // issue queue head, whose first index row is fetched ahead
+  input  logic             queue_valid,
+  input  logic [1:0]       queue_mode,
+  input  logic [4:0]       queue_vs2,
+  input  logic [9:0]       queue_vl,
   output logic [63:0]      index_value0,
   output logic [63:0]      index_value1
 );
@@ -43,7 +50,9 @@ module vmu_index (
   localparam logic [1:0] SOURCE_DROP  = 2'd3;
 
   // A read is tagged with its requester and, for an index row, its slot
+  // A read ahead is for the queue head's first index row.
   typedef struct packed {
+    logic       ahead;
     logic       slot;
     logic [1:0] source;
   } read_tag_t;
@@ -67,6 +76,10 @@ module vmu_index (
   logic [1:0]        ieew_q;
   logic [5:0]        last_row_q;
 
+  // even slot holding or fetching the queue head's first row, and its register
+  logic              ahead_q;
+  logic [4:0]        ahead_vs2_q;
+
   logic              transfer;
   logic              load_port;
   logic [2:0]        outstanding;
@@ -82,6 +95,10 @@ module vmu_index (
   logic              grant_index;
   logic              grant_store;
   logic              index_drop;
+  logic              ahead_keep;
+  logic              ahead_free;
+  logic              ahead_request;
+  logic              grant_ahead;
   logic              fill;
   logic [5:0]        want_row;
   logic [5:0]        next_row;
@@ -93,11 +110,20 @@ module vmu_index (
   logic [127:0]      chunk;
   logic [4:0]        pair_offset;
 
-  // Turn a read into a dropped one when its requester forgets it
-  function automatic read_tag_t drop_read(input read_tag_t tag, input logic drop_index, input logic drop_mask);
+  // Turn a read into a dropped one when its requester forgets it. A read
+  // ahead that the starting instruction keeps becomes one of its own.
+  function automatic read_tag_t drop_read(input read_tag_t tag, input logic drop_index, input logic keep_ahead,
+                                          input logic drop_mask);
     read_tag_t result;
     result = tag;
-    if ((drop_index & (tag.source == SOURCE_INDEX)) | (drop_mask & (tag.source == SOURCE_MASK))) begin
+    if (drop_index & (tag.source == SOURCE_INDEX)) begin
+      if (tag.ahead & keep_ahead) begin
+        result.ahead = 1'b0;
+      end else begin
+        result.source = SOURCE_DROP;
+      end
+    end
+    if (drop_mask & (tag.source == SOURCE_MASK)) begin
       result.source = SOURCE_DROP;
     end
     return result;
@@ -124,7 +150,8 @@ module vmu_index (
     grant_mask = load & mask_rd_valid;
     grant_index = load & ~mask_rd_valid & index_request & (~store_first_q | ~st_rd_valid);
     grant_store = load & ~mask_rd_valid & st_rd_valid & ~grant_index;
-    grant = grant_mask | grant_index | grant_store;
+    grant_ahead = load & ~mask_rd_valid & ~index_request & ~st_rd_valid & ahead_request;
+    grant = grant_mask | grant_index | grant_store | grant_ahead;
     mask_rd_ready = grant_mask;
     st_rd_ready = grant_store;
     vrf_rd_idle = ~vrf_rd_valid & ~next_valid_q & (outstanding == 3'd0);
@@ -133,6 +160,7 @@ module vmu_index (
   // Select the granted register
   always_comb begin
     grant_reg = st_rd_reg;
+    grant_tag.ahead = 1'b0;
     grant_tag.slot = index_row[0];
     grant_tag.source = SOURCE_STORE;
     if (grant_mask) begin
@@ -141,6 +169,11 @@ module vmu_index (
     end else if (grant_index) begin
       grant_reg = vs2_q + index_row[4:0];
       grant_tag.source = SOURCE_INDEX;
+    end else if (grant_ahead) begin
+      grant_reg = queue_vs2;
+      grant_tag.ahead = 1'b1;
+      grant_tag.slot = 1'b0;
+      grant_tag.source = SOURCE_INDEX;
     end
   end
 
@@ -148,6 +181,19 @@ module vmu_index (
   // cancelled mask forgets v0. Their reads still waiting or outstanding,
   // one granted in the same cycle included, are marked to be dropped.
   assign index_drop = flush_valid | index_start;
+
+  // The queue head's first row is read into the even slot once the running
+  // instruction no longer needs that slot: no indexed instruction runs, or
+  // the running one is on its last row and that row is odd. The head's
+  // index group has a row only when its vl is not zero. The sequencer
+  // writes no index register of an issued instruction, so the row stays
+  // true until that instruction starts and keeps it.
+  always_comb begin
+    ahead_keep = index_start & ~flush_valid & ahead_q & (ahead_vs2_q == index_vs2);
+    ahead_free = ~index_busy | (want_row[0] & (want_row >= last_row_q));
+    ahead_request = queue_valid & queue_mode[1] & (queue_vl != 10'd0) & ~flush_valid & ~index_start & ~ahead_q
+                  & ~slot_pending_q[0] & ahead_free;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,24 +210,24 @@ module vmu_index (
     end else begin
       // port register, from the waiting request first
       if (!load_port) begin
-        port_tag_q <= drop_read(port_tag_q, index_drop, mask_cancel);
+        port_tag_q <= drop_read(port_tag_q, index_drop, ahead_keep, mask_cancel);
       end else if (next_valid_q) begin
         vrf_rd_valid <= 1'b1;
         vrf_rd_reg <= next_reg_q;
-        port_tag_q <= drop_read(next_tag_q, index_drop, mask_cancel);
+        port_tag_q <= drop_read(next_tag_q, index_drop, ahead_keep, mask_cancel);
       end else begin
         vrf_rd_valid <= grant;
         vrf_rd_reg <= grant_reg;
-        port_tag_q <= drop_read(grant_tag, index_drop, mask_cancel);
+        port_tag_q <= drop_read(grant_tag, index_drop, ahead_keep, mask_cancel);
       end
 
       // waiting request
       next_valid_q <= (next_valid_q | grant) & ~load_port;
       if (grant) begin
         next_reg_q <= grant_reg;
-        next_tag_q <= drop_read(grant_tag, index_drop, mask_cancel);
+        next_tag_q <= drop_read(grant_tag, index_drop, ahead_keep, mask_cancel);
       end else begin
-        next_tag_q <= drop_read(next_tag_q, index_drop, mask_cancel);
+        next_tag_q <= drop_read(next_tag_q, index_drop, ahead_keep, mask_cancel);
       end
 
       if (grant_index) begin
@@ -192,12 +238,12 @@ module vmu_index (
 
       // outstanding reads
       for (int n = 0; n < 4; n++) begin
-        queue_q[n] <= drop_read(queue_q[n], index_drop, mask_cancel);
+        queue_q[n] <= drop_read(queue_q[n], index_drop, ahead_keep, mask_cancel);
       end
       // The free entry at the write pointer follows the port register, so
       // the transfer only moves the pointer
       if (outstanding != 3'd4) begin
-        queue_q[queue_write_q[1:0]] <= drop_read(port_tag_q, index_drop, mask_cancel);
+        queue_q[queue_write_q[1:0]] <= drop_read(port_tag_q, index_drop, ahead_keep, mask_cancel);
       end
       if (transfer) begin
         queue_write_q <= queue_write_q + 3'd1;
@@ -214,12 +260,15 @@ module vmu_index (
     next_row = want_row + 6'd1;
     want_slot = want_row[0];
     next_slot = ~want_row[0];
-    want_held = (slot_valid_q[want_slot] | slot_pending_q[want_slot]) & (slot_row_q[want_slot] == want_row);
-    next_held = (slot_valid_q[next_slot] | slot_pending_q[next_slot]) & (slot_row_q[next_slot] == next_row);
-    index_hit = slot_valid_q[want_slot] & (slot_row_q[want_slot] == want_row);
+    want_held = (slot_valid_q[want_slot] | slot_pending_q[want_slot]) & (slot_row_q[want_slot] == want_row)
+              & ~(ahead_q & ~want_slot);
+    next_held = (slot_valid_q[next_slot] | slot_pending_q[next_slot]) & (slot_row_q[next_slot] == next_row)
+              & ~(ahead_q & ~next_slot);
+    index_hit = slot_valid_q[want_slot] & (slot_row_q[want_slot] == want_row) & ~(ahead_q & ~want_slot);
   end
 
-  // Fetch the wanted row on demand, then prefetch the next one
+  // Fetch the wanted row on demand, then prefetch the next one while the
+  // indexed instruction runs
   always_comb begin
     index_request = 1'b0;
     index_row = want_row;
@@ -227,7 +276,7 @@ module vmu_index (
       index_request = 1'b0;
     end else if (index_want & ~want_held & ~slot_pending_q[want_slot]) begin
       index_request = 1'b1;
-    end else if (want_held & ~next_held & ~slot_pending_q[next_slot] & (next_row <= last_row_q)) begin
+    end else if (index_busy & want_held & ~next_held & ~slot_pending_q[next_slot] & (next_row <= last_row_q)) begin
       index_request = 1'b1;
       index_row = next_row;
     end
@@ -242,9 +291,22 @@ module vmu_index (
       vs2_q <= '0;
       ieew_q <= '0;
       last_row_q <= '0;
+      ahead_q <= 1'b0;
+      ahead_vs2_q <= '0;
     end else if (index_drop) begin
-      slot_valid_q <= '0;
-      slot_pending_q <= '0;
+      // A kept row stays in the even slot, filled by a read ahead that answers now
+      ahead_q <= 1'b0;
+      if (ahead_keep) begin
+        slot_valid_q[1] <= 1'b0;
+        slot_pending_q[1] <= 1'b0;
+        if (fill & response_tag.ahead) begin
+          slot_valid_q[0] <= 1'b1;
+          slot_pending_q[0] <= 1'b0;
+        end
+      end else begin
+        slot_valid_q <= '0;
+        slot_pending_q <= '0;
+      end
       if (index_start) begin
         vs2_q <= index_vs2;
         ieew_q <= index_ieew;
@@ -259,6 +321,16 @@ module vmu_index (
         slot_valid_q[index_row[0]] <= 1'b0;
         slot_pending_q[index_row[0]] <= 1'b1;
         slot_row_q[index_row[0]] <= index_row;
+        if (!index_row[0]) begin
+          ahead_q <= 1'b0;
+        end
+      end
+      if (grant_ahead) begin
+        slot_valid_q[0] <= 1'b0;
+        slot_pending_q[0] <= 1'b1;
+        slot_row_q[0] <= '0;
+        ahead_q <= 1'b1;
+        ahead_vs2_q <= queue_vs2;
       end
     end
   end
