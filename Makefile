@@ -191,10 +191,12 @@ test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 
 # Sign-off of the routed design: the sign-off command, then the project's own checks
 # Four jobs keep a whole run of this size within the machine's memory.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares a run with.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: route views
 	@status=0; \
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim reset-sim clock-report; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
 	done; \
