@@ -399,7 +399,9 @@ script finds 16,275 um2 of standard cells after scan insertion (run
 ``r08-route``). The core area is then (16,275 + 4,184) / 0.48 = 42,623 um2,
 and the core 168.588 x 252.990 um on the site and row grid, so the die is
 170.748 x 255.150 um (43,566 um2). The pin channels are 4.97 um and the
-macro rows leave a central band of about 195 um. Each macro origin sits on
+macro rows leave a central band of about 195 um. The flow keeps this outline
+for every later RTL change, so the outline given for integration holds; the
+utilisation then follows the cells. Each macro origin sits on
 the 48 nm M4 and M5 track pitch, so that every pin on its west edge lies under
 an M5 track.
 

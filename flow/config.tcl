@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] kit.tcl]
 set core_utilization 0.48
 set core_aspect 1.5
 set core_margin 1.08
+# The outline is frozen with the RTL (specification, RTL freeze): the core that the cells of that
+# commit gave at 48% utilisation. Later RTL changes keep it, so the integration outline holds.
+set core_outline {168.588 252.990}
 
 # Macro rows, placed west to east with the pin channel on each macro's west side
 # The channel is the widest in this range with which both rows fit.

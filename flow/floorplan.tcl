@@ -23,21 +23,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the utilisation and aspect
+# Size the core from the utilisation and aspect, or take the frozen outline
 set row_site [[$db findMaster $tap_cell] getSite]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+    foreach {size step} [list $core_width $site_width $core_height $row_height] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} { error "floorplan: the outline $core_outline is off the site and row grid" }
+    }
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $core_margin}]
 set die_uy [expr {$core_uy + $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilisation %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_ux $die_uy \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $site
 source $platform/openRoad/make_tracks.tcl
 
