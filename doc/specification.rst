@@ -464,14 +464,15 @@ Power grid
 ~~~~~~~~~~
 
 Signals are routed on M2 to M7; M1 holds the cells' pins and rails, and M8 and
-M9 carry power only, with the block's supply pins on M9. The grid has M1
-followpins, M5 to M9 straps over the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
+M9 carry power only, with the block's supply pins on M9. The grid has M1 and
+M2 followpins, M5 to M9 straps over the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
 reach its M4 supply pins.
 
 =====  =========  =========  ====================================
 layer  width      pitch      share of the layer's signal tracks
 =====  =========  =========  ====================================
 M1     0.018 um   row        followpins
+M2     0.018 um   row        followpins over the M1 rails, joined along them
 M5     0.12 um    10.8 um    about 4%
 M6     0.288 um   5.4 um     about 16%
 M7     0.544 um   10.8 um    about 12%
