@@ -27,6 +27,11 @@ set hold [worst_slack -min]
 set tns [total_negative_slack -max]
 puts [format "timing: %s %s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $stage $mode $setup $tns $hold]
 
+# Count the pins over the slew and load limits, which routing can raise after the last repair
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "timing: $stage $mode: $slew_violations pins over the slew limit, $cap_violations over the load limit"
+
 # Find the worst setup path ending in each unit
 proc unit_of {pin} {
     set name [get_full_name $pin]
@@ -47,6 +52,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 set channel [open $report w]
 puts $channel "# $stage, mode $mode, [expr {[info exists corners] ? "setup and hold at the slow and fast corners, propagated clocks" : "slow corner, ideal clocks"}], $parasitics"
 puts $channel [format "setup_worst_slack_ps %.1f\nsetup_tns_ps %.1f\nhold_worst_slack_ps %.1f" $setup $tns $hold]
+puts $channel "slew_violations $slew_violations\ncapacitance_violations $cap_violations"
 puts $channel "\n# Worst setup path by unit: slack (ps), start, end"
 dict for {unit figures} $worst {
     lassign $figures slack start end
