@@ -251,6 +251,26 @@ still open.
        hold itself stays, because a rewind would need the address context of
        up to five instructions.
      - ``tlb`` (misses back to back on different pages)
+   * - A10
+     - First index row read ahead, to reach the indexed throughput. (a) The
+       issue-queue head is vluxei with vl 0, so its index group has no row,
+       and the unit reads v(vs2) for it anyway. (b) The running vluxei is on
+       its last, odd row, and the head's row 0 takes the even slot; when the
+       running instruction ends, the unit's next-row prefetch still sees the
+       odd row held and reads the row after it, for an instruction that is
+       no longer in flight. (c) A trap flushes the head after its row was
+       read ahead.
+     - medium
+     - The read ahead waits for a non-zero vl. The next-row prefetch runs
+       only while an indexed instruction runs, and a row read ahead is never
+       taken as the running instruction's. A flush, or a start with another
+       register, drops it. Cases (a) and (b) were found by the bench's
+       register-read check before the change landed. A start with another
+       register cannot arise, since only the head is read ahead; no run
+       reaches it.
+     - ``workload`` (indexed figure 185), ``tlb`` (a), ``credits`` (b),
+       ``faults``, ``tlb`` and ``errors`` (c: a flush met a row read ahead
+       2, 1 and 1 times in an instrumented run of the sign-off seeds)
    * - C1
      - A store retires on its checks alone. With the store buffer full and
        credits withheld, a store of v8 passes P7 but its row cannot enter the

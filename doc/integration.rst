@@ -132,7 +132,7 @@ south   M5, M7      ``ptw_``, ``csr_``, ``clk``, ``hclk``, ``rst_n``, ``hresetn`
                     ``scan_``
 ======  ==========  =================================================================
 
-The block routes its signals on M2 to M7, with M1 for its cells' pins and rails. M8 and M9 carry its power grid,
+The block routes its signals on M2 to M7. M1 holds its cells' pins, and M1 and M2 its rails. M8 and M9 carry its power grid,
 and its supply pins (VDD and VSS) are straps on M9. The static drop limit of
 2.5% per rail covers this block alone. When you add the chip's own grid, the
 limit is shared between the levels, because their drops add.

@@ -463,7 +463,7 @@ its west end. The ``seq_`` pins pass over the north row on M5 and M7.
 Power grid
 ~~~~~~~~~~
 
-Signals are routed on M2 to M7; M1 holds the cells' pins and rails, and M8 and
+Signals are routed on M2 to M7; M1 holds the cells' pins, M1 and M2 the rails, and M8 and
 M9 carry power only, with the block's supply pins on M9. The grid has M1 and
 M2 followpins, M5 to M9 straps over the whole core, and extra M5 straps over each macro at a 2.16 um pitch to
 reach its M4 supply pins.
