@@ -92,8 +92,8 @@ clock      frequency  notes
 =========  =========  ===================================================================
 
 In scan shift both clocks run at 100 MHz. The insertion delay of the
-``clk`` tree is about 270 ps at the slow corner (264 to 284 ps over the
-registers) and that of ``hclk`` about 171 ps, and the hand-off timing models
+``clk`` tree is about 273 ps at the slow corner (265 to 286 ps over the
+registers) and that of ``hclk`` about 165 ps, and the hand-off timing models
 give the exact figures. Every output is driven by a flip-flop and
 every input reaches a flip-flop through a few gates, so the block's own share
 of each boundary path is small. The chip must meet these budgets outside the

@@ -19,6 +19,8 @@ r07-route      28cae1c     routing trials   -           -         -           - 
 r08-route      bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827     -
 r09-signoff    bf73c30     sign-off (2)     pass        pass      pass        -         79     133,827     -
 r10-fix        0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3) -
+r11-grid       e70282e     sign-off (4)     +17.4 ps    0         +6.7 ps     -         69     124,489 (3) -
+r12-signoff    d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps     -         0      132,765     -
 =============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -29,6 +31,10 @@ the slow and fast corners. The cell count after routing leaves out taps,
 fill and decoupling cells. (2) The whole sign-off command on the GDS of
 ``r08-route``: slack passes in both modes at every corner; the DRC column
 counts the deck's V1 markers in its sampled windows. (3) Placed cells.
+(4) A whole sign-off run stopped once its drc check had reported; the DRC
+column counts its V1.S.3 markers. (5) The whole sign-off command on the
+layout of the RTL with the index read-ahead (f86c0ab) and the flow of
+d010d52; the DRC column counts the deck's markers that sign-off judges.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -52,3 +58,7 @@ Verification runs are recorded beside these:
 - ``r09-signoff.rst``: the first whole sign-off run, check by check.
 - ``r10-fix.rst``: the layout with the first sign-off fixes, and what of it was
   judged.
+- ``r11-grid.rst``: signals from M2 and a denser power grid, with the grid
+  study at placement and the sign-off run that judged the layout.
+- ``r12-signoff.rst``: the layout with M2 rails and the index read-ahead, and
+  its whole sign-off run.

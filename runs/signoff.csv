@@ -1,0 +1,20 @@
+name,figure,value
+vmu,bench_cycles,3997
+vmu,bench_indexed_elements_per_100_cycles,185
+vmu,bench_steady_end_ns,4877
+vmu,bench_steady_start_ns,1741
+vmu,bench_strided_elements_per_100_cycles,188
+vmu,bench_unit_stride_lines_per_100_cycles,97
+vmu,cell_area_um2,18719.6
+vmu,core_area_um2,42651.1
+vmu,die_area_um2,43566.4
+vmu,excepted_endpoints,2632
+vmu,exceptions,12
+vmu,hold_slack_ns,0.005357
+vmu,max_delays_ns,1.25
+vmu,period_ns,1.25
+vmu,power_mw,137.251
+vmu,setup_slack_ns,0.047022
+vmu,synth_cells,102863
+vmu,timed_endpoints,96086
+vmu,wire_length_um,929422

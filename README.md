@@ -19,56 +19,59 @@ magenta, repair and clock buffers grey).
 
 ## Status
 
-The design is **not signed off**. It is routed, streamed to GDS and its
-hand-off views build, and the whole sign-off command has run on it once (run
-`r09-signoff`, on the layout of `r08-route`, stopped before its clock,
-constraint and goal checks reported). That run passed 18 checks,
-among them bench, coverage, both netlist simulations, equivalence with the
-synthesized netlist and with the RTL, routing, LVS and slack in both modes at
-every corner. It failed crossings (a configuration entry), electrical (the scan enable
-tree), IR drop (6.07% against 2.5%) and DRC (79 V1 corner-spacing markers in
-the sampled windows). The layout was built again with
-the fixes (run `r10-fix`) and checked in part: crossings and electrical now
-pass, and wider straps over the register files cut the drop only to 5.59%
-while the router left markers, so they were taken back. A whole run on the
-layout of the committed flow has not been made. The RTL
-is frozen at commit ab70fee: from there on an RTL change names its reason (a
-report, a review finding or a failing test) in its commit message. Every miss
-stands in `signoff/pending` with its figure, and the table below names the
-run of each figure.
+The design is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable) on the routed GDS of run `r12-signoff`, in both modes at every
+corner. One of the project's own checks stays open: the clock report finds
+the register files clocked at the register mean, not about 40 ps ahead of
+it. The figures below come from that run and from commit fdd1b58 unless the
+table says otherwise.
+
+The layout of run `r12-signoff` is the RTL of commit f86c0ab with the flow of
+commit d010d52: signals routed from M2, M1 and M2 rails, and M6 to M9 straps
+at half the pitch of the first layouts. The whole sign-off command ran on it
+(`make signoff SIGNOFF_FLAGS=--record` at fdd1b58, the same flow with its
+pending list) and passed every check that reported, among them bench,
+coverage, mutants, both netlist simulations, equivalence with the synthesized
+netlist and with the RTL, routing, LVS, DRC, IR drop, electrical and slack in
+both modes at every corner. RTL freeze was declared at ab70fee; the one RTL
+change since, the index read-ahead, names its reason (the indexed throughput
+goal) in its commit message. The core outline stays that of the freeze. Every
+miss stands in `signoff/pending` with its figure, and the table below names
+the run of each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r09-signoff`, CI at f1f0146 |
-| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, RTL ab70fee |
-| strided elements per 100 cycles | 180 or more | 188 | workload run, RTL ab70fee |
-| indexed elements per 100 cycles | 180 or more | 171 (open) | workload run, RTL ab70fee |
-| line and branch coverage | 90% | pass | sign-off `coverage`, `r09-signoff`, CI at f1f0146 |
-| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, bench of 9cfb095, CI at f1f0146 |
-| mutants caught, control logic | 70% (14 of 20) | 16 of 20 | same |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r09-signoff` |
+| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r12-signoff` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, `r12-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | workload run, `r12-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 (171 before the index read-ahead) | workload run, `r12-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, RTL f86c0ab |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, RTL f86c0ab, `r12-signoff` |
+| mutants caught, control logic | 70% (14 of 20) | 15 of 20 | same |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r12-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
-| synthesized cells | about 50,000 planned | 103,112 (open, planned size corrected) | `r08-route` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36 | sign-off `slack`, `r09-signoff` |
-| routed setup WNS, func, aged slow corner | 0 or more | +43.9 ps (flow's own) | `r08-route` |
-| routed hold WNS, SS and FF | 0 or more | +7.1 ps (flow's own) | `r08-route` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 (378 pins over on the scan enable tree before the fix, `r09-signoff`) | sign-off `electrical`, `r10-fix` |
-| static IR drop per rail | 2.5% | 6.07% VDD, 5.52% VSS (open; 5.59% and 5.01% with wider macro straps, `r10-fix`) | sign-off `ir`, `r09-signoff` |
-| DRC | nothing beyond a stock block | 79 V1.S.3 markers in 94 of 468 windows (open) | sign-off `drc`, `r09-signoff` |
-| routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r09-signoff` |
-| router markers | none | 0 (`r08-route`, and with the committed flow); 4 with wider macro straps, which were taken back | `r10-fix` |
-| clock-domain crossings | every crossing listed and built as listed | pass after the configuration fix | sign-off `crossings`, `r10-fix` |
-| clock transition at SS | 80 ps at most | 58.1 ps | clock report, `r08-route` |
-| clock trunks on M6 and M7 | all, pin access aside | 102 of 102 | clock report, `r08-route` |
-| SLVT share of cells | 25% at most | 7.4% | clock report, `r08-route` |
-| register files ahead of the register mean | about 40 ps | -9.2 to +1.0 ps (open) | clock report, `r07-route`, `r08-route` |
-| clk skew over the registers | none set | 19.6 ps (insertion 264 to 284 ps) | clock report, `r08-route` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,080 or 3,081, and 751 on `hclk`; flush passes | `make scan-sim`, `r08-route` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r08-route` |
-| starting utilization | 48% | 48% (52.2% placed) | `r08-route` |
-| die outline | height 1.5 times width | 170.748 x 255.150 um | `r08-route` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 14 min 41 s | rehearsal at commit 8a00cfe |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | `r09-signoff` |
+| synthesized cells | about 50,000 planned | 102,882 (open, planned size corrected) | `r12-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36 | sign-off `slack`, `r12-signoff` |
+| routed setup WNS, func, aged slow corner | 0 or more | +27.4 ps (flow's own) | `r12-signoff` |
+| routed hold WNS, SS and FF | 0 or more | +5.7 ps (flow's own) | `r12-signoff` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r12-signoff` |
+| static IR drop per rail | 2.5% | 1.94% VDD, 1.82% VSS (6.07% and 5.52% on the first grid, `r09-signoff`) | sign-off `ir`, `r12-signoff` |
+| DRC | nothing beyond a stock block | pass (69 V1.S.3 markers without the M2 rails, `r11-grid`) | sign-off `drc`, `r12-signoff` |
+| routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r12-signoff` |
+| router markers | none | 0 | `r12-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r12-signoff` |
+| clock transition at SS | 80 ps at most | 52.7 ps | clock report, `r12-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 100 of 100 | clock report, `r12-signoff` |
+| SLVT share of cells | 25% at most | 5.3% | clock report, `r12-signoff` |
+| register files ahead of the register mean | about 40 ps | -5.5 to +6.8 ps (open) | clock report, `r12-signoff`; tries in `r07-route` |
+| clk skew over the registers | none set | 21.0 ps (insertion 265 to 286 ps) | clock report, `r12-signoff` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes | `make scan-sim`, `r12-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r12-signoff` |
+| starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r12-signoff` |
+| die outline | height 1.5 times width | 170.748 x 255.150 um, frozen with the RTL | `r12-signoff` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 15 min 36 s | rehearsal at commit c00e433 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `r12-signoff` |
 
 ## Using it
 
@@ -86,6 +89,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make route` | routing, fill, extraction, the GDS and routed timing in both modes |
 | `make views` | the hand-off views: LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`) |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
 | `make picture` | the layout picture above |
 | `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
 
