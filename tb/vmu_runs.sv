@@ -670,6 +670,9 @@ package vmu_runs_pkg;
       longint strided_span;
       longint indexed_units;
       longint indexed_span;
+      longint line_rate;
+      longint strided_rate;
+      longint indexed_rate;
       longint total;
       int loads;
       int groups [3];
@@ -770,6 +773,20 @@ package vmu_runs_pkg;
       $display("FIGURE indexed_elements_per_100_cycles %0d", 100 * indexed_units / indexed_span);
       $display("FIGURE steady_start_ns %0d", longint'(steady_start_ns));
       $display("FIGURE steady_end_ns %0d", longint'(steady_end_ns));
+
+      // Check each figure against its required rate
+      line_rate = 100 * line_units / line_span;
+      strided_rate = 100 * strided_units / strided_span;
+      indexed_rate = 100 * indexed_units / indexed_span;
+      if (line_rate < 90)
+        fail($sformatf("%0d unit-stride lines per 100 cycles, at least 90 required", line_rate));
+      if (strided_rate < 180)
+        fail($sformatf("%0d strided elements per 100 cycles, at least 180 required", strided_rate));
+      if (indexed_rate < 180)
+        fail($sformatf("%0d indexed elements per 100 cycles, at least 180 required", indexed_rate));
+      if (line_rate >= 90 && strided_rate >= 180 && indexed_rate >= 180)
+        note($sformatf("throughput at the required rates: %0d lines, %0d strided and %0d indexed elements per 100 cycles, against 90, 180 and 180",
+                       line_rate, strided_rate, indexed_rate));
       finish_run();
     endtask
 
