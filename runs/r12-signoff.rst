@@ -93,7 +93,13 @@ line and branch coverage        99.7% and 99.0%        90%
 
 The coverage and mutant figures are those of the same RTL and bench under
 ``signoff run --only lock,design,bench,coverage,mutants``; the whole run's
-mutant check passed with its own draw.
+mutant check passed with its own draw. Two of its survivors sit in the index
+read-ahead. Tying the address generator's ``index_busy`` low leaves every
+result right but drops the indexed figure to 58, and the workload run only
+printed the figure; it now fails under the specification's required figures
+(commit dda75be). The other, ``index_want`` rising outside the run state,
+would fetch index rows of the last indexed instruction early or again. No run
+shows a difference for it, and no test for it was written in this session.
 
 Project's own checks
 --------------------

@@ -24,8 +24,9 @@ The design is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
 applicable) on the routed GDS of run `r12-signoff`, in both modes at every
 corner. One of the project's own checks stays open: the clock report finds
 the register files clocked at the register mean, not about 40 ps ahead of
-it. The figures below come from that run and from commit fdd1b58 unless the
-table says otherwise.
+it. The figures below come from that run, made at commit fdd1b58, unless the
+table says otherwise. Later commits change documents, report lines of the
+flow's timing reports and one testbench check, not the layout.
 
 The layout of run `r12-signoff` is the RTL of commit f86c0ab with the flow of
 commit d010d52: signals routed from M2, M1 and M2 rails, and M6 to M9 straps
@@ -47,8 +48,8 @@ the run of each figure.
 | strided elements per 100 cycles | 180 or more | 188 | workload run, `r12-signoff` |
 | indexed elements per 100 cycles | 180 or more | 185 (171 before the index read-ahead) | workload run, `r12-signoff` |
 | line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, RTL f86c0ab |
-| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, RTL f86c0ab, `r12-signoff` |
-| mutants caught, control logic | 70% (14 of 20) | 15 of 20 | same |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, bench of dda75be, CI rehearsal at dda75be |
+| mutants caught, control logic | 70% (14 of 20) | 16 of 20 (15 with the bench of `r12-signoff`) | same |
 | bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r12-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
 | synthesized cells | about 50,000 planned | 102,882 (open, planned size corrected) | `r12-signoff` |
@@ -70,7 +71,7 @@ the run of each figure.
 | control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r12-signoff` |
 | starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r12-signoff` |
 | die outline | height 1.5 times width | 170.748 x 255.150 um, frozen with the RTL | `r12-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 15 min 36 s | rehearsal at commit c00e433 |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 13 min 56 s | rehearsal at commit dda75be |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `r12-signoff` |
 
 ## Using it
