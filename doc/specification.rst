@@ -410,7 +410,9 @@ RTL freeze
 
 The RTL is frozen at commit ab70fee, with the outline above. From there on an
 RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+named in its commit message. One change has been made
+since, commit f86c0ab, which reads the first index row ahead to reach the
+indexed throughput.
 
 The macros stand in two rows along the short edges, so the 512-bit buses run
 east and west through the central band and cross no macro. The macro

@@ -32,7 +32,7 @@ The layout of run `r12-signoff` is the RTL of commit f86c0ab with the flow of
 commit d010d52: signals routed from M2, M1 and M2 rails, and M6 to M9 straps
 at half the pitch of the first layouts. The whole sign-off command ran on it
 (`make signoff SIGNOFF_FLAGS=--record` at fdd1b58, the same flow with its
-pending list) and passed every check that reported, among them bench,
+pending list) and passed every check, among them bench,
 coverage, mutants, both netlist simulations, equivalence with the synthesized
 netlist and with the RTL, routing, LVS, DRC, IR drop, electrical and slack in
 both modes at every corner. RTL freeze was declared at ab70fee; the one RTL
