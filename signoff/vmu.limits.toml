@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 50,000
+# Planned cells for the size check: twice the estimate of about 50,000
 cells = 100000
 
 [limits]
@@ -128,3 +128,9 @@ min = 180
 [[goal]]
 figure = "bench_indexed_elements_per_100_cycles"
 min = 180
+
+# Die outline from the 48% starting utilization, frozen with the RTL:
+# core 168.588 x 252.990 um, 1.08 um margin, die 170.748 x 255.150 um
+[[goal]]
+figure = "die_area_um2"
+max = 43567
