@@ -34,3 +34,6 @@ simulate = poppy sim --top $(1) --threads 2 --build-threads 2 $(2) $(addprefix -
 
 # A netlist runs with zero delays and without timing checks, since nothing annotates its cells
 simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify
+
+# Testbench runs under the same simulator
+include tools/bench_poppy.mk
