@@ -3,6 +3,9 @@
 # Synthesis, a Tcl script that takes its inputs from SYNTH_* in the environment
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# Procs for the steps that only this layout tool has, which every flow script sources
+export FLOW_HOOKS := tools/flow_hooks.tcl
+
 # Layout, one flow script a call: $(call layout,SCRIPT,RECORD)
 # The run stops where a constraint names nothing or a value is dropped or guessed, and RECORD
 # gets its verdict. STA-1122 may pass: the kit's FF view of the RVT XOR and XNOR cells has arcs that
