@@ -33,7 +33,7 @@ foreach net [$block getNets] {
     if {![llength $loads]} continue
     if {[llength [lmap inst $loads { if {[[$inst getMaster] getName] in $clock_buffers} continue; set inst }]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_low-$trunk_high [get_nets [$net getName]]
+    route_net_on_layers [$net getName] $trunk_low-$trunk_high
     incr trunks
 }
 puts "cts: $trunks trunk nets on $trunk_low and $trunk_high"

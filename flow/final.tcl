@@ -18,4 +18,4 @@ write_spef $final/${design}_final.spef
 
 # End on placement, grid and routing: the timing and clock reports of this stage read the SPEF by
 # corner, which the run's own timing check does not.
-check_run {placement power_grid routed}
+end_run_checks {placement power_grid routed}

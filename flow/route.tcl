@@ -53,8 +53,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # A marker that survives does not end the run, so that the routed database is kept for repair;
 # the sign-off routing check judges it. Clocks, timing and limits are judged on the extracted parasitics
 # of the final stage, since the run's own timing check takes one of the two corners unasked here.
-set markers [finish_route]
+set markers [mend_route_markers]
 puts "route: $markers router markers left"
-check_run {placement power_grid routed}
+end_run_checks {placement power_grid routed}
 
 save_design route

@@ -5,6 +5,9 @@ set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
+# Steps that only the layout tool has
+source $::env(FLOW_HOOKS)
+
 # Read the graded slow corner, and the fast corner where a stage times hold
 if {[info exists corners]} {
     define_corners {*}$corners
