@@ -7,21 +7,21 @@ with ideal clocks until the clock tree exists. Area is standard-cell area
 without macros, taps included after placement. A dash means the figure was
 not produced or not kept.
 
-=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
-run            commit      stage reached    WNS func    TNS       hold WNS    overflow  DRC    cells       area (um2)
-=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
-r01-synth      957e503+    synthesis        -119 ps     -         -           -         -      123,991     17,222
-r02-place      957e503+    placement        +42.8 ps    0         +5.1 ps     0         -      147,363     -
-r03-synth      03686f2     synthesis        -227 ps     -         -           -         -      121,738     16,870
-r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849     20,692
-r06-cts        6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674     -
-r07-route      28cae1c     routing trials   -           -         -           -         0-2    -           -
-r08-route      bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827     -
-r09-signoff    bf73c30     sign-off (2)     pass        pass      pass        -         79     133,827     -
-r10-fix        0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3) -
-r11-grid       e70282e     sign-off (4)     +17.4 ps    0         +6.7 ps     -         69     124,489 (3) -
-r12-signoff    d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps     -         0      132,765     -
-=============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
+run            commit      stage reached    WNS func    TNS       hold WNS    overflow  DRC    cells        area (um2)
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
+r01-synth      957e503+    synthesis        -119 ps     -         -           -         -      123,991      17,222
+r02-place      957e503+    placement        +42.8 ps    0         +5.1 ps     0         -      147,363      21,430 (6)
+r03-synth      03686f2     synthesis        -227 ps     -         -           -         -      121,738      16,870
+r04-place      03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849      20,692
+r06-cts        6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674      21,360 (6)
+r07-route      28cae1c     routing trials   -           -         -           -         0-2    -            - (8)
+r08-route      bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827      - (8)
+r09-signoff    bf73c30     sign-off (2)     pass        pass      pass        -         79     133,827      - (8)
+r10-fix        0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3)  18,250 (6)
+r11-grid       e70282e     sign-off (4)     +17.4 ps    0         +6.7 ps     -         69     124,489 (3)  18,040 (6)
+r12-signoff    d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps     -         0      132,765      18,954 (7)
+=============  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
 next RTL commit. (1) Global-route tracks over the adjusted capacity, all on
@@ -35,6 +35,24 @@ counts the deck's V1 markers in its sampled windows. (3) Placed cells.
 column counts its V1.S.3 markers. (5) The whole sign-off command on the
 layout of the RTL with the index read-ahead (f86c0ab) and the flow of
 d010d52; the DRC column counts the deck's markers that sign-off judges.
+
+The areas come from three sources. Those of the synthesis runs and of
+``r04-place`` were entered when the run was recorded. (6) Derived from the
+utilization in the run's record, which counts standard cells with taps plus
+4,184 um2 of macros over the core area. The rounding of the percentage leaves
+about 25 um2 either way. ``r02-place`` is placed, over its 180.47 x 270.81 um
+core, and ``r10-fix`` and ``r11-grid`` are placed, over the frozen
+168.588 x 252.990 um core. ``r06-cts``, after the trees and hold repair,
+follows from the area of ``r04-place`` and the utilizations before and after
+(52.3% and 53.7%), within about 50 um2, because the core of ``r04-place`` was
+not recorded. (7) Summed from the run's final DEF over the kit's cell sizes,
+taps included and fill and decoupling cells left out: 18,719.6 um2 of logic
+and 234.7 um2 of 8,047 taps. The sign-off report's cell area (18,719.6 um2)
+leaves the taps out. The placed DEF of the same run gives 18,248 um2, and the
+rule of note 6 gives 18,251 um2 from the 52.6% in its record, which bears the
+rule out. (8) Not recoverable. The routing trials of ``r07-route`` kept no
+area. The record of ``r08-route`` gives neither area nor utilization, and its
+layout was not kept with the runs. ``r09-signoff`` judged that same layout.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
