@@ -7,28 +7,38 @@ It sits between the vector sequencer (north), the vector register file
 the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
-specified there.
+specified there. Figures measured on a layout come from run ``r12-signoff``.
 
 Resets
 ------
 
-``rst_n`` is the reset of the whole vector core clock domain, not of this
-block alone. You must reset the sequencer, the register file's ports, the
-data cache's vector port and the walker's port with the same ``rst_n``, so
-that no request or response is outstanding across it. The block forgets
-every request in flight, restores its 16 cache credits and drops any walk.
-A cache that still owed a response or a credit, or a walker that still owed
-a response, would leave the two sides counting differently.
+What each reset does, and when it takes effect at the ports, is stated in
+the section "Clocks, resets and scan" of the interface page. ``rst_n`` resets
+the whole vector core clock domain, so you must reset the sequencer, the
+register file's ports, the data cache's vector port and the walker's port
+with the same signal. A cache that still owed a response or a credit, or a
+walker that still owed a response, would leave the two sides counting
+differently. ``hresetn`` resets the fabric side (the AHB slave and the CSRs)
+and can be asserted alone while the core runs.
 
-``hresetn`` resets the fabric side (the AHB slave and the CSRs) and can be
-asserted alone while the core runs. Both resets are active low, may be
-asserted asynchronously and are synchronised inside the block, which
-releases each one on its own clock edge two cycles after the input rises.
-After a core reset the block fetches its configuration from the fabric side,
-and until that has landed it accepts no issue, sends no request and answers
-AHB accesses to core-domain registers with an error. The fetch needs
-``hclk``, so keep ``hclk`` running while the core leaves reset, or the block
-stays quiet until it runs.
+Bring the block up in this order:
+
+#. Start ``clk`` and ``hclk``. Both must run while either reset is asserted
+   or released, because each reset is synchronised in its own domain and
+   reaches the other domain through the handshakes between them.
+#. Assert ``rst_n`` and ``hresetn`` and hold both low for at least 16
+   ``hclk`` cycles (32 ``clk`` cycles), which is what the reset run does.
+#. Release them in either order. After a core reset the block loads its
+   configuration from the fabric side, which needs ``hclk`` running and
+   ``hresetn`` high.
+#. Wait for ``seq_issue_ready`` before you issue. With both resets released
+   together it rose 143 ``clk`` cycles later in the reset run, on the RTL and
+   on the final netlist. Until then the block behaves as the interface page
+   describes for a core reset.
+
+A core reset alone takes steps 2 to 4 with ``hresetn`` left high and ``hclk``
+running. A fabric reset alone needs no wait on the core side, where traffic
+continues.
 
 Data cache port
 ---------------
@@ -91,36 +101,90 @@ clock      frequency  notes
                       corner
 =========  =========  ===================================================================
 
-In scan shift both clocks run at 100 MHz. The insertion delay of the
-``clk`` tree is about 273 ps at the slow corner (265 to 286 ps over the
-registers) and that of ``hclk`` about 165 ps, and the hand-off timing models
-give the exact figures. Every output is driven by a flip-flop and
-every input reaches a flip-flop through a few gates, so the block's own share
-of each boundary path is small. The chip must meet these budgets outside the
-block, measured against the block's register clock:
+Each clock drives a buffered tree, so the block's registers are clocked well
+after its clock pins. The timing models carry each tree as arcs from the
+clock pin to the earliest and the latest register, without derates. The
+table gives them at a 20 ps transition on the pin, beside the sign-off clock
+report's figures, which count a BUFx4 driving the pin and the block's
+derates, taken midway between early and late arrival.
 
-=====================  =========  ========================
-ports                  clock      outside the block
-=====================  =========  ========================
-``vrf_``               ``clk``    500 ps
-``dc_``                ``clk``    560 ps
-``seq_``               ``clk``    625 ps
-``ptw_``               ``clk``    600 ps
-``csr_``               ``hclk``   1.2 ns
-=====================  =========  ========================
+========  ======  =====================  =============  =========  ===========
+clock     corner  source                 earliest (ps)  mean (ps)  latest (ps)
+========  ======  =====================  =============  =========  ===========
+``clk``   slow    timing model           254                       285
+``clk``   fast    timing model           154                       176
+``clk``   slow    clock report           265            273        286
+``hclk``  slow    timing model           138                       150
+``hclk``  fast    timing model           87                        95
+``hclk``  slow    clock report           163            165        167
+========  ======  =====================  =============  =========  ===========
 
-Ports were timed with a BUFx4 driver and a 5 fF load.
+Clock your registers that exchange data with the block at the block's mean
+register clock, because the port budgets below are measured from it. The
+transition at ``clk`` and ``hclk`` must stay within the specification's
+80 ps for clock nets. The models do not carry that limit, and show the
+150 ps of the buffer behind each clock pin instead.
+
+Port timing
+-----------
+
+The block was signed off with these budgets outside it, measured from the
+clock edge at its register nearest the mean clock arrival. An input may
+change at any time from that edge to the budget after it. An output is valid
+the budget before the next edge, which leaves that time to the path outside,
+and the hold requirement outside is taken as 0.
+
+================================================  =========  ============  ===========
+ports                                             clock      functional    scan shift
+================================================  =========  ============  ===========
+``vrf_``                                          ``clk``    500 ps        2.5 ns
+``dc_``                                           ``clk``    560 ps        2.5 ns
+``seq_``                                          ``clk``    625 ps        2.5 ns
+``ptw_``                                          ``clk``    600 ps        2.5 ns
+``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``    625 ps        2.5 ns
+``csr_``                                          ``hclk``   1.2 ns        2.5 ns
+``scan_in[7]``, ``scan_out[7]``                   ``hclk``   625 ps        2.5 ns
+================================================  =========  ============  ===========
+
+Ports were timed with a BUFx4 driver and a 5 fF load. ``rst_n`` and
+``hresetn`` are synchronised inside the block, which bounds each by a maximum
+delay of 1.25 ns from the pin to its first synchroniser stage and checks no
+hold. Bound them the same way at the chip level. In shift mode they take the
+2.5 ns budget of their clocks.
+
+The timing models hold no budgets. They give each input setup and hold
+constraints against its clock pin and each output a delay from its clock pin,
+with the clock tree inside, so you time paths to and from the block as for
+any cell. Because the registers are clocked about 250 ps after the pin, the
+figures at the pins are shifted by the tree. At the slow corner
+``seq_issue_valid`` needs 158 ps of hold at the pin with sharp edges, and
+``seq_done_valid`` follows ``clk`` by 504 ps into 5 fF. A path from or to a
+register of yours clocked at the block's mean register clock meets these
+constraints when it fits its budget. The models and the SDC view cover the
+functional mode only, so time scan shift from the budgets above.
 
 Outline, keep-out and pins
 --------------------------
 
 The block is a rectangle 1.5 times as tall as wide, 170.748 by 255.150 um
 (core 168.588 by 252.990 um). The hand-off LEF gives the same outline.
+Coordinates below are from the block's origin at its south-west corner.
 
 A 15 by 15 um square at the north-east corner of the core is kept free for
-the SoC's aging monitor, which you place next to the core there. The block
-has no cells in it and no routing below M6, and no pin lies on its edges.
-You may route M1 to M5 in it for the monitor.
+the SoC's aging monitor, which you place there. In the block it is a
+placement blockage with routing blockages on M1 to M5, from
+(154.668, 239.070) to (169.668, 254.070). No pin lies on its edges, and the
+block's M6 to M9 power straps pass over it.
+
+The abstract opens the keep-out to the die edge, so that you can reach it
+from the north and the east. On M1 to M5 and on the threshold implant layers
+(LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) its obstructions cover the whole
+die except the rectangle from (154.668, 239.070) to (170.748, 255.150), a
+16.08 um square that adds the 1.08 um between core and die edge on those two
+sides. M6 to M9 are obstructed over the whole die, the keep-out included, and
+no via layer carries an obstruction. Place the monitor's cells and route its
+wires on M1 to M5 inside that rectangle. Elsewhere every metal layer is
+obstructed over the block, so the chip's wires pass around it.
 
 ======  ==========  =================================================================
 edge    layers      ports
@@ -132,21 +196,52 @@ south   M5, M7      ``ptw_``, ``csr_``, ``clk``, ``hclk``, ``rst_n``, ``hresetn`
                     ``scan_``
 ======  ==========  =================================================================
 
-The block routes its signals on M2 to M7. M1 holds its cells' pins, and M1 and M2 its rails. M8 and M9 carry its power grid,
-and its supply pins (VDD and VSS) are straps on M9. The static drop limit of
-2.5% per rail covers this block alone. When you add the chip's own grid, the
-limit is shared between the levels, because their drops add.
+Power
+-----
+
+The block routes its signals on M2 to M7. M1 holds its cells' pins, M1 and M2
+its rails, and M5 to M9 its straps. Its supply pins are 16 VDD and 16 VSS
+straps on M9, 1.6 um wide at a 10.8 um pitch, running from y = 1.071 to
+254.079 um. The VDD straps start at x = 5.58 um, and each VSS strap lies
+2.6 um west of a VDD strap. The block's drop was found with ideal supplies on
+every strap, so connect every strap of both rails.
+
+The specification's static drop limit of 2.5% a rail, judged at the typical
+corner's 0.7 V and the workload's power, is shared between the block and the
+chip, because their drops add. The block keeps the share that it used, and
+the chip's grid may drop the rest between its supply and these pins:
+
+=====  =========================  ===================
+rail   drop in the block          left for the chip
+=====  =========================  ===================
+VDD    1.94% (13.5 mV)            0.56% (3.9 mV)
+VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
+=====  =========================  ===================
+
+The block's worst drop lies at the first micro-TLB register file near the
+south edge.
 
 Scan
 ----
 
-The block has eight scan chains of SDFH flip-flops, whose output is inverted.
-Chains 0 to 6 hold the core-domain flip-flops, balanced within one flip-flop,
-and chain 7 holds the fabric-domain flip-flops, so no chain crosses a clock.
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Hold ``scan_en`` high
-to shift, with both clocks at 100 MHz, and low in functional mode, where
-``scan_out`` carries no information. Clock gates take ``scan_en`` as their
-test enable. The chain lengths are in the hand-off reports.
+The block has eight scan chains of SDFH flip-flops, whose output is inverted,
+so a chain of odd length returns the data that it shifts inverted. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock.
+Shift as the interface page describes, with ``scan_en`` high. Clock gates
+take ``scan_en`` as their test enable.
+
+======  ========  ===========  ==========================
+chains  clock     flip-flops   ``scan_out`` against input
+======  ========  ===========  ==========================
+0 to 2  ``clk``   3,083 each   inverted
+3 to 6  ``clk``   3,082 each   not inverted
+7       ``hclk``  751          inverted
+======  ========  ===========  ==========================
+
+The chains are stitched by location after a first placement, so a later
+layout can move flip-flops between chains 0 to 6, which stay within one
+flip-flop of each other. The scan flush of the final netlist passes on every
+chain.
 
 Hand-off views
 --------------
@@ -157,20 +252,53 @@ The Makefile builds these from a clean checkout:
 view                       contents
 =========================  =================================================================
 GDS                        routed layout of ``vmu``
-LEF                        abstract with outline, pins, keep-out and obstructions
-Liberty                    timing models at the aged slow corner and at the fast corner
+LEF                        abstract with outline, pins and obstructions, open over the
+                           keep-out
+Liberty                    timing models at the graded slow corner and at the fast corner
 netlist                    routed Verilog netlist
 SPEF                       extracted parasitics of the routed block
-SDC                        constraints for the ``func`` and ``shift`` modes
+SDC                        functional-mode constraints as the block was signed off
 reports                    aging, transition and clock-layer targets, scan chains, static
                            drop
 =========================  =================================================================
 
 ``make views`` writes the abstract, both timing models, the netlist (with and
 without the physical cells), the SPEF and the SDC into ``build/vmu/views``.
-Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without their driving cells, so the clock
-port's driver is not counted into every arc. The models carry the cells'
-delays without the grade's derates: apply the same derates (5% on-chip
-variation and the aging factor) to the ``vmu`` instance at the chip level, as
-the block's own sign-off does.
+
+Timing models
+~~~~~~~~~~~~~
+
+``vmu_slow`` is written with the kit's SS libraries (0.63 V, 100 C) and
+``vmu_fast`` with its FF libraries (0.77 V, 0 C), both as the grade left
+them, each in a session with only its own corner loaded and with parasitics
+extracted from the routed layout. Both are written from the functional
+constraints without their driving cells, so that no pin counts a driver that
+the chip adds again. The two models carry the derates alike:
+
+=====================================  =================================================================
+part of the model                      derates
+=====================================  =================================================================
+clock-to-output and clock tree arcs    none, the cells' and wires' delays as the libraries give them
+setup and hold checks at the inputs    the block's: 0.95 early on cells and wires, 1.05 late on wires,
+                                       1.1025 late on cells (5% OCV times 5% aging), and 0.90 early and
+                                       1.155 late on the register files, whose views are typical only
+clock uncertainty                      none (inside the block 38 ps on ``clk`` and 75 ps on ``hclk``
+                                       for setup, 10 ps for hold)
+transition limits                      150 ps on every pin, the grade's limit for data pins, which
+                                       replaced the kit's 320 ps (its 80 ps on clock pins holds inside)
+=====================================  =================================================================
+
+Apply your derates to the ``vmu`` instance's delay arcs as to any cell. For
+the grade that is 0.95 early and 1.1025 late, which is slightly pessimistic
+for the wires inside the arcs (1.05 late in the block). Leave the checks as
+they are, since they carry the block's derates already. The delay that the
+slow model gives ``seq_done_valid`` is the block's without derates
+(503.7 ps), not the derated one (552.9 ps), while its setup on
+``seq_issue_valid`` (80.7 ps) is the derated figure (39.9 ps without).
+
+The SDC view holds the functional constraints as the block was signed off:
+clocks, uncertainties, the case analysis of ``scan_en``, port budgets,
+exceptions, drivers, loads, derates and transition limits. Each budget names
+the register nearest the mean clock arrival as its reference pin. Use it to
+time the block alone from its netlist and SPEF views. The shift-mode
+constraints are not written as a view.
