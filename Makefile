@@ -206,9 +206,10 @@ signoff: route views
 ci-signoff:
 	$(PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-# Layout picture for the README, cells coloured by unit, fill left out
+# Layout picture for the README, registers coloured by unit, fill left out: make picture PICTURE_RUN=r13-signoff
+PICTURE_RUN ?=
 picture: $(FINAL)/$(DESIGN).odb
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FINAL)/$(DESIGN)_final.def doc/figures/$(DESIGN)_routed.png
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FINAL)/$(DESIGN)_final.def doc/figures/$(DESIGN)_routed.png $(PICTURE_RUN)
 
 # The test command: every step with its verdict, misses listed in signoff/pending aside
 ci:
