@@ -37,3 +37,18 @@ test-clock-report: $(CLOCK_INPUTS) tests/cases/clock_broken.tcl
 	    fi; \
 	  done
 	@echo "test: the clock report failed as it should"
+
+# Register-file clock figures at each corner, one session a corner: make macro-clock
+MACRO_CLOCK_RUN = FLOW_STAGE=$(CLOCK_STAGE) MACRO_SPEF=$(CLOCK_SPEF) FLOW_THREADS=2 \
+  taskset -c $(CLOCK_CPUS) $(call layout_report,scripts/macro_clock.tcl)
+
+.PHONY: macro-clock
+macro-clock: $(CLOCK_INPUTS) scripts/macro_clock.tcl
+	@MACRO_CORNER=slow FLOW_LIBERTY="$(GRADED)" MACRO_REPORT=$(BUILD)/$(CLOCK_STAGE)/macro_clock_slow.rpt \
+	  $(MACRO_CLOCK_RUN) > $(BUILD)/$(CLOCK_STAGE)/macro_clock_slow.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(CLOCK_STAGE)/macro_clock_slow.log; exit 1; }
+	@grep -h "^macro_clock: slow" $(BUILD)/$(CLOCK_STAGE)/macro_clock_slow.log
+	@MACRO_CORNER=fast FLOW_LIBERTY="$(GRADED_FAST)" MACRO_REPORT=$(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.rpt \
+	  $(MACRO_CLOCK_RUN) > $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log; exit 1; }
+	@grep -h "^macro_clock: fast" $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log
