@@ -52,3 +52,11 @@ macro-clock: $(CLOCK_INPUTS) scripts/macro_clock.tcl
 	  $(MACRO_CLOCK_RUN) > $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log; exit 1; }
 	@grep -h "^macro_clock: fast" $(BUILD)/$(CLOCK_STAGE)/macro_clock_fast.log
+
+# Known-risk paths at the aged slow corner: make known-risks
+.PHONY: known-risks
+known-risks: $(CLOCK_INPUTS) scripts/known_risks.tcl
+	@FLOW_STAGE=$(CLOCK_STAGE) RISK_SPEF=$(CLOCK_SPEF) RISK_REPORT=$(BUILD)/$(CLOCK_STAGE)/known_risks.rpt FLOW_THREADS=2 \
+	  taskset -c $(CLOCK_CPUS) $(call layout_report,scripts/known_risks.tcl) > $(BUILD)/$(CLOCK_STAGE)/known_risks.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(CLOCK_STAGE)/known_risks.log; exit 1; }
+	@grep -h "^known_risks: " $(BUILD)/$(CLOCK_STAGE)/known_risks.log | grep -v "reading\|wrote"

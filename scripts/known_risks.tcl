@@ -58,12 +58,16 @@ worst_path "load rotator, registers" -from [get_cells u_ld_align.*]
 worst_path "store rotator, file edge" -from [get_ports vrf_rd_resp_data*] -to [get_cells u_st_align.*]
 worst_path "store rotator, registers" -from [get_cells u_st_align.*]
 
-# Lowest-fault decision, registered as the drain request, and its read enable at each store buffer macro
-puts "known_risks: drain block at the store buffer read enables"
-worst_path "drain decision" -to [get_pins -of_objects [get_cells u_dc_req.drain_go*] -filter "direction == input"]
+# Lowest-fault decision: the commit window's fault bits set the store entries that commit, the
+# committed pointer gates the drain request, and the one drain request register enables the reads
+# of all nine store buffer macros in the same cycle
+puts "known_risks: lowest-fault decision and the drain block"
+set drain_request [get_cells u_dc_req.drain_go*]
+worst_path "fault decision" -from [get_cells u_commit.*] -to [get_cells u_sb.committed_ptr*]
+worst_path "drain gate" -from [get_cells u_sb.committed_ptr*] -to $drain_request
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match u_sb.* [$inst getName]]} continue
-    worst_path "read enable [lindex [split [$inst getName] .] 1]" -to [get_pins [$inst getName]/ren_in]
+    worst_path "read enable [lindex [split [$inst getName] .] 1]" -from $drain_request -to [get_pins [$inst getName]/ren_in]
 }
 
 # Write the report
