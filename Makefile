@@ -197,7 +197,7 @@ SIGNOFF_FLAGS ?=
 signoff: route views
 	@status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim reset-sim clock-report; do \
+	for check in scan-sim reset-sim clock-report reports; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
 	done; \
 	exit $$status
@@ -217,5 +217,6 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# Hand-off views, after the kit and constraint variables that their rules name
+# Hand-off views and target reports, after the kit, stage and mode variables that their rules name
 include flow/views.mk
+include scripts/reports.mk
