@@ -3,7 +3,7 @@
 VIEWS := $(BUILD)/views
 VIEWS_SCRATCH := build/views
 VIEWS_FROM ?= $(BUILD)/final/$(DESIGN).odb
-VIEW_NAMES := lef slow fast netlist spef sdc
+VIEW_NAMES := lef slow fast netlist spef sdc sdc_shift
 
 .PHONY: views test-views
 
@@ -14,6 +14,7 @@ fast_VIEW := $(VIEWS)/$(DESIGN)_fast.lib
 netlist_VIEW := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_logic.v
 spef_VIEW := $(VIEWS)/$(DESIGN).spef
 sdc_VIEW := $(VIEWS)/$(DESIGN).sdc
+sdc_shift_VIEW := $(VIEWS)/$(DESIGN)_shift.sdc
 
 # Inputs of each view
 # A timing model, and the constraints at the slow corner, take the routed parasitics of the corner
@@ -22,12 +23,14 @@ VIEW_COMMON := $(VIEWS_FROM) flow/views.tcl flow/config.tcl flow/kit.tcl
 slow_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_slow.spef)
 fast_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_fast.spef)
 sdc_SPEF := $(slow_SPEF)
+sdc_shift_SPEF := $(slow_SPEF)
 lef_VIEW_INPUTS := $(VIEW_COMMON)
 slow_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(slow_SPEF)
 fast_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(fast_SPEF)
 netlist_VIEW_INPUTS := $(VIEW_COMMON)
 spef_VIEW_INPUTS := $(VIEW_COMMON)
 sdc_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SDC) $(KIT)/graded.sha $(sdc_SPEF)
+sdc_shift_VIEW_INPUTS := $(VIEW_COMMON) $(FLOW_SHIFT_SDC) $(KIT)/graded.sha $(sdc_shift_SPEF)
 
 # Tool call of each view
 # Views that extract parasitics run without the stop on dropped or guessed values. Extraction guesses
@@ -39,6 +42,7 @@ fast_VIEW_RUN := layout_report
 netlist_VIEW_RUN := layout
 spef_VIEW_RUN := layout_report
 sdc_VIEW_RUN := layout_report
+sdc_shift_VIEW_RUN := layout_report
 
 VIEW_ENV = FLOW_VIEW_SOURCE=$(VIEWS_FROM) FLOW_VIEW_FOLDER=$(VIEWS) FLOW_VIEW_SCRATCH=$(VIEWS_SCRATCH)
 
@@ -60,16 +64,20 @@ views: $(foreach name,$(VIEW_NAMES),$($(name)_VIEW))
 	@FLOW_VIEW=check $(VIEW_ENV) $(PIN) $(call layout_report,flow/views.tcl) > $(VIEWS_SCRATCH)/check.log 2>&1; \
 	  status=$$?; grep -h "^views:" $(VIEWS_SCRATCH)/check.log; exit $$status
 
-# The check must fail on an abstract that blocks the keep-out and on a fast model with the slow timing
+# The check must fail on an abstract that blocks the keep-out, on a fast model with the slow timing and
+# on constraints that source the budget helper
 BROKEN_VIEWS := $(VIEWS_SCRATCH)/broken
-test-views: $(lef_VIEW) $(slow_VIEW)
-	@echo "test: a blocked keep-out and a fast model with the slow corner's timing must fail the views check"
+test-views: $(lef_VIEW) $(slow_VIEW) $(sdc_VIEW)
+	@echo "test: a blocked keep-out, a fast model with the slow corner's timing and constraints that source a file must fail the views check"
 	@mkdir -p $(BROKEN_VIEWS)
 	@cp $(VIEWS_SCRATCH)/$(DESIGN).whole.lef $(BROKEN_VIEWS)/$(DESIGN).lef
 	@cp $(slow_VIEW) $(BROKEN_VIEWS)/
 	@sed '1,5s/library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(slow_VIEW) > $(BROKEN_VIEWS)/$(DESIGN)_fast.lib
+	@sed '/^current_design/a source /opt/signoff/sdc.tcl' $(sdc_VIEW) > $(BROKEN_VIEWS)/$(DESIGN).sdc
+	@cp $(sdc_VIEW) $(BROKEN_VIEWS)/$(DESIGN)_shift.sdc
 	@FLOW_VIEW=check $(VIEW_ENV) FLOW_VIEW_FOLDER=$(BROKEN_VIEWS) $(PIN) $(call layout_report,flow/views.tcl) \
 	  > $(BROKEN_VIEWS)/check.log 2>&1; status=$$?; \
 	  grep -h "FAIL" $(BROKEN_VIEWS)/check.log; echo "test: the views check ended with status $$status"; \
 	  test $$status -ne 0 && grep -q "FAIL the abstract blocks the keep-out" $(BROKEN_VIEWS)/check.log \
-	  && grep -q "FAIL .*fast model's clock-to-output" $(BROKEN_VIEWS)/check.log
+	  && grep -q "FAIL .*fast model's clock-to-output" $(BROKEN_VIEWS)/check.log \
+	  && grep -q "FAIL the SDC view sources or reads a file" $(BROKEN_VIEWS)/check.log

@@ -14,8 +14,32 @@ proc progress {text} {
     puts [format "views: %s (%.0f s)" $text [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
-if {$view ni {lef slow fast netlist spef sdc check}} {
-    error "views: no view $view; name lef, slow, fast, netlist, spef, sdc or check"
+# List the commands of a constraints file that source or read another file
+proc file_commands {path} {
+    set found {}
+    set channel [open $path]
+    set command ""
+    while {[gets $channel line] >= 0} {
+        append command $line \n
+        if {![info complete $command] || [string match {*\\} $line]} continue
+        set text [string trim $command]
+        set command ""
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        set names [lmap {- name} [regexp -all -inline {\[\s*(?:::)?([A-Za-z_]+)} $text] { set name }]
+        if {[regexp {^(?:::)?([A-Za-z_]+)} $text -> first]} { lappend names $first }
+        foreach name $names {
+            if {$name in {source open exec load package glob file include} || [string match read_* $name]} {
+                lappend found [string range [lindex [split $text \n] 0] 0 80]
+                break
+            }
+        }
+    }
+    close $channel
+    return $found
+}
+
+if {$view ni {lef slow fast netlist spef sdc sdc_shift check}} {
+    error "views: no view $view; name lef, slow, fast, netlist, spef, sdc, sdc_shift or check"
 }
 
 # Give the timer the routed parasitics of the session's one corner
@@ -192,12 +216,44 @@ if {$view eq "spef"} {
 }
 
 # Constraints as the block was signed off, the port budgets resolved against the built tree
-if {$view eq "sdc"} {
+# The constraints source the sign-off budget helper, which only picks the reference pins. The view
+# holds the commands that the timer kept, so it reads without the helper or any other file.
+if {$view in {sdc sdc_shift}} {
+    set source [expr {$view eq "sdc" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
+    set name [expr {$view eq "sdc" ? $design : "${design}_shift"}]
     progress "parasitics [load_parasitics]"
     set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
-    write_sdc $folder/$design.sdc
-    progress "wrote $folder/$design.sdc from $::env(FLOW_SDC)"
+    read_sdc $source
+    set written $scratch/$name.sdc
+    write_sdc $written
+
+    # Take the units from the constraints, since the written values are in them and it states none
+    set units {}
+    set channel [open $source]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*set_units\s} $line]} { lappend units [string trim $line] }
+    }
+    close $channel
+    if {[llength $units] != 1} { error "views: expected one set_units in $source, found [llength $units]" }
+
+    # Put the units after the header comments
+    set input [open $written]
+    set output [open $folder/$name.sdc w]
+    set placed 0
+    while {[gets $input line] >= 0} {
+        if {!$placed && ![string match #* $line]} {
+            puts $output [lindex $units 0]
+            set placed 1
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+
+    # Refuse a view that would need another file
+    set found [file_commands $folder/$name.sdc]
+    if {[llength $found]} { error "views: the written constraints source or read a file: [join $found {; }]" }
+    progress "wrote $folder/$name.sdc from $source, [lindex $units 0], no file sourced or read"
 }
 
 # Read the views back
@@ -244,6 +300,22 @@ if {$view eq "check"} {
     set share [expr {$covered / ($width * $height)}]
     progress [format "abstract blocks %.1f%% of the die on %s" [expr {100 * $share}] [lindex $keepout_layers 0]]
     check {$share > 0.95} "the abstract leaves [format %.1f [expr {100 - 100 * $share}]]% of the die open on [lindex $keepout_layers 0]"
+
+    # Constraints of each mode: one file with its units and both clocks, which sources and reads no other
+    foreach sdc [list $folder/$design.sdc $folder/${design}_shift.sdc] {
+        check {[file exists $sdc]} "no SDC view at $sdc"
+        if {![file exists $sdc]} continue
+        set found [file_commands $sdc]
+        check {![llength $found]} "the SDC view sources or reads a file: [join $found {; }]"
+        set channel [open $sdc]
+        set text [read $channel]
+        close $channel
+        check {[regexp -line {^set_units } $text]} "the SDC view [file tail $sdc] states no units"
+        foreach clock {clk hclk} {
+            check {[regexp -line "^create_clock -name $clock " $text]} "the SDC view [file tail $sdc] creates no clock $clock"
+        }
+        progress "SDC view $sdc: [llength [split $text \n]] lines, [llength $found] commands that source or read a file"
+    }
 
     # Timing models: one per corner, each with every signal pin of the abstract
     define_corners slow fast
