@@ -167,10 +167,21 @@ reports                    aging, transition and clock-layer targets, scan chain
 =========================  =================================================================
 
 ``make views`` writes the abstract, both timing models, the netlist (with and
-without the physical cells), the SPEF and the SDC into ``build/vmu/views``.
+without the physical cells), the SPEF and the SDC of each mode (``vmu.sdc``
+and ``vmu_shift.sdc``) into ``build/vmu/views``.
 Each timing model is written in a session with only its own corner loaded,
 from the functional constraints without their driving cells, so the clock
 port's driver is not counted into every arc. The models carry the cells'
 delays without the grade's derates: apply the same derates (5% on-chip
 variation and the aging factor) to the ``vmu`` instance at the chip level, as
 the block's own sign-off does.
+
+Each SDC view holds the constraints as the timer kept them after the clock
+tree was built, in ps and fF. The port budgets are resolved to a register
+clock pin near the mean clock arrival (``-reference_pin``), so the view needs
+none of the files that the block's own constraints source, and the views
+check fails on a view that sources or reads any file.
+
+``make reports`` writes the aging, transition and clock-layer reports of the
+routed block into ``build/vmu/final``, one for each mode, each ending with
+its verdict.

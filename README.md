@@ -62,8 +62,11 @@ the run of each figure.
 | routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r12-signoff` |
 | router markers | none | 0 | `r12-signoff` |
 | clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r12-signoff` |
-| clock transition at SS | 80 ps at most | 52.7 ps | clock report, `r12-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 100 of 100 | clock report, `r12-signoff` |
+| setup with the aging derate, SS | 0 or more | +27.4 ps (+84.4 ps without aging) | aging report, `r12-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +26.2 ps and +5.7 ps (+28.6 and +7.0 without aging) | aging report, `r12-signoff` |
+| data transition at SS | 150 ps at most | 109.8 ps, no pin over | transition report, `r12-signoff` |
+| clock transition at SS | 80 ps at most | 52.7 ps, no pin over | transition report, `r12-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 100 of 100 | clock layer report, `r12-signoff` |
 | SLVT share of cells | 25% at most | 5.3% | clock report, `r12-signoff` |
 | register files ahead of the register mean | about 40 ps | -5.5 to +6.8 ps (open) | clock report, `r12-signoff`; tries in `r07-route` |
 | clk skew over the registers | none set | 21.0 ps (insertion 265 to 286 ps) | clock report, `r12-signoff` |
@@ -89,7 +92,8 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make cts` | the clock trees and hold repair, with timing in both modes |
 | `make route` | routing, fill, extraction, the GDS and routed timing in both modes |
 | `make views` | the hand-off views: LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC |
-| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`) |
+| `make reports` | the aging, transition and clock layer reports of the routed design in both modes |
+| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`, `reports`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
 | `make picture` | the layout picture above |
 | `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
