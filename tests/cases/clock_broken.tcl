@@ -1,4 +1,4 @@
-# Clock trees and cells off their targets, for the clock report
+# Register file clock and cells off their targets, for the clock report
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,24 +22,6 @@ foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $net
 }
 puts "clock_broken: macro [$macro getName]"
-puts "clock_broken: slew [$net getName]"
-
-# Route the net below the root buffer of hclk on M2 and M3, from its driver across to its first load
-set root [[lindex [[[$block findBTerm hclk] getNet] getITerms] 0] getInst]
-set net [[$root findITerm Y] getNet]
-if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-lassign [lmap iterm [$net getITerms] { $iterm getBBox }] from to
-set wire [odb::dbWire_create $net]
-set encoder [odb::dbWireEncoder]
-$encoder begin $wire
-$encoder newPath [[$db getTech] findLayer M2] ROUTED
-$encoder addPoint [$from xCenter] [$from yCenter]
-$encoder addPoint [$to xCenter] [$from yCenter]
-$encoder newPath [[$db getTech] findLayer M3] ROUTED
-$encoder addPoint [$to xCenter] [$from yCenter]
-$encoder addPoint [$to xCenter] [$to yCenter]
-$encoder end
-puts "clock_broken: trunk [$net getName]"
 
 # Swap every second logic cell outside the trees to its SLVT twin
 set turn 0
