@@ -9,7 +9,7 @@ set report [expr {[info exists ::env(REPORT_FILE)] ? $::env(REPORT_FILE) : "$bui
 set scratch [file dirname $report]
 file mkdir $scratch
 
-# Derates of the specification: 5% OCV, 10% on the typical-only register files, 5% aging on cells
+# Specified OCV, typical-only and aging derates
 set ocv 0.05
 set typical_only 0.10
 set aging 1.05
@@ -48,7 +48,7 @@ foreach clock [all_clocks] {
     }
 }
 
-# Read back the derates in force from the timer's own constraints
+# Read back the derates in force from the timer's constraints
 write_sdc $scratch/aging_$mode.sdc
 set derates [dict create]
 set unread {}

@@ -27,7 +27,7 @@ set trunk_low [[$tech findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
 set trunk_high [[$tech findLayer [lindex $clock_trunk_layers end]] getRoutingLevel]
 set allowed [join $clock_trunk_layers " and "]
 
-# Find the trunks: clock nets of this mode whose loads are all tree buffers, as the clock tree stage sets them
+# Find the trunks, the clock nets of this mode whose loads are all tree buffers
 set trunks {}
 foreach net [$block getNets] {
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]

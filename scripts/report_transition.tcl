@@ -66,7 +66,7 @@ foreach kind {data clock} limit [list $data_limit $clock_limit] {
             [get_full_name [get_nets -of_objects $pin]] $slew $limit]
     }
 
-    # Report lines: the summary, then every pin over the limit or the worst few
+    # List the summary, then every pin over the limit or else the worst few
     lappend lines [format "%s worst: %.1f ps at %s, net %s" $kind $worst [get_full_name $pin] $net]
     lappend lines "$summary, $verdict"
     foreach entry [expr {[llength $over] ? $over : [lrange $sorted 0 [expr {$listed - 1}]]}] {

@@ -51,11 +51,9 @@ test-reports: $(REPORT_INPUTS) $(foreach case,$(REPORT_CASES),tests/cases/$(last
 	  if ! grep -q "^$$name: " $$log; then echo "test: tests/cases/$$name.tcl did not apply"; status=1; continue; fi; \
 	  grep "^$$name: " $$log > $$log.planted; \
 	  while read -r _ kind item; do \
-	    if grep "^$$report: $$kind " $$log | grep -F -- "$$item" | grep -q "FAIL$$"; then \
-	      echo "test: $$report $$kind $$item failed as it should"; \
-	    else \
-	      echo "test: $$report $$kind $$item was not caught"; status=1; \
-	    fi; \
+	    caught=$$(grep "^$$report: $$kind " $$log | grep -F -- "$$item" | grep "FAIL$$" | head -1); \
+	    if [ -n "$$caught" ]; then echo "test: caught $$caught"; \
+	    else echo "test: $$report $$kind $$item was not caught"; status=1; fi; \
 	  done < $$log.planted; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "test: every report failed as it should"; fi; \
