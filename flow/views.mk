@@ -65,7 +65,7 @@ views: $(foreach name,$(VIEW_NAMES),$($(name)_VIEW))
 	  status=$$?; grep -h "^views:" $(VIEWS_SCRATCH)/check.log; exit $$status
 
 # The check must fail on an abstract that blocks the keep-out, on a fast model with the slow timing and
-# on constraints that source the budget helper
+# on constraints that source the sign-off budget script
 BROKEN_VIEWS := $(VIEWS_SCRATCH)/broken
 test-views: $(lef_VIEW) $(slow_VIEW) $(sdc_VIEW)
 	@echo "test: a blocked keep-out, a fast model with the slow corner's timing and constraints that source a file must fail the views check"

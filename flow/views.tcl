@@ -216,8 +216,8 @@ if {$view eq "spef"} {
 }
 
 # Constraints as the block was signed off, the port budgets resolved against the built tree
-# The constraints source the sign-off budget helper, which only picks the reference pins. The view
-# holds the commands that the timer kept, so it reads without the helper or any other file.
+# The constraints source the sign-off budget script, which only picks the reference pins. The view
+# holds the commands that the timer kept, so it reads without that script or any other file.
 if {$view in {sdc sdc_shift}} {
     set source [expr {$view eq "sdc" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
     set name [expr {$view eq "sdc" ? $design : "${design}_shift"}]
