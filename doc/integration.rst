@@ -263,7 +263,8 @@ reports                    aging, transition and clock-layer targets, scan chain
 =========================  =================================================================
 
 ``make views`` writes the abstract, both timing models, the netlist (with and
-without the physical cells), the SPEF and the SDC into ``build/vmu/views``.
+without the physical cells), the SPEF and the SDC of each mode (``vmu.sdc``
+and ``vmu_shift.sdc``) into ``build/vmu/views``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -275,30 +276,4 @@ extracted from the routed layout. Both are written from the functional
 constraints without their driving cells, so that no pin counts a driver that
 the chip adds again. The two models carry the derates alike:
 
-=====================================  =================================================================
-part of the model                      derates
-=====================================  =================================================================
-clock-to-output and clock tree arcs    none, the cells' and wires' delays as the libraries give them
-setup and hold checks at the inputs    the block's: 0.95 early on cells and wires, 1.05 late on wires,
-                                       1.1025 late on cells (5% OCV times 5% aging), and 0.90 early and
-                                       1.155 late on the register files, whose views are typical only
-clock uncertainty                      none (inside the block 38 ps on ``clk`` and 75 ps on ``hclk``
-                                       for setup, 10 ps for hold)
-transition limits                      150 ps on every pin, the grade's limit for data pins, which
-                                       replaced the kit's 320 ps (its 80 ps on clock pins holds inside)
-=====================================  =================================================================
-
-Apply your derates to the ``vmu`` instance's delay arcs as to any cell. For
-the grade that is 0.95 early and 1.1025 late, which is slightly pessimistic
-for the wires inside the arcs (1.05 late in the block). Leave the checks as
-they are, since they carry the block's derates already. The delay that the
-slow model gives ``seq_done_valid`` is the block's without derates
-(503.7 ps), not the derated one (552.9 ps), while its setup on
-``seq_issue_valid`` (80.7 ps) is the derated figure (39.9 ps without).
-
-The SDC view holds the functional constraints as the block was signed off:
-clocks, uncertainties, the case analysis of ``scan_en``, port budgets,
-exceptions, drivers, loads, derates and transition limits. Each budget names
-the register nearest the mean clock arrival as its reference pin. Use it to
-time the block alone from its netlist and SPEF views. The shift-mode
-constraints are not written as a view.
+=====================================  ==========================================================
