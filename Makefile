@@ -197,7 +197,7 @@ SIGNOFF_FLAGS ?=
 signoff: route views
 	@status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim reset-sim clock-report reports; do \
+	for check in scan-sim reset-sim clock-report reports macro-clock known-risks; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
 	done; \
 	exit $$status
