@@ -132,20 +132,24 @@ still open.
      - medium
      - The macro clock pins are sinks from the first run, each macro on a
        leaf buffer of its own sized for its load.
-     - clock report on the routed design (``r08-route``): clock transition
-       58.1 ps at SS. The register files stay on leaves of their own at
-       about the register mean, since lifting them broke the 80 ps limit
-       (``r07-route``)
+     - clock report and ``make macro-clock`` on the routed design
+       (``r13-regfile-clock``): the macros are off the register tree, each on
+       a leaf buffer of its own fed by a segment trunk on M6 and M7, and the
+       worst clock transition is 73.9 ps at SS (52.7 ps in ``r12-signoff``,
+       where the tree builder balanced the macros with the registers)
    * - B4
      - Every macro input needs 50 ps of hold while a flip-flop's
        clock-to-output at FF is about 40 ps, so 2,622 pins fail hold at FF.
      - medium
      - The macros are clocked about 40 ps ahead of the register mean, and
        hold buffers are budgeted in the pin channels.
-     - hold at FF in both modes on the routed design: sign-off slack passes
-       (``r09-signoff``). The macros are clocked -9 to +1 ps from the
-       register mean rather than 40 ps ahead, and 7,468 hold buffers cover
-       their inputs (``r08-route``); the 40 ps target stays open
+     - hold at FF in both modes on the routed design, and ``make
+       macro-clock`` (``r13-regfile-clock``): the macros are clocked 28 to
+       57 ps ahead of the register mean at SS and 13 to 36 ps at FF, and 33
+       hold buffers cover their inputs (329 in ``r12-signoff``, at -5.5 to
+       +6.8 ps). The worst hold slack into a macro is +10.5 ps at FF. The
+       reads lose the same margin, so the design holds 8,767 hold buffers
+       (8,275 in ``r12-signoff``)
    * - B5
      - The plan put 35 cells on each of 256 entries, nearly the whole commit
        unit, so trimming the parameter by that slope would cut tracking

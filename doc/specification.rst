@@ -492,17 +492,35 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` root enters at the centre of the south edge. Trunk nets, the nets
-above the leaf buffers, are routed on M6 and M7 with double width and
-spacing, and only leaf nets and pin access use lower layers. A macro's
-``rclk`` and ``wclk`` pins load 50 fF together, as much as about 100
-flip-flops, so every macro is a sink of the tree from the first run, on a
-leaf buffer of its own sized for that load. The macros are clocked about
-40 ps ahead of the register mean, because every macro input needs 50 ps of
-hold and a flip-flop's clock-to-output at FF is about 40 ps. Setup into the
-macros has far more room than that, and reads gain the same 40 ps. The
-planned skew among registers is 30 ps at SS and the insertion delay 300 ps.
-Clock nets keep their transition within 80 ps. ``hclk`` has its own small
-tree from the south-west.
+above the leaf buffers, are routed on M6 and M7 at double spacing, and only
+leaf nets and pin access use lower layers. The planned skew among registers
+is 30 ps at SS and the insertion delay 300 ps. Clock nets keep their
+transition within 80 ps. ``hclk`` has its own small tree from the south-west.
+
+The register files are clocked about 40 ps ahead of the register mean,
+because every macro input needs 50 ps of hold and a flip-flop's
+clock-to-output at FF is about 40 ps. Setup into the macros has far more room
+than that, and reads gain the same 40 ps. A macro's ``rclk`` and ``wclk``
+pins load 50 fF together, as much as about 100 flip-flops, so the register
+files are kept off the register tree and get branches of their own:
+
+- the register-file clock pins are taken off ``clk`` before the tree is
+  built;
+- each macro row is split into a west and an east segment of four or five
+  macros, and a segment driver in the pin channel of the middle macro drives a
+  trunk along the row on M6 and M7;
+- every macro has a leaf buffer of its own in its pin channel, driving both
+  clock pins;
+- each segment driver is tapped from the register tree at the net whose
+  arrival puts the segment's macros nearest 40 ps ahead, which is a net on
+  the tree's second level.
+
+In ``r13-regfile-clock`` this put the register files 28 to 57 ps ahead of
+the register mean at SS and 13 to 36 ps ahead at FF, and the hold buffers
+in front of their inputs fell from 329 to 33. The paths from the register
+files to the registers lose the same margin, so the design as a whole holds
+6% more hold buffers (8,767). The unbuffered tap wires raise register skew
+to 33 ps and give the worst clock transition, 73.9 ps at SS.
 
 Timing budget
 -------------
@@ -547,6 +565,47 @@ edge      clock      outside (ps)  inside (ps)
 ``ptw_``  ``clk``    600           612
 ``csr_``  ``hclk``   1,200         1,225
 ========  =========  ============  ===========
+
+Known risks
+-----------
+
+Three paths of the plan were named as risks. ``make known-risks`` reports
+the first two on the routed design at the aged slow corner, with the final
+stage's extracted parasitics. The wire length is the routed length of every
+net along the path.
+
+===================================================  ==========  =========  ================================================
+path                                                 slack (ps)  wire (um)  from and to
+===================================================  ==========  =========  ================================================
+load rotator, cache edge to rotator register         +370.9      48.6       ``dc_resp_data`` to ``u_ld_align.resp_data``
+load rotator register to the south row               +110.4      172.9      ``u_ld_align.event_size`` to a load buffer macro
+store rotator, register-file edge to rotator         +306.2      35.2       ``vrf_rd_resp_data`` to ``u_st_align.row_cur``
+store rotator register to the north row              +59.1       288.9      ``u_st_align.head_ptr`` to a store buffer macro
+lowest-fault decision to the committed pointer       +100.0      160.0      ``u_commit.head`` to ``u_sb.committed_ptr``
+committed pointer to the drain decision              +570.3      51.9       ``u_sb.committed_ptr`` to ``u_dc_req.drain_go``
+===================================================  ==========  =========  ================================================
+
+The drain decision is one flip-flop, ``u_dc_req.drain_go``, which drives the
+read enables of all nine store buffer macros, so a lowest fault blocks drain
+on all of them in the same cycle. Its slack at each read enable:
+
+==========================  ==========  =========
+read enable                 slack (ps)  wire (um)
+==========================  ==========  =========
+``u_sb.g_data[0]``          +501.6      266.5
+``u_sb.g_data[1]``          +502.8      266.5
+``u_sb.g_data[2]``          +504.7      266.5
+``u_sb.g_data[3]``          +588.5      238.3
+``u_sb.g_data[4]``          +592.0      238.3
+``u_sb.g_data[5]``          +706.0      188.5
+``u_sb.g_data[6]``          +706.6      188.5
+``u_sb.g_data[7]``          +709.0      188.5
+``u_sb.u_be``               +788.0      157.2
+==========================  ==========  =========
+
+These figures are from ``r13-regfile-clock``. The page check on a micro-TLB
+hit is held by a testbench assertion, described in the section on the page
+check pipeline.
 
 Protocol models
 ---------------
