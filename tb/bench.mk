@@ -79,5 +79,33 @@ RUN_BINARY = $(if $(filter inject,$(BENCH_TOP)),$(INJECT_BINARY),$(BENCH_BINARY)
 bench-run: $(RUN_BINARY)
 	$(RUN_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)
 
+# Bench against a patched copy of the RTL, which must fail one run with a given message:
+# $(call bench_case,patch name,run,seed,message,what the case shows)
+CASE_DIR = $(BENCH_DIR)/cases
+
+define bench_case
+	@echo "test: $(5)"
+	@rm -rf $(CASE_DIR)/$(1)
+	@mkdir -p $(CASE_DIR)/$(1)
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	@echo "test: building the bench on the RTL with tests/cases/$(1).patch"
+	@$(VERILATE) --top-module vmu_tb --Mdir $(CASE_DIR)/$(1)/obj -o vmu_tb \
+	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) \
+	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
+	@echo "test: running $(2) seed $(3)"
+	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) \
+	  > $(CASE_DIR)/$(1)/$(2).log 2>&1; \
+	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
+	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(2).log || ! grep -q '$(4)' $(CASE_DIR)/$(1)/$(2).log; then \
+	    echo "test: FAIL, the run did not fail with '$(4)'"; exit 1; fi
+	@echo "test: the bench failed as it should"
+endef
+
+.PHONY: test-index-reads
+
+test-index-reads:
+	$(call bench_case,index_want_outside_run,faults,2,index row read of,index rows fetched outside the run state must fail the index read count)
+
 bench-clean:
 	rm -rf $(BENCH_DIR)

@@ -428,6 +428,8 @@
       vrf.step(core_in_reset, vrf_wr_valid, vrf_wr_reg, vrf_wr_data, vrf_wr_be, vrf_rd_valid,
                vrf_rd_reg, write_ready, read_ready, read_response, read_data, wrote);
       check_read_request(read_ready);
+      if (!core_in_reset && vrf_rd_valid && read_ready)
+        sequencer.index_read(vrf_rd_reg);
       if (wrote)
         sequencer.register_write(vrf_wr_reg, vrf_wr_data, vrf_wr_be);
       cache.step(core_in_reset, dc_req_valid, dc_req_kind, dc_req_write, dc_req_addr0,

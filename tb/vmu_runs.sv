@@ -609,6 +609,8 @@ package vmu_runs_pkg;
                      walker.walks, vrf.reads, vrf.writes));
       note($sformatf("%0d write pairs on one word (%0d not traced to a store), %0d cycles with stores reported drained and checked",
                      cache.same_word_pairs, cache.same_word_unmatched, sequencer.drained_checks));
+      note($sformatf("%0d index row reads counted, %0d on registers that a store or mask also reads, %0d needed rows checked",
+                     sequencer.index_reads, sequencer.index_reads_shared, sequencer.index_rows_checked));
       $display("FIGURE cycles %0d", cycle);
       if (failures == 0)
         $display("BENCH PASS");

@@ -26,6 +26,9 @@ package vmu_sequencer_pkg;
     outcome          issue_result;
     int              overwrite_reg;
     bit [511:0]      overwrite_value;
+    int              index_reads [32];
+    int              index_allowed [32];
+    bit              index_shared [32];
 
     function new(instruction_t value, int id);
       instruction = value;
@@ -41,6 +44,11 @@ package vmu_sequencer_pkg;
       issue_result = null;
       overwrite_reg = -1;
       overwrite_value = '0;
+      for (int r = 0; r < 32; r++) begin
+        index_reads[r] = 0;
+        index_allowed[r] = 1;
+        index_shared[r] = 0;
+      end
       clear_writes();
     endfunction
 
@@ -80,6 +88,13 @@ package vmu_sequencer_pkg;
     function void preload(int number, bit [511:0] value);
       preload_reg.push_back(number);
       preload_value.push_back(value);
+    endfunction
+
+    // Allow every index row read so far to be read once more
+    function void reopen_index_rows();
+      for (int r = 0; r < 32; r++)
+        if (index_reads[r] != 0)
+          index_allowed[r] = index_reads[r] + 1;
     endfunction
   endclass
 
@@ -127,6 +142,11 @@ package vmu_sequencer_pkg;
     bit [7:0]   unperformed [bit [39:0]];
     longint     drained_checks;
 
+    // Index row reads, counted where only index groups hold the register
+    longint     index_reads;
+    longint     index_reads_shared;
+    longint     index_rows_checked;
+
     function new(vmu_model model_handle, cache_agent cache_handle);
       model = model_handle;
       cache = cache_handle;
@@ -153,6 +173,9 @@ package vmu_sequencer_pkg;
       last_progress = 0;
       last_done_cycle = 0;
       drained_checks = 0;
+      index_reads = 0;
+      index_reads_shared = 0;
+      index_rows_checked = 0;
       offer = null;
       reset();
     endfunction
@@ -194,6 +217,88 @@ package vmu_sequencer_pkg;
           return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // Find the row of an instruction's index group that a register holds, or -1
+    function int index_row_of(issue_record item, int number);
+      int row;
+      if (!item.instruction.mode[1] || item.instruction.vl == 0)
+        return -1;
+      row = (number - int'(item.instruction.vs2) + 32) % 32;
+      return row < index_rows(item.instruction) ? row : -1;
+    endfunction
+
+    // Count a register read against the index rows of the instructions that may still read it.
+    // The oldest instruction with a row read fewer times than allowed takes it. Where a store's
+    // data group or a mask holds the register too, the read is only marked as seen.
+    function void index_read(int number);
+      issue_record candidates [$];
+      int rows [$];
+      bit other;
+      bit [31:0] data;
+      issue_record item;
+      issue_record owners [$];
+      int row;
+      owners = {flushing, inflight, killed};
+      other = 0;
+      foreach (owners[k]) begin
+        item = owners[k];
+        row = index_row_of(item, number);
+        if (row >= 0) begin
+          candidates.push_back(item);
+          rows.push_back(row);
+        end
+        data = item.instruction.store ? data_registers(item.instruction) : '0;
+        if (data[number] || (item.instruction.masked && number == 0))
+          other = 1;
+      end
+      if (candidates.size() == 0)
+        return;
+
+      // Mark a shared register
+      if (other) begin
+        foreach (candidates[k])
+          candidates[k].index_shared[rows[k]] = 1;
+        index_reads_shared++;
+        return;
+      end
+
+      // Charge the oldest row with a read left
+      foreach (candidates[k])
+        if (candidates[k].index_reads[rows[k]] < candidates[k].index_allowed[rows[k]]) begin
+          candidates[k].index_reads[rows[k]]++;
+          index_reads++;
+          return;
+        end
+      fail($sformatf("index row read of v%0d, row %0d of %s, which has read that row %0d times already",
+                     number, rows[0], candidates[0].describe(), candidates[0].index_reads[rows[0]]));
+    endfunction
+
+    // Rows of the index group that hold an active element
+    function bit [31:0] index_rows_needed(instruction_t instruction);
+      bit [31:0] needed;
+      int width;
+      needed = '0;
+      if (!instruction.mode[1])
+        return needed;
+      width = 1 << instruction.ieew;
+      for (int i = int'(instruction.vstart); i < int'(instruction.vl); i++)
+        if (!instruction.masked || model.vrf[0][i])
+          needed[(i * width) / 64] = 1'b1;
+      return needed;
+    endfunction
+
+    // Check that an indexed instruction read every row it needs
+    function void check_index_reads(issue_record item);
+      bit [31:0] needed;
+      needed = index_rows_needed(item.instruction);
+      for (int r = 0; r < 32; r++)
+        if (needed[r]) begin
+          index_rows_checked++;
+          if (item.index_reads[r] == 0 && !item.index_shared[r])
+            fail($sformatf("%s completed without reading row %0d of its index group (v%0d)",
+                           item.describe(), r, (int'(item.instruction.vs2) + r) % 32));
+        end
     endfunction
 
     function issue_record add(instruction_t instruction);
@@ -465,6 +570,8 @@ package vmu_sequencer_pkg;
                        cause, vstart, tval, vl));
 
       check_rows(head, result);
+      if (!trap && !trim)
+        check_index_reads(head);
       model.commit(head.instruction, result);
       foreach (result.store_address[k])
         if (!model.error_lines.exists(result.store_address[k][39:6]))
@@ -627,6 +734,10 @@ package vmu_sequencer_pkg;
             killed.push_back(item);
           end
           kill_target = null;
+
+          // A flush drops the index rows that the unit holds
+          foreach (inflight[k])
+            inflight[k].reopen_index_rows();
 
           // Kill a same-cycle issue
           if (offer_with_kill && !paused) begin
