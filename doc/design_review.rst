@@ -270,7 +270,10 @@ still open.
        reaches it.
      - ``workload`` (indexed figure 185), ``tlb`` (a), ``credits`` (b),
        ``faults``, ``tlb`` and ``errors`` (c: a flush met a row read ahead
-       2, 1 and 1 times in an instrumented run of the sign-off seeds)
+       2, 1 and 1 times in an instrumented run of the sign-off seeds), and
+       the index row read count of every run, which fails ``faults`` when
+       index rows are fetched outside the run state
+       (``make test-index-reads``)
    * - C1
      - A store retires on its checks alone. With the store buffer full and
        credits withheld, a store of v8 passes P7 but its row cannot enter the

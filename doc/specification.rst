@@ -286,6 +286,14 @@ instruction keeps it when it starts. Fetched on demand, the first row left
 the address generator idle for about five cycles per instruction (171
 elements per 100 cycles at RTL freeze).
 
+An indexed instruction reads every row of its index group that holds an
+active element, and never reads a row twice or a row outside its group. A row
+with no active element may be read or skipped. A flush drops the rows that
+the index unit holds, so an instruction that survives a kill may read those
+rows once more. The testbench holds the index row reads at the register-file
+port to these rules in every run, leaving out a register that a store or a
+masked instruction in flight reads as well.
+
 ========================================  =====================================================  ====  ========
 figure                                    workload                                               peak  required
 ========================================  =====================================================  ====  ========
