@@ -272,8 +272,8 @@ still open.
        ``faults``, ``tlb`` and ``errors`` (c: a flush met a row read ahead
        2, 1 and 1 times in an instrumented run of the sign-off seeds), and
        the index row read count of every run, which fails ``faults`` when
-       index rows are fetched outside the run state
-       (``make test-index-reads``)
+       index rows are fetched outside the run state and ``ordering`` when
+       they are kept for the next instruction (``make test-index-reads``)
    * - C1
      - A store retires on its checks alone. With the store buffer full and
        credits withheld, a store of v8 passes P7 but its row cannot enter the

@@ -106,6 +106,7 @@ endef
 
 test-index-reads:
 	$(call bench_case,index_want_outside_run,faults,2,index row read of,index rows fetched outside the run state must fail the index read count)
+	$(call bench_case,index_rows_kept,ordering,8,completed without reading row,index rows kept for the next instruction must fail the index read count)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
