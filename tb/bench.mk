@@ -8,7 +8,8 @@ VERILATOR      ?= verilator
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
-BENCH_FILES    := $(BENCH_SHARED) tb/vmu_tb.sv
+# The page check probe binds into the design, so the sign-off bench is built without it
+BENCH_FILES    := $(BENCH_SHARED) tb/vmu_page_probe.sv tb/vmu_tb.sv
 INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
 INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
@@ -47,20 +48,26 @@ $(INJECT_BINARY): $(RTL_FILES) $(INJECT_FILES) tb/vmu_harness.svh tb/bench.mk
 
 # Runs given as binary:name:seed, with a one-line verdict each
 define run_list
-	@failed=0; start=$$(date +%s%N); \
+	@failed=0; start=$$(date +%s%N); rm -f $(BENCH_DIR)/page_check.txt; \
 	for entry in $(1); do \
 	  binary=$${entry%%:*}; run=$${entry#*:}; name=$${run%%:*}; seed=$${run##*:}; \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  t0=$$(date +%s%N); \
 	  taskset -c $(BENCH_CPUS) $$binary +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  t1=$$(date +%s%N); \
+	  reason="$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log | cut -c 1-150)"; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-13s %-5s %6d ms  %s\n' $$name $$verdict $$(( (t1 - t0) / 1000000 )) \
-	    "$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log | cut -c 1-150)"; \
+	    verdict=pass; else verdict=FAIL; fi; \
+	  if [ $$binary = $(BENCH_BINARY) ] && [ $$verdict = pass ] && ! grep -q '^FIGURE page_check_hit_cycles' $$log; then \
+	    verdict=FAIL; reason="the page check probe printed no figure"; fi; \
+	  if [ $$verdict = FAIL ]; then failed=$$((failed + 1)); fi; \
+	  printf '%-13s %-5s %6d ms  %s\n' $$name $$verdict $$(( (t1 - t0) / 1000000 )) "$$reason"; \
 	  grep '^FIGURE' $$log | sed 's/^/              /'; \
+	  grep -h '^FIGURE page_check_hit_cycles' $$log | cut -d ' ' -f 3 >> $(BENCH_DIR)/page_check.txt; \
 	done; \
 	echo "total $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failing"; \
+	if [ -s $(BENCH_DIR)/page_check.txt ]; then \
+	  echo "longest page check on a micro-TLB hit over $$(wc -l < $(BENCH_DIR)/page_check.txt) runs: $$(sort -n $(BENCH_DIR)/page_check.txt | tail -n 1) cycles"; fi; \
 	test $$failed -eq 0
 endef
 
@@ -102,11 +109,14 @@ define bench_case
 	@echo "test: the bench failed as it should"
 endef
 
-.PHONY: test-index-reads
+.PHONY: test-index-reads test-page-check
 
 test-index-reads:
 	$(call bench_case,index_want_outside_run,faults,2,index row read of,index rows fetched outside the run state must fail the index read count)
 	$(call bench_case,index_rows_kept,ordering,8,completed without reading row,index rows kept for the next instruction must fail the index read count)
+
+test-page-check:
+	$(call bench_case,page_check_extra_stage,workload,1,page check on a micro-TLB hit took,a register stage added between P6 and P7 must fail the page check latency assertion)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)

@@ -49,6 +49,13 @@ package vmu_agents_pkg;
   real     steady_start_ns = 0.0;
   real     steady_end_ns = 0.0;
 
+  // Page check latency on micro-TLB hits, kept by a probe where one is bound
+  bit      page_check_probed = 0;
+  int      page_check_longest = 0;
+  longint  page_check_hits = 0;
+  longint  page_check_refill_waits = 0;
+  int      page_check_longest_with_refill = 0;
+
   function automatic void fail(string text);
     failures++;
     $error("%s cycle %0d: %s", run_name, cycle, text);

@@ -611,6 +611,14 @@ package vmu_runs_pkg;
                      cache.same_word_pairs, cache.same_word_unmatched, sequencer.drained_checks));
       note($sformatf("%0d index row reads counted, %0d on registers that a store or mask also reads, %0d needed rows checked",
                      sequencer.index_reads, sequencer.index_reads_shared, sequencer.index_rows_checked));
+      if (page_check_probed) begin
+        note($sformatf("%0d page checks on a micro-TLB hit, the longest %0d cycles", page_check_hits,
+                       page_check_longest));
+        if (page_check_refill_waits != 0)
+          note($sformatf("%0d of them waited at P4 for a refill of another page, the longest %0d cycles with that wait",
+                         page_check_refill_waits, page_check_longest_with_refill));
+        $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
+      end
       $display("FIGURE cycles %0d", cycle);
       if (failures == 0)
         $display("BENCH PASS");
