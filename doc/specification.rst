@@ -148,6 +148,17 @@ The commit table and store buffer are reserved by credit counters when a
 record enters P1, so P7 never finds them full. A record that makes no store
 buffer entry returns its credit at P7.
 
+The seven cycles run from the clock edge that loads the P1 address register
+to the edge at which the commit unit takes the record from P7. They leave out
+the cycles in which P7 waits for the data paths (a cache credit, a response
+FIFO slot, an older overlapping store or store buffer space) and in which P1
+to P3 wait behind an older element's lookup. A hit that reaches P4 in the
+cycle after the refill of a walk that outlived a flush reads the entry data
+again, because the macros were written in the cycle before, and takes eight.
+The testbench binds a probe into the pipeline that holds every hit to seven
+cycles with that refill cycle left out. Over the twelve runs the longest hit
+took 7 cycles, and 4 of about 35,000 hits met such a refill and took 8.
+
 Data paths and commit
 ---------------------
 
