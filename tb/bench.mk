@@ -8,7 +8,8 @@ VERILATOR      ?= verilator
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
-BENCH_FILES    := $(BENCH_SHARED) tb/vmu_tb.sv
+# The page check probe binds into the design, so the sign-off bench is built without it
+BENCH_FILES    := $(BENCH_SHARED) tb/vmu_page_probe.sv tb/vmu_tb.sv
 INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
 INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
@@ -47,20 +48,26 @@ $(INJECT_BINARY): $(RTL_FILES) $(INJECT_FILES) tb/vmu_harness.svh tb/bench.mk
 
 # Runs given as binary:name:seed, with a one-line verdict each
 define run_list
-	@failed=0; start=$$(date +%s%N); \
+	@failed=0; start=$$(date +%s%N); rm -f $(BENCH_DIR)/page_check.txt; \
 	for entry in $(1); do \
 	  binary=$${entry%%:*}; run=$${entry#*:}; name=$${run%%:*}; seed=$${run##*:}; \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  t0=$$(date +%s%N); \
 	  taskset -c $(BENCH_CPUS) $$binary +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  t1=$$(date +%s%N); \
+	  reason="$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log | cut -c 1-150)"; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-13s %-5s %6d ms  %s\n' $$name $$verdict $$(( (t1 - t0) / 1000000 )) \
-	    "$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log | cut -c 1-150)"; \
+	    verdict=pass; else verdict=FAIL; fi; \
+	  if [ $$binary = $(BENCH_BINARY) ] && [ $$verdict = pass ] && ! grep -q '^FIGURE page_check_hit_cycles' $$log; then \
+	    verdict=FAIL; reason="the page check probe printed no figure"; fi; \
+	  if [ $$verdict = FAIL ]; then failed=$$((failed + 1)); fi; \
+	  printf '%-13s %-5s %6d ms  %s\n' $$name $$verdict $$(( (t1 - t0) / 1000000 )) "$$reason"; \
 	  grep '^FIGURE' $$log | sed 's/^/              /'; \
+	  grep -h '^FIGURE page_check_hit_cycles' $$log | cut -d ' ' -f 3 >> $(BENCH_DIR)/page_check.txt; \
 	done; \
 	echo "total $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$failed failing"; \
+	if [ -s $(BENCH_DIR)/page_check.txt ]; then \
+	  echo "longest page check on a micro-TLB hit over $$(wc -l < $(BENCH_DIR)/page_check.txt) runs: $$(sort -n $(BENCH_DIR)/page_check.txt | tail -n 1) cycles"; fi; \
 	test $$failed -eq 0
 endef
 
@@ -78,6 +85,38 @@ BENCH_TOP ?= main
 RUN_BINARY = $(if $(filter inject,$(BENCH_TOP)),$(INJECT_BINARY),$(BENCH_BINARY))
 bench-run: $(RUN_BINARY)
 	$(RUN_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)
+
+# Bench against a patched copy of the RTL, which must fail one run with a given message:
+# $(call bench_case,patch name,run,seed,message,what the case shows)
+CASE_DIR = $(BENCH_DIR)/cases
+
+define bench_case
+	@echo "test: $(5)"
+	@rm -rf $(CASE_DIR)/$(1)
+	@mkdir -p $(CASE_DIR)/$(1)
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	@echo "test: building the bench on the RTL with tests/cases/$(1).patch"
+	@$(VERILATE) --top-module vmu_tb --Mdir $(CASE_DIR)/$(1)/obj -o vmu_tb \
+	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) \
+	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
+	@echo "test: running $(2) seed $(3)"
+	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) \
+	  > $(CASE_DIR)/$(1)/$(2).log 2>&1; \
+	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
+	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(2).log || ! grep -q '$(4)' $(CASE_DIR)/$(1)/$(2).log; then \
+	    echo "test: FAIL, the run did not fail with '$(4)'"; exit 1; fi
+	@echo "test: the bench failed as it should"
+endef
+
+.PHONY: test-index-reads test-page-check
+
+test-index-reads:
+	$(call bench_case,index_want_outside_run,faults,2,index row read of,index rows fetched outside the run state must fail the index read count)
+	$(call bench_case,index_rows_kept,ordering,8,completed without reading row,index rows kept for the next instruction must fail the index read count)
+
+test-page-check:
+	$(call bench_case,page_check_extra_stage,workload,1,page check on a micro-TLB hit took,a register stage added between P6 and P7 must fail the page check latency assertion)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
