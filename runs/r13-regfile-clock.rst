@@ -82,6 +82,18 @@ driver without a repeater. The same tap wires load the second-level nets of
 the register tree, which is why register skew rose from 21.0 to 33.3 ps (the
 planned figure is 30 ps; no limit in the sign-off command bounds it).
 
+Sign-off slack and electrical checks on this layout (``signoff run
+signoff/vmu.toml --only electrical,slack``, 34 minutes on 2 jobs):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2039 s
+    PASS  slack        36 of 36 items passed, 2044 s
+    figures: period_ns=1.25 setup_slack_ns=0.04443 hold_slack_ns=0.00385
+
+Setup slack is 44.4 ps and hold slack 3.9 ps, against 47.0 ps and 5.4 ps in
+``r12-signoff``. This layout is kept.
+
 Second try, not kept
 --------------------
 
