@@ -2,9 +2,9 @@ r13-regfile-clock: register-file clock branches
 ================================================
 
 The layout was built, with the flow of commit a865744, from the placed
-database of ``r12-signoff`` (RTL
-f86c0ab) with a new clock tree stage, then hold, routing and the final stage
-as in ``r12-signoff``. Only the clock tree stage changed.
+database of ``r12-signoff`` (RTL f86c0ab): a new clock tree stage, then hold,
+routing and the final stage as in ``r12-signoff``, on 4 threads. Only the
+clock tree stage changed.
 
 Cause
 -----
