@@ -16,6 +16,11 @@ unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
 # sign-off drop analysis takes the kit's own values for the supply straps.
 layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
 
+# A stage that times extracted parasitics at both corners itself: $(call layout_extracted,SCRIPT,RECORD)
+# The hook names the checks by which the run ends, because the run's own timing check on extracted
+# wires takes the first corner for commands that name none (STA-1556) and stops there.
+layout_extracted = env FLOW_SCRIPT=$(1) $(call layout,tools/extracted_hook.tcl,$(2))
+
 # Checks, one script a call: $(call layout_check,SCRIPT,RECORD)
 # The hook ends the run on the script's own verdict, not on timing that only the clock tree settles.
 layout_check = env CHECK_SCRIPT=$(1) laypnr -no_splash --no-guess --allow STA-1122 --run-record $(2) -exit tools/check_hook.tcl
