@@ -93,7 +93,9 @@ place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
 cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
 hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
 route_INPUTS := $(BUILD)/hold/$(DESIGN).odb flow/route.tcl
-final_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/final.tcl
+eco_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/eco.tcl
+eco_RUN := layout_extracted
+final_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -101,11 +103,11 @@ $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
-	@$$(PIN) $$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
+	@$$(PIN) $$(call $$(or $$($(1)_RUN),layout),flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:" $(BUILD)/$(1)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^eco:" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach name,floorplan pdn scan global place cts hold route final,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold route eco final,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 

@@ -1,8 +1,8 @@
 # Clock tree and cell mix report
 
 # Stage to report, with extracted parasitics once routed: make clock-report CLOCK_STAGE=hold
-CLOCK_STAGE ?= route
-CLOCK_SPEF ?= $(if $(filter route final,$(CLOCK_STAGE)),$(BUILD)/final/$(DESIGN)_final.spef)
+CLOCK_STAGE ?= eco
+CLOCK_SPEF ?= $(if $(filter route eco final,$(CLOCK_STAGE)),$(BUILD)/final/$(DESIGN)_final.spef)
 CLOCK_CPUS ?= 6
 CLOCK_SCRATCH := build/clock
 CLOCK_LOG := $(BUILD)/$(CLOCK_STAGE)/clock_report.log

@@ -1,0 +1,189 @@
+# Post-route repair
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+open_design route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set eco $build/eco
+file mkdir $eco
+
+# Keep the routed layout as it is, for a run that finds nothing to repair
+save_design eco
+
+# Note each cell of the routed layout, fill aside
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        dict set places [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set routed_cells [cell_places $block]
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set routed_pins [net_pins $block]
+
+# Count the router's markers, and take them out of the database again
+proc router_markers {report} {
+    set block [ord::get_db_block]
+    drt::check_drc -output_file $report
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} { return 0 }
+    set count [$category getMarkerCount]
+    odb::dbMarkerCategory_destroy $category
+    return $count
+}
+
+# Extract the routed parasitics and time both corners on them
+proc read_extraction {spef} {
+    global platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+# Print slack and the pins over each limit by corner, and return the count of misses
+proc report_figures {when markers} {
+    global corners
+    set misses 0
+    foreach corner $corners {
+        set setup [worst_slack -corner $corner -max]
+        set hold [worst_slack -corner $corner -min]
+        set over {}
+        foreach check {max_slew max_capacitance max_fanout} {
+            with_output_to_variable report "report_check_types -$check -violators -corner $corner"
+            lappend over [regexp -all {\(VIOLATED\)} $report]
+        }
+        lassign $over slew load fanout
+        puts [format "eco: %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over the slew limit, %d over the load limit, %d over the fanout limit" \
+            $when $corner $setup $hold $slew $load $fanout]
+        incr misses [expr {($setup < 0) + ($hold < 0) + $slew + $load + $fanout}]
+    }
+    puts "eco: $when: $markers router markers"
+    return $misses
+}
+
+read_extraction $eco/${design}_route.spef
+
+# A test case breaks the layout here, in memory only
+if {[info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
+
+set markers [router_markers $eco/markers_before.rpt]
+if {[report_figures before $markers] == 0} {
+    puts "eco: nothing to repair, the routed layout is kept as it is"
+    exit
+}
+
+# Take the fill out, so that new and larger cells find room
+remove_fillers
+
+# Repair slew, load and fanout, then setup and hold, on the extracted wires
+# The scan enable is freed for the slew and hold repairs as at routing: held constant, its tree
+# shows no transition, and its shift paths get no hold repair.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold
+set_case_analysis 0 [get_ports scan_en]
+
+# Sort the cells by what the repair did to them
+proc changed_cells {block before} {
+    set after [cell_places $block]
+    set inserted {}
+    set resized {}
+    set moved {}
+    dict for {name place} $after {
+        if {![dict exists $before $name]} {
+            lappend inserted $name
+            continue
+        }
+        lassign [dict get $before $name] master location orient
+        lassign $place new_master new_location new_orient
+        if {$new_master ne $master} { lappend resized $name }
+        if {$new_location ne $location || $new_orient ne $orient} { lappend moved $name }
+    }
+    set removed [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]
+    return [list $inserted $resized $moved $removed]
+}
+
+# Legalise the new, resized and moved cells alone
+lassign [changed_cells $block $routed_cells] inserted resized moved removed
+foreach name [concat $inserted $resized $moved] { set free($name) 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [info exists free([$inst getName])]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+lassign [changed_cells $block $routed_cells] inserted resized moved removed
+puts "eco: [llength $inserted] cells inserted, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { lappend touched $name }
+}
+foreach name [concat $inserted $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+# Fill again as at routing, ahead of the router
+set fill_cells {}
+foreach vt $cell_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route the touched nets in detail with the settings of routing
+# Pins of untouched nets beside the new cells can be left without access; the wires of every
+# signal net are then taken off and all are routed again on their guides.
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $eco/drc.rpt -droute_end_iter $route_iterations -verbose 1]
+if {[catch {detailed_route {*}$route_options} message]} {
+    puts "eco: the router stopped ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_options
+}
+
+# Time the repaired layout on its own extraction
+set markers [router_markers $eco/markers_after.rpt]
+read_extraction $eco/${design}_eco.spef
+report_figures after $markers
+
+save_design eco
