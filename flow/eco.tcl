@@ -55,10 +55,10 @@ proc read_extraction {spef} {
     foreach corner $corners { read_spef -corner $corner $spef }
 }
 
-# Print slack and the pins over each limit by corner, and return the count of misses
+# Print slack and the pins over each limit by corner, and return the misses of each kind
 proc report_figures {when markers} {
     global corners
-    set misses 0
+    set misses [dict create setup 0 hold 0 limits 0]
     foreach corner $corners {
         set setup [worst_slack -corner $corner -max]
         set hold [worst_slack -corner $corner -min]
@@ -70,10 +70,17 @@ proc report_figures {when markers} {
         lassign $over slew load fanout
         puts [format "eco: %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over the slew limit, %d over the load limit, %d over the fanout limit" \
             $when $corner $setup $hold $slew $load $fanout]
-        incr misses [expr {($setup < 0) + ($hold < 0) + $slew + $load + $fanout}]
+        dict incr misses setup [expr {$setup < 0}]
+        dict incr misses hold [expr {$hold < 0}]
+        dict incr misses limits [expr {$slew + $load + $fanout}]
     }
     puts "eco: $when: $markers router markers"
     return $misses
+}
+
+proc worst_slack_of {min_max} {
+    global corners
+    return [tcl::mathfunc::min {*}[lmap corner $corners { worst_slack -corner $corner -$min_max }]]
 }
 
 read_extraction $eco/${design}_route.spef
@@ -82,7 +89,8 @@ read_extraction $eco/${design}_route.spef
 if {[info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
 
 set markers [router_markers $eco/markers_before.rpt]
-if {[report_figures before $markers] == 0} {
+set misses [report_figures before $markers]
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
     puts "eco: nothing to repair, the routed layout is kept as it is"
     exit
 }
@@ -90,17 +98,22 @@ if {[report_figures before $markers] == 0} {
 # Take the fill out, so that new and larger cells find room
 remove_fillers
 
-# Repair slew, load and fanout, then setup and hold, on the extracted wires
+# Repair slew, load and fanout, then setup and hold, on the extracted wires, each only where it misses
 # The scan enable is freed for the slew and hold repairs as at routing: held constant, its tree
-# shows no transition, and its shift paths get no hold repair.
+# shows no transition, and its shift paths get no hold repair. Hold repair is skipped on a layout
+# that meets hold, because it would still pad every endpoint that meets it narrowly.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold
-set_case_analysis 0 [get_ports scan_en]
+if {[dict get $misses limits]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {[worst_slack_of max] < 0} { repair_timing -setup }
+if {[worst_slack_of min] < 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Sort the cells by what the repair did to them
 proc changed_cells {block before} {
@@ -150,6 +163,10 @@ foreach name [concat $inserted $resized $moved] {
     }
 }
 set touched [lsort -unique $touched]
+if {![llength $touched]} {
+    puts "eco: the repair changed no cell, the routed layout is kept as it is"
+    exit
+}
 foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
