@@ -19,7 +19,7 @@ include scripts/clock.mk
 -include tb/bench.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
-        test-checks clean FORCE
+        test-checks test-eco clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -190,6 +190,19 @@ test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	@echo "test: a constraint that names nothing must stop the flow checks"
 	@! $(call CHECK_TEST,flow_unmatched,flow/checks.tcl)
 	@echo "test: every check failed as it should"
+
+# The post-route repair seen to work on a copy of the routed layout with weak drivers and tighter margins
+ECO_TEST := $(BUILD)/test/eco
+test-eco: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(ECO_TEST)/route
+	@ln -sf $(abspath $(BUILD)/route/$(DESIGN).odb) $(ECO_TEST)/route/$(DESIGN).odb
+	@echo "test: slew, setup and hold misses on the routed layout must be repaired, legalised and rerouted"
+	@FLOW_BUILD=$(ECO_TEST) ECO_BREAK=tests/cases/eco_broken.tcl \
+	  $(PIN) $(call layout_extracted,flow/eco.tcl,$(ECO_TEST)/run.json) > $(ECO_TEST)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_TEST)/eco.log; exit 1; }
+	@grep -h "^eco_broken:\|^eco:" $(ECO_TEST)/eco.log
+	@grep -q "^eco: [0-9]* nets rerouted" $(ECO_TEST)/eco.log || { echo "test: the repair changed nothing"; exit 1; }
+	@echo "test: the post-route repair ran its whole path"
 
 # Sign-off of the routed design: the sign-off command, then the project's own checks
 # Four jobs keep a whole run of this size within the machine's memory.
