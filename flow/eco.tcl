@@ -24,6 +24,7 @@ proc cell_places {block} {
 }
 set routed_cells [cell_places $block]
 
+# Note the pins of each signal net
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -78,6 +79,7 @@ proc report_figures {when markers} {
     return $misses
 }
 
+# Take the worst slack over both corners
 proc worst_slack_of {min_max} {
     global corners
     return [tcl::mathfunc::min {*}[lmap corner $corners { worst_slack -corner $corner -$min_max }]]
