@@ -21,6 +21,7 @@ r09-signoff    bf73c30     sign-off (2)     pass        pass      pass        - 
 r10-fix        0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3) -
 r11-grid       e70282e     sign-off (4)     +17.4 ps    0         +6.7 ps     -         69     124,489 (3) -
 r12-signoff    d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps     -         0      132,765     -
+r13-eco        3cef0e5     repair (6)       +27.4 ps    0         +5.7 ps     -         -      132,765     -
 =============  ==========  ===============  ==========  ========  ==========  ========  =====  ==========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -35,6 +36,8 @@ counts the deck's V1 markers in its sampled windows. (3) Placed cells.
 column counts its V1.S.3 markers. (5) The whole sign-off command on the
 layout of the RTL with the index read-ahead (f86c0ab) and the flow of
 d010d52; the DRC column counts the deck's markers that sign-off judges.
+(6) The post-route repair stage on the routed layout of ``r12-signoff``,
+which found nothing to repair and kept the layout as it was.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -62,3 +65,5 @@ Verification runs are recorded beside these:
   study at placement and the sign-off run that judged the layout.
 - ``r12-signoff.rst``: the layout with M2 rails and the index read-ahead, and
   its whole sign-off run.
+- ``r13-eco.rst``: the post-route repair stage on the routed layout, and its
+  repair path on a copy with weak drivers and tighter margins.

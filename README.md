@@ -87,7 +87,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
 | `make cts` | the clock trees and hold repair, with timing in both modes |
-| `make route` | routing, fill, extraction, the GDS and routed timing in both modes |
+| `make route` | routing, fill, the post-route repair, extraction, the GDS and routed timing in both modes |
 | `make views` | the hand-off views: LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
