@@ -67,6 +67,16 @@ endpoints. The ten markers before the repair come from the weakened drivers,
 whose pins no longer match their wires. Detailed routing of the touched nets
 took 10 s, and the whole stage 115 s at a peak of 3.5 GB.
 
+The final stage and the timing reports were then run by hand on the repaired
+copy, with the committed constraints and their own margins. The final stage
+passed its placement, grid and wiring checks, and the reports read:
+
+::
+
+    timing: final func: worst setup slack 41.1 ps, TNS 0.0 ps, worst hold slack 8.0 ps
+    timing: final func: 0 pins over the slew limit, 0 over the load limit
+    timing: final shift: worst setup slack 647.8 ps, TNS 0.0 ps, worst hold slack 8.0 ps
+
 ====================================  ===============  ===============  ===============  ===============
 figure                                routed, before   routed, after    test, before     test, after
 ====================================  ===============  ===============  ===============  ===============
@@ -106,5 +116,5 @@ Not checked
   the stage has no step for them beyond reporting the slack.
 - The stage times the functional mode only. The shift mode's routed timing
   is unchanged because the layout is.
-- The repaired test layout was not streamed, signed off or checked for
+- The repaired test copy was not streamed, signed off or checked for
   equivalence. No sign-off run has judged a layout that the stage changed.
