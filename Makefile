@@ -19,7 +19,7 @@ include scripts/clock.mk
 -include tb/bench.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
-        test-checks clean FORCE
+        test-checks test-eco clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -93,7 +93,9 @@ place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
 cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
 hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
 route_INPUTS := $(BUILD)/hold/$(DESIGN).odb flow/route.tcl
-final_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/final.tcl
+eco_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/eco.tcl
+eco_RUN := layout_extracted
+final_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -101,11 +103,11 @@ $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
-	@$$(PIN) $$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
+	@$$(PIN) $$(call $$(or $$($(1)_RUN),layout),flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:" $(BUILD)/$(1)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^eco:" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach name,floorplan pdn scan global place cts hold route final,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold route eco final,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
@@ -188,6 +190,19 @@ test-checks: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 	@echo "test: a constraint that names nothing must stop the flow checks"
 	@! $(call CHECK_TEST,flow_unmatched,flow/checks.tcl)
 	@echo "test: every check failed as it should"
+
+# The post-route repair seen to work on a copy of the routed layout with weak drivers and tighter margins
+ECO_TEST := $(BUILD)/test/eco
+test-eco: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(ECO_TEST)/route
+	@ln -sf $(abspath $(BUILD)/route/$(DESIGN).odb) $(ECO_TEST)/route/$(DESIGN).odb
+	@echo "test: slew, setup and hold misses on the routed layout must be repaired, legalised and rerouted"
+	@FLOW_BUILD=$(ECO_TEST) ECO_BREAK=tests/cases/eco_broken.tcl \
+	  $(PIN) $(call layout_extracted,flow/eco.tcl,$(ECO_TEST)/run.json) > $(ECO_TEST)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_TEST)/eco.log; exit 1; }
+	@grep -h "^eco_broken:\|^eco:" $(ECO_TEST)/eco.log
+	@grep -q "^eco: [0-9]* nets rerouted" $(ECO_TEST)/eco.log || { echo "test: the repair changed nothing"; exit 1; }
+	@echo "test: the post-route repair ran its whole path"
 
 # Sign-off of the routed design: the sign-off command, then the project's own checks
 # Four jobs keep a whole run of this size within the machine's memory.
