@@ -200,6 +200,9 @@ if {[catch {detailed_route {*}$route_options} message]} {
     detailed_route {*}$route_options
 }
 
+# Mend any marker that the router's own rounds left, as at routing
+puts "eco: [mend_route_markers] markers left after the router's mending"
+
 # Time the repaired layout on its own extraction
 set markers [router_markers $eco/markers_after.rpt]
 read_extraction $eco/${design}_eco.spef
