@@ -7,7 +7,7 @@ It sits between the vector sequencer (north), the vector register file
 the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
-specified there. Figures measured on a layout come from run ``r12-signoff``.
+specified there. Figures measured on a layout come from run ``r15-signoff``.
 
 Resets
 ------
@@ -111,13 +111,18 @@ derates, taken midway between early and late arrival.
 ========  ======  =====================  =============  =========  ===========
 clock     corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  ======  =====================  =============  =========  ===========
-``clk``   slow    timing model           254                       285
-``clk``   fast    timing model           154                       176
-``clk``   slow    clock report           265            273        286
+``clk``   slow    timing model           219                       305
+``clk``   fast    timing model           131                       183
+``clk``   slow    clock report           275            285        308
 ``hclk``  slow    timing model           138                       150
 ``hclk``  fast    timing model           87                        95
 ``hclk``  slow    clock report           163            165        167
 ========  ======  =====================  =============  =========  ===========
+
+The earliest ``clk`` arc of the models ends at the register files, which
+are clocked 28 to 57 ps ahead of the register mean on branches of their own
+(specification, clock tree). The clock report's figures count registers
+only.
 
 Clock your registers that exchange data with the block at the block's mean
 register clock, because the port budgets below are measured from it. The
@@ -157,11 +162,11 @@ constraints against its clock pin and each output a delay from its clock pin,
 with the clock tree inside, so you time paths to and from the block as for
 any cell. Because the registers are clocked about 250 ps after the pin, the
 figures at the pins are shifted by the tree. At the slow corner
-``seq_issue_valid`` needs 158 ps of hold at the pin with sharp edges, and
-``seq_done_valid`` follows ``clk`` by 504 ps into 5 fF. A path from or to a
+``seq_issue_valid`` needs 163 ps of hold at the pin with sharp edges, and
+``seq_done_valid`` follows ``clk`` by about 507 ps into 5 fF. A path from or to a
 register of yours clocked at the block's mean register clock meets these
-constraints when it fits its budget. The models and the SDC view cover the
-functional mode only, so time scan shift from the budgets above.
+constraints when it fits its budget. The models cover the functional mode
+only, so time scan shift from the budgets above and the shift-mode SDC view.
 
 Outline, keep-out and pins
 --------------------------
