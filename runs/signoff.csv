@@ -10,11 +10,11 @@ vmu,core_area_um2,42651.1
 vmu,die_area_um2,43566.4
 vmu,excepted_endpoints,2632
 vmu,exceptions,12
-vmu,hold_slack_ns,0.005357
+vmu,hold_slack_ns,0.00385
 vmu,max_delays_ns,1.25
 vmu,period_ns,1.25
-vmu,power_mw,137.251
-vmu,setup_slack_ns,0.047022
+vmu,power_mw,137.411
+vmu,setup_slack_ns,0.04443
 vmu,synth_cells,102863
 vmu,timed_endpoints,96086
-vmu,wire_length_um,929422
+vmu,wire_length_um,923452
