@@ -5,7 +5,7 @@ vmu,bench_steady_end_ns,4877
 vmu,bench_steady_start_ns,1741
 vmu,bench_strided_elements_per_100_cycles,188
 vmu,bench_unit_stride_lines_per_100_cycles,97
-vmu,cell_area_um2,18719.6
+vmu,cell_area_um2,18778.9
 vmu,core_area_um2,42651.1
 vmu,die_area_um2,43566.4
 vmu,excepted_endpoints,2632
