@@ -534,7 +534,7 @@ files are kept off the register tree and get branches of their own:
   arrival puts the segment's macros nearest 40 ps ahead, which is a net on
   the tree's second level.
 
-In ``r13-regfile-clock`` this put the register files 28 to 57 ps ahead of
+In ``r13-regfile-clock`` and ``r15-signoff`` this put the register files 28 to 57 ps ahead of
 the register mean at SS and 13 to 36 ps ahead at FF, and the hold buffers
 in front of their inputs fell from 329 to 33. The paths from the register
 files to the registers lose the same margin, so the design as a whole holds
@@ -622,7 +622,7 @@ read enable                 slack (ps)  wire (um)
 ``u_sb.u_be``               +788.0      157.2
 ==========================  ==========  =========
 
-These figures are from ``r13-regfile-clock``. The page check on a micro-TLB
+These figures are from ``r15-signoff``, and ``r13-regfile-clock`` gave the same. The page check on a micro-TLB
 hit is held by a testbench assertion, described in the section on the page
 check pipeline.
 
