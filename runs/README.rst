@@ -7,7 +7,25 @@ with ideal clocks until the clock tree exists. Area is standard-cell area
 without macros, taps included after placement. A dash means the figure was
 not produced or not kept.
 
-===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ====
+===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
+run                  commit      stage reached    WNS func    TNS       hold WNS    overflow  DRC    cells        area (um2)
+===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
+r01-synth            957e503+    synthesis        -119 ps     -         -           -         -      123,991      17,222
+r02-place            957e503+    placement        +42.8 ps    0         +5.1 ps     0         -      147,363      21,430 (6)
+r03-synth            03686f2     synthesis        -227 ps     -         -           -         -      121,738      16,870
+r04-place            03686f2     placement        +50.7 ps    0         +6.1 ps     0         -      144,849      20,692
+r06-cts              6a649da     clock tree       +46.0 ps    0         +5.2 ps     -         -      151,674      21,360 (6)
+r07-route            28cae1c     routing trials   -           -         -           -         0-2    -            - (8)
+r08-route            bf73c30     routed, GDS      +43.9 ps    0         +7.1 ps     68 (1)    0      133,827      - (8)
+r09-signoff          bf73c30     sign-off (2)     pass        pass      pass        -         79     133,827      - (8)
+r10-fix              0f7c417     routed, GDS      +44.2 ps    0         +6.5 ps     -         4      124,436 (3)  18,250 (6)
+r11-grid             e70282e     sign-off (4)     +17.4 ps    0         +6.7 ps     -         69     124,489 (3)  18,040 (6)
+r12-signoff          d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps     -         0      132,765      18,954 (7)
+r13-regfile-clock    a865744     routed, GDS (9)  +32.6 ps    0         +6.0 ps     -         0      133,298      19,014 (7)
+r14-eco              3cef0e5     repair (10)      +27.4 ps    0         +5.7 ps     -         -      132,765      18,954 (7)
+r15-signoff          0e25e4d     sign-off (11)    +32.6 ps    0         +6.0 ps     -         0      133,298      19,014 (7)
+===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
+
 A commit marked + is the working tree shortly after that commit, before the
 next RTL commit. (1) Global-route tracks over the adjusted capacity, all on
 gcell edges with free tracks; detailed routing left no marker. Routed timing
@@ -42,7 +60,9 @@ layout was not kept with the runs. ``r09-signoff`` judged that same layout.
 branches, routed (``r13-regfile-clock``), and judged by the sign-off slack
 and electrical checks alone, which pass. (10) The post-route repair stage
 on the routed layout of ``r12-signoff``, which found nothing to repair and
-kept the layout as it was.
+kept the layout as it was. (11) The whole sign-off command and the own
+checks (``make signoff``) on a layout built from a clean clone, with the
+register-file clock branches and the post-route repair stage.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -74,3 +94,5 @@ Verification runs are recorded beside these:
   register-file clock figures at both corners against ``r12-signoff``.
 - ``r14-eco.rst``: the post-route repair stage on the routed layout, and its
   repair path on a copy with weak drivers and tighter margins.
+- ``r15-signoff.rst``: the final layout from a clean clone, its whole sign-off
+  run and the own checks.
