@@ -24,6 +24,7 @@ r12-signoff          d010d52     sign-off (5)     +27.4 ps    0         +5.7 ps 
 r13-regfile-clock    a865744     routed, GDS (9)  +32.6 ps    0         +6.0 ps     -         0      133,298      19,014 (7)
 r14-eco              3cef0e5     repair (10)      +27.4 ps    0         +5.7 ps     -         -      132,765      18,954 (7)
 r15-signoff          0e25e4d     sign-off (11)    +32.6 ps    0         +6.0 ps     -         0      133,298      19,014 (7)
+r16-release          3c70de0     release (12)     pass        pass      pass        -         0      133,298      19,014 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -62,7 +63,8 @@ and electrical checks alone, which pass. (10) The post-route repair stage
 on the routed layout of ``r12-signoff``, which found nothing to repair and
 kept the layout as it was. (11) The whole sign-off command and the own
 checks (``make signoff``) on a layout built from a clean clone, with the
-register-file clock branches and the post-route repair stage.
+register-file clock branches and the post-route repair stage. (12) The
+sign-off command with the release bars on the layout of ``r15-signoff``.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -96,3 +98,4 @@ Verification runs are recorded beside these:
   repair path on a copy with weak drivers and tighter margins.
 - ``r15-signoff.rst``: the final layout from a clean clone, its whole sign-off
   run and the own checks.
+- ``r16-release.rst``: the release run, and how its record was renewed.

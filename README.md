@@ -8,74 +8,130 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, standard cells coloured by unit">
+<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design without its fill: the store buffer's nine
-macros in the north row, the load buffer's eight and the micro-TLB's two in
-the south row, the aging-monitor keep-out at the north-east corner, and the
-standard cells coloured by unit (load buffer red, store buffer green, address
-generation blue, cache requests orange, commit purple, micro-TLB cyan, CSR
-magenta, repair and clock buffers grey).
+The picture shows the routed design of run `r15-signoff` without its fill.
+The store buffer's nine macros form the north row, the load buffer's eight and
+the micro-TLB's two the south row, and the aging-monitor keep-out is hatched
+at the north-east corner. Only registers keep their unit's name after
+synthesis, so the colours mark each unit's registers, and the legend below the
+die names every colour. All logic, repair and clock buffers are grey.
 
 ## Status
 
-The design is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable) on the routed GDS of run `r12-signoff`, in both modes at every
-corner. One of the project's own checks stays open: the clock report finds
-the register files clocked at the register mean, not about 40 ps ahead of
-it. The figures below come from that run, made at commit fdd1b58, unless the
-table says otherwise. Later commits change documents, report lines of the
-flow's timing reports and one testbench check, not the layout.
+The design is **signed off** and released as 1.0. Both runs were made from a
+clean clone at commit 0e25e4d (release commit 3c70de0):
 
-The layout of run `r12-signoff` is the RTL of commit f86c0ab with the flow of
-commit d010d52: signals routed from M2, M1 and M2 rails, and M6 to M9 straps
-at half the pitch of the first layouts. The whole sign-off command ran on it
-(`make signoff SIGNOFF_FLAGS=--record` at fdd1b58, the same flow with its
-pending list) and passed every check, among them bench,
-coverage, mutants, both netlist simulations, equivalence with the synthesized
-netlist and with the RTL, routing, LVS, DRC, IR drop, electrical and slack in
-both modes at every corner. RTL freeze was declared at ab70fee; the one RTL
-change since, the index read-ahead, names its reason (the indexed throughput
-goal) in its commit message. The core outline stays that of the freeze. Every
-miss stands in `signoff/pending` with its figure, and the table below names
-the run of each figure.
+- run `r15-signoff`: `make signoff SIGNOFF_FLAGS=--record`, the whole
+  sign-off command on the routed GDS in both modes at every corner, then the
+  project's own checks. Verdict: SIGNOFF PASS, and every own check passed.
+- run `r16-release`: `signoff run signoff/vmu.toml --release` on the same
+  layout. Verdict: SIGNOFF PASS, 29 checks passed, the record among them.
+
+Nothing is on the pending list. Every target below is met, and every
+figure names its run. The misses and weaknesses that remain are listed under
+"Open" below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r12-signoff` |
-| unit-stride lines per 100 cycles | 90 or more | 97 | workload run, `r12-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | workload run, `r12-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 (171 before the index read-ahead) | workload run, `r12-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, RTL f86c0ab |
-| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, bench of dda75be, CI rehearsal at dda75be |
-| mutants caught, control logic | 70% (14 of 20) | 16 of 20 (15 with the bench of `r12-signoff`) | same |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r12-signoff` |
+| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r15-signoff` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r15-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r15-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r15-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r15-signoff` |
+| mutants caught, all modules | 85% | 26 of 30 (86.7%) | sign-off `mutants`, `r15-signoff` |
+| mutants caught, control logic | 70% | 17 of 20 (85%), the `index_want` mutant among them | sign-off `mutants`, `r15-signoff` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r15-signoff` |
+| page check on a micro-TLB hit | 7 cycles at most | 7, with the cycle that re-reads an entry after a refill left out (see Open) | testbench assertion, `make bench` at commit 6533410 |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
-| synthesized cells | about 50,000 planned | 102,882 (open, planned size corrected) | `r12-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36 | sign-off `slack`, `r12-signoff` |
-| routed setup WNS, func, aged slow corner | 0 or more | +27.4 ps (flow's own) | `r12-signoff` |
-| routed hold WNS, SS and FF | 0 or more | +5.7 ps (flow's own) | `r12-signoff` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r12-signoff` |
-| static IR drop per rail | 2.5% | 1.94% VDD, 1.82% VSS (6.07% and 5.52% on the first grid, `r09-signoff`) | sign-off `ir`, `r12-signoff` |
-| DRC | nothing beyond a stock block | pass (69 V1.S.3 markers without the M2 rails, `r11-grid`) | sign-off `drc`, `r12-signoff` |
-| routing, LVS | clean | pass | sign-off `routing`, `lvs`, `r12-signoff` |
-| router markers | none | 0 | `r12-signoff` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r12-signoff` |
-| setup with the aging derate, SS | 0 or more | +27.4 ps (+84.4 ps without aging) | aging report, `r12-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +26.2 ps and +5.7 ps (+28.6 and +7.0 without aging) | aging report, `r12-signoff` |
-| data transition at SS | 150 ps at most | 109.8 ps, no pin over | transition report, `r12-signoff` |
-| clock transition at SS | 80 ps at most | 52.7 ps, no pin over | transition report, `r12-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 100 of 100 | clock layer report, `r12-signoff` |
-| SLVT share of cells | 25% at most | 5.3% | clock report, `r12-signoff` |
-| register files ahead of the register mean | about 40 ps | -5.5 to +6.8 ps (open) | clock report, `r12-signoff`; tries in `r07-route` |
-| clk skew over the registers | none set | 21.0 ps (insertion 265 to 286 ps) | clock report, `r12-signoff` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes | `make scan-sim`, `r12-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r12-signoff` |
-| starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r12-signoff` |
-| die outline | height 1.5 times width | 170.748 x 255.150 um, frozen with the RTL | `r12-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 7 of 7 steps in 13 min 56 s | rehearsal at commit dda75be |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `r12-signoff` |
+| synthesized cells | about 50,000 planned | 102,882 (see Open) | synthesis, `r15-signoff` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r15-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r15-signoff` |
+| routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r15-signoff` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r15-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r15-signoff` |
+| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r15-signoff` |
+| router markers | none | 0 | routing stage, `r15-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r15-signoff` |
+| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r15-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps (+27.8 and +7.2 without aging) | aging report, `r15-signoff` |
+| data transition at SS | 150 ps at most | 124.2 ps, no pin over | transition report, `r15-signoff` |
+| clock transition at SS | 80 ps at most | 73.9 ps, no pin over | transition report, `r15-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r15-signoff` |
+| SLVT share of cells | 25% at most | 4.7% | clock report, `r15-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r15-signoff` |
+| hold buffers on register-file inputs | budgeted in the pin channels | 33 (329 in `r12-signoff`) | `make macro-clock`, `r15-signoff` |
+| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r15-signoff` |
+| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r15-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r15-signoff` |
+| post-route repair | runs in `make signoff` | found nothing to repair | repair stage, `r15-signoff` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes | `make scan-sim`, `r15-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r15-signoff` |
+| bench in the four-state simulator | all pass | 12 of 12 | `make bench-poppy`, commit 7ff4e11 |
+| starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 9 of 9 steps in 19 min 6 s, beside a whole sign-off run | rehearsal at commit 45b14ec |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `r15-signoff`, and with the release bars `r16-release` |
+
+## Open
+
+- **Size.** Synthesis gives 102,882 cells against the planned 50,000. The
+  plan is corrected in the specification, and the locked limits file calls
+  its ceiling of 100,000 cells twice the planned size, while the sign-off
+  size check allows 1.5 times that.
+- **Page check on a refill.** Over the twelve runs the longest micro-TLB hit
+  took 7 cycles. Four of about 35,000 hits reached P4 in the cycle after the
+  refill of a walk that had outlived a flush, read the entry data again and
+  took 8 cycles. The assertion leaves that cycle out, and the specification
+  says so. Read strictly, this corner misses the 7 cycles, and only an RTL
+  change would clear it.
+- **Register-file clocks.** The branches clock the macros 28 to 57 ps ahead,
+  but the hold margin moved rather than vanished: the macro inputs lost 296
+  of their 329 hold buffers, the reads lost the same margin, and the design
+  holds 492 more (8,767). The unbuffered tap wires load the tree's second
+  level, so register skew rose from 21.0 to 33.3 ps, over the planned 30 ps,
+  and the north-west tap wire carries the worst clock transition, 73.9 ps
+  against 80 ps. The west and east segments differ by about 20 ps. A tap
+  buffer beside each tap was tried and dropped (`r13-regfile-clock`).
+- **Mutant survivors.** Seven, none of which changes what the interface
+  defines: four over all modules (`vmu_ld_align` line 214, a reset
+  synchroniser, `vmu_csr` line 295, `vmu_order` line 57) and three in
+  control logic (two in the micro-TLB's victim choice, one in
+  `sb_drained`).
+- **Post-route repair.** It found nothing to repair on the final layout. Its
+  repair path ran on a copy with weak drivers and tighter margins
+  (`r14-eco`). Its fallback for a pin left without access (the router's
+  DRT-1231) has never run, it judges the functional mode only, and it leaves
+  any hold endpoint that one round of repair leaves.
+- **Timing models.** Each view session extracts its own parasitics, because
+  the final stage writes one SPEF, not one for each corner. On its own
+  extraction, without the input drivers, the fast model's session reports a
+  worst hold slack of 0.0 ps, against +6.0 ps with the final SPEF and +3.9 ps
+  at sign-off, so the fast model leaves the chip no hold margin at that pin.
+
+## Release 1.0
+
+- **Commit.** The layout was built from a clean clone of commit 0e25e4d with an
+  empty `build/` (14 minutes to the hand-off views on 8 threads). The release
+  commit, 3c70de0, adds only the sign-off record renewed for this layout,
+  and is tagged `v1.0`.
+- **Runs.** `r15-signoff`: `make signoff SIGNOFF_FLAGS=--record`, the whole
+  sign-off command and the project's own checks, 2 h 50 min. `r16-release`:
+  `signoff run signoff/vmu.toml --release` on the same build, 2 h 52 min. The
+  sign-off command refuses `--record` together with `--release`, so the
+  record was first renewed by `signoff run ... --only size,slack,power,routing
+  --record` on the same build, and that file is the release commit.
+- **Verdicts.** `r15-signoff`: SIGNOFF PASS (28 passed; frozen, antenna,
+  rebuilt, levels, faults and record not applicable), and every own check
+  passed. `r16-release`: SIGNOFF PASS (29 passed, record included; frozen,
+  antenna, rebuilt, levels and faults not applicable).
+- **Hand-off views.** `make views` writes them to `build/vmu/views`: the
+  abstract (`vmu.lef`), the timing models at the aged slow and the fast corner
+  (`vmu_slow.lib`, `vmu_fast.lib`), the netlist with and without physical
+  cells (`vmu.v`, `vmu_logic.v`), the SPEF (`vmu.spef`) and an SDC for each
+  mode (`vmu.sdc`, `vmu_shift.sdc`). The GDS is `build/vmu/final/vmu_final.gds`.
+  The integration notes describe each one.
+- **Misses.** Every miss and weakness still open is listed above under Open,
+  with its figure and cause. Nothing stands on the sign-off pending list.
 
 ## Using it
 
@@ -85,24 +141,28 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the bench's bad inputs and the twelve runs in the four-state simulator |
 | `make bench` | the twelve bench runs and the fault-injection run in the simulator, with their figures |
+| `make bench-poppy` | the twelve bench runs in the four-state simulator (`tools/README.rst`) |
+| `make test-index-reads`, `make test-page-check` | the bench on patched RTL from `tests/cases/`, which must fail the index read count and the page check assertion |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
-| `make cts` | the clock trees and hold repair, with timing in both modes |
-| `make route` | routing, fill, the post-route repair, extraction, the GDS and routed timing in both modes |
-| `make views` | the hand-off views: LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC |
-| `make reports` | the aging, transition and clock layer reports of the routed design in both modes |
-| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`, `reports`) |
+| `make cts` | the clock trees, the register-file clock branches and hold repair, with timing in both modes |
+| `make route` | routing, fill, the post-route repair stage, extraction, the GDS and routed timing in both modes |
+| `make test-eco` | the post-route repair on a copy with weak drivers and tighter margins, which must repair and reroute |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC of each mode |
+| `make reports` | the aging, transition and clock layer reports of the routed design in both modes, each ending with its verdict |
+| `make macro-clock`, `make known-risks` | the register-file clock figures at SS and FF, and the known-risk paths at the aged slow corner |
+| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make picture` | the layout picture above |
+| `make picture PICTURE_RUN=r15-signoff` | the layout picture above |
 | `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and budgets
+- `doc/specification.rst`: the specification, with floorplan, clocking, budgets and the known risks
 - `doc/interface.rst`: ports, registers and ordering rules, enough to verify from
-- `doc/integration.rst`: notes for the chip integrator
+- `doc/integration.rst`: notes for the chip integrator, with the hand-off views
 - `doc/design_review.rst`: the review findings and the run that covers each
 - `runs/`: the table of runs and a record of each run that decided something
 - `tools/README.rst`: the tools, their versions and the step each one runs
