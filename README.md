@@ -28,9 +28,12 @@ clean clone at commit 0e25e4d (release commit 3c70de0):
 - run `r16-release`: `signoff run signoff/vmu.toml --release` on the same
   layout. Verdict: SIGNOFF PASS, 29 checks passed, the record among them.
 
-Nothing is on the pending list. Every target below is met, and every
-figure names its run. The misses and weaknesses that remain are listed under
-"Open" below.
+Nothing is on the pending list, and every limit of the sign-off command and
+of the project's own checks is met. Three figures miss what the plan aimed at
+without being bounds: the cell count, the page check read strictly, and the
+register skew. They are listed under "Open" with the other weaknesses. The
+figures come from the runs named in the table, most of them from
+`r15-signoff` at commit 0e25e4d.
 
 | target | limit | measured | run |
 |---|---|---|---|
