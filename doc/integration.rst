@@ -281,4 +281,36 @@ extracted from the routed layout. Both are written from the functional
 constraints without their driving cells, so that no pin counts a driver that
 the chip adds again. The two models carry the derates alike:
 
-=====================================  ==========================================================
+=====================================  =================================================================
+part of the model                      derates
+=====================================  =================================================================
+clock-to-output and clock tree arcs    none, the cells' and wires' delays as the libraries give them
+setup and hold checks at the inputs    the block's: 0.95 early on cells and wires, 1.05 late on wires,
+                                       1.1025 late on cells (5% OCV times 5% aging), and 0.90 early and
+                                       1.155 late on the register files, whose views are typical only
+clock uncertainty                      none (inside the block 38 ps on ``clk`` and 75 ps on ``hclk``
+                                       for setup, 10 ps for hold)
+transition limits                      150 ps on every pin, the grade's limit for data pins, which
+                                       replaced the kit's 320 ps (its 80 ps on clock pins holds inside)
+=====================================  =================================================================
+
+Apply your derates to the ``vmu`` instance's delay arcs as to any cell. For
+the grade that is 0.95 early and 1.1025 late, which is slightly pessimistic
+for the wires inside the arcs (1.05 late in the block). Leave the checks as
+they are, since they carry the block's derates already. The delay that the
+slow model gives ``seq_done_valid`` is the block's without derates, not
+the derated one, while its setup on ``seq_issue_valid`` is the derated
+figure. In ``r12-signoff`` these were 503.7 ps against 552.9 ps derated, and
+80.7 ps against 39.9 ps without derates.
+
+Each SDC view holds its mode's constraints as the block was signed off, in
+ps and fF: clocks, uncertainties, the case analysis of ``scan_en``, port
+budgets, exceptions, drivers, loads, derates and transition limits. Each
+budget names the register nearest the mean clock arrival as its reference
+pin, so the view needs none of the files that the block's own constraints
+source, and the views check fails on a view that sources or reads any file.
+Use them to time the block alone from its netlist and SPEF views.
+
+``make reports`` writes the aging, transition and clock-layer reports of the
+routed block into ``build/vmu/final``, one for each mode, each ending with
+its verdict.

@@ -72,19 +72,19 @@ their destination bytes are left undisturbed.
 Completion
 ~~~~~~~~~~
 
-=====================  ===  =====  =========================================================
-port                   dir  width  meaning
-=====================  ===  =====  =========================================================
-``seq_done_valid``     out  1      an instruction completes (no ready: always taken)
-``seq_done_tag``       out  5      its tag
-``seq_done_trap``      out  1      it ends with an exception
-``seq_done_cause``     out  5      exception cause, RISC-V encoding (4, 5, 6, 7, 13, 15)
-``seq_done_vstart``    out  10     on a trap, the faulting element (or segment)
-``seq_done_tval``      out  64     on a trap, the faulting element's virtual address
-``seq_done_trim``      out  1      a fault-only-first load trimmed vl, with no trap
-``seq_done_vl``        out  10     on a trim, the new vl
-``seq_stores_drained`` out  1      no retired store element waits in the unit or at the cache
-=====================  ===  =====  =========================================================
+======================  ===  =====  =========================================================
+port                    dir  width  meaning
+======================  ===  =====  =========================================================
+``seq_done_valid``      out  1      an instruction completes (no ready: always taken)
+``seq_done_tag``        out  5      its tag
+``seq_done_trap``       out  1      it ends with an exception
+``seq_done_cause``      out  5      exception cause, RISC-V encoding (4, 5, 6, 7, 13, 15)
+``seq_done_vstart``     out  10     on a trap, the faulting element (or segment)
+``seq_done_tval``       out  64     on a trap, the faulting element's virtual address
+``seq_done_trim``       out  1      a fault-only-first load trimmed vl, with no trap
+``seq_done_vl``         out  10     on a trim, the new vl
+``seq_stores_drained``  out  1      no retired store element waits in the unit or at the cache
+======================  ===  =====  =========================================================
 
 Instructions complete in issue order, one in a cycle at most. Before an
 instruction completes, all its register-file writes have been accepted, and
@@ -364,17 +364,17 @@ mode ``scan_en`` is 0 and ``scan_out`` carries no information.
 Requests that meet
 ------------------
 
-======================================  =====================================================================
-case                                    outcome
-======================================  =====================================================================
-load after store, overlapping line      the load waits until the store has drained, then reads the stored data
-store after load, overlapping           the load reads the old data, because loads are performed before younger stores drain
-two elements on one word                both are performed, and a store's later element (higher index) wins
-two elements of one indexed store       the higher-numbered element's data remains, ordered or not
-a fault on the second element of a pair the first element is written alone, in a pair with no enable in bytes 8 to 15
-a kill against a drain                  an element already retired drains, and the rest of the killed instruction does not
-a TLB invalidate against a walk         the walk's response is dropped, the element is walked again
-a CSR write against accesses in flight  an element may be checked against the old or new entry until ``SYNC_BUSY`` falls
-a core reset against traffic            every request in flight is forgotten, and the reset behaviour above applies
-a fabric reset against traffic          the core keeps its configuration and traffic continues
-======================================  =====================================================================
+========================================  =====================================================================
+case                                      outcome
+========================================  =====================================================================
+load after store, overlapping line        the load waits until the store has drained, then reads the stored data
+store after load, overlapping             the load reads the old data, because loads are performed before younger stores drain
+two elements on one word                  both are performed, and a store's later element (higher index) wins
+two elements of one indexed store         the higher-numbered element's data remains, ordered or not
+a fault on the second element of a pair   the first element is written alone, in a pair with no enable in bytes 8 to 15
+a kill against a drain                    an element already retired drains, and the rest of the killed instruction does not
+a TLB invalidate against a walk           the walk's response is dropped, the element is walked again
+a CSR write against accesses in flight    an element may be checked against the old or new entry until ``SYNC_BUSY`` falls
+a core reset against traffic              every request in flight is forgotten, and the reset behaviour above applies
+a fabric reset against traffic            the core keeps its configuration and traffic continues
+========================================  =====================================================================

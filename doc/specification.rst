@@ -80,7 +80,7 @@ module             function                                                     
 ``vmu_dc_req``     request formation, credit counter, response FIFO of 16, tags                     2,500
 ``vmu_order``      a load waits while an older undrained store overlaps its line                    1,000
 ``vmu_ld_align``   load byte rotator with a one-line carry, element pair placement                  5,500
-``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, rows to the register file           2,000
+``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, rows to the register file            2,000
                    with enables from the elements
 ``vmu_st_align``   store byte rotator with a one-row carry, element pair placement                  5,500
 ``vmu_sb``         store buffer, 64 entries, eight data macros and one byte-enable macro, drain     6,500

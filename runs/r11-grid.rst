@@ -1,5 +1,5 @@
 r11-grid: signals from M2 and a denser power grid
-================================================
+=================================================
 
 The layout was built from synthesis with the flow of commit e70282e, on the
 frozen RTL (ab70fee). It holds the two changes that the first whole sign-off
@@ -19,12 +19,12 @@ extraction rules' resistance, activity 0.2 on every net, the register files
 at their Liberty power, which is far above the specification's 1.2 mW). The
 figures are relative, not the sign-off's.
 
-=======================================  ==============  ==============
-drop on VDD, at the slow corner's supply  old grid        halved pitches
-=======================================  ==============  ==============
-worst register-file pin                  45.7 mV         15.6 mV
-99th percentile of cell pins             27.5 mV         5.6 mV
-=======================================  ==============  ==============
+==========================================  ==============  ==============
+drop on VDD, at the slow corner's supply    old grid        halved pitches
+==========================================  ==============  ==============
+worst register-file pin                     45.7 mV         15.6 mV
+99th percentile of cell pins                27.5 mV         5.6 mV
+==========================================  ==============  ==============
 
 The drop along a strap grows with its pitch and with the square of the
 distance to the next layer's strap. Over a register file the current enters
