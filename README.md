@@ -102,8 +102,8 @@ figures come from the runs named in the table, most of them from
   `sb_drained`).
 - **Post-route repair.** It found nothing to repair on the final layout. Its
   repair path ran on a copy with weak drivers and tighter margins
-  (`r14-eco`). Its fallback for a pin left without access (the router's
-  DRT-1231) has never run, it judges the functional mode only, and it leaves
+  (`r14-eco`). Its fallback for a pin that the router leaves without
+  access has never run, it judges the functional mode only, and it leaves
   any hold endpoint that one round of repair leaves.
 - **Timing models.** Each view session extracts its own parasitics, because
   the final stage writes one SPEF, not one for each corner. On its own
