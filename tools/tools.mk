@@ -34,6 +34,10 @@ layout_report = laypnr -no_splash -exit $(1)
 # Equivalence of a layout netlist with the RTL: $(call equiv,NETLIST,FOLDER)
 equiv = tools/equiv.sh $(1) $(2)
 
+# First register or output at which a layout netlist differs from a synthesised one, added to a list:
+# $(call eco_diff,LAYOUT,SYNTH,FOLDER,LIST); status 0 when equal, 3 when a point was added
+eco_diff = env EQUIV_LIBERTY="$(GRADED)" tools/eco_diff.sh $(1) $(2) $(3) $(4)
+
 # Simulation
 
 # Four-state run of one testbench from X: $(call simulate,TOP,SOURCES,LIBRARIES)
