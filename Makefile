@@ -93,6 +93,11 @@ place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
 cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
 hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
 route_INPUTS := $(BUILD)/hold/$(DESIGN).odb flow/route.tcl
+# A functional ECO build routes its patch on the released database instead
+ifdef ECO_START
+route_INPUTS := $(ECO_START) $(BUILD)/patch/equivalent flow/reroute.tcl flow/eco_apply.tcl
+route_SCRIPT := flow/reroute.tcl
+endif
 eco_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/eco.tcl
 eco_RUN := layout_extracted
 final_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
@@ -103,9 +108,9 @@ $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
-	@$$(PIN) $$(call $$(or $$($(1)_RUN),layout),flow/$(1).tcl,$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
+	@$$(PIN) $$(call $$(or $$($(1)_RUN),layout),$$(or $$($(1)_SCRIPT),flow/$(1).tcl),$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^eco:" $(BUILD)/$(1)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^reroute:\|^eco:" $(BUILD)/$(1)/$(1).log | cut -c 1-300 || true
 endef
 $(foreach name,floorplan pdn scan global place cts hold route eco final,$(eval $(call stage,$(name))))
 
@@ -236,3 +241,4 @@ clean:
 # Hand-off views and target reports, after the kit, stage and mode variables that their rules name
 include flow/views.mk
 include scripts/reports.mk
+include eco/layout.mk

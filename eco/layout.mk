@@ -1,0 +1,60 @@
+# Release 1.1: functional ECO on the released layout
+
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SRC ?= $(ECO_BUILD)/src
+ECO_PREFIX := eco11
+
+.PHONY: eco eco-patch
+
+ifndef ECO_START
+
+# The ECO build: the changed RTL synthesised, its cones carried into the released database, then
+# the post-route repair, the final database, the layout stream, the views and the target reports
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_RTL)" \
+  ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS)
+
+eco: $(FINAL)/$(DESIGN).odb eco-sources
+	@echo "eco: release 1.1 from the released database $(FINAL)/$(DESIGN).odb"
+	@$(ECO_MAKE) route views
+
+eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
+	@$(ECO_MAKE) $(ECO_BUILD)/patch/equivalent
+
+else
+
+# The patch: each round adds the first point at which the patched netlist differs from the
+# synthesised one, carries the cones of every point found so far, and checks again
+export ECO_START
+export ECO_PATCH := $(BUILD)/patch/patch.tcl
+PATCH := $(BUILD)/patch
+ECO_START_NETLIST := $(dir $(ECO_START))$(DESIGN)_final.v
+
+$(PATCH)/inputs.sha: $(ECO_START) $(NETLIST) scripts/eco_cones.py flow/patch.tcl flow/eco_apply.tcl tools/eco_diff.sh FORCE
+	$(call sum_of,$(ECO_START) $(NETLIST) scripts/eco_cones.py flow/patch.tcl flow/eco_apply.tcl tools/eco_diff.sh)
+
+$(PATCH)/equivalent: $(PATCH)/inputs.sha
+	@mkdir -p $(PATCH)
+	@rm -f $@ $(PATCH)/points.txt $(PATCH)/patch.tcl
+	@touch $(PATCH)/points.txt
+	@current=$(ECO_START_NETLIST); \
+	for round in 1 2 3 4 5; do \
+	  echo "patch: round $$round, comparing $$current with $(NETLIST)"; \
+	  $(PIN) $(call eco_diff,$$current,$(NETLIST),$(PATCH)/diff_$$round,$(PATCH)/points.txt); status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "patch: equal to the synthesised netlist after $$((round - 1)) patch rounds"; \
+	    cp $(PATCH)/points.txt $@; exit 0; \
+	  fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	  $(PIN) python3 scripts/eco_cones.py --liberty $(GRADED) --old $(ECO_START_NETLIST) --new $(NETLIST) \
+	    --points $(PATCH)/points.txt --prefix $(ECO_PREFIX) --tcl $(ECO_PATCH) > $(PATCH)/cones_$$round.log 2>&1 \
+	    || { tail -20 $(PATCH)/cones_$$round.log; exit 1; }; \
+	  grep -h "takes\|carried" $(PATCH)/cones_$$round.log; \
+	  $(PIN) $(call layout,flow/patch.tcl,$(PATCH)/run_$$round.json) > $(PATCH)/patch_$$round.log 2>&1 \
+	    || { tail -20 $(PATCH)/patch_$$round.log; exit 1; }; \
+	  grep -h "^patch:" $(PATCH)/patch_$$round.log; \
+	  current=$(PATCH)/$(DESIGN).v; \
+	done; \
+	echo "patch: still not equal after five rounds"; exit 1
+
+endif
