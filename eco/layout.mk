@@ -4,7 +4,7 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_PREFIX := eco11
 
-.PHONY: eco eco-patch
+.PHONY: eco eco-patch eco-checks signoff-eco
 
 ifndef ECO_START
 
@@ -20,6 +20,26 @@ eco: $(FINAL)/$(DESIGN).odb eco-sources
 
 eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
 	@$(ECO_MAKE) $(ECO_BUILD)/patch/equivalent
+
+# The project's own checks on the ECO'd design: scan flush and four-state reset run on its netlist and
+# RTL, clock report, the three target reports, the register-file clocks and the known risks
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) CPUS=$(CPUS) \
+  SIM_BUILD=$(ECO_BUILD)/scansim SIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN)_final.v \
+  SIM_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/macros/%,$(SIM_RTL))) $(filter rtl/macros/%,$(SIM_RTL))"
+
+eco-checks: eco
+	@status=0; \
+	for check in scan-sim reset-sim clock-report reports macro-clock known-risks; do \
+	  echo "eco-checks: $$check"; $(ECO_CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off of the ECO'd design on its own configuration, then the own checks
+signoff-eco: eco views
+	@status=0; \
+	$(PIN) signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks CPUS=$(CPUS) || status=1; \
+	exit $$status
 
 else
 
