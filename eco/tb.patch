@@ -1,0 +1,217 @@
+--- a/tb/vmu_agents.sv
++++ b/tb/vmu_agents.sv
+@@ -53,8 +53,8 @@
+   bit      page_check_probed = 0;
+   int      page_check_longest = 0;
+   longint  page_check_hits = 0;
+-  longint  page_check_refill_waits = 0;
+-  int      page_check_longest_with_refill = 0;
++  longint  page_check_refill_hits = 0;
++  int      page_check_longest_after_refill = 0;
+ 
+   function automatic void fail(string text);
+     failures++;
+--- a/tb/vmu_page_probe.sv
++++ b/tb/vmu_page_probe.sv
+@@ -3,21 +3,23 @@
+ `timescale 1ns/1ps
+ 
+ module vmu_page_probe (
+-  input logic       clk,
+-  input logic       rst_n,
+-  input logic       enter,
+-  input logic [4:0] enter_iid,
+-  input logic       advance_front,
+-  input logic       advance_back,
+-  input logic       tlb_hold,
+-  input logic [1:0] lookup,
+-  input logic [1:0] found,
+-  input logic       entry_fresh,
+-  input logic       flush_valid,
+-  input logic [4:0] flush_iid,
+-  input logic [4:0] flush_end,
+-  input logic       commit_take,
+-  input logic [4:0] commit_iid
++  input logic             clk,
++  input logic             rst_n,
++  input logic             enter,
++  input logic [4:0]       enter_iid,
++  input logic             advance_front,
++  input logic             advance_back,
++  input logic             tlb_hold,
++  input logic [1:0]       lookup,
++  input logic [1:0][26:0] lookup_page,
++  input logic [1:0]       found,
++  input logic             refill,
++  input logic [26:0]      refill_page,
++  input logic             flush_valid,
++  input logic [4:0]       flush_iid,
++  input logic [4:0]       flush_end,
++  input logic             commit_take,
++  input logic [4:0]       commit_iid
+ );
+   import vmu_agents_pkg::*;
+ 
+@@ -28,25 +30,34 @@
+     int     stage;
+     longint entered;
+     int     waited;
+-    int     refill_waited;
+     bit     looked_up;
+     bit     hit;
++    bit     met_refill;
+   } step_t;
+ 
+-  step_t  steps [$];
+-  longint edges = 0;
+-  bit     lost = 0;
++  step_t     steps [$];
++  longint    edges = 0;
++  bit        lost = 0;
++  bit        refill_before = 0;
++  bit [26:0] refill_page_before = '0;
+ 
+   function automatic bit in_flush(int iid);
+     return 5'(iid - flush_iid) < 5'(flush_end - flush_iid);
+   endfunction
+ 
++  function automatic bit took_refill();
++    for (int lane = 0; lane < 2; lane++)
++      if (lookup[lane] && lookup_page[lane] == refill_page_before)
++        return refill_before;
++    return 0;
++  endfunction
++
+   initial begin
+     page_check_probed = 1;
+     page_check_longest = 0;
+     page_check_hits = 0;
+-    page_check_refill_waits = 0;
+-    page_check_longest_with_refill = 0;
++    page_check_refill_hits = 0;
++    page_check_longest_after_refill = 0;
+   end
+ 
+   always @(posedge clk) begin
+@@ -63,24 +74,26 @@
+           if (in_flush(steps[k].iid))
+             steps.delete(k);
+ 
+-      // Classify the step at P4 in its first cycle there
++      // Classify the step at P4 in its first cycle there. A lane that picked up the refill of
++      // its own page on the way in missed at the tag compare, so its step is no hit.
+       position = -1;
+       foreach (steps[k])
+         if (steps[k].stage == 4 && position < 0)
+           position = k;
+       if (position >= 0 && !steps[position].looked_up) begin
+         steps[position].looked_up = 1;
+-        steps[position].hit = lookup != 2'b00 && (lookup & ~found) == 2'b00;
++        steps[position].hit = lookup != 2'b00 && (lookup & ~found) == 2'b00 && !took_refill();
+       end
+ 
+-      // Charge waits outside the step's own check: P7 held by the data paths, P1 to P3 held
+-      // behind an older step's lookup, and a hit at P4 reading again after another page's
+-      // refill wrote the entry macros
++      // Mark a step at P4 in the cycle after a refill
++      if (position >= 0 && refill_before)
++        steps[position].met_refill = 1;
++
++      // Charge the waits that lie outside the check: P7 held by the data paths, and P1 to P3
++      // held behind an older step's lookup
+       foreach (steps[k])
+         if (!advance_back || (tlb_hold && steps[k].stage < 4))
+           steps[k].waited++;
+-        else if (tlb_hold && steps[k].stage == 4 && steps[k].hit && !entry_fresh)
+-          steps[k].refill_waited++;
+ 
+       // Take the commit status
+       if (commit_take) begin
+@@ -91,19 +104,20 @@
+           lost = 1;
+         end else begin
+           step = steps.pop_front();
+-          latency = int'(edges - step.entered) - step.waited - step.refill_waited;
++          latency = int'(edges - step.entered) - step.waited;
+           if (step.hit) begin
+             page_check_hits++;
+             if (latency > page_check_longest)
+               page_check_longest = latency;
+-            if (step.refill_waited != 0) begin
+-              page_check_refill_waits++;
+-              if (latency + step.refill_waited > page_check_longest_with_refill)
+-                page_check_longest_with_refill = latency + step.refill_waited;
++            if (step.met_refill) begin
++              page_check_refill_hits++;
++              if (latency > page_check_longest_after_refill)
++                page_check_longest_after_refill = latency;
+             end
+             if (latency > LIMIT)
+-              fail($sformatf("page check on a micro-TLB hit took %0d cycles (instruction %0d, address in %0d cycles ago, %0d of them waiting outside the check), at most %0d allowed",
+-                             latency, step.iid, edges - step.entered, step.waited + step.refill_waited, LIMIT));
++              fail($sformatf("page check on a micro-TLB hit took %0d cycles (instruction %0d, address in %0d cycles ago, %0d of them waiting outside the check%s), at most %0d allowed",
++                             latency, step.iid, edges - step.entered, step.waited,
++                             step.met_refill ? ", at P4 after a refill" : "", LIMIT));
+           end
+         end
+       end
+@@ -122,30 +136,35 @@
+         step.stage = 1;
+         step.entered = edges;
+         step.waited = 0;
+-        step.refill_waited = 0;
+         step.looked_up = 0;
+         step.hit = 0;
++        step.met_refill = 0;
+         steps.push_back(step);
+       end
+     end
++    refill_before = refill;
++    refill_page_before = refill_page;
+   end
+ endmodule
+ 
+-// Probe the page check pipeline of every design instance
+-bind vmu vmu_page_probe u_page_probe (
++// Bind into the address generator rather than the top, so that a netlist bench, in which
++// synthesis has flattened the units, builds without the probe
++bind vmu_agu vmu_page_probe u_page_probe (
+   .clk           (clk),
+-  .rst_n         (core_rst_n),
+-  .enter         (u_agu.emit),
+-  .enter_iid     (u_agu.step_gen.iid),
+-  .advance_front (u_agu.advance_front),
+-  .advance_back  (u_agu.advance_back),
++  .rst_n         (rst_n),
++  .enter         (emit),
++  .enter_iid     (step_gen.iid),
++  .advance_front (advance_front),
++  .advance_back  (advance_back),
+   .tlb_hold      (tlb_hold),
+   .lookup        (p4_need),
++  .lookup_page   (p4_vpn),
+   .found         (u_utlb.hit4_q | u_utlb.fault4_q),
+-  .entry_fresh   (u_utlb.fresh_q),
++  .refill        (u_utlb.refill_write),
++  .refill_page   (u_utlb.response_vpn_q),
+   .flush_valid   (flush_valid),
+   .flush_iid     (flush_iid),
+   .flush_end     (flush_end),
+-  .commit_take   (p7_fire),
++  .commit_take   (vmu.p7_fire),
+   .commit_iid    (p7_iid)
+ );
+--- a/tb/vmu_runs.sv
++++ b/tb/vmu_runs.sv
+@@ -614,9 +614,8 @@
+       if (page_check_probed) begin
+         note($sformatf("%0d page checks on a micro-TLB hit, the longest %0d cycles", page_check_hits,
+                        page_check_longest));
+-        if (page_check_refill_waits != 0)
+-          note($sformatf("%0d of them waited at P4 for a refill of another page, the longest %0d cycles with that wait",
+-                         page_check_refill_waits, page_check_longest_with_refill));
++        note($sformatf("%0d of them at P4 in the cycle after another page's refill, the longest %0d cycles",
++                       page_check_refill_hits, page_check_longest_after_refill));
+         $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
+       end
+       $display("FIGURE cycles %0d", cycle);
