@@ -215,3 +215,80 @@
          $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
        end
        $display("FIGURE cycles %0d", cycle);
+@@ -1250,6 +1249,76 @@
+       mix.edge_percent = 30;
+       for (int k = 0; k < 40; k++)
+         void'(random_access(mix));
++      wait_quiet();
++
++      // Kill a load while its walk is outstanding, then answer the walk while hits on two
++      // resident pages pass P3 and P4. The walker's own latency is set out of reach, and the test
++      // sets the answer's cycle. The micro-TLB is emptied whenever the cold pages run out, so
++      // that no refill evicts a resident page.
++      note("tlb: hits at P4 when the walk of a killed load refills another page");
++      begin
++        bit [63:0] resident;
++        bit [63:0] cold;
++        bit [26:0] cold_vpn;
++        longint hits;
++        longint met;
++        longint requests;
++        int waited;
++        issue_record missing;
++        resident = region(2);
++        cold = region(24);
++        hits = page_check_hits;
++        met = page_check_refill_hits;
++        walker.ready_percent = 100;
++        walker.stray_percent = 0;
++        for (int round = 0; round < 240; round++) begin
++          // Empty the micro-TLB and warm the resident pages
++          if (round % 24 == 0) begin
++            wait_quiet();
++            walker.latency_min = 6;
++            walker.latency_max = 12;
++            sequencer.invalidate_request = 1;
++            cycles(4);
++            warm_pages(resident, 2);
++            walker.latency_min = 100000;
++            walker.latency_max = 100000;
++          end
++
++          // Start a walk and kill its load
++          cold_vpn = cold[38:12] + 27'(round % 24);
++          missing = push(access(0, UNIT, 3, 0, 9, {25'h0, cold_vpn, 12'h0} + 64'd64, 8));
++          missing.reissue = 0;
++          waited = 0;
++          while (!(walker.busy && walker.vpn == cold_vpn) && waited < 200) begin
++            clock_rise();
++            waited++;
++          end
++          if (!(walker.busy && walker.vpn == cold_vpn))
++            fail($sformatf("no walk of page 0x%0h seen", cold_vpn));
++          sequencer.paused = 1;
++          sequencer.request_kill(missing);
++          while (sequencer.kill_target != null || sequencer.inflight.size() != 0)
++            clock_rise();
++          cycles(4);
++          settle_killed();
++          sequencer.paused = 0;
++
++          // Answer the walk a few cycles after the first hit reaches the cache
++          requests = cache.requests;
++          void'(push(access(0, UNIT, 0, 3, 16, resident, 512)));
++          void'(push(access(0, UNIT, 0, 3, 24, resident + 64'd4096, 512)));
++          waited = 0;
++          while (cache.requests == requests && waited < 200) begin
++            clock_rise();
++            waited++;
++          end
++          walker.due = cycle + longint'(random_range(0, 6));
++          wait_idle();
++        end
++        if (page_check_probed)
++          note($sformatf("tlb: %0d hits, %0d of them at P4 in the cycle after another page's refill",
++                         page_check_hits - hits, page_check_refill_hits - met));
++      end
+       finish_run();
+     endtask
+ 
