@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/clock.mk
 -include model/model.mk
 -include tb/bench.mk
+-include eco/bench.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks test-eco clean FORCE

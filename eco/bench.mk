@@ -1,0 +1,52 @@
+# Release 1.1 bench on a patched copy
+
+ECO_DIR          := build/vmu_eco
+ECO_SRC          := $(ECO_DIR)/src
+ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/,$(INJECT_FILES))
+ECO_RTL           = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+ECO_RUN_LOGS     := $(foreach run,$(BENCH_RUNS),$(ECO_DIR)/bench/$(firstword $(subst :, ,$(run))).log)
+
+.PHONY: eco-sources eco-bench test-eco-bench
+
+# Copy, patch and point the design description at the copy, the register file models aside
+eco-sources:
+	@echo "eco: copying rtl/, tb/ and design.json to $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb design.json $(ECO_SRC)
+	@echo "eco: applying eco/rtl.patch"
+	@patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
+	@echo "eco: applying eco/tb.patch"
+	@patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
+	@sed -i -e '/"rtl\/macros\//!s#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' -e 's#"tb"#"$(ECO_SRC)/tb"#' \
+	  $(ECO_SRC)/design.json
+	@echo "eco: $(ECO_SRC)/design.json names $$(grep -c '"$(ECO_SRC)/' $(ECO_SRC)/design.json) files and folders of the copy"
+
+# Build and run both benches on the patched RTL. The harness is included through -Itb from the
+# committed tb/, so the testbench patch must leave it alone.
+eco-bench: eco-sources
+	@echo "eco: the patched bench on the patched RTL"
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench RTL_FILES="$(ECO_RTL)" \
+	  BENCH_FILES="$(ECO_BENCH_FILES)" INJECT_FILES="$(ECO_INJECT_FILES)"
+	@hits=$$(sed -n 's/.*: \([0-9]*\) page checks on a micro-TLB hit.*/\1/p' $(ECO_RUN_LOGS) | awk '{ s += $$1 } END { print s + 0 }'); \
+	  met=$$(sed -n 's/.*: \([0-9]*\) of them at P4 in the cycle after another page.*/\1/p' $(ECO_RUN_LOGS) | awk '{ s += $$1 } END { print s + 0 }'); \
+	  echo "eco: $$hits page checks on a micro-TLB hit over the runs, $$met of them at P4 in the cycle after another page's refill"
+
+# The patched bench on the 1.0 RTL must fail the page check, in the directed refill phase as
+# well. The run goes on past its first failure to count them.
+ECO_OLD := $(ECO_DIR)/bench_1.0
+test-eco-bench: eco-sources
+	@echo "test: the patched bench on the 1.0 RTL must fail the page check on hits after another page's refill"
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_OLD) BENCH_FILES="$(ECO_BENCH_FILES)"
+	@echo "test: running tlb seed 6"
+	@taskset -c $(BENCH_CPUS) $(ECO_OLD)/obj/vmu_tb +test=tlb +seed=6 +period_ns=$(BENCH_PERIOD) +verilator+error+limit+10000 \
+	  > $(ECO_OLD)/tlb.log 2>&1; \
+	  grep -m 1 'page check on a micro-TLB hit took' $(ECO_OLD)/tlb.log | cut -c 1-300; \
+	  grep -h -e 'page checks on a micro-TLB hit' -e 'after another page' -e '^FIGURE page_check' -e '^BENCH' $(ECO_OLD)/tlb.log; \
+	  total=$$(grep -c 'page check on a micro-TLB hit took' $(ECO_OLD)/tlb.log); \
+	  phase=$$(sed -n '/tlb: hits at P4 when/,$$p' $(ECO_OLD)/tlb.log | grep -c 'page check on a micro-TLB hit took'); \
+	  echo "test: $$total hits over seven cycles, $$phase of them in the refill phase"; \
+	  if grep -q 'BENCH PASS' $(ECO_OLD)/tlb.log || [ $$phase -eq 0 ]; then \
+	    echo "test: FAIL, the refill phase did not fail the page check"; exit 1; fi
+	@echo "test: the bench failed as it should"
