@@ -49,6 +49,11 @@ if step flow_global make ci-flow CPUS=0-7; then
   step signoff_early make early EARLY_STAGE=global CPUS=0-7
   step equivalence make equiv CPUS=0-7
 fi
+
+# Release 1.1 bench on the patched copy, on the layout's cores once the flow steps are done
+steps+=(eco_bench eco_bench_test)
+step eco_bench make eco-sources eco-bench BENCH_CPUS=0-7 BENCH_JOBS=8
+step eco_bench_test make test-eco-bench BENCH_CPUS=0-7 BENCH_JOBS=8
 wait $function_job
 
 # Tally the verdicts, misses listed in signoff/pending aside
