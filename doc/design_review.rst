@@ -9,7 +9,11 @@ case, and the plan was changed as the table says. Later changes to the
 architecture were reviewed the same way (A rows), most of them found by the
 protocol models. A second read of the plan, again with only the requirements,
 worked six more cases through it (C rows). Each was run as a directed test on
-the design as it then stood, and only C6 failed there. The last column names the testbench run (``+test=NAME``)
+the design as it then stood, and only C6 failed there. The release 1.1 change
+to the page check (E rows) was reviewed with only the specification's page
+check section and the proposed change, by working refills, parity clears,
+invalidates and flushes in the same and the next cycle, on one lane and on
+both, through the RTL and a directed micro-TLB testbench of 150 seeds. The last column names the testbench run (``+test=NAME``)
 or the flow run that covers each row. Flow runs marked "not yet run" are
 still open.
 
@@ -346,3 +350,32 @@ still open.
        the same rule. The timing argument is in the specification.
      - ``reset_fabric`` (fabric reset at twelve phases around a transfer;
        failed in four of twelve rounds before the fix)
+   * - E1
+     - A hit on entries 0 and 1 leaves P3 in the cycle in which another
+       page's refill writes entry 2. With 1.1 the lanes keep the data read in
+       that cycle. A register file whose read is disturbed by a write to
+       another row in the same cycle would hand a wrong page to the PMP check
+       and the cache, with good parity. Release 1.0 read the rows again and
+       never used such data.
+     - medium
+     - The specification and the integration notes now state that a read
+       returns the addressed row's stored data when another row is written
+       in the same cycle, as the register file's two ports and its model
+       give. A register file without that property must keep 1.0's re-read.
+     - ``tlb`` (its refill phase checks every element's physical address at
+       commit against the reference model)
+   * - E2
+     - The page-check probe of 1.0 took a step as a hit from the P4 hit bit
+       and left out every P4 cycle after a refill, so it passed 1.0, whose
+       hits wait there, and could not show the change.
+     - low
+     - The probe counts the cycle after a refill. It passes the 1.1 RTL and
+       fails the 1.0 RTL.
+     - ``tlb`` with the counting probe (``make eco-bench``, and
+       ``make test-eco-bench`` on the 1.0 RTL)
+   * - E3
+     - The specification still promised eight cycles for a hit after
+       another page's refill, and gave the 1.0 figures.
+     - low
+     - The page check section describes 1.1 and says what 1.0 does.
+     - documents

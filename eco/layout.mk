@@ -10,8 +10,8 @@ ifndef ECO_START
 
 # The ECO build: the changed RTL synthesised, its cones carried into the released database, then
 # the post-route repair, the final database, the layout stream, the views and the target reports
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_RTL)" \
+ECO_SYNTH_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_SYNTH_RTL)" \
   ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS)
 
 eco: $(FINAL)/$(DESIGN).odb eco-sources
@@ -23,8 +23,7 @@ eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
 
 # The project's own checks on the ECO'd design: scan flush and four-state reset run on its netlist and
 # RTL, clock report, the three target reports, the register-file clocks and the known risks
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) CPUS=$(CPUS) \
-  SIM_BUILD=$(ECO_BUILD)/scansim SIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN)_final.v \
+ECO_CHECK_MAKE = $(ECO_MAKE) SIM_BUILD=$(ECO_BUILD)/scansim SIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN)_final.v \
   SIM_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/macros/%,$(SIM_RTL))) $(filter rtl/macros/%,$(SIM_RTL))"
 
 eco-checks: eco
