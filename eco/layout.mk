@@ -12,7 +12,8 @@ ifndef ECO_START
 # the post-route repair, the final database, the layout stream, the views and the target reports
 ECO_SYNTH_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_SYNTH_RTL)" \
-  ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS)
+  ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS) VIEWS_SCRATCH=$(ECO_BUILD)/views_scratch \
+  CLOCK_SCRATCH=$(ECO_BUILD)/clock REPORT_SCRATCH=$(ECO_BUILD)/reports_scratch
 
 eco: $(FINAL)/$(DESIGN).odb eco-sources
 	@echo "eco: release 1.1 from the released database $(FINAL)/$(DESIGN).odb"
