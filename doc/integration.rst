@@ -226,6 +226,18 @@ VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
 The block's worst drop lies at the first micro-TLB register file near the
 south edge.
 
+Register files
+--------------
+
+The block holds 19 register files with separate read and write ports on
+``clk``: 17 of 64 by 64 bits in the load and store buffers and two of 32 by
+46 bits in the micro-TLB. From release 1.1 the micro-TLB uses the data read
+in a cycle in which another row of the same register file is written. A
+register file that replaces these must therefore return a row's stored data
+when another row is written in the same cycle. Where it does not, the page
+check must go back to release 1.0's re-read after every refill, as the
+specification's page check section says.
+
 Scan
 ----
 

@@ -152,12 +152,33 @@ The seven cycles run from the clock edge that loads the P1 address register
 to the edge at which the commit unit takes the record from P7. They leave out
 the cycles in which P7 waits for the data paths (a cache credit, a response
 FIFO slot, an older overlapping store or store buffer space) and in which P1
-to P3 wait behind an older element's lookup. A hit that reaches P4 in the
-cycle after the refill of a walk that outlived a flush reads the entry data
-again, because the macros were written in the cycle before, and takes eight.
-The testbench binds a probe into the pipeline that holds every hit to seven
-cycles with that refill cycle left out. Over the twelve runs the longest hit
-took 7 cycles, and 4 of about 35,000 hits met such a refill and took 8.
+to P3 wait behind an older element's lookup.
+
+In the cycle after a refill, a lane that took the new entry at P4 reads the
+entry data again, because its read in the refill cycle went to another row.
+That lane missed at its tag compare, so the cycle is part of its miss. A hit
+on any other entry keeps the data that it read in the refill cycle, since
+the refill never writes a row that a lane in P3 or P4 uses, and takes seven
+cycles like any hit. The lane that takes the refill is one that needs its
+lookup at P4 in the next cycle and whose page is the refilled one. This
+relies on the register file returning a row's stored data when another row
+is written in the same cycle, which its separate read and write ports give.
+A register file without that property needs the re-read of release 1.0.
+
+Release 1.0 read the entry data again on every lane after every refill. A hit
+that reached P4 in the cycle after another page's refill (for example the
+refill of a walk that had outlived a flush) then took eight cycles, and 4 of
+about 35,000 hits over the twelve runs did. Release 1.1 re-reads only on the
+lane that takes the refill.
+
+The release 1.1 testbench binds a probe into the pipeline that holds every
+hit to seven cycles, counting the cycle after a refill. A step is a hit when every lane
+that needs a lookup matched an entry or the fault register at its tag
+compare. The run ``tlb`` ends with a phase in which 240 hits reach P4 in the
+cycle after another page's refill. Over the twelve runs on the 1.1 RTL,
+39,397 hits took at most 7 cycles, 243 of them in the cycle after another
+page's refill. On the 1.0 RTL the same run ``tlb`` fails with 242 hits of 8
+cycles.
 
 Data paths and commit
 ---------------------
