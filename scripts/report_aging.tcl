@@ -108,7 +108,7 @@ foreach cell $register_files {
 }
 
 # Quote the grade's summary, which must cover every library loaded
-set grade_log $build/kit/grade.log
+set grade_log [expr {[info exists ::env(REPORT_GRADE_LOG)] ? $::env(REPORT_GRADE_LOG) : "$build/kit/grade.log"}]
 set grade_lines {}
 if {![file exists $grade_log]} {
     item grade log "missing $grade_log" "present" FAIL

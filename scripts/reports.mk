@@ -7,7 +7,7 @@ REPORT_INPUTS := $(FINAL)/$(DESIGN).odb $(KIT)/grade.log $(foreach mode,$(MODES)
                  $(foreach report,$(REPORTS),scripts/report_$(report).tcl)
 
 # One report in one mode: $(call report_run,REPORT,MODE)
-report_run = FLOW_MODE=$(2) FLOW_SDC=constraints/$(DESIGN)_$(2).sdc REPORT_SPEF=$(REPORT_SPEF) \
+report_run = FLOW_MODE=$(2) FLOW_SDC=constraints/$(DESIGN)_$(2).sdc REPORT_SPEF=$(REPORT_SPEF) REPORT_GRADE_LOG=$(KIT)/grade.log \
   $(PIN) $(call layout_report,scripts/report_$(1).tcl)
 
 # Lines of a report log that carry a figure or a verdict
