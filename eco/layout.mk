@@ -4,7 +4,7 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_PREFIX := eco11
 
-.PHONY: eco eco-patch eco-checks signoff-eco
+.PHONY: eco eco-patch eco-checks signoff-eco test-eco-patch test-eco-patch-inner
 
 ifndef ECO_START
 
@@ -21,6 +21,10 @@ eco: $(FINAL)/$(DESIGN).odb eco-sources
 
 eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
 	@$(ECO_MAKE) $(ECO_BUILD)/patch/equivalent
+
+# The patch's comparison must fail on a patched netlist with one input of a carried cell moved
+test-eco-patch: eco-patch
+	@$(ECO_MAKE) test-eco-patch-inner
 
 # The project's own checks on the ECO'd design: scan flush and four-state reset run on its netlist and
 # RTL, clock report, the three target reports, the register-file clocks and the known risks
@@ -76,5 +80,21 @@ $(PATCH)/equivalent: $(PATCH)/inputs.sha
 	  current=$(PATCH)/$(DESIGN).v; \
 	done; \
 	echo "patch: still not equal after five rounds"; exit 1
+
+PATCH_TEST := $(BUILD)/patch_test
+test-eco-patch-inner: $(PATCH)/equivalent
+	@rm -rf $(PATCH_TEST)
+	@mkdir -p $(PATCH_TEST)
+	@cp $(PATCH)/patch.tcl $(PATCH)/points.txt $(PATCH_TEST)/
+	@echo "test: a carried cell with one input on the wrong net must fail the patch comparison"
+	@ECO_PATCH=$(PATCH_TEST)/patch.tcl ECO_BREAK=tests/cases/eco_patch_broken.tcl \
+	  $(PIN) $(call layout,flow/patch.tcl,$(PATCH_TEST)/run.json) > $(PATCH_TEST)/patch.log 2>&1 \
+	  || { tail -20 $(PATCH_TEST)/patch.log; exit 1; }
+	@grep -h "^eco_patch_broken:" $(PATCH_TEST)/patch.log
+	@$(PIN) $(call eco_diff,$(PATCH_TEST)/$(DESIGN).v,$(NETLIST),$(PATCH_TEST)/diff,$(PATCH_TEST)/points.txt) \
+	  > $(PATCH_TEST)/diff.out 2>&1; status=$$?; cat $(PATCH_TEST)/diff.out; \
+	  echo "test: the comparison ended with status $$status"; test $$status -eq 1 \
+	  && grep -q "still differs after its cone was carried" $(PATCH_TEST)/diff.out
+	@echo "test: the patch comparison failed as it should"
 
 endif
