@@ -1,8 +1,10 @@
 # Hand-off views
 
 VIEWS := $(BUILD)/views
-VIEWS_SCRATCH := build/views
+VIEWS_SCRATCH := build/views/$(notdir $(BUILD))
 VIEWS_FROM ?= $(BUILD)/final/$(DESIGN).odb
+# Sign-off's extraction of the same layout, whose run takes the build folder's name
+VIEWS_PARASITICS ?= build/signoff/$(notdir $(BUILD))/parasitics
 VIEW_NAMES := lef slow fast netlist spef sdc sdc_shift
 
 .PHONY: views test-views
@@ -17,11 +19,13 @@ sdc_VIEW := $(VIEWS)/$(DESIGN).sdc
 sdc_shift_VIEW := $(VIEWS)/$(DESIGN)_shift.sdc
 
 # Inputs of each view
-# A timing model, and the constraints at the slow corner, take the routed parasitics of the corner
-# from the final stage where it wrote them, and extract them otherwise.
+# A timing model, and the constraints at the slow corner, take the corner's parasitics from sign-off
+# where it has run on the layout, and extract them otherwise. The extraction differs from sign-off's,
+# and models written on it read 5 to 7 ps more hold at an input than sign-off, so build the views again
+# after sign-off.
 VIEW_COMMON := $(VIEWS_FROM) flow/views.tcl flow/config.tcl flow/kit.tcl
-slow_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_slow.spef)
-fast_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_fast.spef)
+slow_SPEF := $(wildcard $(VIEWS_PARASITICS)/SS.spef)
+fast_SPEF := $(wildcard $(VIEWS_PARASITICS)/FF.spef)
 sdc_SPEF := $(slow_SPEF)
 sdc_shift_SPEF := $(slow_SPEF)
 lef_VIEW_INPUTS := $(VIEW_COMMON)

@@ -43,13 +43,20 @@ if {$view ni {lef slow fast netlist spef sdc sdc_shift check}} {
 }
 
 # Give the timer the routed parasitics of the session's one corner
-# A SPEF that the routing stage wrote for the corner is read as it is. Otherwise the routed wires
-# are extracted with the kit's rules, which ASAP7 gives as one set for every corner. A database
-# without routing gets placement estimates, which serve an early view only.
+# A SPEF from sign-off's extraction of the layout is read as it is. Otherwise the routed wires are
+# extracted with the kit's rules, which ASAP7 gives as one set for every corner. A database without
+# routing gets placement estimates, which serve an early view only.
 proc load_parasitics {} {
     global platform clock_wire_layer
     set spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : ""}]
     if {$spef ne ""} {
+        if {![file exists $spef]} { error "views: no parasitics at $spef; run sign-off on this layout first" }
+
+        # Refuse parasitics extracted before the layout was last written, which may be another layout's
+        set database $::env(FLOW_VIEW_SOURCE)
+        if {[file mtime $spef] < [file mtime $database]} {
+            error "views: $spef is older than $database, so it may describe another layout; run sign-off again"
+        }
         read_spef $spef
         return "read from $spef"
     }
@@ -177,9 +184,10 @@ if {$view in {slow fast}} {
     progress "constraints read without $dropped set_driving_cell commands from $copy"
 
     # Time against the built tree, the port budgets at the registers' mean arrival
+    # The session's own slack is left unreported: without the input drivers it reads up to 9 ps less
+    # hold at an input than the block has.
     set ::clock_tree_built 1
     read_sdc $copy
-    progress [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
     # The model leaves the derates of its delay arcs to the top, which applies its own to the
     # instance as to any cell. Its setup and hold checks carry the block's derates already.
