@@ -7,7 +7,7 @@ VIEWS_FROM ?= $(BUILD)/final/$(DESIGN).odb
 VIEWS_PARASITICS ?= build/signoff/$(notdir $(BUILD))/parasitics
 VIEW_NAMES := lef slow fast netlist spef sdc sdc_shift
 
-.PHONY: views test-views
+.PHONY: views test-views check-models test-models
 
 # Files of each view
 lef_VIEW := $(VIEWS)/$(DESIGN).lef
@@ -85,3 +85,40 @@ test-views: $(lef_VIEW) $(slow_VIEW) $(sdc_VIEW)
 	  test $$status -ne 0 && grep -q "FAIL the abstract blocks the keep-out" $(BROKEN_VIEWS)/check.log \
 	  && grep -q "FAIL .*fast model's clock-to-output" $(BROKEN_VIEWS)/check.log \
 	  && grep -q "FAIL the SDC view sources or reads a file" $(BROKEN_VIEWS)/check.log
+
+# Each timing model against the block at its ports, both on sign-off's parasitics at the model's corner
+MODEL_CORNERS := slow fast
+MODEL_SPEF_slow := $(VIEWS_PARASITICS)/SS.spef
+MODEL_SPEF_fast := $(VIEWS_PARASITICS)/FF.spef
+MODEL_STEPS := budgets reference models
+
+# One step of the model check: $(call model_step,STEP,CORNER,LOG)
+model_step = FLOW_VIEW=$(1) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_SPEF=$(MODEL_SPEF_$(2)) $(VIEW_ENV) \
+  $(PIN) $(call layout_report,flow/views.tcl) > $(3) 2>&1
+
+check-models: $(slow_VIEW) $(fast_VIEW)
+	@mkdir -p $(VIEWS_SCRATCH)
+	@status=0; \
+	$(foreach corner,$(MODEL_CORNERS), \
+	for step in $(MODEL_STEPS); do \
+	  echo "views: $(corner) model, $$step"; \
+	  log=$(VIEWS_SCRATCH)/$${step}_$(corner).log; \
+	  $(call model_step,$$step,$(corner),$$log); code=$$?; \
+	  grep -h "^views:" $$log; \
+	  if [ $$code -ne 0 ]; then echo "views: $(corner) model: FAIL in $$step (status $$code, $$log)"; status=1; break; fi; \
+	done;) \
+	if [ $$status -eq 0 ]; then echo "views: models PASS"; else echo "views: models FAIL"; fi; \
+	exit $$status
+
+# The model check must fail on a fast model whose hold checks read 5 ps short
+BROKEN_MODELS := $(VIEWS_SCRATCH)/broken
+test-models: $(fast_VIEW)
+	@mkdir -p $(BROKEN_MODELS)
+	@echo "test: a fast model with hold checks 5 ps short must fail the model check"
+	@$(call model_step,budgets,fast,$(BROKEN_MODELS)/budgets.log) || { tail -20 $(BROKEN_MODELS)/budgets.log; exit 1; }
+	@$(call model_step,reference,fast,$(BROKEN_MODELS)/reference.log) || { tail -20 $(BROKEN_MODELS)/reference.log; exit 1; }
+	@FLOW_VIEW_BREAK=tests/cases/models_hold_short.tcl $(call model_step,models,fast,$(BROKEN_MODELS)/models.log); status=$$?; \
+	  grep -h "^models_hold_short:\|^views: fast model, " $(BROKEN_MODELS)/models.log; \
+	  echo "test: the model check ended with status $$status"; \
+	  test $$status -ne 0 && grep -q "^models_hold_short: " $(BROKEN_MODELS)/models.log \
+	  && grep -q "^views: fast model, hold at the inputs: .* FAIL$$" $(BROKEN_MODELS)/models.log

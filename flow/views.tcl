@@ -38,8 +38,57 @@ proc file_commands {path} {
     return $found
 }
 
-if {$view ni {lef slow fast netlist spef sdc sdc_shift check}} {
-    error "views: no view $view; name lef, slow, fast, netlist, spef, sdc, sdc_shift or check"
+# Take the one set_units command of a constraints file, since write_sdc states no units
+proc constraint_units {path} {
+    set units {}
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*set_units\s} $line]} { lappend units [string trim $line] }
+    }
+    close $channel
+    if {[llength $units] != 1} { error "views: expected one set_units in $path, found [llength $units]" }
+    return [lindex $units 0]
+}
+
+# Write a small module that holds the block as one instance, its ports named as the block's
+# Pins come as {name direction}, buses bit by bit.
+proc write_wrapper {path pins} {
+    global design
+    set buses [dict create]
+    foreach pin $pins {
+        lassign $pin full direction
+        if {![regexp {^(.*)\[(\d+)\]$} $full -> name bit]} { lassign [list $full -1] name bit }
+        set width [expr {[dict exists $buses $name] ? max([lindex [dict get $buses $name] 1], $bit + 1) : $bit + 1}]
+        dict set buses $name [list $direction $width]
+    }
+    set channel [open $path w]
+    puts $channel "module ${design}_views_check ([join [dict keys $buses] {, }]);"
+    dict for {name shape} $buses {
+        lassign $shape direction width
+        puts $channel [expr {$width > 0 ? "  $direction \[[expr {$width - 1}]:0\] $name;" : "  $direction $name;"}]
+    }
+    puts $channel "  $design u_$design ([join [lmap name [dict keys $buses] { string cat ".$name" "($name)" }] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+}
+
+# Worst setup and hold slack of each port, {port {max slack min slack}}, over the paths from an input
+# or to an output
+proc port_slacks {ports} {
+    set found {}
+    foreach name $ports {
+        set port [get_ports $name]
+        set key [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach side {max min} {
+            set path [lindex [find_timing_paths $key $port -path_delay $side] 0]
+            if {$path ne ""} { dict set found $name $side [get_property $path slack] }
+        }
+    }
+    return $found
+}
+
+if {$view ni {lef slow fast netlist spef sdc sdc_shift check budgets reference models}} {
+    error "views: no view $view; name lef, slow, fast, netlist, spef, sdc, sdc_shift, check, budgets, reference or models"
 }
 
 # Give the timer the routed parasitics of the session's one corner
@@ -74,10 +123,13 @@ proc load_parasitics {} {
     return "estimated from placement, since the database holds no routing (early view)"
 }
 
-if {$view ne "check"} {
-    # Open the database with one corner's libraries, the fast ones for the fast view alone
-    set corner [expr {$view eq "fast" ? "fast" : "slow"}]
-    set libraries [expr {$corner eq "fast" ? $::env(FLOW_FAST_LIBERTY) : $::env(FLOW_LIBERTY)}]
+# Time one corner: the fast one for the fast view, the checked model's for the model check
+set corner [expr {$view eq "fast" ? "fast" : "slow"}]
+if {$view in {budgets reference models}} { set corner $::env(FLOW_VIEW_CORNER) }
+set libraries [expr {$corner eq "fast" ? $::env(FLOW_FAST_LIBERTY) : $::env(FLOW_LIBERTY)}]
+
+if {$view ni {check models}} {
+    # Open the database with the corner's libraries alone
     foreach library $libraries { read_liberty $library }
     set database $::env(FLOW_VIEW_SOURCE)
     read_db $database
@@ -183,9 +235,9 @@ if {$view in {slow fast}} {
     close $output
     progress "constraints read without $dropped set_driving_cell commands from $copy"
 
-    # Time against the built tree, the port budgets at the registers' mean arrival
+    # Time against the built tree
     # The session's own slack is left unreported: without the input drivers it reads up to 9 ps less
-    # hold at an input than the block has.
+    # hold at an input than the block has. The model check times the model and the block alike.
     set ::clock_tree_built 1
     read_sdc $copy
 
@@ -235,22 +287,14 @@ if {$view in {sdc sdc_shift}} {
     set written $scratch/$name.sdc
     write_sdc $written
 
-    # Take the units from the constraints, since the written values are in them and it states none
-    set units {}
-    set channel [open $source]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*set_units\s} $line]} { lappend units [string trim $line] }
-    }
-    close $channel
-    if {[llength $units] != 1} { error "views: expected one set_units in $source, found [llength $units]" }
-
-    # Put the units after the header comments
+    # Put the units of the constraints after the header comments, since the written values are in them
+    set units [constraint_units $source]
     set input [open $written]
     set output [open $folder/$name.sdc w]
     set placed 0
     while {[gets $input line] >= 0} {
         if {!$placed && ![string match #* $line]} {
-            puts $output [lindex $units 0]
+            puts $output $units
             set placed 1
         }
         puts $output $line
@@ -261,7 +305,186 @@ if {$view in {sdc sdc_shift}} {
     # Refuse a view that would need another file
     set found [file_commands $folder/$name.sdc]
     if {[llength $found]} { error "views: the written constraints source or read a file: [join $found {; }]" }
-    progress "wrote $folder/$name.sdc from $source, [lindex $units 0], no file sourced or read"
+    progress "wrote $folder/$name.sdc from $source, $units, no file sourced or read"
+}
+
+# Port budgets as delays from the clock edge, for the block and its model alike
+# A budget names a register's clock pin as its reference, which a model lacks. At an output the layout
+# tool's timer also reads that pin's arrival from the other side than sign-off's timer does, 21 ps
+# apart at FF. So each budget becomes a delay from the edge: the reference's late arrival is added to a
+# setup budget and its early arrival to a hold budget, as sign-off reads them.
+if {$view eq "budgets"} {
+    progress "parasitics [load_parasitics]"
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+
+    # Measure each clock's reference register with the input drivers, as sign-off times the block
+    set references {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pin [lindex [at_mean_arrival $name] end]
+        with_output_to_variable text { report_arrival -digits 6 $pin }
+        if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            error "views: no rising arrival of $name at [get_full_name $pin]"
+        }
+        dict set references $name [list $early $late]
+        progress [format "%s reference %s: %.1f ps early, %.1f ps late" $name [get_full_name $pin] $early $late]
+    }
+
+    # Rewrite every budget of the written constraints against the clock edge
+    set written $scratch/${design}_${corner}_written.sdc
+    write_sdc $written
+    set budgeted {}
+    set input [open $written]
+    set output [open $scratch/${design}_${corner}_ports.sdc w]
+    puts $output [constraint_units $::env(FLOW_SDC)]
+    set command ""
+    set pattern {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks\s+\{([^\}]+)\}\]\s+-(min|max)\s+-add_delay\s+-reference_pin\s+\[get_pins\s+\{[^\}]+\}\]\s+\[get_ports\s+\{([^\}]+)\}\]$}
+    while {[gets $input line] >= 0} {
+        append command $line \n
+        if {![info complete $command] || [string match {*\\} $line]} continue
+        set text [string trimright $command \n]
+        set command ""
+        if {[regexp $pattern $text -> direction delay clock side port]} {
+            lassign [dict get $references $clock] early late
+            set arrival [expr {$side eq "max" ? $late : $early}]
+            set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+            puts $output [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay \[get_ports {%s}\]" \
+                $direction $delay $clock $side $port]
+            if {$port ni $budgeted} { lappend budgeted $port }
+            continue
+        }
+        if {[string match *-reference_pin* $text]} { error "views: cannot rewrite [string range $text 0 120]" }
+        puts $output $text
+    }
+    close $input
+    close $output
+
+    # Keep the budgeted ports, since ports without a budget (the resets) are bounded otherwise
+    set channel [open $scratch/${design}_${corner}_budgets.tcl w]
+    puts $channel [list set budgeted $budgeted]
+    puts $channel [list set references $references]
+    close $channel
+    progress "wrote $scratch/${design}_${corner}_ports.sdc with [llength $budgeted] budgeted ports"
+}
+
+# Timing of the block at its ports, the reference of the model check
+if {$view eq "reference"} {
+    progress "parasitics [load_parasitics]"
+    read_sdc $scratch/${design}_${corner}_ports.sdc
+    source $scratch/${design}_${corner}_budgets.tcl
+    set slacks [port_slacks $budgeted]
+    set channel [open $scratch/${design}_${corner}_reference.tsv w]
+    dict for {port sides} $slacks {
+        dict for {side slack} $sides { puts $channel [join [list $port $side $slack] \t] }
+    }
+    close $channel
+    progress "block timed at [dict size $slacks] ports, worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
+}
+
+# Timing model against the reference, on an instance in a small wrapper
+# The wrapper takes the block's constraints with plain budgets: clocks, uncertainty, drivers, loads,
+# exceptions and derates. The derates then act on the instance's delay arcs as at the top, and leave
+# its checks, which carry the block's derates, as they are.
+if {$view eq "models"} {
+    # Margins in ps by which a model may read more or less slack than the block
+    # A model reads the setup at an output up to 5 ps short, because the top derates a whole
+    # clock-to-output arc as a cell (1.1025 late) and the block its wires by 1.05 only.
+    set above_margin 2.0
+    set below_margin 2.0
+    set output_setup_below_margin 6.0
+
+    # Read the corner's cells for the port drivers, then the model
+    foreach library $libraries { read_liberty $library }
+    set model_file $folder/${design}_$corner.lib
+    if {[info exists ::env(FLOW_VIEW_BREAK)]} {
+        progress "applying $::env(FLOW_VIEW_BREAK)"
+        source $::env(FLOW_VIEW_BREAK)
+    }
+    read_liberty $model_file
+    set cell [get_lib_cells ${design}_$corner/$design]
+    set pins [lmap pin [get_lib_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
+        list [get_name $pin] $direction
+    }]
+    set wrapper $scratch/${design}_${corner}_model.v
+    write_wrapper $wrapper $pins
+    read_verilog $wrapper
+    link_design ${design}_views_check
+    progress "read $model_file with [llength $pins] pins"
+
+    # Constrain the wrapper as the block, leaving out what names the block's own cells
+    set input [open $scratch/${design}_${corner}_ports.sdc]
+    set output [open $scratch/${design}_${corner}_wrapper.sdc w]
+    set command ""
+    set left_out 0
+    while {[gets $input line] >= 0} {
+        append command $line \n
+        if {![info complete $command] || [string match {*\\} $line]} continue
+        if {[regexp {get_lib_cells|get_cells|get_pins|get_nets} $command]} {
+            incr left_out
+        } elseif {![string match current_design* $command]} {
+            puts -nonewline $output $command
+        }
+        set command ""
+    }
+    close $input
+    close $output
+    read_sdc $scratch/${design}_${corner}_wrapper.sdc
+    progress "wrapper constrained as the block, $left_out commands on the block's own cells left out"
+    source $scratch/${design}_${corner}_budgets.tcl
+    set slacks [port_slacks $budgeted]
+
+    # Read the reference
+    set reference {}
+    set channel [open $scratch/${design}_${corner}_reference.tsv]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] port side slack
+        dict set reference $port $side $slack
+    }
+    close $channel
+
+    # Compare each kind on the worst port of the model and on the worst port of the block
+    set failures 0
+    set kinds {input max "setup at the inputs" input min "hold at the inputs" output max "setup at the outputs" output min "hold at the outputs"}
+    foreach {direction side kind} $kinds {
+        set both {}
+        set missing {}
+        foreach port $budgeted {
+            if {[get_property [get_ports $port] direction] ne $direction} continue
+            set in_model [dict exists $slacks $port $side]
+            set in_block [dict exists $reference $port $side]
+            if {$in_model && $in_block} {
+                lappend both [list $port [dict get $slacks $port $side] [dict get $reference $port $side]]
+            } elseif {$in_model != $in_block} {
+                lappend missing $port
+            }
+        }
+        if {[llength $missing]} {
+            puts "views: $corner model, $kind: [llength $missing] ports timed in only one of model and block ([lrange $missing 0 4]) FAIL"
+            incr failures
+        }
+        if {![llength $both]} {
+            puts "views: $corner model, $kind: no port timed FAIL"
+            incr failures
+            continue
+        }
+        set below [expr {$direction eq "output" && $side eq "max" ? $output_setup_below_margin : $below_margin}]
+        lassign [lindex [lsort -real -index 1 $both] 0] model_port model_slack model_reference
+        lassign [lindex [lsort -real -index 2 $both] 0] block_port block_model block_slack
+        set verdict PASS
+        foreach {slack reference_slack} [list $model_slack $model_reference $block_model $block_slack] {
+            set difference [expr {$slack - $reference_slack}]
+            if {$difference > $above_margin || -$difference > $below} { set verdict FAIL }
+        }
+        if {$verdict eq "FAIL"} { incr failures }
+        puts [format "views: %s model, %s: model %.1f ps at %s (block %.1f), block %.1f ps at %s (model %.1f), margin +%.0f/-%.0f ps %s" \
+            $corner $kind $model_slack $model_port $model_reference $block_slack $block_port $block_model $above_margin $below $verdict]
+    }
+
+    progress "$failures failures"
+    if {$failures} { exit 1 }
 }
 
 # Read the views back
@@ -335,24 +558,13 @@ if {$view eq "check"} {
     }
 
     # Time a few outputs of each edge through the models, on an instance in a small wrapper
-    set buses [dict create]
+    set pins {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
-        set direction [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-        if {![regexp {^(.*)\[(\d+)\]$} [$mterm getName] -> name bit]} { lassign [list [$mterm getName] -1] name bit }
-        set width [expr {[dict exists $buses $name] ? max([lindex [dict get $buses $name] 1], $bit + 1) : $bit + 1}]
-        dict set buses $name [list $direction $width]
+        lappend pins [list [$mterm getName] [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]]
     }
     set wrapper $scratch/${design}_views_check.v
-    set channel [open $wrapper w]
-    puts $channel "module ${design}_views_check ([join [dict keys $buses] {, }]);"
-    dict for {name shape} $buses {
-        lassign $shape direction width
-        puts $channel [expr {$width > 0 ? "  $direction \[[expr {$width - 1}]:0\] $name;" : "  $direction $name;"}]
-    }
-    puts $channel "  $design u_$design ([join [lmap name [dict keys $buses] { string cat ".$name" "($name)" }] {, }]);"
-    puts $channel "endmodule"
-    close $channel
+    write_wrapper $wrapper $pins
     read_verilog $wrapper
     link_design ${design}_views_check
 
