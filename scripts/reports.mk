@@ -1,4 +1,4 @@
-# Aging, transition and clock trunk layer reports
+# Aging, clock transition and clock trunk layer reports
 
 REPORTS := aging transition clock_layers
 REPORT_SPEF := $(FINAL)/$(DESIGN)_final.spef
