@@ -111,11 +111,11 @@ derates, taken midway between early and late arrival.
 ========  ======  =====================  =============  =========  ===========
 clock     corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  ======  =====================  =============  =========  ===========
-``clk``   slow    timing model           219                       305
-``clk``   fast    timing model           131                       183
+``clk``   slow    timing model           223                       311
+``clk``   fast    timing model           134                       187
 ``clk``   slow    clock report           275            285        308
-``hclk``  slow    timing model           138                       150
-``hclk``  fast    timing model           87                        95
+``hclk``  slow    timing model           140                       151
+``hclk``  fast    timing model           89                        97
 ``hclk``  slow    clock report           163            165        167
 ========  ======  =====================  =============  =========  ===========
 
@@ -162,8 +162,8 @@ constraints against its clock pin and each output a delay from its clock pin,
 with the clock tree inside, so you time paths to and from the block as for
 any cell. Because the registers are clocked about 250 ps after the pin, the
 figures at the pins are shifted by the tree. At the slow corner
-``seq_issue_valid`` needs 163 ps of hold at the pin with sharp edges, and
-``seq_done_valid`` follows ``clk`` by about 507 ps into 5 fF. A path from or to a
+``seq_issue_valid`` needs 173 ps of hold at the pin with sharp edges, and
+``seq_done_valid`` follows ``clk`` by about 513 ps into 5 fF. A path from or to a
 register of yours clocked at the block's mean register clock meets these
 constraints when it fits its budget. The models cover the functional mode
 only, so time scan shift from the budgets above and the shift-mode SDC view.
@@ -263,8 +263,8 @@ Liberty                    timing models at the graded slow corner and at the fa
 netlist                    routed Verilog netlist
 SPEF                       extracted parasitics of the routed block
 SDC                        functional-mode constraints as the block was signed off
-reports                    aging, transition and clock-layer targets, scan chains, static
-                           drop
+reports                    aging, clock transition and clock-layer targets, scan chains,
+                           static drop
 =========================  =================================================================
 
 ``make views`` writes the abstract, both timing models, the netlist (with and
@@ -276,10 +276,11 @@ Timing models
 
 ``vmu_slow`` is written with the kit's SS libraries (0.63 V, 100 C) and
 ``vmu_fast`` with its FF libraries (0.77 V, 0 C), both as the grade left
-them, each in a session with only its own corner loaded and with parasitics
-extracted from the routed layout. Both are written from the functional
-constraints without their driving cells, so that no pin counts a driver that
-the chip adds again. The two models carry the derates alike:
+them, each in a session with only its own corner loaded. Each reads the
+parasitics that sign-off extracted from the same layout at its corner, so
+that the model times the block as sign-off did. Both are written from the
+functional constraints without their driving cells, so that no pin counts a
+driver that the chip adds again. The two models carry the derates alike:
 
 =====================================  =================================================================
 part of the model                      derates
@@ -295,13 +296,68 @@ transition limits                      150 ps on every pin, the grade's limit fo
 =====================================  =================================================================
 
 Apply your derates to the ``vmu`` instance's delay arcs as to any cell. For
-the grade that is 0.95 early and 1.1025 late, which is slightly pessimistic
-for the wires inside the arcs (1.05 late in the block). Leave the checks as
-they are, since they carry the block's derates already. The delay that the
-slow model gives ``seq_done_valid`` is the block's without derates, not
-the derated one, while its setup on ``seq_issue_valid`` is the derated
-figure. In ``r12-signoff`` these were 503.7 ps against 552.9 ps derated, and
-80.7 ps against 39.9 ps without derates.
+the grade that is 0.95 early and 1.1025 late. Leave the checks as they are,
+since they carry the block's derates already. The delay that the slow model
+gives ``seq_done_valid`` is the block's without derates, not the derated one,
+while its setup on ``seq_issue_valid`` is the derated figure. In
+``r12-signoff`` these were 503.7 ps against 552.9 ps derated, and 80.7 ps
+against 39.9 ps without derates.
+
+With these derates, a BUFx4 driving every input and 5 fF on every output, as
+the block was signed off, and your registers clocked at the block's reference
+register, the models give these worst slacks at the ports of the
+``r15-signoff`` layout:
+
+=====  ==================  ====================  ==========  =============
+model  slack               worst port            model (ps)  sign-off (ps)
+=====  ==================  ====================  ==========  =============
+slow   setup at an input   ``ptw_resp_valid``    143.8       142.8
+slow   hold at an input    ``scan_in[1]``        24.6        23.8
+slow   setup at an output  ``dc_req_data[78]``   236.7       242.6
+slow   hold at an output   ``dc_req_data[132]``  104.9       104.8
+fast   setup at an input   ``ptw_resp_valid``    356.6       357.1
+fast   hold at an input    ``scan_in[1]``        3.8         3.9
+fast   setup at an output  ``scan_out[6]``       399.1       403.6
+fast   hold at an output   ``vrf_wr_be[53]``     46.3        46.4
+=====  ==================  ====================  ==========  =============
+
+The models agree with sign-off within 1 ps at the inputs and in hold at the
+outputs. They differ from it on purpose in two ways:
+
+- Setup at an output reads 4.5 to 5.9 ps short. Your late derate of 1.1025
+  acts on the whole clock-to-output arc, wires included, which the block
+  derated by 1.05 only, and that accounts for 4.3 to 4.5 ps.
+- A model counts no driver at any pin, the clock pins included, so your
+  timer adds your own. The BUFx4 that the figures above count adds 2.0 to
+  2.5 ps ahead of each clock pin at FF, and 5.0 ps at ``seq_issue_ieew[1]``,
+  which loads 10 fF inside the block. A weaker driver shifts the figures by
+  its own delay.
+
+The reference register is the one nearest the mean clock arrival. Hold is
+judged from its early arrival and setup from its late one, as sign-off reads
+the budgets, at the inputs and at the outputs alike.
+
+``make check-models`` repeats this comparison after ``make views``. It times
+each model on an instance in a small wrapper, and the block itself, on
+sign-off's parasitics with the same constraints and each budget stated as a
+delay from the clock edge. It fails when a model's slack differs from the
+block's by more than 2 ps, or reads more than 6 ps less in setup at the
+outputs, on the model's worst port of each kind or on the block's. The models
+agree with the block within 0.4 ps apart from the derate above, and the
+check's timing of the block agrees with sign-off within 0.2 ps at FF and
+1.7 ps at SS, where the two timers pick different registers as nearest the
+mean. ``make test-models`` shows the check failing on a fast model whose hold
+checks read 5 ps short.
+
+The views take sign-off's parasitics from ``build/signoff/vmu/parasitics``
+(set ``VIEWS_PARASITICS`` for another folder), and refuse them when they are
+older than the layout. Without them the views are written on the layout
+tool's own extraction, which differs from sign-off's. Release 1.0's models
+were written so, and against the block on sign-off's parasitics they read
+4.8 ps (fast) and 7.3 ps (slow) more hold at ``scan_in[1]`` and up to 15.9 ps
+less setup at an output. Replace them. ``make signoff`` writes the views
+before the sign-off command runs, so run ``make views`` and ``make
+check-models`` again after it.
 
 Each SDC view holds its mode's constraints as the block was signed off, in
 ps and fF: clocks, uncertainties, the case analysis of ``scan_en``, port
@@ -309,8 +365,16 @@ budgets, exceptions, drivers, loads, derates and transition limits. Each
 budget names the register nearest the mean clock arrival as its reference
 pin, so the view needs none of the files that the block's own constraints
 source, and the views check fails on a view that sources or reads any file.
-Use them to time the block alone from its netlist and SPEF views.
+Use them to time the block alone from its netlist and SPEF views. Note that
+timers differ at an output whose delay names a reference pin: sign-off's
+takes the pin's late arrival for setup and its early one for hold, and the
+layout tool's the opposite with the common clock path removed, which reads
+21 ps less slack at FF on ``scan_out[6]``.
 
 ``make reports`` writes the aging, transition and clock-layer reports of the
 routed block into ``build/vmu/final``, one for each mode, each ending with
-its verdict.
+its verdict. The transition report judges every pin of the clock network
+against the specification's 80 ps at SS. Data nets are judged against 150 ps
+by sign-off's electrical check, whose slew items give the worst pin of each
+mode and corner (106.8 ps at SS in ``r15-signoff``), and the report names
+that check in its output.
