@@ -58,7 +58,7 @@ figures come from the runs named in the table, most of them from
 | clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r15-signoff` |
 | setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r15-signoff` |
 | hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps (+27.8 and +7.2 without aging) | aging report, `r15-signoff` |
-| data transition at SS | 150 ps at most | 124.2 ps, no pin over | transition report, `r15-signoff` |
+| data transition at SS | 150 ps at most | 106.8 ps, no pin over | sign-off `electrical`, `r15-signoff` |
 | clock transition at SS | 80 ps at most | 73.9 ps, no pin over | transition report, `r15-signoff` |
 | clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r15-signoff` |
 | SLVT share of cells | 25% at most | 4.7% | clock report, `r15-signoff` |
@@ -105,11 +105,19 @@ figures come from the runs named in the table, most of them from
   (`r14-eco`). Its fallback for a pin that the router leaves without
   access has never run, it judges the functional mode only, and it leaves
   any hold endpoint that one round of repair leaves.
-- **Timing models.** Each view session extracts its own parasitics, because
-  the final stage writes one SPEF, not one for each corner. On its own
-  extraction, without the input drivers, the fast model's session reports a
-  worst hold slack of 0.0 ps, against +6.0 ps with the final SPEF and +3.9 ps
-  at sign-off, so the fast model leaves the chip no hold margin at that pin.
+- **Timing models.** Release 1.0's models were written on the layout tool's
+  own extraction. Timed on an instance against the block on sign-off's
+  parasitics, the fast model read 8.8 ps of hold at `scan_in[1]` where the
+  block has 4.0 ps (sign-off 3.9 ps), and the slow model up to 15.9 ps less
+  setup at an output. The 0.0 ps of hold that the fast model's session
+  reported was the block timed without its input drivers, which are worth
+  9.0 ps at `seq_issue_ieew[1]`. The views now read sign-off's parasitics,
+  and `make check-models` holds each model's worst setup and hold at the
+  ports to the block's within 2 ps, and within 6 ps for setup at the
+  outputs, which the models read 4.5 to 5.9 ps short on purpose. `make
+  signoff` still writes the views before the sign-off command runs, on the
+  own extraction, so run `make views` and `make check-models` after it. The
+  models tagged `v1.0` fail the check and should be replaced.
 
 ## Release 1.0
 
@@ -154,7 +162,8 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make route` | routing, fill, the post-route repair stage, extraction, the GDS and routed timing in both modes |
 | `make test-eco` | the post-route repair on a copy with weak drivers and tighter margins, which must repair and reroute |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC of each mode |
-| `make reports` | the aging, transition and clock layer reports of the routed design in both modes, each ending with its verdict |
+| `make check-models`, `make test-models` | each timing model's worst setup and hold at the ports against the block's on sign-off's parasitics, and the same check on a fast model with short hold checks, which must fail |
+| `make reports` | the aging, clock transition and clock layer reports of the routed design in both modes, each ending with its verdict (data transition is sign-off's `electrical` check) |
 | `make macro-clock`, `make known-risks` | the register-file clock figures at SS and FF, and the known-risk paths at the aged slow corner |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
