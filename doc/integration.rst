@@ -350,9 +350,9 @@ mean. ``make test-models`` shows the check failing on a fast model whose hold
 checks read 5 ps short.
 
 The views take sign-off's parasitics from ``build/signoff/vmu/parasitics``
-(set ``VIEWS_PARASITICS`` for another folder), and refuse them when they are
-older than the layout. Without them the views are written on the layout
-tool's own extraction, which differs from sign-off's. Release 1.0's models
+(set ``VIEWS_PARASITICS`` for another folder). Where these are missing or
+older than the layout, the views are written on the layout tool's own
+extraction, which differs from sign-off's, and the model check fails. Release 1.0's models
 were written so, and against the block on sign-off's parasitics they read
 4.8 ps (fast) and 7.3 ps (slow) more hold at ``scan_in[1]`` and up to 15.9 ps
 less setup at an output. Replace them. ``make signoff`` writes the views

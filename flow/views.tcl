@@ -96,18 +96,23 @@ if {$view ni {lef slow fast netlist spef sdc sdc_shift check budgets reference m
 # extracted with the kit's rules, which ASAP7 gives as one set for every corner. A database without
 # routing gets placement estimates, which serve an early view only.
 proc load_parasitics {} {
-    global platform clock_wire_layer
+    global platform clock_wire_layer view
     set spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : ""}]
+    set stale ""
     if {$spef ne ""} {
         if {![file exists $spef]} { error "views: no parasitics at $spef; run sign-off on this layout first" }
-
-        # Refuse parasitics extracted before the layout was last written, which may be another layout's
         set database $::env(FLOW_VIEW_SOURCE)
-        if {[file mtime $spef] < [file mtime $database]} {
+        if {[file mtime $spef] >= [file mtime $database]} {
+            read_spef $spef
+            return "read from $spef"
+        }
+
+        # Leave out parasitics extracted before the layout was last written, which may be another layout's
+        # The model check refuses them. A view extracts its own, as it does before sign-off has run.
+        if {$view in {budgets reference}} {
             error "views: $spef is older than $database, so it may describe another layout; run sign-off again"
         }
-        read_spef $spef
-        return "read from $spef"
+        set stale ", since $spef is older than the layout"
     }
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -115,7 +120,7 @@ proc load_parasitics {} {
     }
     if {$routed} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-        return "extracted from $routed routed nets with the kit's rules"
+        return "extracted from $routed routed nets with the kit's rules$stale"
     }
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
