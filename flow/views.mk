@@ -1,11 +1,13 @@
 # Hand-off views
 
 VIEWS := $(BUILD)/views
-VIEWS_SCRATCH := build/views
+VIEWS_SCRATCH := build/views/$(notdir $(BUILD))
 VIEWS_FROM ?= $(BUILD)/final/$(DESIGN).odb
+# Sign-off's extraction of the same layout, whose run takes the build folder's name
+VIEWS_PARASITICS ?= build/signoff/$(notdir $(BUILD))/parasitics
 VIEW_NAMES := lef slow fast netlist spef sdc sdc_shift
 
-.PHONY: views test-views
+.PHONY: views test-views check-models test-models
 
 # Files of each view
 lef_VIEW := $(VIEWS)/$(DESIGN).lef
@@ -17,11 +19,13 @@ sdc_VIEW := $(VIEWS)/$(DESIGN).sdc
 sdc_shift_VIEW := $(VIEWS)/$(DESIGN)_shift.sdc
 
 # Inputs of each view
-# A timing model, and the constraints at the slow corner, take the routed parasitics of the corner
-# from the final stage where it wrote them, and extract them otherwise.
+# A timing model, and the constraints at the slow corner, take the corner's parasitics from sign-off
+# where it has run on the layout, and extract them otherwise. The extraction differs from sign-off's,
+# and models written on it read 5 to 7 ps more hold at an input than sign-off, so build the views again
+# after sign-off.
 VIEW_COMMON := $(VIEWS_FROM) flow/views.tcl flow/config.tcl flow/kit.tcl
-slow_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_slow.spef)
-fast_SPEF := $(wildcard $(dir $(VIEWS_FROM))$(DESIGN)_final_fast.spef)
+slow_SPEF := $(wildcard $(VIEWS_PARASITICS)/SS.spef)
+fast_SPEF := $(wildcard $(VIEWS_PARASITICS)/FF.spef)
 sdc_SPEF := $(slow_SPEF)
 sdc_shift_SPEF := $(slow_SPEF)
 lef_VIEW_INPUTS := $(VIEW_COMMON)
@@ -81,3 +85,40 @@ test-views: $(lef_VIEW) $(slow_VIEW) $(sdc_VIEW)
 	  test $$status -ne 0 && grep -q "FAIL the abstract blocks the keep-out" $(BROKEN_VIEWS)/check.log \
 	  && grep -q "FAIL .*fast model's clock-to-output" $(BROKEN_VIEWS)/check.log \
 	  && grep -q "FAIL the SDC view sources or reads a file" $(BROKEN_VIEWS)/check.log
+
+# Each timing model against the block at its ports, both on sign-off's parasitics at the model's corner
+MODEL_CORNERS := slow fast
+MODEL_SPEF_slow := $(VIEWS_PARASITICS)/SS.spef
+MODEL_SPEF_fast := $(VIEWS_PARASITICS)/FF.spef
+MODEL_STEPS := budgets reference models
+
+# One step of the model check: $(call model_step,STEP,CORNER,LOG)
+model_step = FLOW_VIEW=$(1) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_SPEF=$(MODEL_SPEF_$(2)) $(VIEW_ENV) \
+  $(PIN) $(call layout_report,flow/views.tcl) > $(3) 2>&1
+
+check-models: $(slow_VIEW) $(fast_VIEW)
+	@mkdir -p $(VIEWS_SCRATCH)
+	@status=0; \
+	$(foreach corner,$(MODEL_CORNERS), \
+	for step in $(MODEL_STEPS); do \
+	  echo "views: $(corner) model, $$step"; \
+	  log=$(VIEWS_SCRATCH)/$${step}_$(corner).log; \
+	  $(call model_step,$$step,$(corner),$$log); code=$$?; \
+	  grep -h "^views:" $$log; \
+	  if [ $$code -ne 0 ]; then echo "views: $(corner) model: FAIL in $$step (status $$code, $$log)"; status=1; break; fi; \
+	done;) \
+	if [ $$status -eq 0 ]; then echo "views: models PASS"; else echo "views: models FAIL"; fi; \
+	exit $$status
+
+# The model check must fail on a fast model whose hold checks read 5 ps short
+BROKEN_MODELS := $(VIEWS_SCRATCH)/broken
+test-models: $(fast_VIEW)
+	@mkdir -p $(BROKEN_MODELS)
+	@echo "test: a fast model with hold checks 5 ps short must fail the model check"
+	@$(call model_step,budgets,fast,$(BROKEN_MODELS)/budgets.log) || { tail -20 $(BROKEN_MODELS)/budgets.log; exit 1; }
+	@$(call model_step,reference,fast,$(BROKEN_MODELS)/reference.log) || { tail -20 $(BROKEN_MODELS)/reference.log; exit 1; }
+	@FLOW_VIEW_BREAK=tests/cases/models_hold_short.tcl $(call model_step,models,fast,$(BROKEN_MODELS)/models.log); status=$$?; \
+	  grep -h "^models_hold_short:\|^views: fast model, " $(BROKEN_MODELS)/models.log; \
+	  echo "test: the model check ended with status $$status"; \
+	  test $$status -ne 0 && grep -q "^models_hold_short: " $(BROKEN_MODELS)/models.log \
+	  && grep -q "^views: fast model, hold at the inputs: .* FAIL$$" $(BROKEN_MODELS)/models.log
