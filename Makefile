@@ -215,11 +215,12 @@ test-eco: $(BUILD)/route/$(DESIGN).odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares a run with.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+# The views are written again on sign-off's parasitics once it has run, and the timing models checked.
 # The release 1.1 ECO is built from the released database and signed off on its own configuration after it.
 signoff: route views
 	@status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-sim reset-sim clock-report reports macro-clock known-risks; do \
+	for check in views check-models scan-sim reset-sim clock-report reports macro-clock known-risks; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-eco CPUS=$(CPUS) || status=1; \

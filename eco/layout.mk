@@ -12,7 +12,7 @@ ifndef ECO_START
 # the post-route repair, the final database, the layout stream, the views and the target reports
 ECO_SYNTH_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_SYNTH_RTL)" \
-  ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS) VIEWS_SCRATCH=$(ECO_BUILD)/views_scratch \
+  ECO_START=$(FINAL)/$(DESIGN).odb CPUS=$(CPUS) \
   CLOCK_SCRATCH=$(ECO_BUILD)/clock REPORT_SCRATCH=$(ECO_BUILD)/reports_scratch
 
 eco: $(FINAL)/$(DESIGN).odb eco-sources
@@ -26,14 +26,15 @@ eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
 test-eco-patch: eco-patch
 	@$(ECO_MAKE) test-eco-patch-inner
 
-# The project's own checks on the ECO'd design: scan flush and four-state reset run on its netlist and
-# RTL, clock report, the three target reports, the register-file clocks and the known risks
+# The project's own checks on the ECO'd design: its views again on sign-off's parasitics with the model
+# check, scan flush and four-state reset run on its netlist and RTL, clock report, the three target
+# reports, the register-file clocks and the known risks
 ECO_CHECK_MAKE = $(ECO_MAKE) SIM_BUILD=$(ECO_BUILD)/scansim SIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN)_final.v \
   SIM_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/macros/%,$(SIM_RTL))) $(filter rtl/macros/%,$(SIM_RTL))"
 
 eco-checks: eco
 	@status=0; \
-	for check in scan-sim reset-sim clock-report reports macro-clock known-risks; do \
+	for check in views check-models scan-sim reset-sim clock-report reports macro-clock known-risks; do \
 	  echo "eco-checks: $$check"; $(ECO_CHECK_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
