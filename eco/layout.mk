@@ -4,7 +4,7 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_PREFIX := eco11
 
-.PHONY: eco eco-patch eco-checks signoff-eco test-eco-patch test-eco-patch-inner
+.PHONY: eco eco-patch eco-picture eco-checks signoff-eco test-eco-patch test-eco-patch-inner
 
 ifndef ECO_START
 
@@ -25,6 +25,11 @@ eco-patch: $(FINAL)/$(DESIGN).odb eco-sources
 # The patch's comparison must fail on a patched netlist with one input of a carried cell moved
 test-eco-patch: eco-patch
 	@$(ECO_MAKE) test-eco-patch-inner
+
+# Layout picture of the ECO'd design with its cells marked: make eco-picture PICTURE_RUN=r18-eco-signoff
+eco-picture:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(ECO_BUILD)/final/$(DESIGN)_final.def \
+	  doc/figures/$(DESIGN)_routed.png "$(PICTURE_RUN)" $(ECO_PREFIX)_
 
 # The project's own checks on the ECO'd design: its views again on sign-off's parasitics with the model
 # check, scan flush and four-state reset run on its netlist and RTL, clock report, the three target

@@ -9,6 +9,7 @@ import klayout.lay as lay
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 layout_def, picture = sys.argv[1], sys.argv[2]
 run = sys.argv[3] if len(sys.argv) > 3 else ""
+marked_prefix = sys.argv[4] if len(sys.argv) > 4 else ""
 
 # Take cell sizes from the kit's LEF views
 sizes = {}
@@ -40,6 +41,7 @@ other = ("#a0a0a0", "logic and buffers")
 macro_style = ("#202020", "register files")
 keepout_style = ("#000000", "keep-out")
 outline_style = ("#000000", "die outline")
+marked_style = ("#ff0000", "cells of the ECO")
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -50,6 +52,7 @@ macros = layout.layer(50, 0)
 keepout = layout.layer(55, 0)
 outline = layout.layer(60, 0)
 lettering = layout.layer(70, 0)
+marked = layout.layer(80, 0)
 
 # Read the die, the keep-out and the components of the DEF
 text = open(layout_def).read()
@@ -66,6 +69,7 @@ print(f"picture: {len(blockages)} placement blockages drawn as keep-out")
 
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 count = 0
+marked_count = 0
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
     if master not in sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
@@ -74,6 +78,11 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIX
         width, height = height, width
     box = db.Box(round(int(x) * scale), round(int(y) * scale),
                  round(int(x) * scale + width * 1000), round(int(y) * scale + height * 1000))
+    # Mark each cell of a functional ECO by a square 3 um wide, since one cell is under a pixel
+    if marked_prefix and name.startswith(marked_prefix):
+        centre = box.center()
+        top.shapes(marked).insert(db.Box(centre.x - 1500, centre.y - 1500, centre.x + 1500, centre.y + 1500))
+        marked_count += 1
     if master.startswith("fakeregfile"):
         layer = macros
     else:
@@ -109,6 +118,9 @@ write(title, die_box.left * layout.dbu, die_box.bottom * layout.dbu - 2 * letter
 write("registers coloured by unit", die_box.left * layout.dbu, die_box.bottom * layout.dbu - 2 * letter - 2 * row)
 legend = [(layers[unit], label) for unit, colour, label in units]
 legend += [(other_layer, other[1]), (macros, macro_style[1]), (keepout, keepout_style[1]), (outline, outline_style[1])]
+if marked_prefix:
+    legend.append((marked, marked_style[1]))
+    print(f"picture: {marked_count} cells named {marked_prefix}* marked")
 for position, (layer, label) in enumerate(legend):
     entry(layer, label, position)
 if not run:
@@ -138,6 +150,8 @@ show(macros, macro_style[0])
 show(keepout, keepout_style[0], pattern=5, frame=2)
 show(outline, outline_style[0], pattern=1, frame=2)
 show(lettering, "#000000")
+if marked_prefix:
+    show(marked, marked_style[0], pattern=1, frame=2)
 view.max_hier()
 view.zoom_fit()
 
