@@ -8,8 +8,11 @@ VERILATOR      ?= verilator
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
+# Probes bound into units. The sign-off bench may not reach inside the design, so these are
+# left out of it, as the page check probe is.
+UNIT_PROBES    := tb/vmu_sync_probe.sv tb/vmu_config_probe.sv
 # The page check probe binds into the design, so the sign-off bench is built without it
-BENCH_FILES    := $(BENCH_SHARED) tb/vmu_page_probe.sv tb/vmu_tb.sv
+BENCH_FILES    := $(BENCH_SHARED) $(UNIT_PROBES) tb/vmu_page_probe.sv tb/vmu_tb.sv
 INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
 INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
