@@ -131,8 +131,11 @@ retirement, which comes before its instruction's completion, so in the cycle
 in which a store completes the port is already low unless all its writes have
 been answered. A response in cycle t gives the port high from cycle t + 2.
 Retired elements of a killed instruction count until they are answered, and
-discarded elements never count. The port can be low while no completed store
-is pending, because elements of an instruction in flight may have retired.
+discarded elements never count. An element of a killed instruction can still
+retire in the cycle after the kill, so from the second cycle after a kill the
+port stays low until the writes of the killed instruction's retired elements
+have been answered. The port can be low while no completed store is pending,
+because elements of an instruction in flight may have retired.
 It is low from the start of a core reset until the reload of the
 configuration completes, and can first rise in the same cycle as
 ``seq_issue_ready``.
