@@ -916,6 +916,9 @@ package vmu_runs_pkg;
 
       // Faults on the second element of a store pair
       pair_fault_phase();
+
+      // Refills of a full micro-TLB
+      full_tlb_phase();
       finish_run();
     endtask
 
@@ -1865,6 +1868,9 @@ package vmu_runs_pkg;
 
       // Ordered stores to one word within a pair
       same_word_phase();
+
+      // A lone store killed around its retirement
+      kill_retire_phase();
       finish_run();
     endtask
 
@@ -2378,6 +2384,9 @@ package vmu_runs_pkg;
         cache.hold_credits = 0;
         wait_quiet();
       end
+
+      // A PMP entry changed during a core reset
+      reload_phase();
       finish_run();
     endtask
 
@@ -2904,6 +2913,8 @@ package vmu_runs_pkg;
         pmp_probe_layout();
       end
     endtask
+
+`include "vmu_corner_phases.svh"
   endclass
 
 endpackage
