@@ -90,7 +90,7 @@ bench-run: $(RUN_BINARY)
 	$(RUN_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)
 
 # Bench against a patched copy of the RTL, which must fail one run with a given message:
-# $(call bench_case,patch name,run,seed,message,what the case shows)
+# $(call bench_case,patch name,run,seed,message,what the case shows[,more run arguments])
 CASE_DIR = $(BENCH_DIR)/cases
 
 define bench_case
@@ -104,7 +104,7 @@ define bench_case
 	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) \
 	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
 	@echo "test: running $(2) seed $(3)"
-	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) \
+	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) $(6) \
 	  > $(CASE_DIR)/$(1)/$(2).log 2>&1; \
 	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
 	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(2).log || ! grep -q '$(4)' $(CASE_DIR)/$(1)/$(2).log; then \
@@ -112,7 +112,7 @@ define bench_case
 	@echo "test: the bench failed as it should"
 endef
 
-.PHONY: test-index-reads test-page-check
+.PHONY: test-index-reads test-page-check test-survivors
 
 test-index-reads:
 	$(call bench_case,index_want_outside_run,faults,2,index row read of,index rows fetched outside the run state must fail the index read count)
@@ -120,6 +120,15 @@ test-index-reads:
 
 test-page-check:
 	$(call bench_case,page_check_extra_stage,workload,1,page check on a micro-TLB hit took,a register stage added between P6 and P7 must fail the page check latency assertion)
+
+# Mutants that the sign-off draw left alive. The reload case runs on past the probe's errors, so
+# that the access check behind them is seen to fail as well.
+test-survivors:
+	$(call bench_case,tlb_victim_in_use,faults,2,vluxei32 sew 8 index v16 v8,a refill of a full micro-TLB into the entry that lane 0 reads must fail the load data check)
+	$(call bench_case,drained_at_retirement,ordering,8,seq_stores_drained high in cycle,a drain output that misses a retirement must fail the drain check after a kill)
+	$(call bench_case,config_load_early,csr,10,core copy of PMP entry,a configuration entry loaded before its toggle has crossed must fail the crossing probe)
+	$(call bench_case,config_load_early,reset_core,11,trap 1 trim 0 expected,a core that takes issue before the last PMP entry of its reload must fail the first access check,+verilator+error+limit+1000)
+	$(call bench_case,sync_stage_kept,reset_fabric,12,synchroniser,a synchroniser stage that keeps sampling in reset must fail the synchroniser probe)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
