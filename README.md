@@ -95,11 +95,22 @@ figures come from the runs named in the table, most of them from
   and the north-west tap wire carries the worst clock transition, 73.9 ps
   against 80 ps. The west and east segments differ by about 20 ps. A tap
   buffer beside each tap was tried and dropped (`r13-regfile-clock`).
-- **Mutant survivors.** Seven, none of which changes what the interface
-  defines: four over all modules (`vmu_ld_align` line 214, a reset
-  synchroniser, `vmu_csr` line 295, `vmu_order` line 57) and three in
-  control logic (two in the micro-TLB's victim choice, one in
-  `sb_drained`).
+- **Mutant survivors.** The last whole run left seven. Three change what the
+  ports see and are now caught there. The victim search that refills an entry
+  a lane is reading once the micro-TLB is full fails the full micro-TLB phase
+  of the `faults` run, `sb_drained` missing a retirement fails the kill sweep
+  of the `ordering` run, and `vmu_csr` line 295, which lets the core take
+  issue before the last PMP entry of its reload, fails the reload phase of the
+  `reset_core` run and the configuration probe. The reset of the `core_seen`
+  synchroniser moves the reset handshake by one cycle, which only the
+  synchroniser probe of `make bench` sees. The sign-off bench may not hold a
+  probe bound into the design, so this one still survives there. The other
+  three cannot change an output. `vmu_order` line 57 needs a store on lane 1
+  alone, which the address generator never makes, `vmu_ld_align` line 214
+  changes a lane 1 byte that is never enabled, and entry 25 of the victim
+  search matters only as the sole free entry, which in practice only a parity
+  error leaves, and then delays a refill by a cycle. `make test-survivors`
+  applies the four that can be caught to a copy of the RTL.
 - **Post-route repair.** It found nothing to repair on the final layout. Its
   repair path ran on a copy with weak drivers and tighter margins
   (`r14-eco`). Its fallback for a pin that the router leaves without
