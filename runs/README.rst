@@ -76,6 +76,9 @@ Verification runs are recorded beside these:
 - ``v01-bench.rst``: the first bench run on the whole RTL, which failed every
   run and found the CSR slave's sampling fault.
 - ``v02-mutants.rst``: the first mutant and coverage verdicts.
+- ``v03-survivors.rst``: the seven mutant survivors of ``r15-signoff``, the
+  bench phases and probes that catch four of them, and why three cannot be
+  caught.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
