@@ -110,7 +110,9 @@ figures come from the runs named in the table, most of them from
   changes a lane 1 byte that is never enabled, and entry 25 of the victim
   search matters only as the sole free entry, which in practice only a parity
   error leaves, and then delays a refill by a cycle. `make test-survivors`
-  applies the four that can be caught to a copy of the RTL.
+  applies the four that can be caught to a copy of the RTL. On this bench the
+  mutant check catches 27 of 30 over all modules and 19 of 20 in control logic
+  (`v03-survivors`).
 - **Post-route repair.** It found nothing to repair on the final layout. Its
   repair path ran on a copy with weak drivers and tighter margins
   (`r14-eco`). Its fallback for a pin that the router leaves without
