@@ -215,7 +215,7 @@
          $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
        end
        $display("FIGURE cycles %0d", cycle);
-@@ -1250,6 +1249,76 @@
+@@ -1253,6 +1252,76 @@
        mix.edge_percent = 30;
        for (int k = 0; k < 40; k++)
          void'(random_access(mix));
