@@ -176,7 +176,7 @@ hit to seven cycles, counting the cycle after a refill. A step is a hit when eve
 that needs a lookup matched an entry or the fault register at its tag
 compare. The run ``tlb`` ends with a phase in which 240 hits reach P4 in the
 cycle after another page's refill. Over the twelve runs on the 1.1 RTL,
-39,397 hits took at most 7 cycles, 243 of them in the cycle after another
+39,412 hits took at most 7 cycles, 243 of them in the cycle after another
 page's refill. On the 1.0 RTL the same run ``tlb`` fails with 242 hits of 8
 cycles.
 
