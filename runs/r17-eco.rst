@@ -60,6 +60,11 @@ marker. The ECO then took these steps:
     timing: final func: worst setup slack 32.6 ps, TNS 0.0 ps, worst hold slack 6.0 ps
     timing: final shift: worst setup slack 647.1 ps, TNS 0.0 ps, worst hold slack 6.0 ps
 
+The changed register's own paths have room: on the final extraction,
+``u_utlb.fresh_q`` meets setup with +178.9 ps at the slow corner (from the
+micro-TLB register file's read data through the parity check, the hold and
+the P4 need) and hold with +84.9 ps at the fast corner.
+
 The ECO took 6 minutes from the start of synthesis to the final database,
 and ``make eco`` took 11 minutes with the GDS and the views. A second build from
 another checkout gave a byte-identical final DEF.
