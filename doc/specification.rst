@@ -127,7 +127,12 @@ On a miss, or a parity error in the entry data, the missing lane holds P1 to
 P4 while P5 to P7 drain. One walk is sent, the entry is refilled, the held
 lanes pick up the new entry, the macro is read again and the pipe moves on.
 The refill never chooses an entry that a lane in P3 or P4 is using, and a
-lane entering P3 drops its hit on the entry being refilled. A lane that reads
+lane entering P3 drops its hit on the entry being refilled. It writes the
+lowest-numbered invalid entry that no such lane uses. When there is none, it
+writes the entry under a round-robin pointer if no lane uses that entry, and
+otherwise waits a cycle. The pointer moves on by one in every cycle in which
+a refill is pending and no invalidate drops it, whether the refill writes or
+waits. A testbench probe holds every refill to this rule. A lane that reads
 entry data with a parity error clears that entry's valid bit at the end of the
 same cycle, and its walk is sent one cycle later, so the refill can never
 enter a second entry for the page and at most one valid entry ever matches a
@@ -202,7 +207,11 @@ whenever the next response is not the adjacent line, so no row waits for a
 line that will never come. Strided, indexed and segment elements are taken
 from their words and placed at their byte positions, two a cycle. A load
 entry is done when its data is written, or at once when it faulted or makes
-no access. A response error makes the entry an access fault.
+no access. A response error makes the entry an access fault. An error on
+the first word of a pair drops the second element as well, because it lies
+above the fault. Once a response of an instruction has had an error, the
+aligner writes nothing more of that instruction and reports no further fault
+for it until the flush that follows.
 
 The load buffer keeps no record of which bytes were written. A row is sent to
 the register file after the instruction has ended, with byte enables worked
@@ -257,6 +266,20 @@ performs this port's requests in order. Two elements on one word are both
 performed, and a store's higher-numbered element wins. Overlapping strided
 stores are performed in that order and do not trap (the list's item 2 is not
 taken).
+
+The order unit keeps a line range for each of up to four undrained store
+instructions, from the lowest to the highest line that the instruction's
+accessing lanes put into the store buffer. A load lane waits when its line
+lies within a range or equals a line of the store leaving P7 in the same
+cycle. The decision is taken for the record entering P7, or for the record
+held at P7 while it stalls, and acts in the next cycle. A store record
+extends the range of the store record before it when both carry the same
+instruction id and no flush came between them. With all four ranges taken, a
+new store instruction widens the youngest range instead, so loads may wait
+longer than they must but never pass a store. A range is freed when the store
+buffer sends its newest entry to the cache. A flush that discards the newest
+entries of a range ends the range at the newest entry kept, or frees it when
+every kept entry has already been sent.
 
 Commit
 ~~~~~~
