@@ -112,6 +112,35 @@ define bench_case
 	@echo "test: the bench failed as it should"
 endef
 
+# Unit benches of modules whose corners the top never reaches, in the simulator. Each drives
+# its module alone and ends with UNIT PASS.
+UNIT_DIR   = $(BENCH_DIR)/units
+UNIT_SEED ?= 1
+UNIT_TESTS := order ld_align
+unit_sources = $(if $(filter ld_align,$(1)),rtl/vmu_icg.sv) rtl/vmu_$(1).sv
+
+# One unit bench on the RTL below a folder: $(call unit_run,unit,folder,log)
+unit_run = timeout 300 taskset -c $(BENCH_CPUS) \
+  $(call simulate,vmu_$(1)_tb,$(addprefix $(2)/,$(call unit_sources,$(1))) tb/vmu_$(1)_tb.sv,$(CELL_MODELS)) \
+  +seed=$(UNIT_SEED) > $(3) 2>&1
+
+.PHONY: bench-units
+
+bench-units:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	$(foreach unit,$(UNIT_TESTS), \
+	  t0=$$(date +%s%N); \
+	  $(call unit_run,$(unit),.,$(UNIT_DIR)/$(unit).log); status=$$?; \
+	  t1=$$(date +%s%N); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(UNIT_DIR)/$(unit).log)" = "UNIT PASS" ]; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-13s %-5s %6d ms  %s\n' $(unit) $$verdict $$(( (t1 - t0) / 1000000 )) \
+	    "$$(grep -m 1 -e 'UNIT FAIL' -e ' cycle [0-9]*: ' $(UNIT_DIR)/$(unit).log | cut -c 1-150)"; \
+	  sed -n '/^$(unit): [0-9]* cycles, /,/^UNIT/p' $(UNIT_DIR)/$(unit).log | grep -v '^UNIT' | sed 's/^/              /';) \
+	echo "$(words $(UNIT_TESTS)) unit benches, $$failed failing"; \
+	test $$failed -eq 0
+
 .PHONY: test-index-reads test-page-check test-survivors
 
 test-index-reads:
