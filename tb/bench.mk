@@ -10,10 +10,10 @@ CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
 # Probes bound into units. The sign-off bench may not reach inside the design, so these are
 # left out of it, as the page check probe is.
-UNIT_PROBES    := tb/vmu_sync_probe.sv tb/vmu_config_probe.sv
+UNIT_PROBES    := tb/vmu_sync_probe.sv tb/vmu_config_probe.sv tb/vmu_tlb_probe.sv
 # The page check probe binds into the design, so the sign-off bench is built without it
 BENCH_FILES    := $(BENCH_SHARED) $(UNIT_PROBES) tb/vmu_page_probe.sv tb/vmu_tb.sv
-INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
+INJECT_FILES   := $(BENCH_SHARED) tb/vmu_tlb_probe.sv tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
 INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
 
@@ -22,7 +22,7 @@ BENCH_RUNS ?= workload:1 faults:2 fof:3 segments:4 masks:5 tlb:6 errors:7 orderi
               credits:9 csr:10 reset_core:11 reset_fabric:12
 
 # Fault injection inside the design, kept out of the sign-off bench
-INJECT_RUNS ?= tlb_parity:17
+INJECT_RUNS ?= tlb_parity:17 tlb_sole_free:18
 
 VERILATE = taskset -c $(BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Itb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_FLAGS)
@@ -150,10 +150,10 @@ test-index-reads:
 test-page-check:
 	$(call bench_case,page_check_extra_stage,workload,1,page check on a micro-TLB hit took,a register stage added between P6 and P7 must fail the page check latency assertion)
 
-# Mutants that the sign-off draw left alive. The reload case runs on past the probe's errors, so
-# that the access check behind them is seen to fail as well.
+# Mutants that the sign-off draw left alive. The victim and reload cases run on past the probes'
+# errors, so that the port checks behind them are seen to fail as well.
 test-survivors:
-	$(call bench_case,tlb_victim_in_use,faults,2,vluxei32 sew 8 index v16 v8,a refill of a full micro-TLB into the entry that lane 0 reads must fail the load data check)
+	$(call bench_case,tlb_victim_in_use,faults,2,vluxei32 sew 8 index v16 v8,a refill of a full micro-TLB into the entry that lane 0 reads must fail the load data check,+verilator+error+limit+1000)
 	$(call bench_case,drained_at_retirement,ordering,8,seq_stores_drained high in cycle,a drain output that misses a retirement must fail the drain check after a kill)
 	$(call bench_case,config_load_early,csr,10,core copy of PMP entry,a configuration entry loaded before its toggle has crossed must fail the crossing probe)
 	$(call bench_case,config_load_early,reset_core,11,trap 1 trim 0 expected,a core that takes issue before the last PMP entry of its reload must fail the first access check,+verilator+error+limit+1000)
