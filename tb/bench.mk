@@ -91,26 +91,30 @@ bench-run: $(RUN_BINARY)
 
 # Bench against a patched copy of the RTL, which must fail one run with a given message:
 # $(call bench_case,patch name,run,seed,message,what the case shows[,more run arguments])
+# The fault-injection bench takes the same arguments in inject_case.
 CASE_DIR = $(BENCH_DIR)/cases
 
-define bench_case
-	@echo "test: $(5)"
+define patched_case
+	@echo "test: $(7)"
 	@rm -rf $(CASE_DIR)/$(1)
 	@mkdir -p $(CASE_DIR)/$(1)
 	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
 	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
-	@echo "test: building the bench on the RTL with tests/cases/$(1).patch"
-	@$(VERILATE) --top-module vmu_tb --Mdir $(CASE_DIR)/$(1)/obj -o vmu_tb \
-	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) \
+	@echo "test: building $(2) on the RTL with tests/cases/$(1).patch"
+	@$(VERILATE) --top-module $(2) --Mdir $(CASE_DIR)/$(1)/obj -o $(2) \
+	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(3) \
 	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
-	@echo "test: running $(2) seed $(3)"
-	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) $(6) \
-	  > $(CASE_DIR)/$(1)/$(2).log 2>&1; \
-	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
-	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(2).log || ! grep -q '$(4)' $(CASE_DIR)/$(1)/$(2).log; then \
-	    echo "test: FAIL, the run did not fail with '$(4)'"; exit 1; fi
+	@echo "test: running $(4) seed $(5)"
+	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/$(2) +test=$(4) +seed=$(5) +period_ns=$(BENCH_PERIOD) $(8) \
+	  > $(CASE_DIR)/$(1)/$(4).log 2>&1; \
+	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(4).log | cut -c 1-220; \
+	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(4).log || ! grep -q '$(6)' $(CASE_DIR)/$(1)/$(4).log; then \
+	    echo "test: FAIL, the run did not fail with '$(6)'"; exit 1; fi
 	@echo "test: the bench failed as it should"
 endef
+
+bench_case = $(call patched_case,$(1),vmu_tb,$(BENCH_FILES),$(2),$(3),$(4),$(5),$(6))
+inject_case = $(call patched_case,$(1),vmu_inject_tb,$(INJECT_FILES),$(2),$(3),$(4),$(5),$(6))
 
 # Unit benches of modules whose corners the top never reaches, in the simulator. Each drives
 # its module alone and ends with UNIT PASS.
@@ -141,6 +145,22 @@ bench-units:
 	echo "$(words $(UNIT_TESTS)) unit benches, $$failed failing"; \
 	test $$failed -eq 0
 
+# A unit bench on a patched copy of the RTL, which must fail with a given message:
+# $(call unit_case,patch name,unit,message,what the case shows)
+define unit_case
+	@echo "test: $(4)"
+	@rm -rf $(CASE_DIR)/$(1)
+	@mkdir -p $(CASE_DIR)/$(1)
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	@echo "test: running the $(2) unit bench on the RTL with tests/cases/$(1).patch"
+	@$(call unit_run,$(2),$(CASE_DIR)/$(1),$(CASE_DIR)/$(1)/$(2).log); status=$$?; \
+	  grep -m 1 -e '$(3)' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
+	  if [ $$status -eq 0 ] || ! grep -q '$(3)' $(CASE_DIR)/$(1)/$(2).log; then \
+	    echo "test: FAIL, the unit bench did not fail with '$(3)'"; exit 1; fi
+	@echo "test: the unit bench failed as it should"
+endef
+
 .PHONY: test-index-reads test-page-check test-survivors
 
 test-index-reads:
@@ -158,6 +178,10 @@ test-survivors:
 	$(call bench_case,config_load_early,csr,10,core copy of PMP entry,a configuration entry loaded before its toggle has crossed must fail the crossing probe)
 	$(call bench_case,config_load_early,reset_core,11,trap 1 trim 0 expected,a core that takes issue before the last PMP entry of its reload must fail the first access check,+verilator+error+limit+1000)
 	$(call bench_case,sync_stage_kept,reset_fabric,12,synchroniser,a synchroniser stage that keeps sampling in reset must fail the synchroniser probe)
+	$(call unit_case,order_lone_lane1,order,ord_block 1,a store on lane 1 alone that widens its range to lane 0's line must fail the order unit bench)
+	$(call unit_case,ld_align_lane1_byte2,ld_align,byte 2 written with,lane 1's byte 2 taken from the wrong byte of its word must fail the load aligner bench)
+	$(call inject_case,tlb_free_entry_25,tlb_sole_free,18,refill waited,a refill that waits while entry 25 is the only free entry must fail the replacement probe)
+	$(call inject_case,tlb_skip_entry_25,tlb_sole_free,18,expected entry 25,a victim search that never takes entry 25 must fail the replacement probe)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
