@@ -29,19 +29,20 @@ step() {
 }
 
 # Lock, design description, bench, coverage and mutants
-# Then the fault-injection bench, which the sign-off bench may not hold, the bench's own bad
-# inputs, and the twelve runs in the four-state simulator
+# Then the fault-injection bench, which the sign-off bench may not hold, the unit benches, the
+# bench's own bad inputs, and the twelve runs in the four-state simulator
 {
   step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j 7
   step bench_inject make bench-inject BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
+  step bench_units make bench-units BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
   step bench_cases make test-index-reads test-page-check BENCH_DIR=build/ci_bench BENCH_CPUS=8-14 BENCH_JOBS=7
   step bench_four_state make bench-poppy BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
 } &
 function_job=$!
 
 # Flow through global placement, with its checks in both modes, then the checks that need it
-steps=(signoff_function bench_inject bench_cases bench_four_state flow_global)
+steps=(signoff_function bench_inject bench_units bench_cases bench_four_state flow_global)
 if step flow_global make ci-flow CPUS=0-7; then
   steps+=(floorplan_check check_self_tests signoff_early equivalence)
   step floorplan_check make check-floorplan CHECK_STAGE=global CPUS=0-7
