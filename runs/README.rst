@@ -79,6 +79,8 @@ Verification runs are recorded beside these:
 - ``v03-survivors.rst``: the seven mutant survivors of ``r15-signoff``, the
   bench phases and probes that catch four of them, and why three cannot be
   caught.
+- ``v04-units.rst``: the unit benches and the replacement probe that catch
+  the last three survivors, which change no output of the block.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.

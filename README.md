@@ -103,16 +103,19 @@ figures come from the runs named in the table, most of them from
   issue before the last PMP entry of its reload, fails the reload phase of the
   `reset_core` run and the configuration probe. The reset of the `core_seen`
   synchroniser moves the reset handshake by one cycle, which only the
-  synchroniser probe of `make bench` sees. The sign-off bench may not hold a
-  probe bound into the design, so this one still survives there. The other
-  three cannot change an output. `vmu_order` line 57 needs a store on lane 1
-  alone, which the address generator never makes, `vmu_ld_align` line 214
-  changes a lane 1 byte that is never enabled, and entry 25 of the victim
-  search matters only as the sole free entry, which in practice only a parity
-  error leaves, and then delays a refill by a cycle. `make test-survivors`
-  applies the four that can be caught to a copy of the RTL. On this bench the
-  mutant check catches 27 of 30 over all modules and 19 of 20 in control logic
-  (`v03-survivors`).
+  synchroniser probe of `make bench` sees. The other three change no output
+  of the block, and tests of their own modules catch them. `vmu_order` line
+  57 needs a store on lane 1 alone, which the address generator never makes,
+  and fails the order unit bench of `make bench-units`. `vmu_ld_align` line
+  214 changes a lane 1 byte that is never enabled, and fails the load aligner
+  bench. Entry 25 of the victim search matters only when a parity error has
+  left it the sole free entry and a lane holds the round-robin entry, and it
+  fails the replacement probe in the `tlb_sole_free` run of the
+  fault-injection bench. `make test-survivors` applies all seven, and the RTL
+  form of the last, to a copy of the RTL. The sign-off mutant check still
+  counts four survivors, 27 of 30 over all modules and 19 of 20 in control
+  logic, because its bench can hold neither a unit bench nor a probe bound
+  into the design (`v03-survivors`, `v04-units`).
 - **Post-route repair.** It found nothing to repair on the final layout. Its
   repair path ran on a copy with weak drivers and tighter margins
   (`r14-eco`). Its fallback for a pin that the router leaves without
@@ -165,10 +168,12 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the bench's bad inputs and the twelve runs in the four-state simulator |
-| `make bench` | the twelve bench runs and the fault-injection run in the simulator, with their figures |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the unit benches, the bench's bad inputs and the twelve runs in the four-state simulator |
+| `make bench` | the twelve bench runs and the two fault-injection runs in the simulator, with their figures |
+| `make bench-units` | the unit benches of the order unit and the load aligner, which drive inputs that the top never gives them |
 | `make bench-poppy` | the twelve bench runs in the four-state simulator (`tools/README.rst`) |
 | `make test-index-reads`, `make test-page-check` | the bench on patched RTL from `tests/cases/`, which must fail the index read count and the page check assertion |
+| `make test-survivors` | the benches on copies of the RTL with the surviving mutants from `tests/cases/`, each of which must fail |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
 | `make cts` | the clock trees, the register-file clock branches and hold repair, with timing in both modes |
