@@ -10,10 +10,10 @@ CELL_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 BENCH_SHARED   := tb/vmu_model.sv tb/vmu_agents.sv tb/vmu_sequencer.sv tb/vmu_runs.sv
 # Probes bound into units. The sign-off bench may not reach inside the design, so these are
 # left out of it, as the page check probe is.
-UNIT_PROBES    := tb/vmu_sync_probe.sv tb/vmu_config_probe.sv
+UNIT_PROBES    := tb/vmu_sync_probe.sv tb/vmu_config_probe.sv tb/vmu_tlb_probe.sv
 # The page check probe binds into the design, so the sign-off bench is built without it
 BENCH_FILES    := $(BENCH_SHARED) $(UNIT_PROBES) tb/vmu_page_probe.sv tb/vmu_tb.sv
-INJECT_FILES   := $(BENCH_SHARED) tb/vmu_inject_tb.sv
+INJECT_FILES   := $(BENCH_SHARED) tb/vmu_tlb_probe.sv tb/vmu_inject_tb.sv
 BENCH_BINARY   := $(BENCH_DIR)/obj/vmu_tb
 INJECT_BINARY  := $(BENCH_DIR)/inject/vmu_inject_tb
 
@@ -22,7 +22,7 @@ BENCH_RUNS ?= workload:1 faults:2 fof:3 segments:4 masks:5 tlb:6 errors:7 orderi
               credits:9 csr:10 reset_core:11 reset_fabric:12
 
 # Fault injection inside the design, kept out of the sign-off bench
-INJECT_RUNS ?= tlb_parity:17
+INJECT_RUNS ?= tlb_parity:17 tlb_sole_free:18
 
 VERILATE = taskset -c $(BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Itb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_FLAGS)
@@ -91,25 +91,74 @@ bench-run: $(RUN_BINARY)
 
 # Bench against a patched copy of the RTL, which must fail one run with a given message:
 # $(call bench_case,patch name,run,seed,message,what the case shows[,more run arguments])
+# The fault-injection bench takes the same arguments in inject_case.
 CASE_DIR = $(BENCH_DIR)/cases
 
-define bench_case
-	@echo "test: $(5)"
+define patched_case
+	@echo "test: $(7)"
 	@rm -rf $(CASE_DIR)/$(1)
 	@mkdir -p $(CASE_DIR)/$(1)
 	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
 	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
-	@echo "test: building the bench on the RTL with tests/cases/$(1).patch"
-	@$(VERILATE) --top-module vmu_tb --Mdir $(CASE_DIR)/$(1)/obj -o vmu_tb \
-	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) \
+	@echo "test: building $(2) on the RTL with tests/cases/$(1).patch"
+	@$(VERILATE) --top-module $(2) --Mdir $(CASE_DIR)/$(1)/obj -o $(2) \
+	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(3) \
 	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
-	@echo "test: running $(2) seed $(3)"
-	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/vmu_tb +test=$(2) +seed=$(3) +period_ns=$(BENCH_PERIOD) $(6) \
-	  > $(CASE_DIR)/$(1)/$(2).log 2>&1; \
-	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
-	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(2).log || ! grep -q '$(4)' $(CASE_DIR)/$(1)/$(2).log; then \
-	    echo "test: FAIL, the run did not fail with '$(4)'"; exit 1; fi
+	@echo "test: running $(4) seed $(5)"
+	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/$(2) +test=$(4) +seed=$(5) +period_ns=$(BENCH_PERIOD) $(8) \
+	  > $(CASE_DIR)/$(1)/$(4).log 2>&1; \
+	  grep -m 1 -e '%Error' -e 'BENCH' $(CASE_DIR)/$(1)/$(4).log | cut -c 1-220; \
+	  if grep -q 'BENCH PASS' $(CASE_DIR)/$(1)/$(4).log || ! grep -q '$(6)' $(CASE_DIR)/$(1)/$(4).log; then \
+	    echo "test: FAIL, the run did not fail with '$(6)'"; exit 1; fi
 	@echo "test: the bench failed as it should"
+endef
+
+bench_case = $(call patched_case,$(1),vmu_tb,$(BENCH_FILES),$(2),$(3),$(4),$(5),$(6))
+inject_case = $(call patched_case,$(1),vmu_inject_tb,$(INJECT_FILES),$(2),$(3),$(4),$(5),$(6))
+
+# Unit benches of modules whose corners the top never reaches, in the simulator. Each drives
+# its module alone and ends with UNIT PASS.
+UNIT_DIR   = $(BENCH_DIR)/units
+UNIT_SEED ?= 1
+UNIT_TESTS := order ld_align
+unit_sources = $(if $(filter ld_align,$(1)),rtl/vmu_icg.sv) rtl/vmu_$(1).sv
+
+# One unit bench on the RTL below a folder: $(call unit_run,unit,folder,log)
+unit_run = timeout 300 taskset -c $(BENCH_CPUS) \
+  $(call simulate,vmu_$(1)_tb,$(addprefix $(2)/,$(call unit_sources,$(1))) tb/vmu_$(1)_tb.sv,$(CELL_MODELS)) \
+  +seed=$(UNIT_SEED) > $(3) 2>&1
+
+.PHONY: bench-units
+
+bench-units:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	$(foreach unit,$(UNIT_TESTS), \
+	  t0=$$(date +%s%N); \
+	  $(call unit_run,$(unit),.,$(UNIT_DIR)/$(unit).log); status=$$?; \
+	  t1=$$(date +%s%N); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(UNIT_DIR)/$(unit).log)" = "UNIT PASS" ]; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-13s %-5s %6d ms  %s\n' $(unit) $$verdict $$(( (t1 - t0) / 1000000 )) \
+	    "$$(grep -m 1 -e 'UNIT FAIL' -e ' cycle [0-9]*: ' $(UNIT_DIR)/$(unit).log | cut -c 1-150)"; \
+	  sed -n '/^$(unit): [0-9]* cycles, /,/^UNIT/p' $(UNIT_DIR)/$(unit).log | grep -v '^UNIT' | sed 's/^/              /';) \
+	echo "$(words $(UNIT_TESTS)) unit benches, $$failed failing"; \
+	test $$failed -eq 0
+
+# A unit bench on a patched copy of the RTL, which must fail with a given message:
+# $(call unit_case,patch name,unit,message,what the case shows)
+define unit_case
+	@echo "test: $(4)"
+	@rm -rf $(CASE_DIR)/$(1)
+	@mkdir -p $(CASE_DIR)/$(1)
+	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	@echo "test: running the $(2) unit bench on the RTL with tests/cases/$(1).patch"
+	@$(call unit_run,$(2),$(CASE_DIR)/$(1),$(CASE_DIR)/$(1)/$(2).log); status=$$?; \
+	  grep -m 1 -e '$(3)' $(CASE_DIR)/$(1)/$(2).log | cut -c 1-220; \
+	  if [ $$status -eq 0 ] || ! grep -q '$(3)' $(CASE_DIR)/$(1)/$(2).log; then \
+	    echo "test: FAIL, the unit bench did not fail with '$(3)'"; exit 1; fi
+	@echo "test: the unit bench failed as it should"
 endef
 
 .PHONY: test-index-reads test-page-check test-survivors
@@ -121,14 +170,18 @@ test-index-reads:
 test-page-check:
 	$(call bench_case,page_check_extra_stage,workload,1,page check on a micro-TLB hit took,a register stage added between P6 and P7 must fail the page check latency assertion)
 
-# Mutants that the sign-off draw left alive. The reload case runs on past the probe's errors, so
-# that the access check behind them is seen to fail as well.
+# Mutants that the sign-off draw left alive. The victim and reload cases run on past the probes'
+# errors, so that the port checks behind them are seen to fail as well.
 test-survivors:
-	$(call bench_case,tlb_victim_in_use,faults,2,vluxei32 sew 8 index v16 v8,a refill of a full micro-TLB into the entry that lane 0 reads must fail the load data check)
+	$(call bench_case,tlb_victim_in_use,faults,2,vluxei32 sew 8 index v16 v8,a refill of a full micro-TLB into the entry that lane 0 reads must fail the load data check,+verilator+error+limit+1000)
 	$(call bench_case,drained_at_retirement,ordering,8,seq_stores_drained high in cycle,a drain output that misses a retirement must fail the drain check after a kill)
 	$(call bench_case,config_load_early,csr,10,core copy of PMP entry,a configuration entry loaded before its toggle has crossed must fail the crossing probe)
 	$(call bench_case,config_load_early,reset_core,11,trap 1 trim 0 expected,a core that takes issue before the last PMP entry of its reload must fail the first access check,+verilator+error+limit+1000)
 	$(call bench_case,sync_stage_kept,reset_fabric,12,synchroniser,a synchroniser stage that keeps sampling in reset must fail the synchroniser probe)
+	$(call unit_case,order_lone_lane1,order,ord_block 1,a store on lane 1 alone that widens its range to lane 0's line must fail the order unit bench)
+	$(call unit_case,ld_align_lane1_byte2,ld_align,byte 2 written with,lane 1's byte 2 taken from the wrong byte of its word must fail the load aligner bench)
+	$(call inject_case,tlb_free_entry_25,tlb_sole_free,18,refill waited,a refill that waits while entry 25 is the only free entry must fail the replacement probe)
+	$(call inject_case,tlb_skip_entry_25,tlb_sole_free,18,expected entry 25,a victim search that never takes entry 25 must fail the replacement probe)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
