@@ -666,9 +666,10 @@ read enable                 slack (ps)  wire (um)
 ``u_sb.u_be``               +788.0      157.2
 ==========================  ==========  =========
 
-These figures are from ``r15-signoff``, and ``r13-regfile-clock`` gave the same. The page check on a micro-TLB
-hit is held by a testbench assertion, described in the section on the page
-check pipeline.
+These figures are from ``r15-signoff``, and ``r13-regfile-clock`` and the
+release 1.1 layout (``r18-eco-signoff``) gave the same. The page check on a
+micro-TLB hit is held by a testbench probe, described in the section on the
+page check pipeline.
 
 Protocol models
 ---------------

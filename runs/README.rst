@@ -25,6 +25,10 @@ r13-regfile-clock    a865744     routed, GDS (9)  +32.6 ps    0         +6.0 ps 
 r14-eco              3cef0e5     repair (10)      +27.4 ps    0         +5.7 ps     -         -      132,765      18,954 (7)
 r15-signoff          0e25e4d     sign-off (11)    +32.6 ps    0         +6.0 ps     -         0      133,298      19,014 (7)
 r16-release          3c70de0     release (12)     pass        pass      pass        -         0      133,298      19,014 (7)
+r17-eco              2054d2c     ECO, GDS (13)    +32.6 ps    0         +6.0 ps     -         0      133,324      19,015 (7)
+r18-eco-signoff      2054d2c     sign-off (14)    pass        pass      pass        -         0      133,324      19,015 (7)
+r19-eco-function     2c40904     function (15)    -           -         -           -         -      -            -
+r20-eco-record       {{R20C}}     record (16)      pass        pass      pass        -         -      133,324      19,015 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -65,6 +69,15 @@ kept the layout as it was. (11) The whole sign-off command and the own
 checks (``make signoff``) on a layout built from a clean clone, with the
 register-file clock branches and the post-route repair stage. (12) The
 sign-off command with the release bars on the layout of ``r15-signoff``.
+(13) The release 1.1 functional ECO on the final database of a 1.0 layout
+rebuilt from a clean clone, byte for byte that of ``r15-signoff``: 26 cells
+added, none removed, 2 resized. (14) The whole sign-off command on
+``signoff/vmu_eco.toml`` and the own checks, on the layout of ``r17-eco``.
+The page-check goal is on the pending list, and the record check failed
+for want of a ``vmu_eco`` row. (15) The sign-off command's design, bench,
+coverage, gatesim and mutant checks on the same layout with the later
+bench. (16) The record renewed for ``vmu_eco`` on the same build, then
+judged by a partial run with the record check.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -104,3 +117,8 @@ Verification runs are recorded beside these:
 - ``r15-signoff.rst``: the final layout from a clean clone, its whole sign-off
   run and the own checks.
 - ``r16-release.rst``: the release run, and how its record was renewed.
+- ``r17-eco.rst``: the release 1.1 functional ECO on the released layout,
+  with its before-and-after figures.
+- ``r18-eco-signoff.rst``: the sign-off of release 1.1 on its own
+  configuration, the function checks again on the later bench
+  (``r19-eco-function``) and the renewed record (``r20-eco-record``).
