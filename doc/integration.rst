@@ -281,7 +281,12 @@ reports                    aging, clock transition and clock-layer targets, scan
 
 ``make views`` writes the abstract, both timing models, the netlist (with and
 without the physical cells), the SPEF and the SDC of each mode (``vmu.sdc``
-and ``vmu_shift.sdc``) into ``build/vmu/views``.
+and ``vmu_shift.sdc``) into ``build/vmu/views``. For release 1.1, ``make
+eco`` writes the same views of the ECO'd block into ``build/vmu_eco/views``
+and its GDS to ``build/vmu_eco/final/vmu_final.gds``. Take them after ``make
+signoff-eco``, which writes the timing models again on the sign-off
+parasitics. The outline, the pins and the clock tree of 1.1 are those of
+1.0, so the abstract and the clock insertion to balance to are unchanged.
 
 Timing models
 ~~~~~~~~~~~~~
