@@ -18,3 +18,9 @@ vmu,setup_slack_ns,0.04443
 vmu,synth_cells,102863
 vmu,timed_endpoints,96086
 vmu,wire_length_um,923452
+vmu_eco,hold_slack_ns,0.003856
+vmu_eco,period_ns,1.25
+vmu_eco,power_mw,137.412
+vmu_eco,setup_slack_ns,0.04443
+vmu_eco,synth_cells,101829
+vmu_eco,wire_length_um,923855
