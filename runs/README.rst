@@ -28,7 +28,7 @@ r16-release          3c70de0     release (12)     pass        pass      pass    
 r17-eco              2054d2c     ECO, GDS (13)    +32.6 ps    0         +6.0 ps     -         0      133,324      19,015 (7)
 r18-eco-signoff      2054d2c     sign-off (14)    pass        pass      pass        -         0      133,324      19,015 (7)
 r19-eco-function     2c40904     function (15)    -           -         -           -         -      -            -
-r20-eco-record       {{R20C}}     record (16)      pass        pass      pass        -         -      133,324      19,015 (7)
+r20-eco-record       6fa724d     record (16)      pass        pass      pass        -         -      133,324      19,015 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the

@@ -99,9 +99,17 @@ Record
 ------
 
 ``signoff run signoff/vmu_eco.toml --only size,slack,power,routing --record``
-on the same build renewed the record, and added the ``vmu_eco`` rows to
-``runs/signoff.csv``. A later partial run with the record check is
-``r20-eco-record``.
+on the same build renewed the record in 41 min, and added six ``vmu_eco``
+rows to ``runs/signoff.csv`` (commit 6fa724d). ``r20-eco-record`` then ran
+the size, slack and record checks on the same build at that commit, in 21
+min. Power and routing were not judged again there.
+
+::
+
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  slack        36 of 36 items passed, 1274 s
+    PASS  record       5 of 5 items passed, 0 s
+    SIGNOFF PARTIAL vmu_eco (not signed off): 3 passed
 
 r19-eco-function: function checks on the later bench
 ----------------------------------------------------

@@ -8,10 +8,11 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
+<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit, ECO cells marked">
 
-The picture shows the routed design of run `r15-signoff` without its fill.
-The store buffer's nine macros form the north row, the load buffer's eight and
+The picture shows the routed design of release 1.1 (run `r18-eco-signoff`)
+without its fill. The 26 cells that its ECO added are marked red at the
+micro-TLB's east edge. The store buffer's nine macros form the north row, the load buffer's eight and
 the micro-TLB's two the south row, and the aging-monitor keep-out is hatched
 at the north-east corner. Only registers keep their unit's name after
 synthesis, so the colours mark each unit's registers, and the legend below the
@@ -19,74 +20,109 @@ die names every colour. All logic, repair and clock buffers are grey.
 
 ## Status
 
-The design is **signed off** and released as 1.0. Both runs were made from a
-clean clone at commit 0e25e4d (release commit 3c70de0):
+Release 1.0 is **signed off** (runs `r15-signoff` and `r16-release`, layout
+of commit 0e25e4d, release commit 3c70de0). Release 1.1 changes the micro-TLB
+so that every hit takes seven cycles, and was built as a functional ECO on
+the routed database of 1.0. Its sign-off on its own configuration,
+`signoff/vmu_eco.toml`, is **open**:
 
-- run `r15-signoff`: `make signoff SIGNOFF_FLAGS=--record`, the whole
-  sign-off command on the routed GDS in both modes at every corner, then the
-  project's own checks. Verdict: SIGNOFF PASS, and every own check passed.
-- run `r16-release`: `signoff run signoff/vmu.toml --release` on the same
-  layout. Verdict: SIGNOFF PASS, 29 checks passed, the record among them.
+- run `r18-eco-signoff`: `make eco` and `make signoff-eco` from a clean clone
+  of commit 2054d2c, the whole sign-off command on the ECO'd GDS, then the
+  project's own checks. Verdict: SIGNOFF FAIL, 28 passed, the goals open on
+  the pending row, and the record check failing because `runs/signoff.csv`
+  had no row for `vmu_eco`. The own checks ran again at 2c40904 on the same
+  build, and all passed but the timing-model check (see Open).
+- run `r19-eco-function`: the sign-off command's design, bench, coverage,
+  gatesim and mutant checks again at commit 2c40904, on the same build, after
+  the bench gained the survivor phases and probes. Verdict: SIGNOFF
+  PARTIAL, all five passed.
+- run `r20-eco-record`: the record renewed for `vmu_eco` by the size, slack,
+  power and routing checks on the same build, then judged by the size, slack
+  and record checks. Verdict: SIGNOFF PARTIAL, with size, slack and the record (5 of 5 figures) passed.
 
-Nothing is on the pending list, and every limit of the sign-off command and
-of the project's own checks is met. Three figures miss what the plan aimed at
-without being bounds: the cell count, the page check read strictly, and the
-register skew. They are listed under "Open" with the other weaknesses. The
-figures come from the runs named in the table, most of them from
-`r15-signoff` at commit 0e25e4d.
+Two items are not signed off: the page-check goal of the ECO's
+configuration and the project's timing-model check on the 1.1 views. The
+page check is seen only by a probe bound into the pipeline, which the
+sign-off bench may not hold, so the command has no figure for it, and the
+row stands on the pending list with a reason that starts with `tool:`.
+`make eco-bench` holds every hit to seven cycles instead. The slow model
+reads 2.0 ps more hold than the block at one `hclk` output, at the edge of
+the check's 2 ps margin (see Open). Every other limit of the sign-off
+command and of the project's own checks is met. The figures below come from
+`r18-eco-signoff` and `r17-eco` unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12, and the fault-injection run | sign-off `bench`, `r15-signoff` |
-| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r15-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r15-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r15-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r15-signoff` |
-| mutants caught, all modules | 85% | 26 of 30 (86.7%) | sign-off `mutants`, `r15-signoff` |
-| mutants caught, control logic | 70% | 17 of 20 (85%), the `index_want` mutant among them | sign-off `mutants`, `r15-signoff` |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r15-signoff` |
-| page check on a micro-TLB hit | 7 cycles at most | 7, with the cycle that re-reads an entry after a refill left out (see Open) | testbench assertion, `make bench` at commit 6533410 |
+| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r19-eco-function`; `make eco-bench` |
+| page check on a micro-TLB hit | 7 cycles at most | 7; 39,412 hits, 243 of them in the cycle after another page's refill; the 1.0 RTL fails with 242 hits of 8 | `make eco-bench`, `make test-eco-bench` at commit 2c40904 (sign-off goal pending, see above) |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r18-eco-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r18-eco-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r18-eco-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r19-eco-function` |
+| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r19-eco-function` |
+| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r19-eco-function` |
+| surviving mutants | caught by a test | 7 of 7 of the 1.0 draw, four of them only by probes and unit benches outside the sign-off bench | `make test-survivors`, `v03-survivors`, `v04-units` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r19-eco-function` |
+| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r18-eco-signoff` |
+| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r18-eco-signoff` |
+| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r18-eco-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
-| synthesized cells | about 50,000 planned | 102,882 (see Open) | synthesis, `r15-signoff` |
-| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r15-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r15-signoff` |
-| routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r15-signoff` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r15-signoff` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r15-signoff` |
-| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r15-signoff` |
-| router markers | none | 0 | routing stage, `r15-signoff` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r15-signoff` |
-| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r15-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps (+27.8 and +7.2 without aging) | aging report, `r15-signoff` |
-| data transition at SS | 150 ps at most | 106.8 ps, no pin over | sign-off `electrical`, `r15-signoff` |
-| clock transition at SS | 80 ps at most | 73.9 ps, no pin over | transition report, `r15-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r15-signoff` |
-| SLVT share of cells | 25% at most | 4.7% | clock report, `r15-signoff` |
-| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r15-signoff` |
+| synthesized cells | about 50,000 planned | 102,882 in the released netlist, 101,848 resynthesized for 1.1 (see Open) | synthesis, `r15-signoff`, `r17-eco` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r18-eco-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r18-eco-signoff` |
+| routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r17-eco` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r18-eco-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r18-eco-signoff` |
+| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r18-eco-signoff` |
+| router markers | none | 0 | ECO routing stage, `r17-eco` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r18-eco-signoff` |
+| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r18-eco-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r18-eco-signoff` |
+| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r18-eco-signoff` |
+| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r18-eco-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r18-eco-signoff` |
+| SLVT share of cells | 25% at most | 4.7% | clock report, `r18-eco-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r18-eco-signoff` |
 | hold buffers on register-file inputs | budgeted in the pin channels | 33 (329 in `r12-signoff`) | `make macro-clock`, `r15-signoff` |
-| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r15-signoff` |
-| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r15-signoff` |
-| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r15-signoff` |
-| post-route repair | runs in `make signoff` | found nothing to repair | repair stage, `r15-signoff` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes | `make scan-sim`, `r15-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, RTL and final netlist | `make reset-sim`, `r15-signoff` |
-| bench in the four-state simulator | all pass | 12 of 12 | `make bench-poppy`, commit 7ff4e11 |
+| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r18-eco-signoff` |
+| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r18-eco-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r18-eco-signoff` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 7 of 8 figures within the margin; the slow model reads 2.0 ps more hold than the block at `csr_hresp` (see Open) | `make check-models`, `r18-eco-signoff` |
+| post-route repair | runs in `make signoff` | on the ECO, 8 slew misses at SS mended by resizing 2 cells | repair stage, `r17-eco` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r18-eco-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r18-eco-signoff` |
+| bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 9 of 9 steps in 19 min 6 s, beside a whole sign-off run | rehearsal at commit 45b14ec |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `r15-signoff`, and with the release bars `r16-release` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 16 min 46 s, beside the end of a whole sign-off run | rehearsal at commit 2c40904 |
+| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS; 1.1: not signed off; across `r18-eco-signoff` to `r20-eco-record` every check passed but the page-check goal, which is pending (`tool:`) | `r15-signoff`, `r16-release`; `r18-eco-signoff` to `r20-eco-record` |
 
 ## Open
 
-- **Size.** Synthesis gives 102,882 cells against the planned 50,000. The
-  plan is corrected in the specification, and the locked limits file calls
-  its ceiling of 100,000 cells twice the planned size, while the sign-off
-  size check allows 1.5 times that.
-- **Page check on a refill.** Over the twelve runs the longest micro-TLB hit
-  took 7 cycles. Four of about 35,000 hits reached P4 in the cycle after the
-  refill of a walk that had outlived a flush, read the entry data again and
-  took 8 cycles. The assertion leaves that cycle out, and the specification
-  says so. Read strictly, this corner misses the 7 cycles, and only an RTL
-  change would clear it.
+- **Page-check goal in sign-off.** The ECO's configuration bounds the
+  bench's `page_check_hit_cycles` figure at 7, but the sign-off bench may not
+  bind the page-check probe into the design (its design check fails
+  `bench/inside` on the bind), and an extra bench's figures are not figures
+  of the run. The goal therefore stands in `signoff/pending` with a `tool:`
+  reason, and `make eco-bench` stands in for it.
+- **Timing model at `csr_hresp`.** On the 1.1 views, `make check-models`
+  finds the slow model's hold at the `hclk` output `csr_hresp` 2.0 ps above
+  the block's (106.9 against 104.9 ps), at the edge of its 2 ps margin. The
+  `clk` reference register moved between 1.0 and 1.1 (1.6 ps earlier), so
+  the `clk` outputs' hold rose and `csr_hresp` became the block's worst,
+  which the check compares. It was not compared on 1.0. The cause of the
+  2.0 ps was not found. The model is optimistic there, so a top timed on
+  it sees 2 ps more hold margin at that output than the block has.
+- **Register-file reads during a write.** From 1.1 the micro-TLB uses data
+  that its register file read in a cycle in which another row was written.
+  The kit's register-file model gives the stored data there, and the
+  specification and the integration notes now require it of any register
+  file that replaces it (review row E1). The ECO was not tried with a model
+  that disturbs such reads.
+- **Size.** Synthesis gives 102,882 cells in the released netlist, and
+  101,848 for the 1.1 RTL, against the planned 50,000. The plan is corrected
+  in the specification, and the locked limits file calls its ceiling of
+  100,000 cells twice the planned size, while the sign-off size check allows
+  1.5 times that.
 - **Register-file clocks.** The branches clock the macros 28 to 57 ps ahead,
   but the hold margin moved rather than vanished: the macro inputs lost 296
   of their 329 hold buffers, the reads lost the same margin, and the design
@@ -116,11 +152,32 @@ figures come from the runs named in the table, most of them from
   counts four survivors, 27 of 30 over all modules and 19 of 20 in control
   logic, because its bench can hold neither a unit bench nor a probe bound
   into the design (`v03-survivors`, `v04-units`).
-- **Post-route repair.** It found nothing to repair on the final layout. Its
-  repair path ran on a copy with weak drivers and tighter margins
-  (`r14-eco`). Its fallback for a pin that the router leaves without
-  access has never run, it judges the functional mode only, and it leaves
-  any hold endpoint that one round of repair leaves.
+- **Mutant survivors.** The last whole run left seven. Three change what the
+  ports see and are now caught there. The victim search that refills an entry
+  a lane is reading once the micro-TLB is full fails the full micro-TLB phase
+  of the `faults` run, `sb_drained` missing a retirement fails the kill sweep
+  of the `ordering` run, and `vmu_csr` line 295, which lets the core take
+  issue before the last PMP entry of its reload, fails the reload phase of the
+  `reset_core` run and the configuration probe. The reset of the `core_seen`
+  synchroniser moves the reset handshake by one cycle, which only the
+  synchroniser probe of `make bench` sees. The other three change no output
+  of the block, and tests of their own modules catch them. `vmu_order` line
+  57 needs a store on lane 1 alone, which the address generator never makes,
+  and fails the order unit bench of `make bench-units`. `vmu_ld_align` line
+  214 changes a lane 1 byte that is never enabled, and fails the load aligner
+  bench. Entry 25 of the victim search matters only when a parity error has
+  left it the sole free entry and a lane holds the round-robin entry, and it
+  fails the replacement probe in the `tlb_sole_free` run of the
+  fault-injection bench. `make test-survivors` applies all seven, and the RTL
+  form of the last, to a copy of the RTL. The sign-off mutant check still
+  counts four survivors, 27 of 30 over all modules and 19 of 20 in control
+  logic, because its bench can hold neither a unit bench nor a probe bound
+  into the design (`v03-survivors`, `v04-units`).
+- **Post-route repair.** It found nothing to repair on the 1.0 layout, and
+  on the ECO'd layout it mended 8 slew misses at the slow corner by resizing
+  two cells (`r17-eco`). Its fallback for a pin that the router leaves
+  without access has never run, it judges the functional mode only, and it
+  leaves any hold endpoint that one round of repair leaves.
 - **Timing models.** Release 1.0's models were written on the layout tool's
   own extraction. Timed on an instance against the block on sign-off's
   parasitics, the fast model read 8.8 ps of hold at `scan_in[1]` where the
@@ -131,16 +188,69 @@ figures come from the runs named in the table, most of them from
   and `make check-models` holds each model's worst setup and hold at the
   ports to the block's within 2 ps, and within 6 ps for setup at the
   outputs, which the models read 4.5 to 5.9 ps short on purpose. `make
-  signoff` still writes the views before the sign-off command runs, on the
-  own extraction, so run `make views` and `make check-models` after it. The
-  models tagged `v1.0` fail the check and should be replaced.
+  signoff` and `make signoff-eco` write the views again once the sign-off
+  command has written its parasitics, and check the models. The models
+  handed off with 1.0 fail the check and should be replaced by those of 1.1.
+- **Release 1.0 not signed off again.** The whole sign-off of 1.0 was not
+  repeated after the bench gained the survivor phases. Its layout was
+  rebuilt byte for byte in `r18-eco-signoff`, and the new bench passed
+  `make bench` and the sign-off command's lock, design, bench and mutant
+  checks on the 1.0 RTL (`v03-survivors`, `v04-units`).
+- **ECO fill.** The fill and decoupling cells around the 26 new cells were
+  placed again, which the frozen check does not count. The unit benches run
+  in the four-state simulator only, and were linted but not run in
+  Verilator.
+
+## Release 1.1
+
+- **Change.** In 1.0 every lane at P4 read its micro-TLB entry again in the
+  cycle after any refill, so a hit that reached P4 then took eight cycles.
+  In 1.1 only a lane that takes the refilled page at P4 reads again
+  (`u_utlb.fresh_q`'s next state). The ports see only the timing change.
+  The RTL change is `eco/rtl.patch`, and the testbench change
+  `eco/tb.patch`, which makes the page-check probe count the cycle after a
+  refill and adds a phase to the `tlb` run in which 240 hits meet another
+  page's refill. Make applies both to a copy in `build/vmu_eco/src`. The
+  released RTL and layout scripts are unchanged, and `make route views`
+  rebuilds the 1.0 layout byte for byte. The change was reviewed before it
+  was written (review rows E1 to E3).
+- **ECO.** `make eco` synthesizes the changed RTL, finds the registers whose
+  next state changed by comparing the released layout's netlist with the new
+  one, and carries their fan-in cones into the 1.0 final database, reusing
+  every net that a proof shows equal. It then legalises the new cells alone,
+  reroutes the touched nets, and runs the post-route repair, the final
+  database, the GDS and the views. The patch is compared with the new
+  netlist before it is routed. For 1.1 one register changed, and 26 cells
+  and 62 nets carried it (`r17-eco`).
+- **Runs.** `r17-eco`: `make eco` from a clean clone of 2054d2c, 11 minutes
+  after the 16 minutes that rebuilt 1.0. `r18-eco-signoff`: `make
+  signoff-eco` on that build, 2 h 47 min for the sign-off command.
+  `r19-eco-function`: the function checks again at 2c40904 on the same
+  layout, 25 min. `r20-eco-record`: the record renewed and judged on the
+  same build, 41 min to renew and 21 min to judge.
+- **Verdicts.** `r18-eco-signoff`: SIGNOFF FAIL, 28 passed, the goals open
+  on the page-check row and the record check failing for want of a
+  `vmu_eco` row, which `r20-eco-record` then held: SIGNOFF PARTIAL, with size, slack and the record (5 of 5 figures) passed.
+  `r19-eco-function`: SIGNOFF PARTIAL, all five passed. The own checks
+  passed (scan flush, reset run, clock report, aging, transition and
+  clock-layer reports, register-file clocks, known risks), but for the
+  timing-model check, which the slow model misses by 2.0 ps at one port.
+  The counting probe passes on the 1.1 RTL and fails on the 1.0 RTL.
+- **Hand-off views.** `make eco` writes them to `build/vmu_eco/views`, with
+  the same files as for 1.0, and the GDS is
+  `build/vmu_eco/final/vmu_final.gds`. Take them after `make signoff-eco`,
+  which writes the timing models again on sign-off's parasitics.
+- **Misses.** The page-check goal and the timing-model check are on the
+  pending list (see Open). No tag marks 1.1. Its figures come from commits
+  2054d2c and 2c40904. The later one changes no RTL and no script that
+  shapes the layout, so the build of 2054d2c stands for it.
 
 ## Release 1.0
 
 - **Commit.** The layout was built from a clean clone of commit 0e25e4d with an
   empty `build/` (14 minutes to the hand-off views on 8 threads). The release
-  commit, 3c70de0, adds only the sign-off record renewed for this layout,
-  and is tagged `v1.0`.
+  commit, 3c70de0, adds only the sign-off record renewed for this layout.
+  No tag marks it in the repository.
 - **Runs.** `r15-signoff`: `make signoff SIGNOFF_FLAGS=--record`, the whole
   sign-off command and the project's own checks, 2 h 50 min. `r16-release`:
   `signoff run signoff/vmu.toml --release` on the same build, 2 h 52 min. The
@@ -157,8 +267,10 @@ figures come from the runs named in the table, most of them from
   cells (`vmu.v`, `vmu_logic.v`), the SPEF (`vmu.spef`) and an SDC for each
   mode (`vmu.sdc`, `vmu_shift.sdc`). The GDS is `build/vmu/final/vmu_final.gds`.
   The integration notes describe each one.
-- **Misses.** Every miss and weakness still open is listed above under Open,
-  with its figure and cause. Nothing stands on the sign-off pending list.
+- **Misses.** Nothing stood on the sign-off pending list. The page check
+  took 8 cycles on 4 of about 35,000 hits, in the cycle after another page's
+  refill, which the probe of 1.0 left out and 1.1 mends. The other misses
+  and weaknesses of 1.0 are listed above under Open.
 
 ## Using it
 
@@ -183,10 +295,14 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make check-models`, `make test-models` | each timing model's worst setup and hold at the ports against the block's on sign-off's parasitics, and the same check on a fast model with short hold checks, which must fail |
 | `make reports` | the aging, clock transition and clock layer reports of the routed design in both modes, each ending with its verdict (data transition is sign-off's `electrical` check) |
 | `make macro-clock`, `make known-risks` | the register-file clock figures at SS and FF, and the known-risk paths at the aged slow corner |
-| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`) |
+| `make eco` | release 1.1: the ECO's patched sources, synthesis of the changed RTL, the patch carried into the 1.0 final database and checked against the new netlist, rerouting, the post-route repair, the final database, the GDS and the views, in `build/vmu_eco` |
+| `make eco-bench`, `make test-eco-bench` | the release 1.1 bench on the patched RTL, and the same bench on the 1.0 RTL, which must fail the page check |
+| `make test-eco-patch` | the patch comparison on a patched netlist with one carried cell's input moved, which must fail |
+| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`views` again with `check-models`, `scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`), then `make signoff-eco` |
+| `make signoff-eco` | the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make picture PICTURE_RUN=r15-signoff` | the layout picture above |
-| `signoff run signoff/vmu.toml` | the sign-off; only its verdict SIGNOFF PASS signs the block off |
+| `make eco-picture PICTURE_RUN=r18-eco-signoff` | the layout picture above, with the ECO's cells marked (`make picture` draws a 1.0 layout) |
+| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml` | the sign-off of 1.0 and of the 1.1 ECO; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
 
