@@ -131,7 +131,7 @@ command and of the project's own checks is met. The figures below come from
   and the north-west tap wire carries the worst clock transition, 73.9 ps
   against 80 ps. The west and east segments differ by about 20 ps. A tap
   buffer beside each tap was tried and dropped (`r13-regfile-clock`).
-- **Mutant survivors.** The last whole run left seven. Three change what the
+- **Mutant survivors.** The whole run `r15-signoff` left seven. Three change what the
   ports see and are now caught there. The victim search that refills an entry
   a lane is reading once the micro-TLB is full fails the full micro-TLB phase
   of the `faults` run, `sb_drained` missing a retirement fails the kill sweep
@@ -152,7 +152,7 @@ command and of the project's own checks is met. The figures below come from
   counts four survivors, 27 of 30 over all modules and 19 of 20 in control
   logic, because its bench can hold neither a unit bench nor a probe bound
   into the design (`v03-survivors`, `v04-units`).
-- **Mutant survivors.** The last whole run left seven. Three change what the
+- **Mutant survivors.** The whole run `r15-signoff` left seven. Three change what the
   ports see and are now caught there. The victim search that refills an entry
   a lane is reading once the micro-TLB is full fails the full micro-TLB phase
   of the `faults` run, `sb_drained` missing a retirement fails the kill sweep
