@@ -152,27 +152,6 @@ command and of the project's own checks is met. The figures below come from
   counts four survivors, 27 of 30 over all modules and 19 of 20 in control
   logic, because its bench can hold neither a unit bench nor a probe bound
   into the design (`v03-survivors`, `v04-units`).
-- **Mutant survivors.** The whole run `r15-signoff` left seven. Three change what the
-  ports see and are now caught there. The victim search that refills an entry
-  a lane is reading once the micro-TLB is full fails the full micro-TLB phase
-  of the `faults` run, `sb_drained` missing a retirement fails the kill sweep
-  of the `ordering` run, and `vmu_csr` line 295, which lets the core take
-  issue before the last PMP entry of its reload, fails the reload phase of the
-  `reset_core` run and the configuration probe. The reset of the `core_seen`
-  synchroniser moves the reset handshake by one cycle, which only the
-  synchroniser probe of `make bench` sees. The other three change no output
-  of the block, and tests of their own modules catch them. `vmu_order` line
-  57 needs a store on lane 1 alone, which the address generator never makes,
-  and fails the order unit bench of `make bench-units`. `vmu_ld_align` line
-  214 changes a lane 1 byte that is never enabled, and fails the load aligner
-  bench. Entry 25 of the victim search matters only when a parity error has
-  left it the sole free entry and a lane holds the round-robin entry, and it
-  fails the replacement probe in the `tlb_sole_free` run of the
-  fault-injection bench. `make test-survivors` applies all seven, and the RTL
-  form of the last, to a copy of the RTL. The sign-off mutant check still
-  counts four survivors, 27 of 30 over all modules and 19 of 20 in control
-  logic, because its bench can hold neither a unit bench nor a probe bound
-  into the design (`v03-survivors`, `v04-units`).
 - **Post-route repair.** It found nothing to repair on the 1.0 layout, and
   on the ECO'd layout it mended 8 slew misses at the slow corner by resizing
   two cells (`r17-eco`). Its fallback for a pin that the router leaves
