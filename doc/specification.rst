@@ -159,6 +159,14 @@ the cycles in which P7 waits for the data paths (a cache credit, a response
 FIFO slot, an older overlapping store or store buffer space) and in which P1
 to P3 wait behind an older element's lookup.
 
+The check can also be timed at the ports. With the address generator idle,
+the P1 address register of an instruction's first element loads at the
+second edge after the edge that takes the instruction at the issue port. A
+load's cache request is registered at the edge at which its record leaves
+P7, when a cache credit is free and no store is draining. A lone one-line
+load that hits therefore registers its request nine edges after its issue,
+and its page check is that count less two.
+
 In the cycle after a refill, a lane that took the new entry at P4 reads the
 entry data again, because its read in the refill cycle went to another row.
 That lane missed at its tag compare, so the cycle is part of its miss. A hit
