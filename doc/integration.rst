@@ -349,6 +349,16 @@ outputs. They differ from it on purpose in two ways:
   2.5 ps ahead of each clock pin at FF, and 5.0 ps at ``seq_issue_ieew[1]``,
   which loads 10 fF inside the block. A weaker driver shifts the figures by
   its own delay.
+- A model's pin is one lumped capacitance. Inside the block, ``hclk`` runs
+  from its pin over a long wire to the first clock buffer, and the wire's
+  resistance hides part of that capacitance from the driver. The same BUFx4
+  therefore reaches the model's ``hclk`` pin 2.2 ps (early) and 2.5 ps (late)
+  later at SS, and 2.1 and 2.4 ps later at FF, than it reaches the block's.
+  On ``hclk`` paths your timer reads up to 2.2 ps more hold at an output and
+  up to 2.5 ps less hold at an input than sign-off did, with setup shifted
+  the other way. Keep 2.5 ps of hold margin on the ``csr_*`` ports. The
+  ``clk`` pin drives its first buffer over a short wire, and moves by
+  0.1 ps at most.
 
 The reference register is the one nearest the mean clock arrival. Hold is
 judged from its early arrival and setup from its late one, as sign-off reads
@@ -357,9 +367,13 @@ the budgets, at the inputs and at the outputs alike.
 ``make check-models`` repeats this comparison after ``make views``. It times
 each model on an instance in a small wrapper, and the block itself, on
 sign-off's parasitics with the same constraints and each budget stated as a
-delay from the clock edge. It fails when a model's slack differs from the
-block's by more than 2 ps, or reads more than 6 ps less in setup at the
-outputs, on the model's worst port of each kind or on the block's. The models
+delay from the clock edge. It measures how much later the driver reaches
+each clock pin of the model than the block's, prints that shift, and takes
+it out of the model's slack on the paths that the clock launches or
+captures, since it belongs to the top and not to the model's arcs. It then
+fails when a model's slack differs from the block's by more than 2 ps, or
+reads more than 6 ps less in setup at the outputs, on the model's worst port
+of each kind or on the block's. The models
 agree with the block within 0.4 ps apart from the derate above, and the
 check's timing of the block agrees with sign-off within 0.2 ps at FF and
 1.7 ps at SS, where the two timers pick different registers as nearest the

@@ -87,6 +87,25 @@ proc port_slacks {ports} {
     return $found
 }
 
+# Delay of each clock's driver at its port, {clock {min early max late}}, read from the worst path that
+# the clock launches to an output, where the clock's port appears once
+proc clock_pin_delays {} {
+    set found {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach side {min max} {
+            with_output_to_variable text {
+                report_checks -from $clock -to [all_outputs] -path_delay $side -format full_clock_expanded -digits 4
+            }
+            if {![regexp -line "^\\s*(\\S+)\\s+\\S+ \\^ $name \\(in\\)" $text -> delay]} {
+                error "views: no rising edge of $name at its port in the worst $side path that it launches to an output"
+            }
+            dict set found $name $side $delay
+        }
+    }
+    return $found
+}
+
 if {$view ni {lef slow fast netlist spef sdc sdc_shift check budgets reference models}} {
     error "views: no view $view; name lef, slow, fast, netlist, spef, sdc, sdc_shift, check, budgets, reference or models"
 }
@@ -384,6 +403,9 @@ if {$view eq "reference"} {
         dict for {side slack} $sides { puts $channel [join [list $port $side $slack] \t] }
     }
     close $channel
+    set channel [open $scratch/${design}_${corner}_clock_pins.tcl w]
+    puts $channel [list set block_clock_pins [clock_pin_delays]]
+    close $channel
     progress "block timed at [dict size $slacks] ports, worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
 }
 
@@ -450,6 +472,33 @@ if {$view eq "models"} {
     }
     close $channel
 
+    # Take out where a driver reaches a clock pin later than in the block
+    # A timing model's pin is one lumped capacitance, while the block's driver sees the resistance of
+    # the wire behind the pin shield part of it. Such a shift is the top's and no error of the model's
+    # arcs, so it is reported and taken out: later at an output's launch adds hold and takes setup,
+    # later at an input's capture takes hold and adds setup.
+    source $scratch/${design}_${corner}_clock_pins.tcl
+    set model_clock_pins [clock_pin_delays]
+    set shifts {}
+    dict for {name sides} $model_clock_pins {
+        foreach side {min max} {
+            dict set shifts $name $side [expr {[dict get $sides $side] - [dict get $block_clock_pins $name $side]}]
+        }
+        puts [format "views: %s model, %s pin: a driver reaches it %.1f ps (early) and %.1f ps (late) later than in the block" \
+            $corner $name [dict get $shifts $name min] [dict get $shifts $name max]]
+    }
+    proc driver_shift {port direction side} {
+        set key [expr {$direction eq "input" ? "-from" : "-to"}]
+        set path [lindex [find_timing_paths $key [get_ports $port] -path_delay $side] 0]
+        set clock [get_name [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]]
+        switch "$direction $side" {
+            "output min" { return [dict get $::shifts $clock min] }
+            "output max" { return [expr {-[dict get $::shifts $clock max]}] }
+            "input min" { return [expr {-[dict get $::shifts $clock max]}] }
+            "input max" { return [dict get $::shifts $clock min] }
+        }
+    }
+
     # Compare each kind on the worst port of the model and on the worst port of the block
     set failures 0
     set kinds {input max "setup at the inputs" input min "hold at the inputs" output max "setup at the outputs" output min "hold at the outputs"}
@@ -479,13 +528,16 @@ if {$view eq "models"} {
         lassign [lindex [lsort -real -index 1 $both] 0] model_port model_slack model_reference
         lassign [lindex [lsort -real -index 2 $both] 0] block_port block_model block_slack
         set verdict PASS
-        foreach {slack reference_slack} [list $model_slack $model_reference $block_model $block_slack] {
-            set difference [expr {$slack - $reference_slack}]
+        set model_shift [driver_shift $model_port $direction $side]
+        set block_shift [driver_shift $block_port $direction $side]
+        foreach {slack reference_slack shift} [list $model_slack $model_reference $model_shift $block_model $block_slack $block_shift] {
+            set difference [expr {$slack - $shift - $reference_slack}]
             if {$difference > $above_margin || -$difference > $below} { set verdict FAIL }
         }
         if {$verdict eq "FAIL"} { incr failures }
-        puts [format "views: %s model, %s: model %.1f ps at %s (block %.1f), block %.1f ps at %s (model %.1f), margin +%.0f/-%.0f ps %s" \
-            $corner $kind $model_slack $model_port $model_reference $block_slack $block_port $block_model $above_margin $below $verdict]
+        puts [format "views: %s model, %s: model %.1f ps at %s (block %.1f), block %.1f ps at %s (model %.1f), driver shift %+.1f/%+.1f ps, margin +%.0f/-%.0f ps %s" \
+            $corner $kind $model_slack $model_port $model_reference $block_slack $block_port $block_model \
+            $model_shift $block_shift $above_margin $below $verdict]
     }
 
     progress "$failures failures"
