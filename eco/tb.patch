@@ -11,6 +11,53 @@
  
    function automatic void fail(string text);
      failures++;
+@@ -164,6 +164,11 @@
+     bit         limit_pages;
+     bit         allowed_pages [bit [27:0]];
+ 
++    // First read of a watched line, with the falling edge that saw it
++    bit         watch_armed;
++    bit [33:0]  watch_line;
++    longint     watch_cycle;
++
+     longint requests;
+     longint line_requests;
+     longint pair_requests;
+@@ -189,6 +194,9 @@
+       error_words = '0;
+       same_word_pairs = 0;
+       same_word_unmatched = 0;
++      watch_armed = 0;
++      watch_line = '0;
++      watch_cycle = -1;
+       reset();
+     endfunction
+ 
+@@ -203,6 +211,13 @@
+       limit_pages = 0;
+     endfunction
+ 
++    // Watch for the first read of a line
++    function void watch(bit [33:0] line);
++      watch_armed = 1;
++      watch_line = line;
++      watch_cycle = -1;
++    endfunction
++
+     function void reset();
+       credits = 16;
+       response_due.delete();
+@@ -333,6 +348,10 @@
+       requests++;
+       if (write)
+         write_requests++;
++      if (watch_armed && !write && address0[39:6] == watch_line) begin
++        watch_armed = 0;
++        watch_cycle = cycle;
++      end
+       reply = random_row();
+       error = '0;
+       if (kind == 1'b0) begin
 --- a/tb/vmu_page_probe.sv
 +++ b/tb/vmu_page_probe.sv
 @@ -3,21 +3,23 @@
@@ -203,19 +250,48 @@
  );
 --- a/tb/vmu_runs.sv
 +++ b/tb/vmu_runs.sv
-@@ -614,9 +614,8 @@
+@@ -10,6 +10,9 @@
+   localparam int MUST_OK = 1;
+   localparam int EITHER = 2;
+ 
++  // Page check on a micro-TLB hit, in cycles
++  localparam int PAGE_CHECK_LIMIT = 7;
++
+   // Page kinds behind a region
+   typedef enum int {
+     GOOD, UNMAPPED, READ_ONLY, NO_ACCESS, USER_PAGE, UNCACHED, PMP_DENIED, PMP_READ_ONLY
+@@ -48,6 +51,10 @@
+     bit [63:0]  target_base [$];
+     int         target_pages [$];
+ 
++    // Page checks of lone loads timed at the ports
++    longint     port_timed_loads = 0;
++    int         port_longest = 0;
++
+     function new();
+       model = new();
+       cache = new(model);
+@@ -614,11 +621,15 @@
        if (page_check_probed) begin
          note($sformatf("%0d page checks on a micro-TLB hit, the longest %0d cycles", page_check_hits,
                         page_check_longest));
 -        if (page_check_refill_waits != 0)
 -          note($sformatf("%0d of them waited at P4 for a refill of another page, the longest %0d cycles with that wait",
 -                         page_check_refill_waits, page_check_longest_with_refill));
+-        $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
 +        note($sformatf("%0d of them at P4 in the cycle after another page's refill, the longest %0d cycles",
 +                       page_check_refill_hits, page_check_longest_after_refill));
-         $display("FIGURE page_check_hit_cycles %0d", page_check_longest);
        end
++      if (port_timed_loads != 0)
++        note($sformatf("%0d lone loads timed at the ports, the longest page check %0d cycles",
++                       port_timed_loads, port_longest));
++      if (page_check_probed || port_timed_loads != 0)
++        $display("FIGURE page_check_hit_cycles %0d",
++                 page_check_longest > port_longest ? page_check_longest : port_longest);
        $display("FIGURE cycles %0d", cycle);
-@@ -1253,6 +1252,76 @@
+       if (failures == 0)
+         $display("BENCH PASS");
+@@ -1253,6 +1264,174 @@
        mix.edge_percent = 30;
        for (int k = 0; k < 40; k++)
          void'(random_access(mix));
@@ -288,6 +364,104 @@
 +        if (page_check_probed)
 +          note($sformatf("tlb: %0d hits, %0d of them at P4 in the cycle after another page's refill",
 +                         page_check_hits - hits, page_check_refill_hits - met));
++      end
++
++      // Time lone hits at the ports while the walk of a killed load refills another page. A load
++      // alone in an idle pipe, with a cache credit free and no store draining, registers its
++      // request nine edges after the edge that accepts it when its page check takes seven
++      // cycles. The walk is answered 0 to 14 edges after acceptance, which spans the load from
++      // P1 to P7, both for a line on lane 0 and for a strided pair on both lanes.
++      note("tlb: lone hits timed at the ports while another page is refilled");
++      begin
++        bit [63:0] resident;
++        bit [63:0] cold;
++        bit [26:0] cold_vpn;
++        bit [63:0] address;
++        longint accept_edge;
++        longint request_edge;
++        int offset;
++        int answered;
++        int took;
++        int waited;
++        bit during_load;
++        issue_record missing;
++        issue_record load;
++        instruction_t instruction;
++        resident = region(2);
++        cold = region(24);
++        walker.ready_percent = 100;
++        walker.stray_percent = 0;
++        for (int round = 0; round < 90; round++) begin
++          offset = (round / 2) % 15;
++
++          // Empty the micro-TLB and warm the resident pages
++          if (round % 24 == 0) begin
++            wait_quiet();
++            walker.latency_min = 6;
++            walker.latency_max = 12;
++            sequencer.invalidate_request = 1;
++            cycles(4);
++            warm_pages(resident, 2);
++            walker.latency_min = 100000;
++            walker.latency_max = 100000;
++          end
++
++          // Start a walk from an empty pipe and kill its load
++          wait_quiet();
++          cold_vpn = cold[38:12] + 27'(round % 24);
++          missing = push(access(0, UNIT, 3, 0, 9, {25'h0, cold_vpn, 12'h0} + 64'd64, 8));
++          missing.reissue = 0;
++          waited = 0;
++          while (!(walker.busy && walker.vpn == cold_vpn) && waited < 200) begin
++            clock_rise();
++            waited++;
++          end
++          if (!(walker.busy && walker.vpn == cold_vpn))
++            fail($sformatf("no walk of page 0x%0h seen", cold_vpn));
++          sequencer.paused = 1;
++          sequencer.request_kill(missing);
++          while (sequencer.kill_target != null || sequencer.inflight.size() != 0)
++            clock_rise();
++          cycles(4);
++          settle_killed();
++          cycles(4);
++
++          // Offer the load at the next falling edge and set the walk's answer from there. The
++          // agent answers at the falling edge of cycle due, so the unit takes the response at
++          // the rising edge that follows, as it takes an instruction.
++          if (round % 2 == 0)
++            instruction = access(0, UNIT, 3, 0, 16, resident + 64'(64 * random_range(0, 63)), 8);
++          else
++            instruction = strided(0, 3, 0, 17, resident + 64'(8 * random_range(0, 511)), 4096, 2);
++          address = instruction.base;
++          cache.watch({model.pages[address[38:12]].ppn, address[11:6]});
++          load = push(instruction);
++          walker.due = cycle + 1 + longint'(offset);
++          sequencer.paused = 0;
++          wait_idle();
++
++          // Number each rising edge by the falling edge before it. The request seen at a
++          // falling edge was registered at the rising edge before that one.
++          if (cache.watch_cycle < 0) begin
++            cache.watch_armed = 0;
++            fail($sformatf("%s on a resident page sent no cache request", load.describe()));
++            continue;
++          end
++          accept_edge = load.issue_cycle;
++          request_edge = cache.watch_cycle - 1;
++          answered = int'(walker.due - accept_edge);
++          took = int'(request_edge - accept_edge) - 2;
++          during_load = answered >= 0 && answered <= int'(request_edge - accept_edge);
++          port_timed_loads++;
++          if (took > port_longest)
++            port_longest = took;
++          if (!during_load && took != PAGE_CHECK_LIMIT)
++            fail($sformatf("page check timed at the ports took %0d cycles with no walk answered during the load, exactly %0d expected (request %0d edges after acceptance): %s accepted in cycle %0d",
++                           took, PAGE_CHECK_LIMIT, request_edge - accept_edge, load.describe(), accept_edge));
++          else if (took > PAGE_CHECK_LIMIT)
++            fail($sformatf("page check timed at the ports took %0d cycles, at most %0d allowed (request %0d edges after acceptance, walk of another page answered %0d edges after it): %s accepted in cycle %0d",
++                           took, PAGE_CHECK_LIMIT, request_edge - accept_edge, answered, load.describe(), accept_edge));
++        end
 +      end
        finish_run();
      endtask
