@@ -291,7 +291,7 @@
        $display("FIGURE cycles %0d", cycle);
        if (failures == 0)
          $display("BENCH PASS");
-@@ -1253,6 +1264,174 @@
+@@ -1253,6 +1264,185 @@
        mix.edge_percent = 30;
        for (int k = 0; k < 40; k++)
          void'(random_access(mix));
@@ -377,6 +377,7 @@
 +        bit [63:0] cold;
 +        bit [26:0] cold_vpn;
 +        bit [63:0] address;
++        longint met;
 +        longint accept_edge;
 +        longint request_edge;
 +        int offset;
@@ -389,6 +390,7 @@
 +        instruction_t instruction;
 +        resident = region(2);
 +        cold = region(24);
++        met = page_check_refill_hits;
 +        walker.ready_percent = 100;
 +        walker.stray_percent = 0;
 +        for (int round = 0; round < 90; round++) begin
@@ -461,6 +463,15 @@
 +          else if (took > PAGE_CHECK_LIMIT)
 +            fail($sformatf("page check timed at the ports took %0d cycles, at most %0d allowed (request %0d edges after acceptance, walk of another page answered %0d edges after it): %s accepted in cycle %0d",
 +                           took, PAGE_CHECK_LIMIT, request_edge - accept_edge, answered, load.describe(), accept_edge));
++        end
++
++        // Show that the sweep puts hits at P4 in the cycle after the refill
++        if (page_check_probed) begin
++          note($sformatf("tlb: %0d lone loads timed at the ports, %0d of them at P4 in the cycle after another page's refill",
++                         port_timed_loads, page_check_refill_hits - met));
++          if (page_check_refill_hits - met < 4)
++            fail($sformatf("only %0d lone loads reached P4 in the cycle after another page's refill, at least 4 expected",
++                           page_check_refill_hits - met));
 +        end
 +      end
        finish_run();
