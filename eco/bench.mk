@@ -33,8 +33,8 @@ eco-bench: eco-sources
 	  met=$$(sed -n 's/.*: \([0-9]*\) of them at P4 in the cycle after another page.*/\1/p' $(ECO_RUN_LOGS) | awk '{ s += $$1 } END { print s + 0 }'); \
 	  echo "eco: $$hits page checks on a micro-TLB hit over the runs, $$met of them at P4 in the cycle after another page's refill"
 
-# The patched bench on the 1.0 RTL must fail the page check, in the directed refill phase as
-# well. The run goes on past its first failure to count them.
+# The patched bench on the 1.0 RTL must fail the page check, in the directed refill phase and in
+# the phase timed at the ports as well. The run goes on past its first failure to count them.
 ECO_OLD := $(ECO_DIR)/bench_1.0
 test-eco-bench: eco-sources
 	@echo "test: the patched bench on the 1.0 RTL must fail the page check on hits after another page's refill"
@@ -43,10 +43,16 @@ test-eco-bench: eco-sources
 	@taskset -c $(BENCH_CPUS) $(ECO_OLD)/obj/vmu_tb +test=tlb +seed=6 +period_ns=$(BENCH_PERIOD) +verilator+error+limit+10000 \
 	  > $(ECO_OLD)/tlb.log 2>&1; \
 	  grep -m 1 'page check on a micro-TLB hit took' $(ECO_OLD)/tlb.log | cut -c 1-300; \
-	  grep -h -e 'page checks on a micro-TLB hit' -e 'after another page' -e '^FIGURE page_check' -e '^BENCH' $(ECO_OLD)/tlb.log; \
+	  grep -m 1 'page check timed at the ports took' $(ECO_OLD)/tlb.log | cut -c 1-400; \
+	  grep -h -e 'page checks on a micro-TLB hit' -e 'after another page' -e 'lone loads timed at the ports' -e '^FIGURE page_check' \
+	    -e '^BENCH' $(ECO_OLD)/tlb.log; \
 	  total=$$(grep -c 'page check on a micro-TLB hit took' $(ECO_OLD)/tlb.log); \
-	  phase=$$(sed -n '/tlb: hits at P4 when/,$$p' $(ECO_OLD)/tlb.log | grep -c 'page check on a micro-TLB hit took'); \
+	  phase=$$(sed -n '/tlb: hits at P4 when/,/tlb: lone hits timed at the ports/p' $(ECO_OLD)/tlb.log | grep -c 'page check on a micro-TLB hit took'); \
+	  ports=$$(grep -c 'page check timed at the ports took' $(ECO_OLD)/tlb.log); \
 	  echo "test: $$total hits over seven cycles, $$phase of them in the refill phase"; \
+	  echo "test: $$ports lone loads over seven cycles timed at the ports"; \
 	  if grep -q 'BENCH PASS' $(ECO_OLD)/tlb.log || [ $$phase -eq 0 ]; then \
-	    echo "test: FAIL, the refill phase did not fail the page check"; exit 1; fi
+	    echo "test: FAIL, the refill phase did not fail the page check"; exit 1; fi; \
+	  if [ $$ports -eq 0 ]; then \
+	    echo "test: FAIL, the phase timed at the ports did not fail the page check"; exit 1; fi
 	@echo "test: the bench failed as it should"
