@@ -5,6 +5,7 @@ ECO_SRC          := $(ECO_DIR)/src
 ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/,$(INJECT_FILES))
 ECO_RTL           = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+ECO_SIGNOFF_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json)
 ECO_RUN_LOGS     := $(foreach run,$(BENCH_RUNS),$(ECO_DIR)/bench/$(firstword $(subst :, ,$(run))).log)
 
 .PHONY: eco-sources eco-bench test-eco-bench
@@ -34,8 +35,11 @@ eco-bench: eco-sources
 	  echo "eco: $$hits page checks on a micro-TLB hit over the runs, $$met of them at P4 in the cycle after another page's refill"
 
 # The patched bench on the 1.0 RTL must fail the page check, in the directed refill phase and in
-# the phase timed at the ports as well. The run goes on past its first failure to count them.
-ECO_OLD := $(ECO_DIR)/bench_1.0
+# the phase timed at the ports as well. The sign-off bench, which holds no probe, must then fail
+# the lone loads timed at the ports on the 1.1 RTL with one more stage between P6 and P7, those
+# that meet no refill too. The runs go on past their first failure to count them.
+ECO_OLD   := $(ECO_DIR)/bench_1.0
+ECO_STAGE := $(ECO_DIR)/bench_extra_stage
 test-eco-bench: eco-sources
 	@echo "test: the patched bench on the 1.0 RTL must fail the page check on hits after another page's refill"
 	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_OLD) BENCH_FILES="$(ECO_BENCH_FILES)"
@@ -55,4 +59,22 @@ test-eco-bench: eco-sources
 	    echo "test: FAIL, the refill phase did not fail the page check"; exit 1; fi; \
 	  if [ $$ports -eq 0 ]; then \
 	    echo "test: FAIL, the phase timed at the ports did not fail the page check"; exit 1; fi
+	@echo "test: the bench failed as it should"
+	@echo "test: the sign-off bench on the 1.1 RTL with a stage added between P6 and P7 must fail the page check at the ports"
+	@rm -rf $(ECO_STAGE)
+	@mkdir -p $(ECO_STAGE)
+	@cp -r $(ECO_SRC)/rtl $(ECO_STAGE)
+	@patch -s -d $(ECO_STAGE) -p1 < tests/cases/page_check_extra_stage.patch
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_STAGE) BENCH_FILES="$(ECO_SIGNOFF_FILES)" \
+	  RTL_FILES="$(subst $(ECO_SRC)/,$(ECO_STAGE)/,$(ECO_RTL))"
+	@echo "test: running tlb seed 6"
+	@taskset -c $(BENCH_CPUS) $(ECO_STAGE)/obj/vmu_tb +test=tlb +seed=6 +period_ns=$(BENCH_PERIOD) +verilator+error+limit+10000 \
+	  > $(ECO_STAGE)/tlb.log 2>&1; \
+	  grep -m 1 'page check timed at the ports took' $(ECO_STAGE)/tlb.log | cut -c 1-400; \
+	  grep -h -e 'lone loads timed at the ports' -e '^FIGURE page_check' -e '^BENCH' $(ECO_STAGE)/tlb.log; \
+	  alone=$$(grep -c 'page check timed at the ports took .* exactly 7 expected' $(ECO_STAGE)/tlb.log); \
+	  met=$$(grep -c 'page check timed at the ports took .* at most 7 allowed' $(ECO_STAGE)/tlb.log); \
+	  echo "test: $$alone lone loads off seven cycles with no walk answered during them, $$met over seven cycles with one"; \
+	  if grep -q 'BENCH PASS' $(ECO_STAGE)/tlb.log || [ $$alone -eq 0 ] || [ $$met -eq 0 ]; then \
+	    echo "test: FAIL, the phase timed at the ports did not fail both checks"; exit 1; fi
 	@echo "test: the bench failed as it should"
