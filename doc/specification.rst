@@ -187,11 +187,17 @@ lane that takes the refill.
 The release 1.1 testbench binds a probe into the pipeline that holds every
 hit to seven cycles, counting the cycle after a refill. A step is a hit when every lane
 that needs a lookup matched an entry or the fault register at its tag
-compare. The run ``tlb`` ends with a phase in which 240 hits reach P4 in the
-cycle after another page's refill. Over the twelve runs on the 1.1 RTL,
-39,412 hits took at most 7 cycles, 243 of them in the cycle after another
-page's refill. On the 1.0 RTL the same run ``tlb`` fails with 242 hits of 8
-cycles.
+compare. The run ``tlb`` ends with two directed phases. In the first, 240 hits
+reach P4 in the cycle after another page's refill. In the second, 90 lone
+loads on a resident page are timed at the ports while the walk of a killed
+load is answered 0 to 14 edges after their issue, so that some meet the
+refill at P4. Each must take exactly seven cycles when no walk is answered
+during it, and at most seven otherwise. This phase needs no probe, so the
+sign-off testbench prints its figure. Over the twelve runs on the 1.1 RTL,
+39,502 hits took at most 7 cycles, 249 of them in the cycle after another
+page's refill, and the 90 loads timed at the ports took 7. On the 1.0 RTL
+the run ``tlb`` fails: 240 hits of the first phase take 8 cycles, and 6 loads
+of the second register their request ten edges after issue.
 
 Data paths and commit
 ---------------------
