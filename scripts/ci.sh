@@ -35,7 +35,7 @@ step() {
   step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j 7
   step bench_inject make bench-inject BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
-  step bench_units make bench-units BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
+  step bench_units make bench-units bench-units-two-state BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
   step bench_cases make test-index-reads test-page-check BENCH_DIR=build/ci_bench BENCH_CPUS=8-14 BENCH_JOBS=7
   step bench_four_state make bench-poppy BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
 } &

@@ -145,6 +145,26 @@ bench-units:
 	echo "$(words $(UNIT_TESTS)) unit benches, $$failed failing"; \
 	test $$failed -eq 0
 
+# The same unit benches built two-state, as the sign-off bench is
+.PHONY: bench-units-two-state
+bench-units-two-state:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	$(foreach unit,$(UNIT_TESTS), \
+	  $(VERILATE) --top-module vmu_$(unit)_tb --Mdir $(UNIT_DIR)/$(unit)_obj -o vmu_$(unit)_tb \
+	    $(call unit_sources,$(unit)) $(addprefix -v ,$(CELL_MODELS)) tb/vmu_$(unit)_tb.sv \
+	    > $(UNIT_DIR)/$(unit)_build.log 2>&1 || { tail -30 $(UNIT_DIR)/$(unit)_build.log; exit 1; }; \
+	  t0=$$(date +%s%N); \
+	  timeout 300 taskset -c $(BENCH_CPUS) $(UNIT_DIR)/$(unit)_obj/vmu_$(unit)_tb +seed=$(UNIT_SEED) \
+	    > $(UNIT_DIR)/$(unit)_two_state.log 2>&1; status=$$?; \
+	  t1=$$(date +%s%N); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(UNIT_DIR)/$(unit)_two_state.log | tail -n 1)" = "UNIT PASS" ]; then \
+	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-13s %-5s %6d ms  %s\n' $(unit) $$verdict $$(( (t1 - t0) / 1000000 )) \
+	    "$$(grep -m 1 -e 'UNIT FAIL' -e ' cycle [0-9]*: ' $(UNIT_DIR)/$(unit)_two_state.log | cut -c 1-150)";) \
+	echo "$(words $(UNIT_TESTS)) unit benches built two-state, $$failed failing"; \
+	test $$failed -eq 0
+
 # A unit bench on a patched copy of the RTL, which must fail with a given message:
 # $(call unit_case,patch name,unit,message,what the case shows)
 define unit_case

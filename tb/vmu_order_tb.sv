@@ -374,8 +374,9 @@ module vmu_order_tb;
     if (failures == 0) begin
       $display("UNIT PASS");
       $finish;
+    end else begin
+      $fatal(1, "UNIT FAIL: %0d failures", failures);
     end
-    $fatal(1, "UNIT FAIL: %0d failures", failures);
   end
 
 endmodule
