@@ -363,7 +363,10 @@ still open.
        in the same cycle, as the register file's two ports and its model
        give. A register file without that property must keep 1.0's re-read.
      - ``tlb`` (its refill phase checks every element's physical address at
-       commit against the reference model)
+       commit against the reference model), and ``make test-eco-regfile``,
+       in which a register file model that inverts such a read fails the
+       ``tlb`` run on the 1.1 RTL (a parity error and a walk, 28 cycles) and
+       passes it on the 1.0 RTL
    * - E2
      - The page-check probe of 1.0 took a step as a hit from the P4 hit bit
        and left out every P4 cycle after a refill, so it passed 1.0, whose

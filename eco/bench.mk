@@ -8,7 +8,7 @@ ECO_RTL           = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 ECO_SIGNOFF_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json)
 ECO_RUN_LOGS     := $(foreach run,$(BENCH_RUNS),$(ECO_DIR)/bench/$(firstword $(subst :, ,$(run))).log)
 
-.PHONY: eco-sources eco-bench test-eco-bench
+.PHONY: eco-sources eco-bench test-eco-bench test-eco-regfile
 
 # Copy, patch and point the design description at the copy, the register file models aside
 eco-sources:
@@ -78,3 +78,30 @@ test-eco-bench: eco-sources
 	  if grep -q 'BENCH PASS' $(ECO_STAGE)/tlb.log || [ $$alone -eq 0 ] || [ $$met -eq 0 ]; then \
 	    echo "test: FAIL, the phase timed at the ports did not fail both checks"; exit 1; fi
 	@echo "test: the bench failed as it should"
+
+# Release 1.1 keeps the micro-TLB data that a register file read while another row was written,
+# which release 1.0 read again. With a register file model that returns other data in that case,
+# the 1.1 RTL must fail the tlb run and the 1.0 RTL must pass it.
+ECO_RF       := $(ECO_DIR)/regfile_disturbed
+ECO_RF_MODEL := $(ECO_RF)/rtl/macros/fakeregfile_32x46.v
+test-eco-regfile: eco-sources
+	@echo "test: a register file that disturbs a read during another row's write must fail 1.1 and pass 1.0"
+	@rm -rf $(ECO_RF)
+	@mkdir -p $(dir $(ECO_RF_MODEL))
+	@cp rtl/macros/fakeregfile_32x46.v $(ECO_RF_MODEL)
+	@patch -s -d $(ECO_RF) -p1 < tests/cases/regfile_read_during_write.patch
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_RF)/bench_1.1 BENCH_FILES="$(ECO_BENCH_FILES)" \
+	  RTL_FILES="$(subst rtl/macros/fakeregfile_32x46.v,$(ECO_RF_MODEL),$(ECO_RTL))"
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_RF)/bench_1.0 \
+	  RTL_FILES="$(subst rtl/macros/fakeregfile_32x46.v,$(ECO_RF_MODEL),$(RTL_FILES))"
+	@for release in 1.1 1.0; do \
+	  echo "test: running tlb seed 6 on the $$release RTL"; \
+	  taskset -c $(BENCH_CPUS) $(ECO_RF)/bench_$$release/obj/vmu_tb +test=tlb +seed=6 +period_ns=$(BENCH_PERIOD) \
+	    > $(ECO_RF)/tlb_$$release.log 2>&1; \
+	  grep -m 1 -e 'Assertion failed' -e '^BENCH' $(ECO_RF)/tlb_$$release.log | cut -c 1-250; \
+	done; \
+	if grep -q 'BENCH PASS' $(ECO_RF)/tlb_1.1.log || ! grep -q 'Assertion failed' $(ECO_RF)/tlb_1.1.log; then \
+	  echo "test: FAIL, the 1.1 RTL passed with the disturbing register file"; exit 1; fi; \
+	if [ "$$(grep -v '^- ' $(ECO_RF)/tlb_1.0.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "test: FAIL, the 1.0 RTL failed with the disturbing register file"; exit 1; fi
+	@echo "test: 1.1 needs the register file's read during another row's write, 1.0 does not"
