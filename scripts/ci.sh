@@ -54,7 +54,7 @@ fi
 # Release 1.1 bench on the patched copy, on the layout's cores once the flow steps are done
 steps+=(eco_bench eco_bench_test)
 step eco_bench make eco-sources eco-bench BENCH_CPUS=0-7 BENCH_JOBS=8
-step eco_bench_test make test-eco-bench BENCH_CPUS=0-7 BENCH_JOBS=8
+step eco_bench_test make test-eco-bench test-eco-regfile BENCH_CPUS=0-7 BENCH_JOBS=8
 wait $function_job
 
 # Tally the verdicts, misses listed in signoff/pending aside
