@@ -29,6 +29,8 @@ r17-eco              2054d2c     ECO, GDS (13)    +32.6 ps    0         +6.0 ps 
 r18-eco-signoff      2054d2c     sign-off (14)    pass        pass      pass        -         0      133,324      19,015 (7)
 r19-eco-function     2c40904     function (15)    -           -         -           -         -      -            -
 r20-eco-record       6fa724d     record (16)      pass        pass      pass        -         -      133,324      19,015 (7)
+r21-signoff          9a0fe4d     sign-off (17)    pass        pass      pass        -         0      133,298      19,014 (7)
+r22-eco-signoff      12cb809     sign-off (18)    pass        pass      pass        -         0      133,324      19,015 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -77,7 +79,12 @@ The page-check goal is on the pending list, and the record check failed
 for want of a ``vmu_eco`` row. (15) The sign-off command's design, bench,
 coverage, gatesim and mutant checks on the same layout with the later
 bench. (16) The record renewed for ``vmu_eco`` on the same build, then
-judged by a partial run with the record check.
+judged by a partial run with the record check. (17) Release 1.0's whole
+sign-off again, on a clean clone with the later bench: SIGNOFF PASS, the
+layout byte for byte that of ``r15-signoff``. (18) The whole sign-off of
+release 1.1, whose bench now times the page check at the ports, on the
+ECO rebuilt byte for byte: every check passed but the record, whose
+``vmu_eco`` row held only six figures.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -122,3 +129,6 @@ Verification runs are recorded beside these:
 - ``r18-eco-signoff.rst``: the sign-off of release 1.1 on its own
   configuration, the function checks again on the later bench
   (``r19-eco-function``) and the renewed record (``r20-eco-record``).
+- ``r21-signoff.rst``: release 1.0 signed off again on the later bench.
+- ``r22-eco-signoff.rst``: the page check timed at the ports, and the whole
+  sign-off of release 1.1 with it.

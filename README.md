@@ -10,7 +10,8 @@ one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 
 <img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit, ECO cells marked">
 
-The picture shows the routed design of release 1.1 (run `r18-eco-signoff`)
+The picture shows the routed design of release 1.1 (run `r18-eco-signoff`,
+rebuilt byte for byte in `r22-eco-signoff`)
 without its fill. The 26 cells that its ECO added are marked red at the
 micro-TLB's east edge. The store buffer's nine macros form the north row, the load buffer's eight and
 the micro-TLB's two the south row, and the aging-monitor keep-out is hatched
@@ -21,103 +22,98 @@ die names every colour. All logic, repair and clock buffers are grey.
 ## Status
 
 Release 1.0 is **signed off** (runs `r15-signoff` and `r16-release`, layout
-of commit 0e25e4d, release commit 3c70de0). Release 1.1 changes the micro-TLB
-so that every hit takes seven cycles, and was built as a functional ECO on
-the routed database of 1.0. Its sign-off on its own configuration,
-`signoff/vmu_eco.toml`, is **open**:
+of commit 0e25e4d, release commit 3c70de0), and again on the current bench
+in `r21-signoff` (clean clone of 9a0fe4d, SIGNOFF PASS, 29 passed, the
+record 21 of 21). Release 1.1 changes the micro-TLB so that every hit takes
+seven cycles, and was built as a functional ECO on the routed database of
+1.0. Its sign-off on its own configuration, `signoff/vmu_eco.toml`, is
+**open** on one check, the record:
 
-- run `r18-eco-signoff`: `make eco` and `make signoff-eco` from a clean clone
-  of commit 2054d2c, the whole sign-off command on the ECO'd GDS, then the
-  project's own checks. Verdict: SIGNOFF FAIL, 28 passed, the goals open on
-  the pending row, and the record check failing because `runs/signoff.csv`
-  had no row for `vmu_eco`. The own checks ran again at 2c40904 on the same
-  build, and all passed but the timing-model check (see Open).
-- run `r19-eco-function`: the sign-off command's design, bench, coverage,
-  gatesim and mutant checks again at commit 2c40904, on the same build, after
-  the bench gained the survivor phases and probes. Verdict: SIGNOFF
-  PARTIAL, all five passed.
-- run `r20-eco-record`: the record renewed for `vmu_eco` by the size, slack,
-  power and routing checks on the same build, then judged by the size, slack
-  and record checks. Verdict: SIGNOFF PARTIAL, with size, slack and the record (5 of 5 figures) passed.
+- run `r22-eco-signoff`: `make signoff-eco` from a clean clone of commit
+  12cb809, which rebuilt the ECO byte for byte as in `r17-eco`, ran the whole
+  sign-off command on the ECO'd GDS and then the project's own checks.
+  Verdict: SIGNOFF FAIL, 29 passed, the goals 8 of 8 with the page check at
+  7 cycles, and the frozen layout 4 of 4. The record check failed because
+  the `vmu_eco` row of `runs/signoff.csv`, renewed by a partial run in
+  `r20-eco-record`, held 6 of the 20 figures that a whole run measures. The
+  6 that it held agreed. Every own check passed, the timing-model check
+  included.
+- run `r23-eco-record`: the whole sign-off command again on the same build
+  with `--record`, to write the full row. It had not ended when these
+  figures were written (see Open).
 
-Two items are not signed off: the page-check goal of the ECO's
-configuration and the project's timing-model check on the 1.1 views. The
-page check is seen only by a probe bound into the pipeline, which the
-sign-off bench may not hold, so the command has no figure for it, and the
-row stands on the pending list with a reason that starts with `tool:`.
-`make eco-bench` holds every hit to seven cycles instead. The slow model
-reads 2.0 ps more hold than the block at one `hclk` output, at the edge of
-the check's 2 ps margin (see Open). Every other limit of the sign-off
-command and of the project's own checks is met. The figures below come from
-`r18-eco-signoff` and `r17-eco` unless a row names another run.
+The sign-off bench times the page check at the ports, in a phase of the
+`tlb` run in which lone hits meet the refill of another page, so the
+command reads the page-check figure itself. The probe bound into the
+pipeline, which the sign-off bench may not hold, still counts every hit in
+`make eco-bench`. The figures below come from `r22-eco-signoff` and
+`r17-eco` unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r19-eco-function`; `make eco-bench` |
-| page check on a micro-TLB hit | 7 cycles at most | 7; 39,412 hits, 243 of them in the cycle after another page's refill; the 1.0 RTL fails with 242 hits of 8 | `make eco-bench`, `make test-eco-bench` at commit 2c40904 (sign-off goal pending, see above) |
-| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r18-eco-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r18-eco-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r18-eco-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r19-eco-function` |
-| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r19-eco-function` |
-| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r19-eco-function` |
+| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r22-eco-signoff`; `make eco-bench` |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench (90 lone loads, 6 of them after another page's refill); 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r22-eco-signoff`; `make eco-bench`, `make test-eco-bench` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r22-eco-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r22-eco-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r22-eco-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r22-eco-signoff` |
+| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r22-eco-signoff` |
+| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r22-eco-signoff` |
 | surviving mutants | caught by a test | 7 of 7 of the 1.0 draw, four of them only by probes and unit benches outside the sign-off bench | `make test-survivors`, `v03-survivors`, `v04-units` |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r19-eco-function` |
-| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r18-eco-signoff` |
-| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r18-eco-signoff` |
-| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r18-eco-signoff` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r22-eco-signoff` |
+| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r22-eco-signoff` |
+| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r22-eco-signoff` |
+| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r22-eco-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
 | synthesized cells | about 50,000 planned | 102,882 in the released netlist, 101,848 resynthesized for 1.1 (see Open) | synthesis, `r15-signoff`, `r17-eco` |
-| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r18-eco-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r18-eco-signoff` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r22-eco-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r22-eco-signoff` |
 | routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r17-eco` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r18-eco-signoff` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r18-eco-signoff` |
-| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r18-eco-signoff` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r22-eco-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r22-eco-signoff` |
+| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r22-eco-signoff` |
 | router markers | none | 0 | ECO routing stage, `r17-eco` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r18-eco-signoff` |
-| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r18-eco-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r18-eco-signoff` |
-| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r18-eco-signoff` |
-| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r18-eco-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r18-eco-signoff` |
-| SLVT share of cells | 25% at most | 4.7% | clock report, `r18-eco-signoff` |
-| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r18-eco-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r22-eco-signoff` |
+| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r22-eco-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r22-eco-signoff` |
+| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r22-eco-signoff` |
+| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r22-eco-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r22-eco-signoff` |
+| SLVT share of cells | 25% at most | 4.7% | clock report, `r22-eco-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r22-eco-signoff` |
 | hold buffers on register-file inputs | budgeted in the pin channels | 33 (329 in `r12-signoff`) | `make macro-clock`, `r15-signoff` |
-| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r18-eco-signoff` |
-| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r18-eco-signoff` |
-| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r18-eco-signoff` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 7 of 8 figures within the margin; the slow model reads 2.0 ps more hold than the block at `csr_hresp` (see Open) | `make check-models`, `r18-eco-signoff` |
+| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r22-eco-signoff` |
+| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r22-eco-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r22-eco-signoff` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 8 of 8 figures of each model within the margin; a driver reaches the models' `hclk` pin 2.2 to 2.5 ps later than the block's | `make check-models`, `r22-eco-signoff`, `r21-signoff` |
 | post-route repair | runs in `make signoff` | on the ECO, 8 slew misses at SS mended by resizing 2 cells | repair stage, `r17-eco` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r18-eco-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r18-eco-signoff` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r22-eco-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r22-eco-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 16 min 46 s, beside the end of a whole sign-off run | rehearsal at commit 2c40904 |
-| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS; 1.1: not signed off; across `r18-eco-signoff` to `r20-eco-record` every check passed but the page-check goal, which is pending (`tool:`) | `r15-signoff`, `r16-release`; `r18-eco-signoff` to `r20-eco-record` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 24 min 42 s, beside two whole sign-off runs | rehearsal at commit 5c67e55 |
+| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS, again on the current bench; 1.1: every check passed but the record, whose row lacked 14 figures | `r15-signoff`, `r16-release`, `r21-signoff`; `r22-eco-signoff` |
 
 ## Open
 
-- **Page-check goal in sign-off.** The ECO's configuration bounds the
-  bench's `page_check_hit_cycles` figure at 7, but the sign-off bench may not
-  bind the page-check probe into the design (its design check fails
-  `bench/inside` on the bind), and an extra bench's figures are not figures
-  of the run. The goal therefore stands in `signoff/pending` with a `tool:`
-  reason, and `make eco-bench` stands in for it.
-- **Timing model at `csr_hresp`.** On the 1.1 views, `make check-models`
-  finds the slow model's hold at the `hclk` output `csr_hresp` 2.0 ps above
-  the block's (106.9 against 104.9 ps), at the edge of its 2 ps margin. The
-  `clk` reference register moved between 1.0 and 1.1 (1.6 ps earlier), so
-  the `clk` outputs' hold rose and `csr_hresp` became the block's worst,
-  which the check compares. It was not compared on 1.0. The cause of the
-  2.0 ps was not found. The model is optimistic there, so a top timed on
-  it sees 2 ps more hold margin at that output than the block has.
+- **Release 1.1 record.** The whole run `r22-eco-signoff` passed every
+  check but the record, because the `vmu_eco` row of `runs/signoff.csv`
+  had been renewed by a partial run and held only 6 of its 20 figures.
+  `r23-eco-record` runs the whole sign-off command again with `--record` on
+  the same build to write the full row. Until a whole run passes with that
+  row, 1.1 is not signed off.
+- **Page check seen at the ports.** The sign-off bench times 90 lone loads
+  at the ports, and only 6 of them meet another page's refill at P4, all at
+  one answer offset. Without the probe, nothing in the sign-off bench shows
+  that the sweep still reaches that case after a change to the pipeline.
+  `make eco-bench` fails if fewer than 4 do.
 - **Register-file reads during a write.** From 1.1 the micro-TLB uses data
   that its register file read in a cycle in which another row was written.
   The kit's register-file model gives the stored data there, and the
-  specification and the integration notes now require it of any register
-  file that replaces it (review row E1). The ECO was not tried with a model
-  that disturbs such reads.
+  specification and the integration notes require it of any register file
+  that replaces it (review row E1). `make test-eco-regfile` shows the
+  dependence: with a model that inverts such a read, the `tlb` run fails on
+  the 1.1 RTL (a parity error and a walk) and passes on the 1.0 RTL.
 - **Size.** Synthesis gives 102,882 cells in the released netlist, and
   101,848 for the 1.1 RTL, against the planned 50,000. The plan is corrected
   in the specification, and the locked limits file calls its ceiling of
@@ -158,27 +154,20 @@ command and of the project's own checks is met. The figures below come from
   without access has never run, it judges the functional mode only, and it
   leaves any hold endpoint that one round of repair leaves.
 - **Timing models.** Release 1.0's models were written on the layout tool's
-  own extraction. Timed on an instance against the block on sign-off's
-  parasitics, the fast model read 8.8 ps of hold at `scan_in[1]` where the
-  block has 4.0 ps (sign-off 3.9 ps), and the slow model up to 15.9 ps less
-  setup at an output. The 0.0 ps of hold that the fast model's session
-  reported was the block timed without its input drivers, which are worth
-  9.0 ps at `seq_issue_ieew[1]`. The views now read sign-off's parasitics,
-  and `make check-models` holds each model's worst setup and hold at the
-  ports to the block's within 2 ps, and within 6 ps for setup at the
-  outputs, which the models read 4.5 to 5.9 ps short on purpose. `make
-  signoff` and `make signoff-eco` write the views again once the sign-off
-  command has written its parasitics, and check the models. The models
-  handed off with 1.0 fail the check and should be replaced by those of 1.1.
-- **Release 1.0 not signed off again.** The whole sign-off of 1.0 was not
-  repeated after the bench gained the survivor phases. Its layout was
-  rebuilt byte for byte in `r18-eco-signoff`, and the new bench passed
-  `make bench` and the sign-off command's lock, design, bench and mutant
-  checks on the 1.0 RTL (`v03-survivors`, `v04-units`).
+  own extraction, and against the block on sign-off's parasitics they read
+  up to 7.3 ps more hold at an input and 15.9 ps less setup at an output.
+  The views now read sign-off's parasitics, and `make check-models` holds
+  each model's worst setup and hold at the ports to the block's within 2 ps,
+  and within 6 ps for setup at the outputs, which the models read 4.5 to
+  5.9 ps short on purpose. It first takes out the clock drivers' shift: a
+  model's `hclk` pin is one lumped capacitance, so a driver reaches it 2.2
+  to 2.5 ps later than the block's pin, whose wire to the first clock buffer
+  hides part of that load. A top timed on the models therefore reads up to
+  2.2 ps more hold at an `hclk` output than the block has, and the
+  integration notes ask for 2.5 ps of hold margin on the `csr_*` ports. The
+  models handed off with 1.0 should be replaced by those of 1.1.
 - **ECO fill.** The fill and decoupling cells around the 26 new cells were
-  placed again, which the frozen check does not count. The unit benches run
-  in the four-state simulator only, and were linted but not run in
-  Verilator.
+  placed again, which the frozen check does not count.
 
 ## Release 1.1
 
@@ -188,8 +177,11 @@ command and of the project's own checks is met. The figures below come from
   (`u_utlb.fresh_q`'s next state). The ports see only the timing change.
   The RTL change is `eco/rtl.patch`, and the testbench change
   `eco/tb.patch`, which makes the page-check probe count the cycle after a
-  refill and adds a phase to the `tlb` run in which 240 hits meet another
-  page's refill. Make applies both to a copy in `build/vmu_eco/src`. The
+  refill and adds two phases to the `tlb` run: one in which 240 hits meet
+  another page's refill, and one that times 90 lone loads at the ports
+  while the walk of a killed load is answered, so that the sign-off bench
+  itself prints the page-check figure. Make applies both to a copy in
+  `build/vmu_eco/src`. The
   released RTL and layout scripts are unchanged, and `make route views`
   rebuilds the 1.0 layout byte for byte. The change was reviewed before it
   was written (review rows E1 to E3).
@@ -204,25 +196,27 @@ command and of the project's own checks is met. The figures below come from
 - **Runs.** `r17-eco`: `make eco` from a clean clone of 2054d2c, 11 minutes
   after the 16 minutes that rebuilt 1.0. `r18-eco-signoff`: `make
   signoff-eco` on that build, 2 h 47 min for the sign-off command.
-  `r19-eco-function`: the function checks again at 2c40904 on the same
-  layout, 25 min. `r20-eco-record`: the record renewed and judged on the
-  same build, 41 min to renew and 21 min to judge.
-- **Verdicts.** `r18-eco-signoff`: SIGNOFF FAIL, 28 passed, the goals open
-  on the page-check row and the record check failing for want of a
-  `vmu_eco` row, which `r20-eco-record` then held: SIGNOFF PARTIAL, with size, slack and the record (5 of 5 figures) passed.
-  `r19-eco-function`: SIGNOFF PARTIAL, all five passed. The own checks
-  passed (scan flush, reset run, clock report, aging, transition and
-  clock-layer reports, register-file clocks, known risks), but for the
-  timing-model check, which the slow model misses by 2.0 ps at one port.
-  The counting probe passes on the 1.1 RTL and fails on the 1.0 RTL.
+  `r19-eco-function` and `r20-eco-record`: the function checks on the later
+  bench, and the record renewed by a partial run. `r22-eco-signoff`: `make
+  signoff-eco` from a clean clone of 12cb809, with the page check timed at
+  the ports, 15 min for the ECO (byte for byte that of `r17-eco`) and 2 h
+  24 min for the sign-off command. `r23-eco-record`: the whole sign-off
+  command again with `--record` on that build.
+- **Verdicts.** `r22-eco-signoff`: SIGNOFF FAIL, 29 passed, the record
+  failing on its 14 missing figures and every other check passing, the
+  goals 8 of 8 included (page check 7, 26 cells added, 0 removed, 67 nets
+  rerouted). Every own check passed: scan flush, reset run, clock report,
+  aging, transition and clock-layer reports, register-file clocks, known
+  risks and timing models. The page check fails on the 1.0 RTL, in the
+  probe and at the ports. `r23-eco-record`: see Open.
 - **Hand-off views.** `make eco` writes them to `build/vmu_eco/views`, with
   the same files as for 1.0, and the GDS is
   `build/vmu_eco/final/vmu_final.gds`. Take them after `make signoff-eco`,
   which writes the timing models again on sign-off's parasitics.
-- **Misses.** The page-check goal and the timing-model check are on the
-  pending list (see Open). No tag marks 1.1. Its figures come from commits
-  2054d2c and 2c40904. The later one changes no RTL and no script that
-  shapes the layout, so the build of 2054d2c stands for it.
+- **Misses.** The record of `vmu_eco` (see Open). No tag marks 1.1. Its
+  figures come from commit 12cb809. The later commits change documents, the
+  unit benches, test targets and CI steps, and no RTL, sign-off bench or
+  script that shapes the layout.
 
 ## Release 1.0
 
@@ -259,9 +253,10 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the unit benches, the bench's bad inputs and the twelve runs in the four-state simulator |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the unit benches in both simulators, the bench's bad inputs, the release 1.1 bench with its bad inputs, and the twelve runs in the four-state simulator |
 | `make bench` | the twelve bench runs and the two fault-injection runs in the simulator, with their figures |
 | `make bench-units` | the unit benches of the order unit and the load aligner, which drive inputs that the top never gives them |
+| `make bench-units-two-state` | the same unit benches built two-state, as the sign-off bench is |
 | `make bench-poppy` | the twelve bench runs in the four-state simulator (`tools/README.rst`) |
 | `make test-index-reads`, `make test-page-check` | the bench on patched RTL from `tests/cases/`, which must fail the index read count and the page check assertion |
 | `make test-survivors` | the benches on copies of the RTL with the surviving mutants from `tests/cases/`, each of which must fail |
@@ -275,7 +270,8 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make reports` | the aging, clock transition and clock layer reports of the routed design in both modes, each ending with its verdict (data transition is sign-off's `electrical` check) |
 | `make macro-clock`, `make known-risks` | the register-file clock figures at SS and FF, and the known-risk paths at the aged slow corner |
 | `make eco` | release 1.1: the ECO's patched sources, synthesis of the changed RTL, the patch carried into the 1.0 final database and checked against the new netlist, rerouting, the post-route repair, the final database, the GDS and the views, in `build/vmu_eco` |
-| `make eco-bench`, `make test-eco-bench` | the release 1.1 bench on the patched RTL, and the same bench on the 1.0 RTL, which must fail the page check |
+| `make eco-bench`, `make test-eco-bench` | the release 1.1 bench on the patched RTL, and the same bench on the 1.0 RTL, which must fail the page check in the probe and at the ports |
+| `make test-eco-regfile` | the `tlb` run with a register file that inverts a read during another row's write, which must fail on the 1.1 RTL and pass on the 1.0 RTL |
 | `make test-eco-patch` | the patch comparison on a patched netlist with one carried cell's input moved, which must fail |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`views` again with `check-models`, `scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`), then `make signoff-eco` |
 | `make signoff-eco` | the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
