@@ -18,9 +18,23 @@ vmu,setup_slack_ns,0.04443
 vmu,synth_cells,102863
 vmu,timed_endpoints,96086
 vmu,wire_length_um,923452
+vmu_eco,bench_cycles,3997
+vmu_eco,bench_indexed_elements_per_100_cycles,185
+vmu_eco,bench_page_check_hit_cycles,7
+vmu_eco,bench_steady_end_ns,4877
+vmu_eco,bench_steady_start_ns,1741
+vmu_eco,bench_strided_elements_per_100_cycles,188
+vmu_eco,bench_unit_stride_lines_per_100_cycles,97
+vmu_eco,cell_area_um2,18780.7
+vmu_eco,core_area_um2,42651.1
+vmu_eco,die_area_um2,43566.4
+vmu_eco,excepted_endpoints,2632
+vmu_eco,exceptions,12
 vmu_eco,hold_slack_ns,0.003856
+vmu_eco,max_delays_ns,1.25
 vmu_eco,period_ns,1.25
 vmu_eco,power_mw,137.412
 vmu_eco,setup_slack_ns,0.04443
 vmu_eco,synth_cells,101829
+vmu_eco,timed_endpoints,96086
 vmu_eco,wire_length_um,923855
