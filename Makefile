@@ -20,7 +20,7 @@ include scripts/clock.mk
 -include eco/bench.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
-        test-checks test-eco clean FORCE
+        test-checks test-eco test-eco-router clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -209,6 +209,34 @@ test-eco: $(BUILD)/route/$(DESIGN).odb
 	@grep -h "^eco_broken:\|^eco:" $(ECO_TEST)/eco.log
 	@grep -q "^eco: [0-9]* nets rerouted" $(ECO_TEST)/eco.log || { echo "test: the repair changed nothing"; exit 1; }
 	@echo "test: the post-route repair ran its whole path"
+
+# The post-route repair's path for a router that stops, seen on a copy with slew, setup and hold
+# misses whose router stops on its first call: every data net is routed again, no router marker is
+# left, and a second round repairs what the new wires missed. With a router that stops twice, the
+# stage must fail.
+ECO_ROUTER_TEST := $(BUILD)/test/eco_router
+test-eco-router: $(BUILD)/route/$(DESIGN).odb
+	@for stops in 1 2; do \
+	  mkdir -p $(ECO_ROUTER_TEST)/$$stops/route; \
+	  ln -sf $(abspath $(BUILD)/route/$(DESIGN).odb) $(ECO_ROUTER_TEST)/$$stops/route/$(DESIGN).odb; \
+	done
+	@echo "test: a router that stops once in the post-route repair must lead to every data net routed again"
+	@FLOW_BUILD=$(ECO_ROUTER_TEST)/1 ECO_BREAK=tests/cases/eco_router_stops.tcl ECO_ROUTER_STOPS=1 \
+	  $(PIN) $(call layout_extracted,flow/eco.tcl,$(ECO_ROUTER_TEST)/1/run.json) > $(ECO_ROUTER_TEST)/1/eco.log 2>&1 \
+	  || { tail -20 $(ECO_ROUTER_TEST)/1/eco.log; echo "test: the stage failed on a router that stopped once"; exit 1; }
+	@grep -h "^eco_router_stops:\|^eco:" $(ECO_ROUTER_TEST)/1/eco.log | grep -v ": before: "
+	@grep -q "^eco: the router stopped" $(ECO_ROUTER_TEST)/1/eco.log \
+	  || { echo "test: the repair did not take its path for a router that stops"; exit 1; }
+	@grep -q "^eco: every data net was routed again and misses remain, so round 2 repairs them" $(ECO_ROUTER_TEST)/1/eco.log \
+	  || { echo "test: no second round followed the routing of every data net"; exit 1; }
+	@if grep "^eco: [0-9]* markers left" $(ECO_ROUTER_TEST)/1/eco.log | grep -qv "^eco: 0 markers"; then \
+	  echo "test: a round left router markers"; exit 1; fi
+	@echo "test: a router that stops twice must fail the stage"
+	@if FLOW_BUILD=$(ECO_ROUTER_TEST)/2 ECO_BREAK=tests/cases/eco_router_stops.tcl ECO_ROUTER_STOPS=2 \
+	  $(PIN) $(call layout_extracted,flow/eco.tcl,$(ECO_ROUTER_TEST)/2/run.json) > $(ECO_ROUTER_TEST)/2/eco.log 2>&1; then \
+	  echo "test: the stage passed on a router that stopped twice"; exit 1; fi
+	@grep -h "^eco_router_stops:\|^eco: the router" $(ECO_ROUTER_TEST)/2/eco.log
+	@echo "test: the post-route repair routed every data net again after one stop and repaired again, and failed on two stops"
 
 # Sign-off of the routed design: the sign-off command, then the project's own checks
 # Four jobs keep a whole run of this size within the machine's memory.

@@ -97,26 +97,6 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
     exit
 }
 
-# Take the fill out, so that new and larger cells find room
-remove_fillers
-
-# Repair slew, load and fanout, then setup and hold, on the extracted wires, each only where it misses
-# The scan enable is freed for the slew and hold repairs as at routing: held constant, its tree
-# shows no transition, and its shift paths get no hold repair. Hold repair is skipped on a layout
-# that meets hold, because it would still pad every endpoint that meets it narrowly.
-global_route -start_incremental
-if {[dict get $misses limits]} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-}
-if {[worst_slack_of max] < 0} { repair_timing -setup }
-if {[worst_slack_of min] < 0} {
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 # Sort the cells by what the repair did to them
 proc changed_cells {block before} {
     set after [cell_places $block]
@@ -137,75 +117,131 @@ proc changed_cells {block before} {
     return [list $inserted $resized $moved $removed]
 }
 
-# Legalise the new, resized and moved cells alone
-lassign [changed_cells $block $routed_cells] inserted resized moved removed
-foreach name [concat $inserted $resized $moved] { set free($name) 1 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [info exists free([$inst getName])]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+# Repair, legalise the changed cells, reroute the touched nets and time the result. A round that
+# leaves misses is followed by another, up to three: new wires can leave a few slew or hold misses,
+# and a round whose router stopped routes every data net again, which moves the wires of paths
+# that the repair never saw. A second stop of the router ends the stage.
+set round 1
+set last_round 3
+while 1 {
+    # Take the fill out, so that new and larger cells find room
+    remove_fillers
 
-lassign [changed_cells $block $routed_cells] inserted resized moved removed
-puts "eco: [llength $inserted] cells inserted, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
-
-# Take the wires off every net whose pins changed or moved
-set touched {}
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { lappend touched $name }
-}
-foreach name [concat $inserted $resized $moved] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    # Repair slew, load and fanout, then setup and hold, on the extracted wires, each only where it
+    # misses. The scan enable is freed for the slew and hold repairs as at routing: held constant,
+    # its tree shows no transition, and its shift paths get no hold repair. Hold repair is skipped on
+    # a layout that meets hold, because it would still pad every endpoint that meets it narrowly.
+    # A later round repairs slew with a margin, since its new wires missed the estimate of the last.
+    global_route -start_incremental
+    if {[dict get $misses limits]} {
+        unset_case_analysis [get_ports scan_en]
+        if {$round == 1} { repair_design } else { repair_design -slew_margin 20 }
+        set_case_analysis 0 [get_ports scan_en]
     }
-}
-set touched [lsort -unique $touched]
-if {![llength $touched]} {
-    puts "eco: the repair changed no cell, the routed layout is kept as it is"
-    exit
-}
-foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-
-# Fill again as at routing, ahead of the router
-set fill_cells {}
-foreach vt $cell_vts {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Route the touched nets in detail with the settings of routing
-# Pins of untouched nets beside the new cells can be left without access; the wires of every
-# signal net are then taken off and all are routed again on their guides.
-lassign [split $signal_layers -] bottom_layer top_layer
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $eco/drc.rpt -droute_end_iter $route_iterations -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-    puts "eco: the router stopped ($message), so every signal net is routed again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
+    if {[worst_slack_of max] < 0} { repair_timing -setup }
+    if {[worst_slack_of min] < 0} {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold
+        set_case_analysis 0 [get_ports scan_en]
     }
-    detailed_route {*}$route_options
+
+    # Legalise the new, resized and moved cells alone
+    lassign [changed_cells $block $routed_cells] inserted resized moved removed
+    array unset free
+    foreach name [concat $inserted $resized $moved] { set free($name) 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [info exists free([$inst getName])]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    lassign [changed_cells $block $routed_cells] inserted resized moved removed
+    puts "eco: [llength $inserted] cells inserted, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
+
+    # Take the wires off every net whose pins changed or moved
+    set touched {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { lappend touched $name }
+    }
+    foreach name [concat $inserted $resized $moved] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+        }
+    }
+    set touched [lsort -unique $touched]
+    if {![llength $touched]} {
+        if {$round == 1} {
+            puts "eco: the repair changed no cell, the routed layout is kept as it is"
+            exit
+        }
+        # The fill was taken out for this round: put it back on the layout of the last round
+        global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+        filler_placement $fill_cells
+        global_connect
+        check_placement
+        puts "eco: round $round: the repair changed no cell, the layout of round [expr {$round - 1}] is kept"
+        break
+    }
+    foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [llength $touched] nets rerouted"
+    global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+    # Fill again as at routing, ahead of the router
+    set fill_cells {}
+    foreach vt $cell_vts {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    # Route the touched nets in detail with the settings of routing
+    # Pins of untouched nets beside the new cells can be left without access; the wires of every
+    # signal net are then taken off and all are routed again on their guides. The clock nets keep
+    # theirs: the tree was built and timed on those wires, and the repair does not mend a clock net.
+    lassign [split $signal_layers -] bottom_layer top_layer
+    set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $eco/drc.rpt -droute_end_iter $route_iterations -verbose 1]
+    set routed_again 0
+    if {[catch {detailed_route {*}$route_options} message]} {
+        puts "eco: the router stopped ($message), so every signal net but the clock nets is routed again"
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_options
+        set routed_again 1
+    }
+
+    # Mend any marker that the router's own rounds left, as at routing
+    puts "eco: [mend_route_markers] markers left after the router's mending"
+
+    # Time the repaired layout on its own extraction
+    set markers [router_markers $eco/markers_after.rpt]
+    read_extraction $eco/${design}_eco.spef
+    set misses [report_figures [expr {$round == 1 ? "after" : "after round $round"}] $markers]
+
+    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} break
+    if {$round == $last_round} {
+        puts "eco: misses remain after round $round, the last: sign-off judges them"
+        break
+    }
+    incr round
+    if {$routed_again} {
+        puts "eco: every data net was routed again and misses remain, so round $round repairs them"
+    } else {
+        puts "eco: misses remain, so round $round repairs them"
+    }
+    set routed_cells [cell_places $block]
+    set routed_pins [net_pins $block]
 }
-
-# Mend any marker that the router's own rounds left, as at routing
-puts "eco: [mend_route_markers] markers left after the router's mending"
-
-# Time the repaired layout on its own extraction
-set markers [router_markers $eco/markers_after.rpt]
-read_extraction $eco/${design}_eco.spef
-report_figures after $markers
 
 save_design eco
