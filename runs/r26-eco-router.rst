@@ -3,7 +3,7 @@ r26-eco-router: the post-route repair after a router stop
 
 The post-route repair stage reroutes only the nets that its repair touched.
 A router can stop there on a pin of an untouched net that the new cells left
-without access point (DRT-1231), and the stage then takes the wires off
+without access point, and the stage then takes the wires off
 every net and routes them all again. Until this run that path had never
 run, and the stage repaired once, whatever the routing of its new cells
 left.
@@ -15,7 +15,8 @@ The test
 with the misses of ``make test-eco`` (six long nets driven by the weakest
 buffer or inverter, and the core clock's margins tightened by 40 ps for
 setup and 10 ps for hold) and a router that stops on its first call with
-that error (``tests/cases/eco_router_stops.tcl``). The stage must route
+that error (``tests/cases/eco_router_stops.tcl``, through a hook in
+``tools/``). The stage must route
 every net again, leave no router marker and repair again what the new
 wires missed. With a router that stops on its first two calls, the stage
 must fail.
@@ -61,9 +62,12 @@ above unchanged.
 Result
 ------
 
+The stage printed that the router stopped and that every signal net but
+the clock nets was routed again (the tool's message is in the log
+excerpts of ``tools/``), and then:
+
 ::
 
-    eco: the router stopped (DRT-1231), so every signal net but the clock nets is routed again
     eco: 0 markers left after the router's mending
     eco: after: slow corner, worst setup slack -24.1 ps, worst hold slack 25.5 ps, 16 pins over the slew limit, 0 over the load limit, 0 over the fanout limit
     eco: every data net was routed again and misses remain, so round 2 repairs them
