@@ -31,6 +31,10 @@ r19-eco-function     2c40904     function (15)    -           -         -       
 r20-eco-record       6fa724d     record (16)      pass        pass      pass        -         -      133,324      19,015 (7)
 r21-signoff          9a0fe4d     sign-off (17)    pass        pass      pass        -         0      133,298      19,014 (7)
 r22-eco-signoff      12cb809     sign-off (18)    pass        pass      pass        -         0      133,324      19,015 (7)
+r23-eco-record       12cb809     record (19)      -           -         -           -         -      -            -
+r24-eco-signoff      de91ebb     sign-off (20)    pass        pass      pass        -         0      133,324      19,015 (7)
+r25-eco-release      e3cf7cb     release (21)     pass        pass      pass        -         0      133,324      19,015 (7)
+r26-eco-router       e3cf7cb+    repair (22)      -           -         -           -         -      -            -
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -85,6 +89,19 @@ layout byte for byte that of ``r15-signoff``. (18) The whole sign-off of
 release 1.1, whose bench now times the page check at the ports, on the
 ECO rebuilt byte for byte: every check passed but the record, whose
 ``vmu_eco`` row held only six figures.
+(19) The whole sign-off command with ``--record`` on the build of
+``r22-eco-signoff``, cut off when the machine shut down, after the mutant
+check and before the constraint audits ended. It wrote no report and no
+record. (20) The whole sign-off of release 1.1 with ``--record`` (``make
+signoff-eco``) from a clean clone and an empty ``build/``, the 1.0 layout and
+the ECO rebuilt with the figures of ``r17-eco``: SIGNOFF PASS, with the
+record written rather than judged. (21) The sign-off command with the
+release bars on the build of ``r24-eco-signoff``, judging the renewed
+record.
+(22) The post-route repair stage on a test copy of the routed 1.0 layout
+with slew, setup and hold misses and a router that stops, before and after
+the stage gained its later rounds; the layout of either release is not
+changed.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -132,3 +149,9 @@ Verification runs are recorded beside these:
 - ``r21-signoff.rst``: release 1.0 signed off again on the later bench.
 - ``r22-eco-signoff.rst``: the page check timed at the ports, and the whole
   sign-off of release 1.1 with it.
+- ``r24-eco-signoff.rst``: release 1.1 signed off from a clean clone with
+  its whole record, the lost run ``r23-eco-record``, and the release run
+  ``r25-eco-release``.
+- ``r26-eco-router.rst``: the post-route repair's path for a router that
+  stops, its first run on a test copy, and the rounds of repair that follow
+  it.

@@ -104,6 +104,10 @@ wire to the first clock buffer shields part of that load.
 Record
 ------
 
-The record was renewed by the whole sign-off command again with
-``--record``, on the same build and clone, in ``build/signoff/vmu_eco_record``
-(``r23-eco-record``).
+The record was to be renewed by the whole sign-off command again with
+``--record``, on the same build and clone (``r23-eco-record``). That run was
+cut off when the machine shut down, after every check up to the mutants had
+passed and before the constraint audits ended, and it wrote no record. The
+shutdown also emptied the scratch folder of this build. ``r24-eco-signoff``
+rebuilt everything from a clean clone and renewed the record, and
+``r25-eco-release`` judged it.

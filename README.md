@@ -11,8 +11,8 @@ one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 <img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit, ECO cells marked">
 
 The picture shows the routed design of release 1.1 (run `r18-eco-signoff`,
-rebuilt byte for byte in `r22-eco-signoff`)
-without its fill. The 26 cells that its ECO added are marked red at the
+rebuilt byte for byte in `r22-eco-signoff` and with the same figures in
+`r24-eco-signoff`) without its fill. The 26 cells that its ECO added are marked red at the
 micro-TLB's east edge. The store buffer's nine macros form the north row, the load buffer's eight and
 the micro-TLB's two the south row, and the aging-monitor keep-out is hatched
 at the north-east corner. Only registers keep their unit's name after
@@ -26,82 +26,74 @@ of commit 0e25e4d, release commit 3c70de0), and again on the current bench
 in `r21-signoff` (clean clone of 9a0fe4d, SIGNOFF PASS, 29 passed, the
 record 21 of 21). Release 1.1 changes the micro-TLB so that every hit takes
 seven cycles, and was built as a functional ECO on the routed database of
-1.0. Its sign-off on its own configuration, `signoff/vmu_eco.toml`, is
-**open** on one check, the record:
+1.0. It is **signed off** on its own configuration, `signoff/vmu_eco.toml`:
 
-- run `r22-eco-signoff`: `make signoff-eco` from a clean clone of commit
-  12cb809, which rebuilt the ECO byte for byte as in `r17-eco`, ran the whole
-  sign-off command on the ECO'd GDS and then the project's own checks.
-  Verdict: SIGNOFF FAIL, 29 passed, the goals 8 of 8 with the page check at
-  7 cycles, and the frozen layout 4 of 4. The record check failed because
-  the `vmu_eco` row of `runs/signoff.csv`, renewed by a partial run in
-  `r20-eco-record`, held 6 of the 20 figures that a whole run measures. The
-  6 that it held agreed. Every own check passed, the timing-model check
-  included.
-- run `r23-eco-record`: the whole sign-off command again on the same build
-  with `--record`, to write the full row. It had not ended when these
-  figures were written (see Open).
+- run `r24-eco-signoff`: `make signoff-eco SIGNOFF_FLAGS=--record` from a
+  clean clone of commit de91ebb with an empty `build/`. It rebuilt the 1.0
+  layout and the ECO with the figures of `r17-eco`, ran the whole sign-off
+  command on the ECO'd GDS and then the project's own checks. Verdict:
+  SIGNOFF PASS, 29 passed, the goals 8 of 8 with the page check at 7
+  cycles, the frozen layout 4 of 4; the record was written (20 figures),
+  not judged. Every own check passed, the timing-model check included.
+- run `r25-eco-release`: `signoff run signoff/vmu_eco.toml --release` on the
+  same build at commit e3cf7cb, which adds the renewed record. Verdict:
+  SIGNOFF PASS, 30 passed, the record 22 of 22 and nothing open, in 1 h
+  40 min.
 
 The sign-off bench times the page check at the ports, in a phase of the
 `tlb` run in which lone hits meet the refill of another page, so the
 command reads the page-check figure itself. The probe bound into the
 pipeline, which the sign-off bench may not hold, still counts every hit in
-`make eco-bench`. The figures below come from `r22-eco-signoff` and
+`make eco-bench`. The figures below come from `r24-eco-signoff` and
 `r17-eco` unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r22-eco-signoff`; `make eco-bench` |
-| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench (90 lone loads, 6 of them after another page's refill); 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r22-eco-signoff`; `make eco-bench`, `make test-eco-bench` |
-| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r22-eco-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r22-eco-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r22-eco-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r22-eco-signoff` |
-| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r22-eco-signoff` |
-| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r22-eco-signoff` |
+| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r24-eco-signoff`; `make eco-bench` |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench (90 lone loads, 6 of them after another page's refill); 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r24-eco-signoff`; `make eco-bench`, `make test-eco-bench` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r24-eco-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r24-eco-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r24-eco-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r24-eco-signoff` |
+| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r24-eco-signoff` |
+| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r24-eco-signoff` |
 | surviving mutants | caught by a test | 7 of 7 of the 1.0 draw, four of them only by probes and unit benches outside the sign-off bench | `make test-survivors`, `v03-survivors`, `v04-units` |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r22-eco-signoff` |
-| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r22-eco-signoff` |
-| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r22-eco-signoff` |
-| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r22-eco-signoff` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r24-eco-signoff` |
+| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r24-eco-signoff` |
+| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r24-eco-signoff` |
+| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r24-eco-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
 | synthesized cells | about 50,000 planned | 102,882 in the released netlist, 101,848 resynthesized for 1.1 (see Open) | synthesis, `r15-signoff`, `r17-eco` |
-| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r22-eco-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r22-eco-signoff` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r24-eco-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r24-eco-signoff` |
 | routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r17-eco` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r22-eco-signoff` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r22-eco-signoff` |
-| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r22-eco-signoff` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r24-eco-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r24-eco-signoff` |
+| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r24-eco-signoff` |
 | router markers | none | 0 | ECO routing stage, `r17-eco` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r22-eco-signoff` |
-| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r22-eco-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r22-eco-signoff` |
-| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r22-eco-signoff` |
-| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r22-eco-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r22-eco-signoff` |
-| SLVT share of cells | 25% at most | 4.7% | clock report, `r22-eco-signoff` |
-| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r22-eco-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r24-eco-signoff` |
+| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r24-eco-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r24-eco-signoff` |
+| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r24-eco-signoff` |
+| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r24-eco-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r24-eco-signoff` |
+| SLVT share of cells | 25% at most | 4.7% | clock report, `r24-eco-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r24-eco-signoff` |
 | hold buffers on register-file inputs | budgeted in the pin channels | 33 (329 in `r12-signoff`) | `make macro-clock`, `r15-signoff` |
-| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r22-eco-signoff` |
-| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r22-eco-signoff` |
-| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r22-eco-signoff` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 8 of 8 figures of each model within the margin; a driver reaches the models' `hclk` pin 2.2 to 2.5 ps later than the block's | `make check-models`, `r22-eco-signoff`, `r21-signoff` |
-| post-route repair | runs in `make signoff` | on the ECO, 8 slew misses at SS mended by resizing 2 cells | repair stage, `r17-eco` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r22-eco-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r22-eco-signoff` |
+| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r24-eco-signoff` |
+| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r24-eco-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r24-eco-signoff` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 8 of 8 figures of each model within the margin; a driver reaches the models' `hclk` pin 2.2 to 2.5 ps later than the block's | `make check-models`, `r24-eco-signoff`, `r21-signoff` |
+| post-route repair | runs in `make signoff` | on the ECO, 8 slew misses at SS mended by resizing 2 cells; after a router stop on a test copy, +3.7 ps setup and one pin 1.85 ps over the slew limit after three rounds | repair stage, `r17-eco`; `make test-eco-router`, `r26-eco-router` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r24-eco-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r24-eco-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
 | test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 24 min 42 s, beside two whole sign-off runs | rehearsal at commit 5c67e55 |
-| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS, again on the current bench; 1.1: every check passed but the record, whose row lacked 14 figures | `r15-signoff`, `r16-release`, `r21-signoff`; `r22-eco-signoff` |
+| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS, again on the current bench; 1.1: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22 | `r15-signoff`, `r16-release`, `r21-signoff`; `r24-eco-signoff`, `r25-eco-release` |
 
 ## Open
 
-- **Release 1.1 record.** The whole run `r22-eco-signoff` passed every
-  check but the record, because the `vmu_eco` row of `runs/signoff.csv`
-  had been renewed by a partial run and held only 6 of its 20 figures.
-  `r23-eco-record` runs the whole sign-off command again with `--record` on
-  the same build to write the full row. Until a whole run passes with that
-  row, 1.1 is not signed off.
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -150,9 +142,17 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   into the design (`v03-survivors`, `v04-units`).
 - **Post-route repair.** It found nothing to repair on the 1.0 layout, and
   on the ECO'd layout it mended 8 slew misses at the slow corner by resizing
-  two cells (`r17-eco`). Its fallback for a pin that the router leaves
-  without access has never run, it judges the functional mode only, and it
-  leaves any hold endpoint that one round of repair leaves.
+  two cells (`r17-eco`). Its path for a router that stops on a pin left
+  without access, which routes every data net again, first ran in
+  `r26-eco-router`, on a test copy. There it left setup at -14.7 ps and 21
+  slew misses, since nothing repaired what the new wires missed, and it had
+  routed the clock nets again. The stage now keeps the clock nets' wires
+  and repairs in up to three rounds while misses remain. On the copy that
+  ends at +3.7 ps setup and +2.1 ps hold, with one pin 1.85 ps over the
+  150 ps slew limit, at a buffer that the last round inserted, which the
+  stage leaves to sign-off. Both builds rebuild byte for byte with the
+  change, which neither takes. The repair still judges the functional mode
+  only.
 - **Timing models.** Release 1.0's models were written on the layout tool's
   own extraction, and against the block on sign-off's parasitics they read
   up to 7.3 ps more hold at an input and 15.9 ps less setup at an output.
@@ -201,22 +201,35 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   signoff-eco` from a clean clone of 12cb809, with the page check timed at
   the ports, 15 min for the ECO (byte for byte that of `r17-eco`) and 2 h
   24 min for the sign-off command. `r23-eco-record`: the whole sign-off
-  command again with `--record` on that build.
+  command again with `--record` on that build, cut off when the machine
+  shut down and lost with its build. `r24-eco-signoff`: `make signoff-eco
+  SIGNOFF_FLAGS=--record` from a clean clone of de91ebb with an empty
+  `build/`, 11 min for the 1.0 layout and the ECO and 1 h 31 min for the
+  sign-off command. `r25-eco-release`: `signoff run signoff/vmu_eco.toml
+  --release` on that build at commit e3cf7cb, which adds the renewed record.
 - **Verdicts.** `r22-eco-signoff`: SIGNOFF FAIL, 29 passed, the record
   failing on its 14 missing figures and every other check passing, the
   goals 8 of 8 included (page check 7, 26 cells added, 0 removed, 67 nets
   rerouted). Every own check passed: scan flush, reset run, clock report,
   aging, transition and clock-layer reports, register-file clocks, known
   risks and timing models. The page check fails on the 1.0 RTL, in the
-  probe and at the ports. `r23-eco-record`: see Open.
+  probe and at the ports. `r24-eco-signoff`: SIGNOFF PASS, 29 passed, the
+  record written with its 20 figures rather than judged, and every own
+  check passed with the figures of `r22-eco-signoff`. `r25-eco-release`:
+  SIGNOFF PASS with the release bars, 30 passed, the record 22 of 22
+  (frozen, goals and record included; antenna, rebuilt, levels and faults
+  not applicable).
 - **Hand-off views.** `make eco` writes them to `build/vmu_eco/views`, with
   the same files as for 1.0, and the GDS is
   `build/vmu_eco/final/vmu_final.gds`. Take them after `make signoff-eco`,
   which writes the timing models again on sign-off's parasitics.
-- **Misses.** The record of `vmu_eco` (see Open). No tag marks 1.1. Its
-  figures come from commit 12cb809. The later commits change documents, the
-  unit benches, test targets and CI steps, and no RTL, sign-off bench or
-  script that shapes the layout.
+- **Misses.** Nothing stands on the sign-off pending list. No tag marks
+  1.1. Its figures come from commit de91ebb (`r24-eco-signoff`), and the
+  release commit e3cf7cb adds only the renewed record. The later commits
+  change documents, and the post-route repair's path for a router that
+  stops with its test (`r26-eco-router`); neither build takes that path,
+  and both rebuild byte for byte with it. The weaknesses of 1.1 are listed
+  above under Open.
 
 ## Release 1.0
 
@@ -265,6 +278,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make cts` | the clock trees, the register-file clock branches and hold repair, with timing in both modes |
 | `make route` | routing, fill, the post-route repair stage, extraction, the GDS and routed timing in both modes |
 | `make test-eco` | the post-route repair on a copy with weak drivers and tighter margins, which must repair and reroute |
+| `make test-eco-router` | the same copy with a router that stops once, which must route every data net again and repair again, and twice, which must fail the stage |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the aged slow and the fast corner, netlist, SPEF, SDC of each mode |
 | `make check-models`, `make test-models` | each timing model's worst setup and hold at the ports against the block's on sign-off's parasitics, and the same check on a fast model with short hold checks, which must fail |
 | `make reports` | the aging, clock transition and clock layer reports of the routed design in both modes, each ending with its verdict (data transition is sign-off's `electrical` check) |
