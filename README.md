@@ -89,7 +89,7 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
 | control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r24-eco-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 24 min 42 s, beside two whole sign-off runs | rehearsal at commit 5c67e55 |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 42 s with an empty home folder, alone on the machine (24 min 42 s at 5c67e55 beside two whole sign-off runs) | rehearsal at commit 1852615 |
 | sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS, again on the current bench; 1.1: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22 | `r15-signoff`, `r16-release`, `r21-signoff`; `r24-eco-signoff`, `r25-eco-release` |
 
 ## Open
