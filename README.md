@@ -150,8 +150,8 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   and repairs in up to three rounds while misses remain. On the copy that
   ends at +3.7 ps setup and +2.1 ps hold, with one pin 1.85 ps over the
   150 ps slew limit, at a buffer that the last round inserted, which the
-  stage leaves to sign-off. Both builds rebuild byte for byte with the
-  change, which neither takes. The repair still judges the functional mode
+  stage leaves to sign-off. Both builds' final DEFs and netlists rebuild
+  byte for byte with the change, which neither build takes. The repair still judges the functional mode
   only.
 - **Timing models.** Release 1.0's models were written on the layout tool's
   own extraction, and against the block on sign-off's parasitics they read
@@ -228,7 +228,7 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   release commit e3cf7cb adds only the renewed record. The later commits
   change documents, and the post-route repair's path for a router that
   stops with its test (`r26-eco-router`); neither build takes that path,
-  and both rebuild byte for byte with it. The weaknesses of 1.1 are listed
+  and both final DEFs and netlists rebuild byte for byte with it. The weaknesses of 1.1 are listed
   above under Open.
 
 ## Release 1.0
