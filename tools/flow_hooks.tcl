@@ -16,3 +16,8 @@ proc mend_route_markers {} {
 proc end_run_checks {kinds} {
     check_run $kinds
 }
+
+# Repair hold at the ends that miss it, padding none that meets it
+proc repair_hold_missed {args} {
+    repair_timing -hold -hold_missed_only {*}$args
+}

@@ -18,6 +18,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Turn register enables into clock gates where a release asks for it
+if {[info exists env(SYNTH_CLOCK_GATE)] && $env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_BITS)
+}
+
 # Read the design
 read_rtl -top vmu {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)

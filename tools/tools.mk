@@ -17,7 +17,9 @@ export FLOW_HOOKS := tools/flow_hooks.tcl
 unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
 # LPN-0085 may pass: the LEF gives no resistance for M8, M9, Pad and V9, which carry no signal; the
 # sign-off drop analysis takes the kit's own values for the supply straps.
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
+# STA-3451 may pass: the post-route repair of release 1.2 times shift after the functional mode,
+# whose constraints it drops.
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow STA-3451 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
 
 # A stage that times extracted parasitics at both corners itself: $(call layout_extracted,SCRIPT,RECORD)
 # The hook names the checks by which the run ends, because the run's own timing check on extracted
