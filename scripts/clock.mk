@@ -12,7 +12,7 @@ CLOCK_INPUTS := $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb $(if $(CLOCK_SPEF),$(BUILD
 CLOCK_RUN = FLOW_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_THREADS=2 \
   taskset -c $(CLOCK_CPUS) $(call layout_report,scripts/clock_report.tcl)
 
-.PHONY: clock-report test-clock-report
+.PHONY: clock-report test-clock-report test-clock-skew
 
 clock-report: $(CLOCK_INPUTS)
 	@mkdir -p $(CLOCK_SCRATCH)
@@ -60,3 +60,14 @@ known-risks: $(CLOCK_INPUTS) scripts/known_risks.tcl
 	  taskset -c $(CLOCK_CPUS) $(call layout_report,scripts/known_risks.tcl) > $(BUILD)/$(CLOCK_STAGE)/known_risks.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(CLOCK_STAGE)/known_risks.log; exit 1; }
 	@grep -h "^known_risks: " $(BUILD)/$(CLOCK_STAGE)/known_risks.log | grep -v "reading\|wrote"
+
+# The register skew limit must fail on the released 1.0 layout, whose register skew is 33.3 ps
+test-clock-skew: $(CLOCK_INPUTS)
+	@mkdir -p $(CLOCK_SCRATCH)
+	@echo "test: the 30 ps register skew limit must fail on the 1.0 layout"
+	@CLOCK_SKEW_LIMIT=30 CLOCK_REPORT=$(CLOCK_SCRATCH)/clock_skew.rpt $(CLOCK_RUN) > $(CLOCK_SCRATCH)/clock_skew.log 2>&1; status=$$?; \
+	  grep -h "^clock_report: clock clk skew\|^clock_report: [0-9]* failures" $(CLOCK_SCRATCH)/clock_skew.log; \
+	  test $$status -ne 0 || { echo "test: the clock report passed"; exit 1; }; \
+	  grep -q "^clock_report: clock clk skew: .* FAIL$$" $(CLOCK_SCRATCH)/clock_skew.log || { echo "test: the skew line did not fail"; exit 1; }
+	@echo "test: the skew limit failed as it should"
+

@@ -91,7 +91,14 @@ foreach clock {clk hclk} {
     set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     item clock "$clock insertion" [format "%.1f / %.1f / %.1f ps min/mean/max, %d registers" \
         $low $mean($clock) $high [llength $times]] "-" info
-    item clock "$clock skew" [format "%.1f ps" [expr {$high - $low}]] "-" info
+    # Judge the skew where the release sets a limit on it
+    set skew [expr {$high - $low}]
+    if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+        item clock "$clock skew" [format "%.1f ps" $skew] "$::env(CLOCK_SKEW_LIMIT) ps at most" \
+            [expr {$skew <= $::env(CLOCK_SKEW_LIMIT) ? "PASS" : "FAIL"}]
+    } else {
+        item clock "$clock skew" [format "%.1f ps" $skew] "-" info
+    }
 }
 
 # Compare each register file's clock pins with the register mean of clk
