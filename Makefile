@@ -19,7 +19,7 @@ include scripts/clock.mk
 -include tb/bench.mk
 -include eco/bench.mk
 
-.PHONY: all synth floorplan place timing cts route gds signoff picture ci ci-signoff ci-flow equiv early check-floorplan \
+.PHONY: all synth floorplan place timing cts route gds signoff signoff-base picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks test-eco test-eco-router clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -61,7 +61,18 @@ $(KIT)/graded.sha: $(KIT)/grade.log FORCE
 SYNTH := $(BUILD)/synth
 NETLIST := $(SYNTH)/$(DESIGN)_synth.v
 
-SYNTH_INPUTS := $(RTL) tools/synth.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc $(KIT)/graded.sha
+SYNTH_INPUTS := $(RTL) tools/synth.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc $(KIT)/graded.sha $(SYNTH)/options.txt
+
+# Clock gates that synthesis infers from register enables: the gate cell, and the fewest registers
+# behind one gate; none by default
+SYNTH_CLOCK_GATE ?=
+SYNTH_CLOCK_GATE_BITS ?= 8
+
+# Write the options to a file whose content joins the inputs, so that a change of option resynthesises
+$(SYNTH)/options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "clock_gate=$(SYNTH_CLOCK_GATE) clock_gate_bits=$(SYNTH_CLOCK_GATE_BITS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call sum_of,$(SYNTH_INPUTS))
@@ -69,6 +80,7 @@ $(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
 $(NETLIST): $(SYNTH)/inputs.sha
 	@echo "synth: $(words $(RTL)) sources"
 	@SYNTH_OUT=$(SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(GRADED)" SYNTH_LEF="$(LEFS)" \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_CLOCK_GATE_BITS="$(SYNTH_CLOCK_GATE_BITS)" \
 	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/$(DESIGN)_func.sdc \
 	  $(PIN) $(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	@grep -h "cells\|worst slack" $(SYNTH)/results.rpt
@@ -86,12 +98,21 @@ export FLOW_THREADS := $(THREADS)
 export PLATFORM_DIR
 
 FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc $(KIT)/graded.sha
-floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl
+# A release's own settings over the common ones
+ifdef FLOW_RECOVERY
+export FLOW_RECOVERY
+FLOW_COMMON += $(FLOW_RECOVERY)
+endif
+# The signal pins of a released layout, for a release that keeps its abstract
+ifdef FLOW_PINS
+export FLOW_PINS
+endif
+floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl $(FLOW_PINS)
 pdn_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl
 scan_INPUTS := $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl
-global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl
+global_INPUTS := $(BUILD)/scan/$(DESIGN).odb flow/global.tcl flow/stitch.tcl flow/chains.tcl
 place_INPUTS := $(BUILD)/global/$(DESIGN).odb flow/place.tcl
-cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
+cts_INPUTS := $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/regfile_branches.tcl flow/restitch.tcl flow/chains.tcl
 hold_INPUTS := $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl constraints/$(DESIGN)_shift.sdc
 route_INPUTS := $(BUILD)/hold/$(DESIGN).odb flow/route.tcl
 # A functional ECO build routes its patch on the released database instead
@@ -244,14 +265,20 @@ test-eco-router: $(BUILD)/route/$(DESIGN).odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The views are written again on sign-off's parasitics once it has run, and the timing models checked.
-# The release 1.1 ECO is built from the released database and signed off on its own configuration after it.
-signoff: route views
+# make signoff signs off the newest release, 1.2, on its own configuration. Release 1.0 keeps its own
+# target, signoff-base, and release 1.1 signoff-eco.
+signoff: lp
+	@status=0; \
+	$(PIN) signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks CPUS=$(CPUS) || status=1; \
+	exit $$status
+
+signoff-base: route views
 	@status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in views check-models scan-sim reset-sim clock-report reports macro-clock known-risks; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check CPUS=$(CPUS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco CPUS=$(CPUS) || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -274,3 +301,5 @@ clean:
 include flow/views.mk
 include scripts/reports.mk
 include eco/layout.mk
+include flow/recovery.mk
+include scripts/baseline.mk

@@ -36,6 +36,8 @@ set keepout_layers {M1 M2 M3 M4 M5}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pins_north {seq_*}
+# Signal pins of a released layout to keep, as a DEF of its pins; none places them anew
+set pins_from [expr {[info exists ::env(FLOW_PINS)] ? $::env(FLOW_PINS) : ""}]
 set pins_south {ptw_* csr_* clk hclk rst_n hresetn scan_*}
 
 # Routing
@@ -64,7 +66,24 @@ set scan_flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                 DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
                 DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set core_chains 7
+# Chains are stitched by location at global placement; with "clock" they are stitched again along
+# the clock leaves once the tree is built
+set scan_order location
 set reset_inputs {rst_n hresetn}
+
+# Cells that hold repair alone may use, and whether it pads only the ends that miss
+set hold_cells {}
+set hold_missed_only 0
+
+# Hold repair frees the scan enable, so that shift paths are repaired in the functional mode too
+set hold_frees_scan_enable 1
+
+# Modes that the post-route repair judges, and the hold slack that it keeps in hand
+set eco_modes {func}
+set eco_hold_margin 0
+
+# Options of a power recovery after the clock tree's setup repair; none by default
+set power_recovery {}
 
 # Placement
 set place_density 0.62
@@ -78,8 +97,14 @@ set clock_slew 40
 set clock_trunk_layers {M6 M7}
 set clock_wire_layer M6
 
+# Register files ahead of the register mean on branches of their own, each segment driver the given
+# share of the way from its channel to its tap
+set macro_ahead_aim 40.0
+set regfile_driver_share 0.0
+
 # Routing
 set route_adjustment 0.25
 set route_iterations 64
 set route_slew_margin 20
 set route_cap_margin 10
+set route_hold_margin 0

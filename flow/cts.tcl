@@ -44,123 +44,7 @@ proc register_mean {} {
 }
 proc tcl::mathfunc::sum {args} { tcl::mathop::+ {*}$args }
 
-# Place a clock buffer by its lower left corner, in microns
-proc place_clock_buffer {name master x y} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc clock_net_create {name} {
-    global block
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# Find a macro clock pin's position, in microns
-proc pin_position {macro pin} {
-    global dbu
-    set box [[$macro findITerm $pin] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Register-file branches
-# Each macro row is split into a west and an east segment of four or five macros. A segment driver
-# in the pin channel of its middle macro drives a trunk along the row on M6 and M7, and each macro
-# has a leaf buffer of its own in its pin channel, driving both clock pins (50 fF). The segment
-# driver's input is tapped from the register tree at the net that puts the macros nearest the aim.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set macro_ahead_aim 40.0
-set leaf_buffer BUFx12_ASAP7_75t_L
-set segment_buffer BUFx12_ASAP7_75t_L
-set segments {}
-foreach row [lsort -unique [lmap macro $macros { [$macro getBBox] yMin }]] {
-    set members [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
-        [lmap macro $macros { if {[[$macro getBBox] yMin] == $row} { set macro } else continue }]]
-    set half [expr {([llength $members] + 1) / 2}]
-    lappend segments [lrange $members 0 $half-1] [lrange $members $half end]
-}
-
-set index 0
-set segment_drivers {}
-foreach segment $segments {
-    set trunk [clock_net_create clknet_regfile_$index]
-    foreach macro $segment {
-        lassign [pin_position $macro rclk] x y
-        set leaf [place_clock_buffer clkbuf_regfile_leaf_${index}_[lsearch $segment $macro] $leaf_buffer [expr {$x - 1.5}] [expr {$y - 0.27}]]
-        set leaf_net [clock_net_create [$leaf getName]_net]
-        [$leaf findITerm A] connect $trunk
-        [$leaf findITerm Y] connect $leaf_net
-        foreach pin $macro_clock_pins { [$macro findITerm $pin] connect $leaf_net }
-    }
-    set middle [lindex $segment [expr {[llength $segment] / 2}]]
-    lassign [pin_position $middle rclk] x y
-    set driver [place_clock_buffer clkbuf_regfile_segment_$index $segment_buffer [expr {$x - 3.0}] [expr {$y - 2.7}]]
-    [$driver findITerm Y] connect $trunk
-    lappend segment_drivers $driver
-    incr index
-}
-detailed_placement
-
-# Candidate taps: nets of the register tree that feed only tree buffers
-proc tap_candidates {} {
-    global block
-    set candidates {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match clknet_regfile* [$net getName]]} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
-        if {[llength [lmap inst $loads { if {[string match clkbuf_* [$inst getName]]} continue; set inst }]]} continue
-        set time [clock_arrival $driver]
-        if {$time eq ""} continue
-        lappend candidates [list $net $time [$driver getInst]]
-    }
-    return $candidates
-}
-
-# Distance between two instances' origins, in microns
-proc distance {a b} {
-    global dbu
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {(abs($ax - $bx) + abs($ay - $by)) / $dbu}
-}
-
-# Tap each segment in two passes: first with an assumed branch delay of two buffer stages, then
-# with the branch delay measured on the first tap
-# Each micron of tap wire counts as 0.2 ps, so that a nearer net wins between two of equal arrival.
-estimate_parasitics -placement
-set mean [register_mean]
-set aim [expr {$mean - $macro_ahead_aim}]
-set branch_delay [lrepeat [llength $segments] 100.0]
-foreach pass {1 2} {
-    set candidates [tap_candidates]
-    foreach driver $segment_drivers segment $segments delay $branch_delay {
-        set best ""
-        foreach candidate $candidates {
-            lassign $candidate net time source
-            set cost [expr {abs($time + $delay - $aim) + 0.2 * [distance $source $driver]}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time] }
-        }
-        set input [$driver findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [lindex $best 1]
-    }
-    estimate_parasitics -placement
-    set branch_delay {}
-    foreach driver $segment_drivers segment $segments {
-        set tap [clock_arrival [[[$driver findITerm A] getNet] getFirstOutput]]
-        set times [lmap macro $segment { clock_arrival [$macro findITerm rclk] }]
-        lappend branch_delay [expr {[tcl::mathfunc::sum {*}$times] / [llength $times] - $tap}]
-        puts [format "cts: pass %d, segment %s from %s at %.1f ps, register files %.1f to %.1f ps ahead of the mean %.1f ps" \
-            $pass [$driver getName] [[[$driver findITerm A] getNet] getName] $tap \
-            [expr {$mean - [tcl::mathfunc::max {*}$times]}] [expr {$mean - [tcl::mathfunc::min {*}$times]}] $mean]
-    }
-}
+source [file join [file dirname [info script]] regfile_branches.tcl]
 
 # Route the trunks, the nets between tree buffers, on M6 and M7 at double spacing
 # The width stays the layer's own: the kit has no via as wide as a doubled M6 or M7 wire, so the
@@ -182,18 +66,32 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunks trunk nets on $trunk_low and $trunk_high"
 
+# Stitch the chains again along the clock leaves, so that shift paths see little skew
+if {$scan_order eq "clock"} {
+    source [file join [file dirname [info script]] restitch.tcl]
+    estimate_parasitics -placement
+    repair_design
+}
+
 # Time against the built tree, with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair hold at both corners with the scan enable free, so that scan paths are repaired too
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold
+# Repair hold at both corners, with the scan enable free where the settings ask, so that scan
+# paths are repaired too
+if {$hold_frees_scan_enable} { unset_case_analysis [get_ports scan_en] }
+repair_hold
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then legalise
 repair_timing -setup
+if {[llength $power_recovery]} {
+    repair_timing {*}$power_recovery
+    if {$hold_frees_scan_enable} { unset_case_analysis [get_ports scan_en] }
+    repair_hold
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement
 

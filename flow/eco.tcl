@@ -22,7 +22,6 @@ proc cell_places {block} {
     }
     return $places
 }
-set routed_cells [cell_places $block]
 
 # Note the pins of each signal net
 proc net_pins {block} {
@@ -35,7 +34,6 @@ proc net_pins {block} {
     }
     return $pins
 }
-set routed_pins [net_pins $block]
 
 # Count the router's markers, and take them out of the database again
 proc router_markers {report} {
@@ -72,7 +70,7 @@ proc report_figures {when markers} {
         puts [format "eco: %s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over the slew limit, %d over the load limit, %d over the fanout limit" \
             $when $corner $setup $hold $slew $load $fanout]
         dict incr misses setup [expr {$setup < 0}]
-        dict incr misses hold [expr {$hold < 0}]
+        dict incr misses hold [expr {$hold < $::eco_hold_margin}]
         dict incr misses limits [expr {$slew + $load + $fanout}]
     }
     puts "eco: $when: $markers router markers"
@@ -83,18 +81,6 @@ proc report_figures {when markers} {
 proc worst_slack_of {min_max} {
     global corners
     return [tcl::mathfunc::min {*}[lmap corner $corners { worst_slack -corner $corner -$min_max }]]
-}
-
-read_extraction $eco/${design}_route.spef
-
-# A test case breaks the layout here, in memory only
-if {[info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
-
-set markers [router_markers $eco/markers_before.rpt]
-set misses [report_figures before $markers]
-if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
-    puts "eco: nothing to repair, the routed layout is kept as it is"
-    exit
 }
 
 # Sort the cells by what the repair did to them
@@ -117,131 +103,162 @@ proc changed_cells {block before} {
     return [list $inserted $resized $moved $removed]
 }
 
-# Repair, legalise the changed cells, reroute the touched nets and time the result. A round that
-# leaves misses is followed by another, up to three: new wires can leave a few slew or hold misses,
-# and a round whose router stopped routes every data net again, which moves the wires of paths
-# that the repair never saw. A second stop of the router ends the stage.
-set round 1
-set last_round 3
-while 1 {
-    # Take the fill out, so that new and larger cells find room
-    remove_fillers
+# Fill cells of every threshold, as at routing
+set fill_cells {}
+foreach vt $cell_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
 
-    # Repair slew, load and fanout, then setup and hold, on the extracted wires, each only where it
-    # misses. The scan enable is freed for the slew and hold repairs as at routing: held constant,
-    # its tree shows no transition, and its shift paths get no hold repair. Hold repair is skipped on
-    # a layout that meets hold, because it would still pad every endpoint that meets it narrowly.
-    # A later round repairs slew with a margin, since its new wires missed the estimate of the last.
-    global_route -start_incremental
-    if {[dict get $misses limits]} {
-        unset_case_analysis [get_ports scan_en]
-        if {$round == 1} { repair_design } else { repair_design -slew_margin 20 }
-        set_case_analysis 0 [get_ports scan_en]
+# Repair, legalise the changed cells, reroute the touched nets and time the result, in each mode
+# that the release names. A round that leaves misses is followed by another, up to three: new wires
+# can leave a few slew or hold misses, and a round whose router stopped routes every data net again,
+# which moves the wires of paths that the repair never saw. A second stop of the router ends the
+# stage. The database is written again only when a round changed it.
+set changed 0
+foreach eco_mode $eco_modes {
+    set scan_enable [expr {$eco_mode eq "shift" ? 1 : 0}]
+    set mode_tag [expr {$eco_mode eq "func" ? "" : "_$eco_mode"}]
+    set mode_label [expr {$eco_mode eq "func" ? "" : "$eco_mode, "}]
+    if {$eco_mode ne "func"} {
+        # Time the next mode on the same layout, its constraints in place of the last
+        set_mode $eco_mode
+        read_sdc $::env(FLOW_[string toupper $eco_mode]_SDC)
+        set_propagated_clock [all_clocks]
     }
-    if {[worst_slack_of max] < 0} { repair_timing -setup }
-    if {[worst_slack_of min] < 0} {
-        unset_case_analysis [get_ports scan_en]
-        repair_timing -hold
-        set_case_analysis 0 [get_ports scan_en]
+    read_extraction $eco/${design}_route$mode_tag.spef
+
+    # A test case breaks the layout here, in memory only
+    if {$eco_mode eq "func" && [info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
+
+    set routed_cells [cell_places $block]
+    set routed_pins [net_pins $block]
+    set markers [router_markers $eco/markers_before$mode_tag.rpt]
+    set misses [report_figures ${mode_label}before $markers]
+    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+        puts "eco: ${mode_label}nothing to repair, the [expr {$changed ? "repaired" : "routed"}] layout is kept as it is"
+        continue
     }
 
-    # Legalise the new, resized and moved cells alone
-    lassign [changed_cells $block $routed_cells] inserted resized moved removed
-    array unset free
-    foreach name [concat $inserted $resized $moved] { set free($name) 1 }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [info exists free([$inst getName])]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
+    set round 1
+    set last_round 3
+    while 1 {
+        # Take the fill out, so that new and larger cells find room
+        remove_fillers
 
-    lassign [changed_cells $block $routed_cells] inserted resized moved removed
-    puts "eco: [llength $inserted] cells inserted, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
-
-    # Take the wires off every net whose pins changed or moved
-    set touched {}
-    dict for {name pins} [net_pins $block] {
-        if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { lappend touched $name }
-    }
-    foreach name [concat $inserted $resized $moved] {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+        # Repair slew, load and fanout, then setup and hold, on the extracted wires, each only where it
+        # misses. The scan enable is freed for the slew and hold repairs as at routing: held constant,
+        # its tree shows no transition, and its shift paths get no hold repair. Hold repair is skipped on
+        # a layout that meets hold, because it would still pad every endpoint that meets it narrowly.
+        # A later round repairs slew with a margin, since its new wires missed the estimate of the last.
+        global_route -start_incremental
+        if {[dict get $misses limits]} {
+            unset_case_analysis [get_ports scan_en]
+            if {$round == 1} { repair_design } else { repair_design -slew_margin 20 }
+            set_case_analysis $scan_enable [get_ports scan_en]
         }
-    }
-    set touched [lsort -unique $touched]
-    if {![llength $touched]} {
-        if {$round == 1} {
-            puts "eco: the repair changed no cell, the routed layout is kept as it is"
-            exit
+        if {[worst_slack_of max] < 0} { repair_timing -setup }
+        if {[worst_slack_of min] < $eco_hold_margin} {
+            if {$hold_frees_scan_enable} { unset_case_analysis [get_ports scan_en] }
+            if {$eco_hold_margin} { repair_hold -hold_margin $eco_hold_margin } else { repair_hold }
+            set_case_analysis $scan_enable [get_ports scan_en]
         }
-        # The fill was taken out for this round: put it back on the layout of the last round
+
+        # Legalise the new, resized and moved cells alone
+        lassign [changed_cells $block $routed_cells] inserted resized moved removed
+        array unset free
+        foreach name [concat $inserted $resized $moved] { set free($name) 1 }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [info exists free([$inst getName])]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        check_placement
+
+        lassign [changed_cells $block $routed_cells] inserted resized moved removed
+        puts "eco: [llength $inserted] cells inserted, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
+
+        # Take the wires off every net whose pins changed or moved
+        set touched {}
+        dict for {name pins} [net_pins $block] {
+            if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { lappend touched $name }
+        }
+        foreach name [concat $inserted $resized $moved] {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+            }
+        }
+        set touched [lsort -unique $touched]
+        if {![llength $touched]} {
+            # The fill was taken out for this round: put it back on the layout of the last round
+            global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+            if {$round == 1} {
+                puts "eco: the repair changed no cell, the routed layout is kept as it is"
+                if {!$changed} break
+            } else {
+                puts "eco: round $round: the repair changed no cell, the layout of round [expr {$round - 1}] is kept"
+            }
+            filler_placement $fill_cells
+            global_connect
+            check_placement
+            break
+        }
+        foreach name $touched {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco: [llength $touched] nets rerouted"
+        set changed 1
         global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+        # Fill again as at routing, ahead of the router
         filler_placement $fill_cells
         global_connect
         check_placement
-        puts "eco: round $round: the repair changed no cell, the layout of round [expr {$round - 1}] is kept"
-        break
-    }
-    foreach name $touched {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [llength $touched] nets rerouted"
-    global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
-    # Fill again as at routing, ahead of the router
-    set fill_cells {}
-    foreach vt $cell_vts {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement
-
-    # Route the touched nets in detail with the settings of routing
-    # Pins of untouched nets beside the new cells can be left without access; the wires of every
-    # signal net are then taken off and all are routed again on their guides. The clock nets keep
-    # theirs: the tree was built and timed on those wires, and the repair does not mend a clock net.
-    lassign [split $signal_layers -] bottom_layer top_layer
-    set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $eco/drc.rpt -droute_end_iter $route_iterations -verbose 1]
-    set routed_again 0
-    if {[catch {detailed_route {*}$route_options} message]} {
-        puts "eco: the router stopped ($message), so every signal net but the clock nets is routed again"
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
+        # Route the touched nets in detail with the settings of routing
+        # Pins of untouched nets beside the new cells can be left without access; the wires of every
+        # signal net are then taken off and all are routed again on their guides. The clock nets keep
+        # theirs: the tree was built and timed on those wires, and the repair does not mend a clock net.
+        lassign [split $signal_layers -] bottom_layer top_layer
+        set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $eco/drc.rpt -droute_end_iter $route_iterations -verbose 1]
+        set routed_again 0
+        if {[catch {detailed_route {*}$route_options} message]} {
+            puts "eco: the router stopped ($message), so every signal net but the clock nets is routed again"
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+            }
+            detailed_route {*}$route_options
+            set routed_again 1
         }
-        detailed_route {*}$route_options
-        set routed_again 1
-    }
 
-    # Mend any marker that the router's own rounds left, as at routing
-    puts "eco: [mend_route_markers] markers left after the router's mending"
+        # Mend any marker that the router's own rounds left, as at routing
+        puts "eco: [mend_route_markers] markers left after the router's mending"
 
-    # Time the repaired layout on its own extraction
-    set markers [router_markers $eco/markers_after.rpt]
-    read_extraction $eco/${design}_eco.spef
-    set misses [report_figures [expr {$round == 1 ? "after" : "after round $round"}] $markers]
+        # Time the repaired layout on its own extraction
+        set markers [router_markers $eco/markers_after.rpt]
+        read_extraction $eco/${design}_eco$mode_tag.spef
+        set misses [report_figures $mode_label[expr {$round == 1 ? "after" : "after round $round"}] $markers]
 
-    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} break
-    if {$round == $last_round} {
-        puts "eco: misses remain after round $round, the last: sign-off judges them"
-        break
+        if {[tcl::mathop::+ {*}[dict values $misses]] == 0} break
+        if {$round == $last_round} {
+            puts "eco: misses remain after round $round, the last: sign-off judges them"
+            break
+        }
+        incr round
+        if {$routed_again} {
+            puts "eco: every data net was routed again and misses remain, so round $round repairs them"
+        } else {
+            puts "eco: misses remain, so round $round repairs them"
+        }
+        set routed_cells [cell_places $block]
+        set routed_pins [net_pins $block]
     }
-    incr round
-    if {$routed_again} {
-        puts "eco: every data net was routed again and misses remain, so round $round repairs them"
-    } else {
-        puts "eco: misses remain, so round $round repairs them"
-    }
-    set routed_cells [cell_places $block]
-    set routed_pins [net_pins $block]
 }
 
-save_design eco
+if {$changed} { save_design eco }

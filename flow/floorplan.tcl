@@ -144,8 +144,14 @@ set_io_pin_constraint -pin_names [get_ports clk] -region bottom:[expr {$middle -
 set_io_pin_constraint -pin_names [get_ports hclk] -region bottom:$core_lx-[expr {$core_lx + 10}]
 set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $pins_south *clk]] -region bottom:*
 
-# Place the pins, none on the keep-out's edges
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -exclude top:$keepout_lx-$die_ux -exclude right:$keepout_ly-$die_uy
+# Place the pins, none on the keep-out's edges, or take those of a released layout whose abstract
+# the chip already uses
+if {$pins_from eq ""} {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -exclude top:$keepout_lx-$die_ux -exclude right:$keepout_ly-$die_uy
+} else {
+    read_def -incremental $pins_from
+    puts "floorplan: [llength [[ord::get_db_block] getBTerms]] pins placed as in $pins_from"
+}
 
 save_design floorplan

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Repair the hold of shift paths, which the functional repair does not see: ports whose
 # budgets hold in this mode alone, the resets among them
-repair_timing -hold
+repair_hold
 detailed_placement
 check_placement
 

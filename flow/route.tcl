@@ -24,9 +24,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 
-# Repair hold on the routed estimate, with the scan enable free as at the clock tree
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold
+# Repair hold on the routed estimate, with the scan enable as at the clock tree
+if {$hold_frees_scan_enable} { unset_case_analysis [get_ports scan_en] }
+if {$route_hold_margin} { repair_hold -hold_margin $route_hold_margin } else { repair_hold }
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -22,8 +22,20 @@ foreach inst [$block getInsts] {
     [$twin findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# Open the clock gates that synthesis inferred, whose test enable it tied low, in shift
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    $enable disconnect
+    $enable connect $scan_enable
+    incr opened
+}
 global_connect
-puts "scan: $swapped flip-flops swapped"
+puts "scan: $swapped flip-flops swapped, $opened inferred clock gates opened by the scan enable"
 
 # Check that no flip-flop is left without a scan twin
 set plain 0

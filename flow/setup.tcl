@@ -1,6 +1,7 @@
 # Layout setup
 
 source [file join [file dirname [info script]] config.tcl]
+if {[info exists ::env(FLOW_RECOVERY)]} { source $::env(FLOW_RECOVERY) }
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
@@ -42,4 +43,11 @@ proc save_design {stage} {
     global build design
     file mkdir $build/$stage
     write_db $build/$stage/$design.odb
+}
+
+# Repair hold, with the hold cells that only this repair may use
+proc repair_hold {args} {
+    if {[llength $::hold_cells]} { unset_dont_use $::hold_cells }
+    if {$::hold_missed_only} { repair_hold_missed {*}$args } else { repair_timing -hold {*}$args }
+    if {[llength $::hold_cells]} { set_dont_use $::hold_cells }
 }
