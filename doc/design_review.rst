@@ -13,7 +13,12 @@ the design as it then stood, and only C6 failed there. The release 1.1 change
 to the page check (E rows) was reviewed with only the specification's page
 check section and the proposed change, by working refills, parity clears,
 invalidates and flushes in the same and the next cycle, on one lane and on
-both, through the RTL and a directed micro-TLB testbench of 150 seeds. The last column names the testbench run (``+test=NAME``)
+both, through the RTL and a directed micro-TLB testbench of 150 seeds. Release 1.2's power and area
+recovery (F rows) was reviewed with the specification's section on it, the
+1.1 baseline and the flow, by a read that had no part in the plan, hunting
+faults in shift at FF, the scan order, the register files' hold, threshold
+swaps under the aging derate and each sign-off corner, on two trial layouts
+timed at SS and FF. The last column names the testbench run (``+test=NAME``)
 or the flow run that covers each row. Flow runs marked "not yet run" are
 still open.
 
@@ -381,4 +386,106 @@ still open.
        another page's refill, and gave the 1.0 figures.
      - low
      - The page check section describes 1.1 and says what 1.0 does.
+     - documents
+   * - F1
+     - The register files kept on the register tree with a 40 ps lead asked
+       of the tree builder as latency on their clock pins. The builder made
+       the registers later instead of the register files earlier: 1,583
+       tree buffers against 704, 312 um2 of clock tree against 162, about
+       1.5 mW more clock power at SS, and a cell area 90 um2 over the goal.
+     - high
+     - Dropped. The register files keep their own branches, and each
+       segment driver stands halfway between its channel and its tap, so
+       that neither the tree nor the driver takes the whole tap wire.
+     - ``r28-lp-trials`` (trials ``latency``, ``latency 20``, ``tap buffer``,
+       ``driver at tap`` and ``halfway``), ``r29-lp``
+   * - F2
+     - Hold left at +0.1 ps at FF in both modes, while sign-off's
+       extraction read hold 2.1 ps below the flow's on 1.1: 36 endpoints
+       under 2.1 ps would fail at sign-off.
+     - high
+     - The repairs on routed estimates and on extracted wires keep 4 ps of
+       hold; only the repairs on placement pad the missing ends alone.
+     - sign-off ``slack``, ``r30-lp-signoff``
+   * - F3
+     - The plan's savings were wrong. Only 3,916 hold buffers (314 um2) of
+       1.1 end on scan inputs, not about 5,000, and the hold cells halve a
+       chain's area rather than cutting it to a fifth. The power bound left
+       out the port buffers, the clock tree and the logic, which the plan
+       itself names as recoverable.
+     - high
+     - The section gives the baseline's figures and the power that each
+       cause can give, and states the expected miss of the power goal as a
+       figure, which the pending list carries once measured.
+     - documents, ``r27-baseline``, ``r30-lp-signoff``
+   * - F4
+     - The register files' lead is aimed and checked at SS, but their
+       inputs need it at FF, where it is about 0.58 times as large. A tree
+       that gave no lead would pass every check and need about 2,600 hold
+       cells on macro inputs.
+     - medium
+     - The register-file clock report gives the lead at both corners, and
+       the baseline counts the hold buffers on macro inputs.
+     - ``make lp-macro-clock``, baseline ``macro input`` row, ``r30-lp-signoff``
+   * - F5
+     - Power recovery on placement estimates took the store rotator's path
+       to the north row from +59.1 to +17.4 ps, under the 20 ps it keeps.
+     - medium
+     - The known-risks report runs on 1.2 and its figures replace 1.1's in
+       the specification. Sign-off judges setup at every corner.
+     - ``make lp-known-risks``, sign-off ``slack``
+   * - F6
+     - The flow reads the constraints before the parasitics and times both
+       corners in one session, while sign-off reads one corner a session.
+       A port path read +27.9 ps in the flow and +11.1 ps in sign-off's
+       order.
+     - medium
+     - Not changed in the flow. The 4 ps hold margin covers the known hold
+       gap, and only sign-off's slack is taken as the figure.
+     - sign-off ``slack``, ``r30-lp-signoff``
+   * - F7
+     - Hold repair with the scan enable free times paths through the scan
+       enable that sign-off never times, since it holds the enable constant
+       in both modes. It also drove a 600 ps setup miss on those paths.
+     - medium
+     - Release 1.2 keeps the scan enable's case during hold repair; the
+       timer checks scan inputs with the case held, and shift hold is
+       repaired in shift.
+     - ``r29-lp`` (clock tree log), sign-off ``slack``
+   * - F8
+     - ``make lp-scan-sim`` flushed the 1.0 netlist, and no target signed off
+       1.2 with the project's own checks.
+     - medium
+     - ``make lp-checks`` passes 1.2's netlist and folders to the scan flush
+       and reset run, and ``make signoff`` signs off 1.2.
+     - ``make lp-checks``, ``r30-lp-signoff``
+   * - F9
+     - One walk over all core flip-flops was cut into seven chains, so heads
+       and tails lay anywhere, up to 339 um from their ports. One tail
+       missed functional setup at its scan output by 101 ps, which started a
+       design-wide resize at the clock tree.
+     - low
+     - The leaves are split west to east into the seven chain lengths, and
+       each chain is walked from its scan input up its west half and down
+       its east half.
+     - ``r29-lp`` (clock tree log)
+   * - F10
+     - The step cost takes the difference of nominal SS arrivals, while hold
+       at FF depends on the latency that two leaves do not share.
+     - low
+     - Not changed. The remaining scan-input hold buffers are counted by
+       the baseline.
+     - baseline ``scan input`` row
+   * - F11
+     - Hold cells stand ahead of port buffers on 140 input ports, where an
+       HB cell's transition reaches about 130 ps at 5.8 fF at SS.
+     - low
+     - Not changed. Sign-off's electrical check judges every pin against
+       150 ps.
+     - sign-off ``electrical``
+   * - F12
+     - The specification and the flow disagreed on the register-file clock
+       while the trials ran.
+     - low
+     - The section describes the chosen branches.
      - documents

@@ -88,7 +88,7 @@ module             function                                                     
                    entries a cycle, lowest fault, vstart and vl trimming, drain pointer
 ``vmu_csr``        AHB-Lite slave, control, PMP and error registers, counters, crossings            3,000
 wrappers           ``vmu_ram_64x64``, ``vmu_ram_32x46``, ``vmu_icg``, ``vmu_sync``
-total                                                                                               about 53,500
+total                        about    53,500
 =================  ===============================================================================  ==============
 
 The commit unit is about 2,500 cells fixed and about 25 cells an entry.
@@ -599,6 +599,13 @@ files to the registers lose the same margin, so the design as a whole holds
 6% more hold buffers (8,767). The unbuffered tap wires raise register skew
 to 33 ps and give the worst clock transition, 73.9 ps at SS.
 
+From release 1.2 each segment driver stands halfway between its channel and
+its tap, so that the register tree carries only half the tap wire and the
+driver the other half with the trunk. A driver at the tap itself kept the
+tree's skew at 18 ps but left the far macros' clock at 112 ps of transition,
+and one in the channel raised the skew to 50 ps on the placement of 1.2
+(``r28-lp-trials``).
+
 Timing budget
 -------------
 
@@ -642,6 +649,123 @@ edge      clock      outside (ps)  inside (ps)
 ``ptw_``  ``clk``    600           612
 ``csr_``  ``hclk``   1,200         1,225
 ========  =========  ============  ===========
+
+Power and area recovery
+-----------------------
+
+Release 1.2 lays the function of 1.1 out again, from the same RTL, to give
+back power and area that the first closure spent. The pins and outline of 1.1
+stay, so that the chip's abstract does not change. The goals are 3% below
+1.1 in both: 133.3 mW on the workload and 18,200 um2 of cell area.
+
+Where 1.1 spends them
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the sign-off power of 1.1 at TT on the workload and the
+cell area of its final netlist (run ``r27-baseline``).
+
+==========================  =======  ==========  ==========
+class                       cells    area (um2)  power (mW)
+==========================  =======  ==========  ==========
+register files (19)         19       macros      106.00
+flip-flops                  22,328   8,156.4     18.23
+clock tree and clock gates  783      186.2       7.73
+logic                       81,401   8,196.4     1.58
+hold buffers                8,767    728.6       1.51
+repair buffers              17,297   1,297.7     1.37
+port buffers                2,729    215.5       1.00
+total                       133,305  18,780.8    137.41
+==========================  =======  ==========  ==========
+
+The register files take 106.0 mW: 21.6 mW that the design description states
+for them, and 84.4 mW that their Liberty gives, most of it 1.345 pJ on each
+edge of ``rclk`` and ``wclk`` at 800 MHz. The layout cannot change these.
+The flip-flops' 18.2 mW is almost all the energy of their clock pins, which
+toggle every cycle whether or not a register loads. Leakage of the cells is
+0.16 mW at TT, so a change of threshold saves power at TT only where it
+lowers switching energy.
+
+What a new layout can give
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power goal needs 4.11 mW. The fixes that the first closure's causes
+point to give less:
+
+- hold buffers on scan inputs, 3,916 of 8,767, which only shift needs:
+  at most 314/729 of their 1.51 mW, 0.65 mW, and 314 um2;
+- the other hold chains built from the kit's hold cells, which give about
+  twice a BUFx2's delay for its area at FF: about half of their 414 um2
+  and 0.43 mW;
+- flip-flops at RVT where their paths allow, whose clock pin takes about
+  5% less energy at TT than LVT's: about 0.9 mW;
+- sizes that setup repair made larger than their paths need, and the
+  register-file branches' wires: some tenths of a milliwatt.
+
+Together about 2 mW, or 135.4 mW, so these alone miss the power goal by
+about 2 mW. The area goal needs 581 um2, which the first two give. The
+flip-flops' clock pins are the one large term that the function leaves
+open: 16,660 of the 22,328 registers load through an enable, which
+synthesis built as a multiplexer in front of a free-running flip-flop.
+Synthesis now turns those enables into clock gates, so that a register's
+clock pin toggles only in the cycles in which it loads. This changes no
+RTL and no function, and the sign-off equivalence checks prove each gate
+as an enable.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - cause in 1.1
+     - fix in 1.2
+     - measured (``r28-lp-trials``)
+   * - Enables built as multiplexers in front of free-running flip-flops.
+     - Synthesis makes a clock gate (``ICGx1_ASAP7_75t_R``) of every enable
+       that at least eight registers share. The scan stage connects each
+       gate's test enable to ``scan_en``, so that shift clocks every
+       register.
+     - 1,971 gates; flip-flops 18.2 to 6.0 mW, clock tree 7.7 to 5.6 mW;
+       1,663 um2 less area
+   * - Flip-flops all LVT.
+     - Flip-flops start at RVT, and setup repair takes those on late paths
+       back to LVT.
+     - 488 of 22,328 back to LVT; 0.84 mW
+   * - Scan chains stitched by location before the tree: 3,015 hold chains
+       end on a scan input.
+     - Chains stitched again after the tree. The leaves are split west to
+       east into the eight chains' lengths, and each chain is walked from
+       its scan input up its west half and down its east half, leaf by
+       leaf. A step to a leaf clocked more than 5 ps later costs 2 um a
+       picosecond in the choice of the next leaf.
+     - hold buffers 8,767 to 2,337, 1.2 mW, 542 um2 (with the next row)
+   * - Hold repaired with BUFx2 and BUFx4 chains up to five deep, padding
+       ends that met hold too, and with the scan enable free.
+     - The kit's hold cells (HB1xp67 to HB4xp67, RVT) for hold repair
+       alone, only on ends that miss, with the scan enable held as sign-off
+       holds it. Routing and the post-route repair keep 4 ps in hand.
+     - see the row above
+   * - Setup repair left cells larger and faster than their paths need.
+     - Power recovery after the tree's setup repair, keeping 20 ps of
+       setup with the aging derate.
+     - a few tenths of a milliwatt
+   * - Register-file branches tapped over bare wires: register skew
+       33.3 ps, clock transition 73.9 ps.
+     - Each segment driver stands halfway between its channel and its tap,
+       so that the tree and the driver each take half the tap wire.
+     - skew under 30 ps, no clock pin over 80 ps
+
+A scan input's hold in shift follows from the skew between the two
+flip-flops of a step. Within one clock leaf the skew is a few picoseconds,
+and the clock-to-output of about 30 ps at FF meets the 17 ps that hold, its
+uncertainty and the derates ask. Chains keep their eight-way split and their
+lengths, each chain stays within one clock, and none ends on a
+synchroniser's first stage. The steps between leaves are the only ones that
+can need hold buffers in shift.
+
+The register files keep their lead ahead of the register mean (see "Clock
+tree"), at 17 to 56 ps at SS on the placement of 1.2.
 
 Known risks
 -----------
@@ -814,7 +938,7 @@ unit                       planned   cells at 256     cells at 128
 ``vmu_commit``             9,000     7,567            4,922
 ``vmu_csr``                3,000     5,172            4,764
 shared and ports           none      16,878           16,849
-total                      53,500    123,991          121,738
+total                        53,500   123,991          121,738
 =========================  ========  ===============  ===============
 
 An entry of the commit table costs about 21 cells, far below the 35 that the

@@ -35,6 +35,8 @@ r23-eco-record       12cb809     record (19)      -           -         -       
 r24-eco-signoff      de91ebb     sign-off (20)    pass        pass      pass        -         0      133,324      19,015 (7)
 r25-eco-release      e3cf7cb     release (21)     pass        pass      pass        -         0      133,324      19,015 (7)
 r26-eco-router       e3cf7cb+    repair (22)      -           -         -           -         -      -            -
+r27-baseline         21ee0d4+    table (23)       -           -         -           -         -      133,305      19,015 (7)
+r28-lp-trials        21ee0d4+    trials (24)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -102,6 +104,10 @@ record.
 with slew, setup and hold misses and a router that stops, before and after
 the stage gained its later rounds; the layout of either release is not
 changed.
+(23) The power and area table of release 1.1 by class, from its final
+netlist and the sign-off power check alone. (24) Eight trial layouts of
+release 1.2 on the working tree before f47c6df; the figures are those of
+the last, T8, which the flow of f47c6df builds.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -155,3 +161,7 @@ Verification runs are recorded beside these:
 - ``r26-eco-router.rst``: the post-route repair's path for a router that
   stops, its first run on a test copy, and the rounds of repair that follow
   it.
+- ``r27-baseline.rst``: release 1.1's power and area by class, hold buffers
+  by endpoint, leakage by threshold and register clock arrival.
+- ``r28-lp-trials.rst``: the eight trial layouts that chose release 1.2's
+  register-file clocks, flip-flop threshold and clock gates.
