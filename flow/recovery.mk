@@ -8,7 +8,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) KIT=$(KIT) RTL="$(ECO_S
   FLOW_RECOVERY=$(LP_SETTINGS) FLOW_PINS=$(LP_PINS) SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) CPUS=$(CPUS) \
   CLOCK_SCRATCH=$(LP_BUILD)/clock REPORT_SCRATCH=$(LP_BUILD)/reports_scratch
 
-.PHONY: lp lp-checks lp-picture test-abstract
+.PHONY: lp lp-checks lp-picture lp-shift-power test-abstract
 
 # The signal pins of release 1.1, whose abstract the chip uses
 $(LP_PINS): $(ECO_BUILD)/final/$(DESIGN)_final.def scripts/def_pins.py
@@ -58,3 +58,11 @@ lp-picture:
 # Any target of the 1.2 build, such as lp-clock-report or lp-reports
 lp-%:
 	@$(LP_MAKE) $*
+
+# Shift power at the typical corner, every input and register output toggling on half the clocks
+TT_LIBS := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib.gz)))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(MACRO_LIBS)
+lp-shift-power:
+	@FLOW_BUILD=$(LP_BUILD) FLOW_LIBERTY="$(TT_LIBS)" FLOW_MODE=shift FLOW_SDC=constraints/$(DESIGN)_shift.sdc \
+	  FLOW_RECOVERY=$(LP_SETTINGS) POWER_SPEF=$(LP_BUILD)/final/$(DESIGN)_final.spef POWER_ACTIVITY=0.5 \
+	  $(PIN) $(call layout_report,scripts/power_modes.tcl) | grep "^power_modes:\|^Sequential\|^Combinational\|^Clock\|^Macro\|^Total"
