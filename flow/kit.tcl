@@ -7,7 +7,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set macro_cells {fakeregfile_64x64 fakeregfile_32x46}
 
 # Cells kept out of the design
-# Fractional drives crowd the pins. Flip-flops stay LVT DFFHQN and SDFH, the only pair with a scan swap.
+# Fractional drives crowd the pins where logic packs them. The hold cells (HB1xp67 to HB4xp67) are
+# among them, and release 1.2 frees them for hold repair alone, which places them one at a time on
+# paths that miss hold: its layout routed without a marker at their pins. Flip-flops are DFFHQN and
+# SDFH, the only pair with a scan swap, at LVT; release 1.2 frees the RVT scan flip-flops.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* *DFF*_ASAP7_75t_R *SDF*_ASAP7_75t_R}
 
 # The fast view of the RVT XOR and XNOR cells has arcs that the slow view lacks, so hold at FF
