@@ -108,21 +108,30 @@ table gives them at a 20 ps transition on the pin, beside the sign-off clock
 report's figures, which count a BUFx4 driving the pin and the block's
 derates, taken midway between early and late arrival.
 
-========  ======  =====================  =============  =========  ===========
-clock     corner  source                 earliest (ps)  mean (ps)  latest (ps)
-========  ======  =====================  =============  =========  ===========
-``clk``   slow    timing model           223                       311
-``clk``   fast    timing model           134                       187
-``clk``   slow    clock report           275            285        308
-``hclk``  slow    timing model           140                       151
-``hclk``  fast    timing model           89                        97
-``hclk``  slow    clock report           163            165        167
-========  ======  =====================  =============  =========  ===========
+========  =======  ======  =====================  =============  =========  ===========
+clock     release  corner  source                 earliest (ps)  mean (ps)  latest (ps)
+========  =======  ======  =====================  =============  =========  ===========
+``clk``   1.2      slow    timing model           252                       327
+``clk``   1.2      fast    timing model           156                       200
+``clk``   1.2      slow    clock report           301            316        332
+``hclk``  1.2      slow    timing model           162                       179
+``hclk``  1.2      fast    timing model           103                       115
+``hclk``  1.2      slow    clock report           187            190        193
+``clk``   1.1      slow    timing model           223                       311
+``clk``   1.1      fast    timing model           134                       187
+``clk``   1.1      slow    clock report           275            285        308
+``hclk``  1.1      slow    timing model           140                       151
+``hclk``  1.1      fast    timing model           89                        97
+``hclk``  1.1      slow    clock report           163            165        167
+========  =======  ======  =====================  =============  =========  ===========
 
 The earliest ``clk`` arc of the models ends at the register files, which
-are clocked 28 to 57 ps ahead of the register mean on branches of their own
-(specification, clock tree). The clock report's figures count registers
-only.
+are clocked ahead of the register mean on branches of their own
+(specification, clock tree): 15.9 to 54.1 ps in 1.2, 28 to 57 ps in 1.1.
+The clock report's figures count registers only. Release 1.2's tree is
+about 30 ps longer than 1.1's, because its registers sit behind 1,971
+more clock gates; balance your clocks to the figures of the release that
+you integrate.
 
 Clock your registers that exchange data with the block at the block's mean
 register clock, because the port budgets below are measured from it. The
@@ -224,7 +233,17 @@ VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
 =====  =========================  ===================
 
 The block's worst drop lies at the first micro-TLB register file near the
-south edge.
+south edge. Release 1.2 drops the same, 1.93% and 1.82%, at 123.3 mW.
+
+The block's power is the sign-off power check's, at TT on the functional
+workload: 137.41 mW for 1.1 and 123.30 mW for 1.2, of which the register
+files take 106.0 mW in both (84.4 mW that their Liberty gives and 21.6 mW
+that the specification states for them). In shift, at 100 MHz on both
+clocks with every input and register output toggling on half the clocks,
+1.2 draws about 24.9 mW of cells and register-file Liberty power and the
+register files' stated 21.6 mW, about 46.5 mW in all (``make
+lp-shift-power``, an estimate without a simulated shift workload). Budget
+the chip's supply for the functional figure.
 
 Register files
 --------------
@@ -257,8 +276,11 @@ chains  clock     flip-flops   ``scan_out`` against input
 
 The chains are stitched by location after a first placement, so a later
 layout can move flip-flops between chains 0 to 6, which stay within one
-flip-flop of each other. The scan flush of the final netlist passes on every
-chain.
+flip-flop of each other. From release 1.2 they are stitched again after the
+clock tree, leaf by leaf, with the same lengths and the same inversion as in
+1.1, and the 1,971 clock gates that synthesis made from register enables
+take ``scan_en`` as their test enable too, so that shift clocks every
+register. The scan flush of the final netlist passes on every chain.
 
 Hand-off views
 --------------
@@ -287,6 +309,15 @@ and its GDS to ``build/vmu_eco/final/vmu_final.gds``. Take them after ``make
 signoff-eco``, which writes the timing models again on the sign-off
 parasitics. The outline, the pins and the clock tree of 1.1 are those of
 1.0, so the abstract and the clock insertion to balance to are unchanged.
+
+Release 1.2 replaces every view of 1.1. ``make lp`` writes them into
+``build/vmu_lp/views`` and the GDS to ``build/vmu_lp/final/vmu_final.gds``;
+take them after ``make signoff``, which writes the timing models again on
+1.2's sign-off parasitics. The outline, the pins and their shapes are those
+of 1.1, which ``make lp-checks`` compares in the abstract, so the chip's
+floorplan and routing to the block stand. The clock tree, the timing models,
+the netlist and the SPEF are new, and so is the clock insertion to balance
+to (see "Clocks").
 
 Timing models
 ~~~~~~~~~~~~~

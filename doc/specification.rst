@@ -775,37 +775,42 @@ the first two on the routed design at the aged slow corner, with the final
 stage's extracted parasitics. The wire length is the routed length of every
 net along the path.
 
-===================================================  ==========  =========  ================================================
-path                                                 slack (ps)  wire (um)  from and to
-===================================================  ==========  =========  ================================================
-load rotator, cache edge to rotator register         +370.9      48.6       ``dc_resp_data`` to ``u_ld_align.resp_data``
-load rotator register to the south row               +110.4      172.9      ``u_ld_align.event_size`` to a load buffer macro
-store rotator, register-file edge to rotator         +306.2      35.2       ``vrf_rd_resp_data`` to ``u_st_align.row_cur``
-store rotator register to the north row              +59.1       288.9      ``u_st_align.head_ptr`` to a store buffer macro
-lowest-fault decision to the committed pointer       +100.0      160.0      ``u_commit.head`` to ``u_sb.committed_ptr``
-committed pointer to the drain decision              +570.3      51.9       ``u_sb.committed_ptr`` to ``u_dc_req.drain_go``
-===================================================  ==========  =========  ================================================
+===================================================  ==========  =========  ==========  =========  ================================================
+path                                                 1.1 (ps)    wire (um)  1.2 (ps)    wire (um)  from and to
+===================================================  ==========  =========  ==========  =========  ================================================
+load rotator, cache edge to rotator register         +370.9      48.6       +331.2      17.7       ``dc_resp_data`` to ``u_ld_align.resp_data``
+load rotator register to the south row               +110.4      172.9      +67.8       185.5      ``u_ld_align.event_size`` to a load buffer macro
+store rotator, register-file edge to rotator         +306.2      35.2       +265.4      39.7       ``vrf_rd_resp_data`` to ``u_st_align.row_cur``
+store rotator register to the north row              +59.1       288.9      +30.0       266.0      ``u_st_align.head_ptr`` to a store buffer macro
+lowest-fault decision to the committed pointer       +100.0      160.0      +64.3       213.2      ``u_commit.head`` to ``u_sb.committed_ptr``
+committed pointer to the drain decision              +570.3      51.9       +634.8      60.8       ``u_sb.committed_ptr`` to ``u_dc_req.drain_go``
+===================================================  ==========  =========  ==========  =========  ================================================
 
 The drain decision is one flip-flop, ``u_dc_req.drain_go``, which drives the
 read enables of all nine store buffer macros, so a lowest fault blocks drain
 on all of them in the same cycle. Its slack at each read enable:
 
-==========================  ==========  =========
-read enable                 slack (ps)  wire (um)
-==========================  ==========  =========
-``u_sb.g_data[0]``          +501.6      266.5
-``u_sb.g_data[1]``          +502.8      266.5
-``u_sb.g_data[2]``          +504.7      266.5
-``u_sb.g_data[3]``          +588.5      238.3
-``u_sb.g_data[4]``          +592.0      238.3
-``u_sb.g_data[5]``          +706.0      188.5
-``u_sb.g_data[6]``          +706.6      188.5
-``u_sb.g_data[7]``          +709.0      188.5
-``u_sb.u_be``               +788.0      157.2
-==========================  ==========  =========
+==========================  ==========  =========  ==========  =========
+read enable                 1.1 (ps)    wire (um)  1.2 (ps)    wire (um)
+==========================  ==========  =========  ==========  =========
+``u_sb.g_data[0]``          +501.6      266.5      +449.3      270.1
+``u_sb.g_data[1]``          +502.8      266.5      +450.4      270.1
+``u_sb.g_data[2]``          +504.7      266.5      +453.5      270.1
+``u_sb.g_data[3]``          +588.5      238.3      +544.5      242.1
+``u_sb.g_data[4]``          +592.0      238.3      +547.0      242.1
+``u_sb.g_data[5]``          +706.0      188.5      +623.3      200.1
+``u_sb.g_data[6]``          +706.6      188.5      +625.4      200.1
+``u_sb.g_data[7]``          +709.0      188.5      +629.7      200.1
+``u_sb.u_be``               +788.0      157.2      +705.9      171.1
+==========================  ==========  =========  ==========  =========
 
-These figures are from ``r15-signoff``, and ``r13-regfile-clock`` and the
-release 1.1 layout (``r18-eco-signoff``) gave the same. The page check on a
+The 1.1 figures are from ``r15-signoff``, and ``r13-regfile-clock`` and the
+release 1.1 layout (``r18-eco-signoff``) gave the same; the 1.2 figures are
+from ``r30-lp-signoff``. In 1.2 power recovery gave slack that setup did not
+need back for power, keeping 20 ps on placement estimates, so the rotator
+paths to the macro rows hold less than in 1.1. The north row's east half
+also leads by 52 to 54 ps, and the store rotator path to it pays that lead
+in setup. The page check on a
 micro-TLB hit is held by a testbench probe, described in the section on the
 page check pipeline.
 

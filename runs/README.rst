@@ -37,6 +37,9 @@ r25-eco-release      e3cf7cb     release (21)     pass        pass      pass    
 r26-eco-router       e3cf7cb+    repair (22)      -           -         -           -         -      -            -
 r27-baseline         21ee0d4+    table (23)       -           -         -           -         -      133,305      19,015 (7)
 r28-lp-trials        21ee0d4+    trials (24)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
+r29-lp               f47c6df     routed (25)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
+r30-lp-signoff       f47c6df     sign-off (26)    pass        pass      pass        -         0      101,408      16,726 (7)
+r31-lp-release       6255005     release (27)     -           -         -           -         -      101,408      16,726 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -108,6 +111,12 @@ changed.
 netlist and the sign-off power check alone. (24) Eight trial layouts of
 release 1.2 on the working tree before f47c6df; the figures are those of
 the last, T8, which the flow of f47c6df builds.
+(25) Release 1.2 built by ``make lp`` from a clean clone with an empty
+``build/``, 1.0 and 1.1 rebuilt byte for byte before it. (26) The whole
+sign-off of release 1.2 with ``--record`` and the own checks, SIGNOFF PASS
+with the record written rather than judged; the clock report failed on
+register skew (31.1 ps against 30). (27) The sign-off command with the
+release bars on the build of ``r30-lp-signoff``, judging the renewed record.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -165,3 +174,7 @@ Verification runs are recorded beside these:
   by endpoint, leakage by threshold and register clock arrival.
 - ``r28-lp-trials.rst``: the eight trial layouts that chose release 1.2's
   register-file clocks, flip-flop threshold and clock gates.
+- ``r30-lp-signoff.rst``: release 1.2 built from a clean clone
+  (``r29-lp``), its whole sign-off with the record and the own checks, the
+  release run ``r31-lp-release``, and the before-and-after table against
+  1.1.

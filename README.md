@@ -8,92 +8,100 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_routed.png" width="300" alt="Routed vmu: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit, ECO cells marked">
+<img src="doc/figures/vmu_lp_routed.png" width="300" alt="Routed vmu, release 1.2: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design of release 1.1 (run `r18-eco-signoff`,
-rebuilt byte for byte in `r22-eco-signoff` and with the same figures in
-`r24-eco-signoff`) without its fill. The 26 cells that its ECO added are marked red at the
-micro-TLB's east edge. The store buffer's nine macros form the north row, the load buffer's eight and
-the micro-TLB's two the south row, and the aging-monitor keep-out is hatched
-at the north-east corner. Only registers keep their unit's name after
-synthesis, so the colours mark each unit's registers, and the legend below the
-die names every colour. All logic, repair and clock buffers are grey.
+The picture shows the routed design of release 1.2 (run `r30-lp-signoff`)
+without its fill. The store buffer's nine macros form the north row, the
+load buffer's eight and the micro-TLB's two the south row, and the
+aging-monitor keep-out is hatched at the north-east corner. Only registers
+keep their unit's name after synthesis, so the colours mark each unit's
+registers, and the legend below the die names every colour. All logic,
+clock gates, repair and clock buffers are grey. The picture of release 1.1,
+`doc/figures/vmu_routed.png`, marks its ECO's cells.
 
 ## Status
 
-Release 1.0 is **signed off** (runs `r15-signoff` and `r16-release`, layout
-of commit 0e25e4d, release commit 3c70de0), and again on the current bench
-in `r21-signoff` (clean clone of 9a0fe4d, SIGNOFF PASS, 29 passed, the
-record 21 of 21). Release 1.1 changes the micro-TLB so that every hit takes
-seven cycles, and was built as a functional ECO on the routed database of
-1.0. It is **signed off** on its own configuration, `signoff/vmu_eco.toml`:
+Release 1.2 lays the 1.1 function out again for power and area, with the
+pins and outline of 1.1, and is signed off on its own configuration,
+`signoff/vmu_lp.toml`, whose goals are 3% less power and cell area than 1.1:
 
-- run `r24-eco-signoff`: `make signoff-eco SIGNOFF_FLAGS=--record` from a
-  clean clone of commit de91ebb with an empty `build/`. It rebuilt the 1.0
-  layout and the ECO with the figures of `r17-eco`, ran the whole sign-off
-  command on the ECO'd GDS and then the project's own checks. Verdict:
-  SIGNOFF PASS, 29 passed, the goals 8 of 8 with the page check at 7
-  cycles, the frozen layout 4 of 4; the record was written (20 figures),
-  not judged. Every own check passed, the timing-model check included.
-- run `r25-eco-release`: `signoff run signoff/vmu_eco.toml --release` on the
-  same build at commit e3cf7cb, which adds the renewed record. Verdict:
-  SIGNOFF PASS, 30 passed, the record 22 of 22 and nothing open, in 1 h
-  40 min.
+- run `r30-lp-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
+  clone of commit f47c6df with an empty `build/`. It rebuilt 1.0 and 1.1
+  byte for byte, built 1.2 (`r29-lp`), ran the whole sign-off command on its
+  GDS and then the project's own checks, in 1 h 37 min. Verdict: SIGNOFF
+  PASS, 29 passed, the goals 7 of 7 (123.3 mW, 16,491 um2 of cells, the page
+  check at 7 cycles), the frozen pins and outline 3 of 3; the record was
+  written (20 figures), not judged. Every own check passed but the clock
+  report, whose register skew read 31.1 ps against the 30 ps limit (see
+  Open).
+- run `r31-lp-release`: `signoff run signoff/vmu_lp.toml --release` on the
+  same build at commit 6255005, which adds the renewed record: running when
+  this was written.
 
-The sign-off bench times the page check at the ports, in a phase of the
-`tlb` run in which lone hits meet the refill of another page, so the
-command reads the page-check figure itself. The probe bound into the
-pipeline, which the sign-off bench may not hold, still counts every hit in
-`make eco-bench`. The figures below come from `r24-eco-signoff` and
-`r17-eco` unless a row names another run.
+Release 1.1 (the micro-TLB change as an ECO on the 1.0 layout) is signed off
+on `signoff/vmu_eco.toml` (`r24-eco-signoff`, `r25-eco-release`), and
+release 1.0 on `signoff/vmu.toml` (`r15-signoff`, `r16-release`, again in
+`r21-signoff`). Both still rebuild byte for byte and keep their own
+targets, `make signoff-eco` and `make signoff-base`. The figures below are
+those of 1.2 from `r30-lp-signoff` unless a row names another run; the
+sections on each release below give the rest.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r24-eco-signoff`; `make eco-bench` |
-| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench (90 lone loads, 6 of them after another page's refill); 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r24-eco-signoff`; `make eco-bench`, `make test-eco-bench` |
-| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r24-eco-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r24-eco-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r24-eco-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r24-eco-signoff` |
-| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r24-eco-signoff` |
-| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r24-eco-signoff` |
+| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r30-lp-signoff`; `make eco-bench` |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r30-lp-signoff`; `make eco-bench`, `make test-eco-bench` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r30-lp-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r30-lp-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r30-lp-signoff` |
+| power on the workload, TT | 133.3 mW at most (1.1: 137.41) | 123.30 mW, of which 106.0 mW in the register files | sign-off `goals` and `power`, `r30-lp-signoff` |
+| cell area | 18,200 um2 at most (1.1: 18,780.7) | 16,490.8 um2 | sign-off `goals`, `r30-lp-signoff` |
+| hold buffers | 3,000 at most | 2,789 (1.1: 8,767), 201 of them on scan inputs | `make baseline`, `r30-lp-signoff` |
+| pins, pin order and outline of 1.1 | unchanged | 0 changes; abstract size, 2,779 pins and their shapes the same | sign-off `frozen`, `make lp-checks`, `r30-lp-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r30-lp-signoff` |
+| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r30-lp-signoff` |
+| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r30-lp-signoff` |
 | surviving mutants | caught by a test | 7 of 7 of the 1.0 draw, four of them only by probes and unit benches outside the sign-off bench | `make test-survivors`, `v03-survivors`, `v04-units` |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r24-eco-signoff` |
-| ECO equal to the changed RTL | proved | the patched netlist equals the resynthesized one; sign-off `equiv` and `rtl` pass | `r17-eco`, `r24-eco-signoff` |
-| ECO kept the released layout | pins, pin order, outline, clock tree unchanged | 0 changes in each | sign-off `frozen`, `r24-eco-signoff` |
-| ECO size | 30 cells added, 0 removed, 80 nets rerouted at most | 26 added, 0 removed, 2 resized, 67 nets rerouted | sign-off `goals`, `r24-eco-signoff` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r30-lp-signoff` |
+| netlist equal to the RTL | proved | `equiv` and `rtl` pass, the 1,971 inferred clock gates proved as enables | sign-off, `r30-lp-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
-| synthesized cells | about 50,000 planned | 102,882 in the released netlist, 101,848 resynthesized for 1.1 (see Open) | synthesis, `r15-signoff`, `r17-eco` |
-| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r24-eco-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +44.4 ps, hold +3.9 ps | sign-off `slack`, `r24-eco-signoff` |
-| routed setup and hold, the flow's own | 0 or more | func +32.6 and +6.0 ps, shift +647.1 and +6.0 ps | final stage, `r17-eco` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical`, `r24-eco-signoff` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r24-eco-signoff` |
-| DRC, routing, LVS | clean | pass | sign-off `drc`, `routing`, `lvs`, `r24-eco-signoff` |
-| router markers | none | 0 | ECO routing stage, `r17-eco` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r24-eco-signoff` |
-| setup with the aging derate, SS | 0 or more | +32.6 ps (+90.9 ps without aging) | aging report, `r24-eco-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +25.4 ps and +6.0 ps | aging report, `r24-eco-signoff` |
-| data transition at SS | 150 ps at most | 121.1 ps at an input of an ECO cell (106.8 ps in 1.0), no pin over | sign-off `electrical`, `r24-eco-signoff` |
-| clock transition at SS | 80 ps at most | 73.9 ps, no clock pin over | transition report, `r24-eco-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 114 of 114 | clock layer report, `r24-eco-signoff` |
-| SLVT share of cells | 25% at most | 4.7% | clock report, `r24-eco-signoff` |
-| register files ahead of the register mean | about 40 ps (0 to 80) | 28.4 to 56.5 ps at SS, 12.7 to 35.7 ps at FF | clock report and `make macro-clock`, `r24-eco-signoff` |
-| hold buffers on register-file inputs | budgeted in the pin channels | 33 (329 in `r12-signoff`) | `make macro-clock`, `r15-signoff` |
-| clk skew over the registers | 30 ps planned, no limit | 33.3 ps (insertion 275 to 308 ps); sign-off `clocks` 34.4 ps | clock report, `r24-eco-signoff` |
-| byte rotators, worst path | 0 or more | +59.1 ps over 288.9 um of wire (store rotator to the north row) | `make known-risks`, `r24-eco-signoff` |
-| lowest-fault decision, nine read enables | 0 or more, one cycle | +100.0 ps to the committed pointer; +501.6 to +788.0 ps at the nine read enables from one flip-flop | `make known-risks`, `r24-eco-signoff` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 8 of 8 figures of each model within the margin; a driver reaches the models' `hclk` pin 2.2 to 2.5 ps later than the block's | `make check-models`, `r24-eco-signoff`, `r21-signoff` |
-| post-route repair | runs in `make signoff` | on the ECO, 8 slew misses at SS mended by resizing 2 cells; after a router stop on a test copy, +3.7 ps setup and one pin 1.85 ps over the slew limit after three rounds | repair stage, `r17-eco`; `make test-eco-router`, `r26-eco-router` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the ECO'd netlist | `make scan-sim`, `r24-eco-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and ECO'd netlist | `make reset-sim`, `r24-eco-signoff` |
+| synthesized cells | about 50,000 planned | 78,477 with clock gates (101,848 for 1.1; see Open) | synthesis, `r29-lp` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r30-lp-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +36.5 ps, hold +2.6 ps | sign-off `slack`, `r30-lp-signoff` |
+| routed setup and hold, the flow's own | 0 or more | func +29.1 and +4.1 ps, shift +586.5 and +4.1 ps | final stage, `r29-lp` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13; worst data slew 130.3 ps at a hold cell | sign-off `electrical`, `r30-lp-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r30-lp-signoff` |
+| DRC, routing, LVS | clean | pass, 0 router markers | sign-off `drc`, `routing`, `lvs`, `r30-lp-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r30-lp-signoff` |
+| setup with the aging derate, SS | 0 or more | +29.1 ps (+86.6 ps without aging) | aging report, `r30-lp-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +18.9 ps and +4.1 ps | aging report, `r30-lp-signoff` |
+| clock transition at SS | 80 ps at most | 63.0 ps (1.1: 73.9), no clock pin over | transition report, `r30-lp-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 115 of 115 | clock layer report, `r30-lp-signoff` |
+| clk skew over the registers at SS | 30 ps at most | **31.1 ps, fails** (1.1: 33.3); insertion 301 to 332 ps; sign-off `clocks` 30.1 ps | clock report, `r30-lp-signoff` |
+| SLVT share of cells | 25% at most | 3.5% | clock report, `r30-lp-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 15.9 to 54.1 ps at SS, 8.3 to 32.4 ps at FF; 11 hold cells on their inputs | clock report and `make macro-clock`, `r30-lp-signoff` |
+| byte rotators, worst path | 0 or more | +30.0 ps over 266.0 um of wire (store rotator to the north row) | `make known-risks`, `r30-lp-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +64.3 ps to the committed pointer; +449.3 to +705.9 ps at the nine read enables | `make known-risks`, `r30-lp-signoff` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 4 of 4 comparisons of each model within the margin | `make check-models`, `r30-lp-signoff` |
+| post-route repair | runs in `make signoff`, both modes in 1.2 | 14 hold cells on the functional mode, nothing in shift | repair stage, `r29-lp` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the 1.2 netlist | `make lp-checks`, `r30-lp-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and 1.2 netlist | `make lp-checks`, `r30-lp-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
-| starting utilization | 48% | 47.9% in the frozen outline (52.6% placed) | `r15-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 42 s with an empty home folder, alone on the machine (24 min 42 s at 5c67e55 beside two whole sign-off runs) | rehearsal at commit 1852615 |
-| sign-off verdict | SIGNOFF PASS | 1.0: SIGNOFF PASS, again on the current bench; 1.1: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22 | `r15-signoff`, `r16-release`, `r21-signoff`; `r24-eco-signoff`, `r25-eco-release` |
+| 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r29-lp` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 42 s at 1852615; at f47c6df the flow steps (through global placement, its checks, their own tests, equivalence) pass in a clean clone | rehearsals at 1852615 and f47c6df |
+| sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, the release run running when this was written. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r30-lp-signoff`, `r31-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
 
+- **Register skew of 1.2.** The clock report reads 31.1 ps of register
+  skew at SS on the final parasitics, over the 30 ps limit, so that own
+  check fails. The body of the registers spans 20.5 ps (0.1% to 99.9%); the
+  latest register, `u_ld_align.carry_pos[0]`, sits behind a clock gate and a
+  leaf buffer of two loads, and the earliest behind a leaf of ten. The tree
+  builder balances gated branches against free ones coarsely. Trimming the
+  leaf buffers that lie more than 6 to 8 ps from the register mean gained
+  2 ps on the placement estimate and was not kept; a tighter skew aim for
+  the tree gained 1.5 ps for 168 more buffers. The register files' lead and
+  every timing check pass (`r30-lp-signoff`).
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -106,19 +114,20 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   that replaces it (review row E1). `make test-eco-regfile` shows the
   dependence: with a model that inverts such a read, the `tlb` run fails on
   the 1.1 RTL (a parity error and a walk) and passes on the 1.0 RTL.
-- **Size.** Synthesis gives 102,882 cells in the released netlist, and
-  101,848 for the 1.1 RTL, against the planned 50,000. The plan is corrected
+- **Size.** Synthesis gives 102,882 cells in the released 1.0 netlist and
+  101,848 for the 1.1 RTL, against the planned 50,000. With clock gates from
+  register enables, 1.2 synthesises to 78,477 cells. The plan is corrected
   in the specification, and the locked limits file calls its ceiling of
   100,000 cells twice the planned size, while the sign-off size check allows
   1.5 times that.
-- **Register-file clocks.** The branches clock the macros 28 to 57 ps ahead,
-  but the hold margin moved rather than vanished: the macro inputs lost 296
-  of their 329 hold buffers, the reads lost the same margin, and the design
-  holds 492 more (8,767). The unbuffered tap wires load the tree's second
-  level, so register skew rose from 21.0 to 33.3 ps, over the planned 30 ps,
-  and the north-west tap wire carries the worst clock transition, 73.9 ps
-  against 80 ps. The west and east segments differ by about 20 ps. A tap
-  buffer beside each tap was tried and dropped (`r13-regfile-clock`).
+- **Register-file clocks.** In 1.0 and 1.1 the branches clock the macros
+  28 to 57 ps ahead, but the hold margin moved rather than vanished, and the
+  bare tap wires loaded the tree: register skew 33.3 ps and the worst clock
+  transition 73.9 ps. In 1.2 each segment driver stands halfway to its tap:
+  the macros lead by 15.9 to 54.1 ps at SS and 8.3 to 32.4 ps at FF, 11 hold
+  cells stand on their inputs, and the worst clock transition is 63.0 ps.
+  The west and east segments still differ by up to 38 ps, since a tap can
+  only be a net of the tree's discrete levels.
 - **Mutant survivors.** The whole run `r15-signoff` left seven. Three change what the
   ports see and are now caught there. The victim search that refills an entry
   a lane is reading once the micro-TLB is full fails the full micro-TLB phase
@@ -151,8 +160,10 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   ends at +3.7 ps setup and +2.1 ps hold, with one pin 1.85 ps over the
   150 ps slew limit, at a buffer that the last round inserted, which the
   stage leaves to sign-off. Both builds' final DEFs and netlists rebuild
-  byte for byte with the change, which neither build takes. The repair still judges the functional mode
-  only.
+  byte for byte with the change, which neither build takes. In 1.0 and 1.1 the repair judges the functional mode
+  only. In 1.2 it judges shift as well, on the same layout, and keeps 4 ps
+  of hold in hand; on the 1.2 layout it inserted 14 hold cells and found
+  nothing to repair in shift.
 - **Timing models.** Release 1.0's models were written on the layout tool's
   own extraction, and against the block on sign-off's parasitics they read
   up to 7.3 ps more hold at an input and 15.9 ps less setup at an output.
@@ -168,6 +179,65 @@ pipeline, which the sign-off bench may not hold, still counts every hit in
   models handed off with 1.0 should be replaced by those of 1.1.
 - **ECO fill.** The fill and decoupling cells around the 26 new cells were
   placed again, which the frozen check does not count.
+- **Flow timing against sign-off.** The flow reads the constraints before
+  the parasitics and times both corners in one session, and sign-off one
+  corner a session (review row F6). On 1.2 the flow read +4.1 ps of hold at
+  FF and sign-off +2.6 ps, within the 4 ps that the post-route repair keeps.
+- **Hold cells at ports.** On some inputs a hold cell stands ahead of the
+  port buffer, where its transition can reach about 130 ps at SS (review row
+  F11). Sign-off's electrical check passes every pin.
+- **Shift power.** The power of 1.2 in shift is an estimate at the typical
+  corner with every input and register toggling on half the 100 MHz clocks:
+  24.9 mW of cells and the register files' Liberty, and 21.6 mW that the
+  limits state for the register files (`make lp-shift-power`). No shift
+  workload was simulated.
+
+## Release 1.2
+
+- **What changed.** Release 1.2 is the 1.1 RTL synthesised and laid out
+  again to give back power and area, with the pins and outline of 1.1. No
+  RTL changed. Synthesis turns register enables shared by eight registers or
+  more into clock gates (1,971 of them). Flip-flops start at RVT and setup
+  repair takes those on late paths back to LVT. The scan chains are stitched
+  again after the clock tree, leaf by leaf, with 1.1's lengths. Hold repair
+  uses the kit's hold cells, pads only the ends that miss, and keeps the scan
+  enable's case. The register-file segment drivers stand halfway to their
+  taps. Power recovery follows the tree's setup repair, and the post-route
+  repair judges shift as well and keeps 4 ps of hold. The specification's
+  section on power and area recovery gives the causes, the arithmetic and
+  the fixes, and review rows F1 to F12 the faults that an independent read
+  found in the plan.
+- **Trials.** Eight trial layouts chose the fixes (`r28-lp-trials`). The
+  fixes that the first closure's causes pointed to gave 135.35 mW, 2 mW
+  short of the goal, and the clock gates took it to 123.30 mW. Asking the
+  tree builder for the register files' lead doubled the clock tree and was
+  dropped.
+- **Build.** `make lp` builds 1.0 and 1.1 first, takes 1.1's signal pins
+  from its final DEF, and builds 1.2 in `build/vmu_lp`, from synthesis to
+  the views, with the settings of `flow/recovery.tcl` and the clock gates of
+  `flow/recovery.mk`. `make signoff` then signs it off on
+  `signoff/vmu_lp.toml` and runs the project's own checks (`make
+  lp-checks`). 1.0 and 1.1 keep their own targets, `make signoff-base` and
+  `make signoff-eco`, and their final DEFs and netlists rebuild byte for
+  byte.
+- **Hand-off views.** `make lp` writes them to `build/vmu_lp/views`, with
+  the same files as for 1.0 and 1.1, and the GDS is
+  `build/vmu_lp/final/vmu_final.gds`. They replace every view of 1.1. The
+  abstract keeps 1.1's size, pins and pin shapes.
+- **Runs.** `r27-baseline`: 1.1's power and area by class. `r28-lp-trials`:
+  eight trial layouts. `r29-lp` and `r30-lp-signoff`: `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of f47c6df, 1 h 37 min in all.
+  `r31-lp-release`: the release bars on the same build at commit 6255005,
+  which adds the renewed record. The before-and-after table against 1.1 is
+  in `runs/r30-lp-signoff.rst`.
+- **Verdicts.** `r30-lp-signoff`: SIGNOFF PASS, 29 passed, the record
+  written with its 20 figures. Every own check passed but the clock
+  report's register skew, 31.1 ps against 30 ps. `r31-lp-release`:
+  running when this was written.
+- **Misses.** The register skew of the clock report (Open). The figures of
+  1.2 come from commit f47c6df; the later commits add the shift power
+  estimate, comments in the kit choices, documents and the renewed record,
+  and 1.2 rebuilt byte for byte after the comment change.
 
 ## Release 1.1
 
@@ -275,7 +345,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make test-survivors` | the benches on copies of the RTL with the surviving mutants from `tests/cases/`, each of which must fail |
 | `make model` | both protocol models (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
-| `make cts` | the clock trees, the register-file clock branches and hold repair, with timing in both modes |
+| `make cts` | the clock trees, the register-file clock branches and hold repair, with timing in both modes (`make lp-cts` for 1.2) |
 | `make route` | routing, fill, the post-route repair stage, extraction, the GDS and routed timing in both modes |
 | `make test-eco` | the post-route repair on a copy with weak drivers and tighter margins, which must repair and reroute |
 | `make test-eco-router` | the same copy with a router that stops once, which must route every data net again and repair again, and twice, which must fail the stage |
@@ -287,11 +357,17 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make eco-bench`, `make test-eco-bench` | the release 1.1 bench on the patched RTL, and the same bench on the 1.0 RTL, which must fail the page check in the probe and at the ports |
 | `make test-eco-regfile` | the `tlb` run with a register file that inverts a read during another row's write, which must fail on the 1.1 RTL and pass on the 1.0 RTL |
 | `make test-eco-patch` | the patch comparison on a patched netlist with one carried cell's input moved, which must fail |
-| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks (`views` again with `check-models`, `scan-sim`, `reset-sim`, `clock-report`, `reports`, `macro-clock`, `known-risks`), then `make signoff-eco` |
-| `make signoff-eco` | the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
+| `make lp` | release 1.2: 1.0 and 1.1 first, then the 1.1 RTL synthesised with clock gates and laid out again with 1.1's pins, to the GDS, routed timing in both modes and the views, in `build/vmu_lp` |
+| `make lp-checks` | the project's own checks on 1.2: the views again with `check-models`, scan flush and reset run on its netlist, the clock report with the 30 ps register skew limit, the three target reports, the register-file clocks, the known risks, the baseline table with at most 3,000 hold buffers, and its abstract against 1.1's |
+| `make baseline`, `make test-baseline` | the power and area table of a final netlist by class, hold buffers by endpoint and depth, leakage by threshold and register clock arrival (1.1 by default; `BASELINE_DB`, `BASELINE_POWER`), and the same on bad inputs, each of which must fail |
+| `make test-abstract`, `make test-clock-skew` | the abstract comparison on a copy of 1.1's abstract with a pin moved, and the register skew limit on the 1.0 layout, each of which must fail |
+| `make lp-shift-power` | the power of 1.2 in shift at the typical corner, every input and register toggling on half the clocks |
+| `make signoff` | everything above from a clean checkout, the sign-off of 1.2 on `signoff/vmu_lp.toml`, and `make lp-checks` |
+| `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
+| `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make eco-picture PICTURE_RUN=r18-eco-signoff` | the layout picture above, with the ECO's cells marked (`make picture` draws a 1.0 layout) |
-| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml` | the sign-off of 1.0 and of the 1.1 ECO; only the verdict SIGNOFF PASS signs a design off |
+| `make lp-picture PICTURE_RUN=r30-lp-signoff` | the layout picture above (`make eco-picture` draws 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml` | the sign-off of 1.0, of the 1.1 ECO and of 1.2; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
 
