@@ -94,14 +94,18 @@ sections on each release below give the rest.
 
 - **Register skew of 1.2.** The clock report reads 31.1 ps of register
   skew at SS on the final parasitics, over the 30 ps limit, so that own
-  check fails. The body of the registers spans 20.5 ps (0.1% to 99.9%); the
-  latest register, `u_ld_align.carry_pos[0]`, sits behind a clock gate and a
-  leaf buffer of two loads, and the earliest behind a leaf of ten. The tree
-  builder balances gated branches against free ones coarsely. Trimming the
-  leaf buffers that lie more than 6 to 8 ps from the register mean gained
-  2 ps on the placement estimate and was not kept; a tighter skew aim for
-  the tree gained 1.5 ps for 168 more buffers. The register files' lead and
-  every timing check pass (`r30-lp-signoff`).
+  check fails. The body of the registers spans 25.6 ps (0.1% to 99.9%,
+  305.3 to 330.9 ps). The earliest ten registers share one leaf buffer,
+  `clkbuf_leaf_450_clk` (a BUFx8, 4 ps earlier than the body), and the
+  latest hang straight off two clock gates that synthesis inferred for
+  `u_ld_align.carry_be` (332.2 ps). The tree builder balances gated
+  branches against free ones coarsely. A BUFx4 in that leaf's place should
+  bring the skew to about 28.5 ps; it needs a clock ECO on the routed
+  database and a new sign-off, which did not fit this release. Trimming
+  every leaf that lies more than 6 to 8 ps from the register mean gained
+  2 ps on the placement estimate, and a tighter skew aim for the tree 1.5 ps
+  for 168 more buffers; neither was kept. The register files' lead and every
+  timing check pass (`r30-lp-signoff`).
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -160,8 +164,8 @@ sections on each release below give the rest.
   ends at +3.7 ps setup and +2.1 ps hold, with one pin 1.85 ps over the
   150 ps slew limit, at a buffer that the last round inserted, which the
   stage leaves to sign-off. Both builds' final DEFs and netlists rebuild
-  byte for byte with the change, which neither build takes. In 1.0 and 1.1 the repair judges the functional mode
-  only. In 1.2 it judges shift as well, on the same layout, and keeps 4 ps
+  byte for byte with the change, which neither build takes. In 1.0 and 1.1
+  the repair judges the functional mode only. In 1.2 it judges shift as well, on the same layout, and keeps 4 ps
   of hold in hand; on the 1.2 layout it inserted 14 hold cells and found
   nothing to repair in shift.
 - **Timing models.** Release 1.0's models were written on the layout tool's
@@ -176,7 +180,8 @@ sections on each release below give the rest.
   hides part of that load. A top timed on the models therefore reads up to
   2.2 ps more hold at an `hclk` output than the block has, and the
   integration notes ask for 2.5 ps of hold margin on the `csr_*` ports. The
-  models handed off with 1.0 should be replaced by those of 1.1.
+  models handed off with 1.0 and 1.1 should be replaced by those of 1.2,
+  whose `hclk` shift is 1.9 to 2.3 ps.
 - **ECO fill.** The fill and decoupling cells around the 26 new cells were
   placed again, which the frozen check does not count.
 - **Flow timing against sign-off.** The flow reads the constraints before
