@@ -754,7 +754,9 @@ Causes and fixes
        33.3 ps, clock transition 73.9 ps.
      - Each segment driver stands halfway between its channel and its tap,
        so that the tree and the driver each take half the tap wire.
-     - skew under 30 ps, no clock pin over 80 ps
+     - worst clock transition 63.0 ps; register skew 31.1 ps in
+       ``r30-lp-signoff``, still over the 30 ps limit because of gated
+       branches and one early leaf
 
 A scan input's hold in shift follows from the skew between the two
 flip-flops of a step. Within one clock leaf the skew is a few picoseconds,
