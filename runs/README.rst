@@ -39,7 +39,7 @@ r27-baseline         21ee0d4+    table (23)       -           -         -       
 r28-lp-trials        21ee0d4+    trials (24)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
 r29-lp               f47c6df     routed (25)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
 r30-lp-signoff       f47c6df     sign-off (26)    pass        pass      pass        -         0      101,408      16,726 (7)
-r31-lp-release       6255005     release (27)     -           -         -           -         -      101,408      16,726 (7)
+r31-lp-release       6255005     release (27)     pass        pass      pass        -         0      101,408      16,726 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the

@@ -47,6 +47,10 @@ mutants      27 of 30 and 19 of 20; coverage 99.7% and 99.0%
 gatesim      24 of 24
 ===========  ========================================================
 
+``r31-lp-release``: SIGNOFF PASS with the release bars, 30 passed, the
+record 22 of 22; antenna, rebuilt, levels and faults not applicable. It took
+1 h 15 min.
+
 Own checks (``make lp-checks``): every one passed but the clock report,
 whose register skew limit failed at 31.1 ps against 30 ps.
 

@@ -22,7 +22,7 @@ clock gates, repair and clock buffers are grey. The picture of release 1.1,
 ## Status
 
 Release 1.2 lays the 1.1 function out again for power and area, with the
-pins and outline of 1.1, and is signed off on its own configuration,
+pins and outline of 1.1, and is **signed off** on its own configuration,
 `signoff/vmu_lp.toml`, whose goals are 3% less power and cell area than 1.1:
 
 - run `r30-lp-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
@@ -35,8 +35,9 @@ pins and outline of 1.1, and is signed off on its own configuration,
   report, whose register skew read 31.1 ps against the 30 ps limit (see
   Open).
 - run `r31-lp-release`: `signoff run signoff/vmu_lp.toml --release` on the
-  same build at commit 6255005, which adds the renewed record: running when
-  this was written.
+  same build at commit 6255005, which adds the renewed record. Verdict:
+  SIGNOFF PASS, 30 passed, the record 22 of 22 and nothing open, in 1 h
+  15 min.
 
 Release 1.1 (the micro-TLB change as an ECO on the 1.0 layout) is signed off
 on `signoff/vmu_eco.toml` (`r24-eco-signoff`, `r25-eco-release`), and
@@ -88,7 +89,7 @@ sections on each release below give the rest.
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r29-lp` |
 | test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 42 s at 1852615; at f47c6df the flow steps (through global placement, its checks, their own tests, equivalence) pass in a clean clone | rehearsals at 1852615 and f47c6df |
-| sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, the release run running when this was written. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r30-lp-signoff`, `r31-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
+| sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r30-lp-signoff`, `r31-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
 
@@ -238,7 +239,9 @@ sections on each release below give the rest.
 - **Verdicts.** `r30-lp-signoff`: SIGNOFF PASS, 29 passed, the record
   written with its 20 figures. Every own check passed but the clock
   report's register skew, 31.1 ps against 30 ps. `r31-lp-release`:
-  running when this was written.
+  SIGNOFF PASS with the release bars, 30 passed, the record 22 of 22
+  (frozen, goals and record included; antenna, rebuilt, levels and faults
+  not applicable).
 - **Misses.** The register skew of the clock report (Open). The figures of
   1.2 come from commit f47c6df; the later commits add the shift power
   estimate, comments in the kit choices, documents and the renewed record,
