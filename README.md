@@ -88,7 +88,7 @@ sections on each release below give the rest.
 | control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and 1.2 netlist | `make lp-checks`, `r30-lp-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r29-lp` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 42 s at 1852615; at f47c6df the flow steps (through global placement, its checks, their own tests, equivalence) pass in a clean clone | rehearsals at 1852615 and f47c6df |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 18 s with an empty home folder, beside the last 12 minutes of a sign-off run | rehearsal at commit d1b5f55 |
 | sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r30-lp-signoff`, `r31-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
