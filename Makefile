@@ -121,6 +121,11 @@ route_INPUTS := $(ECO_START) $(BUILD)/patch/equivalent flow/reroute.tcl flow/eco
 route_SCRIPT := flow/reroute.tcl
 endif
 eco_INPUTS := $(BUILD)/route/$(DESIGN).odb flow/eco.tcl
+# A release that trims the clock leaves ahead of the post-route repair names the script
+ifdef FLOW_CLOCK_TRIM
+export FLOW_CLOCK_TRIM
+eco_INPUTS += $(FLOW_CLOCK_TRIM)
+endif
 eco_RUN := layout_extracted
 final_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
 

@@ -134,7 +134,15 @@ foreach eco_mode $eco_modes {
     set routed_pins [net_pins $block]
     set markers [router_markers $eco/markers_before$mode_tag.rpt]
     set misses [report_figures ${mode_label}before $markers]
-    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+
+    # A release that names a clock trim resizes the clock cells at the ends of the register skew
+    # first; the round below legalises them and routes their nets again with the repair's own cells
+    set trimmed 0
+    if {$eco_mode eq "func" && [info exists ::env(FLOW_CLOCK_TRIM)]} {
+        source $::env(FLOW_CLOCK_TRIM)
+        set trimmed [trim_clock_leaves]
+    }
+    if {[tcl::mathop::+ {*}[dict values $misses]] == 0 && !$trimmed} {
         puts "eco: ${mode_label}nothing to repair, the [expr {$changed ? "repaired" : "routed"}] layout is kept as it is"
         continue
     }

@@ -4,8 +4,9 @@ LP_BUILD ?= build/$(DESIGN)_lp
 LP_SETTINGS ?= flow/recovery.tcl
 LP_PINS := $(LP_BUILD)/pins/$(DESIGN)_pins.def
 LP_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
+LP_CLOCK_TRIM ?= flow/clock_trim.tcl
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) KIT=$(KIT) RTL="$(ECO_SYNTH_RTL)" \
-  FLOW_RECOVERY=$(LP_SETTINGS) FLOW_PINS=$(LP_PINS) SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) CPUS=$(CPUS) \
+  FLOW_RECOVERY=$(LP_SETTINGS) FLOW_PINS=$(LP_PINS) FLOW_CLOCK_TRIM=$(LP_CLOCK_TRIM) SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) CPUS=$(CPUS) \
   CLOCK_SCRATCH=$(LP_BUILD)/clock REPORT_SCRATCH=$(LP_BUILD)/reports_scratch
 
 .PHONY: lp lp-checks lp-picture lp-shift-power test-abstract

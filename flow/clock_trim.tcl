@@ -1,0 +1,149 @@
+# Clock leaf trim on the routed layout, ahead of the post-route repair (release 1.2)
+#
+# The register skew of the tree is set at its two ends, not by its body. On the first 1.2 layout
+# the ten earliest registers shared one leaf buffer about 4 ps ahead of the rest, and the latest
+# hung off five clock gates that one leaf buffer drove alone: 31.1 ps in all, where the body of the
+# registers (0.1% to 99.9%) spanned 25.6 ps. This step tries the other drive strengths of the clock
+# cell that drives the earliest register, and of the one that drives the latest, and of the cell
+# ahead of each, on the extracted wires at the slow corner. Each round keeps the one change that
+# narrows the spread the most, so long as no clock pin that the changed cell drives goes over the
+# slew bound, and the trim stops at the target or when no change narrows the spread by the least
+# gain. The resized cells are then legalised and their nets routed again by the repair's round.
+#
+# A downsized leaf buffer arrives later; a clock gate's own delay grows with its input load as well
+# as its output load, so that the trim judges each size by timing and not by drive.
+
+# Register skew to reach at the slow corner, below the specification's 30 ps, so that the new
+# wires of the resized cells keep it under the limit
+set ::clock_trim_target 27.0
+set ::clock_trim_rounds 10
+set ::clock_trim_gain 0.2
+# Transition bound at the pins that a changed cell drives, below the 80 ps clock limit
+set ::clock_trim_slew 60.0
+set ::clock_trim_scene slow
+
+# Clock latency of a pin in ps at the trim's scene, midway between early and late as the clock
+# report takes it
+proc trim_latency {pin clock} {
+    with_output_to_variable text { report_arrival -scene $::clock_trim_scene -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# The cell that drives a cell's clock input, or "" at a port
+proc trim_clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![sta::is_clock [sta::db_to_sta_pin $iterm]]} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { return [$other getInst] }
+        }
+    }
+    return ""
+}
+
+# The clock output of a cell, or "" for a register
+proc trim_clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} { return $iterm }
+    }
+    return ""
+}
+
+# The other drive strengths of a clock buffer or clock gate at its threshold, the flow's bars kept
+proc trim_sizes {master} {
+    if {![regexp {^(BUF|ICG)x[0-9p]+(f|DC)?_ASAP7_75t_([A-Z]+)$} $master -> kind extra vt]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet ${kind}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {$name eq $master || ![regexp {^(BUF|ICG)x[0-9p]+(f|DC)?_ASAP7_75t_[A-Z]+$} $name]} continue
+        if {[get_property $cell dont_use]} continue
+        lappend sizes $name
+    }
+    return [lsort -unique $sizes]
+}
+
+# Latency of every register of a clock, register files and clock gates aside as in the clock report
+proc trim_measure {clock pins} {
+    set times {}
+    foreach pin $pins {
+        set time [trim_latency $pin $clock]
+        if {$time ne ""} { lappend times [list $pin $time] }
+    }
+    return [lsort -real -index 1 $times]
+}
+
+# Worst transition at the pins that a cell's clock output drives
+proc trim_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[trim_clock_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# Trim the tree of each clock whose skew is over the target; return the number of cells resized
+proc trim_clock_leaves {} {
+    set block [ord::get_db_block]
+    set resized 0
+    foreach clock [lsort [lmap item [all_clocks] { get_full_name $item }]] {
+        set pins {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock] || [trim_clock_output $inst] ne ""} continue
+            lappend pins $pin
+        }
+        set times [trim_measure $clock $pins]
+        if {![llength $times]} {
+            puts "clock_trim: $clock: no register clock pin reached"
+            continue
+        }
+        set skew [expr {[lindex $times end 1] - [lindex $times 0 1]}]
+        puts [format "clock_trim: %s: register skew %.1f ps over %d registers, target %.1f ps" \
+            $clock $skew [llength $times] $::clock_trim_target]
+        for {set round 1} {$round <= $::clock_trim_rounds && $skew > $::clock_trim_target} {incr round} {
+            # The cells that drive the earliest and the latest register, and the cell ahead of each
+            set candidates {}
+            foreach end [list [lindex $times 0 0] [lindex $times end 0]] {
+                set cell [trim_clock_driver [sta::sta_to_db_inst [$end instance]]]
+                for {set level 0} {$level < 2 && $cell ne ""} {incr level} {
+                    lappend candidates $cell
+                    set cell [trim_clock_driver $cell]
+                }
+            }
+            set best ""
+            set best_skew $skew
+            foreach inst [lsort -unique $candidates] {
+                set master [[$inst getMaster] getName]
+                foreach size [trim_sizes $master] {
+                    replace_cell $inst $size
+                    set trial [trim_measure $clock $pins]
+                    set trial_skew [expr {[lindex $trial end 1] - [lindex $trial 0 1]}]
+                    set slew [trim_slew $inst]
+                    if {$slew <= $::clock_trim_slew && $trial_skew < $best_skew - $::clock_trim_gain} {
+                        set best [list $inst $master $size $slew]
+                        set best_skew $trial_skew
+                    }
+                    replace_cell $inst $master
+                }
+            }
+            if {$best eq ""} {
+                puts [format "clock_trim: %s: round %d: no size of the %d cells at the ends narrows %.1f ps" \
+                    $clock $round [llength [lsort -unique $candidates]] $skew]
+                break
+            }
+            lassign $best inst master size slew
+            replace_cell $inst $size
+            incr resized
+            set times [trim_measure $clock $pins]
+            set skew [expr {[lindex $times end 1] - [lindex $times 0 1]}]
+            puts [format "clock_trim: %s: round %d: %s from %s to %s, register skew %.1f ps (%.1f to %.1f ps), %.1f ps transition at its loads" \
+                $clock $round [$inst getName] $master $size $skew [lindex $times 0 1] [lindex $times end 1] $slew]
+        }
+    }
+    return $resized
+}
