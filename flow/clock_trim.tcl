@@ -1,29 +1,18 @@
-# Clock leaf trim on the routed layout, ahead of the post-route repair (release 1.2)
-#
-# The register skew of the tree is set at its two ends, not by its body. On the first 1.2 layout
-# the ten earliest registers shared one leaf buffer about 4 ps ahead of the rest, and the latest
-# hung off five clock gates that one leaf buffer drove alone: 31.1 ps in all, where the body of the
-# registers (0.1% to 99.9%) spanned 25.6 ps. This step tries the other drive strengths of the clock
-# cell that drives the earliest register, and of the one that drives the latest, and of the cell
-# ahead of each, on the extracted wires at the slow corner. Each round keeps the one change that
-# narrows the spread the most, so long as no clock pin that the changed cell drives goes over the
-# slew bound, and the trim stops at the target or when no change narrows the spread by the least
-# gain. The resized cells are then legalised and their nets routed again by the repair's round.
-#
-# A downsized leaf buffer arrives later; a clock gate's own delay grows with its input load as well
-# as its output load, so that the trim judges each size by timing and not by drive.
+# Clock leaf trim
 
-# Register skew to reach at the slow corner, below the specification's 30 ps, so that the new
-# wires of the resized cells keep it under the limit
+# The register skew of the tree is set by a few clock cells at its two ends, not by its body, and
+# a clock gate's delay grows with its input load as well as its output load. Each size is therefore
+# judged by the timer on the routed extraction, one change a round, before the post-route repair.
+
+# Target below the specification's 30 ps, for the new wires of the resized cells
 set ::clock_trim_target 27.0
 set ::clock_trim_rounds 10
 set ::clock_trim_gain 0.2
-# Transition bound at the pins that a changed cell drives, below the 80 ps clock limit
+# Transition bound at a changed cell's loads, below the 80 ps clock limit
 set ::clock_trim_slew 60.0
 set ::clock_trim_scene slow
 
-# Clock latency of a pin in ps at the trim's scene, midway between early and late as the clock
-# report takes it
+# Clock latency of a pin, midway between early and late as in the clock report
 proc trim_latency {pin clock} {
     with_output_to_variable text { report_arrival -scene $::clock_trim_scene -digits 3 $pin }
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -32,7 +21,7 @@ proc trim_latency {pin clock} {
     return ""
 }
 
-# The cell that drives a cell's clock input, or "" at a port
+# Driver of a cell's clock input
 proc trim_clock_driver {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -44,7 +33,7 @@ proc trim_clock_driver {inst} {
     return ""
 }
 
-# The clock output of a cell, or "" for a register
+# Clock output of a cell
 proc trim_clock_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} { return $iterm }
@@ -52,7 +41,7 @@ proc trim_clock_output {inst} {
     return ""
 }
 
-# The other drive strengths of a clock buffer or clock gate at its threshold, the flow's bars kept
+# Other sizes of a clock buffer or gate
 proc trim_sizes {master} {
     if {![regexp {^(BUF|ICG)x[0-9p]+(f|DC)?_ASAP7_75t_([A-Z]+)$} $master -> kind extra vt]} { return {} }
     set sizes {}
@@ -65,7 +54,7 @@ proc trim_sizes {master} {
     return [lsort -unique $sizes]
 }
 
-# Latency of every register of a clock, register files and clock gates aside as in the clock report
+# Register latencies, earliest first
 proc trim_measure {clock pins} {
     set times {}
     foreach pin $pins {
@@ -75,7 +64,7 @@ proc trim_measure {clock pins} {
     return [lsort -real -index 1 $times]
 }
 
-# Worst transition at the pins that a cell's clock output drives
+# Worst transition at a cell's loads
 proc trim_slew {inst} {
     set worst 0.0
     foreach iterm [[[trim_clock_output $inst] getNet] getITerms] {
@@ -86,7 +75,7 @@ proc trim_slew {inst} {
     return $worst
 }
 
-# Trim the tree of each clock whose skew is over the target; return the number of cells resized
+# Resize the clock cells at both ends
 proc trim_clock_leaves {} {
     set block [ord::get_db_block]
     set resized 0
@@ -106,7 +95,7 @@ proc trim_clock_leaves {} {
         puts [format "clock_trim: %s: register skew %.1f ps over %d registers, target %.1f ps" \
             $clock $skew [llength $times] $::clock_trim_target]
         for {set round 1} {$round <= $::clock_trim_rounds && $skew > $::clock_trim_target} {incr round} {
-            # The cells that drive the earliest and the latest register, and the cell ahead of each
+            # Drivers of the earliest and latest registers, and their drivers
             set candidates {}
             foreach end [list [lindex $times 0 0] [lindex $times end 0]] {
                 set cell [trim_clock_driver [sta::sta_to_db_inst [$end instance]]]
