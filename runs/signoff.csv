@@ -45,16 +45,16 @@ vmu_lp,bench_steady_end_ns,4877
 vmu_lp,bench_steady_start_ns,1741
 vmu_lp,bench_strided_elements_per_100_cycles,188
 vmu_lp,bench_unit_stride_lines_per_100_cycles,97
-vmu_lp,cell_area_um2,16490.8
+vmu_lp,cell_area_um2,16490.7
 vmu_lp,core_area_um2,42651.1
 vmu_lp,die_area_um2,43566.4
 vmu_lp,excepted_endpoints,2632
 vmu_lp,exceptions,12
-vmu_lp,hold_slack_ns,0.002638
+vmu_lp,hold_slack_ns,0.002639
 vmu_lp,max_delays_ns,1.25
 vmu_lp,period_ns,1.25
-vmu_lp,power_mw,123.297
-vmu_lp,setup_slack_ns,0.03647
+vmu_lp,power_mw,123.295
+vmu_lp,setup_slack_ns,0.036469
 vmu_lp,synth_cells,78458
 vmu_lp,timed_endpoints,99940
 vmu_lp,wire_length_um,852143
