@@ -7,7 +7,9 @@ It sits between the vector sequencer (north), the vector register file
 the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
-specified there. Figures measured on a layout come from run ``r15-signoff``.
+specified there. Figures of release 1.2 measured on a layout come from run
+``r33-lp-signoff``, and those of 1.1 and 1.0 from ``r24-eco-signoff`` and
+``r15-signoff`` unless another run is named beside them.
 
 Resets
 ------
@@ -111,9 +113,9 @@ derates, taken midway between early and late arrival.
 ========  =======  ======  =====================  =============  =========  ===========
 clock     release  corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  =======  ======  =====================  =============  =========  ===========
-``clk``   1.2      slow    timing model           252                       327
-``clk``   1.2      fast    timing model           156                       200
-``clk``   1.2      slow    clock report           301            316        332
+``clk``   1.2      slow    timing model           252                       326
+``clk``   1.2      fast    timing model           156                       201
+``clk``   1.2      slow    clock report           304            316        331
 ``hclk``  1.2      slow    timing model           162                       179
 ``hclk``  1.2      fast    timing model           103                       115
 ``hclk``  1.2      slow    clock report           187            190        193
@@ -176,6 +178,14 @@ figures at the pins are shifted by the tree. At the slow corner
 register of yours clocked at the block's mean register clock meets these
 constraints when it fits its budget. The models cover the functional mode
 only, so time scan shift from the budgets above and the shift-mode SDC view.
+
+Inside the block, hold at FF was signed off with +2.6 ps of slack in
+release 1.2 (+3.9 ps in 1.1), beyond the specification's 10 ps of hold
+uncertainty, with the block timed alone and each clock pin driven by a
+BUFx4. If you time the chip flat with the block's netlist and sign-off
+parasitics, check hold inside the block at FF too. A slower edge at the
+clock pin, or derates of your own on the block's tree, move its internal
+hold by a few picoseconds, and the block has only those 2.6 ps to give.
 
 Outline, keep-out and pins
 --------------------------

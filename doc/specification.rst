@@ -756,7 +756,15 @@ Causes and fixes
        so that the tree and the driver each take half the tap wire.
      - worst clock transition 63.0 ps; register skew 31.1 ps in
        ``r30-lp-signoff``, still over the 30 ps limit because of gated
-       branches and one early leaf
+       branches and one early leaf (next row)
+   * - On the first 1.2 layout, one leaf buffer 4 ps ahead of the body of
+       the registers, and five clock gates on a leaf of their own 2 ps
+       behind it, set the register skew.
+     - Ahead of the post-route repair, the clock cells that drive the
+       earliest and the latest register, and the cells ahead of them, are
+       resized where the routed timing shows that this narrows the spread,
+       down to 27 ps.
+     - (``r33-lp-signoff``) two leaf buffers resized; register skew 26.5 ps
 
 A scan input's hold in shift follows from the skew between the two
 flip-flops of a step. Within one clock leaf the skew is a few picoseconds,

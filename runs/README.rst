@@ -40,6 +40,9 @@ r28-lp-trials        21ee0d4+    trials (24)      +29.1 ps    0         +4.1 ps 
 r29-lp               f47c6df     routed (25)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
 r30-lp-signoff       f47c6df     sign-off (26)    pass        pass      pass        -         0      101,408      16,726 (7)
 r31-lp-release       6255005     release (27)     pass        pass      pass        -         0      101,408      16,726 (7)
+r32-lp-trim          9cbe99a     routed (28)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
+r33-lp-signoff       9cbe99a     sign-off (29)    pass        pass      pass        -         0      101,408      16,726 (7)
+r34-lp-release       0dc9984     release (30)     pass        pass      pass        -         0      101,408      16,726 (7)
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -117,6 +120,13 @@ sign-off of release 1.2 with ``--record`` and the own checks, SIGNOFF PASS
 with the record written rather than judged; the clock report failed on
 register skew (31.1 ps against 30). (27) The sign-off command with the
 release bars on the build of ``r30-lp-signoff``, judging the renewed record.
+(28) Release 1.2 with the clock cells at both ends of the register skew
+trimmed ahead of the post-route repair, built in the working tree: two leaf
+buffers resized, register skew 26.5 ps, 1.0 and 1.1 rebuilt byte for byte.
+(29) The whole sign-off of that layout with ``--record`` and the own checks,
+from a clean clone, every check passing, the clock report included.
+(30) The sign-off command with the release bars on the build of
+``r33-lp-signoff``, judging the renewed record.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -178,3 +188,7 @@ Verification runs are recorded beside these:
   (``r29-lp``), its whole sign-off with the record and the own checks, the
   release run ``r31-lp-release``, and the before-and-after table against
   1.1.
+- ``r33-lp-signoff.rst``: the clock trim that brought 1.2's register skew
+  under 30 ps (``r32-lp-trim``), the whole sign-off of that layout from a
+  clean clone with the record and the own checks, and the release run
+  ``r34-lp-release``.

@@ -10,7 +10,7 @@ one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 
 <img src="doc/figures/vmu_lp_routed.png" width="300" alt="Routed vmu, release 1.2: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design of release 1.2 (run `r30-lp-signoff`)
+The picture shows the routed design of release 1.2 (run `r33-lp-signoff`)
 without its fill. The store buffer's nine macros form the north row, the
 load buffer's eight and the micro-TLB's two the south row, and the
 aging-monitor keep-out is hatched at the north-east corner. Only registers
@@ -25,88 +25,80 @@ Release 1.2 lays the 1.1 function out again for power and area, with the
 pins and outline of 1.1, and is **signed off** on its own configuration,
 `signoff/vmu_lp.toml`, whose goals are 3% less power and cell area than 1.1:
 
-- run `r30-lp-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
-  clone of commit f47c6df with an empty `build/`. It rebuilt 1.0 and 1.1
-  byte for byte, built 1.2 (`r29-lp`), ran the whole sign-off command on its
-  GDS and then the project's own checks, in 1 h 37 min. Verdict: SIGNOFF
-  PASS, 29 passed, the goals 7 of 7 (123.3 mW, 16,491 um2 of cells, the page
-  check at 7 cycles), the frozen pins and outline 3 of 3; the record was
-  written (20 figures), not judged. Every own check passed but the clock
-  report, whose register skew read 31.1 ps against the 30 ps limit (see
-  Open).
-- run `r31-lp-release`: `signoff run signoff/vmu_lp.toml --release` on the
-  same build at commit 6255005, which adds the renewed record. Verdict:
-  SIGNOFF PASS, 30 passed, the record 22 of 22 and nothing open, in 1 h
-  15 min.
+- run `r33-lp-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
+  clone of commit 9cbe99a with an empty `build/`. It rebuilt 1.0 and 1.1
+  byte for byte, built 1.2 with its clock leaves trimmed (byte for byte
+  `r32-lp-trim`), ran the whole sign-off command on its GDS and then the
+  project's own checks, in 78 min. Verdict: SIGNOFF PASS, 29 passed, the
+  goals 7 of 7 (123.3 mW, 16,491 um2 of cells, the page check at 7 cycles),
+  the frozen pins and outline 3 of 3; the record was written (20 figures),
+  not judged. Every own check passed, the clock report's register skew
+  included (26.5 ps against 30 ps).
+- run `r34-lp-release`: `signoff run signoff/vmu_lp.toml --release` on the
+  same build at commit 0dc9984, which adds the renewed record. Verdict:
+  SIGNOFF PASS, 30 passed, the record 22 of 22 and nothing open, in 65 min.
 
 Release 1.1 (the micro-TLB change as an ECO on the 1.0 layout) is signed off
 on `signoff/vmu_eco.toml` (`r24-eco-signoff`, `r25-eco-release`), and
 release 1.0 on `signoff/vmu.toml` (`r15-signoff`, `r16-release`, again in
 `r21-signoff`). Both still rebuild byte for byte and keep their own
 targets, `make signoff-eco` and `make signoff-base`. The figures below are
-those of 1.2 from `r30-lp-signoff` unless a row names another run; the
+those of 1.2 from `r33-lp-signoff` unless a row names another run; the
 sections on each release below give the rest.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r30-lp-signoff`; `make eco-bench` |
-| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r30-lp-signoff`; `make eco-bench`, `make test-eco-bench` |
-| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r30-lp-signoff` |
-| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r30-lp-signoff` |
-| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r30-lp-signoff` |
-| power on the workload, TT | 133.3 mW at most (1.1: 137.41) | 123.30 mW, of which 106.0 mW in the register files | sign-off `goals` and `power`, `r30-lp-signoff` |
-| cell area | 18,200 um2 at most (1.1: 18,780.7) | 16,490.8 um2 | sign-off `goals`, `r30-lp-signoff` |
-| hold buffers | 3,000 at most | 2,789 (1.1: 8,767), 201 of them on scan inputs | `make baseline`, `r30-lp-signoff` |
-| pins, pin order and outline of 1.1 | unchanged | 0 changes; abstract size, 2,779 pins and their shapes the same | sign-off `frozen`, `make lp-checks`, `r30-lp-signoff` |
-| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r30-lp-signoff` |
-| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r30-lp-signoff` |
-| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r30-lp-signoff` |
+| bench runs on the RTL | all pass | 12 of 12 on the 1.1 RTL, and both fault-injection runs | sign-off `bench`, `r33-lp-signoff`; `make eco-bench` |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe over 39,502 hits, 249 of them after another page's refill; the 1.0 RTL fails with 8 in both | sign-off `goals`, `r33-lp-signoff`; `make eco-bench`, `make test-eco-bench` |
+| unit-stride lines per 100 cycles | 90 or more | 97 | sign-off `goals`, `r33-lp-signoff` |
+| strided elements per 100 cycles | 180 or more | 188 | sign-off `goals`, `r33-lp-signoff` |
+| indexed elements per 100 cycles | 180 or more | 185 | sign-off `goals`, `r33-lp-signoff` |
+| power on the workload, TT | 133.3 mW at most (1.1: 137.41) | 123.30 mW, of which 106.0 mW in the register files | sign-off `goals` and `power`, `r33-lp-signoff` |
+| cell area | 18,200 um2 at most (1.1: 18,780.7) | 16,490.7 um2 | sign-off `goals`, `r33-lp-signoff` |
+| hold buffers | 3,000 at most | 2,789 (1.1: 8,767), 201 of them on scan inputs | `make baseline`, `r33-lp-signoff` |
+| pins, pin order and outline of 1.1 | unchanged | 0 changes; abstract size, 2,779 pins and their shapes the same | sign-off `frozen`, `make lp-checks`, `r33-lp-signoff` |
+| line and branch coverage | 90% | 99.7% and 99.0% | sign-off `coverage`, `r33-lp-signoff` |
+| mutants caught, all modules | 85% | 27 of 30 (90%) | sign-off `mutants`, `r33-lp-signoff` |
+| mutants caught, control logic | 70% | 19 of 20 (95%) | sign-off `mutants`, `r33-lp-signoff` |
 | surviving mutants | caught by a test | 7 of 7 of the 1.0 draw, four of them only by probes and unit benches outside the sign-off bench | `make test-survivors`, `v03-survivors`, `v04-units` |
-| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r30-lp-signoff` |
-| netlist equal to the RTL | proved | `equiv` and `rtl` pass, the 1,971 inferred clock gates proved as enables | sign-off, `r30-lp-signoff` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim`, `r33-lp-signoff` |
+| netlist equal to the RTL | proved | `equiv` and `rtl` pass, the 1,971 inferred clock gates proved as enables | sign-off, `r33-lp-signoff` |
 | protocol models | no error, progress proved | both pass | `make model`, commit de76a95 |
 | synthesized cells | about 50,000 planned | 78,477 with clock gates (101,848 for 1.1; see Open) | synthesis, `r29-lp` |
-| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r30-lp-signoff` |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +36.5 ps, hold +2.6 ps | sign-off `slack`, `r30-lp-signoff` |
-| routed setup and hold, the flow's own | 0 or more | func +29.1 and +4.1 ps, shift +586.5 and +4.1 ps | final stage, `r29-lp` |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13; worst data slew 130.3 ps at a hold cell | sign-off `electrical`, `r30-lp-signoff` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r30-lp-signoff` |
-| DRC, routing, LVS | clean | pass, 0 router markers | sign-off `drc`, `routing`, `lvs`, `r30-lp-signoff` |
-| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r30-lp-signoff` |
-| setup with the aging derate, SS | 0 or more | +29.1 ps (+86.6 ps without aging) | aging report, `r30-lp-signoff` |
-| hold with the aging derate, SS and FF | 0 or more | +18.9 ps and +4.1 ps | aging report, `r30-lp-signoff` |
-| clock transition at SS | 80 ps at most | 63.0 ps (1.1: 73.9), no clock pin over | transition report, `r30-lp-signoff` |
-| clock trunks on M6 and M7 | all, pin access aside | 115 of 115 | clock layer report, `r30-lp-signoff` |
-| clk skew over the registers at SS | 30 ps at most | **31.1 ps, fails** (1.1: 33.3); insertion 301 to 332 ps; sign-off `clocks` 30.1 ps | clock report, `r30-lp-signoff` |
-| SLVT share of cells | 25% at most | 3.5% | clock report, `r30-lp-signoff` |
-| register files ahead of the register mean | about 40 ps (0 to 80) | 15.9 to 54.1 ps at SS, 8.3 to 32.4 ps at FF; 11 hold cells on their inputs | clock report and `make macro-clock`, `r30-lp-signoff` |
-| byte rotators, worst path | 0 or more | +30.0 ps over 266.0 um of wire (store rotator to the north row) | `make known-risks`, `r30-lp-signoff` |
-| lowest-fault decision, nine read enables | 0 or more, one cycle | +64.3 ps to the committed pointer; +449.3 to +705.9 ps at the nine read enables | `make known-risks`, `r30-lp-signoff` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 4 of 4 comparisons of each model within the margin | `make check-models`, `r30-lp-signoff` |
-| post-route repair | runs in `make signoff`, both modes in 1.2 | 14 hold cells on the functional mode, nothing in shift | repair stage, `r29-lp` |
-| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the 1.2 netlist | `make lp-checks`, `r30-lp-signoff` |
-| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and 1.2 netlist | `make lp-checks`, `r30-lp-signoff` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2, 170.748 x 255.150 um | sign-off `goals`, `r33-lp-signoff` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +36.5 ps, hold +2.6 ps | sign-off `slack`, `r33-lp-signoff` |
+| routed setup and hold, the flow's own | 0 or more | func +29.1 and +4.1 ps, shift +586.5 and +4.1 ps | final stage, `r32-lp-trim` |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13; worst data slew 130.3 ps at a hold cell | sign-off `electrical`, `r33-lp-signoff` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir`, `r33-lp-signoff` |
+| DRC, routing, LVS | clean | pass, 0 router markers | sign-off `drc`, `routing`, `lvs`, `r33-lp-signoff` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings`, `r33-lp-signoff` |
+| setup with the aging derate, SS | 0 or more | +29.1 ps (+86.6 ps without aging) | aging report, `r33-lp-signoff` |
+| hold with the aging derate, SS and FF | 0 or more | +18.9 ps and +4.1 ps | aging report, `r33-lp-signoff` |
+| clock transition at SS | 80 ps at most | 63.0 ps (1.1: 73.9), no clock pin over | transition report, `r33-lp-signoff` |
+| clock trunks on M6 and M7 | all, pin access aside | 115 of 115 | clock layer report, `r33-lp-signoff` |
+| clk skew over the registers at SS | 30 ps at most | 26.5 ps (1.1: 33.3; 31.1 before the clock trim, `r30-lp-signoff`); insertion 304 to 331 ps; 17.5 ps at FF | clock report, `r33-lp-signoff` |
+| SLVT share of cells | 25% at most | 3.5% | clock report, `r33-lp-signoff` |
+| register files ahead of the register mean | about 40 ps (0 to 80) | 15.9 to 54.1 ps at SS, 8.3 to 32.4 ps at FF; 11 hold cells on their inputs | clock report and `make macro-clock`, `r33-lp-signoff` |
+| byte rotators, worst path | 0 or more | +30.0 ps over 266.0 um of wire (store rotator to the north row) | `make known-risks`, `r33-lp-signoff` |
+| lowest-fault decision, nine read enables | 0 or more, one cycle | +64.3 ps to the committed pointer; +449.3 to +705.9 ps at the nine read enables | `make known-risks`, `r33-lp-signoff` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs), the clock drivers' shift taken out | 4 of 4 comparisons of each model within the margin | `make check-models`, `r33-lp-signoff` |
+| post-route repair | runs in `make signoff`, both modes in 1.2 | two clock leaf buffers trimmed and 14 hold cells on the functional mode, nothing in shift | repair stage, `r32-lp-trim` |
+| scan chains | 8, balanced, no clock crossed | 7 of 3,082 or 3,083, and 751 on `hclk`; flush passes on the 1.2 netlist | `make lp-checks`, `r33-lp-signoff` |
+| control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and 1.2 netlist | `make lp-checks`, `r33-lp-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
-| 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r29-lp` |
+| 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r32-lp-trim`, `r33-lp-signoff` |
 | test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 18 s with an empty home folder, beside the last 12 minutes of a sign-off run | rehearsal at commit d1b5f55 |
-| sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r30-lp-signoff`, `r31-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
+| sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r33-lp-signoff`, `r34-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
 
-- **Register skew of 1.2.** The clock report reads 31.1 ps of register
-  skew at SS on the final parasitics, over the 30 ps limit, so that own
-  check fails. The body of the registers spans 25.6 ps (0.1% to 99.9%,
-  305.3 to 330.9 ps). The earliest ten registers share one leaf buffer,
-  `clkbuf_leaf_450_clk` (a BUFx8, 4 ps earlier than the body), and the
-  latest hang straight off two clock gates that synthesis inferred for
-  `u_ld_align.carry_be` (332.2 ps). The tree builder balances gated
-  branches against free ones coarsely. A BUFx4 in that leaf's place should
-  bring the skew to about 28.5 ps; it needs a clock ECO on the routed
-  database and a new sign-off, which did not fit this release. Trimming
-  every leaf that lies more than 6 to 8 ps from the register mean gained
-  2 ps on the placement estimate, and a tighter skew aim for the tree 1.5 ps
-  for 168 more buffers; neither was kept. The register files' lead and every
-  timing check pass (`r30-lp-signoff`).
+- **Hold inside the block at the chip.** Release 1.2 meets hold at FF with
+  +2.6 ps at sign-off (1.1: +3.9 ps), beyond the specification's 10 ps of
+  hold uncertainty, timed alone with a BUFx4 on each clock pin. A slower
+  edge at the clock pin or the chip's own derates on the block's tree move
+  that by a few picoseconds, so the integration notes ask for a flat hold
+  check inside the block at FF. The block keeps no hold margin beyond the
+  4 ps of the post-route repair, which sign-off reads as 2.6 ps.
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -209,7 +201,10 @@ sections on each release below give the rest.
   uses the kit's hold cells, pads only the ends that miss, and keeps the scan
   enable's case. The register-file segment drivers stand halfway to their
   taps. Power recovery follows the tree's setup repair, and the post-route
-  repair judges shift as well and keeps 4 ps of hold. The specification's
+  repair judges shift as well and keeps 4 ps of hold. Before that repair,
+  the clock cells that drive the earliest and the latest register are
+  resized where the routed timing shows that this narrows the register
+  skew, down to 27 ps (`flow/clock_trim.tcl`). The specification's
   section on power and area recovery gives the causes, the arithmetic and
   the fixes, and review rows F1 to F12 the faults that an independent read
   found in the plan.
@@ -235,17 +230,24 @@ sections on each release below give the rest.
   SIGNOFF_FLAGS=--record` from a clean clone of f47c6df, 1 h 37 min in all.
   `r31-lp-release`: the release bars on the same build at commit 6255005,
   which adds the renewed record. The before-and-after table against 1.1 is
-  in `runs/r30-lp-signoff.rst`.
-- **Verdicts.** `r30-lp-signoff`: SIGNOFF PASS, 29 passed, the record
-  written with its 20 figures. Every own check passed but the clock
-  report's register skew, 31.1 ps against 30 ps. `r31-lp-release`:
+  in `runs/r30-lp-signoff.rst`. `r32-lp-trim`: the same layout with its
+  clock leaves trimmed, in the working tree. `r33-lp-signoff`: `make signoff
+  SIGNOFF_FLAGS=--record` on it from a clean clone of 9cbe99a, 78 min in
+  all. `r34-lp-release`: the release bars on that build at commit 0dc9984,
+  which adds the renewed record. The table before and after the trim is in
+  `runs/r33-lp-signoff.rst`.
+- **Verdicts.** `r33-lp-signoff`: SIGNOFF PASS, 29 passed, the record
+  written with its 20 figures, and every own check passed, the clock
+  report's register skew at 26.5 ps against 30 ps. `r34-lp-release`:
   SIGNOFF PASS with the release bars, 30 passed, the record 22 of 22
   (frozen, goals and record included; antenna, rebuilt, levels and faults
   not applicable).
-- **Misses.** The register skew of the clock report (Open). The figures of
-  1.2 come from commit f47c6df; the later commits add the shift power
-  estimate, comments in the kit choices, documents and the renewed record,
-  and 1.2 rebuilt byte for byte after the comment change.
+  The first layout (`r30-lp-signoff`, `r31-lp-release`) passed the sign-off
+  command too, but its register skew read 31.1 ps.
+- **Misses.** None of the release's checks. The figures of 1.2 come from
+  commit 9cbe99a; the later commits shorten the trim's comments, after
+  which 1.2 rebuilt byte for byte, and add documents and the renewed
+  record.
 
 ## Release 1.1
 
@@ -374,7 +376,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make lp-picture PICTURE_RUN=r30-lp-signoff` | the layout picture above (`make eco-picture` draws 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `make lp-picture PICTURE_RUN=r33-lp-signoff` | the layout picture above (`make eco-picture` draws 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
 | `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml` | the sign-off of 1.0, of the 1.1 ECO and of 1.2; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
