@@ -87,7 +87,7 @@ sections on each release below give the rest.
 | control outputs after reset, four-state | never unknown | 10 of 10 known, 1.1 RTL and 1.2 netlist | `make lp-checks`, `r33-lp-signoff` |
 | bench in the four-state simulator | all pass | 12 of 12 on the 1.0 RTL with the survivor phases | `make bench-poppy`, `v04-units` |
 | 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r32-lp-trim`, `r33-lp-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 17 min 18 s with an empty home folder, beside the last 12 minutes of a sign-off run | rehearsal at commit d1b5f55 |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 12 of 12 steps in 13 min 35 s with an empty home folder, alone on the machine | rehearsal at commit e820edb |
 | sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r33-lp-signoff`, `r34-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
