@@ -307,4 +307,5 @@ include flow/views.mk
 include scripts/reports.mk
 include eco/layout.mk
 include flow/recovery.mk
+include eco/fix.mk
 include scripts/baseline.mk

@@ -2,6 +2,7 @@
 
 ECO_DIR          := build/vmu_eco
 ECO_SRC          := $(ECO_DIR)/src
+ECO_PATCHES      := eco/rtl.patch
 ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/,$(INJECT_FILES))
 ECO_RTL           = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
@@ -16,8 +17,7 @@ eco-sources:
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb design.json $(ECO_SRC)
-	@echo "eco: applying eco/rtl.patch"
-	@patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	@echo "eco: applying eco/tb.patch"
 	@patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
 	@sed -i -e '/"rtl\/macros\//!s#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' -e 's#"tb"#"$(ECO_SRC)/tb"#' \

@@ -1,11 +1,12 @@
 # Release 1.2: the 1.1 function laid out again for power and area
 
 LP_BUILD ?= build/$(DESIGN)_lp
+LP_SRC ?= $(ECO_SRC)
 LP_SETTINGS ?= flow/recovery.tcl
 LP_PINS := $(LP_BUILD)/pins/$(DESIGN)_pins.def
 LP_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
 LP_CLOCK_TRIM ?= flow/clock_trim.tcl
-LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) KIT=$(KIT) RTL="$(ECO_SYNTH_RTL)" \
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) KIT=$(KIT) RTL="$(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))" \
   FLOW_RECOVERY=$(LP_SETTINGS) FLOW_PINS=$(LP_PINS) FLOW_CLOCK_TRIM=$(LP_CLOCK_TRIM) SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) CPUS=$(CPUS) \
   CLOCK_SCRATCH=$(LP_BUILD)/clock REPORT_SCRATCH=$(LP_BUILD)/reports_scratch
 
@@ -27,7 +28,7 @@ lp: eco
 # limit, the three target reports, the register-file clocks, the known risks, the baseline table with
 # the hold-buffer limit, and its abstract against that of 1.1
 LP_CHECK_MAKE = $(LP_MAKE) SIM_BUILD=$(LP_BUILD)/scansim SIM_NETLIST=$(LP_BUILD)/final/$(DESIGN)_final.v \
-  SIM_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/macros/%,$(SIM_RTL))) $(filter rtl/macros/%,$(SIM_RTL))" \
+  SIM_RTL="$(patsubst rtl/%,$(LP_SRC)/rtl/%,$(filter-out rtl/macros/%,$(SIM_RTL))) $(filter rtl/macros/%,$(SIM_RTL))" \
   CLOCK_SKEW_LIMIT=30
 
 lp-checks:
@@ -36,7 +37,7 @@ lp-checks:
 	  echo "lp-checks: $$check"; $(LP_CHECK_MAKE) $$check || status=1; \
 	done; \
 	echo "lp-checks: baseline table and hold buffers"; \
-	$(MAKE) --no-print-directory baseline BASELINE_DB=$(LP_BUILD)/final/$(DESIGN).odb BASELINE_POWER=build/signoff/$(DESIGN)_lp \
+	$(MAKE) --no-print-directory baseline BASELINE_DB=$(LP_BUILD)/final/$(DESIGN).odb BASELINE_POWER=build/signoff/$(notdir $(LP_BUILD)) \
 	  BASELINE_OUT=$(LP_BUILD)/baseline BASELINE_HOLD_LIMIT=3000 || status=1; \
 	echo "lp-checks: abstract against release 1.1"; \
 	python3 scripts/compare_abstract.py $(ECO_BUILD)/views/$(DESIGN).lef $(LP_BUILD)/views/$(DESIGN).lef || status=1; \

@@ -2915,6 +2915,8 @@ package vmu_runs_pkg;
     endtask
 
 `include "vmu_corner_phases.svh"
+`include "vmu_kill_cases.svh"
+`include "vmu_port_cases.svh"
   endclass
 
 endpackage

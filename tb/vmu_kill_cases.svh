@@ -1,0 +1,1 @@
+// Vicosa-VMU kill and flush cases

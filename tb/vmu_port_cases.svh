@@ -1,0 +1,1 @@
+// Vicosa-VMU port cases
