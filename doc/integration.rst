@@ -103,6 +103,10 @@ clock      frequency  notes
                       corner
 =========  =========  ===================================================================
 
+``hclk`` may stop between AHB transfers while no reset is asserted or
+released. The core works on, and the register copies and ``SYNC_BUSY``
+resume when it restarts.
+
 Each clock drives a buffered tree, so the block's registers are clocked well
 after its clock pins. The timing models carry each tree as arcs from the
 clock pin to the earliest and the latest register, without derates. The

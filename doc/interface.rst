@@ -46,7 +46,11 @@ holds at most 24 instructions between issue and completion and accepts no
 more until one completes. The sequencer resolves register hazards: it issues
 an instruction only after every older instruction that writes a register that
 it reads (v0, the index group or a store's data group) has completed, and
-writes none of those registers while it is in flight. For indexed accesses the index register group has
+writes none of those registers while it is in flight. Loads of this unit count
+as writers in this rule, and the sequencer issues no load that writes a
+register which an older instruction in flight reads. Two loads in flight may
+write the same register, and the younger one's data remains. For indexed
+accesses the index register group has
 ``(vl * index width) / 512`` rows, rounded up, starting at ``vs2``.
 
 Element ``i`` of field ``f`` uses these addresses, with ``s = 1 << eew``
@@ -110,9 +114,11 @@ is trimmed to that element, and the instruction completes with
 ``seq_done_trim`` high. A fault on element 0 traps as usual. The unit ignores
 ``seq_issue_ff`` on a store, so a store's fault always traps.
 
-When an instruction ends by a trap or a trim, every younger instruction is
-discarded by the unit itself: none of its elements reach the register file
-or the cache, and none of them completes. The sequencer issues them again.
+When an instruction ends by a trap or a trim, the unit discards every younger
+instruction itself. None of these instructions completes, and none of their
+elements writes the register file or memory. Reads of their elements that
+passed their checks may already have been sent, and their data is dropped.
+The sequencer issues them again.
 
 Store drain
 ~~~~~~~~~~~
@@ -164,9 +170,9 @@ completed and discards only the younger ones.
 An invalidate takes effect for every element that reaches the tag compare in
 the cycle after it or later. A walk that is outstanding when it arrives is
 marked stale: its response is not entered, and the element is walked again.
-A walker fault is remembered for its page until the next invalidate, so
-software that maps a page after a page fault must invalidate before the
-access is issued again.
+The last walker fault is remembered for its page until the next invalidate
+or another page's fault, so software that maps a page after a page fault
+must invalidate before the access is issued again.
 
 Vector register file (west edge)
 --------------------------------
@@ -225,7 +231,8 @@ before or after that request's response, and
 answers every request, reads and writes alike, once, in request order. It
 performs the requests of this port in the order received, and answers a write
 only once the write is performed, so that every other port of the cache sees
-its data from then on.
+its data from then on. A cache that returns a credit before answering must
+hold every answer that it owes.
 
 A line request carries a 64-byte aligned physical address and the line in
 byte order, with a byte enable for each byte that is read or written. A word
@@ -252,7 +259,7 @@ port                    dir  width  meaning
 ``ptw_resp_valid``      in   1      the walk's result
 ``ptw_resp_vpn``        in   27     the page that was walked
 ``ptw_resp_ppn``        in   28     physical page number (address bits 39 to 12)
-``ptw_resp_perm``       in   3      user, write, read
+``ptw_resp_perm``       in   3      bit 2 user, bit 1 write, bit 0 read
 ``ptw_resp_cacheable``  in   1      the page is cacheable
 ``ptw_resp_fault``      in   1      the walk found no valid leaf (page fault)
 ======================  ===  =====  =========================================================
@@ -280,10 +287,12 @@ port                   dir  width  meaning
 ``csr_irq``            out  1      store error interrupt
 =====================  ===  =====  =========================================================
 
-Every transfer takes one wait state. Only 32-bit accesses to word addresses
-are defined. Any other size, an
-unmapped address, and an access to a core-domain register while the core
-domain is in reset or has not received its configuration end with the
+Every transfer takes one wait state. An error response takes its place, with
+``csr_hreadyout`` low and ``csr_hresp`` high in the first cycle and both high
+in the second. Only 32-bit accesses to word addresses are defined. Any other
+size, an unmapped address, and an access to a core-domain register while the
+core domain is in reset or has not received its configuration (after either
+reset, until the full push has landed and ``SYNC_BUSY`` reads 0) end with the
 two-cycle AHB error response. A write to a read-only register is ignored.
 
 =========  ==================  ======  =====  =====================================================
@@ -291,10 +300,10 @@ address    name                domain  reset  fields
 =========  ==================  ======  =====  =====================================================
 ``0x000``  ``CTRL``            fabric  0      bit 0 ``IRQ_EN``
 ``0x004``  ``STATUS``          fabric  0      bit 0 ``STERR`` (write 1 to clear), bit 1 ``SYNC_BUSY`` (read-only)
-``0x008``  ``STERR_ADDR_LO``   core    0      bits 31 to 0 of the last failed store's address
+``0x008``  ``STERR_ADDR_LO``   core    0      bits 31 to 0 of the last failed write request's address (of a word pair, its first failed word)
 ``0x00C``  ``STERR_ADDR_HI``   core    0      bits 7 to 0: bits 39 to 32 of that address
-``0x010``  ``STERR_COUNT``     core    0      store errors since reset (16 bits, saturating)
-``0x014``  ``PERF_DONE``       core    0      instructions completed (32 bits, wrapping)
+``0x010``  ``STERR_COUNT``     core    0      failed write requests since the core reset, a word pair counting once (16 bits, saturating)
+``0x014``  ``PERF_DONE``       core    0      completions, trapped and trimmed ones included (32 bits, wrapping)
 ``0x018``  ``PERF_REQ``        core    0      cache requests sent (32 bits, wrapping)
 ``0x100``  ``PMPCFG0`` to 15   fabric  0      at ``0x100 + 4n``: bit 0 R, 1 W, 4:3 A (0 off, 1 TOR, 3 NAPOT)
 ``0x140``  ``PMPADDR0`` to 15  fabric  0      at ``0x140 + 4n``: bits 27 to 0, physical address bits 39 to 12
@@ -320,7 +329,9 @@ changes PMP waits for ``SYNC_BUSY`` to read 0 before it issues accesses that
 depend on the change.
 
 The core-domain registers are copies that are refreshed about every five
-``hclk`` cycles. They may lag the core by that much.
+``hclk`` cycles. A copy shows a change of the core's value within 9 ``hclk``
+cycles. A store error is counted when the store buffer logs it, after every
+older write has been answered.
 
 Clocks, resets and scan (south edge)
 ------------------------------------
@@ -351,7 +362,9 @@ copy of the configuration from the fabric domain. ``seq_issue_ready``,
 ``vrf_wr_valid``, ``vrf_rd_valid``, ``dc_req_valid`` and ``ptw_req_valid``
 stay low from the start of the core reset until that reload completes, and
 ``seq_done_valid`` stays low over the same time.
-Inputs on these ports are ignored over the same time. Core-domain CSR
+Inputs are ignored until the core reset ends, two edges after ``rst_n`` rises.
+After that the cache, reset with ``rst_n``, owes nothing, and it must send no
+credit or answer before the unit's first request. Core-domain CSR
 registers answer with an error response from the start of the core reset
 until the reload completes.
 

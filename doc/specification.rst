@@ -209,8 +209,9 @@ A load record that passed its checks sends its request at P7 (a line, or a
 word pair from the two lanes) when a credit and a response FIFO slot are
 free and no older undrained store overlaps its line. The response FIFO
 keeps each request's placement until its response comes back. The cache may
-return a credit before the response, so the unit counts outstanding
-responses as well and stops at 16.
+return a credit before the response. Unanswered reads stay bounded by the 16
+places of the response FIFO and the one of the load aligner's event register,
+17 in all, and unanswered writes by credits alone.
 
 Responses return in order. The load rotator turns a unit-stride line by the
 base offset and joins it with the carry of the previous line, so one full
@@ -367,8 +368,11 @@ masked instruction in flight reads as well.
 figure                                    workload                                               peak  required
 ========================================  =====================================================  ====  ========
 ``unit_stride_lines_per_100_cycles``      back-to-back unit-stride loads and stores, LMUL 1, 8   100   90
-``strided_elements_per_100_cycles``       strides 8, 64, 72 and 1024 bytes                       200   180
-``indexed_elements_per_100_cycles``       random indices                                         200   180
+``strided_elements_per_100_cycles``       strides 8, 64, 72 and 1024 bytes, loads and stores     200   180
+                                          measured apart, vl at its maximum for LMUL 8, every
+                                          data EEW
+``indexed_elements_per_100_cycles``       random indices, loads and stores measured apart, vl    200   180
+                                          at its maximum for LMUL 8, every data and index EEW
 ========================================  =====================================================  ====  ========
 
 Clocks, resets and modes
@@ -425,9 +429,11 @@ push of the 16 PMP entries and ``CTRL``. The sequencer, the register-file
 ports, the cache's vector port and the walker port are reset with
 ``rst_n``, so no request is outstanding after it. From the assertion of
 ``rst_n`` until the push has landed, ``seq_issue_ready``, ``vrf_wr_valid``,
-``vrf_rd_valid``, ``dc_req_valid`` and ``ptw_req_valid`` stay low, inputs on
-those ports are ignored, and an AHB access to a core-domain register ends
-with an error response. The first issue after that is accepted normally.
+``vrf_rd_valid``, ``dc_req_valid`` and ``ptw_req_valid`` stay low, and an AHB
+access to a core-domain register ends with an error response. The core units
+leave reset one cycle before ``seq_issue_ready`` rises, and from then on they
+count the credits and answers of the cache. The first issue after that is
+accepted normally.
 
 A fabric reset alone (``hresetn``) returns every CSR to its reset value and
 answers no AHB transfer while ``hresetn`` is low. Once the fabric leaves
@@ -897,7 +903,7 @@ this page states above and that the testbench covers:
   vse64 under the same id, the new element 0 matched the old, undrained
   entry.
 * A kill may split a word pair, whose retired lane must drain alone.
-* Outstanding requests must be bounded by the response FIFO, because a
+* Outstanding reads must be bounded by the response FIFO, because a
   credit can come back before its response.
 * A discarded instruction's id is freed only after its reads return, and the
   cache port is reset with the unit.
