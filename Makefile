@@ -188,8 +188,10 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 
 # Pre-routing sign-off checks on a placed DEF: make early EARLY_STAGE=global
 EARLY_STAGE ?= place
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_DEFINES ?=
 early: $(BUILD)/$(EARLY_STAGE)/$(DESIGN).odb
-	$(PIN) signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(EARLY_STAGE)/$(DESIGN).def
+	$(PIN) signoff run $(SIGNOFF_CONFIG) $(EARLY_DEFINES) --early $(BUILD)/$(EARLY_STAGE)/$(DESIGN).def
 
 # Equivalence of the last netlist of the flow through global placement with the RTL
 equiv: $(BUILD)/global/$(DESIGN).odb

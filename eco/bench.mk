@@ -3,6 +3,7 @@
 ECO_DIR          := build/vmu_eco
 ECO_SRC          := $(ECO_DIR)/src
 ECO_PATCHES      := eco/rtl.patch
+ECO_SOURCE_STEP  ?= eco-sources
 ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/,$(INJECT_FILES))
 ECO_RTL           = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
@@ -26,7 +27,7 @@ eco-sources:
 
 # Build and run both benches on the patched RTL. The harness is included through -Itb from the
 # committed tb/, so the testbench patch must leave it alone.
-eco-bench: eco-sources
+eco-bench: $(ECO_SOURCE_STEP)
 	@echo "eco: the patched bench on the patched RTL"
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench RTL_FILES="$(ECO_RTL)" \
 	  BENCH_FILES="$(ECO_BENCH_FILES)" INJECT_FILES="$(ECO_INJECT_FILES)"
@@ -40,7 +41,7 @@ eco-bench: eco-sources
 # that meet no refill too. The runs go on past their first failure to count them.
 ECO_OLD   := $(ECO_DIR)/bench_1.0
 ECO_STAGE := $(ECO_DIR)/bench_extra_stage
-test-eco-bench: eco-sources
+test-eco-bench: $(ECO_SOURCE_STEP)
 	@echo "test: the patched bench on the 1.0 RTL must fail the page check on hits after another page's refill"
 	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_OLD) BENCH_FILES="$(ECO_BENCH_FILES)"
 	@echo "test: running tlb seed 6"
@@ -84,7 +85,7 @@ test-eco-bench: eco-sources
 # the 1.1 RTL must fail the tlb run and the 1.0 RTL must pass it.
 ECO_RF       := $(ECO_DIR)/regfile_disturbed
 ECO_RF_MODEL := $(ECO_RF)/rtl/macros/fakeregfile_32x46.v
-test-eco-regfile: eco-sources
+test-eco-regfile: $(ECO_SOURCE_STEP)
 	@echo "test: a register file that disturbs a read during another row's write must fail 1.1 and pass 1.0"
 	@rm -rf $(ECO_RF)
 	@mkdir -p $(dir $(ECO_RF_MODEL))

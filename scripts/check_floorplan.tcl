@@ -65,8 +65,18 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
 check {abs($core_height / $core_width - $target_aspect) < 0.01} "the core is [format %.3f [expr {$core_height / $core_width}]] times as tall as wide"
-check {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.12} \
-    "utilisation is [format %.1f [expr {100 * $utilization}]]%, not from the planned [expr {100 * $target_utilization}]%"
+# A frozen outline holds the planned use of the netlist it was sized for. A leaner netlist, such as
+# one with clock gates, fills it less, so only the upper bound holds then.
+if {[info exists core_outline]} {
+    lassign $core_outline outline_width outline_height
+    check {abs($core_width - $outline_width) < 1e-3 && abs($core_height - $outline_height) < 1e-3} \
+        "the core is [format %.3f $core_width] x [format %.3f $core_height] um, not the frozen [format %.3f $outline_width] x [format %.3f $outline_height] um"
+    check {$utilization <= $target_utilization + 0.12} \
+        "utilisation is [format %.1f [expr {100 * $utilization}]]%, over the planned [expr {100 * $target_utilization}]% by more than 12%"
+} else {
+    check {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.12} \
+        "utilisation is [format %.1f [expr {100 * $utilization}]]%, not from the planned [expr {100 * $target_utilization}]%"
+}
 puts [format "check_floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f%%" \
     $core_width $core_height $die_ux $die_uy [expr {100 * $utilization}]]
 

@@ -93,16 +93,18 @@ bench-run: $(RUN_BINARY)
 # $(call bench_case,patch name,run,seed,message,what the case shows[,more run arguments])
 # The fault-injection bench takes the same arguments in inject_case.
 CASE_DIR = $(BENCH_DIR)/cases
+RTL_ROOT ?= .
+CASE_RTL = $(patsubst $(RTL_ROOT)/%,%,$(RTL_FILES))
 
 define patched_case
 	@echo "test: $(7)"
 	@rm -rf $(CASE_DIR)/$(1)
 	@mkdir -p $(CASE_DIR)/$(1)
-	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@tar -C $(RTL_ROOT) -cf - $(CASE_RTL) | tar -xf - -C $(CASE_DIR)/$(1)
 	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
 	@echo "test: building $(2) on the RTL with tests/cases/$(1).patch"
 	@$(VERILATE) --top-module $(2) --Mdir $(CASE_DIR)/$(1)/obj -o $(2) \
-	  $(addprefix $(CASE_DIR)/$(1)/,$(RTL_FILES)) $(addprefix -v ,$(CELL_MODELS)) $(3) \
+	  $(addprefix $(CASE_DIR)/$(1)/,$(CASE_RTL)) $(addprefix -v ,$(CELL_MODELS)) $(3) \
 	  > $(CASE_DIR)/$(1)/build.log 2>&1 || { tail -30 $(CASE_DIR)/$(1)/build.log; exit 1; }
 	@echo "test: running $(4) seed $(5)"
 	@taskset -c $(BENCH_CPUS) $(CASE_DIR)/$(1)/obj/$(2) +test=$(4) +seed=$(5) +period_ns=$(BENCH_PERIOD) $(8) \
@@ -120,6 +122,7 @@ inject_case = $(call patched_case,$(1),vmu_inject_tb,$(INJECT_FILES),$(2),$(3),$
 # its module alone and ends with UNIT PASS.
 UNIT_DIR   = $(BENCH_DIR)/units
 UNIT_SEED ?= 1
+UNIT_ROOT ?= .
 UNIT_TESTS := order ld_align
 unit_sources = $(if $(filter ld_align,$(1)),rtl/vmu_icg.sv) rtl/vmu_$(1).sv
 
@@ -135,7 +138,7 @@ bench-units:
 	@failed=0; \
 	$(foreach unit,$(UNIT_TESTS), \
 	  t0=$$(date +%s%N); \
-	  $(call unit_run,$(unit),.,$(UNIT_DIR)/$(unit).log); status=$$?; \
+	  $(call unit_run,$(unit),$(UNIT_ROOT),$(UNIT_DIR)/$(unit).log); status=$$?; \
 	  t1=$$(date +%s%N); \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(UNIT_DIR)/$(unit).log)" = "UNIT PASS" ]; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -152,7 +155,7 @@ bench-units-two-state:
 	@failed=0; \
 	$(foreach unit,$(UNIT_TESTS), \
 	  $(VERILATE) --top-module vmu_$(unit)_tb --Mdir $(UNIT_DIR)/$(unit)_obj -o vmu_$(unit)_tb \
-	    $(call unit_sources,$(unit)) $(addprefix -v ,$(CELL_MODELS)) tb/vmu_$(unit)_tb.sv \
+	    $(addprefix $(UNIT_ROOT)/,$(call unit_sources,$(unit))) $(addprefix -v ,$(CELL_MODELS)) tb/vmu_$(unit)_tb.sv \
 	    > $(UNIT_DIR)/$(unit)_build.log 2>&1 || { tail -30 $(UNIT_DIR)/$(unit)_build.log; exit 1; }; \
 	  t0=$$(date +%s%N); \
 	  timeout 300 taskset -c $(BENCH_CPUS) $(UNIT_DIR)/$(unit)_obj/vmu_$(unit)_tb +seed=$(UNIT_SEED) \
@@ -171,7 +174,7 @@ define unit_case
 	@echo "test: $(4)"
 	@rm -rf $(CASE_DIR)/$(1)
 	@mkdir -p $(CASE_DIR)/$(1)
-	@tar -cf - $(RTL_FILES) | tar -xf - -C $(CASE_DIR)/$(1)
+	@tar -C $(RTL_ROOT) -cf - $(CASE_RTL) | tar -xf - -C $(CASE_DIR)/$(1)
 	@patch -s -d $(CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch
 	@echo "test: running the $(2) unit bench on the RTL with tests/cases/$(1).patch"
 	@$(call unit_run,$(2),$(CASE_DIR)/$(1),$(CASE_DIR)/$(1)/$(2).log); status=$$?; \

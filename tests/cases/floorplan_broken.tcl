@@ -17,3 +17,6 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Claim a frozen outline one row taller than the laid-out core
+set core_outline [list [lindex $core_outline 0] [expr {[lindex $core_outline 1] + 0.27}]]
