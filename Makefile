@@ -272,12 +272,11 @@ test-eco-router: $(BUILD)/route/$(DESIGN).odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The views are written again on sign-off's parasitics once it has run, and the timing models checked.
-# make signoff signs off the newest release, 1.2, on its own configuration. Release 1.0 keeps its own
-# target, signoff-base, and release 1.1 signoff-eco.
-signoff: lp
+# make signoff signs off the newest release, 1.3, on its own configuration.
+signoff: fix
 	@status=0; \
-	$(PIN) signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory lp-checks CPUS=$(CPUS) || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN)_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fix-checks CPUS=$(CPUS) || status=1; \
 	exit $$status
 
 signoff-base: route views
