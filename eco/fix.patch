@@ -220,3 +220,166 @@ diff -ruN a/rtl/vmu_seq_if.sv b/rtl/vmu_seq_if.sv
    // Accept an instruction into the queue and the table
    always_comb begin
      issue = seq_issue_valid & seq_issue_ready;
+diff -ruN a/rtl/vmu_csr.sv b/rtl/vmu_csr.sv
+--- a/rtl/vmu_csr.sv
++++ b/rtl/vmu_csr.sv
+@@ -153,7 +153,7 @@
+   logic [15:0]       write_pmp_cfg;
+   logic [15:0]       write_pmp_addr;
+ 
+-  logic              count_changed;
++  logic              error_reported;
+ 
+   // Decode the write in its data phase
+   assign phase_word = request_address;
+@@ -179,7 +179,7 @@
+       if (write_ctrl) begin
+         irq_enable <= csr_hwdata[0];
+       end
+-      if (count_changed) begin
++      if (error_reported) begin
+         store_error <= 1'b1;
+       end else if (write_status && csr_hwdata[0]) begin
+         store_error <= 1'b0;
+@@ -333,6 +333,7 @@
+   // Status crossing, core to fabric
+ 
+   logic [15:0] error_count;
++  logic        new_error;
+   logic [39:0] error_address;
+   logic [31:0] done_count;
+   logic [31:0] request_count;
+@@ -366,6 +367,7 @@
+   logic        status_acknowledge;
+   logic        status_acknowledge_core;
+   logic [15:0] snapshot_error_count;
++  logic        snapshot_new_error;
+   logic [39:0] snapshot_error_address;
+   logic [31:0] snapshot_done_count;
+   logic [31:0] snapshot_request_count;
+@@ -391,11 +393,24 @@
+     end
+   end
+ 
++  // Flag each error for the next snapshot, because the count stops at its
++  // maximum and then no longer shows a new one
++  always_ff @(posedge clk) begin
++    if (!core_reset_n) begin
++      new_error <= 1'b0;
++    end else if (status_launch) begin
++      new_error <= sterr_valid;
++    end else if (sterr_valid) begin
++      new_error <= 1'b1;
++    end
++  end
++
+   // Take a snapshot whenever the previous one has been acknowledged. The
+   // snapshot has no reset, so a core reset never changes what the fabric loads.
+   always_ff @(posedge clk) begin
+     if (status_launch) begin
+       snapshot_error_count <= error_count;
++      snapshot_new_error <= new_error;
+       snapshot_error_address <= error_address;
+       snapshot_done_count <= done_count;
+       snapshot_request_count <= request_count;
+@@ -420,22 +435,21 @@
+ 
+   assign status_arrived = status_request_fabric != status_acknowledge;
+ 
+-  // Copy the snapshot into the fabric domain. Only a rise of the count sets
+-  // the store error, and not on the first copy after the link comes up,
+-  // because a core reset restarts the count and the first copy only
+-  // catches up.
++  // Copy the snapshot into the fabric domain. A snapshot with a new error sets
++  // the store error, except the first copy after the link comes up, which
++  // only catches up with errors counted while the link was down.
+   always_ff @(posedge hclk) begin
+     if (!fabric_link_up) begin
+       status_acknowledge <= 1'b0;
+       status_valid <= 1'b0;
+-      count_changed <= 1'b0;
++      error_reported <= 1'b0;
+       copy_error_count <= '0;
+       copy_error_address <= '0;
+       copy_done_count <= '0;
+       copy_request_count <= '0;
+     end else begin
+       status_acknowledge <= status_request_fabric;
+-      count_changed <= status_arrived & status_valid & (snapshot_error_count > copy_error_count);
++      error_reported <= status_arrived & status_valid & snapshot_new_error;
+       if (status_arrived) begin
+         status_valid <= 1'b1;
+         copy_error_count <= snapshot_error_count;
+@@ -458,6 +472,10 @@
+   // AHB-Lite slave
+ 
+   logic        error_second;
++  logic        reset_transfer;
++  logic        release_refused;
++  logic        response_ready;
++  logic        response_error;
+   logic [31:0] read_value;
+ 
+   // Registers of the map
+@@ -491,6 +509,13 @@
+     endcase
+   end
+ 
++  // Refuse a transfer sampled at the last edge of the fabric reset with the
++  // error response, because a master released by hresetn can start one there
++  // while the registers are still held in reset.
++  assign release_refused = fabric_reset_n & reset_transfer;
++  assign csr_hreadyout = response_ready & ~release_refused;
++  assign csr_hresp = response_error | release_refused;
++
+   // Every transfer takes one wait state. The address phase is checked as it
+   // is sampled, so a refused transfer starts the two-cycle error response
+   // at once. An accepted one is decoded from its registered address in the
+@@ -504,34 +529,36 @@
+     transfer = csr_hsel & csr_hready & csr_htrans[1];
+     refused = (csr_hsize != 3'b010) | (csr_haddr[1:0] != 2'b00) | ~word_mapped(csr_haddr[11:2]) | (word_core(csr_haddr[11:2]) & ~(core_valid & fabric_link_up));
+     if (!fabric_reset_n) begin
+-      csr_hreadyout <= 1'b1;
+-      csr_hresp <= 1'b0;
++      response_ready <= 1'b1;
++      response_error <= 1'b0;
+       csr_hrdata <= '0;
+       request_pending <= 1'b0;
+       request_write <= 1'b0;
+       request_address <= '0;
+       error_second <= 1'b0;
++      reset_transfer <= transfer;
+     end else begin
+       request_pending <= transfer & ~refused;
+       error_second <= transfer & refused;
++      reset_transfer <= 1'b0;
+       csr_hrdata <= '0;
+       if (transfer) begin
+         request_write <= csr_hwrite;
+         request_address <= csr_haddr[11:2];
+       end
+       if (transfer) begin
+-        csr_hreadyout <= 1'b0;
+-        csr_hresp <= refused;
++        response_ready <= 1'b0;
++        response_error <= refused;
+       end else if (request_pending) begin
+-        csr_hreadyout <= 1'b1;
+-        csr_hresp <= 1'b0;
++        response_ready <= 1'b1;
++        response_error <= 1'b0;
+         csr_hrdata <= request_write ? 32'd0 : read_value;
+-      end else if (error_second) begin
+-        csr_hreadyout <= 1'b1;
+-        csr_hresp <= 1'b1;
++      end else if (error_second || release_refused) begin
++        response_ready <= 1'b1;
++        response_error <= 1'b1;
+       end else begin
+-        csr_hreadyout <= 1'b1;
+-        csr_hresp <= 1'b0;
++        response_ready <= 1'b1;
++        response_error <= 1'b0;
+       end
+     end
+   end

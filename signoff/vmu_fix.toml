@@ -102,5 +102,6 @@ reason = "PMP entry held in registers without reset until the core acknowledges 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.snapshot_error_count", "u_csr.snapshot_error_address", "u_csr.snapshot_done_count", "u_csr.snapshot_request_count"]
+from = ["u_csr.snapshot_error_count", "u_csr.snapshot_new_error", "u_csr.snapshot_error_address", "u_csr.snapshot_done_count",
+        "u_csr.snapshot_request_count"]
 reason = "status snapshot held until the fabric acknowledges it; loaded on the synchronised request toggle"
