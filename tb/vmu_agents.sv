@@ -12,6 +12,9 @@ package vmu_agents_pkg;
   real     clk_period = 1.25;
   real     hclk_period = 2.5;
 
+  // Cycles that a long directed case adds to the run's limit
+  longint  cycle_extension = 0;
+
   // Clock edges for the runs
   longint  clk_rises = 0;
   longint  hclk_rises = 0;
@@ -120,6 +123,22 @@ package vmu_agents_pkg;
     return mask;
   endfunction
 
+  // Port events that a directed case inspects
+  typedef struct {
+    longint    cycle;
+    bit        kind;
+    bit        write;
+    bit [39:0] address0;
+    bit [39:0] address1;
+    bit [63:0] enables;
+  } request_event_t;
+
+  typedef struct {
+    longint   cycle;
+    bit [4:0] number;
+    bit       taken;
+  } read_event_t;
+
   // Data cache port
   class cache_agent;
     vmu_model    model;
@@ -154,6 +173,10 @@ package vmu_agents_pkg;
     int         performed;
     longint     last_perform_due;
     int         writes_waiting;
+
+    // Requests logged while a directed case asks for them
+    bit             keep_log = 0;
+    request_event_t request_log [$];
 
     // Store outcomes that a pair on one word is traced back to
     outcome     store_sources [$];
@@ -393,6 +416,8 @@ package vmu_agents_pkg;
       due = cycle + random_range(credit_delay_min, credit_delay_max);
       last_credit_due = (due > last_credit_due + 1) ? due : last_credit_due + 1;
       credit_due.push_back(last_credit_due);
+      if (keep_log)
+        request_log.push_back('{cycle, kind, write, address0, address1, enables});
     endfunction
 
     // Take one request, then drive
@@ -596,6 +621,10 @@ package vmu_agents_pkg;
     longint     reads;
     longint     writes;
 
+    // Read offers logged while a directed case asks for them
+    bit          keep_reads = 0;
+    read_event_t read_log [$];
+
     function new();
       for (int r = 0; r < 32; r++)
         regs[r] = '0;
@@ -639,6 +668,10 @@ package vmu_agents_pkg;
           response_valid = chance(40);
         return;
       end
+
+      // Log a read offer
+      if (keep_reads && read_valid)
+        read_log.push_back('{cycle, read_reg, read_ready});
 
       // Row write
       if (write_valid && write_ready) begin

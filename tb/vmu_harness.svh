@@ -545,8 +545,8 @@
 
   // Watchdog
   always @(posedge clk) begin
-    if (bench_ready && cycle > cycle_limit) begin
-      fail($sformatf("cycle limit %0d reached", cycle_limit));
+    if (bench_ready && cycle > cycle_limit + cycle_extension) begin
+      fail($sformatf("cycle limit %0d reached", cycle_limit + cycle_extension));
       $display("BENCH FAIL");
       $finish;
     end

@@ -687,6 +687,12 @@ package vmu_runs_pkg;
       int loads;
       int groups [3];
       longint strides [4];
+      if (case_only("indexed_store_rate")) begin
+        bring_up();
+        indexed_store_rate();
+        finish_run();
+        return;
+      end
       bring_up();
       cache.latency_min = 4;
       cache.latency_max = 4;
@@ -797,6 +803,7 @@ package vmu_runs_pkg;
       if (line_rate >= 90 && strided_rate >= 180 && indexed_rate >= 180)
         note($sformatf("throughput at the required rates: %0d lines, %0d strided and %0d indexed elements per 100 cycles, against 90, 180 and 180",
                        line_rate, strided_rate, indexed_rate));
+      indexed_store_rate();
       finish_run();
     endtask
 
@@ -822,6 +829,12 @@ package vmu_runs_pkg;
       int groups [3];
       mix_t mix;
       bit [63:0] top;
+      if (case_only("index_read_after_done")) begin
+        bring_up();
+        index_read_after_done();
+        finish_run();
+        return;
+      end
       bring_up();
       cache.latency_min = 3;
       cache.latency_max = 9;
@@ -919,6 +932,7 @@ package vmu_runs_pkg;
 
       // Refills of a full micro-TLB
       full_tlb_phase();
+      index_read_after_done();
       finish_run();
     endtask
 
@@ -1293,6 +1307,12 @@ package vmu_runs_pkg;
       bit [31:0] status;
       issue_record item;
       mix_t mix;
+      if (case_only("sterr_saturated")) begin
+        bring_up();
+        sterr_saturated();
+        finish_run();
+        return;
+      end
       bring_up();
       cache.latency_min = 3;
       cache.latency_max = 10;
@@ -1407,6 +1427,7 @@ package vmu_runs_pkg;
       mix.store_percent = 25;
       for (int k = 0; k < 50; k++)
         void'(random_access(mix));
+      sterr_saturated();
       finish_run();
     endtask
 
@@ -1531,6 +1552,12 @@ package vmu_runs_pkg;
       issue_record item;
       issue_record store;
       mix_t mix;
+      if (case_only("load_passes_store")) begin
+        bring_up();
+        load_passes_store();
+        finish_run();
+        return;
+      end
       bring_up();
       cache.latency_min = 2;
       cache.latency_max = 12;
@@ -1871,6 +1898,7 @@ package vmu_runs_pkg;
 
       // A lone store killed around its retirement
       kill_retire_phase();
+      load_passes_store();
       finish_run();
     endtask
 
@@ -2103,6 +2131,12 @@ package vmu_runs_pkg;
       bit [31:0] status;
       longint done_count;
       longint request_count;
+      if (case_only("pmp_torn_entry")) begin
+        bring_up();
+        pmp_torn_entry();
+        finish_run();
+        return;
+      end
       fabric_pmp = new();
 
       // Reset values before any programming
@@ -2266,6 +2300,7 @@ package vmu_runs_pkg;
       csr_read(12'h010, sterr_count);
       if (sterr_count != 0)
         fail($sformatf("STERR_COUNT reads %0d with no store error", sterr_count));
+      pmp_torn_entry();
       finish_run();
     endtask
 
@@ -2394,6 +2429,12 @@ package vmu_runs_pkg;
       bit [63:0] area;
       bit [31:0] data;
       mix_t mix;
+      if (case_only("ahb_after_reset")) begin
+        bring_up();
+        ahb_after_reset();
+        finish_run();
+        return;
+      end
       bring_up();
       area = region(8);
       add_target(area, 8);
@@ -2442,6 +2483,7 @@ package vmu_runs_pkg;
 
       // Fabric resets across PMP transfers
       pmp_reset_phase();
+      ahb_after_reset();
       finish_run();
     endtask
 

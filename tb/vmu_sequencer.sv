@@ -17,6 +17,11 @@ package vmu_sequencer_pkg;
     longint          issue_cycle;
     longint          done_cycle;
     longint          kill_cycle;
+    bit              done_trap;
+    bit [4:0]        done_cause;
+    string           expected_by;
+    int              expected_cause;
+    string           expected_reason;
     bit [511:0]      write_data [32];
     bit [63:0]       write_be [32];
     bit              write_seen [32];
@@ -40,6 +45,11 @@ package vmu_sequencer_pkg;
       issue_cycle = 0;
       done_cycle = -1;
       kill_cycle = -1;
+      done_trap = 0;
+      done_cause = '0;
+      expected_by = "";
+      expected_cause = -1;
+      expected_reason = "";
       prior = null;
       issue_result = null;
       overwrite_reg = -1;
@@ -541,6 +551,12 @@ package vmu_sequencer_pkg;
       end
       head = inflight.pop_front();
 
+      // Hold the outcome that a directed case names, with no trap for cause 0
+      if (head.expected_by != "" &&
+          (trap != (head.expected_cause > 0) || (trap && int'(cause) != head.expected_cause)))
+        fail($sformatf("%s: %s completed with trap %0d cause %0d %s", head.expected_by, head.describe(),
+                       trap, cause, head.expected_reason));
+
       // Compute the expected result
       model.deny_segment = -1;
       if (head.window && trap && (cause == LOAD_ACCESS || cause == STORE_ACCESS)) begin
@@ -585,6 +601,8 @@ package vmu_sequencer_pkg;
       release_registers(head);
       head.state = COMPLETED;
       head.done_cycle = cycle;
+      head.done_trap = trap;
+      head.done_cause = cause;
       completions++;
       elements += result.performed;
       last_progress = cycle;
