@@ -309,8 +309,17 @@ address    name                domain  reset  fields
 ``0x140``  ``PMPADDR0`` to 15  fabric  0      at ``0x140 + 4n``: bits 27 to 0, physical address bits 39 to 12
 =========  ==================  ======  =====  =====================================================
 
-``STERR`` is set in the cycle after the crossed store error count changes.
-``csr_irq`` is ``IRQ_EN`` and ``STERR``, from a flip-flop.
+``STERR`` is set for every counted store error, in the cycle after the copy
+of that error reaches the fabric domain, also once ``STERR_COUNT`` has stopped
+at 0xFFFF. ``csr_irq`` is ``IRQ_EN`` and ``STERR``, from a flip-flop. Around
+resets these rules hold:
+
+- A core reset clears the count and sets no ``STERR``.
+- Errors counted while the fabric domain is in reset, up to about six
+  ``hclk`` cycles after ``hresetn`` rises, set no ``STERR``. They show in
+  ``STERR_COUNT`` and ``STERR_ADDR``.
+- A core reset clears an error counted up to about ten ``hclk`` cycles before
+  it acts, before that error reaches the fabric domain.
 
 PMP has 4 KB granularity. Entry ``n`` with A = TOR matches pages from
 ``PMPADDR(n-1)`` (0 for entry 0) up to but not including ``PMPADDR n``. With
@@ -372,7 +381,10 @@ A fabric reset alone returns every CSR to its reset value, answers no AHB
 transfer (``csr_hreadyout`` high, ``csr_hresp`` low, data 0) while
 ``hresetn`` is low, and sends the reset configuration to the core domain once
 it leaves reset. The core keeps working on its current configuration until
-that update lands.
+that update lands. A transfer whose address phase is sampled at the second
+rising edge of ``hclk`` after ``hresetn`` rises, where the fabric reset ends,
+is refused with the two-cycle error response and is not performed. Transfers
+are served as usual from the third edge on.
 
 In scan shift (``scan_en`` high) both clocks run at 100 MHz. In functional
 mode ``scan_en`` is 0 and ``scan_out`` carries no information.

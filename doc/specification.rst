@@ -436,7 +436,9 @@ count the credits and answers of the cache. The first issue after that is
 accepted normally.
 
 A fabric reset alone (``hresetn``) returns every CSR to its reset value and
-answers no AHB transfer while ``hresetn`` is low. Once the fabric leaves
+answers no AHB transfer while ``hresetn`` is low. A transfer sampled at the
+edge where the fabric reset ends is refused with the error response, because
+the slave's registers are still held at that edge. Once the fabric leaves
 reset it pushes the reset configuration to the core domain. The core keeps
 working on its current configuration until that update lands, so traffic
 continues through a fabric reset. In both cases no port accepts a transfer
