@@ -7,6 +7,7 @@
 # Target below the specification's 30 ps, for the new wires of the resized cells
 set ::clock_trim_target 27.0
 set ::clock_trim_rounds 10
+set ::clock_trim_levels 4
 set ::clock_trim_gain 0.2
 # Transition bound at a changed cell's loads, below the 80 ps clock limit
 set ::clock_trim_slew 60.0
@@ -95,11 +96,12 @@ proc trim_clock_leaves {} {
         puts [format "clock_trim: %s: register skew %.1f ps over %d registers, target %.1f ps" \
             $clock $skew [llength $times] $::clock_trim_target]
         for {set round 1} {$round <= $::clock_trim_rounds && $skew > $::clock_trim_target} {incr round} {
-            # Drivers of the earliest and latest registers, and their drivers
+            # Drivers of the earliest and latest registers, and the cells above them up to the
+            # root of a gated branch, whose own tree can hold a thousand registers at one end
             set candidates {}
             foreach end [list [lindex $times 0 0] [lindex $times end 0]] {
                 set cell [trim_clock_driver [sta::sta_to_db_inst [$end instance]]]
-                for {set level 0} {$level < 2 && $cell ne ""} {incr level} {
+                for {set level 0} {$level < $::clock_trim_levels && $cell ne ""} {incr level} {
                     lappend candidates $cell
                     set cell [trim_clock_driver $cell]
                 }

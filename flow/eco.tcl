@@ -114,21 +114,31 @@ foreach vt $cell_vts {
 # can leave a few slew or hold misses, and a round whose router stopped routes every data net again,
 # which moves the wires of paths that the repair never saw. A second stop of the router ends the
 # stage. The database is written again only when a round changed it.
+# A later mode's repair moves the earlier mode's timing, so the functional mode is judged once more
+# after any other mode changed the layout.
 set changed 0
-foreach eco_mode $eco_modes {
+set mode_passes $eco_modes
+for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
+    set eco_mode [lindex $mode_passes $pass]
+    set first_pass [expr {$pass == [lsearch -exact $mode_passes $eco_mode]}]
+    set pass_changed 0
     set scan_enable [expr {$eco_mode eq "shift" ? 1 : 0}]
     set mode_tag [expr {$eco_mode eq "func" ? "" : "_$eco_mode"}]
     set mode_label [expr {$eco_mode eq "func" ? "" : "$eco_mode, "}]
-    if {$eco_mode ne "func"} {
+    if {!$first_pass} {
+        set mode_tag "${mode_tag}_again"
+        set mode_label "${mode_label}again, "
+    }
+    if {$pass > 0} {
         # Time the next mode on the same layout, its constraints in place of the last
         set_mode $eco_mode
-        read_sdc $::env(FLOW_[string toupper $eco_mode]_SDC)
+        read_sdc [expr {$eco_mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_[string toupper $eco_mode]_SDC)}]
         set_propagated_clock [all_clocks]
     }
     read_extraction $eco/${design}_route$mode_tag.spef
 
     # A test case breaks the layout here, in memory only
-    if {$eco_mode eq "func" && [info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
+    if {$eco_mode eq "func" && $first_pass && [info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }
 
     set routed_cells [cell_places $block]
     set routed_pins [net_pins $block]
@@ -138,7 +148,7 @@ foreach eco_mode $eco_modes {
     # A release that names a clock trim resizes the clock cells at the ends of the register skew
     # first; the round below legalises them and routes their nets again with the repair's own cells
     set trimmed 0
-    if {$eco_mode eq "func" && [info exists ::env(FLOW_CLOCK_TRIM)]} {
+    if {$eco_mode eq "func" && $first_pass && [info exists ::env(FLOW_CLOCK_TRIM)]} {
         source $::env(FLOW_CLOCK_TRIM)
         set trimmed [trim_clock_leaves]
     }
@@ -220,6 +230,7 @@ foreach eco_mode $eco_modes {
         }
         puts "eco: [llength $touched] nets rerouted"
         set changed 1
+        set pass_changed 1
         global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
         # Fill again as at routing, ahead of the router
@@ -267,6 +278,7 @@ foreach eco_mode $eco_modes {
         set routed_cells [cell_places $block]
         set routed_pins [net_pins $block]
     }
+    if {$eco_mode ne "func" && $pass_changed} { lappend mode_passes func }
 }
 
 if {$changed} { save_design eco }
