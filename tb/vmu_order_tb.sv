@@ -132,12 +132,13 @@ module vmu_order_tb;
           store_high = p7_pa[lane][39:6];
       end
 
-    // Compare every asking lane
+    // Compare every asking lane. A range whose newest entry goes to the cache now blocks nothing,
+    // because the load's request follows that write.
     expected = 0;
     for (int lane = 0; lane < 2; lane++)
       if (lanes[lane]) begin
         foreach (ranges[k])
-          if (covers(ranges[k], lines[lane]))
+          if (covers(ranges[k], lines[lane]) && !(sb_send_valid && ranges[k].last == sb_send_idx))
             expected = 1;
         if (store_fire)
           for (int other = 0; other < 2; other++)
