@@ -6,8 +6,9 @@
 
 # Target below the specification's 30 ps, for the new wires of the resized cells
 set ::clock_trim_target 27.0
-set ::clock_trim_rounds 10
+set ::clock_trim_rounds 30
 set ::clock_trim_levels 4
+set ::clock_trim_candidates 24
 set ::clock_trim_gain 0.2
 # Transition bound at a changed cell's loads, below the 80 ps clock limit
 set ::clock_trim_slew 60.0
@@ -76,7 +77,46 @@ proc trim_slew {inst} {
     return $worst
 }
 
-# Resize the clock cells at both ends
+# Registers outside a window of the target's width, placed where they stick out least, and by how
+# much they stick out in all: a change that brings one of several equally early registers in is
+# progress although the spread does not move yet
+proc trim_window {times} {
+    set low [lindex $times 0 1]
+    set high [lindex $times end 1]
+    set slack [expr {$high - $low - $::clock_trim_target}]
+    set early {}
+    set late {}
+    foreach item $times {
+        set time [lindex $item 1]
+        if {$time < $low + $slack} { lappend early $time }
+        if {$time > $high - $slack} { lappend late $time }
+    }
+    set best_excess ""
+    for {set step 0} {$step <= 100} {incr step} {
+        set start [expr {$low + $slack * $step / 100.0}]
+        set end [expr {$start + $::clock_trim_target}]
+        set excess 0.0
+        foreach time $early { if {$time < $start} { set excess [expr {$excess + $start - $time}] } }
+        foreach time $late { if {$time > $end} { set excess [expr {$excess + $time - $end}] } }
+        if {$best_excess eq "" || $excess < $best_excess} {
+            set best_excess $excess
+            set best_start $start
+        }
+    }
+    return [list $best_start [expr {$best_start + $::clock_trim_target}]]
+}
+
+proc trim_excess {times start end} {
+    set excess 0.0
+    foreach item $times {
+        set time [lindex $item 1]
+        if {$time < $start} { set excess [expr {$excess + $start - $time}] }
+        if {$time > $end} { set excess [expr {$excess + $time - $end}] }
+    }
+    return $excess
+}
+
+# Resize the clock cells above the registers outside the window, one change a round
 proc trim_clock_leaves {} {
     set block [ord::get_db_block]
     set resized 0
@@ -95,43 +135,74 @@ proc trim_clock_leaves {} {
         set skew [expr {[lindex $times end 1] - [lindex $times 0 1]}]
         puts [format "clock_trim: %s: register skew %.1f ps over %d registers, target %.1f ps" \
             $clock $skew [llength $times] $::clock_trim_target]
+        set refused {}
         for {set round 1} {$round <= $::clock_trim_rounds && $skew > $::clock_trim_target} {incr round} {
-            # Drivers of the earliest and latest registers, and the cells above them up to the
-            # root of a gated branch, whose own tree can hold a thousand registers at one end
+            lassign [trim_window $times] start end
+
+            # Registers near either edge of the window are timed for each trial, the rest once a round
+            set watched {}
+            set outside {}
+            foreach item $times {
+                lassign $item pin time
+                if {$time < $start + 1.0 || $time > $end - 1.0} { lappend watched $pin }
+                if {$time < $start || $time > $end} { lappend outside $item }
+            }
+            set excess [trim_excess [trim_measure $clock $watched] $start $end]
+
+            # Cells above the registers that stick out most, up to the root of a gated branch, whose
+            # own tree can hold a thousand registers at one end
             set candidates {}
-            foreach end [list [lindex $times 0 0] [lindex $times end 0]] {
-                set cell [trim_clock_driver [sta::sta_to_db_inst [$end instance]]]
+            foreach item [lsort -real -decreasing -command [list apply {{start end a b} {
+                set da [expr {max($start - [lindex $a 1], [lindex $a 1] - $end)}]
+                set db [expr {max($start - [lindex $b 1], [lindex $b 1] - $end)}]
+                expr {$da < $db ? -1 : $da > $db ? 1 : 0}
+            }} $start $end] $outside] {
+                set cell [trim_clock_driver [sta::sta_to_db_inst [[lindex $item 0] instance]]]
                 for {set level 0} {$level < $::clock_trim_levels && $cell ne ""} {incr level} {
-                    lappend candidates $cell
+                    if {[lsearch -exact $candidates $cell] < 0 && [lsearch -exact $refused $cell] < 0} {
+                        lappend candidates $cell
+                    }
                     set cell [trim_clock_driver $cell]
                 }
+                if {[llength $candidates] >= $::clock_trim_candidates} break
             }
+
             set best ""
-            set best_skew $skew
-            foreach inst [lsort -unique $candidates] {
+            set best_excess [expr {$excess - $::clock_trim_gain}]
+            foreach inst $candidates {
                 set master [[$inst getMaster] getName]
                 foreach size [trim_sizes $master] {
                     replace_cell $inst $size
-                    set trial [trim_measure $clock $pins]
-                    set trial_skew [expr {[lindex $trial end 1] - [lindex $trial 0 1]}]
+                    set trial [trim_excess [trim_measure $clock $watched] $start $end]
                     set slew [trim_slew $inst]
-                    if {$slew <= $::clock_trim_slew && $trial_skew < $best_skew - $::clock_trim_gain} {
+                    if {$slew <= $::clock_trim_slew && $trial < $best_excess} {
                         set best [list $inst $master $size $slew]
-                        set best_skew $trial_skew
+                        set best_excess $trial
                     }
                     replace_cell $inst $master
                 }
             }
             if {$best eq ""} {
-                puts [format "clock_trim: %s: round %d: no size of the %d cells at the ends narrows %.1f ps" \
-                    $clock $round [llength [lsort -unique $candidates]] $skew]
+                puts [format "clock_trim: %s: round %d: no size of the %d cells above the %d registers outside %.1f to %.1f ps narrows them" \
+                    $clock $round [llength $candidates] [llength $outside] $start $end]
                 break
             }
+
+            # Keep the change only if the whole tree's spread does not grow
             lassign $best inst master size slew
             replace_cell $inst $size
+            set trial_times [trim_measure $clock $pins]
+            set trial_skew [expr {[lindex $trial_times end 1] - [lindex $trial_times 0 1]}]
+            if {$trial_skew > $skew + $::clock_trim_gain} {
+                replace_cell $inst $master
+                lappend refused $inst
+                puts [format "clock_trim: %s: round %d: %s to %s would widen the skew to %.1f ps, left as %s" \
+                    $clock $round [$inst getName] $size $trial_skew $master]
+                continue
+            }
             incr resized
-            set times [trim_measure $clock $pins]
-            set skew [expr {[lindex $times end 1] - [lindex $times 0 1]}]
+            set times $trial_times
+            set skew $trial_skew
             puts [format "clock_trim: %s: round %d: %s from %s to %s, register skew %.1f ps (%.1f to %.1f ps), %.1f ps transition at its loads" \
                 $clock $round [$inst getName] $master $size $skew [lindex $times 0 1] [lindex $times end 1] $slew]
         }
