@@ -1,16 +1,26 @@
 diff -ruN a/rtl/vmu.sv b/rtl/vmu.sv
 --- a/rtl/vmu.sv
 +++ b/rtl/vmu.sv
-@@ -131,6 +131,8 @@
+@@ -131,6 +131,10 @@
    logic               flush_valid;
    logic [4:0]         flush_iid;
    logic [4:0]         flush_end;
 +  logic               kill_pending;
 +  logic               flush_pending;
++  logic               end_pending;
++  logic               index_read_open;
    logic [4:0]         oldest_iid;
    logic [31:0]        desc_ff;
    logic [31:0][1:0]   desc_eew;
-@@ -424,6 +426,8 @@
+@@ -418,12 +422,16 @@
+     .be_fault_va       (be_fault_va),
+     .be_end_valid      (be_end_valid),
+     .be_end_ready      (be_end_ready),
++    .end_pending       (end_pending),
++    .index_read_open   (index_read_open),
+     .be_end_iid        (be_end_iid),
+     .be_end_fault      (be_end_fault),
+     .flush_valid       (flush_valid),
      .flush_iid         (flush_iid),
      .flush_end         (flush_end),
      .flush_done        (flush_done),
@@ -19,15 +29,17 @@ diff -ruN a/rtl/vmu.sv b/rtl/vmu.sv
      .oldest_iid        (oldest_iid),
      .desc_ff           (desc_ff),
      .desc_eew          (desc_eew),
-@@ -567,6 +571,7 @@
+@@ -567,6 +575,9 @@
      .queue_mode        (queue_mode),
      .queue_vs2         (queue_vs2),
      .queue_vl          (queue_vl),
 +    .queue_vstart      (queue_vstart),
++    .end_pending       (end_pending),
++    .index_read_open   (index_read_open),
      .index_value0      (index_value0),
      .index_value1      (index_value1)
    );
-@@ -637,6 +642,7 @@
+@@ -637,6 +648,7 @@
      .flush_valid    (flush_valid),
      .flush_iid      (flush_iid),
      .flush_end      (flush_end),
@@ -35,7 +47,7 @@ diff -ruN a/rtl/vmu.sv b/rtl/vmu.sv
      .end_taken      (be_end_taken),
      .end_iid        (be_end_iid),
      .ldb_end_iid    (ldb_end_iid),
-@@ -844,6 +850,9 @@
+@@ -844,6 +856,9 @@
      .be_fault_field (be_fault_field),
      .cm_end_count   (cm_end_count),
      .cm_end_fault   (cm_end_fault),
@@ -290,15 +302,20 @@ diff -ruN a/rtl/vmu_csr.sv b/rtl/vmu_csr.sv
 diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
 --- a/rtl/vmu_index.sv
 +++ b/rtl/vmu_index.sv
-@@ -40,6 +40,7 @@
+@@ -40,6 +40,12 @@
    input  logic [1:0]       queue_mode,
    input  logic [4:0]       queue_vs2,
    input  logic [9:0]       queue_vl,
 +  input  logic [9:0]       queue_vstart,
++
++  // completion hold for index rows still on offer
++  input  logic             end_pending,
++  output logic             index_read_open,
++
    output logic [63:0]      index_value0,
    output logic [63:0]      index_value1
  );
-@@ -80,6 +81,9 @@
+@@ -80,6 +86,9 @@
    logic              ahead_q;
    logic [4:0]        ahead_vs2_q;
  
@@ -308,7 +325,7 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
    logic              transfer;
    logic              load_port;
    logic [2:0]        outstanding;
-@@ -109,6 +113,8 @@
+@@ -109,6 +118,8 @@
    logic [511:0]      row;
    logic [127:0]      chunk;
    logic [4:0]        pair_offset;
@@ -317,7 +334,7 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
  
    // Turn a read into a dropped one when its requester forgets it. A read
    // ahead that the starting instruction keeps becomes one of its own.
-@@ -147,7 +153,7 @@
+@@ -147,7 +158,7 @@
    always_comb begin
      load_port = ~vrf_rd_valid | vrf_rd_ready;
      load = ~next_valid_q & ((outstanding + {2'd0, vrf_rd_valid}) < 3'd4);
@@ -326,7 +343,23 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
      grant_index = load & ~mask_rd_valid & index_request & (~store_first_q | ~st_rd_valid);
      grant_store = load & ~mask_rd_valid & st_rd_valid & ~grant_index;
      grant_ahead = load & ~mask_rd_valid & ~index_request & ~st_rd_valid & ahead_request;
-@@ -178,20 +184,32 @@
+@@ -157,6 +168,15 @@
+     vrf_rd_idle = ~vrf_rd_valid & ~next_valid_q & (outstanding == 3'd0);
+   end
+ 
++  // An index row of the running instruction, or a dropped read, that is offered or waits for the
++  // port holds back every completion, because a read still offered after its instruction completes
++  // may meet a register that the sequencer has already rewritten. A prefetch can read a row without
++  // an active element, which the instruction does not wait for.
++  always_comb begin
++    index_read_open = (vrf_rd_valid & (((port_tag_q.source == SOURCE_INDEX) & ~port_tag_q.ahead) | (port_tag_q.source == SOURCE_DROP)))
++                    | (next_valid_q & (((next_tag_q.source == SOURCE_INDEX) & ~next_tag_q.ahead) | (next_tag_q.source == SOURCE_DROP)));
++  end
++
+   // Select the granted register
+   always_comb begin
+     grant_reg = st_rd_reg;
+@@ -178,20 +198,32 @@
    end
  
    // A flush or a new indexed instruction forgets the index rows, and a
@@ -366,7 +399,7 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
                    & ~slot_pending_q[0] & ahead_free;
    end
  
-@@ -212,9 +230,9 @@
+@@ -212,9 +244,9 @@
        if (!load_port) begin
          port_tag_q <= drop_read(port_tag_q, index_drop, ahead_keep, mask_cancel);
        end else if (next_valid_q) begin
@@ -378,7 +411,7 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
        end else begin
          vrf_rd_valid <= grant;
          vrf_rd_reg <= grant_reg;
-@@ -222,12 +240,12 @@
+@@ -222,12 +254,12 @@
        end
  
        // waiting request
@@ -393,28 +426,30 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
        end
  
        if (grant_index) begin
-@@ -268,7 +286,9 @@
+@@ -268,7 +300,11 @@
    end
  
    // Fetch the wanted row on demand, then prefetch the next one while the
 -  // indexed instruction runs
 +  // indexed instruction runs. The prefetch waits for the first row that the
 +  // instruction asks for, because one with no active element never asks
-+  // and may complete while a prefetched read is still on offer.
++  // and may complete while a prefetched read is still on offer. It also
++  // waits while an ended instruction awaits its completion, which a read
++  // granted in that cycle could no longer hold back.
    always_comb begin
      index_request = 1'b0;
      index_row = want_row;
-@@ -276,7 +296,8 @@
+@@ -276,7 +312,8 @@
        index_request = 1'b0;
      end else if (index_want & ~want_held & ~slot_pending_q[want_slot]) begin
        index_request = 1'b1;
 -    end else if (index_busy & want_held & ~next_held & ~slot_pending_q[next_slot] & (next_row <= last_row_q)) begin
-+    end else if (index_busy & (wanted_q | index_want) & want_held & ~next_held & ~slot_pending_q[next_slot]
++    end else if (index_busy & (wanted_q | index_want) & ~end_pending & want_held & ~next_held & ~slot_pending_q[next_slot]
 +                 & (next_row <= last_row_q)) begin
        index_request = 1'b1;
        index_row = next_row;
      end
-@@ -293,6 +314,7 @@
+@@ -293,6 +330,7 @@
        last_row_q <= '0;
        ahead_q <= 1'b0;
        ahead_vs2_q <= '0;
@@ -422,7 +457,7 @@ diff -ruN a/rtl/vmu_index.sv b/rtl/vmu_index.sv
      end else if (index_drop) begin
        // A kept row stays in the even slot, filled by a read ahead that answers now
        ahead_q <= 1'b0;
-@@ -307,16 +329,23 @@
+@@ -307,16 +345,23 @@
          slot_valid_q <= '0;
          slot_pending_q <= '0;
        end
@@ -510,7 +545,7 @@ diff -ruN a/rtl/vmu_ldb.sv b/rtl/vmu_ldb.sv
          send_ptr <= new_tail;
          send_cursor <= '0;
        end else if (s0_issue) begin
-@@ -606,7 +617,7 @@
+@@ -606,13 +617,17 @@
          out_row <= load_row;
          out_done <= s1_done;
          out_fault <= s1_fault;
@@ -519,7 +554,17 @@ diff -ruN a/rtl/vmu_ldb.sv b/rtl/vmu_ldb.sv
          out_iid <= s1_iid;
          vrf_wr_reg <= s1_reg;
          vrf_wr_be <= s1_be;
-@@ -678,6 +689,7 @@
+       end else if (out_retire) begin
+         out_row <= 1'b0;
+         out_done <= 1'b0;
++      end else if (out_row && vrf_wr_ready) begin
++        // The row is written while its end token waits for the sequencer
++        // interface, so it must not be offered again
++        out_row <= 1'b0;
+       end
+       if (flush_valid && out_iid_dropped && !s1_move) begin
+         out_dropped <= 1'b1;
+@@ -678,6 +693,7 @@
        assert (!flush_valid || !tail_cut || (new_tail == (head_ptr + keep_count)));
        assert (!flush_valid || (ended_cut == ((ended_ptr - head_ptr) > keep_count)));
        assert (!flush_valid || (send_cut == ((send_ptr - head_ptr) > keep_count)));
@@ -689,7 +734,15 @@ diff -ruN a/rtl/vmu_sb.sv b/rtl/vmu_sb.sv
 diff -ruN a/rtl/vmu_seq_if.sv b/rtl/vmu_seq_if.sv
 --- a/rtl/vmu_seq_if.sv
 +++ b/rtl/vmu_seq_if.sv
-@@ -87,6 +87,8 @@
+@@ -81,12 +81,16 @@
+   output logic             be_end_ready,
+   input  logic [4:0]       be_end_iid,
+   input  logic             be_end_fault,
++  output logic             end_pending,
++  input  logic             index_read_open,
+ 
+   // flush
+   output logic             flush_valid,
    output logic [4:0]       flush_iid,
    output logic [4:0]       flush_end,
    input  logic             flush_done,
@@ -698,7 +751,7 @@ diff -ruN a/rtl/vmu_seq_if.sv b/rtl/vmu_seq_if.sv
  
    // instruction descriptors
    output logic [4:0]       oldest_iid,
-@@ -239,6 +241,10 @@
+@@ -239,6 +243,10 @@
      oldest_iid = oldest_q;
    end
  
@@ -709,6 +762,32 @@ diff -ruN a/rtl/vmu_seq_if.sv b/rtl/vmu_seq_if.sv
    // Accept an instruction into the queue and the table
    always_comb begin
      issue = seq_issue_valid & seq_issue_ready;
+@@ -273,7 +281,8 @@
+     end
+   end
+ 
+-  // Complete the oldest ended instruction, except in the cycle after a kill.
++  // Complete the oldest ended instruction, except in the cycle after a kill
++  // and while an index row read is still offered or waiting for the port.
+   // A kill in the same cycle is applied only to the completion flop, so the
+   // kill input stays a few gates from its flops. The completion is hidden
+   // when the kill names it or the instruction whose completion is shown
+@@ -281,12 +290,14 @@
+   always_comb begin
+     end_iid = end_queue_q[0][5:1];
+     end_fault = end_queue_q[0][0];
+-    end_take = (end_count_q != 2'd0) & ~kill_q;
++    end_take = (end_count_q != 2'd0) & ~kill_q & ~index_read_open;
+     complete = end_take & desc_valid[end_iid];
+     trim = end_fault & desc_ff[end_iid] & ~desc_store[end_iid] & (record_q.elem != 10'd0);
+     kill_hits_done = seq_kill_valid & ((tag_q[end_iid] == seq_kill_tag) | (seq_done_valid & (seq_done_tag == seq_kill_tag)));
+   end
+ 
++  assign end_pending = end_count_q != 2'd0;
++
+   // Start a flush for a kill or for an instruction that ended on a fault
+   always_comb begin
+     flush_event = 1'b0;
 diff -ruN a/rtl/vmu_st_align.sv b/rtl/vmu_st_align.sv
 --- a/rtl/vmu_st_align.sv
 +++ b/rtl/vmu_st_align.sv
