@@ -625,6 +625,16 @@ package vmu_agents_pkg;
     bit          keep_reads = 0;
     read_event_t read_log [$];
 
+    // Row writes newly offered and taken, logged while log_rows is set. An offer held from the
+    // cycle before, not yet taken, is not a new offer.
+    bit         log_rows = 0;
+    bit         write_held = 0;
+    bit         row_offered = 0;
+    longint     offer_cycles [$];
+    int         offer_regs [$];
+    longint     write_cycles [$];
+    int         write_regs [$];
+
     function new();
       for (int r = 0; r < 32; r++)
         regs[r] = '0;
@@ -647,6 +657,8 @@ package vmu_agents_pkg;
       read_data.delete();
       last_read_due = 0;
       outstanding = 0;
+      write_held = 0;
+      row_offered = 0;
     endfunction
 
     function bit idle();
@@ -673,10 +685,22 @@ package vmu_agents_pkg;
       if (keep_reads && read_valid)
         read_log.push_back('{cycle, read_reg, read_ready});
 
+      // Log new offers
+      row_offered = write_valid && !write_held;
+      write_held = write_valid && !write_ready;
+      if (log_rows && row_offered) begin
+        offer_cycles.push_back(cycle);
+        offer_regs.push_back(int'(write_reg));
+      end
+
       // Row write
       if (write_valid && write_ready) begin
         wrote = 1;
         writes++;
+        if (log_rows) begin
+          write_cycles.push_back(cycle);
+          write_regs.push_back(int'(write_reg));
+        end
         regs[write_reg] = (regs[write_reg] & ~byte_mask(write_enables)) | (write_data & byte_mask(write_enables));
       end
 

@@ -272,15 +272,17 @@
       pmp_standard();
     endtask
 
-    // Watch the read port for a request offered after an instruction completed
+    // Watch the read port for a request offered after an instruction completed, up to the issue
+    // of a next instruction, whose own reads may follow
     int  read_cursor;
     bit  late_read_reported;
 
-    task automatic watch_reads(issue_record empty, int count, int hold);
+    task automatic watch_reads(issue_record empty, int count, int hold, issue_record next = null);
       repeat (count) begin
         clock_rise();
         while (read_cursor < vrf.read_log.size()) begin
           if (empty.state == COMPLETED && vrf.read_log[read_cursor].cycle > empty.done_cycle &&
+              (next == null || next.state == WAITING || vrf.read_log[read_cursor].cycle <= next.issue_cycle) &&
               !late_read_reported) begin
             fail($sformatf("index_read_after_done: read of v%0d offered in cycle %0d, after %s completed in cycle %0d, with the register file holding reads for %0d cycles from its issue",
                            vrf.read_log[read_cursor].number, vrf.read_log[read_cursor].cycle, empty.describe(),
@@ -291,6 +293,21 @@
         end
       end
     endtask
+
+    // Count the reads of each row from a cycle to the end of an instruction
+    function automatic void check_reads_once(issue_record next, longint first_cycle);
+      int reads [32];
+      foreach (reads[r])
+        reads[r] = 0;
+      foreach (vrf.read_log[k])
+        if (vrf.read_log[k].taken && vrf.read_log[k].cycle >= first_cycle &&
+            vrf.read_log[k].cycle <= next.done_cycle) begin
+          reads[vrf.read_log[k].number]++;
+          if (reads[vrf.read_log[k].number] == 2)
+            fail($sformatf("index_read_after_done: v%0d read twice during %s, again in cycle %0d",
+                           vrf.read_log[k].number, next.describe(), vrf.read_log[k].cycle));
+        end
+    endfunction
 
     // An indexed load with no active element waits behind a long load while the register file
     // holds its reads. Once it has completed, its index rows are rewritten and the next indexed
@@ -308,7 +325,6 @@
         issue_record stream;
         issue_record empty;
         issue_record next;
-        int reads [32];
         int waited;
         wait_quiet();
         vrf.read_log.delete();
@@ -362,21 +378,184 @@
           continue;
         end
 
-        // Count the reads of each row during the next one
-        foreach (reads[r])
-          reads[r] = 0;
-        foreach (vrf.read_log[k])
-          if (vrf.read_log[k].taken && vrf.read_log[k].cycle >= next.issue_cycle &&
-              vrf.read_log[k].cycle <= next.done_cycle) begin
-            reads[vrf.read_log[k].number]++;
-            if (reads[vrf.read_log[k].number] == 2)
-              fail($sformatf("index_read_after_done: v%0d read twice during %s, again in cycle %0d",
-                             vrf.read_log[k].number, next.describe(), vrf.read_log[k].cycle));
-          end
+        check_reads_once(next, next.issue_cycle);
       end
+      note("index_read_after_done: 4 rounds with reads held for 20 to 200 cycles");
+      masked_index_read_after_done();
       vrf.keep_reads = 0;
       vrf.read_log.delete();
-      note("index_read_after_done: 4 rounds with reads held for 20 to 200 cycles");
+    endtask
+
+    // Tell whether a read of a register was taken from a cycle on
+    function automatic bit read_taken(int number, longint first_cycle);
+      foreach (vrf.read_log[k])
+        if (vrf.read_log[k].taken && vrf.read_log[k].number == number && vrf.read_log[k].cycle >= first_cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Fill index_list with offsets into a four-page area, aligned to the element
+    function automatic void area_indices(int vl, int eew, int ieew);
+      index_list.delete();
+      for (int i = 0; i < vl; i++)
+        index_list.push_back(ieew == 0 ? 64'(random_range(0, 255 >> eew) << eew)
+                                       : 64'(random_range(0, (16384 >> eew) - 1) << eew));
+    endfunction
+
+    // Masked indexed loads and stores whose later index rows hold no active element, while the
+    // unit prefetches the next row. The register file holds its reads from the take of the last
+    // row with an active element, from the take of the row after it, or from a few cycles after
+    // the issue. An unmasked indexed load on the same registers follows with the rows rewritten,
+    // issued at the completion or 40 cycles after it.
+    task automatic masked_index_read_after_done();
+      bit [63:0] area;
+      int holds [4];
+      int rounds;
+      int held_at_done;
+      begin_phase();
+      area = region(4);
+      warm_pages(area, 4);
+      holds = '{20, 60, 120, 200};
+      rounds = 32;
+      held_at_done = 0;
+      for (int round = 0; round < rounds; round++) begin
+        issue_record masked;
+        issue_record next;
+        bit [511:0] mask;
+        int ieew;
+        int per_row;
+        int rows;
+        int active_rows;
+        int vl;
+        int eew;
+        int emul;
+        int moment;
+        int hold;
+        int trigger;
+        bit store;
+        bit behind;
+        int waited;
+        int limit;
+        string source;
+        string kind;
+        wait_quiet();
+        vrf.read_log.delete();
+        read_cursor = 0;
+        late_read_reported = 0;
+
+        // Size the index group and the data group
+        ieew = round % 4;
+        per_row = 64 >> ieew;
+        rows = 2 + (3 * round + round / 4) % 7;
+        active_rows = 1 + (round / 4) % (rows - 1);
+        vl = (rows - 1) * per_row + random_range(1, per_row);
+        eew = 0;
+        while (eew < 3 && (vl << (eew + 1)) <= 512)
+          eew++;
+        eew = random_range(0, eew);
+        emul = 0;
+        while ((64 << emul) < (vl << eew))
+          emul++;
+        moment = (round + round / 4) % 3;
+        hold = holds[(round / 4) % 4];
+        store = chance(50);
+        behind = chance(50);
+
+        // Activate elements in the first rows only
+        mask = random_row();
+        for (int i = 0; i < 512; i++)
+          if (i < vl && i / per_row >= active_rows)
+            mask[i] = 1'b0;
+        case (random_range(0, 2))
+          0: for (int i = 0; i < active_rows * per_row; i++)
+               mask[i] = 1'b1;
+          1: for (int i = 0; i < (active_rows - 1) * per_row; i++)
+               mask[i] = 1'b0;
+          default: ;
+        endcase
+        mask[active_rows * per_row - 1] = 1'b1;
+
+        area_indices(vl, eew, ieew);
+        set_indices(8, ieew);
+        case (moment)
+          0: source = "the take of the last row with an active element";
+          1: source = "the take of the row after it";
+          default: source = $sformatf("%0d cycles after the issue", 2 + 5 * (round % 5));
+        endcase
+        kind = "load";
+        if (store)
+          kind = "store";
+        if (behind)
+          source = {source, ", the next load at the completion"};
+        note($sformatf("index_read_after_done: masked %s at EEW %0d, index EEW %0d, vl %0d, %0d of %0d rows active, reads held %0d cycles from %s",
+                       kind, 8 << eew, 8 << ieew, vl, active_rows, rows, hold, source));
+
+        masked = push(indexed(store, chance(50), eew, ieew, emul, 16, 8, area, vl));
+        preload_mask(masked, mask);
+        if (store)
+          preload_data(masked);
+
+        // Rewrite the index rows as the next load issues, which waits for the completion
+        next = null;
+        if (behind) begin
+          area_indices(vl, eew, ieew);
+          next = push_indexed(indexed(0, round % 3 == 0, eew, ieew, emul, 24, 8, area, vl));
+        end
+
+        // Hold the reads at the chosen moment
+        waited = 0;
+        while (masked.state == WAITING && waited < 400) begin
+          clock_rise();
+          waited++;
+        end
+        trigger = moment == 0 ? 8 + active_rows - 1 : 8 + active_rows;
+        limit = waited + 200;
+        if (moment == 2)
+          repeat (2 + 5 * (round % 5))
+            clock_rise();
+        else
+          while (!read_taken(trigger, masked.issue_cycle) && masked.state != COMPLETED && waited < limit) begin
+            clock_rise();
+            waited++;
+          end
+        vrf.read_ready_percent = 0;
+        watch_reads(masked, hold, hold, next);
+        if (masked.state == COMPLETED)
+          held_at_done++;
+        vrf.read_ready_percent = 100;
+        waited = 0;
+        while (masked.state != COMPLETED && waited < 4000) begin
+          watch_reads(masked, 1, hold, next);
+          waited++;
+        end
+        if (masked.state != COMPLETED) begin
+          fail($sformatf("index_read_after_done: %s did not complete", masked.describe()));
+          continue;
+        end
+
+        // Rewrite the index rows, then issue a load that reads all of them
+        if (!behind) begin
+          watch_reads(masked, 40, hold);
+          area_indices(vl, eew, ieew);
+          set_indices(8, ieew);
+          next = push(indexed(0, round % 3 == 0, eew, ieew, emul, 24, 8, area, vl));
+        end
+        waited = 0;
+        while (next.state == WAITING && waited < 4000) begin
+          watch_reads(masked, 1, hold, next);
+          waited++;
+        end
+        watch_reads(masked, 1, hold, next);
+        wait_idle();
+        if (next.state != COMPLETED) begin
+          fail($sformatf("index_read_after_done: %s did not complete", next.describe()));
+          continue;
+        end
+
+        check_reads_once(next, next.issue_cycle);
+      end
+      note($sformatf("index_read_after_done: %0d masked rounds, %0d of them completed while the reads were held",
+                     rounds, held_at_done));
     endtask
 
     // Wait until every retired store has left the store buffer and been answered

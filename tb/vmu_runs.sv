@@ -1559,6 +1559,7 @@ package vmu_runs_pkg;
         return;
       end
       bring_up();
+      kill_case_alone();
       cache.latency_min = 2;
       cache.latency_max = 12;
       area = region(8);
@@ -1899,6 +1900,9 @@ package vmu_runs_pkg;
       // A lone store killed around its retirement
       kill_retire_phase();
       load_passes_store();
+
+      // Kills against rows being sent, a running flush and ended instructions
+      kill_cases();
       finish_run();
     endtask
 

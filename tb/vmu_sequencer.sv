@@ -131,6 +131,17 @@ package vmu_sequencer_pkg;
     bit         stray_inputs;
     bit         offer_with_kill;
 
+    // Kill sent in the cycle in which a row write is first offered
+    issue_record    kill_on_row = null;
+
+    // Last cycle in which the unit could take issue
+    longint     ready_cycle = -1;
+
+    // Completions as shown, logged while log_done is set
+    bit         log_done = 0;
+    longint     done_cycles [$];
+    int         done_tags [$];
+
     longint     issued;
     longint     completions;
     longint     traps;
@@ -211,6 +222,7 @@ package vmu_sequencer_pkg;
       end
       tags_busy = '0;
       kill_target = null;
+      kill_on_row = null;
       invalidate_request = 0;
       unperformed.delete();
       flushing.delete();
@@ -690,6 +702,10 @@ package vmu_sequencer_pkg;
     function void take_completion(bit in_reset, bit done_valid, bit [4:0] done_tag, bit done_trap,
                                   bit [4:0] done_cause, bit [9:0] done_vstart, bit [63:0] done_tval,
                                   bit done_trim, bit [9:0] done_vl);
+      if (!in_reset && done_valid && log_done) begin
+        done_cycles.push_back(cycle);
+        done_tags.push_back(int'(done_tag));
+      end
       if (!in_reset && done_valid)
         complete(done_tag, done_trap, done_cause, done_vstart, done_tval, done_trim, done_vl);
     endfunction
@@ -706,6 +722,8 @@ package vmu_sequencer_pkg;
       invalidate = 0;
       if (!in_reset && issue_ready)
         flushing.delete();
+      if (!in_reset && issue_ready)
+        ready_cycle = cycle;
       if (in_reset) begin
         if (stray_inputs) begin
           noise = random32();
@@ -723,6 +741,13 @@ package vmu_sequencer_pkg;
         invalidate = 1;
         invalidate_request = 0;
       end
+
+      // Kill as a row is first offered
+      if (kill_on_row != null)
+        if (vrf.row_offered) begin
+          kill_target = kill_on_row;
+          kill_on_row = null;
+        end
 
       // Send a pending kill
       if (kill_target != null) begin
