@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 #
-# The sign-off function checks run on cores 8 to 14 beside the layout steps on cores 0 to 7.
+# Every step checks release 1.3, whose RTL and testbench are patched copies. The sign-off function
+# checks run on cores 8 to 14 beside the layout steps on cores 0 to 7.
 # A failed step whose key stands in signoff/pending is reported as a listed miss and does not
 # fail the run, as the sign-off command treats its own pending rows. Any other failure does.
 set -u
@@ -28,33 +29,45 @@ step() {
   return 1
 }
 
-# Lock, design description, bench, coverage and mutants
-# Then the fault-injection bench, which the sign-off bench may not hold, the unit benches, the
-# bench's own bad inputs, and the twelve runs in the four-state simulator
+# Patched copy of the RTL and testbench of release 1.3, which every later step reads
+steps=(sources)
+if ! step sources make fix-sources; then
+  echo "ci: no sources, nothing else ran"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+copy=ECO_SOURCE_STEP=
+
+# Lock, design description, bench, coverage and mutants on release 1.3
+# Then both benches with their probes, the unit benches, the bench's own bad inputs, the new cases
+# on the 1.2 RTL, and the twelve runs in the four-state simulator
 {
-  step signoff_function taskset -c 8-14 signoff run signoff/vmu.toml --only lock,design,bench,coverage,mutants \
+  step signoff_function taskset -c 8-14 signoff run signoff/vmu_fix.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j 7
-  step bench_inject make bench-inject BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
-  step bench_units make bench-units bench-units-two-state BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
-  step bench_cases make test-index-reads test-page-check BENCH_DIR=build/ci_bench BENCH_CPUS=8-14 BENCH_JOBS=7
-  step bench_four_state make bench-poppy BENCH_DIR=build/ci_bench BENCH_CPUS=8-14
+  step bench_probes make fix-bench $copy BENCH_CPUS=8-14
+  step bench_units make fix-units BENCH_CPUS=8-14
+  step bench_cases make fix-cases $copy BENCH_CPUS=8-14 BENCH_JOBS=7
+  step bench_four_state make fix-poppy BENCH_CPUS=8-14
 } &
 function_job=$!
 
-# Flow through global placement, with its checks in both modes, then the checks that need it
-steps=(signoff_function bench_inject bench_units bench_cases bench_four_state flow_global)
-if step flow_global make ci-flow CPUS=0-7; then
+# Flow through global placement of release 1.3, with its checks in both modes, then the checks that
+# need it
+steps+=(signoff_function bench_probes bench_units bench_cases bench_four_state flow_global)
+if step flow_global make fix-ci-ci-flow CPUS=0-7; then
   steps+=(floorplan_check check_self_tests signoff_early equivalence)
-  step floorplan_check make check-floorplan CHECK_STAGE=global CPUS=0-7
-  step check_self_tests make test-checks CHECK_STAGE=global CPUS=0-7
-  step signoff_early make early EARLY_STAGE=global CPUS=0-7
-  step equivalence make equiv CPUS=0-7
+  step floorplan_check make fix-ci-check-floorplan CHECK_STAGE=global CPUS=0-7
+  step check_self_tests make fix-ci-test-checks CHECK_STAGE=global CPUS=0-7
+  step signoff_early make fix-ci-early EARLY_STAGE=global CPUS=0-7
+  step equivalence make fix-ci-equiv CPUS=0-7
 fi
 
-# Release 1.1 bench on the patched copy, on the layout's cores once the flow steps are done
-steps+=(eco_bench eco_bench_test)
-step eco_bench make eco-sources eco-bench BENCH_CPUS=0-7 BENCH_JOBS=8
-step eco_bench_test make test-eco-bench test-eco-regfile BENCH_CPUS=0-7 BENCH_JOBS=8
+# The page check and register-file cases, and the new cases on the 1.2 RTL, on the layout's cores
+# once the flow steps are done
+steps+=(page_check_cases repair_cases)
+step page_check_cases make test-eco-bench test-eco-regfile $copy ECO_DIR=build/vmu_fix ECO_SRC=build/vmu_fix/src \
+  BENCH_CPUS=0-7 BENCH_JOBS=8
+step repair_cases make test-kill-cases test-port-cases BENCH_CPUS=0-7 BENCH_JOBS=8
 wait $function_job
 
 # Tally the verdicts, misses listed in signoff/pending aside
