@@ -525,13 +525,17 @@
     endtask
 
     // With +case naming a kill case, run it alone and finish
-    task automatic kill_case_alone();
+    function automatic bit kill_case_named();
       string name;
       if (!$value$plusargs("case=%s", name))
-        return;
-      if (!(name inside {"kill_reissue_rows", "kill_rows_offered", "kill_pending_retire", "kill_ended_stores",
-                         "kill_ended_loads"}))
-        return;
+        return 0;
+      return name inside {"kill_reissue_rows", "kill_rows_offered", "kill_pending_retire", "kill_ended_stores",
+                          "kill_ended_loads"};
+    endfunction
+
+    task automatic kill_case_alone();
+      string name;
+      void'($value$plusargs("case=%s", name));
       kill_case(name);
       finish_run();
     endtask

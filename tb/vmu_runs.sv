@@ -1559,7 +1559,10 @@ package vmu_runs_pkg;
         return;
       end
       bring_up();
-      kill_case_alone();
+      if (kill_case_named()) begin
+        kill_case_alone();
+        return;
+      end
       cache.latency_min = 2;
       cache.latency_max = 12;
       area = region(8);
