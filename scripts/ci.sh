@@ -39,12 +39,13 @@ fi
 copy=ECO_SOURCE_STEP=
 
 # Lock, design description, bench, coverage and mutants on release 1.3
-# Then both benches with their probes, the unit benches, the bench's own bad inputs, the new cases
+# Then both benches with their probes, each kill and port case alone, the unit benches, the bench's own bad inputs, the new cases
 # on the 1.2 RTL, and the twelve runs in the four-state simulator
 {
   step signoff_function taskset -c 8-14 signoff run signoff/vmu_fix.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j 7
   step bench_probes make fix-bench $copy BENCH_CPUS=8-14
+  step case_runs make fix-case-runs BENCH_CPUS=8-14
   step bench_units make fix-units BENCH_CPUS=8-14
   step bench_cases make fix-cases $copy BENCH_CPUS=8-14 BENCH_JOBS=7
   step bench_four_state make fix-poppy BENCH_CPUS=8-14
@@ -53,7 +54,7 @@ function_job=$!
 
 # Flow through global placement of release 1.3, with its checks in both modes, then the checks that
 # need it
-steps+=(signoff_function bench_probes bench_units bench_cases bench_four_state flow_global)
+steps+=(signoff_function bench_probes case_runs bench_units bench_cases bench_four_state flow_global)
 if step flow_global make fix-ci-ci-flow CPUS=0-7; then
   steps+=(floorplan_check check_self_tests signoff_early equivalence)
   step floorplan_check make fix-ci-check-floorplan CHECK_STAGE=global CPUS=0-7

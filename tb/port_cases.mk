@@ -30,3 +30,31 @@ test-port-cases: $(ECO_SOURCE_STEP)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "test: FAIL, $$failed cases did not fail on the 1.2 RTL"; exit 1; fi
 	@echo "test: every port case failed on the 1.2 RTL as it should"
+
+.PHONY: test-cases-pass fix-case-runs
+
+# Each kill and port case alone on the bench of $(ECO_DIR), with its run's seed, must pass. On the
+# 1.3 RTL: make fix-case-runs, after fix-bench has built that bench.
+test-cases-pass:
+	@echo "test: each kill and port case alone must pass on the RTL of $(ECO_DIR)"
+	@mkdir -p $(ECO_DIR)/case_runs
+	@failed=0; \
+	for entry in $(KILL_CASES) $(PORT_CASES); do \
+	  name=$${entry%%:*}; run=$${entry#*:}; \
+	  seed=$$(echo $(BENCH_RUNS) | tr ' ' '\n' | sed -n "s/^$$run://p"); \
+	  log=$(ECO_DIR)/case_runs/$$name.log; \
+	  t0=$$(date +%s%N); \
+	  timeout 300 taskset -c $(BENCH_CPUS) $(ECO_DIR)/bench/obj/vmu_tb +test=$$run +seed=$$seed +case=$$name \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  t1=$$(date +%s%N); \
+	  last="$$(grep '^BENCH' $$log | tail -n 1)"; \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then verdict=passes; line="$$last"; \
+	  else verdict=FAILS; failed=$$((failed + 1)); \
+	    line="$$(grep -m 1 -e '%Error' -e '^BENCH' $$log | cut -c 1-160)"; line="$${line:-no verdict in $$log}"; fi; \
+	  printf '%-22s %-13s %-6s %6d ms  %s\n' $$name $$run $$verdict $$(( (t1 - t0) / 1000000 )) "$$line"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "test: FAIL, $$failed cases did not pass alone"; exit 1; fi
+	@echo "test: every kill and port case passed alone"
+
+fix-case-runs:
+	@$(MAKE) --no-print-directory test-cases-pass $(FIX_SOURCES)
