@@ -143,6 +143,9 @@ Verification runs are recorded beside these:
   caught.
 - ``v04-units.rst``: the unit benches and the replacement probe that catch
   the last three survivors, which change no output of the block.
+- ``v05-repair-cases.rst``: the eleven directed cases of the ten faults
+  that release 1.3 mends, each failing alone on the 1.2 RTL and passing
+  alone on the 1.3 RTL, and the whole bench on 1.3.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
