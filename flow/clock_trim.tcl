@@ -10,6 +10,10 @@ set ::clock_trim_rounds 30
 set ::clock_trim_levels 4
 set ::clock_trim_candidates 24
 set ::clock_trim_gain 0.2
+# Least and most lead of a register-file clock pin on the register mean, inside the 0 to 80 ps that
+# the clock report allows
+set ::clock_trim_macro_lead 10.0
+set ::clock_trim_macro_lead_max 70.0
 # Transition bound at a changed cell's loads, below the 80 ps clock limit
 set ::clock_trim_slew 60.0
 set ::clock_trim_scene slow
@@ -206,6 +210,71 @@ proc trim_clock_leaves {} {
             puts [format "clock_trim: %s: round %d: %s from %s to %s, register skew %.1f ps (%.1f to %.1f ps), %.1f ps transition at its loads" \
                 $clock $round [$inst getName] $master $size $skew [lindex $times 0 1] [lindex $times end 1] $slew]
         }
+    }
+    incr resized [trim_macro_lead]
+    return $resized
+}
+
+# Register-file clock pins ahead of the register mean by at least the floor: the segment and leaf
+# drivers of a late branch, which clock macros alone, are sized up one at a time, since a tap on
+# a discrete level of the tree can leave a branch level with the registers
+proc trim_macro_lead {} {
+    set block [ord::get_db_block]
+    set resized 0
+    set pins {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [trim_clock_output $inst] ne ""} continue
+        lappend pins $pin
+    }
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {rclk wclk}} { lappend macro_pins [sta::db_to_sta_pin $iterm] }
+        }
+    }
+    if {![llength $macro_pins]} { return 0 }
+    set times [trim_measure clk $pins]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 1 }]] / [llength $times]}]
+    for {set round 1} {$round <= $::clock_trim_rounds} {incr round} {
+        set leads [lsort -real -index 1 -decreasing [lmap item [trim_measure clk $macro_pins] {
+            list [lindex $item 0] [expr {$mean - [lindex $item 1]}] }]]
+        lassign [lindex $leads end] late_pin lead
+        if {$lead >= $::clock_trim_macro_lead} break
+
+        # Branch drivers above the latest macro pin, below the tree
+        set candidates {}
+        set cell [trim_clock_driver [sta::sta_to_db_inst [$late_pin instance]]]
+        while {$cell ne "" && [string match clkbuf_regfile_* [$cell getName]]} {
+            lappend candidates $cell
+            set cell [trim_clock_driver $cell]
+        }
+        set best ""
+        set best_lead [expr {$lead + $::clock_trim_gain}]
+        foreach inst $candidates {
+            set master [[$inst getMaster] getName]
+            foreach size [trim_sizes $master] {
+                replace_cell $inst $size
+                set trial [tcl::mathfunc::min {*}[lmap item [trim_measure clk $macro_pins] { expr {$mean - [lindex $item 1]} }]]
+                set slew [trim_slew $inst]
+                if {$slew <= $::clock_trim_slew && $trial > $best_lead && $trial <= $::clock_trim_macro_lead_max} {
+                    set best [list $inst $master $size $slew]
+                    set best_lead $trial
+                }
+                replace_cell $inst $master
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock_trim: macro lead: round %d: no size of the %d branch drivers above %s raises its %.1f ps" \
+                $round [llength $candidates] [get_full_name $late_pin] $lead]
+            break
+        }
+        lassign $best inst master size slew
+        replace_cell $inst $size
+        incr resized
+        puts [format "clock_trim: macro lead: round %d: %s from %s to %s, least lead %.1f ps, %.1f ps transition at its loads" \
+            $round [$inst getName] $master $size $best_lead $slew]
     }
     return $resized
 }
