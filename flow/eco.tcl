@@ -46,12 +46,37 @@ proc router_markers {report} {
     return $count
 }
 
-# Extract the routed parasitics and time both corners on them
+# Extract the routed parasitics and time both corners on them. Every scene of every mode read so
+# far takes the new wires, since each mode stays timed in the session.
 proc read_extraction {spef} {
-    global platform corners
+    global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    foreach corner $corners { read_spef -corner $corner $spef }
+    foreach scene [concat {*}[dict values $::mode_scenes]] { read_spef -corner $scene $spef }
+}
+
+# Scenes of each mode of the session: the functional mode's are the corners that the design opened
+# with. A later mode gets scenes of its own, named by corner and mode.
+set mode_scenes [dict create func $corners]
+set corner_liberty [dict create slow $::env(FLOW_LIBERTY) fast $::env(FLOW_FAST_LIBERTY)]
+
+# Constraints of a mode, taken on the extracted wires. The port budgets stand on the registers'
+# mean clock arrival when the constraints are read, which without the wires is several picoseconds
+# early. The first mode named replaces the one that the design opened with, keeping its scenes and
+# their parasitics; a later one is made with scenes of its own, which take the parasitics first.
+proc read_mode_constraints {mode spef} {
+    set_mode $mode
+    if {![dict exists $::mode_scenes $mode]} {
+        set scenes {}
+        foreach corner [dict keys $::corner_liberty] {
+            define_scene ${corner}_$mode -mode $mode -liberty [dict get $::corner_liberty $corner]
+            read_spef -corner ${corner}_$mode $spef
+            lappend scenes ${corner}_$mode
+        }
+        dict set ::mode_scenes $mode $scenes
+    }
+    read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_[string toupper $mode]_SDC)}]
+    set_propagated_clock [all_clocks]
 }
 
 # Print slack and the pins over each limit by corner, and return the misses of each kind
@@ -129,13 +154,15 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
         set mode_tag "${mode_tag}_again"
         set mode_label "${mode_label}again, "
     }
-    if {$pass > 0} {
-        # Time the next mode on the same layout, its constraints in place of the last
-        set_mode $eco_mode
-        read_sdc [expr {$eco_mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_[string toupper $eco_mode]_SDC)}]
-        set_propagated_clock [all_clocks]
-    }
+    # Time the mode on the layout as it stands. A mode met for the first time takes its constraints
+    # on the new wires, and one met again keeps those it has; the repair sees every mode read so far.
+    # With several modes the functional one is named at once, so that the next cannot replace it.
+    if {$pass > 0 && !$first_pass} { set_mode $eco_mode }
     read_extraction $eco/${design}_route$mode_tag.spef
+    if {$first_pass && [llength $eco_modes] > 1} {
+        read_mode_constraints $eco_mode $eco/${design}_route$mode_tag.spef
+    }
+    set corners [dict get $mode_scenes $eco_mode]
 
     # A test case breaks the layout here, in memory only
     if {$eco_mode eq "func" && $first_pass && [info exists ::env(ECO_BREAK)]} { source $::env(ECO_BREAK) }

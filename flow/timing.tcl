@@ -14,6 +14,12 @@ open_design $stage
 # Take the extracted parasitics of the routed design, else estimate them from placement
 if {$stage eq "final"} {
     foreach corner $corners { read_spef -corner $corner $build/final/${design}_final.spef }
+
+    # Take the port budgets on the extracted wires, in a fresh mode with its parasitics read again
+    set_mode ${mode}_extracted
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $corners { read_spef -corner $corner $build/final/${design}_final.spef }
     set parasitics "extracted parasitics"
 } else {
     estimate_parasitics -placement

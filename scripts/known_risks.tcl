@@ -15,6 +15,13 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 set_propagated_clock [all_clocks]
+
+# Take the port budgets on the extracted wires, as the routed timing report does, in a fresh mode
+# with its parasitics read again
+set_mode extracted
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set lines {}

@@ -36,6 +36,13 @@ foreach corner $corners {
     puts "aging: reading parasitics for the $corner corner from $spef"
     read_spef -corner $corner $spef
 }
+
+# Take the port budgets on the extracted wires, as the routed timing report does, in a fresh mode
+# with its parasitics read again
+set_mode ${mode}_extracted
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $spef }
 if {[info exists ::env(REPORT_BREAK)]} {
     puts "aging: applying $::env(REPORT_BREAK)"
     source $::env(REPORT_BREAK)
