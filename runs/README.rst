@@ -43,6 +43,7 @@ r31-lp-release       6255005     release (27)     pass        pass      pass    
 r32-lp-trim          9cbe99a     routed (28)      +29.1 ps    0         +4.1 ps     -         0      101,408      16,726 (7)
 r33-lp-signoff       9cbe99a     sign-off (29)    pass        pass      pass        -         0      101,408      16,726 (7)
 r34-lp-release       0dc9984     release (30)     pass        pass      pass        -         0      101,408      16,726 (7)
+r38-fix              8c68668     routed (31)      +23.0 ps    0         +4.2 ps     -         0      -            -
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -127,6 +128,9 @@ buffers resized, register skew 26.5 ps, 1.0 and 1.1 rebuilt byte for byte.
 from a clean clone, every check passing, the clock report included.
 (30) The sign-off command with the release bars on the build of
 ``r33-lp-signoff``, judging the renewed record.
+(31) Release 1.3 built by ``make fix`` in the working tree from an empty
+``build/``, and its own checks; 1.0 and 1.1 rebuilt byte for byte before it.
+Run numbers 35 to 37 were trial layouts of 1.3 whose figures were not kept.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -195,3 +199,5 @@ Verification runs are recorded beside these:
   under 30 ps (``r32-lp-trim``), the whole sign-off of that layout from a
   clean clone with the record and the own checks, and the release run
   ``r34-lp-release``.
+- ``r38-fix.rst``: release 1.3 laid out with the 1.2 flow, the port
+  budgets taken on the extracted wires, and its own checks.

@@ -21,6 +21,34 @@ clock gates, repair and clock buffers are grey. The picture of release 1.1,
 
 ## Status
 
+Release 1.3 is the release in work: the 1.1 RTL with the ten functional
+faults of 1.2 mended (`eco/fix.patch` on top of `eco/rtl.patch`), laid out
+by the 1.2 flow with the pins and outline of 1.1, in `build/vmu_fix`. It is
+**not yet signed off**: `make signoff` now signs off 1.3 on
+`signoff/vmu_fix.toml`, whose goals are those of 1.2, and its first run from
+a clean clone of commit 8c68668 has no verdict in this repository yet.
+Release 1.2 below stays the signed-off release until then. The figures of
+1.3 so far, from `make fix` and `make fix-checks` in the working tree at
+commit 8c68668 (run `r38-fix`) and the benches at commit 4d3c53f
+(`v05-repair-cases`):
+
+| target | limit | measured on 1.3 | run |
+|---|---|---|---|
+| the ten faults of 1.2, one directed case each (eleven cases) | fail on 1.2, pass on 1.3 | 11 of 11 fail alone on the 1.2 RTL and pass alone on 1.3 | `make test-kill-cases test-port-cases`, `make fix-case-runs`, `v05-repair-cases` |
+| bench runs on the RTL | all pass | 14 of 14 (`make fix-bench`); 960 more runs at seeds 500 to 579 | `v05-repair-cases` |
+| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more | 97, 188, 186, 200 | `make fix-bench`, `v05-repair-cases` |
+| page check on a micro-TLB hit | 7 cycles at most | 7 | `make fix-bench`, `v05-repair-cases` |
+| unit benches, bad inputs, four-state runs | all pass | pass | `make fix-units`, `make fix-cases`, `make fix-poppy`, `v05-repair-cases` |
+| synthesized cells, placed cells | - | 77,875 with clock gates; 98,672 placed | synthesis and placement, `r38-fix` |
+| routed setup and hold, the flow's own, SS and FF | 0 or more | func +23.0 and +4.2 ps, shift +637.5 and +4.1 ps | final stage, `r38-fix` |
+| hold with the aging derate, SS and FF | 0 or more | +14.1 ps and +4.1 ps | aging report, `r38-fix` |
+| clk skew over the registers at SS | 30 ps at most | 29.8 ps (the clock trim read 27.2 ps before the post-route repair); insertion 283.7 to 313.5 ps | clock report, `r38-fix` |
+| register files ahead of the register mean | 0 to 80 ps | 6.2 to 50.6 ps at SS | clock report, `r38-fix` |
+| SLVT share of cells | 25% at most | 4.1% | clock report, `r38-fix` |
+| scan flush, four-state reset, abstract against 1.1 | pass | pass: 22,473 flip-flops on 8 chains; 10 of 10 outputs known; 2,779 pins and size unchanged | `make fix-checks`, `r38-fix` |
+| timing models, hold buffers | within margin; 3,000 at most | not run: both read sign-off's parasitics and power report, which the sign-off run writes | `make fix-checks`, `r38-fix` |
+| sign-off verdict | SIGNOFF PASS | not yet run to the end on 1.3 | - |
+
 Release 1.2 lays the 1.1 function out again for power and area, with the
 pins and outline of 1.1, and is **signed off** on its own configuration,
 `signoff/vmu_lp.toml`, whose goals are 3% less power and cell area than 1.1:
@@ -91,6 +119,32 @@ sections on each release below give the rest.
 | sign-off verdict | SIGNOFF PASS | 1.2: SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 22 of 22. 1.1 and 1.0: SIGNOFF PASS with the release bars | `r33-lp-signoff`, `r34-lp-release`; `r24-eco-signoff`, `r25-eco-release`; `r15-signoff`, `r16-release`, `r21-signoff` |
 
 ## Open
+
+- **Sign-off of release 1.3.** No sign-off verdict of 1.3 stands yet. `make
+  signoff SIGNOFF_FLAGS=--record` from a clean clone of 8c68668 was started;
+  its verdict, the renewed record in `runs/signoff.csv` and the release run
+  with the release bars follow it. Until then the timing-model check and the
+  hold-buffer count of 1.3 have not run, since they read that run's
+  parasitics and power report.
+- **Register skew of 1.3.** 29.8 ps against the 30 ps limit after the
+  post-route repair. The clock trim brings it to 27.2 ps on the extraction
+  before the repair, whose 22 cells and rerouted nets take 2.6 ps of that
+  back; the trim does not run again after the repair.
+- **CI on 1.3 without its pins.** CI runs the sign-off function checks, the
+  flow through global placement, the early checks and the equivalence proof
+  on 1.3, but its flow places the pins anew, since the pins of 1.1 come from
+  the 1.1 layout, which CI does not build (`signoff/pending`,
+  `ci_release_pins`). `make fix` and sign-off's frozen check hold 1.3 to
+  them. The test command has not yet been rehearsed from a clean clone
+  since it moved to 1.3.
+- **Left open by the 1.3 repairs.** The completion hold covers index rows
+  and dropped reads; a store's data read or a mask read still on offer at a
+  completion is not held by it, and no case drives one there. A transfer
+  whose address phase is sampled at the first `hclk` edge after `hresetn`
+  rises is answered OKAY and not performed, as while `hresetn` is low; the
+  interface states the second edge (refused) and the third (served). The
+  port budgets of the post-route repair are taken before the clock trim and
+  not again after it (`v05-repair-cases`, `r38-fix`).
 
 - **Hold inside the block at the chip.** Release 1.2 meets hold at FF with
   +2.6 ps at sign-off (1.1: +3.9 ps), beyond the specification's 10 ps of
@@ -189,6 +243,41 @@ sections on each release below give the rest.
   24.9 mW of cells and the register files' Liberty, and 21.6 mW that the
   limits state for the register files (`make lp-shift-power`). No shift
   workload was simulated.
+
+## Release 1.3
+
+- **What changed.** The RTL of 1.2 had ten functional faults at the ports:
+  reissued loads that skipped rows after a kill, rows of a killed load
+  offered after the kill, a store retiring between two flushes, kills of
+  ended instructions that truncated nothing, a load passing an older store
+  to its line, a PMP entry used torn, index rows read after completion,
+  no `STERR` once `STERR_COUNT` saturated, indexed stores at 160 elements
+  per 100 cycles, and AHB transfers at the end of the fabric reset completed
+  OKAY without effect. `eco/fix.patch` mends each at its cause, in the load
+  buffer, commit, sequencer interface, order unit, store buffer, PMP, index
+  unit, store aligner and register slave. The interface states the `STERR`
+  rule and the refusal at the end of the fabric reset. No feature was added.
+- **Tests.** Eleven directed cases, phases of the existing runs since the
+  design description is locked, each fail alone on the 1.2 RTL (`make
+  test-kill-cases test-port-cases`) and pass alone on 1.3 (`make
+  fix-case-runs`); `runs/v05-repair-cases.rst` records both.
+- **Build.** `make fix` builds 1.0 and 1.1 first, takes 1.1's signal pins
+  from its final DEF, and builds 1.3 in `build/vmu_fix` with the flow and
+  settings of 1.2 (`flow/recovery.tcl`). After the clock trim the post-route
+  repair sizes the register-file branch drivers until every macro leads the
+  register mean, and it takes the port budgets on the extracted wires, as
+  the routed timing and the aging report do. `make fix-checks` runs the own
+  checks of 1.2 on it, and `make signoff` signs it off on
+  `signoff/vmu_fix.toml` and runs them.
+- **Earlier releases.** 1.2 was released at commit 0dc9984 and is built by
+  `make lp`; its layout scripts have changed since, so that target no longer
+  rebuilds it byte for byte and stands outside `make signoff` and CI. The
+  ECO scripts of 1.1 (`eco/`, `flow/patch.tcl`, `flow/reroute.tcl`) stay in
+  the tree, and `make eco` still rebuilds 1.1 byte for byte, as `make fix`
+  needs its pins; 1.1 was signed off at commit de91ebb (`r24-eco-signoff`)
+  and released at e3cf7cb (`r25-eco-release`).
+- **Runs.** `v05-repair-cases`: the cases and benches. `r38-fix`: `make fix`
+  and `make fix-checks` in the working tree at 8c68668.
 
 ## Release 1.2
 
@@ -346,7 +435,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants beside the flow through global placement with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence, then the fault-injection bench, the unit benches in both simulators, the bench's bad inputs, the release 1.1 bench with its bad inputs, and the twelve runs in the four-state simulator |
+| `make ci` | the test command, on release 1.3: sign-off of lock, design, bench, coverage and mutants on `signoff/vmu_fix.toml`, the benches, each directed case alone, the unit benches, the bad inputs and the four-state runs on the 1.3 RTL, beside the 1.3 flow through global placement (pins placed anew) with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence; then the page-check and register-file cases, and the directed cases on the 1.2 RTL |
 | `make bench` | the twelve bench runs and the two fault-injection runs in the simulator, with their figures |
 | `make bench-units` | the unit benches of the order unit and the load aligner, which drive inputs that the top never gives them |
 | `make bench-units-two-state` | the same unit benches built two-state, as the sign-off bench is |
@@ -372,12 +461,16 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make baseline`, `make test-baseline` | the power and area table of a final netlist by class, hold buffers by endpoint and depth, leakage by threshold and register clock arrival (1.1 by default; `BASELINE_DB`, `BASELINE_POWER`), and the same on bad inputs, each of which must fail |
 | `make test-abstract`, `make test-clock-skew` | the abstract comparison on a copy of 1.1's abstract with a pin moved, and the register skew limit on the 1.0 layout, each of which must fail |
 | `make lp-shift-power` | the power of 1.2 in shift at the typical corner, every input and register toggling on half the clocks |
-| `make signoff` | everything above from a clean checkout, the sign-off of 1.2 on `signoff/vmu_lp.toml`, and `make lp-checks` |
+| `make fix` | release 1.3: 1.0 and 1.1 first, then the 1.3 RTL synthesised with clock gates and laid out with 1.1's pins, to the GDS, routed timing in both modes and the views, in `build/vmu_fix` |
+| `make fix-bench`, `make fix-units`, `make fix-cases`, `make fix-poppy` | the benches, unit benches, bad inputs and four-state runs on the 1.3 RTL |
+| `make test-kill-cases`, `make test-port-cases`, `make fix-case-runs` | each of the eleven directed cases alone: on the 1.2 RTL, where each must fail under its own name, and on the 1.3 RTL, where each must pass |
+| `make fix-checks` | the own checks of `make lp-checks` on 1.3 |
+| `make signoff` | everything above from a clean checkout, the sign-off of 1.3 on `signoff/vmu_fix.toml`, and `make fix-checks` |
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
 | `make lp-picture PICTURE_RUN=r33-lp-signoff` | the layout picture above (`make eco-picture` draws 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
-| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml` | the sign-off of 1.0, of the 1.1 ECO and of 1.2; only the verdict SIGNOFF PASS signs a design off |
+| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2 and of 1.3; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
 
