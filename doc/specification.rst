@@ -773,6 +773,24 @@ Causes and fixes
        resized where the routed timing shows that this narrows the spread,
        down to 27 ps.
      - (``r33-lp-signoff``) two leaf buffers resized; register skew 26.5 ps
+   * - On 1.3, the load buffer's segment ended on a tap level with the
+       registers, and its macros were clocked up to 2.2 ps behind the
+       register mean.
+     - After the trim, the segment and leaf drivers above the latest macro
+       are sized up until every macro leads the mean by 10 ps, where a size
+       allows it.
+     - (``r38-fix``) the load buffer's segment driver BUFx12 to BUFx12f;
+       macros 6.2 to 50.6 ps ahead; register skew 29.8 ps after the
+       post-route repair (27.2 ps after the trim)
+   * - Up to the first 1.3 layouts, the flow's routed timing read the port budgets against a register
+       chosen before the parasitics were read, 8.7 ps earlier than the one
+       that sign-off chooses: shift hold read -4.7 ps there, +1.9 ps at
+       sign-off.
+     - The post-route repair, the routed timing, the aging report and the
+       known-risk report read the constraints again once the extracted
+       parasitics are in.
+     - (``r38-fix``) repair, routed timing and aging report agree: func
+       +23.0 and +4.2 ps, shift +637.5 and +4.1 ps
 
 A scan input's hold in shift follows from the skew between the two
 flip-flops of a step. Within one clock leaf the skew is a few picoseconds,
@@ -794,14 +812,17 @@ stage's extracted parasitics. The wire length is the routed length of every
 net along the path.
 
 ===================================================  ==========  =========  ==========  =========  ================================================
-path                                                 1.1 (ps)    wire (um)  1.2 (ps)    wire (um)  from and to
+path                                                 1.2 (ps)    wire (um)  1.3 (ps)    wire (um)  from and to
 ===================================================  ==========  =========  ==========  =========  ================================================
-load rotator, cache edge to rotator register         +370.9      48.6       +331.2      17.7       ``dc_resp_data`` to ``u_ld_align.resp_data``
-load rotator register to the south row               +110.4      172.9      +67.8       185.5      ``u_ld_align.event_size`` to a load buffer macro
-store rotator, register-file edge to rotator         +306.2      35.2       +265.4      39.7       ``vrf_rd_resp_data`` to ``u_st_align.row_cur``
-store rotator register to the north row              +59.1       288.9      +30.0       266.0      ``u_st_align.head_ptr`` to a store buffer macro
-lowest-fault decision to the committed pointer       +100.0      160.0      +64.3       213.2      ``u_commit.head`` to ``u_sb.committed_ptr``
-committed pointer to the drain decision              +570.3      51.9       +634.8      60.8       ``u_sb.committed_ptr`` to ``u_dc_req.drain_go``
+load rotator, cache edge to rotator register         +331.2      17.7       +361.4      13.9       ``dc_resp_data`` to ``u_ld_align.resp_data``
+load rotator registers, worst path                   +67.8       185.5      +79.8       215.0      1.2: ``u_ld_align.event_size`` to a load buffer
+                                                                                                   macro; 1.3: ``u_ld_align.event_be`` to
+                                                                                                   ``u_dc_req.side_count``
+store rotator, register-file edge to rotator         +265.4      39.7       +334.4      59.4       ``vrf_rd_resp_data`` to ``u_st_align.row_cur``
+                                                                                                   (1.2), ``u_st_align.g_row`` (1.3)
+store rotator register to the north row              +30.0       266.0      +23.0       233.4      ``u_st_align.head_ptr`` to a store buffer macro
+lowest-fault decision to the committed pointer       +64.3       213.2      +69.9       211.3      ``u_commit.head`` to ``u_sb.committed_ptr``
+committed pointer to the drain decision              +634.8      60.8       +558.8      72.3       ``u_sb.committed_ptr`` to ``u_dc_req.drain_go``
 ===================================================  ==========  =========  ==========  =========  ================================================
 
 The drain decision is one flip-flop, ``u_dc_req.drain_go``, which drives the
@@ -809,25 +830,25 @@ read enables of all nine store buffer macros, so a lowest fault blocks drain
 on all of them in the same cycle. Its slack at each read enable:
 
 ==========================  ==========  =========  ==========  =========
-read enable                 1.1 (ps)    wire (um)  1.2 (ps)    wire (um)
+read enable                 1.2 (ps)    wire (um)  1.3 (ps)    wire (um)
 ==========================  ==========  =========  ==========  =========
-``u_sb.g_data[0]``          +501.6      266.5      +449.3      270.1
-``u_sb.g_data[1]``          +502.8      266.5      +450.4      270.1
-``u_sb.g_data[2]``          +504.7      266.5      +453.5      270.1
-``u_sb.g_data[3]``          +588.5      238.3      +544.5      242.1
-``u_sb.g_data[4]``          +592.0      238.3      +547.0      242.1
-``u_sb.g_data[5]``          +706.0      188.5      +623.3      200.1
-``u_sb.g_data[6]``          +706.6      188.5      +625.4      200.1
-``u_sb.g_data[7]``          +709.0      188.5      +629.7      200.1
-``u_sb.u_be``               +788.0      157.2      +705.9      171.1
+``u_sb.g_data[0]``          +449.3      270.1      +483.5      270.2
+``u_sb.g_data[1]``          +450.4      270.1      +484.2      270.2
+``u_sb.g_data[2]``          +453.5      270.1      +487.1      270.2
+``u_sb.g_data[3]``          +544.5      242.1      +576.9      242.1
+``u_sb.g_data[4]``          +547.0      242.1      +579.7      242.1
+``u_sb.g_data[5]``          +623.3      200.1      +668.0      196.9
+``u_sb.g_data[6]``          +625.4      200.1      +671.5      196.9
+``u_sb.g_data[7]``          +629.7      200.1      +747.5      171.9
+``u_sb.u_be``               +705.9      171.1      +749.8      171.9
 ==========================  ==========  =========  ==========  =========
 
-The 1.1 figures are from ``r15-signoff``, and ``r13-regfile-clock`` and the
-release 1.1 layout (``r18-eco-signoff``) gave the same; the 1.2 figures are
-from ``r30-lp-signoff``. In 1.2 power recovery gave slack that setup did not
+The 1.2 figures are from ``r30-lp-signoff`` and the 1.3 figures from
+``r38-fix``. In 1.2 and 1.3 power recovery gave slack that setup did not
 need back for power, keeping 20 ps on placement estimates, so the rotator
-paths to the macro rows hold less than in 1.1. The north row's east half
-also leads by 52 to 54 ps, and the store rotator path to it pays that lead
+paths to the macro rows hold less than in 1.1 (``r15-signoff``: +59.1 ps to
+the north row, +100.0 ps at the committed pointer). The north row's east half
+also leads by 52 to 54 ps (48 to 50 ps in 1.3), and the store rotator path to it pays that lead
 in setup. The page check on a
 micro-TLB hit is held by a testbench probe, described in the section on the
 page check pipeline.
