@@ -54,8 +54,10 @@ test-abstract: tests/cases/abstract_pin_moved.py
 	@echo "test: the comparison failed as it should"
 
 # Layout picture of 1.2 for the README: make lp-picture PICTURE_RUN=r30-lp-signoff
+# and of 1.3 with make fix-picture PICTURE_RUN=r38-fix, named after the build
+LP_PICTURE ?= doc/figures/$(DESIGN)_$(patsubst $(DESIGN)_%,%,$(notdir $(LP_BUILD)))_routed.png
 lp-picture:
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LP_BUILD)/final/$(DESIGN)_final.def doc/figures/$(DESIGN)_lp_routed.png "$(PICTURE_RUN)"
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LP_BUILD)/final/$(DESIGN)_final.def $(LP_PICTURE) "$(PICTURE_RUN)"
 
 # Any target of the 1.2 build, such as lp-clock-report or lp-reports
 lp-%:

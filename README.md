@@ -278,6 +278,9 @@ sections on each release below give the rest.
   and released at e3cf7cb (`r25-eco-release`).
 - **Runs.** `v05-repair-cases`: the cases and benches. `r38-fix`: `make fix`
   and `make fix-checks` in the working tree at 8c68668.
+- **Picture.** `doc/figures/vmu_fix_routed.png` shows the routed 1.3
+  (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`), coloured as the
+  picture above: the units keep the places they had in 1.2.
 
 ## Release 1.2
 
