@@ -280,7 +280,9 @@ sections on each release below give the rest.
   and `make fix-checks` in the working tree at 8c68668.
 - **Picture.** `doc/figures/vmu_fix_routed.png` shows the routed 1.3
   (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`), coloured as the
-  picture above: the units keep the places they had in 1.2.
+  picture above. Most units keep their places of 1.2; the commit unit's
+  registers moved from the north-east towards the middle, and the store
+  buffer's sit higher on the east side.
 
 ## Release 1.2
 
