@@ -1563,6 +1563,10 @@ package vmu_runs_pkg;
         kill_case_alone();
         return;
       end
+      if (control_case_named()) begin
+        control_case_alone();
+        return;
+      end
       cache.latency_min = 2;
       cache.latency_max = 12;
       area = region(8);
@@ -1906,6 +1910,7 @@ package vmu_runs_pkg;
 
       // Kills against rows being sent, a running flush and ended instructions
       kill_cases();
+      kill_reused_id();
       finish_run();
     endtask
 
@@ -2966,6 +2971,7 @@ package vmu_runs_pkg;
 `include "vmu_corner_phases.svh"
 `include "vmu_kill_cases.svh"
 `include "vmu_port_cases.svh"
+`include "vmu_survivor_control.svh"
   endclass
 
 endpackage
