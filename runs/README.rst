@@ -150,6 +150,9 @@ Verification runs are recorded beside these:
 - ``v05-repair-cases.rst``: the eleven directed cases of the ten faults
   that release 1.3 mends, each failing alone on the 1.2 RTL and passing
   alone on the 1.3 RTL, and the whole bench on 1.3.
+- ``v06-fix-survivors.rst``: the mutant draw of the 1.3 RTL, the phase
+  that catches its 26th mutant, and why the four other survivors change
+  nothing at the ports.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
