@@ -38,6 +38,27 @@ vmu_eco,setup_slack_ns,0.04443
 vmu_eco,synth_cells,101829
 vmu_eco,timed_endpoints,96086
 vmu_eco,wire_length_um,923855
+vmu_fix,bench_cycles,5221
+vmu_fix,bench_indexed_elements_per_100_cycles,186
+vmu_fix,bench_indexed_store_elements_per_100_cycles,200
+vmu_fix,bench_page_check_hit_cycles,7
+vmu_fix,bench_steady_end_ns,4873
+vmu_fix,bench_steady_start_ns,1741
+vmu_fix,bench_strided_elements_per_100_cycles,188
+vmu_fix,bench_unit_stride_lines_per_100_cycles,97
+vmu_fix,cell_area_um2,16873.3
+vmu_fix,core_area_um2,42651.1
+vmu_fix,die_area_um2,43566.4
+vmu_fix,excepted_endpoints,2632
+vmu_fix,exceptions,12
+vmu_fix,hold_slack_ns,0.00303
+vmu_fix,max_delays_ns,1.25
+vmu_fix,period_ns,1.25
+vmu_fix,power_mw,125.545
+vmu_fix,setup_slack_ns,0.036543
+vmu_fix,synth_cells,77856
+vmu_fix,timed_endpoints,100550
+vmu_fix,wire_length_um,901621
 vmu_lp,bench_cycles,3997
 vmu_lp,bench_indexed_elements_per_100_cycles,185
 vmu_lp,bench_page_check_hit_cycles,7
