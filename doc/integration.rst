@@ -7,9 +7,10 @@ It sits between the vector sequencer (north), the vector register file
 the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
-specified there. Figures of release 1.2 measured on a layout come from run
-``r33-lp-signoff``, and those of 1.1 and 1.0 from ``r24-eco-signoff`` and
-``r15-signoff`` unless another run is named beside them.
+specified there. Figures of release 1.3 measured on a layout come from run
+``r39-fix-signoff``, those of 1.2 from ``r33-lp-signoff``, and those of 1.1
+and 1.0 from ``r24-eco-signoff`` and ``r15-signoff`` unless another run is
+named beside them.
 
 Resets
 ------
@@ -117,6 +118,12 @@ derates, taken midway between early and late arrival.
 ========  =======  ======  =====================  =============  =========  ===========
 clock     release  corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  =======  ======  =====================  =============  =========  ===========
+``clk``   1.3      slow    timing model           244                       319
+``clk``   1.3      fast    timing model           150                       197
+``clk``   1.3      slow    clock report           284            298        314
+``hclk``  1.3      slow    timing model           160                       183
+``hclk``  1.3      fast    timing model           102                       116
+``hclk``  1.3      slow    clock report           187            195        200
 ``clk``   1.2      slow    timing model           252                       326
 ``clk``   1.2      fast    timing model           156                       201
 ``clk``   1.2      slow    clock report           304            316        331
@@ -133,7 +140,8 @@ clock     release  corner  source                 earliest (ps)  mean (ps)  late
 
 The earliest ``clk`` arc of the models ends at the register files, which
 are clocked ahead of the register mean on branches of their own
-(specification, clock tree): 15.9 to 54.1 ps in 1.2, 28 to 57 ps in 1.1.
+(specification, clock tree): 6.2 to 50.6 ps in 1.3, 15.9 to 54.1 ps in 1.2,
+28 to 57 ps in 1.1.
 The clock report's figures count registers only. Release 1.2's tree is
 about 30 ps longer than 1.1's, because its registers sit behind 1,971
 more clock gates; balance your clocks to the figures of the release that
@@ -183,13 +191,13 @@ register of yours clocked at the block's mean register clock meets these
 constraints when it fits its budget. The models cover the functional mode
 only, so time scan shift from the budgets above and the shift-mode SDC view.
 
-Inside the block, hold at FF was signed off with +2.6 ps of slack in
-release 1.2 (+3.9 ps in 1.1), beyond the specification's 10 ps of hold
+Inside the block, hold at FF was signed off with +3.0 ps of slack in
+release 1.3 (+2.6 ps in 1.2, +3.9 ps in 1.1), beyond the specification's 10 ps of hold
 uncertainty, with the block timed alone and each clock pin driven by a
 BUFx4. If you time the chip flat with the block's netlist and sign-off
 parasitics, check hold inside the block at FF too. A slower edge at the
 clock pin, or derates of your own on the block's tree, move its internal
-hold by a few picoseconds, and the block has only those 2.6 ps to give.
+hold by a few picoseconds, and the block has only those 3.0 ps to give.
 
 Outline, keep-out and pins
 --------------------------
@@ -247,11 +255,12 @@ VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
 =====  =========================  ===================
 
 The block's worst drop lies at the first micro-TLB register file near the
-south edge. Release 1.2 drops the same, 1.93% and 1.82%, at 123.3 mW.
+south edge. Releases 1.2 and 1.3 drop the same, 1.93% and 1.82%, at 123.3
+and 125.5 mW.
 
 The block's power is the sign-off power check's, at TT on the functional
-workload: 137.41 mW for 1.1 and 123.30 mW for 1.2, of which the register
-files take 106.0 mW in both (84.4 mW that their Liberty gives and 21.6 mW
+workload: 137.41 mW for 1.1, 123.30 mW for 1.2 and 125.55 mW for 1.3, of
+which the register files take 106.0 to 106.1 mW in each (84.4 mW that their Liberty gives and 21.6 mW
 that the specification states for them). In shift, at 100 MHz on both
 clocks with every input and register output toggling on half the clocks,
 1.2 draws about 24.9 mW of cells and register-file Liberty power and the
@@ -283,9 +292,9 @@ take ``scan_en`` as their test enable.
 ======  ========  ===========  ==========================
 chains  clock     flip-flops   ``scan_out`` against input
 ======  ========  ===========  ==========================
-0 to 2  ``clk``   3,083 each   inverted
-3 to 6  ``clk``   3,082 each   not inverted
-7       ``hclk``  751          inverted
+0 to 5  ``clk``   3,103 each   inverted
+6       ``clk``   3,103        not inverted
+7       ``hclk``  752          not inverted
 ======  ========  ===========  ==========================
 
 The chains are stitched by location after a first placement, so a later
@@ -294,7 +303,10 @@ flip-flop of each other. From release 1.2 they are stitched again after the
 clock tree, leaf by leaf, with the same lengths and the same inversion as in
 1.1, and the 1,971 clock gates that synthesis made from register enables
 take ``scan_en`` as their test enable too, so that shift clocks every
-register. The scan flush of the final netlist passes on every chain.
+register. The table gives release 1.3, whose repairs add 145 flip-flops. In
+1.1 and 1.2, chains 0 to 2 hold 3,083 flip-flops each (inverted), 3 to 6
+hold 3,082 (not inverted) and chain 7 holds 751 (inverted). The scan flush
+of the final netlist passes on every chain.
 
 Hand-off views
 --------------
@@ -324,7 +336,13 @@ signoff-eco``, which writes the timing models again on the sign-off
 parasitics. The outline, the pins and the clock tree of 1.1 are those of
 1.0, so the abstract and the clock insertion to balance to are unchanged.
 
-Release 1.2 replaces every view of 1.1. ``make lp`` writes them into
+Release 1.3 replaces every view of 1.2 in the same way: ``make fix``
+writes them into ``build/vmu_fix/views`` and the GDS to
+``build/vmu_fix/final/vmu_final.gds``, and ``make signoff`` writes the
+timing models again on 1.3's sign-off parasitics. Its outline, pins and pin
+shapes are those of 1.1 too.
+
+Release 1.2 replaced every view of 1.1. ``make lp`` writes them into
 ``build/vmu_lp/views`` and the GDS to ``build/vmu_lp/final/vmu_final.gds``;
 take them after ``make signoff``, which writes the timing models again on
 1.2's sign-off parasitics. The outline, the pins and their shapes are those

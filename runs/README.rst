@@ -44,6 +44,8 @@ r32-lp-trim          9cbe99a     routed (28)      +29.1 ps    0         +4.1 ps 
 r33-lp-signoff       9cbe99a     sign-off (29)    pass        pass      pass        -         0      101,408      16,726 (7)
 r34-lp-release       0dc9984     release (30)     pass        pass      pass        -         0      101,408      16,726 (7)
 r38-fix              8c68668     routed (31)      +23.0 ps    0         +4.2 ps     -         0      -            -
+r39-fix-signoff      49c69ca     sign-off (32)    pass        pass      pass        -         0      -            -
+r40-fix-release      8ca36b7     release (33)     pass        pass      pass        -         0      -            -
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -131,6 +133,12 @@ from a clean clone, every check passing, the clock report included.
 (31) Release 1.3 built by ``make fix`` in the working tree from an empty
 ``build/``, and its own checks; 1.0 and 1.1 rebuilt byte for byte before it.
 Run numbers 35 to 37 were trial layouts of 1.3 whose figures were not kept.
+(32) The whole sign-off of release 1.3 with ``--record`` and the own checks,
+from a clean clone, after the bench gained the phase that lifts the mutant
+check to 26 of 30: SIGNOFF PASS and every own check passing; 1.0, 1.1 and
+1.3 byte for byte those of a build at 6d213a3. (33) The sign-off command with
+the release bars on the build of ``r39-fix-signoff``, judging the renewed
+record.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -204,3 +212,6 @@ Verification runs are recorded beside these:
   ``r34-lp-release``.
 - ``r38-fix.rst``: release 1.3 laid out with the 1.2 flow, the port
   budgets taken on the extracted wires, and its own checks.
+- ``r39-fix-signoff.rst``: the whole sign-off of release 1.3 from a clean
+  clone with the record and the own checks, the release run
+  ``r40-fix-release``, and the table against 1.2.

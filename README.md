@@ -8,49 +8,81 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_lp_routed.png" width="300" alt="Routed vmu, release 1.2: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
+<img src="doc/figures/vmu_fix_routed.png" width="300" alt="Routed vmu, release 1.3: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design of release 1.2 (run `r33-lp-signoff`)
-without its fill. The store buffer's nine macros form the north row, the
-load buffer's eight and the micro-TLB's two the south row, and the
-aging-monitor keep-out is hatched at the north-east corner. Only registers
-keep their unit's name after synthesis, so the colours mark each unit's
-registers, and the legend below the die names every colour. All logic,
-clock gates, repair and clock buffers are grey. The picture of release 1.1,
-`doc/figures/vmu_routed.png`, marks its ECO's cells.
+The picture shows the routed design of release 1.3 (run `r38-fix`, whose
+layout `r39-fix-signoff` rebuilt with the same figures) without its fill.
+The store buffer's nine macros form the north row, the load buffer's eight
+and the micro-TLB's two the south row, and the aging-monitor keep-out is
+hatched at the north-east corner. Only registers keep their unit's name
+after synthesis, so the colours mark each unit's registers, and the legend
+below the die names every colour. All logic, clock gates, repair and clock
+buffers are grey. The pictures of release 1.2, `doc/figures/vmu_lp_routed.png`,
+and of 1.1, `doc/figures/vmu_routed.png`, which marks its ECO's cells, stay
+beside it.
 
 ## Status
 
-Release 1.3 is the release in work: the 1.1 RTL with the ten functional
-faults of 1.2 mended (`eco/fix.patch` on top of `eco/rtl.patch`), laid out
-by the 1.2 flow with the pins and outline of 1.1, in `build/vmu_fix`. It is
-**not yet signed off**: `make signoff` now signs off 1.3 on
-`signoff/vmu_fix.toml`, whose goals are those of 1.2, and its first run from
-a clean clone of commit 8c68668 has no verdict in this repository yet.
-Release 1.2 below stays the signed-off release until then. The figures of
-1.3 so far, from `make fix` and `make fix-checks` in the working tree at
-commit 8c68668 (run `r38-fix`) and the benches at commit 4d3c53f
-(`v05-repair-cases`):
+Release 1.3 is the 1.1 RTL with the ten functional faults of 1.2 mended
+(`eco/fix.patch` on top of `eco/rtl.patch`), laid out by the 1.2 flow with
+the pins and outline of 1.1, in `build/vmu_fix`. It is **signed off** on its
+own configuration, `signoff/vmu_fix.toml`, whose goals are those of 1.2:
+
+- run `r39-fix-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
+  clone of commit 49c69ca with an empty `build/`. It built 1.0, 1.1 and
+  1.3, each byte for byte as in a build at 6d213a3, ran the whole sign-off
+  command on the GDS of 1.3 and
+  then the project's own checks, in 1 h 43 min. Verdict: SIGNOFF PASS, 29
+  passed, the goals 7 of 7, the frozen pins and outline 3 of 3; the record
+  was written (21 figures), not judged. Every own check passed.
+- run `r40-fix-release`: `signoff run signoff/vmu_fix.toml --release` on
+  the same build at commit 8ca36b7, which adds the renewed record.
+  Verdict: SIGNOFF PASS, 30 passed, the record 23 of 23 and nothing open,
+  in 61 min.
+
+The figures of 1.3 come from `r39-fix-signoff` unless a row names another
+run:
 
 | target | limit | measured on 1.3 | run |
 |---|---|---|---|
 | the ten faults of 1.2, one directed case each (eleven cases) | fail on 1.2, pass on 1.3 | 11 of 11 fail alone on the 1.2 RTL and pass alone on 1.3 | `make test-kill-cases test-port-cases`, `make fix-case-runs`, `v05-repair-cases` |
-| bench runs on the RTL | all pass | 14 of 14 (`make fix-bench`); 960 more runs at seeds 500 to 579 | `v05-repair-cases` |
-| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more | 97, 188, 186, 200 | `make fix-bench`, `v05-repair-cases` |
-| page check on a micro-TLB hit | 7 cycles at most | 7 | `make fix-bench`, `v05-repair-cases` |
+| bench runs on the RTL | all pass | 12 of 12 and both fault-injection runs; 14 of 14 with the probes (`make fix-bench`); 960 more runs at seeds 500 to 579 | sign-off `bench`; `v05-repair-cases` |
+| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more | 97, 188, 186, 200 | sign-off `goals` and figures |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make fix-bench`, `v05-repair-cases` |
 | unit benches, bad inputs, four-state runs | all pass | pass | `make fix-units`, `make fix-cases`, `make fix-poppy`, `v05-repair-cases` |
-| synthesized cells, placed cells | - | 77,875 with clock gates; 98,672 placed | synthesis and placement, `r38-fix` |
-| routed setup and hold, the flow's own, SS and FF | 0 or more | func +23.0 and +4.2 ps, shift +637.5 and +4.1 ps | final stage, `r38-fix` |
-| hold with the aging derate, SS and FF | 0 or more | +14.1 ps and +4.1 ps | aging report, `r38-fix` |
-| clk skew over the registers at SS | 30 ps at most | 29.8 ps (the clock trim read 27.2 ps before the post-route repair); insertion 283.7 to 313.5 ps | clock report, `r38-fix` |
-| register files ahead of the register mean | 0 to 80 ps | 6.2 to 50.6 ps at SS | clock report, `r38-fix` |
-| SLVT share of cells | 25% at most | 4.1% | clock report, `r38-fix` |
-| scan flush, four-state reset, abstract against 1.1 | pass | pass: 22,473 flip-flops on 8 chains; 10 of 10 outputs known; 2,779 pins and size unchanged | `make fix-checks`, `r38-fix` |
-| timing models, hold buffers | within margin; 3,000 at most | not run: both read sign-off's parasitics and power report, which the sign-off run writes | `make fix-checks`, `r38-fix` |
-| sign-off verdict | SIGNOFF PASS | not yet run to the end on 1.3 | - |
+| power on the workload, TT | 133.3 mW at most | 125.55 mW (1.2: 123.30), of which 106.1 mW in the register files | sign-off `goals` and `power` |
+| cell area | 18,200 um2 at most | 16,873 um2 (1.2: 16,491) | sign-off `goals` |
+| die area | 43,567 um2 at most (the frozen outline) | 43,566 um2 | sign-off `goals` |
+| pins, pin order and outline of 1.1 | unchanged | 0 changes; abstract size, 2,779 pins and their shapes the same | sign-off `frozen`, `make fix-checks` |
+| synthesized cells, placed cells | - | 77,856 with clock gates; 98,672 placed | sign-off figures; placement, `r38-fix` |
+| line and branch coverage | 90% | 99.6% and 98.4% | sign-off `coverage` |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30, the four survivors change nothing at the ports | sign-off `mutants`, `v06-fix-survivors` |
+| mutants caught, control logic | 70% (14 of 20) | 18 of 20 | sign-off `mutants` |
+| bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim` |
+| netlist equal to the RTL | proved | `equiv` and `rtl` pass | sign-off |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +36.5 ps, hold +3.0 ps | sign-off `slack` |
+| routed setup and hold, the flow's own, SS and FF | 0 or more | func +23.0 and +4.2 ps, shift +637.5 and +4.1 ps | final stage |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13; worst data slew 118.7 ps at a hold cell | sign-off `electrical` |
+| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir` |
+| DRC, routing, LVS | clean | pass, 0 router markers | sign-off `drc`, `routing`, `lvs` |
+| clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings` |
+| setup with the aging derate, SS | 0 or more | +23.0 ps (+81.6 ps without aging) | aging report |
+| hold with the aging derate, SS and FF | 0 or more | +14.1 ps and +4.2 ps | aging report |
+| clk skew over the registers at SS | 30 ps at most | 29.8 ps (27.2 ps after the clock trim, before the post-route repair); insertion 283.7 to 313.5 ps | clock report |
+| register files ahead of the register mean | 0 to 80 ps | 6.2 to 50.6 ps at SS, 1.6 to 28.9 ps at FF; 1 hold cell on their inputs | clock report and `make fix-macro-clock` |
+| SLVT share of cells | 25% at most | 4.1% | clock report |
+| clock transition at SS | 80 ps at most | 72.7 ps (1.2: 63.0), no clock pin over | transition report |
+| clock trunks on M6 and M7 | all, pin access aside | 123 of 123 | clock layer report |
+| hold buffers | 3,000 at most | 2,794 | `make fix-baseline` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin | `make fix-check-models` |
+| scan flush, four-state reset | pass | 22,473 flip-flops on 8 chains; 10 of 10 outputs known | `make fix-checks` |
+| byte rotators, lowest-fault decision, read enables | 0 or more | +23.0 ps over 233.4 um (store rotator to the north row); +69.9 ps; +483.5 to +749.8 ps | `make fix-known-risks` |
+| 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r38-fix`, `r39-fix-signoff` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 14 of 14 steps in 16 min 35 s with an empty home folder, alone on the machine (1.2: 12 of 12 in 13 min 35 s at e820edb) | rehearsal at commit 8ca36b7 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 23 of 23 | `r39-fix-signoff`, `r40-fix-release` |
 
 Release 1.2 lays the 1.1 function out again for power and area, with the
-pins and outline of 1.1, and is **signed off** on its own configuration,
+pins and outline of 1.1, and was **signed off** on its own configuration,
 `signoff/vmu_lp.toml`, whose goals are 3% less power and cell area than 1.1:
 
 - run `r33-lp-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
@@ -120,14 +152,13 @@ sections on each release below give the rest.
 
 ## Open
 
-- **Sign-off of release 1.3.** No sign-off verdict of 1.3 stands yet. `make
-  signoff SIGNOFF_FLAGS=--record` from a clean clone of 8c68668 was started;
-  its verdict, the renewed record in `runs/signoff.csv` and the release run
-  with the release bars follow it. Until then the timing-model check and the
-  hold-buffer count of 1.3 have not run, since they read that run's
-  parasitics and power report.
+- **Mutants at the bar on 1.3.** The sign-off bench catches 26 of the 30
+  mutants drawn over all modules, exactly the 85% bar. The four survivors
+  change nothing that the interface states at the ports, so any later RTL
+  change that moves one more such mutant into the draw fails the check
+  (`v06-fix-survivors`).
 - **Register skew of 1.3.** 29.8 ps against the 30 ps limit after the
-  post-route repair. The clock trim brings it to 27.2 ps on the extraction
+  post-route repair (`r39-fix-signoff`). The clock trim brings it to 27.2 ps on the extraction
   before the repair, whose 22 cells and rerouted nets take 2.6 ps of that
   back; the trim does not run again after the repair.
 - **CI on 1.3 without its pins.** CI runs the sign-off function checks, the
@@ -135,8 +166,8 @@ sections on each release below give the rest.
   on 1.3, but its flow places the pins anew, since the pins of 1.1 come from
   the 1.1 layout, which CI does not build (`signoff/pending`,
   `ci_release_pins`). `make fix` and sign-off's frozen check hold 1.3 to
-  them. The test command has not yet been rehearsed from a clean clone
-  since it moved to 1.3.
+  them. The test command passed from a clean clone of 8ca36b7, 14 of 14
+  steps in 16 min 35 s.
 - **Left open by the 1.3 repairs.** The completion hold covers index rows
   and dropped reads; a store's data read or a mask read still on offer at a
   completion is not held by it, and no case drives one there. A transfer
@@ -146,13 +177,13 @@ sections on each release below give the rest.
   port budgets of the post-route repair are taken before the clock trim and
   not again after it (`v05-repair-cases`, `r38-fix`).
 
-- **Hold inside the block at the chip.** Release 1.2 meets hold at FF with
-  +2.6 ps at sign-off (1.1: +3.9 ps), beyond the specification's 10 ps of
+- **Hold inside the block at the chip.** Release 1.3 meets hold at FF with
+  +3.0 ps at sign-off (1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
   hold uncertainty, timed alone with a BUFx4 on each clock pin. A slower
   edge at the clock pin or the chip's own derates on the block's tree move
   that by a few picoseconds, so the integration notes ask for a flat hold
   check inside the block at FF. The block keeps no hold margin beyond the
-  4 ps of the post-route repair, which sign-off reads as 2.6 ps.
+  4 ps of the post-route repair, which sign-off reads as 3.0 ps on 1.3.
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -167,7 +198,7 @@ sections on each release below give the rest.
   the 1.1 RTL (a parity error and a walk) and passes on the 1.0 RTL.
 - **Size.** Synthesis gives 102,882 cells in the released 1.0 netlist and
   101,848 for the 1.1 RTL, against the planned 50,000. With clock gates from
-  register enables, 1.2 synthesises to 78,477 cells. The plan is corrected
+  register enables, 1.2 synthesises to 78,477 cells and 1.3 to 77,856. The plan is corrected
   in the specification, and the locked limits file calls its ceiling of
   100,000 cells twice the planned size, while the sign-off size check allows
   1.5 times that.
@@ -177,6 +208,10 @@ sections on each release below give the rest.
   transition 73.9 ps. In 1.2 each segment driver stands halfway to its tap:
   the macros lead by 15.9 to 54.1 ps at SS and 8.3 to 32.4 ps at FF, 11 hold
   cells stand on their inputs, and the worst clock transition is 63.0 ps.
+  In 1.3 the post-route repair also sizes the branch drivers after the
+  clock trim: the macros lead by 6.2 to 50.6 ps at SS and 1.6 to 28.9 ps at
+  FF, one hold cell stands on their inputs, and the worst clock transition
+  is 72.7 ps.
   The west and east segments still differ by up to 38 ps, since a tap can
   only be a net of the tree's discrete levels.
 - **Mutant survivors.** The whole run `r15-signoff` left seven. Three change what the
@@ -199,7 +234,14 @@ sections on each release below give the rest.
   form of the last, to a copy of the RTL. The sign-off mutant check still
   counts four survivors, 27 of 30 over all modules and 19 of 20 in control
   logic, because its bench can hold neither a unit bench nor a probe bound
-  into the design (`v03-survivors`, `v04-units`).
+  into the design (`v03-survivors`, `v04-units`). The repairs of 1.3 moved
+  the draw: on the 1.3 RTL the bench caught 25 of 30, one short of the bar,
+  until the `kill_reused_id` phase of the `ordering` run caught an inverted
+  end handshake into the instruction table, which hangs the unit after a
+  kill of a reissued load. It now catches 26 of 30 and 18 of 20, exactly
+  the bar over all modules. Three of the four left are those of 1.0 above;
+  the fourth, in the row reuse that 1.3 added to the store aligner, reads a
+  second register for a word pair that never spans two (`v06-fix-survivors`).
 - **Post-route repair.** It found nothing to repair on the 1.0 layout, and
   on the ECO'd layout it mended 8 slew misses at the slow corner by resizing
   two cells (`r17-eco`). Its path for a router that stops on a pin left
@@ -227,14 +269,15 @@ sections on each release below give the rest.
   hides part of that load. A top timed on the models therefore reads up to
   2.2 ps more hold at an `hclk` output than the block has, and the
   integration notes ask for 2.5 ps of hold margin on the `csr_*` ports. The
-  models handed off with 1.0 and 1.1 should be replaced by those of 1.2,
-  whose `hclk` shift is 1.9 to 2.3 ps.
+  models handed off with 1.0, 1.1 and 1.2 should be replaced by those of
+  1.3, whose `hclk` shift is 2.0 to 2.4 ps.
 - **ECO fill.** The fill and decoupling cells around the 26 new cells were
   placed again, which the frozen check does not count.
 - **Flow timing against sign-off.** The flow reads the constraints before
   the parasitics and times both corners in one session, and sign-off one
-  corner a session (review row F6). On 1.2 the flow read +4.1 ps of hold at
-  FF and sign-off +2.6 ps, within the 4 ps that the post-route repair keeps.
+  corner a session (review row F6). On 1.3 the flow read +4.2 ps of hold at
+  FF and sign-off +3.0 ps (1.2: +4.1 and +2.6 ps), within the 4 ps that the
+  post-route repair keeps.
 - **Hold cells at ports.** On some inputs a hold cell stands ahead of the
   port buffer, where its transition can reach about 130 ps at SS (review row
   F11). Sign-off's electrical check passes every pin.
@@ -278,11 +321,28 @@ sections on each release below give the rest.
   and released at e3cf7cb (`r25-eco-release`).
 - **Runs.** `v05-repair-cases`: the cases and benches. `r38-fix`: `make fix`
   and `make fix-checks` in the working tree at 8c68668.
-- **Picture.** `doc/figures/vmu_fix_routed.png` shows the routed 1.3
-  (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`), coloured as the
-  picture above. Most units keep their places of 1.2; the commit unit's
-  registers moved from the north-east towards the middle, and the store
-  buffer's sit higher on the east side.
+  `v06-fix-survivors`: the mutant draw of the 1.3 RTL and the phase that
+  catches its 26th mutant. `r39-fix-signoff`: `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of 49c69ca, 1 h 43 min in all,
+  with the table against 1.2. `r40-fix-release`: the release bars on that
+  build at commit 8ca36b7, which adds the renewed record.
+- **Verdicts.** `r39-fix-signoff`: SIGNOFF PASS, 29 passed, the record
+  written with its 21 figures, and every own check passed, the clock
+  report's register skew at 29.8 ps against 30 ps. `r40-fix-release`:
+  SIGNOFF PASS with the release bars, 30 passed, the record 23 of 23
+  (frozen, goals and record included; antenna, rebuilt, levels and faults
+  not applicable).
+- **Hand-off views.** `make fix` writes them to `build/vmu_fix/views`, with
+  the same files as for 1.2, and the GDS is
+  `build/vmu_fix/final/vmu_final.gds`. Take them after `make signoff`,
+  which writes the timing models again on sign-off's parasitics. They
+  replace every view of 1.2, and the abstract keeps 1.1's size, pins and
+  pin shapes.
+- **Picture.** `doc/figures/vmu_fix_routed.png`, above, shows the routed
+  1.3 (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`). Most units keep
+  their places of 1.2; the commit unit's registers moved from the
+  north-east towards the middle, and the store buffer's sit higher on the
+  east side.
 
 ## Release 1.2
 
@@ -474,7 +534,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make lp-picture PICTURE_RUN=r33-lp-signoff` | the layout picture above (`make eco-picture` draws 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `make fix-picture PICTURE_RUN=r38-fix` | the layout picture above (`make lp-picture` draws 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
 | `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2 and of 1.3; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
