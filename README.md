@@ -338,6 +338,10 @@ sections on each release below give the rest.
   which writes the timing models again on sign-off's parasitics. They
   replace every view of 1.2, and the abstract keeps 1.1's size, pins and
   pin shapes.
+- **Misses.** None of the release's checks; the mutant check passes at its
+  bar, with the four survivors listed under Open. The figures of 1.3 come
+  from commit 49c69ca; the later commits add the renewed record and
+  documents only.
 - **Picture.** `doc/figures/vmu_fix_routed.png`, above, shows the routed
   1.3 (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`). Most units keep
   their places of 1.2; the commit unit's registers moved from the
