@@ -379,8 +379,9 @@ until the reload completes.
 
 A fabric reset alone returns every CSR to its reset value, answers no AHB
 transfer (``csr_hreadyout`` high, ``csr_hresp`` low, data 0) while
-``hresetn`` is low, and sends the reset configuration to the core domain once
-it leaves reset. The core keeps working on its current configuration until
+``hresetn`` is low and at the first rising edge of ``hclk`` after it rises
+(a master reset by ``hresetn`` starts no transfer there), and sends the reset
+configuration to the core domain once it leaves reset. The core keeps working on its current configuration until
 that update lands. A transfer whose address phase is sampled at the second
 rising edge of ``hclk`` after ``hresetn`` rises, where the fabric reset ends,
 is refused with the two-cycle error response and is not performed. Transfers

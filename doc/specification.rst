@@ -340,7 +340,7 @@ response, which is entered in the micro-TLB unless it is stale.
 Throughput
 ----------
 
-With cache hits the unit sustains one line a cycle for unit-stride loads and
+With cache and micro-TLB hits the unit sustains one line a cycle for unit-stride loads and
 stores at LMUL 1 to 8, two elements a cycle for strided and indexed accesses
 and one field a cycle for segment accesses. A word pair carries two
 independent 8-byte words, so a stride of 1024 that puts every element in one
@@ -369,10 +369,11 @@ figure                                    workload                              
 ========================================  =====================================================  ====  ========
 ``unit_stride_lines_per_100_cycles``      back-to-back unit-stride loads and stores, LMUL 1, 8   100   90
 ``strided_elements_per_100_cycles``       strides 8, 64, 72 and 1024 bytes, loads and stores     200   180
-                                          measured apart, vl at its maximum for LMUL 8, every
-                                          data EEW
-``indexed_elements_per_100_cycles``       random indices, loads and stores measured apart, vl    200   180
-                                          at its maximum for LMUL 8, every data and index EEW
+                                          measured apart, vl at its maximum for LMUL 8 (at
+                                          stride 1024, vl at most 128), every data EEW
+``indexed_elements_per_100_cycles``       random indices over pages held in the micro-TLB,       200   180
+                                          loads and stores measured apart, vl at its maximum
+                                          for LMUL 8, every data and index EEW
 ========================================  =====================================================  ====  ========
 
 Clocks, resets and modes
@@ -436,7 +437,9 @@ count the credits and answers of the cache. The first issue after that is
 accepted normally.
 
 A fabric reset alone (``hresetn``) returns every CSR to its reset value and
-answers no AHB transfer while ``hresetn`` is low. A transfer sampled at the
+answers no AHB transfer while ``hresetn`` is low and at the first rising edge
+of ``hclk`` after it rises (a master reset by ``hresetn`` starts no transfer
+there). A transfer sampled at the
 edge where the fabric reset ends is refused with the error response, because
 the slave's registers are still held at that edge. Once the fabric leaves
 reset it pushes the reset configuration to the core domain. The core keeps

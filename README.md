@@ -170,10 +170,7 @@ sections on each release below give the rest.
   steps in 16 min 35 s.
 - **Left open by the 1.3 repairs.** The completion hold covers index rows
   and dropped reads; a store's data read or a mask read still on offer at a
-  completion is not held by it, and no case drives one there. A transfer
-  whose address phase is sampled at the first `hclk` edge after `hresetn`
-  rises is answered OKAY and not performed, as while `hresetn` is low; the
-  interface states the second edge (refused) and the third (served). The
+  completion is not held by it, and no case drives one there. The
   port budgets of the post-route repair are taken before the clock trim and
   not again after it (`v05-repair-cases`, `r38-fix`).
 
