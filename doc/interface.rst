@@ -136,12 +136,13 @@ The port is driven by a flip-flop. A store element counts from its
 retirement, which comes before its instruction's completion, so in the cycle
 in which a store completes the port is already low unless all its writes have
 been answered. A response in cycle t gives the port high from cycle t + 2.
-Retired elements of a killed instruction count until they are answered, and
-discarded elements never count. An element of a killed instruction can still
-retire in the cycle after the kill, so from the second cycle after a kill the
-port stays low until the writes of the killed instruction's retired elements
-have been answered. The port can be low while no completed store is pending,
-because elements of an instruction in flight may have retired.
+Retired elements of a killed instruction count until they are answered or
+discarded, and elements discarded before they retire never count. An element
+of a killed instruction can still retire in the cycle after the kill, so from
+the second cycle after a kill the port stays low until the killed
+instruction's retired elements have been answered or discarded. The port can
+be low while no completed store is pending, because elements of an
+instruction in flight may have retired.
 It is low from the start of a core reset until the reload of the
 configuration completes, and can first rise in the same cycle as
 ``seq_issue_ready``.
@@ -162,8 +163,12 @@ killed instructions never complete. Elements of theirs that were already
 retired may have written the register file or memory, so the sequencer
 issues a killed instruction again from its original vstart. Because every
 page is cacheable, performing such a store or load again gives the same
-result. An instruction offered in the same cycle as a kill counts as younger
-than the named one and is discarded with it. A kill that names the
+result. Store elements of the killed instructions that the unit has sent to
+the cache are performed, and the others are discarded, retired or not. The
+retired elements of a named instruction whose completion would have been
+shown in the next cycle may still drain. An instruction offered in the same
+cycle as a kill counts as younger than the named one and is discarded with
+it. A kill that names the
 instruction whose completion is shown in that cycle leaves that instruction
 completed and discards only the younger ones.
 
@@ -397,11 +402,11 @@ Requests that meet
 case                                      outcome
 ========================================  =====================================================================
 load after store, overlapping line        the load waits until the store has drained, then reads the stored data
-store after load, overlapping             the load reads the old data, because loads are performed before younger stores drain
+store after load, overlapping             the load reads the old data, also when it is killed and issued again, because a younger store on its page waits until it has completed
 two elements on one word                  both are performed, and a store's later element (higher index) wins
 two elements of one indexed store         the higher-numbered element's data remains, ordered or not
 a fault on the second element of a pair   the first element is written alone, in a pair with no enable in bytes 8 to 15
-a kill against a drain                    an element already retired drains, and the rest of the killed instruction does not
+a kill against a drain                    an element already sent to the cache is performed, and the rest of the killed instruction is not
 a TLB invalidate against a walk           the walk's response is dropped, the element is walked again
 a CSR write against accesses in flight    an element may be checked against the old or new entry until ``SYNC_BUSY`` falls
 a core reset against traffic              every request in flight is forgotten, and the reset behaviour above applies

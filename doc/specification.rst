@@ -260,7 +260,8 @@ because an id can be reused while retired stores of its earlier owner still
 wait to drain.
 
 An entry drains to the cache only when every element in it lies below the
-drain pointer and its data is written. This follows the opening reply of the
+drain pointer, its data is written and it waits for no load (Ordering). This
+follows the opening reply of the
 reference discussion, which asks that every lower-numbered element has run
 through the MMU and PMP before a higher-numbered store completes. Commit advances the drain pointer
 only over entries that have passed their checks and, for loads, have their
@@ -277,8 +278,10 @@ reference discussion's list of considered rules (items 1 and 3). A load
 waits at P7 while an older undrained store overlaps its line, then reads the
 stored data. A younger store never drains before an older load has been
 performed, because the load retires only with its data and the cache
-performs this port's requests in order. Two elements on one word are both
-performed, and a store's higher-numbered element wins. Overlapping strided
+performs this port's requests in order. A load can still be killed after it
+has retired, until it completes, and is then performed again, so a younger
+store on its page waits in the store buffer until it has completed. Two
+elements on one word are both performed, and a store's higher-numbered element wins. Overlapping strided
 stores are performed in that order and do not trap (the list's item 2 is not
 taken).
 
@@ -295,6 +298,18 @@ longer than they must but never pass a store. A range is freed when the store
 buffer sends its newest entry to the cache. A flush that discards the newest
 entries of a range ends the range at the newest entry kept, or frees it when
 every kept entry has already been sent.
+
+The order unit also keeps the physical page of every load lane that has left
+P7, in 16 slots, and one spare slot for all loads whose pages find no free
+slot. Sixteen pages hold one LMUL 8 strided load at stride 1024. A slot is
+freed when the youngest load on it leaves the instruction table. A store
+entry made while one of its lanes lies on a page in a slot, or while the
+spare slot is taken, waits until the youngest load that left P7 before it has
+completed, which is after every older load. Because the store buffer drains
+in order, a waiting entry also holds the entries behind it. A flush that
+discards the youngest load of a slot, or the youngest load that left P7,
+ties the slot or the next waits to the youngest instruction kept. That
+instruction has passed P7 whole, so it completes without waiting for a store.
 
 Commit
 ~~~~~~
@@ -314,9 +329,12 @@ Flush
 A trap or trim at commit, or a kill from the sequencer, flushes the unit. The
 front stops, and the discarded instructions lose their commit entries, their
 unretired store lanes and their load rows, none of which reach the register
-file or the cache. Retired store lanes of a killed instruction still drain. A
-word pair entry split by a kill keeps only its retired lane, and the drain
-masks the other lane's bytes. The flush then waits until every outstanding
+file or the cache. A kill also discards every store buffer entry of the
+killed instructions that has not been sent to the cache, retired or not, and
+no drain starts from the kill until the flush has cut the store buffer. A
+trap or trim keeps every retired store lane. A word pair entry split by a
+kill keeps only its retired lane, and the drain masks the other lane's
+bytes. The flush then waits until every outstanding
 cache read and register-file read has returned, dropping their data, and only
 then are the instruction ids of the discarded instructions freed and the
 front restarted. A trapped or trimmed instruction belongs to the flushed
