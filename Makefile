@@ -20,6 +20,7 @@ include scripts/clock.mk
 -include eco/bench.mk
 include tb/port_cases.mk
 include tb/cases.mk
+include tb/reissue_cases.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff signoff-base picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks test-eco test-eco-router clean FORCE

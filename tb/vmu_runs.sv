@@ -1567,6 +1567,10 @@ package vmu_runs_pkg;
         control_case_alone();
         return;
       end
+      if (reissue_case_named()) begin
+        reissue_case_alone();
+        return;
+      end
       cache.latency_min = 2;
       cache.latency_max = 12;
       area = region(8);
@@ -1911,6 +1915,7 @@ package vmu_runs_pkg;
       // Kills against rows being sent, a running flush and ended instructions
       kill_cases();
       kill_reused_id();
+      reissue_cases();
       finish_run();
     endtask
 
@@ -2972,6 +2977,7 @@ package vmu_runs_pkg;
 `include "vmu_kill_cases.svh"
 `include "vmu_port_cases.svh"
 `include "vmu_survivor_control.svh"
+`include "vmu_reissue_cases.svh"
   endclass
 
 endpackage

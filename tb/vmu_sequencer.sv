@@ -134,6 +134,15 @@ package vmu_sequencer_pkg;
     // Kill sent in the cycle in which a row write is first offered
     issue_record    kill_on_row = null;
 
+    // Kill sent a set number of cycles after the first of the chosen port events: a row write
+    // newly offered, or a cache write request
+    issue_record    kill_after_event = null;
+    bit             kill_on_offer = 0;
+    bit             kill_on_write = 0;
+    int             kill_delay = 0;
+    longint         kill_write_mark = 0;
+    longint         kill_event_cycle = -1;
+
     // Last cycle in which the unit could take issue
     longint     ready_cycle = -1;
 
@@ -223,6 +232,7 @@ package vmu_sequencer_pkg;
       tags_busy = '0;
       kill_target = null;
       kill_on_row = null;
+      kill_after_event = null;
       invalidate_request = 0;
       unperformed.delete();
       flushing.delete();
@@ -421,6 +431,7 @@ package vmu_sequencer_pkg;
       end
       foreach (settled[k])
         unperformed.delete(settled[k]);
+      retire_window();
     endfunction
 
     function void take(issue_record item);
@@ -465,8 +476,12 @@ package vmu_sequencer_pkg;
       retire_window();
     endfunction
 
+    // A completed store may still wait in the store buffer, so the old entries stay valid until its
+    // bytes are seen in memory
     function void retire_window();
       if (!window_closing)
+        return;
+      if (unperformed.size() != 0)
         return;
       foreach (inflight[k])
         if (inflight[k].window)
@@ -653,6 +668,15 @@ package vmu_sequencer_pkg;
       kill_target = target;
     endfunction
 
+    function void request_kill_after(issue_record target, bit on_offer, bit on_write, int delay);
+      kill_after_event = target;
+      kill_on_offer = on_offer;
+      kill_on_write = on_write;
+      kill_delay = delay;
+      kill_write_mark = cache.write_requests;
+      kill_event_cycle = -1;
+    endfunction
+
     // Drop killed instructions
     function void drop_killed();
       foreach (killed[k])
@@ -748,6 +772,17 @@ package vmu_sequencer_pkg;
           kill_target = kill_on_row;
           kill_on_row = null;
         end
+
+      // Kill once the delay after the first chosen event has passed
+      if (kill_after_event != null) begin
+        if (kill_event_cycle < 0 && ((kill_on_offer && vrf.row_offered) ||
+                                     (kill_on_write && cache.write_requests != kill_write_mark)))
+          kill_event_cycle = cycle;
+        if (kill_event_cycle >= 0 && cycle >= kill_event_cycle + longint'(kill_delay)) begin
+          kill_target = kill_after_event;
+          kill_after_event = null;
+        end
+      end
 
       // Send a pending kill
       if (kill_target != null) begin
