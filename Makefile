@@ -275,11 +275,11 @@ test-eco-router: $(BUILD)/route/$(DESIGN).odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The views are written again on sign-off's parasitics once it has run, and the timing models checked.
-# make signoff signs off the newest release, 1.3, on its own configuration.
-signoff: fix
+# make signoff signs off the newest release, 1.4, on its own configuration.
+signoff: drain
 	@status=0; \
-	$(PIN) signoff run signoff/$(DESIGN)_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory fix-checks CPUS=$(CPUS) || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN)_drain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory drain-checks CPUS=$(CPUS) || status=1; \
 	exit $$status
 
 signoff-base: route views
@@ -312,4 +312,5 @@ include scripts/reports.mk
 include eco/layout.mk
 include flow/recovery.mk
 include eco/fix.mk
+include eco/drain.mk
 include scripts/baseline.mk
