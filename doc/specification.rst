@@ -78,7 +78,8 @@ module             function                                                     
                    entry data with parity in two 32x46 macros, refill, invalidate
 ``vmu_pmp``        core-domain copy of 16 PMP entries, two page checks a cycle                      4,500
 ``vmu_dc_req``     request formation, credit counter, response FIFO of 16, tags                     2,500
-``vmu_order``      a load waits while an older undrained store overlaps its line                    1,000
+``vmu_order``      a load waits while an older undrained store overlaps its line, a store entry     4,000
+                   on the page of a load in flight waits for it
 ``vmu_ld_align``   load byte rotator with a one-line carry, element pair placement                  5,500
 ``vmu_ldb``        load buffer, 64 rows in eight 64x64 macros, rows to the register file            2,000
                    with enables from the elements
@@ -88,7 +89,7 @@ module             function                                                     
                    entries a cycle, lowest fault, vstart and vl trimming, drain pointer
 ``vmu_csr``        AHB-Lite slave, control, PMP and error registers, counters, crossings            3,000
 wrappers           ``vmu_ram_64x64``, ``vmu_ram_32x46``, ``vmu_icg``, ``vmu_sync``
-total                        about    53,500
+total                        about    56,500
 =================  ===============================================================================  ==============
 
 The commit unit is about 2,500 cells fixed and about 25 cells an entry.
@@ -301,15 +302,20 @@ every kept entry has already been sent.
 
 The order unit also keeps the physical page of every load lane that has left
 P7, in 16 slots, and one spare slot for all loads whose pages find no free
-slot. Sixteen pages hold one LMUL 8 strided load at stride 1024. A slot is
-freed when the youngest load on it leaves the instruction table. A store
+slot. Sixteen pages hold the loads of the strided workload at stride 1024
+(vl 64 at EEW 64). A load over more pages, such as vl 128 at stride 1024,
+takes the spare slot, and every store made while it is taken waits. A slot
+is freed when the youngest load on it leaves the instruction table. A store
 entry made while one of its lanes lies on a page in a slot, or while the
 spare slot is taken, waits until the youngest load that left P7 before it has
 completed, which is after every older load. Because the store buffer drains
 in order, a waiting entry also holds the entries behind it. A flush that
-discards the youngest load of a slot, or the youngest load that left P7,
-ties the slot or the next waits to the youngest instruction kept. That
+discards the instruction that a slot, or the wait of the next store, is tied
+to, load or store, ties it to the youngest instruction kept. That
 instruction has passed P7 whole, so it completes without waiting for a store.
+A slot is freed, and a wait ends, as soon as its instruction is no longer in
+flight, which covers a tie to an instruction that has already completed or
+to none.
 
 Commit
 ~~~~~~
@@ -332,9 +338,12 @@ unretired store lanes and their load rows, none of which reach the register
 file or the cache. A kill also discards every store buffer entry of the
 killed instructions that has not been sent to the cache, retired or not, and
 no drain starts from the kill until the flush has cut the store buffer. A
-trap or trim keeps every retired store lane. A word pair entry split by a
-kill keeps only its retired lane, and the drain masks the other lane's
-bytes. The flush then waits until every outstanding
+kill that arrives during a flush holds drains in the same way and cuts the
+store buffer at its own point when its flush starts. The commit unit keeps
+each instruction's store buffer position at its first record for the cut,
+since entries carry no id. A trap or trim keeps every retired store lane. A
+word pair entry split by a trap keeps only its retired lane, and the drain
+masks the other lane's bytes. The flush then waits until every outstanding
 cache read and register-file read has returned, dropping their data, and only
 then are the instruction ids of the discarded instructions freed and the
 front restarted. A trapped or trimmed instruction belongs to the flushed
@@ -348,7 +357,9 @@ the rest. A kill acts in the cycle it is high. An instruction issued in the
 same cycle is younger than the named one and is discarded with it, and
 ``seq_issue_ready`` is low in the cycle after any kill. A completion that
 would be reported in the cycle after a kill is held back, so a killed
-instruction never completes. A kill naming the instruction whose completion
+instruction never completes. Such an instruction has already ended inside
+the unit, so its retired store entries are kept and drain, and its flush
+discards the entries of the younger instructions only. A kill naming the instruction whose completion
 is already on ``seq_done_valid`` in the kill cycle leaves it completed and
 discards only the younger ones.
 
