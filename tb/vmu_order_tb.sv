@@ -29,6 +29,14 @@ module vmu_order_tb;
   logic [6:0]       fl_sb = '0;
   logic             ord_block;
 
+  // Load pages of release 1.4, held idle: every instruction in flight, no flush
+  logic [31:0]      iid_in_flight = '1;
+  logic             flush_valid = 1'b0;
+  logic [4:0]       flush_iid = '0;
+  logic [4:0]       flush_end = '0;
+  logic             store_held;
+  logic [4:0]       store_wait_iid;
+
   vmu_order #(.RANGES(RANGES)) dut (.*);
 
   always #0.625 clk = ~clk;
