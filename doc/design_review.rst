@@ -18,7 +18,12 @@ recovery (F rows) was reviewed with the specification's section on it, the
 1.1 baseline and the flow, by a read that had no part in the plan, hunting
 faults in shift at FF, the scan order, the register files' hold, threshold
 swaps under the aging derate and each sign-off corner, on two trial layouts
-timed at SS and FF. The last column names the testbench run (``+test=NAME``)
+timed at SS and FF. Release 1.4's hold of store entries for loads in
+flight (G rows) was reviewed with only the requirements and the changed
+specification and interface, by working kills of each instruction of a
+sequence, a second kill during a flush, traps, trims, stores of more than 64
+entries, reused ids, full buffers and the throughput workloads through the
+rule. The last column names the testbench run (``+test=NAME``)
 or the flow run that covers each row. Flow runs marked "not yet run" are
 still open.
 
@@ -489,3 +494,87 @@ still open.
      - low
      - The section describes the chosen branches.
      - documents
+   * - G1
+     - A flush ties a slot to the youngest instruction kept, which may have
+       completed already (a kill naming the instruction whose completion is
+       shown) or may not exist (a kill naming the oldest). A later store on
+       that page would wait for a completion that never comes. A second kill
+       that discards a tied store left the tie in place.
+     - high
+     - Every flush ties again whatever it discards, load or store, and a
+       slot or wait ends as soon as its instruction is no longer in flight.
+       The RTL did so; the text now says it.
+     - ``ordering`` (reissue and kill cases), twelve runs at 101 more seeds
+   * - G2
+     - A second kill during a flush was not described, so its retired
+       entries might survive and wait for a killed load.
+     - low
+     - Each kill holds drains and cuts the store buffer at its own point
+       when its flush starts.
+     - ``ordering`` (kill cases)
+   * - G3
+     - A completion held back by a kill could end a store's wait before
+       the load is killed and issued again.
+     - low
+     - Not changed. Only the named instruction's completion is held back,
+       and the cut discards every younger entry before any drain starts.
+     - ``ordering`` (``reissue_held_row``)
+   * - G4
+     - A store entering P7 in the cycle that an older load on its page
+       leaves would find no slot.
+     - low
+     - Not changed. The wait is decided when the store leaves P7, a cycle
+       after the load at the earliest, when its slot is written.
+     - ``ordering`` (``reissue_store_write``)
+   * - G5
+     - Entries carry no id, so nothing said where a kill cuts the store
+       buffer once a killed instruction's entries have retired.
+     - low
+     - The commit unit keeps each instruction's store buffer position at its
+       first record, as for unretired lanes, and the text says so.
+     - ``ordering`` (``reissue_older_kill``)
+   * - G6
+     - The interface let a named instruction's retired elements drain, while
+       the specification discarded every unsent entry of a killed one.
+     - low
+     - Flush states that an instruction whose completion a kill holds back
+       keeps its retired entries.
+     - documents
+   * - G7
+     - A testbench cannot tell a late drain from a discarded one by timing.
+     - low
+     - Not changed. The bench judges register rows and memory after the
+       reissue, which is what the rule protects.
+     - ``ordering`` (reissue cases)
+   * - G8
+     - The Flush text still spoke of a word pair split by a kill.
+     - low
+     - A pair entry retires whole and a faulting lane never enters one, so
+       no flush splits an entry. The commit model confirms it.
+     - documents, ``make model``
+   * - G9
+     - Sixteen pages hold one stride-1024 load only at vl 64, not at vl 128.
+     - low
+     - The text gives the workload that sets the size and what a larger load
+       costs.
+     - ``workload`` (188 strided elements per 100 cycles)
+   * - G10
+     - The commit model neither reissued killed instructions nor let the
+       register file refuse a row, so it could not show the fault.
+     - low
+     - The model reissues killed instructions and lets rows wait, with the
+       rule (Protocol models).
+     - ``make model``
+   * - G11
+     - The Throughput section does not state where the mixed workload's loads
+       and stores lie, so the cost of the rule cannot be judged from it.
+     - low
+     - Not changed. The bench's loads and stores use separate pages, and
+       the measured rates are those of 1.3.
+     - ``workload``
+   * - G12
+     - A kill of the trapped instruction during its trap flush is not
+       described (known before this change).
+     - low
+     - Not changed in this release.
+     - not yet run

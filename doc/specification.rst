@@ -342,8 +342,8 @@ kill that arrives during a flush holds drains in the same way and cuts the
 store buffer at its own point when its flush starts. The commit unit keeps
 each instruction's store buffer position at its first record for the cut,
 since entries carry no id. A trap or trim keeps every retired store lane. A
-word pair entry split by a trap keeps only its retired lane, and the drain
-masks the other lane's bytes. The flush then waits until every outstanding
+word pair entry retires whole, and a faulting lane never enters one, so no
+flush splits an entry. The flush then waits until every outstanding
 cache read and register-file read has returned, dropping their data, and only
 then are the instruction ids of the discarded instructions freed and the
 front restarted. A trapped or trimmed instruction belongs to the flushed
@@ -910,22 +910,31 @@ order, and that no port works before the configuration has landed.
 ``model/vmu_commit.m`` models commit and drain cycle by cycle, with every
 input chosen freely each cycle: the page check delivering records in order,
 with or without a fault, the cache performing its oldest request or not,
-with an error on either word of a pair, store data arriving, and a kill. It
-holds the instruction table, the P7 register, the commit table, the store
-buffer with lane counts and retirement, the cache queue, the load rows with
-written and retired bytes, the memory and an architectural memory updated at
-retirement. It checks that a load's data at retirement is the value in
-program order, that no store drains before its elements retire, that a row's
-byte enables are exactly its retired elements, that no row byte changes
-after retirement, that no response reaches a freed or reused instruction
-slot, that completions are in order and never of a killed instruction, and
-that memory equals program order once everything has drained.
+with an error on either word of a pair, store data arriving, the register
+file taking or refusing a row, and a kill. The sequencer issues the killed
+instructions again in order from their first element. A kill that holds back
+the completion of the store it names may keep that store's retired entries
+or discard them. The model holds the instruction table, the P7 register, the
+commit table, the store buffer with lane counts, retirement and the
+instruction that each entry waits for, the order unit's pages with the
+youngest load on each and the youngest load that left P7, the cache queue,
+the load rows with written and retired bytes, and the memory. A word stands
+for a page. Program order is worked out from the store elements retired in
+the current run of each instruction, so a kill takes back the elements of
+the killed stores. The model checks that a retired load's data is the value
+in program order, also in a load issued again after a kill, that no store
+drains before its elements retire or while it waits, that no entry waits
+for a discarded instruction, that a row's byte enables are exactly its
+retired elements, that no row byte changes after retirement, that no
+response reaches a freed or reused instruction slot, that completions are in
+order and never of a killed instruction, and that memory equals program
+order once everything has drained.
 
 =======================  ==========  ==========  ========  ====================================
 model                    states      rules       time      result
 =======================  ==========  ==========  ========  ====================================
-``vmu_messages``         3,180,546   24,967,282  65 s      no error, liveness proved
-``vmu_commit``           209,032     1,519,522   70 s      no error, liveness proved
+``vmu_messages``         3,180,546   24,967,282  46 s      no error, liveness proved
+``vmu_commit``           123,895     867,235     104 s     no error, liveness proved
 =======================  ==========  ==========  ========  ====================================
 
 Both models were run once on a copy with a deliberately broken rule, which
@@ -935,9 +944,10 @@ was not kept:
 broken rule                                                 failure                                             states
 ==========================================================  ==================================================  =======
 a stale walk response is entered (messages)                 "translations are current" fails                    792
-a store drains before its elements retire (commit)          "store drains before its elements retire"           33,677
-a load does not wait for an overlapping store (commit)      "load data differs from program order"              40,575
-row enables not limited to the elements below the end       "row enables differ from the retired elements"      18,034
+a store drains before its elements retire (commit)          "store drains before its elements retire"           33,316
+a load does not wait for an overlapping store (commit)      "retired load data follows program order" fails     40,099
+row enables not limited to the elements below the end       "row enables differ from the retired elements"      17,983
+a store entry does not wait for a load in flight (commit)   "retired load data follows program order" fails     100,812
 ==========================================================  ==================================================  =======
 
 What the models found
@@ -957,11 +967,28 @@ this page states above and that the testbench covers:
 * Store entries must be found by index. After a kill and the reissue of a
   vse64 under the same id, the new element 0 matched the old, undrained
   entry.
-* A kill may split a word pair, whose retired lane must drain alone.
 * Outstanding reads must be bounded by the response FIFO, because a
   credit can come back before its response.
 * A discarded instruction's id is freed only after its reads return, and the
   cache port is reset with the unit.
+
+Modelling the wait of store entries for loads in flight, with a register
+file that can refuse a row, settled three more points:
+
+* A store entry must wait for the load that left P7 before it, and a kill
+  must discard the unsent entries of the killed stores, retired or not. A
+  vlse64 of two elements on one word is killed in the cycle after its last
+  element retires, while a younger store's write to that word starts, and
+  the load issued again reads the store's data. The reissue cases of the
+  testbench cover this.
+* A flush must tie the pages and the wait of a discarded load to the
+  youngest instruction kept. A vsse64 is killed with a younger vlse64 on the
+  same two words. Without the tie, the store's entry issued again waits for
+  the load issued again, which waits at P7 for that entry, and the program
+  never completes. No testbench case covers this yet.
+* A kill that kept the retired entries of every killed store would leave
+  them waiting for a discarded load. Only the named store whose completion
+  the kill holds back can keep them, because every older load has completed.
 
 Modelling also settled four points that the contract had left open. An
 issue in the cycle of a kill is discarded with it, and a completion already
@@ -977,9 +1004,14 @@ three entries, a store buffer of two entries, two credits, two outstanding
 requests, a retirement width of two and two memory words, which is the
 smallest size at which requests collide. Only the first instruction can be a
 fault-only-first load, and at most one kill happens in a run. The page check
-pipe is reduced to its P7 register, the credit returns with the response, and
-the register file always accepts a row. Lines, masks, vstart, segments and
-the rotator carries are not modelled, and a line behaves like one element.
+pipe is reduced to its P7 register, and the credit returns with the
+response. Each word has a page slot of its own, so the spare slot is never
+taken. A kill cuts the store buffer in its own cycle, so the drains that it
+holds until the cut are not modelled. A store element that reached the cache
+before a kill passes its page check again when the store is issued again,
+because its write stays in memory even if the store then traps below it.
+Lines, masks, vstart, segments and the rotator carries are not modelled,
+and a line behaves like one element.
 The message model has two tags, one access an instruction, one page, one
 store buffer entry and two credits. Its handshakes are atomic, so the
 same-cycle races are covered by the rules above and the testbench rather

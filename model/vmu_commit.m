@@ -56,6 +56,8 @@ type
     lanes: lane_count_t;
     retired: lane_count_t;
     data: boolean;
+    held: boolean;
+    wait: slot_t;
   end;
 
   request_t: record
@@ -94,6 +96,12 @@ var
   p7_count: lane_count_t;
   p7_fault: array [lane_t] of boolean;
 
+  -- order unit, a word standing for a page
+  page_valid: array [word_t] of boolean;
+  page_last: array [word_t] of slot_t;
+  latest_valid: boolean;
+  latest_load: slot_t;
+
   -- commit table and store buffer
   ct: array [ct_t] of commit_t;
   ct_count: ct_count_t;
@@ -106,8 +114,10 @@ var
   cq_count: out_count_t;
   mem: array [word_t] of value_t;
 
-  -- architectural reference
-  ref_mem: array [word_t] of value_t;
+  -- architectural reference: store elements retired in the current run of
+  -- each instruction, and those already sent to the cache when it was killed
+  stored: array [prog_t] of elem_count_t;
+  sent_at_kill: array [prog_t] of elem_count_t;
 
 -- Program functions
 
@@ -158,6 +168,24 @@ begin
   return false;
 end;
 
+-- Word value after the retired store elements of the instructions before p
+
+function program_value(w: word_t; p: prog_count_t): value_t;
+var v: value_t;
+begin
+  v := 0;
+  for q: prog_t do
+    if q < p & kind[q] = STORE then
+      for f: elem_t do
+        if f < stored[q] & word[q][f] = w then
+          v := value(q, f);
+        endif;
+      end;
+    endif;
+  end;
+  return v;
+end;
+
 -- Oldest instruction with elements left, or tab_count
 
 function agu_pos(): slot_count_t;
@@ -168,6 +196,66 @@ begin
     endif;
   end;
   return tab_count;
+end;
+
+-- A store element that reached the cache before a kill must pass its page
+-- check again, because its write stays in memory whatever the reissue does
+
+function may_fault(l: lane_t): boolean;
+var h: slot_t;
+begin
+  h := slot(agu_pos());
+  return kind[tab[h].prog] != STORE | tab[h].emitted + l >= sent_at_kill[tab[h].prog];
+end;
+
+-- The head has a finished row to send
+
+function row_waiting(): boolean;
+var h: slot_t;
+begin
+  if tab_count = 0 then
+    return false;
+  endif;
+  h := tab_head;
+  if !is_end(tab[h].state) | kind[tab[h].prog] = STORE then
+    return false;
+  endif;
+  if tab[h].row_sent then
+    return false;
+  endif;
+  for e: elem_t do
+    if tab[h].row_locked[e] then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+-- A store completes in this cycle unless a kill holds it back
+
+function store_completing(p: prog_t): boolean;
+var h: slot_t;
+begin
+  if tab_count = 0 then
+    return false;
+  endif;
+  h := tab_head;
+  return tab[h].prog = p & kind[p] = STORE & is_end(tab[h].state)
+         & (tab[h].state = END_OK | !flush);
+end;
+
+-- Store elements of an instruction sent to the cache
+
+function sent_elements(p: prog_t): elem_count_t;
+begin
+  for k: sb_t do
+    if k < sb_count then
+      if sb[k].prog = p & sb[k].elem < stored[p] then
+        return sb[k].elem;
+      endif;
+    endif;
+  end;
+  return stored[p];
 end;
 
 -- An undrained store overlaps a word
@@ -242,9 +330,10 @@ begin
   credits := credits - 1;
 end;
 
--- Drop the unretired work of one instruction
+-- Drop the unfinished work of one instruction. A trap keeps its retired
+-- store lanes, and a kill drops every store entry not yet sent.
 
-procedure drop_entries(s: slot_t);
+procedure drop_entries(s: slot_t; keep_retired: boolean);
 var keep: ct_count_t;
     skeep: sb_count_t;
 begin
@@ -266,11 +355,10 @@ begin
   end;
   ct_count := keep;
 
-  -- Keep retired lanes, which must still drain
   skeep := 0;
   for k: sb_t do
     if k < sb_count then
-      if sb[k].slot != s | sb[k].retired > 0 then
+      if sb[k].slot != s | (keep_retired & sb[k].retired > 0) then
         sb[skeep] := sb[k];
         if sb[k].slot = s then
           sb[skeep].lanes := sb[k].retired;
@@ -297,9 +385,9 @@ begin
   endif;
 end;
 
-procedure discard(s: slot_t);
+procedure discard(s: slot_t; keep_retired: boolean);
 begin
-  drop_entries(s);
+  drop_entries(s, keep_retired);
   tab[s].state := GONE;
   tab[s].faulted := false;
   undefine tab[s].stop;
@@ -309,10 +397,89 @@ begin
   undefine tab[s].row_sent;
 end;
 
+-- Release the waits on an instruction that leaves the table
+
+procedure release(h: slot_t);
+begin
+  for k: sb_t do
+    if k < sb_count then
+      if sb[k].held then
+        if sb[k].wait = h then
+          sb[k].held := false;
+          undefine sb[k].wait;
+        endif;
+      endif;
+    endif;
+  end;
+  for w: word_t do
+    if page_valid[w] then
+      if page_last[w] = h then
+        page_valid[w] := false;
+        undefine page_last[w];
+      endif;
+    endif;
+  end;
+  if latest_valid then
+    if latest_load = h then
+      latest_valid := false;
+      undefine latest_load;
+    endif;
+  endif;
+end;
+
+-- Tie the pages and the latest load to the youngest instruction kept by a
+-- flush, or free them when none is kept
+
+procedure tie_waits();
+var kept: boolean;
+    youngest: slot_t;
+begin
+  kept := false;
+  for k: slot_t do
+    if k < tab_count then
+      if tab[slot(k)].state != GONE then
+        kept := true;
+        youngest := slot(k);
+      endif;
+    endif;
+  end;
+
+  for w: word_t do
+    if page_valid[w] then
+      if tab[page_last[w]].state = GONE then
+        if kept then
+          page_last[w] := youngest;
+        else
+          page_valid[w] := false;
+          undefine page_last[w];
+        endif;
+      endif;
+    endif;
+  end;
+  if latest_valid then
+    if tab[latest_load].state = GONE then
+      if kept then
+        latest_load := youngest;
+      else
+        latest_valid := false;
+        undefine latest_load;
+      endif;
+    endif;
+  endif;
+
+  for k: sb_t do
+    if k < sb_count then
+      if sb[k].held then
+        assert tab[sb[k].wait].state != GONE "store waits for a discarded instruction";
+      endif;
+    endif;
+  end;
+end;
+
 -- One clock cycle
 
 procedure cycle(arrive: lane_count_t; f0: boolean; f1: boolean; go: boolean; err: lane_count_t;
-                sdata: boolean; kill: prog_count_t);
+                sdata: boolean; accept: boolean; kill: prog_count_t; keep: boolean);
 var drain_go: boolean;
     p7_go: boolean;
     pass: array [lane_t] of boolean;
@@ -335,7 +502,7 @@ begin
   -- Decide drain, P7 acceptance and issue from the registers
   drain_go := sb_count > 0 & credits > 0 & cq_count < OUTSTANDING;
   if drain_go then
-    drain_go := sb[0].retired = sb[0].lanes & sb[0].data;
+    drain_go := sb[0].retired = sb[0].lanes & sb[0].data & !sb[0].held;
   endif;
 
   passed := 0;
@@ -387,12 +554,14 @@ begin
       endif;
       if kind[tab[h].prog] != STORE & any & !tab[h].row_sent then
         -- Mask the written bytes by the end, since an errored pair still writes its other word
-        for e2: elem_t do
-          assert (tab[h].row_written[e2] & e2 < tab[h].stop) = tab[h].row_locked[e2]
-            "row enables differ from the retired elements";
-        end;
-        tab[h].row_sent := true;
-        undefine tab[h].row_data;
+        if accept then
+          for e2: elem_t do
+            assert (tab[h].row_written[e2] & e2 < tab[h].stop) = tab[h].row_locked[e2]
+              "row enables differ from the retired elements";
+          end;
+          tab[h].row_sent := true;
+          undefine tab[h].row_data;
+        endif;
       elsif tab[h].state = END_OK | !flush then
         assert tab[h].prog = completed & tab[h].prog < next_issue
           "completion out of order or of a killed instruction";
@@ -400,6 +569,7 @@ begin
         if tab[h].state != END_OK then
           next_issue := tab[h].prog + 1;
         endif;
+        release(h);
         undefine tab[h];
         tab_head := (tab_head + 1) % 2;
         tab_count := tab_count - 1;
@@ -462,10 +632,10 @@ begin
             endif;
           end;
           assert found "retired store lane has no store buffer entry";
-          ref_mem[word[ins][e]] := value(ins, e);
+          assert stored[ins] = e "store elements retire out of order";
+          stored[ins] := e + 1;
         else
           assert tab[h].row_written[e] "load retired without data";
-          assert tab[h].row_data[e] = ref_mem[word[ins][e]] "load data differs from program order";
           tab[h].row_locked[e] := true;
         endif;
         ct_pop();
@@ -508,6 +678,7 @@ begin
   -- Drain the oldest store entry
   if drain_go then
     assert sb[0].retired = sb[0].lanes "store drains before its elements retire";
+    assert !sb[0].held "store drains while it waits for a load";
     cq_push(true, 0, sb[0].prog, sb[0].elem, sb[0].lanes);
     sb_pop();
   endif;
@@ -536,9 +707,35 @@ begin
         sb[sb_count].lanes := passed;
         sb[sb_count].retired := 0;
         sb[sb_count].data := false;
+
+        -- Hold an entry on the page of a load in flight until the latest load completes
+        sb[sb_count].held := false;
+        for l: lane_t do
+          if pass[l] then
+            if page_valid[word[ins][p7_elem + l]] then
+              sb[sb_count].held := true;
+            endif;
+          endif;
+        end;
+        if sb[sb_count].held then
+          assert latest_valid "store holds for no load";
+          sb[sb_count].wait := latest_load;
+        else
+          undefine sb[sb_count].wait;
+        endif;
         sb_count := sb_count + 1;
       else
         cq_push(false, h, ins, p7_elem, passed);
+
+        -- Record the pages of the load
+        latest_valid := true;
+        latest_load := h;
+        for l: lane_t do
+          if pass[l] then
+            page_valid[word[ins][p7_elem + l]] := true;
+            page_last[word[ins][p7_elem + l]] := h;
+          endif;
+        end;
       endif;
     endif;
     p7_valid := false;
@@ -583,14 +780,30 @@ begin
     kill_spent := true;
     ins := kill - 1;
     next_issue := ins;
+
+    -- Roll the reference back to the stores that reached the cache. A named
+    -- store whose completion the kill held back may keep its retired entries,
+    -- which then drain too.
+    for q: prog_t do
+      if q >= ins & kind[q] = STORE then
+        if keep & q = ins then
+          sent_at_kill[q] := stored[q];
+        else
+          sent_at_kill[q] := sent_elements(q);
+        endif;
+        stored[q] := 0;
+      endif;
+    end;
+
     for k: slot_t do
       if k < tab_count then
         if tab[slot(k)].state != GONE & tab[slot(k)].prog >= ins then
-          discard(slot(k));
+          discard(slot(k), keep & tab[slot(k)].prog = ins);
           flush := true;
         endif;
       endif;
     end;
+    tie_waits();
     if iq_valid & iq_prog >= ins then
       iq_valid := false;
       undefine iq_prog;
@@ -611,11 +824,12 @@ begin
     for k: slot_t do
       if k < tab_count then
         if slot(k) != trap_slot & tab[slot(k)].prog > tab[trap_slot].prog then
-          discard(slot(k));
+          discard(slot(k), true);
         endif;
       endif;
     end;
-    drop_entries(trap_slot);
+    drop_entries(trap_slot, true);
+    tie_waits();
     iq_valid := false;
     undefine iq_prog;
     flush := true;
@@ -700,31 +914,44 @@ ruleset k0: kind_t; k1: kind_t; w00: word_t; w01: word_t; w10: word_t; w11: word
     ct_count := 0;
     undefine sb;
     sb_count := 0;
+    for w: word_t do
+      page_valid[w] := false;
+    end;
+    undefine page_last;
+    latest_valid := false;
+    undefine latest_load;
     credits := CREDITS;
     undefine cq;
     cq_count := 0;
     for w: word_t do
       mem[w] := 0;
-      ref_mem[w] := 0;
+    end;
+    for q: prog_t do
+      stored[q] := 0;
+      sent_at_kill[q] := 0;
     end;
   end;
 end;
 
 -- Clock with every input choice
 
-ruleset page: 0..5; cache: 0..3; sdata: boolean; kill: prog_count_t do
+ruleset page: 0..5; cache: 0..3; sdata: boolean; accept: boolean; kill: prog_count_t; keep: boolean do
   rule "cycle"
     (completed < NI | sb_count > 0 | cq_count > 0 | flush)
     & (page > 0 -> agu_pos() < tab_count)
+    & ((page = 2 | page = 5) -> may_fault(0))
+    & (page = 4 -> may_fault(1))
     & (cache > 0 -> cq_count > 0)
     & (cache > 1 -> !cq[0].write & cache - 1 <= cq[0].lanes)
     & (sdata -> exists k: sb_t do k < sb_count & !sb[k].data endexists)
     & (kill > 0 -> !kill_spent & completed < kill & kill <= next_issue)
+    & (!accept -> kill = 0 & row_waiting())
+    & (keep -> kill > 0 & store_completing(kill - 1))
   ==>
   begin
     -- Page check patterns: none, pass, fault, pass pass, pass fault, fault first
     cycle(page = 0 ? 0 : (page <= 2 ? 1 : 2), page = 2 | page = 5, page = 4,
-          cache > 0, cache > 0 ? cache - 1 : 0, sdata, kill);
+          cache > 0, cache > 0 ? cache - 1 : 0, sdata, accept, kill, keep);
   end;
 end;
 
@@ -735,7 +962,17 @@ invariant "credits are conserved"
 
 invariant "memory follows program order when idle"
   (completed = NI & sb_count = 0 & cq_count = 0)
-  -> forall w: word_t do mem[w] = ref_mem[w] end;
+  -> forall w: word_t do mem[w] = program_value(w, NI) end;
+
+invariant "retired load data follows program order"
+  forall k: slot_t do
+    k < tab_count
+    -> (tab[slot(k)].state = GONE | kind[tab[slot(k)].prog] = STORE | tab[slot(k)].row_sent
+        | forall e: elem_t do
+            tab[slot(k)].row_locked[e]
+            -> tab[slot(k)].row_data[e] = program_value(word[tab[slot(k)].prog][e], tab[slot(k)].prog)
+          end)
+  end;
 
 liveness "program completes"
   completed = NI & sb_count = 0 & cq_count = 0 & !flush;
