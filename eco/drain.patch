@@ -68,12 +68,13 @@ diff -ruN a/rtl/vmu.sv b/rtl/vmu.sv
      .flush_done     (flush_done)
    );
  
-@@ -767,7 +781,13 @@
+@@ -767,7 +781,14 @@
      .sb_send_ptr   (sb_send_ptr),
      .fl_start      (fl_start),
      .fl_sb         (fl_sb),
 -    .ord_block     (ord_block)
 +    .iid_in_flight (iid_in_flight),
++    .flush_pending (flush_pending),
 +    .flush_valid   (flush_valid),
 +    .flush_iid     (flush_iid),
 +    .flush_end     (flush_end),
@@ -83,7 +84,7 @@ diff -ruN a/rtl/vmu.sv b/rtl/vmu.sv
    );
  
    // Load aligner
-@@ -934,6 +954,12 @@
+@@ -934,6 +955,12 @@
      .sb_wr_data     (sb_wr_data),
      .sb_wr_be       (sb_wr_be),
      .sb_wr_addr1    (sb_wr_addr1),
@@ -225,13 +226,14 @@ diff -ruN a/rtl/vmu_order.sv b/rtl/vmu_order.sv
  ) (
    input  logic                 clk,
    input  logic                 rst_n,
-@@ -30,7 +31,15 @@
+@@ -30,7 +31,16 @@
    input  logic                 fl_start,
    input  logic [6:0]           fl_sb,
  
 -  output logic                 ord_block
 +  // instructions in flight and flush range
 +  input  logic [31:0]          iid_in_flight,
++  input  logic                 flush_pending,
 +  input  logic                 flush_valid,
 +  input  logic [4:0]           flush_iid,
 +  input  logic [4:0]           flush_end,
@@ -242,7 +244,7 @@ diff -ruN a/rtl/vmu_order.sv b/rtl/vmu_order.sv
  );
  
    localparam int SLOT_BITS = (RANGES > 1) ? $clog2(RANGES) : 1;
-@@ -201,4 +210,177 @@
+@@ -201,4 +211,181 @@
      end
    end
  
@@ -336,15 +338,19 @@ diff -ruN a/rtl/vmu_order.sv b/rtl/vmu_order.sv
 +    end
 +  end
 +
-+  // A slot ends when its youngest load has left the instruction table
++  // A slot ends when its youngest load has left the instruction table. A
++  // flush takes the discarded instructions out of the table before its
++  // ties land, so no slot ends while a flush waits or starts.
 +  logic [LOAD_PAGES:0] slot_valid_all;
 +  logic [LOAD_PAGES:0] load_done;
++  logic                flush_near;
 +
 +  assign slot_valid_all = {wild_valid, page_valid};
++  assign flush_near = flush_pending | flush_valid;
 +
 +  always_comb begin
 +    for (int slot = 0; slot <= LOAD_PAGES; slot++) begin
-+      load_done[slot] = slot_valid_all[slot] & ~iid_in_flight[page_last[slot]] & ~load_written[slot];
++      load_done[slot] = slot_valid_all[slot] & ~iid_in_flight[page_last[slot]] & ~load_written[slot] & ~flush_near;
 +    end
 +  end
 +
