@@ -3,17 +3,19 @@
 # Cases and the runs that hold them
 REISSUE_CASES    := reissue_store_write:ordering reissue_held_row:ordering reissue_strided_rows:ordering \
                     reissue_older_kill:ordering
+# Cases that the 1.3 RTL passes as well, run only where a pass is required
+REISSUE_PASS_CASES := reissue_store_load:ordering
 REISSUE_CASE_DIR  = $(ECO_DIR)/reissue_cases
 
 # Run each case alone on the bench of $(ECO_DIR) with its run's seed and print its first error. A
 # failing run counts only when that error begins with the case's name:
-# $(call reissue_runs,word for a pass,word for a failure under the name,word that every case needs)
+# $(call reissue_runs,word for a pass,word for a failure under the name,word that every case needs,cases)
 define reissue_runs
 	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_DIR)/bench RTL_FILES="$(ECO_RTL)" \
 	  BENCH_FILES="$(ECO_BENCH_FILES)"
 	@mkdir -p $(REISSUE_CASE_DIR)
 	@failed=0; \
-	for entry in $(REISSUE_CASES); do \
+	for entry in $(4); do \
 	  name=$${entry%%:*}; run=$${entry#*:}; \
 	  seed=$$(echo $(BENCH_RUNS) | tr ' ' '\n' | sed -n "s/^$$run://p"); \
 	  log=$(REISSUE_CASE_DIR)/$$name.log; \
@@ -40,12 +42,12 @@ endef
 # begin with the case's name
 test-reissue-cases: $(ECO_SOURCE_STEP)
 	@echo "test: each reissue case alone must fail on the RTL of $(ECO_SRC), its first error beginning with its name"
-	$(call reissue_runs,PASSES,fails,fails)
+	$(call reissue_runs,PASSES,fails,fails,$(REISSUE_CASES))
 	@echo "test: every reissue case failed under its own name"
 
 # Each case alone must pass on an RTL that keeps a killed load ahead of the younger store issued
 # again after it
 test-reissue-cases-pass: $(ECO_SOURCE_STEP)
 	@echo "test: each reissue case alone must pass on the RTL of $(ECO_SRC)"
-	$(call reissue_runs,passes,FAILS,passes)
+	$(call reissue_runs,passes,FAILS,passes,$(REISSUE_CASES) $(REISSUE_PASS_CASES))
 	@echo "test: every reissue case passed alone"

@@ -5,7 +5,8 @@
       string name;
       if (!$value$plusargs("case=%s", name))
         return 0;
-      return name inside {"reissue_store_write", "reissue_held_row", "reissue_strided_rows", "reissue_older_kill"};
+      return name inside {"reissue_store_write", "reissue_held_row", "reissue_strided_rows", "reissue_older_kill",
+                          "reissue_store_load"};
     endfunction
 
     task automatic reissue_case_alone();
@@ -16,6 +17,7 @@
         "reissue_held_row":     reissue_held_row();
         "reissue_strided_rows": reissue_strided_rows();
         "reissue_older_kill":   reissue_older_kill();
+        "reissue_store_load":   reissue_store_load();
         default: ;
       endcase
       finish_run();
@@ -269,10 +271,181 @@
       reissue_case_close();
     endtask
 
+    // Issue a load of a line on the next page, a store of word 3 of a line and a younger load of
+    // that line, with the register file holding the first row for hold cycles from its offer. Kill
+    // the store delay cycles after seq_stores_drained falls at its retirement, and issue the killed
+    // pair again at once. The hold keeps the older load in flight until the store issued again has
+    // passed P7, so that a wait tied to the discarded load meets the load issued again under its
+    // id. Every instruction must then complete within 600 cycles, the older load must hold its line
+    // from before the store, the younger load the line with the stored word, and memory that word.
+    task automatic reissue_store_load_round(bit [63:0] line, int delay, int hold, output bit landed,
+                                           output bit late, output bit failed);
+      instruction_t older_shape;
+      instruction_t store_shape;
+      instruction_t younger_shape;
+      outcome older_expected;
+      outcome younger_expected;
+      outcome stored;
+      issue_record older;
+      issue_record store;
+      issue_record younger;
+      longint start;
+      longint requests;
+      longint writes;
+      longint offer_cycle;
+      longint retire_cycle;
+      longint write_cycle;
+      longint read_cycle;
+      int failures_before;
+      int waited;
+      string kill_text;
+
+      // Take memory before the store, and store a word that differs from it
+      wait_quiet();
+      failures_before = failures;
+      older_shape = access(0, UNIT, 2, 0, 8, line + 64'd4096, 16);
+      store_shape = access(1, UNIT, 2, 0, 16, line + 64'd12, 1);
+      younger_shape = access(0, UNIT, 2, 0, 12, line, 16);
+      older_expected = reissue_memory_rows(older_shape);
+      stored = reissue_store_data(store_shape);
+
+      // Issue the three with the first row held
+      vrf.write_ready_percent = 0;
+      start = cycle;
+      writes = cache.write_requests;
+      older = push(older_shape);
+      store = push(store_shape);
+      younger = push(younger_shape);
+
+      // Kill the store, issue the pair again at once, and release the row
+      offer_cycle = -1;
+      retire_cycle = -1;
+      write_cycle = -1;
+      read_cycle = -1;
+      requests = -1;
+      waited = 0;
+      while (waited < 1000 * patience) begin
+        clock_rise();
+        waited++;
+        if (offer_cycle < 0 && vrf.offer_cycles.size() != 0 && vrf.offer_cycles[$] >= start)
+          offer_cycle = vrf.offer_cycles[$];
+        if (retire_cycle < 0 && !seen_drained && store.state != WAITING)
+          retire_cycle = cycle;
+        if (retire_cycle >= 0 && cycle == retire_cycle + delay && store.state == IN_FLIGHT)
+          sequencer.request_kill(store);
+        if (store.state == KILLED && sequencer.killed.size() != 0) begin
+          sequencer.requeue_killed();
+          sequencer.paused = 0;
+        end
+        if (write_cycle < 0 && cache.write_requests != writes) begin
+          write_cycle = cycle;
+          requests = cache.requests;
+        end
+        if (read_cycle < 0 && requests >= 0 && cache.requests > requests)
+          read_cycle = cycle;
+        if (offer_cycle >= 0 && cycle >= offer_cycle + hold)
+          vrf.write_ready_percent = 100;
+        if (vrf.write_ready_percent == 100 && (store.state == KILLED || store.state == COMPLETED))
+          break;
+      end
+      vrf.write_ready_percent = 100;
+      if (store.state != KILLED && store.state != COMPLETED)
+        fail($sformatf("%s neither killed nor completed within 1000 cycles of its issue", store.describe()));
+
+      // Describe the kill
+      landed = store.state == KILLED;
+      late = landed && read_cycle >= 0 && store.kill_cycle > read_cycle + 2;
+      if (landed)
+        kill_text = $sformatf("kill of %s in cycle %0d, %0d after its retirement", store.describe(),
+                              store.kill_cycle, delay);
+      else
+        kill_text = $sformatf("%s completed in cycle %0d, no kill", store.describe(), store.done_cycle);
+      if (write_cycle >= 0)
+        kill_text = {kill_text, $sformatf(", store write in cycle %0d", write_cycle)};
+      if (read_cycle >= 0)
+        kill_text = {kill_text, $sformatf(", younger read in cycle %0d", read_cycle)};
+      note(kill_text);
+
+      // Bound the completion of everything issued
+      kill_wait_done(600);
+      failed = failures != failures_before;
+      if (failed)
+        return;
+      cycles(4);
+      waited = 0;
+      while (!seen_drained && waited < drain_limit * patience) begin
+        clock_rise();
+        waited++;
+      end
+      if (!seen_drained)
+        fail($sformatf("seq_stores_drained still low %0d cycles after every instruction completed (%s)", waited,
+                       kill_text));
+      wait_quiet();
+
+      // Check both loads' registers and the stored word
+      younger_expected = reissue_memory_rows(younger_shape);
+      foreach (stored.store_address[k])
+        if (cache.mem.read_byte(stored.store_address[k]) != stored.store_value[k]) begin
+          fail($sformatf("memory byte 0x%0h holds 0x%02h at the end, 0x%02h of %s expected (%s)",
+                         stored.store_address[k], cache.mem.read_byte(stored.store_address[k]),
+                         stored.store_value[k], store.describe(), kill_text));
+          younger_expected = null;
+          break;
+        end
+      for (int r = 0; r < 32; r++) begin
+        if (older_expected.row_be[r] != 0 &&
+            ((vrf.regs[r] ^ older_expected.row_data[r]) & byte_mask(older_expected.row_be[r])) != 0)
+          fail($sformatf("v%0d of %s at the end: %s, from memory before %s (%s)", r, older.describe(),
+                         sequencer.first_byte_difference(older_expected.row_data[r], vrf.regs[r],
+                                                         older_expected.row_be[r]),
+                         store.describe(), kill_text));
+        if (younger_expected != null && younger_expected.row_be[r] != 0 &&
+            ((vrf.regs[r] ^ younger_expected.row_data[r]) & byte_mask(younger_expected.row_be[r])) != 0)
+          fail($sformatf("v%0d of %s at the end: %s, with the word of %s (%s)", r, younger.describe(),
+                         sequencer.first_byte_difference(younger_expected.row_data[r], vrf.regs[r],
+                                                         younger_expected.row_be[r]),
+                         store.describe(), kill_text));
+      end
+      failed = failures != failures_before;
+    endtask
+
+    // A load held incomplete by the register file, a store of one word and a younger load of the
+    // stored line, with the store killed in each cycle from its retirement until the younger load
+    // has left P7. The older load lies on the next page, because one on the store's page would
+    // hold the store until it completes, and the younger load would never leave P7 first.
+    task automatic reissue_store_load();
+      bit [63:0] area;
+      bit landed;
+      bit late;
+      bit failed;
+      int delay;
+      int kills;
+      kill_case_open("reissue_store_load", "a store killed with a younger load of its line, while an older load is held");
+      area = region(2);
+      warm_pages(area, 2);
+      cache.latency_min = 7;
+      cache.latency_max = 7;
+      delay = 0;
+      kills = 0;
+      landed = 1;
+      late = 0;
+      failed = 0;
+      while (landed && !late && !failed && delay < 24) begin
+        reissue_store_load_round(area + 64'(64 * (delay % 32)), delay, 40, landed, late, failed);
+        kills += int'(landed);
+        delay++;
+      end
+      note($sformatf("%0d kills of the store", kills));
+      if (!failed && !late)
+        fail($sformatf("no kill came more than two cycles after the younger load's read in %0d rounds", delay));
+      reissue_case_close();
+    endtask
+
     // Every reissue case in turn
     task automatic reissue_cases();
       reissue_store_write();
       reissue_held_row();
       reissue_strided_rows();
       reissue_older_kill();
+      reissue_store_load();
     endtask
