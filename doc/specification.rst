@@ -315,7 +315,9 @@ to, load or store, ties it to the youngest instruction kept. That
 instruction has passed P7 whole, so it completes without waiting for a store.
 A slot is freed, and a wait ends, as soon as its instruction is no longer in
 flight, which covers a tie to an instruction that has already completed or
-to none.
+to none. The discarded instructions leave the instruction table before the
+flush's ties land, so no slot is freed while a flush waits or starts;
+otherwise an older load on the page of a discarded one would lose its hold.
 
 Commit
 ~~~~~~
@@ -985,7 +987,8 @@ file that can refuse a row, settled three more points:
   youngest instruction kept. A vsse64 is killed with a younger vlse64 on the
   same two words. Without the tie, the store's entry issued again waits for
   the load issued again, which waits at P7 for that entry, and the program
-  never completes. No testbench case covers this yet.
+  never completes. The ``reissue_store_load`` case of the testbench covers
+  this.
 * A kill that kept the retired entries of every killed store would leave
   them waiting for a discarded load. Only the named store whose completion
   the kill holds back can keep them, because every older load has completed.

@@ -46,6 +46,7 @@ r34-lp-release       0dc9984     release (30)     pass        pass      pass    
 r38-fix              8c68668     routed (31)      +23.0 ps    0         +4.2 ps     -         0      -            -
 r39-fix-signoff      49c69ca     sign-off (32)    pass        pass      pass        -         0      -            -
 r40-fix-release      8ca36b7     release (33)     pass        pass      pass        -         0      -            -
+r41-drain            709b404+    routed (34)      +22.6 ps    0         +4.1 ps     -         0      105,758 (3)  17,682
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -138,7 +139,9 @@ from a clean clone, after the bench gained the phase that lifts the mutant
 check to 26 of 30: SIGNOFF PASS and every own check passing; 1.0, 1.1 and
 1.3 byte for byte those of a build at 6d213a3. (33) The sign-off command with
 the release bars on the build of ``r39-fix-signoff``, judging the renewed
-record.
+record. (34) Release 1.4 in its first form (eco/drain.patch of 43a308a)
+built by ``make drain`` in the working tree, its own checks and a partial
+sign-off; its area is sign-off's cell area.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -161,6 +164,9 @@ Verification runs are recorded beside these:
 - ``v06-fix-survivors.rst``: the mutant draw of the 1.3 RTL, the phase
   that catches its 26th mutant, and why the four other survivors change
   nothing at the ports.
+- ``v07-drain-cases.rst``: the fault that release 1.4 mends, the forms of
+  the store hold that were tried, the reissue cases on 1.3 and 1.4, and the
+  slot fault found on the way.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
@@ -215,3 +221,5 @@ Verification runs are recorded beside these:
 - ``r39-fix-signoff.rst``: the whole sign-off of release 1.3 from a clean
   clone with the record and the own checks, the release run
   ``r40-fix-release``, and the table against 1.2.
+- ``r41-drain.rst``: release 1.4 in its first form laid out with the 1.2
+  flow, its own checks and a partial sign-off.
