@@ -2,7 +2,7 @@
 
 # Cases and the runs that hold them
 REISSUE_CASES    := reissue_store_write:ordering reissue_held_row:ordering reissue_strided_rows:ordering \
-                    reissue_older_kill:ordering
+                    reissue_older_kill:ordering reissue_page_kept:ordering
 # Cases that the 1.3 RTL passes as well, run only where a pass is required
 REISSUE_PASS_CASES := reissue_store_load:ordering
 REISSUE_CASE_DIR  = $(ECO_DIR)/reissue_cases

@@ -6,7 +6,7 @@
       if (!$value$plusargs("case=%s", name))
         return 0;
       return name inside {"reissue_store_write", "reissue_held_row", "reissue_strided_rows", "reissue_older_kill",
-                          "reissue_store_load"};
+                          "reissue_store_load", "reissue_page_kept"};
     endfunction
 
     task automatic reissue_case_alone();
@@ -18,6 +18,7 @@
         "reissue_strided_rows": reissue_strided_rows();
         "reissue_older_kill":   reissue_older_kill();
         "reissue_store_load":   reissue_store_load();
+        "reissue_page_kept":    reissue_page_kept();
         default: ;
       endcase
       finish_run();
@@ -441,6 +442,165 @@
       reissue_case_close();
     endtask
 
+    // Issue two loads of one page with their rows held, and kill the younger delay cycles after its
+    // line is read, so that it has left P7. Then issue a store of word 3 of the older load's line,
+    // and kill the older load in the cycle in which the store's write is seen at the cache, or 24
+    // cycles after seq_stores_drained falls at the store's retirement. Both are issued again once
+    // the held row has gone. Every instruction must then complete within 600 cycles, the older load
+    // must hold its line from before the store, and memory the stored word.
+    task automatic reissue_page_kept_round(bit [63:0] line, int delay, output bit failed);
+      instruction_t older_shape;
+      instruction_t younger_shape;
+      instruction_t store_shape;
+      outcome expected;
+      outcome stored;
+      issue_record older;
+      issue_record younger;
+      issue_record store;
+      bit [33:0] younger_line;
+      longint writes;
+      longint read_cycle;
+      longint retire_cycle;
+      longint write_cycle;
+      int failures_before;
+      int waited;
+      string kill_text;
+
+      // Take memory before the store, and store a word that differs from it
+      wait_quiet();
+      failures_before = failures;
+      older_shape = access(0, UNIT, 2, 0, 8, line, 16);
+      younger_shape = access(0, UNIT, 2, 0, 12, line + 64'd2048, 16);
+      store_shape = access(1, UNIT, 2, 0, 16, line + 64'd12, 1);
+      expected = reissue_memory_rows(older_shape);
+      stored = reissue_store_data(store_shape);
+      younger_line = stored.store_address[0][39:6] + 34'd32;
+
+      // Issue both loads with their rows held
+      vrf.write_ready_percent = 0;
+      cache.request_log.delete();
+      older = push(older_shape);
+      younger = push(younger_shape);
+      younger.reissue = 0;
+
+      // Kill the younger load after its read
+      read_cycle = -1;
+      waited = 0;
+      while (younger.state != KILLED && waited < 400 * patience) begin
+        clock_rise();
+        waited++;
+        if (read_cycle < 0)
+          foreach (cache.request_log[k])
+            if (!cache.request_log[k].write && cache.request_log[k].address0[39:6] == younger_line)
+              read_cycle = cache.request_log[k].cycle;
+        if (read_cycle >= 0 && cycle >= read_cycle + delay && sequencer.kill_target == null &&
+            younger.state == IN_FLIGHT)
+          sequencer.request_kill(younger);
+      end
+      if (younger.state != KILLED) begin
+        fail($sformatf("%s not killed within 400 cycles of its issue (read in cycle %0d)", younger.describe(),
+                       read_cycle));
+        vrf.write_ready_percent = 100;
+        kill_wait_done(600);
+        failed = 1;
+        return;
+      end
+      sequencer.paused = 0;
+
+      // Issue the store, and kill the older load at its write or some time after its retirement
+      writes = cache.write_requests;
+      store = push(store_shape);
+      retire_cycle = -1;
+      write_cycle = -1;
+      waited = 0;
+      while (older.state == IN_FLIGHT && waited < 400 * patience) begin
+        clock_rise();
+        waited++;
+        if (write_cycle < 0 && cache.write_requests != writes)
+          write_cycle = cycle;
+        if (retire_cycle < 0 && !seen_drained && store.state == IN_FLIGHT)
+          retire_cycle = cycle;
+        if (older.state == IN_FLIGHT && sequencer.kill_target == null &&
+            (write_cycle >= 0 || (retire_cycle >= 0 && cycle >= retire_cycle + 24)))
+          sequencer.request_kill(older);
+      end
+      vrf.write_ready_percent = 100;
+      if (older.state != KILLED) begin
+        fail($sformatf("%s not killed within 400 cycles of the store's issue (retirement in cycle %0d)",
+                       older.describe(), retire_cycle));
+        kill_wait_done(600);
+        failed = 1;
+        return;
+      end
+
+      // Describe the kills
+      kill_text = $sformatf("kill of %s in cycle %0d, %0d after its read, kill of %s in cycle %0d", younger.describe(),
+                            younger.kill_cycle, delay, older.describe(), older.kill_cycle);
+      if (write_cycle >= 0)
+        kill_text = {kill_text, $sformatf(", store write in cycle %0d", write_cycle)};
+      else
+        kill_text = {kill_text, $sformatf(", store retired in cycle %0d and not sent", retire_cycle)};
+      note(kill_text);
+
+      // Issue the older load and the store again once the held row has gone, and bound their
+      // completion
+      after_kill();
+      sequencer.requeue_killed();
+      sequencer.paused = 0;
+      kill_wait_done(600);
+      failed = failures != failures_before;
+      if (failed)
+        return;
+      cycles(4);
+      waited = 0;
+      while (!seen_drained && waited < drain_limit * patience) begin
+        clock_rise();
+        waited++;
+      end
+      if (!seen_drained)
+        fail($sformatf("seq_stores_drained still low %0d cycles after every instruction completed (%s)", waited,
+                       kill_text));
+      wait_quiet();
+
+      // Check the older load's row and the stored word
+      for (int r = 0; r < 32; r++)
+        if (expected.row_be[r] != 0 && ((vrf.regs[r] ^ expected.row_data[r]) & byte_mask(expected.row_be[r])) != 0)
+          fail($sformatf("v%0d of %s at the end: %s, from memory before %s (%s)", r, older.describe(),
+                         sequencer.first_byte_difference(expected.row_data[r], vrf.regs[r], expected.row_be[r]),
+                         store.describe(), kill_text));
+      foreach (stored.store_address[k])
+        if (cache.mem.read_byte(stored.store_address[k]) != stored.store_value[k]) begin
+          fail($sformatf("memory byte 0x%0h holds 0x%02h at the end, 0x%02h of %s expected (%s)",
+                         stored.store_address[k], cache.mem.read_byte(stored.store_address[k]),
+                         stored.store_value[k], store.describe(), kill_text));
+          break;
+        end
+      failed = failures != failures_before;
+    endtask
+
+    // An older load whose row is held keeps its page through the kill of a younger load on the
+    // same page, so that a store to its line issued after the kill waits for it
+    task automatic reissue_page_kept();
+      bit [63:0] area;
+      bit failed;
+      int delay;
+      kill_case_open("reissue_page_kept", "a held load killed behind a store to its line, after the kill of a younger load on its page");
+      area = region(1);
+      warm_pages(area, 1);
+      cache.latency_min = 7;
+      cache.latency_max = 7;
+      cache.keep_log = 1;
+      failed = 0;
+      delay = 0;
+      while (!failed && delay < 4) begin
+        reissue_page_kept_round(area + 64'(64 * delay), delay, failed);
+        delay++;
+      end
+      cache.keep_log = 0;
+      cache.request_log.delete();
+      reissue_case_close();
+    endtask
+
     // Every reissue case in turn
     task automatic reissue_cases();
       reissue_store_write();
@@ -448,4 +608,5 @@
       reissue_strided_rows();
       reissue_older_kill();
       reissue_store_load();
+      reissue_page_kept();
     endtask
