@@ -503,8 +503,9 @@ still open.
      - high
      - Every flush ties again whatever it discards, load or store, and a
        slot or wait ends as soon as its instruction is no longer in flight.
-       The RTL did so; the text now says it.
-     - ``ordering`` (reissue and kill cases), twelve runs at 101 more seeds
+       The RTL did so; the text now says it. A slot whose youngest load a
+       flush discards is kept until the tie lands (``reissue_page_kept``).
+     - ``ordering`` (``reissue_store_load``, ``reissue_page_kept``)
    * - G2
      - A second kill during a flush was not described, so its retired
        entries might survive and wait for a killed load.

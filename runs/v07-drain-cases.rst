@@ -137,6 +137,14 @@ the tie of the wait it hangs under its own name::
 On the form of 43a308a the same removal changed nothing, because the slot
 ended before the tie could matter.
 
+The case ``reissue_page_kept`` (commit aac3e0a) makes the slot fault's
+sequence in four rounds, the younger load killed 0 to 3 cycles after its
+read shows at the cache port. It fails on the 1.4 RTL of 738fcf5 and on 1.3,
+so it joins the cases that must fail on 1.3, and passes on the current 1.4
+RTL::
+
+  reissue_page_kept: ordering seed 8 cycle 328: row v8 of #5 vle32 v8 base 0x100000 vl 16 vstart 0 emul 1 tag 0: byte 12 expected 0x41 seen 0x0c
+
 Review
 ------
 
