@@ -90,11 +90,13 @@ four cases, in Verilator and in the four-state simulator alike.
 Bench
 -----
 
-``make drain-bench``: 14 of 14 runs pass. Unit-stride 97 lines, strided 188,
-indexed 186 and indexed stores 200 elements per 100 cycles, the page check
-7 cycles. The four cases add about 3,300 cycles and 50 ms to ``ordering``.
-The twelve runs also passed at seed 504 and seeds 580 to 679 on the same
-bench, 1,212 runs on cores 12 to 14, every one ending with ``BENCH PASS``.
+``make drain-bench`` at commit 31fe9aa: 14 of 14 runs pass. Unit-stride 97
+lines, strided 188, indexed 186 and indexed stores 200 elements per 100
+cycles, the page check 7 cycles. The six cases add about 4,400 cycles and
+70 ms to ``ordering``. The twelve runs also passed at seeds 500 to 579 on
+that bench, 960 runs on cores 12 to 14, and at seed 504 and seeds 580 to 679
+on the bench and RTL of ce623a2 (the form of 43a308a), 1,212 runs, every one
+ending with ``BENCH PASS``.
 
 An earlier sweep over seeds 500 to 579 failed once, ``csr`` at seed 504::
 
