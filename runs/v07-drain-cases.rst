@@ -93,7 +93,7 @@ Bench
 ``make drain-bench`` at commit 31fe9aa: 14 of 14 runs pass. Unit-stride 97
 lines, strided 188, indexed 186 and indexed stores 200 elements per 100
 cycles, the page check 7 cycles. The six cases add about 4,400 cycles and
-70 ms to ``ordering``. The twelve runs also passed at seeds 500 to 579 on
+80 ms to ``ordering``. The twelve runs also passed at seeds 500 to 579 on
 that bench, 960 runs on cores 12 to 14, and at seed 504 and seeds 580 to 679
 on the bench and RTL of ce623a2 (the form of 43a308a), 1,212 runs, every one
 ending with ``BENCH PASS``.
