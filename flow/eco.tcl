@@ -179,6 +179,13 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
         source $::env(FLOW_CLOCK_TRIM)
         set trimmed [trim_clock_leaves]
     }
+
+    # Take the port budgets again on a trimmed tree, since the registers' mean clock arrival that they
+    # stand on has moved, and sign-off reads them on the final tree
+    if {$trimmed} {
+        read_mode_constraints $eco_mode $eco/${design}_route$mode_tag.spef
+        set misses [report_figures "${mode_label}after the clock trim" $markers]
+    }
     if {[tcl::mathop::+ {*}[dict values $misses]] == 0 && !$trimmed} {
         puts "eco: ${mode_label}nothing to repair, the [expr {$changed ? "repaired" : "routed"}] layout is kept as it is"
         continue
