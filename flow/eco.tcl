@@ -181,9 +181,10 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     }
 
     # Take the port budgets again on a trimmed tree, since the registers' mean clock arrival that they
-    # stand on has moved, and sign-off reads them on the final tree
+    # stand on has moved, and sign-off reads them on the final tree. The mode stays the current one.
     if {$trimmed} {
-        read_mode_constraints $eco_mode $eco/${design}_route$mode_tag.spef
+        read_sdc $::env(FLOW_SDC)
+        set_propagated_clock [all_clocks]
         set misses [report_figures "${mode_label}after the clock trim" $markers]
     }
     if {[tcl::mathop::+ {*}[dict values $misses]] == 0 && !$trimmed} {
