@@ -185,6 +185,13 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     if {$trimmed} {
         read_sdc $::env(FLOW_SDC)
         set_propagated_clock [all_clocks]
+
+        # Sign-off takes the budgets' reference register with each corner alone, and at the fast
+        # corner that register can lead the one chosen here for both corners by several
+        # picoseconds. The scan inputs reach the first flip-flop of a chain through a buffer or
+        # two and have no slack to cover that, so their hold is repaired against a budget 6 ps
+        # earlier (r42-drain-stopped).
+        set_input_delay {*}[at_mean_arrival clk] -min -0.006 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
         set misses [report_figures "${mode_label}after the clock trim" $markers]
     }
     if {[tcl::mathop::+ {*}[dict values $misses]] == 0 && !$trimmed} {
