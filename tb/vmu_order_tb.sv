@@ -31,6 +31,7 @@ module vmu_order_tb;
 
   // Load pages of release 1.4, held idle: every instruction in flight, no flush
   logic [31:0]      iid_in_flight = '1;
+  logic             flush_pending = 1'b0;
   logic             flush_valid = 1'b0;
   logic [4:0]       flush_iid = '0;
   logic [4:0]       flush_end = '0;
