@@ -79,16 +79,6 @@ proc read_mode_constraints {mode spef} {
     set_propagated_clock [all_clocks]
 }
 
-# Sign-off takes the budgets' reference register with each corner alone, and at the fast corner that
-# register can lead the one chosen here for both corners by up to the tree's spread. The clk scan
-# inputs reach the first flip-flop of a chain through a buffer or two and have no slack to cover it,
-# so in a release with a clock trim their hold is repaired against a budget 20 ps earlier
-# (r42-drain-stopped).
-proc hold_scan_inputs_early {} {
-    if {![info exists ::env(FLOW_CLOCK_TRIM)]} { return }
-    set_input_delay {*}[at_mean_arrival clk] -min -0.020 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-}
-
 # Print slack and the pins over each limit by corner, and return the misses of each kind
 proc report_figures {when markers} {
     global corners
@@ -172,8 +162,6 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     if {$first_pass && [llength $eco_modes] > 1} {
         read_mode_constraints $eco_mode $eco/${design}_route$mode_tag.spef
     }
-
-    if {$first_pass} { hold_scan_inputs_early }
     set corners [dict get $mode_scenes $eco_mode]
 
     # A test case breaks the layout here, in memory only
@@ -197,7 +185,6 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     if {$trimmed} {
         read_sdc $::env(FLOW_SDC)
         set_propagated_clock [all_clocks]
-        hold_scan_inputs_early
         set misses [report_figures "${mode_label}after the clock trim" $markers]
     }
     if {[tcl::mathop::+ {*}[dict values $misses]] == 0 && !$trimmed} {
