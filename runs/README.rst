@@ -47,6 +47,8 @@ r38-fix              8c68668     routed (31)      +23.0 ps    0         +4.2 ps 
 r39-fix-signoff      49c69ca     sign-off (32)    pass        pass      pass        -         0      -            -
 r40-fix-release      8ca36b7     release (33)     pass        pass      pass        -         0      -            -
 r41-drain            709b404+    routed (34)      +22.6 ps    0         +4.1 ps     -         0      105,758 (3)  17,682
+r42-drain-stopped    6adea26     sign-off (35)    pass        pass      -0.3 ps     -         -      107,770 (3)  -
+r43-drain-signoff    5d35aa0     sign-off (36)    pass        pass      -0.3 ps     -         0      110,714 (3)  18,647
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -141,7 +143,11 @@ check to 26 of 30: SIGNOFF PASS and every own check passing; 1.0, 1.1 and
 the release bars on the build of ``r39-fix-signoff``, judging the renewed
 record. (34) Release 1.4 in its first form (eco/drain.patch of 43a308a)
 built by ``make drain`` in the working tree, its own checks and a partial
-sign-off; its area is sign-off's cell area.
+sign-off; its area is sign-off's cell area. (35) Release 1.4 from a clean
+clone, its sign-off stopped after ``slack`` failed on one hold path at FF.
+(36) The same clone moved to 5d35aa0, the post-route repair and what follows
+run again, then the whole sign-off with ``--record`` and the own checks;
+slack fails on the same path.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -223,3 +229,7 @@ Verification runs are recorded beside these:
   ``r40-fix-release``, and the table against 1.2.
 - ``r41-drain.rst``: release 1.4 in its first form laid out with the 1.2
   flow, its own checks and a partial sign-off.
+- ``r42-drain-stopped.rst``: the hold miss at ``scan_in[5]`` that stopped
+  the first sign-off of release 1.4, its cause and the changes tried.
+- ``r43-drain-signoff.rst``: the whole sign-off of release 1.4 with the
+  record and the own checks.

@@ -33,9 +33,9 @@ final timing, shift           setup +494.7 ps, hold +4.1 ps
 The order unit's 16 page slots, their compares on both lanes, the wait of
 each store buffer entry and the commit unit's store buffer positions add
 1,008 registers and about 6,300 cells. The order unit's registers sit in
-the middle of the die, east of the commit unit
-(``doc/figures/vmu_drain_routed.png``, ``make drain-picture
-PICTURE_RUN=r41-drain``).
+the middle of the die, east of the commit unit; the picture drawn of this
+run (``make drain-picture PICTURE_RUN=r41-drain``) was replaced by that of
+``r43-drain-signoff``, whose layout places them alike.
 
 Own checks
 ----------

@@ -53,12 +53,16 @@ post-route repair times both corners in one session, where the reference is
 the register nearest the mean at both, and it read the path with more slack
 than sign-off: its worst hold at FF was +4.1 ps.
 
-Two changes followed. The repair now reads the constraints again after the
-clock trim, which moves the mean arrival (commits d4619fe and the next; the
-first form set the mode again, which the router refuses once the mode has
-several scenes). On this layout that alone changed nothing: the repair
-added the same 25 cells. It also repairs the hold of the seven ``clk`` scan
-inputs against a minimum input delay of -6 ps (commit 5d35aa0), since their
-paths are a buffer or two long and have no slack to cover the difference of
-the reference. 1.0 and 1.1 have no trim and are untouched. The next run,
-``r43-drain-signoff``, signs off the layout with both.
+Two changes were tried. The repair now reads the constraints again after
+the clock trim, which moves the mean arrival (commits d4619fe and a38a63d;
+the first form set the mode again, which the router refuses once the mode
+has several scenes). On this layout that alone changed nothing: the repair
+added the same 25 cells. It then repaired the hold of the seven ``clk`` scan
+inputs against a minimum input delay of -6 ps after the trim (5d35aa0), and
+of -20 ps in every mode (8d380d7). Neither reached the path: the final DEF
+and netlist of a rebuild with the 20 ps form equal those of the 6 ps form,
+and a partial sign-off of it (``--only parasitics,slack``) read the same
+-0.305 ps. The scan-input budget was taken out again (ec1d044); the re-reading
+after the trim stays. The run with the 6 ps form is ``r43-drain-signoff``,
+and the miss stands in ``signoff/pending``. Why the repair does not see the
+path at the fast corner as sign-off does is open.

@@ -8,78 +8,88 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_fix_routed.png" width="300" alt="Routed vmu, release 1.3: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
+<img src="doc/figures/vmu_drain_routed.png" width="300" alt="Routed vmu, release 1.4: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design of release 1.3 (run `r38-fix`, whose
-layout `r39-fix-signoff` rebuilt with the same figures) without its fill.
-The store buffer's nine macros form the north row, the load buffer's eight
-and the micro-TLB's two the south row, and the aging-monitor keep-out is
-hatched at the north-east corner. Only registers keep their unit's name
-after synthesis, so the colours mark each unit's registers, and the legend
-below the die names every colour. All logic, clock gates, repair and clock
-buffers are grey. The pictures of release 1.2, `doc/figures/vmu_lp_routed.png`,
-and of 1.1, `doc/figures/vmu_routed.png`, which marks its ECO's cells, stay
-beside it.
+The picture shows the routed design of release 1.4 (run
+`r43-drain-signoff`) without its fill. The store buffer's nine macros form
+the north row, the load buffer's eight and the micro-TLB's two the south row,
+and the aging-monitor keep-out is hatched at the north-east corner. Only
+registers keep their unit's name after synthesis, so the colours mark each
+unit's registers, and the legend below the die names every colour. All
+logic, clock gates, repair and clock buffers are grey. The pictures of
+release 1.3, `doc/figures/vmu_fix_routed.png`, of 1.2,
+`doc/figures/vmu_lp_routed.png`, and of 1.1, `doc/figures/vmu_routed.png`,
+which marks its ECO's cells, stay beside it.
 
 ## Status
 
-Release 1.3 is the 1.1 RTL with the ten functional faults of 1.2 mended
-(`eco/fix.patch` on top of `eco/rtl.patch`), laid out by the 1.2 flow with
-the pins and outline of 1.1, in `build/vmu_fix`. It is **signed off** on its
-own configuration, `signoff/vmu_fix.toml`, whose goals are those of 1.2:
+Release 1.4 is the 1.3 RTL with one more mend (`eco/drain.patch` on top of
+`eco/rtl.patch` and `eco/fix.patch`): a load killed after it retired and
+issued again no longer reads the data of a younger store that drained in
+between. It is laid out by the 1.2 flow with the pins and outline of 1.1, in
+`build/vmu_drain`. It is **not signed off**: on its own configuration,
+`signoff/vmu_drain.toml`, whose goals are those of 1.3, one hold path of
+0.3 ps at a scan input fails sign-off's slack check, and the cell area of
+18,647 um2 misses the goal of 18,200 um2. Both stand in `signoff/pending`:
 
-- run `r39-fix-signoff`: `make signoff SIGNOFF_FLAGS=--record` from a clean
-  clone of commit 49c69ca with an empty `build/`. It built 1.0, 1.1 and
-  1.3, each byte for byte as in a build at 6d213a3, ran the whole sign-off
-  command on the GDS of 1.3 and
-  then the project's own checks, in 1 h 43 min. Verdict: SIGNOFF PASS, 29
-  passed, the goals 7 of 7, the frozen pins and outline 3 of 3; the record
-  was written (21 figures), not judged. Every own check passed.
-- run `r40-fix-release`: `signoff run signoff/vmu_fix.toml --release` on
-  the same build at commit 8ca36b7, which adds the renewed record.
-  Verdict: SIGNOFF PASS, 30 passed, the record 23 of 23 and nothing open,
-  in 61 min.
+- run `r43-drain-signoff`: `make signoff SIGNOFF_FLAGS=--record` in the
+  clone of `r42-drain-stopped` (a clean clone of 6adea26 that built 1.0,
+  1.1 and 1.4 from an empty `build/`), moved to commit 5d35aa0, so that the
+  post-route repair of 1.4 and the stages after it ran again before the
+  whole sign-off command and the own checks. A rebuild of those stages at
+  8d380d7 gave the same final DEF and netlist, byte for byte. Verdict: SIGNOFF FAIL, 27 passed, `slack` and `goals` failing: the hold path above, and cell area 18,647 um2 against the goal of 18,200 (power 129.76 mW, the page check 7 and the rates met); the record was written (21 figures), not judged. The own checks come from `make drain-checks` run beside the sign-off in the same clone on the same layout: all that ran passed (the baseline table did not run).
+- no release run (`signoff run signoff/vmu_drain.toml --release`) was made
+  on 1.4: it cannot pass with the miss open, and the session had no time
+  left for one.
 
-The figures of 1.3 come from `r39-fix-signoff` unless a row names another
+The figures of 1.4 come from `r43-drain-signoff` unless a row names another
 run:
 
-| target | limit | measured on 1.3 | run |
+| target | limit | measured on 1.4 | run |
 |---|---|---|---|
-| the ten faults of 1.2, one directed case each (eleven cases) | fail on 1.2, pass on 1.3 | 11 of 11 fail alone on the 1.2 RTL and pass alone on 1.3 | `make test-kill-cases test-port-cases`, `make fix-case-runs`, `v05-repair-cases` |
-| bench runs on the RTL | all pass | 12 of 12 and both fault-injection runs; 14 of 14 with the probes (`make fix-bench`); 960 more runs at seeds 500 to 579 | sign-off `bench`; `v05-repair-cases` |
-| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more | 97, 188, 186, 200 | sign-off `goals` and figures |
-| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make fix-bench`, `v05-repair-cases` |
-| unit benches, bad inputs, four-state runs | all pass | pass | `make fix-units`, `make fix-cases`, `make fix-poppy`, `v05-repair-cases` |
-| power on the workload, TT | 133.3 mW at most | 125.55 mW (1.2: 123.30), of which 106.1 mW in the register files | sign-off `goals` and `power` |
-| cell area | 18,200 um2 at most | 16,873 um2 (1.2: 16,491) | sign-off `goals` |
+| a reissued load after a younger store, six directed cases | fail on 1.3 (five), pass on 1.4 (six) | 5 of 5 fail alone on the 1.3 RTL, 6 of 6 pass alone on 1.4; `reissue_store_load` hangs on 1.4 without the flush's tie | `make test-reissue-on-fix`, `make drain-case-runs`, `v07-drain-cases` |
+| bench runs on the RTL | all pass | 12 of 12 and both fault-injection runs; 14 of 14 with the probes (`make drain-bench`); 960 more runs at seeds 500 to 579 | sign-off `bench`; `v07-drain-cases` |
+| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more, and no less than 1.3's 97, 188, 186, 200 | 97, 188, 186, 200 | sign-off `goals` and figures |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make drain-bench` |
+| unit benches, bad inputs, four-state runs | all pass | pass | `make drain-units`, `make drain-cases`, `make drain-poppy` |
+| protocol models | no error, progress proved | both pass; with the store hold off the commit model finds the fault | `make model`, specification (Protocol models) |
+| power on the workload, TT | 133.3 mW at most | 129.76 mW (1.3: 125.55) | sign-off `goals` and `power` |
+| cell area | 18,200 um2 at most | **18,647 um2, over** (1.3: 16,873; 17,682 in `r41-drain`) | sign-off `goals` |
 | die area | 43,567 um2 at most (the frozen outline) | 43,566 um2 | sign-off `goals` |
-| pins, pin order and outline of 1.1 | unchanged | 0 changes; abstract size, 2,779 pins and their shapes the same | sign-off `frozen`, `make fix-checks` |
-| synthesized cells, placed cells | - | 77,856 with clock gates; 98,672 placed | sign-off figures; placement, `r38-fix` |
-| line and branch coverage | 90% | 99.6% and 98.4% | sign-off `coverage` |
-| mutants caught, all modules | 85% (26 of 30) | 26 of 30, the four survivors change nothing at the ports | sign-off `mutants`, `v06-fix-survivors` |
+| pins, pin order and outline of 1.1 | unchanged | pass, 3 of 3 | sign-off `frozen`, `make drain-checks` |
+| synthesized cells | - | 84,223 with clock gates (1.3: 77,856) | sign-off figures |
+| line and branch coverage | 90% | 99.5% and 98.4% | sign-off `coverage` |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, `r41-drain` |
 | mutants caught, control logic | 70% (14 of 20) | 18 of 20 | sign-off `mutants` |
 | bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim` |
 | netlist equal to the RTL | proved | `equiv` and `rtl` pass | sign-off |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36; setup +36.5 ps, hold +3.0 ps | sign-off `slack` |
-| routed setup and hold, the flow's own, SS and FF | 0 or more | func +23.0 and +4.2 ps, shift +637.5 and +4.1 ps | final stage |
-| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13; worst data slew 118.7 ps at a hold cell | sign-off `electrical` |
+| setup and hold, both modes, SS TT FF | 0 or more | **fail**, 34 of 36: setup +33.9 ps; hold -0.3 ps at FF in both modes, one endpoint (`scan_in[5]` to a micro-TLB register's scan input), listed in `signoff/pending` | sign-off `slack` |
+| routed setup and hold, the flow's own, SS and FF | 0 or more | func +18.0 and +4.1 ps, shift +569.5 and +4.1 ps | final stage |
+| slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical` |
 | static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir` |
-| DRC, routing, LVS | clean | pass, 0 router markers | sign-off `drc`, `routing`, `lvs` |
+| DRC, routing, LVS | clean | pass: drc 3 of 3, routing 6 of 6, lvs 7 of 7 | sign-off `drc`, `routing`, `lvs` |
 | clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings` |
-| setup with the aging derate, SS | 0 or more | +23.0 ps (+81.6 ps without aging) | aging report |
-| hold with the aging derate, SS and FF | 0 or more | +14.1 ps and +4.2 ps | aging report |
-| clk skew over the registers at SS | 30 ps at most | 29.8 ps (27.2 ps after the clock trim, before the post-route repair); insertion 283.7 to 313.5 ps | clock report |
-| register files ahead of the register mean | 0 to 80 ps | 6.2 to 50.6 ps at SS, 1.6 to 28.9 ps at FF; 1 hold cell on their inputs | clock report and `make fix-macro-clock` |
-| SLVT share of cells | 25% at most | 4.1% | clock report |
-| clock transition at SS | 80 ps at most | 72.7 ps (1.2: 63.0), no clock pin over | transition report |
-| clock trunks on M6 and M7 | all, pin access aside | 123 of 123 | clock layer report |
-| hold buffers | 3,000 at most | 2,794 | `make fix-baseline` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin | `make fix-check-models` |
-| scan flush, four-state reset | pass | 22,473 flip-flops on 8 chains; 10 of 10 outputs known | `make fix-checks` |
-| byte rotators, lowest-fault decision, read enables | 0 or more | +23.0 ps over 233.4 um (store rotator to the north row); +69.9 ps; +483.5 to +749.8 ps | `make fix-known-risks` |
-| 1.0 and 1.1 rebuilt | byte for byte | final DEFs and netlists of both equal to the released ones | `r38-fix`, `r39-fix-signoff` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 14 of 14 steps in 16 min 35 s with an empty home folder, alone on the machine (1.2: 12 of 12 in 13 min 35 s at e820edb) | rehearsal at commit 8ca36b7 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the record written, then SIGNOFF PASS with the release bars and the record 23 of 23 | `r39-fix-signoff`, `r40-fix-release` |
+| setup with the aging derate, SS | 0 or more | +18.0 ps (+75.4 ps without aging) | aging report |
+| hold with the aging derate, SS and FF | 0 or more | +16.6 ps and +4.1 ps in the flow's session (the path of `scan_in[5]` aside, see setup and hold) | aging report |
+| clk skew over the registers at SS | 30 ps at most | 28.0 ps; insertion 325.5 to 353.5 ps, `hclk` 9.5 ps | clock report |
+| register files ahead of the register mean | 0 to 80 ps | 18.6 to 56.2 ps at SS, 0 of 38 pins after the mean; 11 hold cells on their inputs | clock report and `make drain-macro-clock` |
+| SLVT share of cells | 25% at most | 4.4% | clock report |
+| clock transition at SS | 80 ps at most | 65.4 ps, no clock pin over | transition report |
+| clock trunks on M6 and M7 | all, pin access aside | 273 of 273 | clock layer report |
+| hold buffers | 3,000 at most | 3,093 in the design by the register-file clock report; the baseline table, which needs sign-off's power report, had not run when this was written | `make drain-baseline` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin; the fast model reads -1.1 ps of hold at `scan_in[5]`, the block -0.8 ps | `make drain-check-models` |
+| scan flush, four-state reset | pass | 23,481 flip-flops on 8 chains; 10 of 10 outputs known | `make drain-checks` |
+| byte rotators, lowest-fault decision, read enables | 0 or more | +18.0 ps over 238.0 um (store rotator to the north row); fault decision +75.0 ps; drain gate +511.3 ps; read enables +503.8 to +754.4 ps | `make drain-known-risks` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | not run whole. From a clean clone of 5d35aa0 with an empty home folder, on cores 12 to 14 beside a sign-off, every step but the sign-off function checks ran and passed except the unit benches, whose order unit bench lacked a tie-off that 0637f5d adds (`make drain-units` then passes); the sign-off function checks (lock, design, bench, coverage, mutants) pass within `r43-drain-signoff` | rehearsal at commit 5d35aa0 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `slack` and `goals` (cell area) failing | `r43-drain-signoff` |
+
+Release 1.3, the 1.1 RTL with the ten faults of 1.2 mended, was **signed
+off** on `signoff/vmu_fix.toml` in `r39-fix-signoff` (`make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 49c69ca: SIGNOFF PASS, 29
+passed, every own check passing, register skew 29.8 ps) and released in
+`r40-fix-release` at commit 8ca36b7 (SIGNOFF PASS with the release bars, the
+record 23 of 23). `make fix` still builds it; its figures are in
+`runs/r39-fix-signoff.rst`.
 
 Release 1.2 lays the 1.1 function out again for power and area, with the
 pins and outline of 1.1, and was **signed off** on its own configuration,
@@ -152,29 +162,44 @@ sections on each release below give the rest.
 
 ## Open
 
-- **Mutants at the bar on 1.3.** The sign-off bench catches 26 of the 30
-  mutants drawn over all modules, exactly the 85% bar. The four survivors
-  change nothing that the interface states at the ports, so any later RTL
-  change that moves one more such mutant into the draw fails the check
-  (`v06-fix-survivors`).
-- **Register skew of 1.3.** 29.8 ps against the 30 ps limit after the
-  post-route repair (`r39-fix-signoff`). The clock trim brings it to 27.2 ps on the extraction
-  before the repair, whose 22 cells and rerouted nets take 2.6 ps of that
-  back; the trim does not run again after the repair.
-- **CI on 1.3 without its pins.** CI runs the sign-off function checks, the
+- **Cell area of 1.4.** 18,647 um2 against the goal of 18,200 um2 in
+  `r43-drain-signoff`, where the first layout of the same RTL form gave
+  17,682 um2 (`r41-drain`). The later layout's clock tree has 273 trunk nets
+  against 150 and 3,093 hold buffers against 2,545; the cause was not
+  analysed, and the miss stands in `signoff/pending`. The hold-buffer limit
+  of 3,000 (`make drain-baseline`) was not judged, since the baseline table
+  did not run.
+- **Mutants at the bar on 1.4.** The sign-off bench catches 26 of the 30
+  mutants drawn over all modules, exactly the 85% bar, and 18 of 20 in
+  control logic. The four survivors are those of 1.3 and change nothing that
+  the interface states at the ports, so any later RTL change that moves one
+  more such mutant into the draw fails the check (`v06-fix-survivors`,
+  `r41-drain`).
+- **Register skew of 1.4.** 28.0 ps against the 30 ps limit after the post-route repair (`r43-drain-signoff`); the clock trim brought it from 39.3 to 27.2 ps before the repair.
+- **CI on 1.4 without its pins.** CI runs the sign-off function checks, the
   flow through global placement, the early checks and the equivalence proof
-  on 1.3, but its flow places the pins anew, since the pins of 1.1 come from
+  on 1.4, but its flow places the pins anew, since the pins of 1.1 come from
   the 1.1 layout, which CI does not build (`signoff/pending`,
-  `ci_release_pins`). `make fix` and sign-off's frozen check hold 1.3 to
-  them. The test command passed from a clean clone of 8ca36b7, 14 of 14
-  steps in 16 min 35 s.
+  `ci_release_pins`). `make drain` and sign-off's frozen check hold 1.4 to
+  them. The test command on 1.4 was rehearsed in part only (Status).
+- **Left open by 1.4.** A load over more than 16 pages, such as vl 128 at
+  stride 1024, takes the spare page slot, and every store made while it is
+  in flight then waits for it; the throughput workloads do not measure that
+  case. A store killed and issued again has its pages checked again, and if
+  the second check faults where the first did not, the elements that the
+  first run sent stay in memory; the interface's Kill assumes that
+  performing a store again gives the same result. A kill of the trapped
+  instruction during its trap flush is not described (review row G12). The
+  bench cannot tell a killed instruction's element that was discarded from
+  one sent just before the kill. The order unit's slots and the store
+  buffer's waits add about 6,300 cells and 1,008 registers.
 - **Left open by the 1.3 repairs.** The completion hold covers index rows
   and dropped reads; a store's data read or a mask read still on offer at a
-  completion is not held by it, and no case drives one there. The
-  port budgets of the post-route repair are taken before the clock trim and
-  not again after it (`v05-repair-cases`, `r38-fix`).
+  completion is not held by it, and no case drives one there
+  (`v05-repair-cases`).
 
-- **Hold inside the block at the chip.** Release 1.3 meets hold at FF with
+- **Hold inside the block at the chip.** Release 1.4 misses hold at FF by
+  0.3 ps on one scan-input path (Status) and meets it everywhere else. Release 1.3 meets hold at FF with
   +3.0 ps at sign-off (1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
   hold uncertainty, timed alone with a BUFx4 on each clock pin. A slower
   edge at the clock pin or the chip's own derates on the block's tree move
@@ -195,7 +220,8 @@ sections on each release below give the rest.
   the 1.1 RTL (a parity error and a walk) and passes on the 1.0 RTL.
 - **Size.** Synthesis gives 102,882 cells in the released 1.0 netlist and
   101,848 for the 1.1 RTL, against the planned 50,000. With clock gates from
-  register enables, 1.2 synthesises to 78,477 cells and 1.3 to 77,856. The plan is corrected
+  register enables, 1.2 synthesises to 78,477 cells, 1.3 to 77,856 and 1.4
+  to 84,242 (`r42-drain-stopped`). The plan is corrected
   in the specification, and the locked limits file calls its ceiling of
   100,000 cells twice the planned size, while the sign-off size check allows
   1.5 times that.
@@ -274,7 +300,13 @@ sections on each release below give the rest.
   the parasitics and times both corners in one session, and sign-off one
   corner a session (review row F6). On 1.3 the flow read +4.2 ps of hold at
   FF and sign-off +3.0 ps (1.2: +4.1 and +2.6 ps), within the 4 ps that the
-  post-route repair keeps.
+  post-route repair keeps. On 1.4 the two differ by more on the path from
+  `scan_in[5]`: the repair reads +4.1 ps or more there and sign-off -0.3 ps.
+  The input budgets stand on a reference register that the SDC picks near
+  the mean clock arrival of the corners loaded, which in sign-off's session
+  is the fast corner alone. An earlier hold budget on the scan inputs in the
+  repair, tried at 6 and 20 ps, changed nothing in the layout, so the repair
+  does not reach that path as it stands (`r42-drain-stopped`).
 - **Hold cells at ports.** On some inputs a hold cell stands ahead of the
   port buffer, where its transition can reach about 130 ps at SS (review row
   F11). Sign-off's electrical check passes every pin.
@@ -283,6 +315,62 @@ sections on each release below give the rest.
   24.9 mW of cells and the register files' Liberty, and 21.6 mW that the
   limits state for the register files (`make lp-shift-power`). No shift
   workload was simulated.
+
+## Release 1.4
+
+- **What changed.** A load is killable until it completes, which can be
+  long after it retired with its data. In 1.3 a younger store to its line
+  could drain in that window, and the load, killed and issued again, read
+  the store's data. `eco/drain.patch` holds such stores: the order unit
+  keeps the physical page of every load that left P7 and has not completed
+  (16 slots and a spare), a store entry made on such a page waits for the
+  youngest load that left P7 before it, and a kill discards the killed
+  instructions' store entries that have not been sent to the cache, with
+  drains held from the kill until the flush cuts the store buffer. The
+  specification's Stores, Ordering and Flush and the interface's Store
+  drain, Kill and Requests that meet state the rule. The change was
+  reviewed from the documents alone (review rows G1 to G12) and
+  model-checked in the commit model. No feature was added.
+- **Tests.** Six phases of the `ordering` run, each runnable alone
+  (`tb/vmu_reissue_cases.svh`). Five fail alone on the 1.3 RTL under their
+  own names (`make test-reissue-on-fix`), and all six pass on 1.4 (`make
+  drain-case-runs`). `reissue_page_kept` also fails on the first form of the
+  patch, whose page slot ended in the cycle of a flush, and
+  `reissue_store_load` hangs on 1.4 without the flush's tie of a store's
+  wait (`v07-drain-cases`). The bench's window of old PMP entries now stays
+  open until completed stores are in memory, as the interface's Store drain
+  allows a completed store to wait.
+- **Build.** `make drain` builds 1.0 and 1.1 first, takes 1.1's signal
+  pins from its final DEF, and builds 1.4 in `build/vmu_drain` with the flow
+  and settings of 1.3. The post-route repair now reads the constraints
+  again after the clock trim, so that the port budgets stand on the trimmed
+  tree, as sign-off's do (`r42-drain-stopped`). `make drain-checks` runs the
+  own checks of 1.3 on it, and `make signoff` signs it off on
+  `signoff/vmu_drain.toml` and runs them.
+- **Earlier releases.** 1.3 was signed off at commit 49c69ca and released
+  at 8ca36b7. `make fix` still builds it in `build/vmu_fix`, and its sources
+  (`make fix-sources`) carry the reissue cases that must fail; its post-route
+  repair now takes the change above, so its layout no longer rebuilds byte
+  for byte. 1.2 stays at commit 0dc9984 (`make lp`), and the ECO scripts of
+  1.1 stay in the tree as before.
+- **Runs.** `r41-drain`: the first form laid out in the working tree, its
+  own checks and a partial sign-off. `v07-drain-cases`: the fault, the forms
+  of the hold that were tried, the cases and the slot fault found on the
+  way. `r42-drain-stopped`: a clean clone of 6adea26 whose sign-off failed
+  on a -0.3 ps hold miss at `scan_in[5]`, and the fix. `r43-drain-signoff`:
+  `make signoff SIGNOFF_FLAGS=--record` in that clone moved to 5d35aa0, with the post-route repair and the stages after it run again.
+- **Verdicts.** `r43-drain-signoff`: Verdict: SIGNOFF FAIL, 27 passed, `slack` and `goals` failing: the hold path above, and cell area 18,647 um2 against the goal of 18,200 (power 129.76 mW, the page check 7 and the rates met); the record was written (21 figures), not judged. The own checks come from `make drain-checks` run beside the sign-off in the same clone on the same layout: all that ran passed (the baseline table did not run).
+- **Hand-off views.** `make drain` writes them to `build/vmu_drain/views`,
+  with the same files as for 1.3, and the GDS is
+  `build/vmu_drain/final/vmu_final.gds`. Take them after `make signoff`,
+  which writes the timing models again on sign-off's parasitics. They
+  replace every view of 1.3, and the abstract keeps 1.1's size, pins and
+  pin shapes.
+- **Misses.** One hold path at FF, -0.3 ps from `scan_in[5]` in both modes, listed in `signoff/pending` with its figure; the release run was not made. The figures of 1.4 come from commit 5d35aa0 for the layout; the later commits change the order unit bench, documents and run records, and take the scan-input budget out of the post-route repair again.
+- **Picture.** `doc/figures/vmu_drain_routed.png`, above, shows the routed
+  1.4 (`make drain-picture PICTURE_RUN=r43-drain-signoff`). The order unit's
+  registers, with the page slots, sit in the middle of the die, east of
+  the commit unit.
 
 ## Release 1.3
 
@@ -339,7 +427,7 @@ sections on each release below give the rest.
   bar, with the four survivors listed under Open. The figures of 1.3 come
   from commit 49c69ca; the later commits add the renewed record and
   documents only.
-- **Picture.** `doc/figures/vmu_fix_routed.png`, above, shows the routed
+- **Picture.** `doc/figures/vmu_fix_routed.png` shows the routed
   1.3 (`r38-fix`, `make fix-picture PICTURE_RUN=r38-fix`). Most units keep
   their places of 1.2; the commit unit's registers moved from the
   north-east towards the middle, and the store buffer's sit higher on the
@@ -501,7 +589,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 1.3: sign-off of lock, design, bench, coverage and mutants on `signoff/vmu_fix.toml`, the benches, each directed case alone, the unit benches, the bad inputs and the four-state runs on the 1.3 RTL, beside the 1.3 flow through global placement (pins placed anew) with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence; then the page-check and register-file cases, and the directed cases on the 1.2 RTL |
+| `make ci` | the test command, on release 1.4: sign-off of lock, design, bench, coverage and mutants on `signoff/vmu_drain.toml`, the benches, each directed case alone, the unit benches, the bad inputs and the four-state runs on the 1.4 RTL, beside the 1.4 flow through global placement (pins placed anew) with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence; then the page-check and register-file cases, the repair cases on the 1.2 RTL and the reissue cases on the 1.3 RTL |
 | `make bench` | the twelve bench runs and the two fault-injection runs in the simulator, with their figures |
 | `make bench-units` | the unit benches of the order unit and the load aligner, which drive inputs that the top never gives them |
 | `make bench-units-two-state` | the same unit benches built two-state, as the sign-off bench is |
@@ -531,12 +619,16 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make fix-bench`, `make fix-units`, `make fix-cases`, `make fix-poppy` | the benches, unit benches, bad inputs and four-state runs on the 1.3 RTL |
 | `make test-kill-cases`, `make test-port-cases`, `make fix-case-runs` | each of the eleven directed cases alone: on the 1.2 RTL, where each must fail under its own name, and on the 1.3 RTL, where each must pass |
 | `make fix-checks` | the own checks of `make lp-checks` on 1.3 |
-| `make signoff` | everything above from a clean checkout, the sign-off of 1.3 on `signoff/vmu_fix.toml`, and `make fix-checks` |
+| `make drain` | release 1.4: 1.0 and 1.1 first, then the 1.4 RTL synthesised with clock gates and laid out with 1.1's pins, to the GDS, routed timing in both modes and the views, in `build/vmu_drain` |
+| `make drain-bench`, `make drain-units`, `make drain-cases`, `make drain-poppy` | the benches, unit benches, bad inputs and four-state runs on the 1.4 RTL |
+| `make test-reissue-on-fix`, `make drain-case-runs` | the reissue cases alone on the 1.3 RTL, where five must fail under their own names, and every directed case alone on the 1.4 RTL, where each must pass |
+| `make drain-checks` | the own checks of `make lp-checks` on 1.4 |
+| `make signoff` | everything above from a clean checkout, the sign-off of 1.4 on `signoff/vmu_drain.toml`, and `make drain-checks` |
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make fix-picture PICTURE_RUN=r38-fix` | the layout picture above (`make lp-picture` draws 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
-| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2 and of 1.3; only the verdict SIGNOFF PASS signs a design off |
+| `make drain-picture PICTURE_RUN=r43-drain-signoff` | the layout picture above (`make fix-picture` draws 1.3, `make lp-picture` 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml`, `signoff run signoff/vmu_drain.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of 1.4; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
 
