@@ -104,7 +104,8 @@ FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/kit.tcl constraints/$(DESIGN)
 # A release's own settings over the common ones
 ifdef FLOW_RECOVERY
 export FLOW_RECOVERY
-FLOW_COMMON += $(FLOW_RECOVERY)
+# A later release's settings source those of 1.2
+FLOW_COMMON += $(sort $(FLOW_RECOVERY) flow/recovery.tcl)
 endif
 # The signal pins of a released layout, for a release that keeps its abstract
 ifdef FLOW_PINS
@@ -130,7 +131,19 @@ export FLOW_CLOCK_TRIM
 eco_INPUTS += $(FLOW_CLOCK_TRIM)
 endif
 eco_RUN := layout_extracted
-final_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
+# A release that names FLOW_FAST_ALONE repairs hold once more with the fast corner timed alone, as
+# sign-off times it, on the database of the post-route repair; the final stage then reads that one
+ifdef FLOW_FAST_ALONE
+eco_fast_INPUTS := $(BUILD)/eco/$(DESIGN).odb flow/eco.tcl
+eco_fast_SCRIPT := flow/eco.tcl
+eco_fast_RUN := layout_fast_alone
+ECO_LAST := eco_fast
+else
+ECO_LAST := eco
+endif
+layout_fast_alone = env ECO_CORNERS=fast ECO_FROM=eco ECO_TO=eco_fast $(call layout_extracted,$(1),$(2))
+export FLOW_ECO_STAGE := $(ECO_LAST)
+final_INPUTS := $(BUILD)/$(ECO_LAST)/$(DESIGN).odb flow/final.tcl
 
 define stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
@@ -142,7 +155,7 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^reroute:\|^eco:" $(BUILD)/$(1)/$(1).log | cut -c 1-300 || true
 endef
-$(foreach name,floorplan pdn scan global place cts hold route eco final,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold route eco eco_fast final,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 

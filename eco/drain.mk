@@ -4,7 +4,10 @@ DRAIN_BUILD   := build/$(DESIGN)_drain
 DRAIN_SRC     := $(DRAIN_BUILD)/src
 DRAIN_PATCHES := eco/rtl.patch eco/fix.patch eco/drain.patch
 DRAIN_SOURCES  = ECO_DIR=$(DRAIN_BUILD) ECO_SRC=$(DRAIN_SRC) ECO_PATCHES="$(DRAIN_PATCHES)"
-DRAIN_LAYOUT   = LP_BUILD=$(DRAIN_BUILD) LP_SRC=$(DRAIN_SRC)
+# Its settings keep the clock gates to the sizes that their loads need, and hold is repaired once more
+# with the fast corner timed alone
+DRAIN_FLOW     = LP_SETTINGS=flow/drain.tcl FLOW_FAST_ALONE=1
+DRAIN_LAYOUT   = LP_BUILD=$(DRAIN_BUILD) LP_SRC=$(DRAIN_SRC) $(DRAIN_FLOW)
 
 .PHONY: drain drain-sources drain-bench drain-checks drain-units drain-poppy drain-cases drain-case-runs test-reissue-on-fix
 
@@ -55,7 +58,7 @@ drain-%:
 # Continuous integration on release 1.4, in a folder of its own. The flow places the pins anew,
 # because the pins of 1.1 come from a layout that CI does not build.
 DRAIN_CI_BUILD := build/$(DESIGN)_drain_ci
-DRAIN_CI = LP_BUILD=$(DRAIN_CI_BUILD) LP_SRC=$(DRAIN_SRC) LP_PINS= SIGNOFF_CONFIG=signoff/$(DESIGN)_drain.toml \
+DRAIN_CI = LP_BUILD=$(DRAIN_CI_BUILD) LP_SRC=$(DRAIN_SRC) $(DRAIN_FLOW) LP_PINS= SIGNOFF_CONFIG=signoff/$(DESIGN)_drain.toml \
   EARLY_DEFINES="-D build=$(DRAIN_CI_BUILD)"
 
 # Any target of that build, such as drain-ci-ci-flow or drain-ci-equiv

@@ -96,6 +96,8 @@ set clock_skew 30
 set clock_slew 40
 set clock_trunk_layers {M6 M7}
 set clock_wire_layer M6
+# Clock gate cells that the tree builder may not size a gate to; none by default
+set tree_gate_dont_use {}
 
 # Register files ahead of the register mean on branches of their own, each segment driver the given
 # share of the way from its channel to its tap

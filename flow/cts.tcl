@@ -18,10 +18,21 @@ foreach macro $macros {
 }
 puts "cts: [llength $macros] register files taken off the clock for their own branches"
 
-# Build both trees
+# Build both trees, with the clock gate sizes that the settings leave the tree builder
+if {[llength $tree_gate_dont_use]} { set_dont_use $tree_gate_dont_use }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_skew -max_slew $clock_slew -apply_ndr none
+if {[llength $tree_gate_dont_use]} {
+    unset_dont_use $tree_gate_dont_use
+    set_dont_use $dont_use
+}
 set_propagated_clock [all_clocks]
+set gate_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} { set gate_area [expr {$gate_area + [$master getWidth] * [$master getHeight]}] }
+}
+puts [format "cts: clock gates of %.1f um2 after the tree" [expr {$gate_area / [$block getDbUnitsPerMicron] ** 2}]]
 
 # Late clock arrival of a pin at the slow corner, in ps
 proc clock_arrival {iterm} { pin_arrival [sta::db_to_sta_pin $iterm] }

@@ -1,16 +1,24 @@
 # Post-route repair
 
-set corners {slow fast}
+# By default the repair times both corners in one session, from the routed database. A second pass
+# names the corners that it times alone and the stages that it reads and writes: sign-off times each
+# corner in a session of its own, and the port budgets stand on the register nearest the mean clock
+# arrival at every corner loaded, so that with both loaded the fast corner's budgets are not those
+# that sign-off reads there.
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-open_design route
+open_design $eco_from
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-set eco $build/eco
+set eco $build/$eco_to
 file mkdir $eco
+puts "eco: [join $corners " and "] [expr {[llength $corners] > 1 ? "corners" : "corner"}] timed from the $eco_from stage"
 
 # Keep the routed layout as it is, for a run that finds nothing to repair
-save_design eco
+save_design $eco_to
 
 # Note each cell of the routed layout, fill aside
 proc cell_places {block} {
@@ -58,7 +66,7 @@ proc read_extraction {spef} {
 # Scenes of each mode of the session: the functional mode's are the corners that the design opened
 # with. A later mode gets scenes of its own, named by corner and mode.
 set mode_scenes [dict create func $corners]
-set corner_liberty [dict create slow $::env(FLOW_LIBERTY) fast $::env(FLOW_FAST_LIBERTY)]
+set corner_liberty [dict filter $corner_libraries script {corner files} { expr {$corner in $corners} }]
 
 # Constraints of a mode, taken on the extracted wires. The port budgets stand on the registers'
 # mean clock arrival when the constraints are read, which without the wires is several picoseconds
@@ -175,7 +183,7 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     # A release that names a clock trim resizes the clock cells at the ends of the register skew
     # first; the round below legalises them and routes their nets again with the repair's own cells
     set trimmed 0
-    if {$eco_mode eq "func" && $first_pass && [info exists ::env(FLOW_CLOCK_TRIM)]} {
+    if {$eco_mode eq "func" && $first_pass && $eco_from eq "route" && [info exists ::env(FLOW_CLOCK_TRIM)]} {
         source $::env(FLOW_CLOCK_TRIM)
         set trimmed [trim_clock_leaves]
     }
@@ -316,4 +324,4 @@ for {set pass 0} {$pass < [llength $mode_passes]} {incr pass} {
     if {$eco_mode ne "func" && $pass_changed} { lappend mode_passes func }
 }
 
-if {$changed} { save_design eco }
+if {$changed} { save_design $eco_to }

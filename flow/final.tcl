@@ -3,7 +3,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-open_design eco
+open_design [expr {[info exists ::env(FLOW_ECO_STAGE)] ? $::env(FLOW_ECO_STAGE) : "eco"}]
 set final $build/final
 file mkdir $final
 

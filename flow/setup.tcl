@@ -9,11 +9,14 @@ set_thread_count $::env(FLOW_THREADS)
 # Steps that only the layout tool has
 source $::env(FLOW_HOOKS)
 
-# Read the graded slow corner, and the fast corner where a stage times hold
+# Read the graded slow corner, and the fast corner where a stage times hold: the corners that the
+# stage names, each from its own libraries
 if {[info exists corners]} {
     define_corners {*}$corners
-    foreach library $::env(FLOW_LIBERTY) { read_liberty -corner slow $library }
-    foreach library $::env(FLOW_FAST_LIBERTY) { read_liberty -corner fast $library }
+    set corner_libraries [dict create slow $::env(FLOW_LIBERTY) fast $::env(FLOW_FAST_LIBERTY)]
+    foreach corner $corners {
+        foreach library [dict get $corner_libraries $corner] { read_liberty -corner $corner $library }
+    }
 } else {
     foreach library $::env(FLOW_LIBERTY) { read_liberty $library }
 }
