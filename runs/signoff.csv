@@ -26,19 +26,19 @@ vmu_drain,bench_steady_end_ns,4873
 vmu_drain,bench_steady_start_ns,1741
 vmu_drain,bench_strided_elements_per_100_cycles,188
 vmu_drain,bench_unit_stride_lines_per_100_cycles,97
-vmu_drain,cell_area_um2,18646.5
+vmu_drain,cell_area_um2,17712.8
 vmu_drain,core_area_um2,42651.1
 vmu_drain,die_area_um2,43566.4
 vmu_drain,excepted_endpoints,2632
 vmu_drain,exceptions,12
-vmu_drain,hold_slack_ns,-0.000305
+vmu_drain,hold_slack_ns,0.002053
 vmu_drain,max_delays_ns,1.25
 vmu_drain,period_ns,1.25
-vmu_drain,power_mw,129.759
-vmu_drain,setup_slack_ns,0.033912
+vmu_drain,power_mw,124.322
+vmu_drain,setup_slack_ns,0.045094
 vmu_drain,synth_cells,84223
 vmu_drain,timed_endpoints,104846
-vmu_drain,wire_length_um,931077
+vmu_drain,wire_length_um,914616
 vmu_eco,bench_cycles,3997
 vmu_eco,bench_indexed_elements_per_100_cycles,185
 vmu_eco,bench_page_check_hit_cycles,7
