@@ -49,6 +49,9 @@ r40-fix-release      8ca36b7     release (33)     pass        pass      pass    
 r41-drain            709b404+    routed (34)      +22.6 ps    0         +4.1 ps     -         0      105,758 (3)  17,682
 r42-drain-stopped    6adea26     sign-off (35)    pass        pass      -0.3 ps     -         -      107,770 (3)  -
 r43-drain-signoff    5d35aa0     sign-off (36)    pass        pass      -0.3 ps     -         0      110,714 (3)  18,647
+r44-drain-gates      dad4f0e+    sign-off (37)    +45.1 ps    0         +2.1 ps     -         0      110,186 (3)  17,713
+r45-drain-record     31d373e     record (38)      pass        pass      pass        -         -      110,186 (3)  17,713
+r46-drain-release    07ab83d     release (39)     pass        pass      pass        -         0      110,186 (3)  17,713
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -147,7 +150,17 @@ sign-off; its area is sign-off's cell area. (35) Release 1.4 from a clean
 clone, its sign-off stopped after ``slack`` failed on one hold path at FF.
 (36) The same clone moved to 5d35aa0, the post-route repair and what follows
 run again, then the whole sign-off with ``--record`` and the own checks;
-slack fails on the same path.
+slack fails on the same path. (37) Release 1.4 with the tree builder's clock
+gate sizes kept to the single to triple drives and the fast-corner hold
+pass, built by ``make drain`` in the working tree of dad4f0e, judged by the
+sign-off checks parasitics, slack, electrical and size alone (setup and
+hold are sign-off's), with probes of the clock tree stage on the placed
+database of ``r43-drain-signoff``. (38) The same build at 31d373e, sign-off's
+size, slack, power, routing, constrained, exceptions and placement checks
+with ``--record``. (39) A clean clone of 31d373e built by ``make drain``,
+byte for byte the layout of ``r44-drain-gates``, moved to 07ab83d, then the
+whole sign-off command with the release bars and the own checks beside it;
+the own clock layer check fails on one trunk net.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -233,3 +246,9 @@ Verification runs are recorded beside these:
   the first sign-off of release 1.4, its cause and the changes tried.
 - ``r43-drain-signoff.rst``: the whole sign-off of release 1.4 with the
   record and the own checks.
+- ``r44-drain-gates.rst``: the causes of the cell area and hold misses of
+  ``r43-drain-signoff``, the layout that meets both, and its partial
+  sign-off.
+- ``r46-drain-release.rst``: the renewed record (``r45-drain-record``), the
+  sign-off of release 1.4 with the release bars from a clean clone, its
+  own checks with the clock layer miss, and the test command's rehearsal.
