@@ -8,7 +8,7 @@ the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
 specified there. Figures of release 1.4 measured on a layout come from run
-``r43-drain-signoff``, those of 1.3 from ``r39-fix-signoff``, those of 1.2
+``r46-drain-release``, those of 1.3 from ``r39-fix-signoff``, those of 1.2
 from ``r33-lp-signoff``, and those of 1.1
 and 1.0 from ``r24-eco-signoff`` and ``r15-signoff`` unless another run is
 named beside them.
@@ -119,8 +119,8 @@ derates, taken midway between early and late arrival.
 ========  =======  ======  =====================  =============  =========  ===========
 clock     release  corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  =======  ======  =====================  =============  =========  ===========
-``clk``   1.4      slow    clock report           326            337        354
-``hclk``  1.4      slow    clock report           203            207        212
+``clk``   1.4      slow    clock report           289            300        317
+``hclk``  1.4      slow    clock report           188            191        196
 ``clk``   1.3      slow    timing model           244                       319
 ``clk``   1.3      fast    timing model           150                       197
 ``clk``   1.3      slow    clock report           284            298        314
@@ -144,7 +144,7 @@ clock     release  corner  source                 earliest (ps)  mean (ps)  late
 For 1.4 the table gives the clock report's figures only; read the arcs
 from its timing models. The earliest ``clk`` arc of the models ends at the register files, which
 are clocked ahead of the register mean on branches of their own
-(specification, clock tree): 18.6 to 56.2 ps in 1.4, 6.2 to 50.6 ps in 1.3, 15.9 to 54.1 ps in 1.2,
+(specification, clock tree): 17.0 to 66.3 ps in 1.4, 6.2 to 50.6 ps in 1.3, 15.9 to 54.1 ps in 1.2,
 28 to 57 ps in 1.1.
 The clock report's figures count registers only. Release 1.2's tree is
 about 30 ps longer than 1.1's, because its registers sit behind 1,971
@@ -195,17 +195,13 @@ register of yours clocked at the block's mean register clock meets these
 constraints when it fits its budget. The models cover the functional mode
 only, so time scan shift from the budgets above and the shift-mode SDC view.
 
-Release 1.4 misses hold at FF by 0.3 ps on the path from ``scan_in[5]``
-to the first flip-flop of its chain, which stands open in the sign-off
-record, so give the chip's path into ``scan_in[5]`` at least 1 ps more
-hold than its budget asks. Inside the
-block, hold at FF was signed off with +3.0 ps of slack in
-release 1.3 (+2.6 ps in 1.2, +3.9 ps in 1.1), beyond the specification's 10 ps of hold
+Inside the block, hold at FF was signed off with +2.1 ps of slack in
+release 1.4 (+3.0 ps in 1.3, +2.6 ps in 1.2, +3.9 ps in 1.1), beyond the specification's 10 ps of hold
 uncertainty, with the block timed alone and each clock pin driven by a
 BUFx4. If you time the chip flat with the block's netlist and sign-off
 parasitics, check hold inside the block at FF too. A slower edge at the
 clock pin, or derates of your own on the block's tree, move its internal
-hold by a few picoseconds, and the block has only those 3.0 ps to give.
+hold by a few picoseconds, and the block has only those 2.1 ps to give.
 
 Outline, keep-out and pins
 --------------------------
@@ -263,12 +259,12 @@ VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
 =====  =========================  ===================
 
 The block's worst drop lies at the first micro-TLB register file near the
-south edge. Releases 1.2, 1.3 and 1.4 drop the same, 1.93% and 1.82%, at
-123.3, 125.5 and 129.8 mW.
+south edge. Releases 1.2 and 1.3 drop the same, 1.93% and 1.82%, at
+123.3 and 125.5 mW, and 1.4 drops 1.93% at its worst rail at 124.3 mW.
 
 The block's power is the sign-off power check's, at TT on the functional
 workload: 137.41 mW for 1.1, 123.30 mW for 1.2, 125.55 mW for 1.3 and
-129.76 mW for 1.4, of
+124.32 mW for 1.4, of
 which the register files take 106.0 to 106.1 mW in each (84.4 mW that their Liberty gives and 21.6 mW
 that the specification states for them). In shift, at 100 MHz on both
 clocks with every input and register output toggling on half the clocks,

@@ -8,10 +8,10 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_drain_routed.png" width="300" alt="Routed vmu, release 1.4: store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
+<img src="doc/figures/vmu_drain_routed.png" width="300" alt="Routed vmu, release 1.4 (r46-drain-release): store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
 The picture shows the routed design of release 1.4 (run
-`r43-drain-signoff`) without its fill. The store buffer's nine macros form
+`r46-drain-release`) without its fill. The store buffer's nine macros form
 the north row, the load buffer's eight and the micro-TLB's two the south row,
 and the aging-monitor keep-out is hatched at the north-east corner. Only
 registers keep their unit's name after synthesis, so the colours mark each
@@ -27,22 +27,26 @@ Release 1.4 is the 1.3 RTL with one more mend (`eco/drain.patch` on top of
 `eco/rtl.patch` and `eco/fix.patch`): a load killed after it retired and
 issued again no longer reads the data of a younger store that drained in
 between. It is laid out by the 1.2 flow with the pins and outline of 1.1, in
-`build/vmu_drain`. It is **not signed off**: on its own configuration,
-`signoff/vmu_drain.toml`, whose goals are those of 1.3, one hold path of
-0.3 ps at a scan input fails sign-off's slack check, and the cell area of
-18,647 um2 misses the goal of 18,200 um2. Both stand in `signoff/pending`:
+`build/vmu_drain`, with two settings of its own (`flow/drain.tcl`): the
+tree builder may size the clock gates only to the single to triple drives,
+and the post-route repair runs once more with the fast corner timed alone,
+as sign-off times it. It is **signed off** by the sign-off command on its
+own configuration, `signoff/vmu_drain.toml`, whose goals are those of 1.3,
+but one of the project's own checks fails: one clock trunk net leaves M6
+and M7 beyond pin access (Open), so the release is not closed:
 
-- run `r43-drain-signoff`: `make signoff SIGNOFF_FLAGS=--record` in the
-  clone of `r42-drain-stopped` (a clean clone of 6adea26 that built 1.0,
-  1.1 and 1.4 from an empty `build/`), moved to commit 5d35aa0, so that the
-  post-route repair of 1.4 and the stages after it ran again before the
-  whole sign-off command and the own checks. A rebuild of those stages at
-  8d380d7 gave the same final DEF and netlist, byte for byte. Verdict: SIGNOFF FAIL, 27 passed, `slack` and `goals` failing: the hold path above, and cell area 18,647 um2 against the goal of 18,200 (power 129.76 mW, the page check 7 and the rates met); the record was written (21 figures), not judged. The own checks come from `make drain-checks` run beside the sign-off in the same clone on the same layout: all that ran passed (the baseline table did not run).
-- no release run (`signoff run signoff/vmu_drain.toml --release`) was made
-  on 1.4: it cannot pass with the miss open, and the session had no time
-  left for one.
+- run `r46-drain-release`: `signoff run signoff/vmu_drain.toml --release
+  -j 6` in a clean clone of 31d373e whose empty `build/` gave 1.0, 1.1 and
+  1.4 (`make drain`; its final DEFs and netlists equal those of
+  `r44-drain-gates` byte for byte), moved to 07ab83d, which adds the
+  renewed record (`r45-drain-record`). Verdict: SIGNOFF PASS with the release bars, 30 passed, the goals 7 of 7 (124.32 mW, 17,713 um2 of cells, the page check 7), the frozen pins and outline 3 of 3 and the record 23 of 23; antenna, rebuilt, levels and faults do not apply. The own checks
+  come from `make drain-checks` run beside it in the same clone on the same
+  layout and sign-off's parasitics: every check passed but one: the clock layer report finds one of 185 clock trunk nets with pieces below M6 beyond pin access (Open). The baseline table ran before sign-off had written its report and failed for that; run again after the run, it passes with 2,902 hold buffers.
+- the test command (`make ci`, through `.ci/run`) passed in a clean clone of
+  2573572 with an empty home folder: 15 of 15 steps in 17 min 36 s, beside
+  one single-threaded sign-off job.
 
-The figures of 1.4 come from `r43-drain-signoff` unless a row names another
+The figures of 1.4 come from `r46-drain-release` unless a row names another
 run:
 
 | target | limit | measured on 1.4 | run |
@@ -53,35 +57,35 @@ run:
 | page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make drain-bench` |
 | unit benches, bad inputs, four-state runs | all pass | pass | `make drain-units`, `make drain-cases`, `make drain-poppy` |
 | protocol models | no error, progress proved | both pass; with the store hold off the commit model finds the fault | `make model`, specification (Protocol models) |
-| power on the workload, TT | 133.3 mW at most | 129.76 mW (1.3: 125.55) | sign-off `goals` and `power` |
-| cell area | 18,200 um2 at most | **18,647 um2, over** (1.3: 16,873; 17,682 in `r41-drain`) | sign-off `goals` |
+| power on the workload, TT | 133.3 mW at most | 124.32 mW, 106.03 mW of it in the register files (1.3: 125.55) | sign-off `goals` and `power` |
+| cell area | 18,200 um2 at most | 17,713 um2 (1.3: 16,873; 18,647 in `r43-drain-signoff`); clock gates 603 um2 | sign-off `goals`; `r44-drain-gates` |
 | die area | 43,567 um2 at most (the frozen outline) | 43,566 um2 | sign-off `goals` |
-| pins, pin order and outline of 1.1 | unchanged | pass, 3 of 3 | sign-off `frozen`, `make drain-checks` |
+| pins, pin order and outline of 1.1 | unchanged | pass, 3 of 3; the abstract's 2,779 pins, size and obstructions those of 1.1 | sign-off `frozen`, `make drain-checks` |
 | synthesized cells | - | 84,223 with clock gates (1.3: 77,856) | sign-off figures |
 | line and branch coverage | 90% | 99.5% and 98.4% | sign-off `coverage` |
-| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants`, `r41-drain` |
+| mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants` |
 | mutants caught, control logic | 70% (14 of 20) | 18 of 20 | sign-off `mutants` |
 | bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim` |
 | netlist equal to the RTL | proved | `equiv` and `rtl` pass | sign-off |
-| setup and hold, both modes, SS TT FF | 0 or more | **fail**, 34 of 36: setup +33.9 ps; hold -0.3 ps at FF in both modes, one endpoint (`scan_in[5]` to a micro-TLB register's scan input), listed in `signoff/pending` | sign-off `slack` |
-| routed setup and hold, the flow's own, SS and FF | 0 or more | func +18.0 and +4.1 ps, shift +569.5 and +4.1 ps | final stage |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36: setup +45.1 ps, hold +2.1 ps at FF | sign-off `slack` |
+| routed setup and hold, the flow's own, SS and FF | 0 or more | func +27.2 and +4.1 ps, shift +555.9 and +4.1 ps; the fast corner timed alone +4.1 ps in both modes | final stage, `r44-drain-gates` |
 | slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical` |
-| static IR drop per rail | 2.5% | 1.93% VDD, 1.82% VSS | sign-off `ir` |
+| static IR drop per rail | 2.5% | 1.93% (13.5 mV) at the worst rail | sign-off `ir` |
 | DRC, routing, LVS | clean | pass: drc 3 of 3, routing 6 of 6, lvs 7 of 7 | sign-off `drc`, `routing`, `lvs` |
 | clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings` |
-| setup with the aging derate, SS | 0 or more | +18.0 ps (+75.4 ps without aging) | aging report |
-| hold with the aging derate, SS and FF | 0 or more | +16.6 ps and +4.1 ps in the flow's session (the path of `scan_in[5]` aside, see setup and hold) | aging report |
-| clk skew over the registers at SS | 30 ps at most | 28.0 ps; insertion 325.5 to 353.5 ps, `hclk` 9.5 ps | clock report |
-| register files ahead of the register mean | 0 to 80 ps | 18.6 to 56.2 ps at SS, 0 of 38 pins after the mean; 11 hold cells on their inputs | clock report and `make drain-macro-clock` |
-| SLVT share of cells | 25% at most | 4.4% | clock report |
-| clock transition at SS | 80 ps at most | 65.4 ps, no clock pin over | transition report |
-| clock trunks on M6 and M7 | all, pin access aside | 273 of 273 | clock layer report |
-| hold buffers | 3,000 at most | 3,093 in the design by the register-file clock report; the baseline table, which needs sign-off's power report, had not run when this was written | `make drain-baseline` |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin; the fast model reads -1.1 ps of hold at `scan_in[5]`, the block -0.8 ps | `make drain-check-models` |
+| setup with the aging derate, SS | 0 or more | +27.2 ps (+87.5 ps without aging) | aging report |
+| hold with the aging derate, SS and FF | 0 or more | +18.4 ps and +4.1 ps | aging report |
+| clk skew over the registers at SS | 30 ps at most | 28.1 ps; insertion 289.1 to 317.2 ps, `hclk` 8.0 ps | clock report |
+| register files ahead of the register mean | 0 to 80 ps | 17.0 to 66.3 ps at SS and 4.1 to 34.9 ps at FF, 0 of 38 pins after the mean; 4 hold cells on their inputs | clock report and `make drain-macro-clock` |
+| SLVT share of cells | 25% at most | 4.0% | clock report |
+| clock transition at SS | 80 ps at most | 64.6 ps, no clock pin over | transition report |
+| clock trunks on M6 and M7 | all, pin access aside | **184 of 185, one miss**: the net from a load-buffer slot's clock gate to its two leaf buffers has pieces on M4 and M5 up to 4 um from a pin (see Open) | clock layer report |
+| hold buffers | 3,000 at most | 2,902 | `make drain-baseline`, run again after the sign-off had written its report |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin | `make drain-check-models` |
 | scan flush, four-state reset | pass | 23,481 flip-flops on 8 chains; 10 of 10 outputs known | `make drain-checks` |
-| byte rotators, lowest-fault decision, read enables | 0 or more | +18.0 ps over 238.0 um (store rotator to the north row); fault decision +75.0 ps; drain gate +511.3 ps; read enables +503.8 to +754.4 ps | `make drain-known-risks` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | not run whole. From a clean clone of 5d35aa0 with an empty home folder, on cores 12 to 14 beside a sign-off, every step but the sign-off function checks ran and passed except the unit benches, whose order unit bench lacked a tie-off that 0637f5d adds (`make drain-units` then passes); the sign-off function checks (lock, design, bench, coverage, mutants) pass within `r43-drain-signoff` | rehearsal at commit 5d35aa0 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `slack` and `goals` (cell area) failing | `r43-drain-signoff` |
+| byte rotators, lowest-fault decision, read enables | 0 or more | +27.2 ps over 263.3 um (store rotator to the north row); fault decision +53.4 ps; drain gate +556.9 ps; read enables +476.7 to +765.1 ps | `make drain-known-risks` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 15 of 15 steps in 17 min 36 s with an empty home folder, beside one single-threaded sign-off job | rehearsal at commit 2573572 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, goals 7 of 7, record 23 of 23 | `r46-drain-release` |
 
 Release 1.3, the 1.1 RTL with the ten faults of 1.2 mended, was **signed
 off** on `signoff/vmu_fix.toml` in `r39-fix-signoff` (`make signoff
@@ -162,20 +166,23 @@ sections on each release below give the rest.
 
 ## Open
 
-- **Cell area of 1.4.** 18,647 um2 against the goal of 18,200 um2 in
-  `r43-drain-signoff`, where the first layout of the same RTL form gave
-  17,682 um2 (`r41-drain`). The later layout's clock tree has 273 trunk nets
-  against 150 and 3,093 hold buffers against 2,545; the cause was not
-  analysed, and the miss stands in `signoff/pending`. The hold-buffer limit
-  of 3,000 (`make drain-baseline`) was not judged, since the baseline table
-  did not run.
+- **Clock trunk off M6 and M7 on 1.4.** The own clock layer report fails
+  on one of 185 trunk nets, `_024667_`, from the clock gate of load-buffer
+  slot 5 (`ICGx3`) to its two leaf buffers, 27 um long: the router left
+  pieces on M4 and M5 up to 4 um from any pin, beyond the pin access that
+  the specification's trunk rule allows. The routed database already had
+  three such nets, each a gate driving two or three leaf buffers, before
+  the clock trim took two off the trunk list. Why the router left them off
+  the trunk layers was not analysed. A scripted ECO that routes the failing
+  trunks again on M6 and M7 would change the signed-off layout and was not
+  run (`r46-drain-release`). Sign-off does not judge the rule.
 - **Mutants at the bar on 1.4.** The sign-off bench catches 26 of the 30
   mutants drawn over all modules, exactly the 85% bar, and 18 of 20 in
   control logic. The four survivors are those of 1.3 and change nothing that
   the interface states at the ports, so any later RTL change that moves one
   more such mutant into the draw fails the check (`v06-fix-survivors`,
   `r41-drain`).
-- **Register skew of 1.4.** 28.0 ps against the 30 ps limit after the post-route repair (`r43-drain-signoff`); the clock trim brought it from 39.3 to 27.2 ps before the repair.
+- **Register skew of 1.4.** 28.1 ps against the 30 ps limit on sign-off's parasitics (`r46-drain-release`); the clock trim brought it from 45.7 to 26.6 ps in the flow's session (`r44-drain-gates`). With the clock gates kept to the single to triple drives the tree's own skew is 28.4 ps of its 30 ps limit, against 17.1 ps with every size.
 - **CI on 1.4 without its pins.** CI runs the sign-off function checks, the
   flow through global placement, the early checks and the equivalence proof
   on 1.4, but its flow places the pins anew, since the pins of 1.1 come from
@@ -198,14 +205,13 @@ sections on each release below give the rest.
   completion is not held by it, and no case drives one there
   (`v05-repair-cases`).
 
-- **Hold inside the block at the chip.** Release 1.4 misses hold at FF by
-  0.3 ps on one scan-input path (Status) and meets it everywhere else. Release 1.3 meets hold at FF with
-  +3.0 ps at sign-off (1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
+- **Hold inside the block at the chip.** Release 1.4 meets hold at FF with
+  +2.1 ps at sign-off (1.3: +3.0 ps, 1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
   hold uncertainty, timed alone with a BUFx4 on each clock pin. A slower
   edge at the clock pin or the chip's own derates on the block's tree move
   that by a few picoseconds, so the integration notes ask for a flat hold
   check inside the block at FF. The block keeps no hold margin beyond the
-  4 ps of the post-route repair, which sign-off reads as 3.0 ps on 1.3.
+  4 ps of the post-route repair, which sign-off reads as 2.1 ps on 1.4.
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -298,15 +304,17 @@ sections on each release below give the rest.
   placed again, which the frozen check does not count.
 - **Flow timing against sign-off.** The flow reads the constraints before
   the parasitics and times both corners in one session, and sign-off one
-  corner a session (review row F6). On 1.3 the flow read +4.2 ps of hold at
-  FF and sign-off +3.0 ps (1.2: +4.1 and +2.6 ps), within the 4 ps that the
-  post-route repair keeps. On 1.4 the two differ by more on the path from
-  `scan_in[5]`: the repair reads +4.1 ps or more there and sign-off -0.3 ps.
-  The input budgets stand on a reference register that the SDC picks near
-  the mean clock arrival of the corners loaded, which in sign-off's session
-  is the fast corner alone. An earlier hold budget on the scan inputs in the
-  repair, tried at 6 and 20 ps, changed nothing in the layout, so the repair
-  does not reach that path as it stands (`r42-drain-stopped`).
+  corner a session (review row F6). The input budgets stand on a reference
+  register that the SDC picks near the mean clock arrival of every corner
+  loaded, so with both corners loaded the fast corner's budgets are not
+  sign-off's. On the layout of `r43-drain-signoff` the repair read +4.1 ps
+  or more at the path from `scan_in[5]`, a session with the fast corner
+  alone +2.3 ps, and sign-off -0.3 ps (`r44-drain-gates`). Release 1.4 runs
+  the repair once more in a session of the fast corner alone (the `eco_fast`
+  stage); on its own layout that pass read +4.1 ps and found nothing to
+  repair, and sign-off reads +2.1 ps. Sign-off's extraction still reads up
+  to about 2.6 ps less hold than the flow's, inside the 4 ps that the repair
+  keeps. Releases 1.0 to 1.3 do not run that pass.
 - **Hold cells at ports.** On some inputs a hold cell stands ahead of the
   port buffer, where its transition can reach about 130 ps at SS (review row
   F11). Sign-off's electrical check passes every pin.
@@ -342,33 +350,54 @@ sections on each release below give the rest.
   allows a completed store to wait.
 - **Build.** `make drain` builds 1.0 and 1.1 first, takes 1.1's signal
   pins from its final DEF, and builds 1.4 in `build/vmu_drain` with the flow
-  and settings of 1.3. The post-route repair now reads the constraints
-  again after the clock trim, so that the port budgets stand on the trimmed
-  tree, as sign-off's do (`r42-drain-stopped`). `make drain-checks` runs the
-  own checks of 1.3 on it, and `make signoff` signs it off on
+  of 1.3 and the settings of `flow/drain.tcl`: those of 1.2, with the tree
+  builder kept to the single to triple drives of the clock gate, which each
+  drive about eight registers (with every size it gave 1,500 of the 2,155
+  gates the four- to eight-fold drives, 1,493 um2 against 603 um2). After
+  the post-route repair the `eco_fast` stage runs the repair again with the
+  fast corner timed alone, as sign-off times it, and the final stage reads
+  its database. The post-route repair reads the constraints again after the
+  clock trim, so that the port budgets stand on the trimmed tree, as
+  sign-off's do (`r42-drain-stopped`). `make drain-checks` runs the own
+  checks of 1.3 on it, and `make signoff` signs it off on
   `signoff/vmu_drain.toml` and runs them.
 - **Earlier releases.** 1.3 was signed off at commit 49c69ca and released
   at 8ca36b7. `make fix` still builds it in `build/vmu_fix`, and its sources
   (`make fix-sources`) carry the reissue cases that must fail; its post-route
-  repair now takes the change above, so its layout no longer rebuilds byte
-  for byte. 1.2 stays at commit 0dc9984 (`make lp`), and the ECO scripts of
-  1.1 stay in the tree as before.
+  repair now reads the constraints again after the clock trim, so its layout
+  may no longer rebuild byte for byte, which was not tried. 1.4's own
+  settings and stage do not reach it. 1.2 stays at commit 0dc9984 (`make
+  lp`), and the ECO scripts of 1.1 stay in the tree as before; 1.0 and 1.1
+  rebuild byte for byte with the flow of 1.4 (`r44-drain-gates`,
+  `r46-drain-release`).
 - **Runs.** `r41-drain`: the first form laid out in the working tree, its
   own checks and a partial sign-off. `v07-drain-cases`: the fault, the forms
   of the hold that were tried, the cases and the slot fault found on the
   way. `r42-drain-stopped`: a clean clone of 6adea26 whose sign-off failed
-  on a -0.3 ps hold miss at `scan_in[5]`, and the fix. `r43-drain-signoff`:
-  `make signoff SIGNOFF_FLAGS=--record` in that clone moved to 5d35aa0, with the post-route repair and the stages after it run again.
-- **Verdicts.** `r43-drain-signoff`: Verdict: SIGNOFF FAIL, 27 passed, `slack` and `goals` failing: the hold path above, and cell area 18,647 um2 against the goal of 18,200 (power 129.76 mW, the page check 7 and the rates met); the record was written (21 figures), not judged. The own checks come from `make drain-checks` run beside the sign-off in the same clone on the same layout: all that ran passed (the baseline table did not run).
+  on a -0.3 ps hold miss at `scan_in[5]`. `r43-drain-signoff`: the whole
+  sign-off of that clone moved to 5d35aa0, failing on that hold path and on
+  cell area, 18,647 um2. `r44-drain-gates`: the causes of both, the layout
+  that meets both and its partial sign-off. `r45-drain-record`: the record
+  renewed for it. `r46-drain-release`: the release bars from a clean clone
+  of 31d373e moved to 07ab83d, and the own checks.
+- **Verdicts.** `r46-drain-release`: SIGNOFF PASS with the release bars, 30
+  passed, the goals 7 of 7, the frozen pins and outline 3 of 3 and the
+  record 23 of 23 (antenna, rebuilt, levels and faults not applicable).
+  Every own check passed but the clock layer report, which fails on one of
+  185 trunk nets. `r43-drain-signoff` had failed on slack and goals.
 - **Hand-off views.** `make drain` writes them to `build/vmu_drain/views`,
   with the same files as for 1.3, and the GDS is
   `build/vmu_drain/final/vmu_final.gds`. Take them after `make signoff`,
   which writes the timing models again on sign-off's parasitics. They
   replace every view of 1.3, and the abstract keeps 1.1's size, pins and
   pin shapes.
-- **Misses.** One hold path at FF, -0.3 ps from `scan_in[5]` in both modes, listed in `signoff/pending` with its figure; the release run was not made. The figures of 1.4 come from commit 5d35aa0 for the layout; the later commits change the order unit bench, documents and run records, and take the scan-input budget out of the post-route repair again.
+- **Misses.** None of the sign-off command's checks. One own check fails:
+  the clock trunk net `_024667_` leaves M6 and M7 beyond pin access (Open),
+  so the release is not closed. The mutant check passes at its bar. The
+  figures of 1.4 come from commit 31d373e for the layout, whose flow is that
+  of dad4f0e; the later commits add the renewed record and documents only.
 - **Picture.** `doc/figures/vmu_drain_routed.png`, above, shows the routed
-  1.4 (`make drain-picture PICTURE_RUN=r43-drain-signoff`). The order unit's
+  1.4 (`make drain-picture PICTURE_RUN=r46-drain-release`). The order unit's
   registers, with the page slots, sit in the middle of the die, east of
   the commit unit.
 
@@ -627,7 +656,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make drain-picture PICTURE_RUN=r43-drain-signoff` | the layout picture above (`make fix-picture` draws 1.3, `make lp-picture` 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `make drain-picture PICTURE_RUN=r46-drain-release` | the layout picture above (`make fix-picture` draws 1.3, `make lp-picture` 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
 | `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml`, `signoff run signoff/vmu_drain.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of 1.4; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
