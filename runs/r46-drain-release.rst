@@ -114,8 +114,10 @@ M5 up to 4 um from any pin. The same check on the routed database
 (before the post-route repair) fails three such nets, each a gate driving
 two or three leaf buffers, two of which the clock trim later took off the
 trunk list. ``r43-drain-signoff``, with the larger gates, passed 273 of
-273; why the router left these three off the trunk layers was not
-analysed. The check is
+273. In the final DEF the net's M7 route moves between two vertical tracks
+64 nm apart at about (24.6, 128.1) um, 4 um west of the gate's pin, and does
+so through a stack down to M4 and up again, with M6 pieces of 20 to 52 nm
+between; why the router chose that hop over an M6 jog was not analysed. The check is
 the specification's clock-trunk rule; sign-off does not judge it. It
 stays open: a scripted ECO that routes the failing trunks again on M6
 and M7 would change the signed-off layout, and was not run.

@@ -172,8 +172,10 @@ sections on each release below give the rest.
   pieces on M4 and M5 up to 4 um from any pin, beyond the pin access that
   the specification's trunk rule allows. The routed database already had
   three such nets, each a gate driving two or three leaf buffers, before
-  the clock trim took two off the trunk list. Why the router left them off
-  the trunk layers was not analysed. A scripted ECO that routes the failing
+  the clock trim took two off the trunk list. On `_024667_` the M7 route
+  moves between two tracks 64 nm apart through a stack down to M4 and up
+  again, 4 um from the gate's pin; why the router chose that hop was not
+  analysed. A scripted ECO that routes the failing
   trunks again on M6 and M7 would change the signed-off layout and was not
   run (`r46-drain-release`). Sign-off does not judge the rule.
 - **Mutants at the bar on 1.4.** The sign-off bench catches 26 of the 30
