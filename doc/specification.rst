@@ -373,11 +373,13 @@ Throughput
 
 With cache and micro-TLB hits the unit sustains one line a cycle for unit-stride loads and
 stores at LMUL 1 to 8, two elements a cycle for strided and indexed accesses
-and one field a cycle for segment accesses. A word pair carries two
-independent 8-byte words, so a stride of 1024 that puts every element in one
-cache bank costs nothing. The testbench's workload run reports the figures
-below. Each must reach at least the required figure, which leaves 10% of the
-peak rate for pipeline fill and instruction boundaries.
+and one field a cycle for segment accesses. Loads and stores that take turns
+on shared pages can move fewer lines, because of the waits that Ordering
+describes. A word pair carries two independent 8-byte words, so a stride of
+1024 that puts every element in one cache bank costs nothing. The
+testbench's workload run reports the figures below. Each must reach at least
+the required figure, which leaves 10% of the peak rate for pipeline fill and
+instruction boundaries.
 
 At an instruction boundary the first index row would cost a register-file
 read before the first pair. The index unit therefore reads the first row of
@@ -398,7 +400,8 @@ masked instruction in flight reads as well.
 ========================================  =====================================================  ====  ========
 figure                                    workload                                               peak  required
 ========================================  =====================================================  ====  ========
-``unit_stride_lines_per_100_cycles``      back-to-back unit-stride loads and stores, LMUL 1, 8   100   90
+``unit_stride_lines_per_100_cycles``      back-to-back unit-stride loads and stores on           100   90
+                                          separate pages, LMUL 1, 8
 ``strided_elements_per_100_cycles``       strides 8, 64, 72 and 1024 bytes, loads and stores     200   180
                                           measured apart, vl at its maximum for LMUL 8 (at
                                           stride 1024, vl at most 128), every data EEW
