@@ -21,3 +21,8 @@ proc end_run_checks {kinds} {
 proc repair_hold_missed {args} {
     repair_timing -hold -hold_missed_only {*}$args
 }
+
+# Route in detail with the named nets first: they give way last, and the others make way for them
+proc route_nets_first {nets args} {
+    detailed_route -first_nets $nets {*}$args
+}
