@@ -19,7 +19,12 @@ unread_inputs := STA-9764:check_setup: 12 unconstrained endpoint(s)
 # sign-off drop analysis takes the kit's own values for the supply straps.
 # STA-3451 may pass: the post-route repair of release 1.2 times shift after the functional mode,
 # whose constraints it drops.
-layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow STA-3451 --allow "$(unread_inputs)" --run-record $(2) -exit $(1)
+# STA-1556 may pass in this one wording: the post-route repair names the functional mode again to
+# judge it once more after the shift mode's repair changed the layout. The pass's reports name each
+# corner, and its repairs take both corners, as in the mode's first pass.
+func_again := STA-1556:mode func has several scenes; commands that name none take the first.
+layout = laypnr -no_splash --no-guess --allow STA-1122 --allow DRT-9890 --allow LPN-0085 --allow STA-3451 --allow "$(unread_inputs)" \
+  --allow "$(func_again)" --run-record $(2) -exit $(1)
 
 # A stage that times extracted parasitics at both corners itself: $(call layout_extracted,SCRIPT,RECORD)
 # The hook names the checks by which the run ends, because the run's own timing check on extracted
