@@ -142,6 +142,16 @@ else
 ECO_LAST := eco
 endif
 layout_fast_alone = env ECO_CORNERS=fast ECO_FROM=eco ECO_TO=eco_fast $(call layout_extracted,$(1),$(2))
+# A release that names FLOW_TRUNKS routes any clock trunk that leaves M6 and M7 beyond pin access
+# again, ahead of every other net, on the database of the last repair; the final stage then reads that one
+ifdef FLOW_TRUNKS
+export FLOW_TRUNKS
+TRUNKS_FROM := $(ECO_LAST)
+trunks_INPUTS := $(BUILD)/$(TRUNKS_FROM)/$(DESIGN).odb flow/trunks.tcl
+trunks_RUN := layout_trunks
+ECO_LAST := trunks
+endif
+layout_trunks = env TRUNKS_FROM=$(TRUNKS_FROM) TRUNKS_TO=trunks $(call layout,$(1),$(2))
 export FLOW_ECO_STAGE := $(ECO_LAST)
 final_INPUTS := $(BUILD)/$(ECO_LAST)/$(DESIGN).odb flow/final.tcl
 
@@ -153,9 +163,9 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout: $(1)"
 	@$$(PIN) $$(call $$(or $$($(1)_RUN),layout),$$(or $$($(1)_SCRIPT),flow/$(1).tcl),$(BUILD)/$(1)/run.json) > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^reroute:\|^eco:" $(BUILD)/$(1)/$(1).log | cut -c 1-300 || true
+	@grep -h "^floorplan:\|^scan:\|^stitch:\|^place:\|^cts:\|^route:\|^reroute:\|^eco:\|^trunks:" $(BUILD)/$(1)/$(1).log | cut -c 1-300 || true
 endef
-$(foreach name,floorplan pdn scan global place cts hold route eco eco_fast final,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan global place cts hold route eco eco_fast trunks final,$(eval $(call stage,$(name))))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 

@@ -1,9 +1,9 @@
 # Clock tree and cell mix report
 
 # Stage to report, with extracted parasitics once routed: make clock-report CLOCK_STAGE=hold
-# the last stage of the post-route repair
-CLOCK_STAGE ?= $(if $(FLOW_FAST_ALONE),eco_fast,eco)
-CLOCK_SPEF ?= $(if $(filter route eco eco_fast final,$(CLOCK_STAGE)),$(BUILD)/final/$(DESIGN)_final.spef)
+# the last stage that the final one reads
+CLOCK_STAGE ?= $(if $(FLOW_TRUNKS),trunks,$(if $(FLOW_FAST_ALONE),eco_fast,eco))
+CLOCK_SPEF ?= $(if $(filter route eco eco_fast trunks final,$(CLOCK_STAGE)),$(BUILD)/final/$(DESIGN)_final.spef)
 CLOCK_CPUS ?= 6
 CLOCK_SCRATCH := build/clock
 CLOCK_LOG := $(BUILD)/$(CLOCK_STAGE)/clock_report.log
