@@ -21,6 +21,7 @@ include scripts/clock.mk
 include tb/port_cases.mk
 include tb/cases.mk
 include tb/reissue_cases.mk
+include tb/flush_cases.mk
 
 .PHONY: all synth floorplan place timing cts route gds signoff signoff-base picture ci ci-signoff ci-flow equiv early check-floorplan \
         test-checks test-eco test-eco-router clean FORCE
@@ -298,11 +299,11 @@ test-eco-router: $(BUILD)/route/$(DESIGN).odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The views are written again on sign-off's parasitics once it has run, and the timing models checked.
-# make signoff signs off the newest release, 1.4, on its own configuration.
-signoff: drain
+# make signoff signs off the newest release, 1.5, on its own configuration.
+signoff: flush
 	@status=0; \
-	$(PIN) signoff run signoff/$(DESIGN)_drain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory drain-checks CPUS=$(CPUS) || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN)_flush.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory flush-checks CPUS=$(CPUS) || status=1; \
 	exit $$status
 
 signoff-base: route views
@@ -336,4 +337,5 @@ include eco/layout.mk
 include flow/recovery.mk
 include eco/fix.mk
 include eco/drain.mk
+include eco/flush.mk
 include scripts/baseline.mk

@@ -33,7 +33,7 @@ bench-build: $(BENCH_BINARY)
 
 bench-inject-build: $(INJECT_BINARY)
 
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/vmu_harness.svh tb/vmu_corner_phases.svh tb/vmu_kill_cases.svh tb/vmu_port_cases.svh tb/vmu_survivor_control.svh tb/vmu_reissue_cases.svh tb/bench.mk
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/vmu_harness.svh tb/vmu_corner_phases.svh tb/vmu_kill_cases.svh tb/vmu_port_cases.svh tb/vmu_survivor_control.svh tb/vmu_reissue_cases.svh tb/vmu_flush_cases.svh tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATE) --top-module vmu_tb --Mdir $(BENCH_DIR)/obj -o vmu_tb \
 	  $(RTL_FILES) $(addprefix -v ,$(CELL_MODELS)) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
@@ -41,7 +41,7 @@ $(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/vmu_harness.svh tb/vmu_corner_ph
 	@touch $@
 	@echo "bench built: $(BENCH_BINARY)"
 
-$(INJECT_BINARY): $(RTL_FILES) $(INJECT_FILES) tb/vmu_harness.svh tb/vmu_corner_phases.svh tb/vmu_kill_cases.svh tb/vmu_port_cases.svh tb/vmu_survivor_control.svh tb/vmu_reissue_cases.svh tb/bench.mk
+$(INJECT_BINARY): $(RTL_FILES) $(INJECT_FILES) tb/vmu_harness.svh tb/vmu_corner_phases.svh tb/vmu_kill_cases.svh tb/vmu_port_cases.svh tb/vmu_survivor_control.svh tb/vmu_reissue_cases.svh tb/vmu_flush_cases.svh tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATE) --top-module vmu_inject_tb --Mdir $(BENCH_DIR)/inject -o vmu_inject_tb \
 	  $(RTL_FILES) $(addprefix -v ,$(CELL_MODELS)) $(INJECT_FILES) > $(BENCH_DIR)/inject_build.log 2>&1 \

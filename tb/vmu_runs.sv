@@ -1571,6 +1571,10 @@ package vmu_runs_pkg;
         reissue_case_alone();
         return;
       end
+      if (flush_case_named()) begin
+        flush_case_alone();
+        return;
+      end
       cache.latency_min = 2;
       cache.latency_max = 12;
       area = region(8);
@@ -1916,6 +1920,7 @@ package vmu_runs_pkg;
       kill_cases();
       kill_reused_id();
       reissue_cases();
+      flush_cases();
       finish_run();
     endtask
 
@@ -2978,6 +2983,7 @@ package vmu_runs_pkg;
 `include "vmu_port_cases.svh"
 `include "vmu_survivor_control.svh"
 `include "vmu_reissue_cases.svh"
+`include "vmu_flush_cases.svh"
   endclass
 
 endpackage
