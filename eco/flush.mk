@@ -4,9 +4,9 @@ FLUSH_BUILD   := build/$(DESIGN)_flush
 FLUSH_SRC     := $(FLUSH_BUILD)/src
 FLUSH_PATCHES := eco/rtl.patch eco/fix.patch eco/drain.patch eco/flush.patch
 FLUSH_SOURCES  = ECO_DIR=$(FLUSH_BUILD) ECO_SRC=$(FLUSH_SRC) ECO_PATCHES="$(FLUSH_PATCHES)"
-# The settings of 1.4, and a stage that routes any clock trunk that leaves M6 and M7 beyond pin
-# access again, ahead of every other net
-FLUSH_FLOW     = $(DRAIN_FLOW) FLOW_TRUNKS=1
+# The settings of 1.4, a clock trim with more rounds and a lower target, and a stage that routes any
+# clock trunk that leaves M6 and M7 beyond pin access again, ahead of every other net
+FLUSH_FLOW     = $(DRAIN_FLOW) LP_CLOCK_TRIM=flow/flush_trim.tcl FLOW_TRUNKS=1
 FLUSH_LAYOUT   = LP_BUILD=$(FLUSH_BUILD) LP_SRC=$(FLUSH_SRC) $(FLUSH_FLOW)
 
 .PHONY: flush flush-sources flush-bench flush-checks flush-units flush-poppy flush-cases flush-case-runs test-flush-on-drain
