@@ -80,6 +80,27 @@ vmu_fix,setup_slack_ns,0.036543
 vmu_fix,synth_cells,77856
 vmu_fix,timed_endpoints,100550
 vmu_fix,wire_length_um,901621
+vmu_flush,bench_cycles,5221
+vmu_flush,bench_indexed_elements_per_100_cycles,186
+vmu_flush,bench_indexed_store_elements_per_100_cycles,200
+vmu_flush,bench_page_check_hit_cycles,7
+vmu_flush,bench_steady_end_ns,4873
+vmu_flush,bench_steady_start_ns,1741
+vmu_flush,bench_strided_elements_per_100_cycles,188
+vmu_flush,bench_unit_stride_lines_per_100_cycles,97
+vmu_flush,cell_area_um2,17564.6
+vmu_flush,core_area_um2,42651.1
+vmu_flush,die_area_um2,43566.4
+vmu_flush,excepted_endpoints,2632
+vmu_flush,exceptions,12
+vmu_flush,hold_slack_ns,0.002462
+vmu_flush,max_delays_ns,1.25
+vmu_flush,period_ns,1.25
+vmu_flush,power_mw,124.162
+vmu_flush,setup_slack_ns,0.019649
+vmu_flush,synth_cells,83476
+vmu_flush,timed_endpoints,104858
+vmu_flush,wire_length_um,908354
 vmu_lp,bench_cycles,3997
 vmu_lp,bench_indexed_elements_per_100_cycles,185
 vmu_lp,bench_page_check_hit_cycles,7
