@@ -52,6 +52,9 @@ r43-drain-signoff    5d35aa0     sign-off (36)    pass        pass      -0.3 ps 
 r44-drain-gates      dad4f0e+    sign-off (37)    +45.1 ps    0         +2.1 ps     -         0      110,186 (3)  17,713
 r45-drain-record     31d373e     record (38)      pass        pass      pass        -         -      110,186 (3)  17,713
 r46-drain-release    07ab83d     release (39)     pass        pass      pass        -         0      110,186 (3)  17,713
+r47-flush            5b31a89     routed (40)      +2.7 ps     0         +4.1 ps     -         0      108,719 (3)  17,565
+r48-flush-record     5b31a89     record (41)      pass        pass      pass        -         -      108,719 (3)  17,565
+r49-flush-release    dfeaba8     release (42)     pass        pass      pass        -         0      108,719 (3)  17,565
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -160,7 +163,15 @@ size, slack, power, routing, constrained, exceptions and placement checks
 with ``--record``. (39) A clean clone of 31d373e built by ``make drain``,
 byte for byte the layout of ``r44-drain-gates``, moved to 07ab83d, then the
 whole sign-off command with the release bars and the own checks beside it;
-the own clock layer check fails on one trunk net.
+the own clock layer check fails on one trunk net. (40) Release 1.5 with the
+longer clock trim and the trunks stage, the flow's own timing of the final
+stage; the record also holds the trunks stage on the 1.4 database and the
+two layouts before it. (41) Partial runs with ``--record``: 17 figures on
+this layout and the 4 constraint figures on the layout before the longer
+clock trim, which has the same synthesized netlist. (42) A clean clone of
+5b31a89 built by ``make flush``, byte for byte the layout of ``r47-flush``,
+moved to dfeaba8, then the whole sign-off command with the release bars and
+the own checks beside it; the own timing model check fails by 0.2 ps.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the
@@ -186,6 +197,8 @@ Verification runs are recorded beside these:
 - ``v07-drain-cases.rst``: the fault that release 1.4 mends, the forms of
   the store hold that were tried, the reissue cases on 1.3 and 1.4, and the
   slot fault found on the way.
+- ``v08-flush-cases.rst``: the fault that release 1.5 mends, its cause, and
+  the two flush cases on 1.4 and 1.5.
 - ``r02-place.rst``: the first placement and its worst paths by unit.
 - ``r05-equiv.rst``: how the equivalence proof of the placed netlist was made
   to finish.
@@ -252,3 +265,9 @@ Verification runs are recorded beside these:
 - ``r46-drain-release.rst``: the renewed record (``r45-drain-record``), the
   sign-off of release 1.4 with the release bars from a clean clone, its
   own checks with the clock layer miss, and the test command's rehearsal.
+- ``r47-flush.rst``: the trunks stage on the 1.4 database, the layouts of
+  release 1.5, the register skew miss of the second and the longer clock
+  trim.
+- ``r49-flush-release.rst``: the record of 1.5 (``r48-flush-record``), its
+  sign-off with the release bars from a clean clone, and its own checks
+  with the timing model miss.
