@@ -7,8 +7,8 @@ It sits between the vector sequencer (north), the vector register file
 the fabric's AHB-Lite bus, clocks, resets and scan (south). The port list
 and the behaviour at the ports are in the page "Vicosa-VMU interface". This
 page tells you what the chip level must provide so that the block works as
-specified there. Figures of release 1.4 measured on a layout come from run
-``r46-drain-release``, those of 1.3 from ``r39-fix-signoff``, those of 1.2
+specified there. Figures of release 1.5 measured on a layout come from run
+``r49-flush-release``, those of 1.4 from ``r46-drain-release``, those of 1.3 from ``r39-fix-signoff``, those of 1.2
 from ``r33-lp-signoff``, and those of 1.1
 and 1.0 from ``r24-eco-signoff`` and ``r15-signoff`` unless another run is
 named beside them.
@@ -119,6 +119,8 @@ derates, taken midway between early and late arrival.
 ========  =======  ======  =====================  =============  =========  ===========
 clock     release  corner  source                 earliest (ps)  mean (ps)  latest (ps)
 ========  =======  ======  =====================  =============  =========  ===========
+``clk``   1.5      slow    clock report           283            294        309
+``hclk``  1.5      slow    clock report           186            189        194
 ``clk``   1.4      slow    clock report           289            300        317
 ``hclk``  1.4      slow    clock report           188            191        196
 ``clk``   1.3      slow    timing model           244                       319
@@ -141,10 +143,10 @@ clock     release  corner  source                 earliest (ps)  mean (ps)  late
 ``hclk``  1.1      slow    clock report           163            165        167
 ========  =======  ======  =====================  =============  =========  ===========
 
-For 1.4 the table gives the clock report's figures only; read the arcs
+For 1.5 and 1.4 the table gives the clock report's figures only; read the arcs
 from its timing models. The earliest ``clk`` arc of the models ends at the register files, which
 are clocked ahead of the register mean on branches of their own
-(specification, clock tree): 17.0 to 66.3 ps in 1.4, 6.2 to 50.6 ps in 1.3, 15.9 to 54.1 ps in 1.2,
+(specification, clock tree): 24.6 to 32.5 ps in 1.5, 17.0 to 66.3 ps in 1.4, 6.2 to 50.6 ps in 1.3, 15.9 to 54.1 ps in 1.2,
 28 to 57 ps in 1.1.
 The clock report's figures count registers only. Release 1.2's tree is
 about 30 ps longer than 1.1's, because its registers sit behind 1,971
@@ -195,8 +197,8 @@ register of yours clocked at the block's mean register clock meets these
 constraints when it fits its budget. The models cover the functional mode
 only, so time scan shift from the budgets above and the shift-mode SDC view.
 
-Inside the block, hold at FF was signed off with +2.1 ps of slack in
-release 1.4 (+3.0 ps in 1.3, +2.6 ps in 1.2, +3.9 ps in 1.1), beyond the specification's 10 ps of hold
+Inside the block, hold at FF was signed off with +2.5 ps of slack in
+release 1.5 (+2.1 ps in 1.4, +3.0 ps in 1.3, +2.6 ps in 1.2, +3.9 ps in 1.1), beyond the specification's 10 ps of hold
 uncertainty, with the block timed alone and each clock pin driven by a
 BUFx4. If you time the chip flat with the block's netlist and sign-off
 parasitics, check hold inside the block at FF too. A slower edge at the
@@ -260,11 +262,12 @@ VSS    1.82% (12.7 mV)            0.68% (4.8 mV)
 
 The block's worst drop lies at the first micro-TLB register file near the
 south edge. Releases 1.2 and 1.3 drop the same, 1.93% and 1.82%, at
-123.3 and 125.5 mW, and 1.4 drops 1.93% at its worst rail at 124.3 mW.
+123.3 and 125.5 mW, and 1.4 and 1.5 drop 1.93% at their worst rail at 124.3
+and 124.2 mW.
 
 The block's power is the sign-off power check's, at TT on the functional
-workload: 137.41 mW for 1.1, 123.30 mW for 1.2, 125.55 mW for 1.3 and
-124.32 mW for 1.4, of
+workload: 137.41 mW for 1.1, 123.30 mW for 1.2, 125.55 mW for 1.3,
+124.32 mW for 1.4 and 124.16 mW for 1.5, of
 which the register files take 106.0 to 106.1 mW in each (84.4 mW that their Liberty gives and 21.6 mW
 that the specification states for them). In shift, at 100 MHz on both
 clocks with every input and register output toggling on half the clocks,
@@ -297,7 +300,9 @@ take ``scan_en`` as their test enable.
 ======  ========  ===========  ==========================
 chains  clock     flip-flops   ``scan_out`` against input
 ======  ========  ===========  ==========================
-0 to 5  ``clk``   3,247 each   inverted
+0, 1    ``clk``   3,248 each   not inverted
+2       ``clk``   3,247        not inverted
+3 to 5  ``clk``   3,247 each   inverted
 6       ``clk``   3,247        not inverted
 7       ``hclk``  752          not inverted
 ======  ========  ===========  ==========================
@@ -308,8 +313,10 @@ flip-flop of each other. From release 1.2 they are stitched again after the
 clock tree, leaf by leaf, with the same lengths and the same inversion as in
 1.1, and the 1,971 clock gates that synthesis made from register enables
 take ``scan_en`` as their test enable too, so that shift clocks every
-register. The table gives release 1.4, whose store hold adds 1,008
-flip-flops to 1.3. In 1.3 chains 0 to 5 hold 3,103 flip-flops each
+register. The table gives release 1.5, whose flush adds 2 flip-flops to
+1.4. In 1.4 chains 0 to 5 hold 3,247 flip-flops each (inverted), chain 6
+holds 3,247 (not inverted) and chain 7 holds 752 (not inverted); its store
+hold added 1,008 flip-flops to 1.3. In 1.3 chains 0 to 5 hold 3,103 flip-flops each
 (inverted), chain 6 holds 3,103 (not inverted) and chain 7 holds 752 (not
 inverted). In 1.1 and 1.2, chains 0 to 2 hold 3,083 flip-flops each (inverted), 3 to 6
 hold 3,082 (not inverted) and chain 7 holds 751 (inverted). The scan flush
@@ -343,7 +350,15 @@ signoff-eco``, which writes the timing models again on the sign-off
 parasitics. The outline, the pins and the clock tree of 1.1 are those of
 1.0, so the abstract and the clock insertion to balance to are unchanged.
 
-Release 1.4 replaces every view of 1.3 in the same way: ``make drain``
+Release 1.5 replaces every view of 1.4 in the same way: ``make flush``
+writes them into ``build/vmu_flush/views`` and the GDS to
+``build/vmu_flush/final/vmu_final.gds``, and ``make signoff`` writes the
+timing models again on 1.5's sign-off parasitics. Its outline, pins and pin
+shapes are those of 1.1. Its fast timing model reads setup at the inputs up
+to 2.2 ps below the block, 0.2 ps more pessimistic than the model check
+allows; hold and the slow model are within the check's margins.
+
+Release 1.4 replaced every view of 1.3 in the same way: ``make drain``
 writes them into ``build/vmu_drain/views`` and the GDS to
 ``build/vmu_drain/final/vmu_final.gds``, and ``make signoff`` writes the
 timing models again on 1.4's sign-off parasitics. Its outline, pins and pin

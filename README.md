@@ -8,84 +8,105 @@ eight elements a cycle in order, so that exceptions are precise. The block is
 one flat level, `vmu`, in ASAP7 at 800 MHz for automotive grade 2, with a
 400 MHz AHB-Lite register slave and 19 register-file macros.
 
-<img src="doc/figures/vmu_drain_routed.png" width="300" alt="Routed vmu, release 1.4 (r46-drain-release): store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
+<img src="doc/figures/vmu_flush_routed.png" width="300" alt="Routed vmu, release 1.5 (r49-flush-release): store-buffer macros in the north row, load-buffer and TLB macros in the south row, registers coloured by unit">
 
-The picture shows the routed design of release 1.4 (run
-`r46-drain-release`) without its fill. The store buffer's nine macros form
+The picture shows the routed design of release 1.5 (run
+`r49-flush-release`) without its fill. The store buffer's nine macros form
 the north row, the load buffer's eight and the micro-TLB's two the south row,
 and the aging-monitor keep-out is hatched at the north-east corner. Only
 registers keep their unit's name after synthesis, so the colours mark each
 unit's registers, and the legend below the die names every colour. All
 logic, clock gates, repair and clock buffers are grey. The pictures of
-release 1.3, `doc/figures/vmu_fix_routed.png`, of 1.2,
-`doc/figures/vmu_lp_routed.png`, and of 1.1, `doc/figures/vmu_routed.png`,
-which marks its ECO's cells, stay beside it.
+release 1.4, `doc/figures/vmu_drain_routed.png`, of 1.3,
+`doc/figures/vmu_fix_routed.png`, of 1.2, `doc/figures/vmu_lp_routed.png`,
+and of 1.1, `doc/figures/vmu_routed.png`, which marks its ECO's cells, stay
+beside it.
 
 ## Status
 
-Release 1.4 is the 1.3 RTL with one more mend (`eco/drain.patch` on top of
-`eco/rtl.patch` and `eco/fix.patch`): a load killed after it retired and
-issued again no longer reads the data of a younger store that drained in
-between. It is laid out by the 1.2 flow with the pins and outline of 1.1, in
-`build/vmu_drain`, with two settings of its own (`flow/drain.tcl`): the
-tree builder may size the clock gates only to the single to triple drives,
-and the post-route repair runs once more with the fast corner timed alone,
-as sign-off times it. It is **signed off** by the sign-off command on its
-own configuration, `signoff/vmu_drain.toml`, whose goals are those of 1.3,
-but one of the project's own checks fails: one clock trunk net leaves M6
-and M7 beyond pin access (Open), so the release is not closed:
+Release 1.5 is the 1.4 RTL with one more mend (`eco/flush.patch` on top of
+`eco/rtl.patch`, `eco/fix.patch` and `eco/drain.patch`): a kill cuts the
+store buffer by the kill's rule whatever fault has been reported inside the
+killed range, so the retired entries of a killed store that were not sent to
+the cache are discarded and `seq_stores_drained` rises after the kill. It is
+laid out in `build/vmu_flush` with the pins and outline of 1.1, by the flow
+and settings of 1.4 with two changes: the clock trim of the post-route
+repair has 60 rounds and a 25 ps target (`flow/flush_trim.tcl`), and a last
+stage, `trunks`, routes again, ahead of every other net, any clock trunk
+that the router left below M6 and M7 beyond pin access (`flow/trunks.tcl`).
+It gives **SIGNOFF PASS** with the release bars on its own configuration,
+`signoff/vmu_flush.toml`, whose goals are those of 1.4, and every own check
+passes but one: the fast timing model reads setup at the inputs 0.2 ps beyond
+the model check's margin (`signoff/pending`, Open). By the requirements'
+definition the release is therefore **not signed off** until that check
+passes:
 
-- run `r46-drain-release`: `signoff run signoff/vmu_drain.toml --release
-  -j 6` in a clean clone of 31d373e whose empty `build/` gave 1.0, 1.1 and
-  1.4 (`make drain`; its final DEFs and netlists equal those of
-  `r44-drain-gates` byte for byte), moved to 07ab83d, which adds the
-  renewed record (`r45-drain-record`). Verdict: SIGNOFF PASS with the release bars, 30 passed, the goals 7 of 7 (124.32 mW, 17,713 um2 of cells, the page check 7), the frozen pins and outline 3 of 3 and the record 23 of 23; antenna, rebuilt, levels and faults do not apply. The own checks
-  come from `make drain-checks` run beside it in the same clone on the same
-  layout and sign-off's parasitics: every check passed but one: the clock layer report finds one of 185 clock trunk nets with pieces below M6 beyond pin access (Open). The baseline table ran before sign-off had written its report and failed for that; run again after the run, it passes with 2,902 hold buffers.
-- the test command (`make ci`, through `.ci/run`) passed in a clean clone of
-  2573572 with an empty home folder: 15 of 15 steps in 17 min 36 s, beside
-  one single-threaded sign-off job.
+- run `r49-flush-release`: `signoff run signoff/vmu_flush.toml --release
+  -j 6` in a clean clone of 5b31a89 whose empty `build/` gave 1.0, 1.1 and
+  1.5 (`make flush`; its final DEFs and netlists equal those of `r47-flush`
+  byte for byte), moved to dfeaba8, which adds the record
+  (`r48-flush-record`). Verdict: SIGNOFF PASS with the release bars, 30
+  passed in 60 min, the goals 7 of 7 (124.16 mW, 17,565 um2 of cells, the
+  page check 7), the frozen pins and outline 3 of 3 and the record 23 of
+  23; antenna, rebuilt, levels and faults do not apply.
+- the own checks: `make flush-checks` in the same clone on the same layout
+  and sign-off's parasitics, once the sign-off run had written them. Every check passed but the timing model check
+  (Open). The baseline table ran before sign-off had written its report and
+  failed for that; run again after the run, it passes with 2,644 hold
+  buffers.
+- the test command (`make ci`, through `.ci/run`): it passed in a clean clone of
+  dfeaba8 with an empty home folder: 16 of 16 steps in 18 min 39 s, the
+  first minutes beside the end of the sign-off run.
 
-The figures of 1.4 come from `r46-drain-release` unless a row names another
+The figures of 1.5 come from `r49-flush-release` unless a row names another
 run:
 
-| target | limit | measured on 1.4 | run |
+| target | limit | measured on 1.5 | run |
 |---|---|---|---|
-| a reissued load after a younger store, six directed cases | fail on 1.3 (five), pass on 1.4 (six) | 5 of 5 fail alone on the 1.3 RTL, 6 of 6 pass alone on 1.4; `reissue_store_load` hangs on 1.4 without the flush's tie | `make test-reissue-on-fix`, `make drain-case-runs`, `v07-drain-cases` |
-| bench runs on the RTL | all pass | 12 of 12 and both fault-injection runs; 14 of 14 with the probes (`make drain-bench`); 960 more runs at seeds 500 to 579 | sign-off `bench`; `v07-drain-cases` |
-| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more, and no less than 1.3's 97, 188, 186, 200 | 97, 188, 186, 200 | sign-off `goals` and figures |
-| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make drain-bench` |
-| unit benches, bad inputs, four-state runs | all pass | pass | `make drain-units`, `make drain-cases`, `make drain-poppy` |
-| protocol models | no error, progress proved | both pass; with the store hold off the commit model finds the fault | `make model`, specification (Protocol models) |
-| power on the workload, TT | 133.3 mW at most | 124.32 mW, 106.03 mW of it in the register files (1.3: 125.55) | sign-off `goals` and `power` |
-| cell area | 18,200 um2 at most | 17,713 um2 (1.3: 16,873; 18,647 in `r43-drain-signoff`); clock gates 603 um2 | sign-off `goals`; `r44-drain-gates` |
+| a kill while a younger store's fault is reported, two directed cases | fail on 1.4, pass on 1.5 | 2 of 2 fail alone on the 1.4 RTL under their own names, 2 of 2 pass alone on 1.5 | `make test-flush-on-drain`, `make flush-case-runs`, `v08-flush-cases` |
+| the earlier directed cases | pass | the 11 kill and port cases and the 6 reissue cases alone on 1.5; the 5 reissue cases fail on 1.3 | `make flush-case-runs`, `make test-reissue-on-fix` |
+| bench runs on the RTL | all pass | 12 of 12 and both fault-injection runs, also in the four-state simulator | sign-off `bench`; `make flush-bench`, `make flush-poppy` |
+| unit-stride lines, strided, indexed, indexed-store elements per 100 cycles | 90, 180, 180, 180 or more, and no less than 1.4's 97, 188, 186, 200 | 97, 188, 186, 200 | sign-off `goals` and figures |
+| page check on a micro-TLB hit | 7 cycles at most | 7 at the ports in the sign-off bench; 7 in the probe | sign-off `goals`; `make flush-bench` |
+| unit benches, bad inputs | all pass | pass | `make flush-units`, `make flush-cases` |
+| power on the workload, TT | 133.3 mW at most | 124.16 mW, 106.02 mW of it in the register files (1.4: 124.32) | sign-off `goals` and `power` |
+| cell area | 18,200 um2 at most | 17,565 um2 (1.4: 17,713) | sign-off `goals` |
 | die area | 43,567 um2 at most (the frozen outline) | 43,566 um2 | sign-off `goals` |
-| pins, pin order and outline of 1.1 | unchanged | pass, 3 of 3; the abstract's 2,779 pins, size and obstructions those of 1.1 | sign-off `frozen`, `make drain-checks` |
-| synthesized cells | - | 84,223 with clock gates (1.3: 77,856) | sign-off figures |
+| pins, pin order and outline of 1.1 | unchanged | pass, 3 of 3; the abstract's 2,779 pins, size and obstructions those of 1.1 | sign-off `frozen`, `make flush-checks` |
+| synthesized cells | - | 83,476 with clock gates (1.4: 84,223) | sign-off figures |
 | line and branch coverage | 90% | 99.5% and 98.4% | sign-off `coverage` |
 | mutants caught, all modules | 85% (26 of 30) | 26 of 30 | sign-off `mutants` |
 | mutants caught, control logic | 70% (14 of 20) | 18 of 20 | sign-off `mutants` |
 | bench on synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim` |
 | netlist equal to the RTL | proved | `equiv` and `rtl` pass | sign-off |
-| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36: setup +45.1 ps, hold +2.1 ps at FF | sign-off `slack` |
-| routed setup and hold, the flow's own, SS and FF | 0 or more | func +27.2 and +4.1 ps, shift +555.9 and +4.1 ps; the fast corner timed alone +4.1 ps in both modes | final stage, `r44-drain-gates` |
+| setup and hold, both modes, SS TT FF | 0 or more | pass, 36 of 36: setup +19.6 ps at SS, hold +2.5 ps at FF | sign-off `slack` |
+| routed setup and hold, the flow's own, SS and FF | 0 or more | func +2.7 and +4.1 ps, shift +589.0 and +4.1 ps | final stage, `r47-flush` |
 | slew, capacitance and fanout | Liberty's and 150 ps | pass, 13 of 13 | sign-off `electrical` |
 | static IR drop per rail | 2.5% | 1.93% (13.5 mV) at the worst rail | sign-off `ir` |
-| DRC, routing, LVS | clean | pass: drc 3 of 3, routing 6 of 6, lvs 7 of 7 | sign-off `drc`, `routing`, `lvs` |
+| DRC, routing, LVS | clean | pass: drc 3 of 3, routing 6 of 6 with no router violation, lvs 7 of 7 | sign-off `drc`, `routing`, `lvs` |
 | clock-domain crossings | every crossing listed and built as listed | pass, 7 of 7 | sign-off `crossings` |
-| setup with the aging derate, SS | 0 or more | +27.2 ps (+87.5 ps without aging) | aging report |
-| hold with the aging derate, SS and FF | 0 or more | +18.4 ps and +4.1 ps | aging report |
-| clk skew over the registers at SS | 30 ps at most | 28.1 ps; insertion 289.1 to 317.2 ps, `hclk` 8.0 ps | clock report |
-| register files ahead of the register mean | 0 to 80 ps | 17.0 to 66.3 ps at SS and 4.1 to 34.9 ps at FF, 0 of 38 pins after the mean; 4 hold cells on their inputs | clock report and `make drain-macro-clock` |
-| SLVT share of cells | 25% at most | 4.0% | clock report |
-| clock transition at SS | 80 ps at most | 64.6 ps, no clock pin over | transition report |
-| clock trunks on M6 and M7 | all, pin access aside | **184 of 185, one miss**: the net from a load-buffer slot's clock gate to its two leaf buffers has pieces on M4 and M5 up to 4 um from a pin (see Open) | clock layer report |
-| hold buffers | 3,000 at most | 2,902 | `make drain-baseline`, run again after the sign-off had written its report |
-| timing models against the block | within 2 ps (6 ps low for setup at outputs) | 4 of 4 comparisons of each model within the margin | `make drain-check-models` |
-| scan flush, four-state reset | pass | 23,481 flip-flops on 8 chains; 10 of 10 outputs known | `make drain-checks` |
-| byte rotators, lowest-fault decision, read enables | 0 or more | +27.2 ps over 263.3 um (store rotator to the north row); fault decision +53.4 ps; drain gate +556.9 ps; read enables +476.7 to +765.1 ps | `make drain-known-risks` |
-| test command (`make ci`) in a clean clone | passes, about 20 min | 15 of 15 steps in 17 min 36 s with an empty home folder, beside one single-threaded sign-off job | rehearsal at commit 2573572 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, goals 7 of 7, record 23 of 23 | `r46-drain-release` |
+| setup with the aging derate, SS | 0 or more | +2.7 ps (+63.3 ps without aging) | aging report |
+| hold with the aging derate, SS and FF | 0 or more | +18.3 ps and +4.1 ps | aging report |
+| clk skew over the registers at SS | 30 ps at most | 25.8 ps, as sign-off's clock check reads it; insertion 282.8 to 308.6 ps, `hclk` 8.0 ps; 31.4 ps before the longer clock trim (`r47-flush`) | clock report |
+| register files ahead of the register mean | 0 to 80 ps | 24.6 to 32.5 ps at SS and 3.4 to 19.5 ps at FF, 0 of 38 pins after the mean; 6 hold cells on their inputs | clock report and `make flush-macro-clock` |
+| SLVT share of cells | 25% at most | 6.0% | clock report |
+| clock transition at SS | 80 ps at most | 64.3 ps, no clock pin over | transition report |
+| clock trunks on M6 and M7 | all, pin access aside | 169 of 169, after the trunks stage routed 2 of them again; on a copy of the 1.4 database the stage put 1.4's one miss, `_024667_`, back on M6 and M7 | clock layer report; `r47-flush` |
+| hold buffers | 3,000 at most | 2,644, run again after the sign-off had written its report | `make flush-baseline` |
+| timing models against the block | within 2 ps (6 ps low for setup at outputs) | **FAIL**: the fast model reads setup at the inputs 271.8 ps at `seq_kill_valid` against the block's 274.0 ps, 0.2 ps beyond the 2 ps margin; the other 7 comparisons within it (`signoff/pending`, `flush_check_models`) | `make flush-check-models` |
+| scan flush, four-state reset | pass | 23,483 flip-flops on 8 chains; 10 of 10 outputs known | `make flush-checks` |
+| byte rotators, lowest-fault decision, read enables | 0 or more | +2.7 ps over 261.4 um (store rotator to the north row); fault decision +51.7 ps; drain gate +573.9 ps; read enables +499.1 to +735.5 ps | `make flush-known-risks` |
+| test command (`make ci`) in a clean clone | passes, about 20 min | 16 of 16 steps in 18 min 39 s with an empty home folder | rehearsal at commit dfeaba8 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, goals 7 of 7, record 23 of 23; one own check fails (timing models) | `r49-flush-release` |
+
+Release 1.4, the 1.3 RTL with stores held behind older loads, was signed off
+by the sign-off command on `signoff/vmu_drain.toml` in `r46-drain-release`
+(SIGNOFF PASS with the release bars, the record 23 of 23), but one of its
+own checks failed: the clock layer report found the trunk net `_024667_`
+below M6 and M7 beyond pin access, so 1.4 was never closed. The trunks stage
+of 1.5 routes that net back onto M6 and M7 on a copy of the 1.4 database
+(`r47-flush`); the 1.4 layout itself is kept as it was released. `make
+drain` still builds it, and its figures are in `runs/r46-drain-release.rst`.
 
 Release 1.3, the 1.1 RTL with the ten faults of 1.2 mended, was **signed
 off** on `signoff/vmu_fix.toml` in `r39-fix-signoff` (`make signoff
@@ -166,32 +187,32 @@ sections on each release below give the rest.
 
 ## Open
 
-- **Clock trunk off M6 and M7 on 1.4.** The own clock layer report fails
-  on one of 185 trunk nets, `_024667_`, from the clock gate of load-buffer
-  slot 5 (`ICGx3`) to its two leaf buffers, 27 um long: the router left
-  pieces on M4 and M5 up to 4 um from any pin, beyond the pin access that
-  the specification's trunk rule allows. The routed database already had
-  three such nets, each a gate driving two or three leaf buffers, before
-  the clock trim took two off the trunk list. On `_024667_` the M7 route
-  moves between two tracks 64 nm apart through a stack down to M4 and up
-  again, 4 um from the gate's pin; why the router chose that hop was not
-  analysed. A scripted ECO that routes the failing
-  trunks again on M6 and M7 would change the signed-off layout and was not
-  run (`r46-drain-release`). Sign-off does not judge the rule.
-- **Mutants at the bar on 1.4.** The sign-off bench catches 26 of the 30
+- **Timing model check on 1.5.** The fast timing model reads setup at the
+  inputs 271.8 ps at `seq_kill_valid`, the block 274.0 ps: the model is
+  pessimistic by 2.2 ps, 0.2 ps beyond the 2 ps margin of `make
+  flush-check-models`. The slow model and the other three fast comparisons
+  pass, and the same check passed on 1.4. The cause in the model's setup
+  tables was not analysed. The miss stands in `signoff/pending`
+  (`flush_check_models`), and until it passes release 1.5 is not signed off
+  by the requirements' definition (`r49-flush-release`).
+- **Mutants at the bar.** On 1.5 the sign-off bench catches 26 of the 30
   mutants drawn over all modules, exactly the 85% bar, and 18 of 20 in
-  control logic. The four survivors are those of 1.3 and change nothing that
-  the interface states at the ports, so any later RTL change that moves one
-  more such mutant into the draw fails the check (`v06-fix-survivors`,
-  `r41-drain`).
-- **Register skew of 1.4.** 28.1 ps against the 30 ps limit on sign-off's parasitics (`r46-drain-release`); the clock trim brought it from 45.7 to 26.6 ps in the flow's session (`r44-drain-gates`). With the clock gates kept to the single to triple drives the tree's own skew is 28.4 ps of its 30 ps limit, against 17.1 ps with every size.
-- **CI on 1.4 without its pins.** CI runs the sign-off function checks, the
+  control logic. The draw follows the RTL's text, so each release draws
+  anew. The four survivors are of the kinds that 1.3 and 1.4 left and change
+  nothing that the interface states at the ports, so any later RTL change
+  that moves one more such mutant into the draw fails the check
+  (`v06-fix-survivors`, `v08-flush-cases`).
+- **Register skew and setup of 1.5.** The clock trim of 1.5 takes the register skew to 25.8 ps, 4.2 ps below the limit, and costs
+  setup: the flow's aged slack at SS is +2.7 ps (sign-off +19.6 ps), on the store rotator's path
+  from the store aligner's head pointer to the north row of register files (`r47-flush`). A later
+  change that lengthens that path or moves the trim has almost no room.
+- **CI on 1.5 without its pins.** CI runs the sign-off function checks, the
   flow through global placement, the early checks and the equivalence proof
-  on 1.4, but its flow places the pins anew, since the pins of 1.1 come from
+  on 1.5, but its flow places the pins anew, since the pins of 1.1 come from
   the 1.1 layout, which CI does not build (`signoff/pending`,
-  `ci_release_pins`). `make drain` and sign-off's frozen check hold 1.4 to
-  them. The test command on 1.4 was rehearsed in part only (Status).
-- **Left open by 1.4.** A load over more than 16 pages, such as vl 128 at
+  `ci_release_pins`). `make flush` and sign-off's frozen check hold 1.5 to
+  them. The test command on 1.5 was rehearsed in part only (Status).
+- **Left open by 1.4 and 1.5.** A load over more than 16 pages, such as vl 128 at
   stride 1024, takes the spare page slot, and every store made while it is
   in flight then waits for it; the throughput workloads do not measure that
   case. A store killed and issued again has its pages checked again, and if
@@ -207,13 +228,13 @@ sections on each release below give the rest.
   completion is not held by it, and no case drives one there
   (`v05-repair-cases`).
 
-- **Hold inside the block at the chip.** Release 1.4 meets hold at FF with
-  +2.1 ps at sign-off (1.3: +3.0 ps, 1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
+- **Hold inside the block at the chip.** Release 1.5 meets hold at FF with
+  +2.5 ps at sign-off (1.4: +2.1 ps, 1.3: +3.0 ps, 1.2: +2.6 ps, 1.1: +3.9 ps), beyond the specification's 10 ps of
   hold uncertainty, timed alone with a BUFx4 on each clock pin. A slower
   edge at the clock pin or the chip's own derates on the block's tree move
   that by a few picoseconds, so the integration notes ask for a flat hold
   check inside the block at FF. The block keeps no hold margin beyond the
-  4 ps of the post-route repair, which sign-off reads as 2.1 ps on 1.4.
+  4 ps of the post-route repair, which sign-off reads as 2.5 ps on 1.5.
 - **Page check seen at the ports.** The sign-off bench times 90 lone loads
   at the ports, and only 6 of them meet another page's refill at P4, all at
   one answer offset. Without the probe, nothing in the sign-off bench shows
@@ -228,8 +249,8 @@ sections on each release below give the rest.
   the 1.1 RTL (a parity error and a walk) and passes on the 1.0 RTL.
 - **Size.** Synthesis gives 102,882 cells in the released 1.0 netlist and
   101,848 for the 1.1 RTL, against the planned 50,000. With clock gates from
-  register enables, 1.2 synthesises to 78,477 cells, 1.3 to 77,856 and 1.4
-  to 84,242 (`r42-drain-stopped`). The plan is corrected
+  register enables, 1.2 synthesises to 78,477 cells, 1.3 to 77,856, 1.4
+  to 84,242 (`r42-drain-stopped`) and 1.5 to 83,476. The plan is corrected
   in the specification, and the locked limits file calls its ceiling of
   100,000 cells twice the planned size, while the sign-off size check allows
   1.5 times that.
@@ -325,6 +346,56 @@ sections on each release below give the rest.
   24.9 mW of cells and the register files' Liberty, and 21.6 mW that the
   limits state for the register files (`make lp-shift-power`). No shift
   workload was simulated.
+
+## Release 1.5
+
+- **What changed.** In 1.4 a flush took the trap's cut of the store buffer,
+  which keeps every retired entry, whenever a fault had been reported inside
+  the flushed range. A kill of a load with a younger faulting store behind
+  it, or of that store, therefore kept the store's retired entries. An entry
+  made on the load's page waited for the killed load, so
+  `seq_stores_drained` stayed low for good, or, after a kill of the store,
+  was written once the load completed. `eco/flush.patch` marks every flush
+  that comes from a kill, and the commit unit takes the trap's cut only for
+  the flush of an instruction that ended at a fault. The interface's Kill and
+  Store drain state the rule. No feature was added.
+- **Tests.** Two cases of the `ordering` run (`tb/vmu_flush_cases.svh`),
+  each runnable alone: the kill names the load (`kill_load_store_fault`) or
+  the store (`kill_store_fault`). Both fail alone on the 1.4 RTL under their
+  own names (`make test-flush-on-drain`) and pass on 1.5 (`make
+  flush-case-runs`, `v08-flush-cases`).
+- **Build.** `make flush` builds 1.0 and 1.1 first, takes 1.1's signal pins
+  from its final DEF, and builds 1.5 in `build/vmu_flush` with the settings
+  of 1.4 (`flow/drain.tcl`), the longer clock trim of `flow/flush_trim.tcl`
+  and the `trunks` stage after the fast-corner repair, whose database the
+  final stage reads. On the 1.5 layout the trunks stage routed two trunks
+  again. `make flush-checks` runs the own checks, and `make signoff` signs
+  1.5 off on `signoff/vmu_flush.toml` and runs them.
+- **Earlier releases.** 1.4 stays buildable with `make drain` (its layout is
+  that of `r46-drain-release`, at 07ab83d), and its CI targets
+  (`drain-ci-*`) remain in the tree outside CI. CI now checks 1.5, and the
+  1.4 RTL only through the flush cases that must fail on it.
+- **Runs.** `r47-flush`: the trunks stage on the 1.4 database, the first
+  layouts of 1.5, the register skew miss of the second and the trim that
+  mends it. `v08-flush-cases`: the fault, the mend and the cases.
+  `r48-flush-record`: the record of 1.5's figures. `r49-flush-release`: the
+  release bars from a clean clone, and the own checks.
+- **Verdicts.** `r49-flush-release`: SIGNOFF PASS with the release bars, 30
+  passed, the goals 7 of 7, the frozen pins and outline 3 of 3 and the
+  record 23 of 23 (antenna, rebuilt, levels and faults not applicable).
+  Every own check passed but the timing model check.
+- **Hand-off views.** `make flush` writes them to `build/vmu_flush/views`,
+  with the same files as for 1.4, and the GDS is
+  `build/vmu_flush/final/vmu_final.gds`. Take them after `make signoff`,
+  which writes the timing models again on sign-off's parasitics. They
+  replace every view of 1.4, and the abstract keeps 1.1's size, pins and pin
+  shapes.
+- **Misses.** None of the sign-off command's checks. One own check fails: the
+  fast timing model reads setup at the inputs 0.2 ps beyond the model
+  check's margin (`flush_check_models` in `signoff/pending`), so the release
+  is not closed. The mutant check passes at its bar. The figures of 1.5 come
+  from commit 5b31a89 for the layout; dfeaba8 adds the record, and the later
+  commits add documents only.
 
 ## Release 1.4
 
@@ -654,12 +725,16 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 | `make drain-bench`, `make drain-units`, `make drain-cases`, `make drain-poppy` | the benches, unit benches, bad inputs and four-state runs on the 1.4 RTL |
 | `make test-reissue-on-fix`, `make drain-case-runs` | the reissue cases alone on the 1.3 RTL, where five must fail under their own names, and every directed case alone on the 1.4 RTL, where each must pass |
 | `make drain-checks` | the own checks of `make lp-checks` on 1.4 |
-| `make signoff` | everything above from a clean checkout, the sign-off of 1.4 on `signoff/vmu_drain.toml`, and `make drain-checks` |
+| `make flush` | release 1.5: 1.0 and 1.1 first, then the 1.5 RTL synthesised with clock gates and laid out with 1.1's pins, the trunks stage included, to the GDS, routed timing in both modes and the views, in `build/vmu_flush` |
+| `make flush-bench`, `make flush-units`, `make flush-cases`, `make flush-poppy` | the benches, unit benches, bad inputs and four-state runs on the 1.5 RTL |
+| `make test-flush-on-drain`, `make flush-case-runs` | the two flush cases alone on the 1.4 RTL, where each must fail under its own name, and every directed case alone on the 1.5 RTL, where each must pass |
+| `make flush-checks` | the own checks of `make lp-checks` on 1.5 |
+| `make signoff` | everything above from a clean checkout, the sign-off of 1.5 on `signoff/vmu_flush.toml`, and `make flush-checks` |
 | `make signoff-base` | release 1.0: its layout, its sign-off on `signoff/vmu.toml` and the same own checks on it |
 | `make signoff-eco` | release 1.1: the ECO, its sign-off on `signoff/vmu_eco.toml` and the same own checks on the ECO'd design (`make eco-checks`) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`, the figures that the sign-off `record` check compares a run with |
-| `make drain-picture PICTURE_RUN=r46-drain-release` | the layout picture above (`make fix-picture` draws 1.3, `make lp-picture` 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
-| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml`, `signoff run signoff/vmu_drain.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of 1.4; only the verdict SIGNOFF PASS signs a design off |
+| `make flush-picture PICTURE_RUN=r49-flush-release` | the layout picture above (`make drain-picture` draws 1.4, `make fix-picture` 1.3, `make lp-picture` 1.2, `make eco-picture` 1.1 with its ECO's cells, `make picture` a 1.0 layout) |
+| `signoff run signoff/vmu.toml`, `signoff run signoff/vmu_eco.toml`, `signoff run signoff/vmu_lp.toml`, `signoff run signoff/vmu_fix.toml`, `signoff run signoff/vmu_drain.toml`, `signoff run signoff/vmu_flush.toml` | the sign-off of 1.0, of the 1.1 ECO, of 1.2, of 1.3, of 1.4 and of 1.5; only the verdict SIGNOFF PASS signs a design off |
 
 ## Documents
 
