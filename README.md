@@ -211,7 +211,8 @@ sections on each release below give the rest.
   on 1.5, but its flow places the pins anew, since the pins of 1.1 come from
   the 1.1 layout, which CI does not build (`signoff/pending`,
   `ci_release_pins`). `make flush` and sign-off's frozen check hold 1.5 to
-  them. The test command on 1.5 was rehearsed in part only (Status).
+  them. CI therefore checks 1.5 in part only; the whole layout and sign-off
+  run outside it (Status).
 - **Left open by 1.4 and 1.5.** A load over more than 16 pages, such as vl 128 at
   stride 1024, takes the spare page slot, and every store made while it is
   in flight then waits for it; the throughput workloads do not measure that
@@ -691,7 +692,7 @@ You need the tools listed in `tools/README.rst` and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 1.4: sign-off of lock, design, bench, coverage and mutants on `signoff/vmu_drain.toml`, the benches, each directed case alone, the unit benches, the bad inputs and the four-state runs on the 1.4 RTL, beside the 1.4 flow through global placement (pins placed anew) with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence; then the page-check and register-file cases, the repair cases on the 1.2 RTL and the reissue cases on the 1.3 RTL |
+| `make ci` | the test command, on release 1.5: sign-off of lock, design, bench, coverage and mutants on `signoff/vmu_flush.toml`, the benches, each directed case alone, the unit benches, the bad inputs and the four-state runs on the 1.5 RTL, beside the 1.5 flow through global placement (pins placed anew) with its checks, the floorplan check, the checks' own tests, early sign-off and equivalence; then the page-check and register-file cases, the repair cases on the 1.2 RTL, the reissue cases on the 1.3 RTL and the flush cases on the 1.4 RTL |
 | `make bench` | the twelve bench runs and the two fault-injection runs in the simulator, with their figures |
 | `make bench-units` | the unit benches of the order unit and the load aligner, which drive inputs that the top never gives them |
 | `make bench-units-two-state` | the same unit benches built two-state, as the sign-off bench is |
