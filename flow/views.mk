@@ -110,7 +110,8 @@ check-models: $(slow_VIEW) $(fast_VIEW)
 	if [ $$status -eq 0 ]; then echo "views: models PASS"; else echo "views: models FAIL"; fi; \
 	exit $$status
 
-# The model check must fail on a fast model whose hold checks read 5 ps short
+# The model check must fail on a fast model whose hold checks read 5 ps short, and on one with an input
+# pin of four times its capacitance
 BROKEN_MODELS := $(VIEWS_SCRATCH)/broken
 test-models: $(fast_VIEW)
 	@mkdir -p $(BROKEN_MODELS)
@@ -122,3 +123,9 @@ test-models: $(fast_VIEW)
 	  echo "test: the model check ended with status $$status"; \
 	  test $$status -ne 0 && grep -q "^models_hold_short: " $(BROKEN_MODELS)/models.log \
 	  && grep -q "^views: fast model, hold at the inputs: .* FAIL$$" $(BROKEN_MODELS)/models.log
+	@echo "test: a fast model with four times the capacitance at seq_kill_valid must fail the model check"
+	@FLOW_VIEW_BREAK=tests/cases/models_pin_cap.tcl $(call model_step,models,fast,$(BROKEN_MODELS)/models_pin_cap.log); status=$$?; \
+	  grep -h "^models_pin_cap:\|^views: fast model, " $(BROKEN_MODELS)/models_pin_cap.log; \
+	  echo "test: the model check ended with status $$status"; \
+	  test $$status -ne 0 && grep -q "^models_pin_cap: " $(BROKEN_MODELS)/models_pin_cap.log \
+	  && grep -q "^views: fast model, inputs: .* FAIL$$" $(BROKEN_MODELS)/models_pin_cap.log

@@ -106,6 +106,24 @@ proc clock_pin_delays {} {
     return $found
 }
 
+# Arrival at each input's pin on the worst path that starts with each edge there, the driver's delay
+# included, {port {side {edge arrival}}}
+proc input_pin_arrivals {ports} {
+    set found {}
+    foreach name $ports {
+        set port [get_ports $name]
+        if {[get_property $port direction] ne "input"} continue
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                set path [lindex [find_timing_paths -${edge}_from $port -path_delay $side] 0]
+                if {$path eq ""} continue
+                dict set found $name $side $edge [get_property [lindex [get_property $path points] 0] arrival]
+            }
+        }
+    }
+    return $found
+}
+
 if {$view ni {lef slow fast netlist spef sdc sdc_shift check budgets reference models}} {
     error "views: no view $view; name lef, slow, fast, netlist, spef, sdc, sdc_shift, check, budgets, reference or models"
 }
@@ -405,6 +423,7 @@ if {$view eq "reference"} {
     close $channel
     set channel [open $scratch/${design}_${corner}_clock_pins.tcl w]
     puts $channel [list set block_clock_pins [clock_pin_delays]]
+    puts $channel [list set block_input_pins [input_pin_arrivals $budgeted]]
     close $channel
     progress "block timed at [dict size $slacks] ports, worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
 }
@@ -420,6 +439,10 @@ if {$view eq "models"} {
     set above_margin 2.0
     set below_margin 2.0
     set output_setup_below_margin 6.0
+
+    # Bounds in ps of the shift at an input pin that the comparison takes out (see below)
+    set input_shift_limit 5.0
+    set input_shift_early 0.5
 
     # Read the corner's cells for the port drivers, then the model
     foreach library $libraries { read_liberty $library }
@@ -499,8 +522,51 @@ if {$view eq "models"} {
         }
     }
 
-    # Compare each kind on the worst port of the model and on the worst port of the block
+    # Take out where a driver reaches an input's pin later than in the block, for the same reason: the
+    # input's wire inside the block shields part of its capacitance, which the model lumps at the pin.
+    # The shift is read on the edge of the model's worst path at the port: later adds hold and takes setup.
+    proc input_later {port side} {
+        set worst {}
+        foreach edge {rise fall} {
+            set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side] 0]
+            if {$path eq ""} continue
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 1]} {
+                set worst [list $edge $slack [get_property [lindex [get_property $path points] 0] arrival]]
+            }
+        }
+        if {$worst eq ""} { error "views: no $side path from $port in the model" }
+        lassign $worst edge slack arrival
+        if {![dict exists $::block_input_pins $port $side $edge]} {
+            error "views: no $side path from the $edge edge of $port in the block"
+        }
+        return [expr {$arrival - [dict get $::block_input_pins $port $side $edge]}]
+    }
+    proc input_shift {port side} {
+        set later [input_later $port $side]
+        return [expr {$side eq "max" ? -$later : $later}]
+    }
+
+    # Bound the shift at every input: a lumped pin is never reached earlier, and a shift beyond a few ps
+    # would be a wrong pin capacitance in the model rather than the wire's shielding
     set failures 0
+    set latest {}
+    set earliest {}
+    foreach port $budgeted {
+        if {[get_property [get_ports $port] direction] ne "input"} continue
+        foreach side {max min} {
+            if {![dict exists $slacks $port $side]} continue
+            set later [input_later $port $side]
+            if {$latest eq "" || $later > [lindex $latest 0]} { set latest [list $later $port $side] }
+            if {$earliest eq "" || $later < [lindex $earliest 0]} { set earliest [list $later $port $side] }
+        }
+    }
+    set verdict [expr {[lindex $latest 0] <= $input_shift_limit && [lindex $earliest 0] >= -$input_shift_early ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "views: %s model, inputs: a driver reaches the model's pin from %.1f ps (%s, %s) to %.1f ps (%s, %s) later than the block's, bounds -%.1f/+%.1f ps %s" \
+        $corner {*}$earliest {*}$latest $input_shift_early $input_shift_limit $verdict]
+
+    # Compare each kind on the worst port of the model and on the worst port of the block
     set kinds {input max "setup at the inputs" input min "hold at the inputs" output max "setup at the outputs" output min "hold at the outputs"}
     foreach {direction side kind} $kinds {
         set both {}
@@ -530,14 +596,21 @@ if {$view eq "models"} {
         set verdict PASS
         set model_shift [driver_shift $model_port $direction $side]
         set block_shift [driver_shift $block_port $direction $side]
-        foreach {slack reference_slack shift} [list $model_slack $model_reference $model_shift $block_model $block_slack $block_shift] {
+        set model_input_shift 0.0
+        set block_input_shift 0.0
+        if {$direction eq "input"} {
+            set model_input_shift [input_shift $model_port $side]
+            set block_input_shift [input_shift $block_port $side]
+        }
+        foreach {slack reference_slack shift} [list $model_slack $model_reference [expr {$model_shift + $model_input_shift}] \
+            $block_model $block_slack [expr {$block_shift + $block_input_shift}]] {
             set difference [expr {$slack - $shift - $reference_slack}]
             if {$difference > $above_margin || -$difference > $below} { set verdict FAIL }
         }
         if {$verdict eq "FAIL"} { incr failures }
-        puts [format "views: %s model, %s: model %.1f ps at %s (block %.1f), block %.1f ps at %s (model %.1f), driver shift %+.1f/%+.1f ps, margin +%.0f/-%.0f ps %s" \
+        puts [format "views: %s model, %s: model %.1f ps at %s (block %.1f), block %.1f ps at %s (model %.1f), clock driver shift %+.1f/%+.1f ps, input driver shift %+.1f/%+.1f ps, margin +%.0f/-%.0f ps %s" \
             $corner $kind $model_slack $model_port $model_reference $block_slack $block_port $block_model \
-            $model_shift $block_shift $above_margin $below $verdict]
+            $model_shift $block_shift $model_input_shift $block_input_shift $above_margin $below $verdict]
     }
 
     progress "$failures failures"
