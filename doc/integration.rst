@@ -450,6 +450,13 @@ outputs. They differ from it on purpose in two ways:
   the other way. Keep 2.5 ps of hold margin on the ``csr_*`` ports. The
   ``clk`` pin drives its first buffer over a short wire, and moves by
   0.1 ps at most.
+- The same holds at the data inputs. An input whose net runs far inside the
+  block is reached later at the model's pin than at the block's: in release
+  1.5 by up to 2.9 ps at FF and 3.3 ps at SS (``seq_issue_emul[1]``), and by
+  2.6 ps at ``seq_kill_valid``, which loads 11.5 fF. Your timer therefore
+  reads up to that much less setup and more hold at such an input than
+  sign-off did. Keep 3.3 ps of hold margin at the inputs, on top of the
+  2.5 ps above at the ``csr_*`` ports.
 
 The reference register is the one nearest the mean clock arrival. Hold is
 judged from its early arrival and setup from its late one, as sign-off reads
@@ -461,15 +468,20 @@ sign-off's parasitics with the same constraints and each budget stated as a
 delay from the clock edge. It measures how much later the driver reaches
 each clock pin of the model than the block's, prints that shift, and takes
 it out of the model's slack on the paths that the clock launches or
-captures, since it belongs to the top and not to the model's arcs. It then
+captures, since it belongs to the top and not to the model's arcs. It does
+the same at each input pin, on the edge of the model's worst path there,
+and fails when any input's shift lies outside -0.5 to +5 ps, since a larger
+one would be a wrong pin capacitance in the model. It then
 fails when a model's slack differs from the block's by more than 2 ps, or
 reads more than 6 ps less in setup at the outputs, on the model's worst port
 of each kind or on the block's. The models
 agree with the block within 0.4 ps apart from the derate above, and the
 check's timing of the block agrees with sign-off within 0.2 ps at FF and
 1.7 ps at SS, where the two timers pick different registers as nearest the
-mean. ``make test-models`` shows the check failing on a fast model whose hold
-checks read 5 ps short.
+mean. On release 1.5 the models agree with the block within 0.5 ps once both
+shifts are taken out. ``make test-models`` shows the check failing on a fast
+model whose hold checks read 5 ps short, and on one whose ``seq_kill_valid``
+pin has four times its capacitance.
 
 The views take sign-off's parasitics from ``build/signoff/vmu/parasitics``
 (set ``VIEWS_PARASITICS`` for another folder). Where these are missing or
