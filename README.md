@@ -58,9 +58,11 @@ the input drivers at the model's pins as it did at its clock pins
   is open.
 - the own checks: `make flush-checks` in the same checkout on the same
   layout and sign-off's parasitics, once the sign-off run had written them.
-  Every check passed, the timing model check 8 of 8 comparisons. The
-  baseline table ran before sign-off had written its report and failed for
-  that; it runs again once `r51-flush-release` has ended.
+  Every check passed, the timing model check 8 of 8 comparisons, but the
+  baseline table, which ran before sign-off had written its report and
+  failed for that; on the same layout it passed in `r49-flush-release`
+  with 2,644 hold buffers, and it runs again once `r51-flush-release` has
+  ended.
 - the rebuilt layout gives the figures of `r49-flush-release` (setup
   +19.649 ps, hold +2.462 ps in sign-off's slack check, `r50-flush-models`);
   its final DEF was not compared byte for byte with that run's, which was
