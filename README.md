@@ -53,7 +53,7 @@ the input drivers at the model's pins as it did at its clock pins
   23; antenna, rebuilt, levels and faults do not apply.
 - run `r51-flush-release`: the same command at 4e9b73e, in a checkout
   whose `build/` was empty when `make flush` built 1.0, 1.1 and 1.5 from
-  the committed files. It had passed 20 checks and not yet ended (the
+  the committed files. It had passed 19 checks and not yet ended (the
   exception audits at the slow corner) when this was written; its verdict
   is open.
 - the own checks: `make flush-checks` in the same checkout on the same
