@@ -56,7 +56,7 @@ r47-flush            5b31a89     routed (40)      +2.7 ps     0         +4.1 ps 
 r48-flush-record     5b31a89     record (41)      pass        pass      pass        -         -      108,719 (3)  17,565
 r49-flush-release    dfeaba8     release (42)     pass        pass      pass        -         0      108,719 (3)  17,565
 r50-flush-models     4e9b73e     checks (43)      pass        pass      pass        -         -      108,719 (3)  17,565
-r51-flush-release    4e9b73e     release (44)     -           -         -           -         -      108,719 (3)  17,565
+r51-flush-release    4e9b73e     release (44)     pass        pass      pass        -         0      108,719 (3)  17,565
 ===================  ==========  ===============  ==========  ========  ==========  ========  =====  ===========  ===========
 
 A commit marked + is the working tree shortly after that commit, before the
@@ -178,7 +178,7 @@ the own checks beside it; the own timing model check fails by 0.2 ps.
 sign-off's parasitics and slack, and the own timing model check before and
 after it takes out the input drivers' shift. (44) The same build at
 4e9b73e, the whole sign-off command with the release bars and the own
-checks beside it; the row stays open until the run has ended.
+checks beside it.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires estimated by fan-out, before any repair. Placement slack is from the

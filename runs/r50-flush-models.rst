@@ -157,9 +157,11 @@ r51-flush-release
 -----------------
 
 ``signoff run signoff/vmu_flush.toml --release -j 6`` at 4e9b73e on the
-build above, on cores 0 to 9, and ``make flush-checks CPUS=10-14`` beside
-it once the run had written its parasitics. The checks that had ended when
-this was written:
+build above, on cores 0 to 9, with ``make flush-checks CPUS=10-14`` beside
+it once the run had written its parasitics. It took 151 min, against 60 in
+``r49-flush-release``: the drop analysis alone took 7,781 s (2,028 s
+there), and the exception audits at the slow corner ran about 80 min a
+mode on one thread each.
 
 ::
 
@@ -171,16 +173,38 @@ this was written:
   PASS  structure    7 of 7 items passed, 207 s
   PASS  grid         7 of 7 items passed, 236 s
   PASS  design       14 of 14 items passed, 290 s
+  PASS  equiv        6 of 6 items passed, 814 s
+  PASS  crossings    7 of 7 items passed, 826 s
   PASS  frozen       3 of 3 items passed, 894 s
-  ...
+  PASS  lvs          7 of 7 items passed, 1284 s
+  PASS  bench        16 of 16 items passed, 1404 s
+  PASS  parasitics   3 of 3 items passed, 1496 s
+  PASS  electrical   13 of 13 items passed, 1497 s
   PASS  slack        36 of 36 items passed, 1512 s
+  PASS  corners      11 of 11 items passed, 1512 s
+  PASS  macros       11 of 11 items passed, 1725 s
   PASS  rtl          7 of 7 items passed, 2893 s
   PASS  coverage     3 of 3 items passed, 3110 s
   PASS  power        4 of 4 items passed, 3861 s
+  PASS  ir           2 of 2 items passed, 7781 s
+  PASS  routing      6 of 6 items passed, 8048 s
+  PASS  exceptions   3 of 3 items passed, 8125 s
+  PASS  constrained  19 of 19 items passed, 8129 s
+  PASS  clocks       16 of 16 items passed, 8129 s
+  PASS  sdc          23 of 23 items passed, 8135 s
+  PASS  gatesim      24 of 24 items passed, 8281 s
+  PASS  drc          3 of 3 items passed, 8479 s
+  PASS  mutants      2 of 2 items passed, 9026 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  figures: ... synth_cells=83476 die_area_um2=43566 cell_area_um2=17565
+    wire_length_um=9.0835e+05 power_mw=124.16 setup_slack_ns=0.019649
+    hold_slack_ns=0.002462 bench_page_check_hit_cycles=7 ...
+  SIGNOFF PASS vmu_flush: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The exception audits of both modes at the slow corner, each on one thread,
-ran past 80 min, against about 45 min in ``r49-flush-release``; the verdict
-was open when this was written.
+Every figure equals that of ``r49-flush-release``.
 
 Own checks
 ~~~~~~~~~~
@@ -196,9 +220,16 @@ clock report                                     pass: ``clk`` insertion 282.8 t
                                                  ``hclk`` 186.0 to 194.0 ps; register files 24.6 to 32.5
                                                  ps ahead at SS; SLVT 6.0%
 aging, transition, clock layers                  pass: setup +2.7 ps aged at SS, hold +18.3 ps SS and
-                                                 +4.1 ps FF; 169 of 169 trunks on M6 and M7
+                                                 +4.1 ps FF; clock transition 64.3 ps; 169 of 169 trunks
+                                                 on M6 and M7
 known risks                                      pass, store rotator +2.7 ps over 261.4 um
-baseline table and hold buffers                  failed, before sign-off had written its report; runs again
-                                                 after the run
+baseline table and hold buffers                  failed first, before sign-off had written its report;
+                                                 run again after the run with the 1.5 build's database
+                                                 and sign-off folder: pass, 2,644 hold buffers
 abstract against 1.1                             pass, 2,779 pins, size and obstructions of 1.1
 ===============================================  =========================================================
+
+Release 1.5 is signed off: SIGNOFF PASS with the release bars, and every
+own check passing. ``make flush-baseline`` alone fails, because it runs
+the baseline with its defaults, which name 1.1's power run; the baseline
+step of ``make flush-checks`` names the 1.5 folders.

@@ -36,12 +36,10 @@ stage, `trunks`, routes again, ahead of every other net, any clock trunk
 that the router left below M6 and M7 beyond pin access (`flow/trunks.tcl`).
 It gives **SIGNOFF PASS** with the release bars on its own configuration,
 `signoff/vmu_flush.toml`, whose goals are those of 1.4, and every own check
-passes, so release 1.5 is **signed off**: the sign-off run is
-`r49-flush-release` on this layout, and the own checks pass at 4e9b73e on
-the same layout rebuilt from an empty build folder. The timing model check,
-which failed by 0.2 ps in `r49-flush-release`, now takes out the shift of
-the input drivers at the model's pins as it did at its clock pins
-(`r50-flush-models`). A whole release run at 4e9b73e is open (below):
+passes, so release 1.5 is **signed off** (`r51-flush-release` at
+4e9b73e). The timing model check, which failed by 0.2 ps in
+`r49-flush-release`, now takes out the shift of the input drivers at the
+model's pins as it did at its clock pins (`r50-flush-models`):
 
 - run `r49-flush-release`: `signoff run signoff/vmu_flush.toml --release
   -j 6` in a clean clone of 5b31a89 whose empty `build/` gave 1.0, 1.1 and
@@ -53,16 +51,16 @@ the input drivers at the model's pins as it did at its clock pins
   23; antenna, rebuilt, levels and faults do not apply.
 - run `r51-flush-release`: the same command at 4e9b73e, in a checkout
   whose `build/` was empty when `make flush` built 1.0, 1.1 and 1.5 from
-  the committed files. It had passed 19 checks and not yet ended (the
-  exception audits at the slow corner) when this was written; its verdict
-  is open.
+  the committed files. Verdict: SIGNOFF PASS with the release bars, 30
+  passed in 151 min, the goals 7 of 7, the frozen pins and outline 3 of 3
+  and the record 23 of 23, with every figure that of `r49-flush-release`.
 - the own checks: `make flush-checks` in the same checkout on the same
   layout and sign-off's parasitics, once the sign-off run had written them.
   Every check passed, the timing model check 8 of 8 comparisons, but the
   baseline table, which ran before sign-off had written its report and
-  failed for that; on the same layout it passed in `r49-flush-release`
-  with 2,644 hold buffers, and it runs again once `r51-flush-release` has
-  ended.
+  failed for that; run again after the run (`make baseline` with the 1.5
+  build's database and sign-off folder, as `make flush-checks` calls it), it
+  passes with 2,644 hold buffers.
 - the rebuilt layout gives the figures of `r49-flush-release` (setup
   +19.649 ps, hold +2.462 ps in sign-off's slack check, `r50-flush-models`);
   its final DEF was not compared byte for byte with that run's, which was
@@ -71,8 +69,8 @@ the input drivers at the model's pins as it did at its clock pins
   dfeaba8 with an empty home folder: 16 of 16 steps in 18 min 39 s, the
   first minutes beside the end of the sign-off run.
 
-The figures of 1.5 come from `r49-flush-release` unless a row names another
-run:
+The figures of 1.5 come from `r51-flush-release` at 4e9b73e, which equal
+those of `r49-flush-release`, unless a row names another run:
 
 | target | limit | measured on 1.5 | run |
 |---|---|---|---|
@@ -105,12 +103,12 @@ run:
 | SLVT share of cells | 25% at most | 6.0% | clock report |
 | clock transition at SS | 80 ps at most | 64.3 ps, no clock pin over | transition report |
 | clock trunks on M6 and M7 | all, pin access aside | 169 of 169, after the trunks stage routed 2 of them again; on a copy of the 1.4 database the stage put 1.4's one miss, `_024667_`, back on M6 and M7 | clock layer report; `r47-flush` |
-| hold buffers | 3,000 at most | 2,644, run again after the sign-off had written its report | `make flush-baseline` |
+| hold buffers | 3,000 at most | 2,644, run again after the sign-off had written its report | `make flush-checks` (its baseline step); `make flush-baseline` reads the 1.1 power report and fails, see Open |
 | timing models against the block | within 2 ps (6 ps low for setup at outputs), the drivers' shift at the clock and input pins taken out, each input's shift within -0.5 to +5 ps | 8 of 8 comparisons pass, within 0.5 ps of the block but the outputs' setup (4.8 and 5.0 ps short); input shifts 0.0 to 3.3 ps (SS), 0.0 to 2.9 ps (FF); 2.2 ps short at `seq_kill_valid` before the input shift was taken out (`r49-flush-release`) | `make flush-check-models`, `r50-flush-models` |
 | scan flush, four-state reset | pass | 23,483 flip-flops on 8 chains; 10 of 10 outputs known | `make flush-checks` |
 | byte rotators, lowest-fault decision, read enables | 0 or more | +2.7 ps over 261.4 um (store rotator to the north row); fault decision +51.7 ps; drain gate +573.9 ps; read enables +499.1 to +735.5 ps | `make flush-known-risks` |
 | test command (`make ci`) in a clean clone | passes, about 20 min | 16 of 16 steps in 18 min 39 s with an empty home folder | rehearsal at commit dfeaba8 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, goals 7 of 7, record 23 of 23; every own check passes at 4e9b73e on the same layout (`r50-flush-models`); the release run at 4e9b73e is open | `r49-flush-release`, `r51-flush-release` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, goals 7 of 7, record 23 of 23, and every own check passing at 4e9b73e; `r49-flush-release` on the same layout gave the same verdict with the timing model check failing | `r51-flush-release` |
 
 Release 1.4, the 1.3 RTL with stores held behind older loads, was signed off
 by the sign-off command on `signoff/vmu_drain.toml` in `r46-drain-release`
@@ -225,6 +223,11 @@ sections on each release below give the rest.
   `ci_release_pins`). `make flush` and sign-off's frozen check hold 1.5 to
   them. CI therefore checks 1.5 in part only; the whole layout and sign-off
   run outside it (Status).
+- **`make flush-baseline` alone.** The target runs the baseline with its
+  defaults, which name the sign-off folder of 1.1's power run, and fails
+  with no power report there; `make flush-checks` passes the 1.5 build's
+  database and sign-off folder, and its baseline step passes
+  (`r50-flush-models`).
 - **Left open by 1.4 and 1.5.** A load over more than 16 pages, such as vl 128 at
   stride 1024, takes the spare page slot, and every store made while it is
   in flight then waits for it; the throughput workloads do not measure that
@@ -400,9 +403,9 @@ sections on each release below give the rest.
   passed, the goals 7 of 7, the frozen pins and outline 3 of 3 and the
   record 23 of 23 (antenna, rebuilt, levels and faults not applicable). Its
   own checks passed but the timing model check, which failed by 0.2 ps
-  before it took the input shift out; at 4e9b73e every own check passes on
-  the same layout (`r50-flush-models`). `r51-flush-release`, the release
-  run at 4e9b73e, is open.
+  before it took the input shift out (`r50-flush-models`).
+  `r51-flush-release` at 4e9b73e: SIGNOFF PASS with the release bars and
+  the same figures, and every own check passed.
 - **Hand-off views.** `make flush` writes them to `build/vmu_flush/views`,
   with the same files as for 1.4, and the GDS is
   `build/vmu_flush/final/vmu_final.gds`. Take them after `make signoff`,
@@ -411,7 +414,8 @@ sections on each release below give the rest.
   shapes.
 - **Misses.** None. The mutant check passes at its bar. The layout of 1.5
   is built by the flow of commit 5b31a89; dfeaba8 adds the record, 4e9b73e
-  the model check's input shift.
+  the model check's input shift, and the figures of 1.5 come from
+  `r51-flush-release` at 4e9b73e.
 
 ## Release 1.4
 
